@@ -1,0 +1,185 @@
+Design review findings
+======================
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. The first round found nine serious
+and five minor faults (R1 to R9, m1 to m5), and the plan was changed for
+each. A second reading of the changed plan found six more cases (S1 to S6),
+all of which held. Each row gives the failing case in short, its severity,
+what was done, and the bench run, model or layout run that covers it. Bench
+runs are named by their ``+test=`` value in ``design.json``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Back-to-back requests both read the credit counter before either
+       decision, so four cells leave on two credits, and a one-destination
+       burst with equal backlogs goes to planes 0, 0, 1, 1.
+     - serious
+     - The partition's backlog holds the writes of passes six and more
+       ahead. Selector stage 1 corrects for passes 2 to 5 ahead from
+       registered history, stage 2 for the pass just ahead, and stage 2
+       caps each plane by its counter after that pass's decrement.
+     - ``selector`` (2 and 1 credits, equal-backlog burst); the model's
+       check that no counter goes below zero in every run
+   * - R2
+     - The AXI4-Lite port had no clock or phase at the boundary, and a core
+       reset could stop or re-phase the divider.
+     - serious
+     - ``axi_phase`` output; the divider is reset only by the AXI reset.
+     - ``core_reset`` (AXI transfers complete through a core reset, phase
+       checked at every AXI edge)
+   * - R3
+     - ``req_ready`` ignored the AXI reset and the reach sweep, so requests
+       read half-swept or unswept reach words.
+     - serious
+     - ``req_ready`` is low while either domain is in reset or sweeping.
+     - ``axi_reset``; first-cycle requests in every reset run; the
+       four-state simulation
+   * - R4
+     - A core reset alone left departures and credits of cells sent before
+       it to act on cleared counters, wrapping backlogs for good.
+     - serious
+     - Transmitters are reset with the core domain, departures and credit
+       returns are ignored until the sweep ends, credit counters restart at
+       0.
+     - ``core_reset`` with cells outstanding on every plane
+   * - R5
+     - Sequence numbers were spent before the drop decision, so a dropped
+       request left a gap that the receiver waits on forever.
+     - serious
+     - First passes are dropped in cycle 2 before the sequence write; a
+       continuation whose planes all turn unhealthy is dropped, counted and
+       logged with its range.
+     - ``errors`` (unreachable destination, next request reuses the
+       number); ``health``
+   * - R6
+     - A single continuation slot overflowed when the request stage stalled
+       with a short window.
+     - serious
+     - Eight-entry continuation queue, one entry per pass in flight.
+     - pipeline model at window 3 with the stall; simulation at
+       ``FWD_DEPTH`` = 6 (``make sim-fwd6``)
+   * - R7
+     - Choosing ``FWD_DEPTH`` to reach a cell count pads or cuts function.
+     - serious
+     - The depth is the read-to-write distance (8), lowered toward 6 only
+       if the partition exceeds its estimate.
+     - first synthesis, recorded in the specification
+   * - R8
+     - The partition constraint set took hold limits from the wrong
+       instances, and the keep-out premise was wrong.
+     - serious
+     - Maximum delays from the longest instance, minimum from the shortest,
+       a clock-arrival window at the four ``clk`` pins, and a hold margin
+       for flat OCV.
+     - partition budgets; flat timing in all four contexts (first assembly)
+   * - R9
+     - A reset falling between edges with valid and ready high completed a
+       handshake at the next edge while the request register reset.
+     - serious
+     - Each ready output is gated by its reset synchronizer's output,
+       without a clock edge, with a bounded maximum delay.
+     - ``reset_edges``
+   * - m1
+     - A backlog near 32,767 plus its correction wrapped and won the choice.
+     - minor
+     - The corrected backlog is formed in 16 bits.
+     - ``backlog_limit``
+   * - m2
+     - A credit return beyond the counter and a departure with no matching
+       cell changed counters silently.
+     - minor
+     - Credit overflow and a return value of 3 are counted and ignored. The
+       departure check was removed (see S3).
+     - ``errors``
+   * - m3
+     - Reach writes on ``axi_clk`` and reads on ``clk`` met on one edge,
+       which the macro does not define.
+     - minor
+     - Both ports on ``clk``, writes qualified by the phase, a read meeting
+       a write returns the old word.
+     - ``axi_traffic`` (write and request on one word in one cycle)
+   * - m4
+     - A continuation to a plane that is healthy but out of credit blocks
+       all traffic.
+     - minor
+     - None: head-of-line blocking is the specified behaviour, and clearing
+       the plane's health drops the continuation and logs it.
+     - ``health``
+   * - m5
+     - The east half of the spine carries the west instances' plane wires
+       and the east instances' buses, up to 78% of the tracks.
+     - minor
+     - Lookup pin group at the partition's west end, M2 counted in the
+       channel.
+     - the top's global-route congestion map (not yet run)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Initial credits returned during the 128-cycle sweep were ignored, and
+       no port showed when the sweep ended, so a transmitter that returned
+       all 64 credits early left the dispatcher without credit for good.
+     - serious
+     - Each plane port has ``pN_desc_active``. The transmitter returns its
+       first credit only after it rises.
+     - ``selector`` (credits returned in the first active cycle all count);
+       every run's transmitters wait for it
+   * - S2
+     - A waiting continuation was passed by newer requests that took each
+       returning credit first, so older requests starved.
+     - serious
+     - ``req_ready`` stays low while any continuation waits in the queue or
+       is in the pipeline, so an unused credit stays for it.
+     - ``selector`` (plane 0 with one credit every 8 cycles)
+   * - S3
+     - The zero-backlog check on departures needed an enqueue read port
+       that lookups use every cycle.
+     - serious
+     - The check was removed. The interface requires a transmitter to send
+       departures only for descriptors it holds, and the bench's
+       transmitters assert it.
+     - every run (transmitter model assertion)
+   * - S4
+     - An AXI reset falling just before a ``clk`` edge reached
+       ``req_ready`` and the divider without a register, so the source and
+       the dispatcher could disagree on a handshake.
+     - serious
+     - The AXI reset reaches core logic only through a ``clk`` register.
+       Only the AXI outputs are gated without a clock edge.
+     - ``reset_edges``; the crossings check
+   * - S5
+     - The AXI reset stopped ``axi_clk``, so the AXI registers' synchronous
+       resets never acted and an old response survived.
+     - serious
+     - The divider restarts first, the AXI registers stay in reset for two
+       more ``axi_clk`` edges, and ``axi_bvalid`` and ``axi_rvalid`` are
+       gated low during the reset.
+     - ``axi_reset`` (reset with a read response pending)
+   * - S6
+     - A plane that takes credits faster than it departs let a backlog pass
+       32,767 and wrap to 0 in the partition.
+     - serious
+     - A plane whose corrected backlog is above 32,765 takes no cells.
+     - ``backlog_limit``

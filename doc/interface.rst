@@ -1,0 +1,466 @@
+Headland-VOQD interface
+=======================
+
+Headland-VOQD takes one request a cycle from an ingress core and spreads its
+cells over four fabric planes. Each cell leaves on one plane port as a 33-bit
+descriptor. This document gives everything that can be seen at the ports and
+registers of the top level ``voqd`` and of its partition ``plane_slice``. The
+testbench and the reference model are written from it.
+
+Conventions
+-----------
+
+All ports are synchronous to ``clk`` except the AXI4-Lite port, which is
+synchronous to ``axi_clk``, and the two reset inputs. A transfer on a
+valid/ready pair completes at a rising edge of its clock when both are high.
+Cycle numbers count ``clk`` cycles. For a request, cycle 0 is the cycle in
+which ``req_valid`` and ``req_ready`` are both high, so the request is taken at
+the rising edge that ends cycle 0. Bit 0 is the least significant bit. A
+destination ``D`` is a 9-bit number from 0 to 511.
+
+Top-level ports
+---------------
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== =================================================
+port           dir   width  function
+============== ===== ====== =================================================
+``clk``        in    1      core clock, 800 MHz (1.25 ns)
+``rst_n``      in    1      core reset, active low, asynchronous assertion
+``axi_rst_n``  in    1      AXI domain reset, active low, asynchronous assertion
+``axi_phase``  out   1      high in each ``clk`` cycle that ends with a rising
+                            edge of ``axi_clk``
+``test_mode``  in    1      0 in functional mode, 1 in scan shift mode
+``scan_en``    in    1      scan shift enable
+``scan_in``    in    20     scan chain inputs
+``scan_out``   out   20     scan chain outputs
+============== ===== ====== =================================================
+
+Request port
+~~~~~~~~~~~~
+
+============== ===== ====== =================================================
+port           dir   width  function
+============== ===== ====== =================================================
+``req_valid``  in    1      a request is offered
+``req_ready``  out   1      the dispatcher takes a request at this edge
+``req_dest``   in    9      destination device
+``req_cells``  in    4      number of cells, 1 to 8
+``req_tag``    in    8      source tag, copied into every descriptor
+============== ===== ====== =================================================
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The port has 12-bit byte addresses and 32-bit data. There are no protection
+signals; the register block treats every access alike.
+
+================ ===== ====== ================================================
+port             dir   width  function
+================ ===== ====== ================================================
+``axi_awvalid``  in    1      write address valid
+``axi_awready``  out   1      write address ready
+``axi_awaddr``   in    12     write byte address (bits 1:0 ignored)
+``axi_wvalid``   in    1      write data valid
+``axi_wready``   out   1      write data ready
+``axi_wdata``    in    32     write data
+``axi_wstrb``    in    4      write byte strobes
+``axi_bvalid``   out   1      write response valid
+``axi_bready``   in    1      write response ready
+``axi_bresp``    out   2      ``00`` OKAY, ``10`` SLVERR
+``axi_arvalid``  in    1      read address valid
+``axi_arready``  out   1      read address ready
+``axi_araddr``   in    12     read byte address (bits 1:0 ignored)
+``axi_rvalid``   out   1      read data valid
+``axi_rready``   in    1      read data ready
+``axi_rdata``    out   32     read data
+``axi_rresp``    out   2      ``00`` OKAY, ``10`` SLVERR
+================ ===== ====== ================================================
+
+Plane ports
+~~~~~~~~~~~
+
+Each plane ``N`` (0 to 3) has the following group. The groups leave the east
+edge from north to south in plane order.
+
+===================== ===== ====== ===========================================
+port                  dir   width  function
+===================== ===== ====== ===========================================
+``pN_desc_valid``     out   2      bit 0: descriptor 0 valid, bit 1:
+                                   descriptor 1 valid (only with bit 0)
+``pN_desc_data``      out   66     descriptor 0 in bits 32:0, descriptor 1 in
+                                   bits 65:33
+``pN_desc_active``    out   1      the plane counts credit returns and
+                                   departures
+``pN_dep_valid``      in    1      one cell of this plane has departed
+``pN_dep_dest``       in    9      destination of the departed cell
+``pN_credit``         in    2      credits returned in this cycle, 0 to 2
+===================== ===== ====== ===========================================
+
+A descriptor is 33 bits: ``{dest[8:0], tag[7:0], seq[15:0]}``, with the
+destination in bits 32:24, the tag in bits 23:16 and the sequence number in
+bits 15:0. Descriptor 1, when present, has the next sequence number after
+descriptor 0 and the same destination and tag. Data bits of a descriptor
+whose valid bit is low are not specified.
+
+Partition ports
+---------------
+
+``plane_slice`` instance ``u_planeN`` serves plane ``N``. Its plane-edge ports
+connect straight to the top-level ports of plane ``N``, and its other ports to
+the top's own logic.
+
+===================== ===== ====== ===========================================
+port                  dir   width  function
+===================== ===== ====== ===========================================
+``clk``               in    1      core clock
+``rst_n``             in    1      synchronous core reset, active low, from a
+                                   register of the top's core reset
+``test_mode``         in    1      test mode
+``scan_en``           in    1      scan shift enable
+``scan_in``           in    4      scan chain inputs
+``scan_out``          out   4      scan chain outputs
+``lookup_valid``      in    1      a pass looks up its destination
+``lookup_dest``       in    9      destination of the pass
+``backlog_count``     out   15     backlog of that destination on this plane,
+                                   in cycle 5 of the pass
+``backlog_parity``    out   1      sticky parity error of this plane's
+                                   counter words
+``assign_count``      in    2      cells assigned to this plane, 0 to 2
+``assign_dest``       in    9      destination of the assigned cells
+``assign_tag``        in    8      tag of the assigned cells
+``assign_seq``        in    16     sequence number of the first assigned cell
+``credit_out``        out   2      credits forwarded to the top
+``desc_valid``        out   2      to ``pN_desc_valid``
+``desc_data``         out   66     to ``pN_desc_data``
+``desc_active``       out   1      to ``pN_desc_active``
+``dep_valid``         in    1      from ``pN_dep_valid``
+``dep_dest``          in    9      from ``pN_dep_dest``
+``credit_in``         in    2      from ``pN_credit``
+===================== ===== ====== ===========================================
+
+Every partition input is captured in a register at the partition edge, and
+every output comes from a register, so each port has one register-to-register
+path through the top.
+
+Timing of a partition, in the cycles of the top's pipeline:
+
+* ``lookup_valid`` and ``lookup_dest`` are driven in cycle 1 and captured at
+  the end of cycle 1.
+* ``backlog_count`` is valid in cycle 5, from a register loaded at the end of
+  cycle 4. It counts every assignment that was captured at the partition
+  edge by the end of cycle 2 of this pass (passes six and more ahead), and
+  every departure that was on the plane port in cycle 0 of this pass or
+  earlier.
+* ``assign_*`` are driven in cycle 8 and captured at the end of cycle 8.
+  ``assign_count`` = 0 means no cells, and the other fields are then ignored.
+* ``desc_*`` carry the descriptors in cycle 10.
+* ``credit_out`` is ``credit_in`` delayed by one register, and reads 0 while
+  ``desc_active`` is low.
+
+Clocks and modes
+----------------
+
+============ ================================= ========= ======
+clock        source                            period    mode
+============ ================================= ========= ======
+``clk``      port ``clk``                      1.25 ns   func
+``axi_clk``  clock gate on ``clk``, enabled    2.5 ns    func
+             every other cycle
+``scan_clk`` port ``clk``                      10 ns     shift
+============ ================================= ========= ======
+
+``axi_clk`` rises with every second rising edge of ``clk`` and is high for
+half a ``clk`` period. ``axi_phase`` is high in the ``clk`` cycle that ends
+with a rising edge of ``axi_clk``, so an AXI4-Lite master clocked by ``clk``
+samples and launches on the ``clk`` edges that end a cycle in which
+``axi_phase`` is high. While the AXI domain is in reset, ``axi_clk`` is
+stopped and ``axi_phase`` is low.
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
+are 1, the divider's clock gate is held open, and every scan flop shifts on
+``clk`` at 100 MHz. Top chain ``k`` for ``k`` from 0 to 3 covers the top's own
+logic, and top chains 4 + 4N to 7 + 4N are chains 0 to 3 of ``u_planeN``. A
+chain's length is given in the integration notes for each netlist. ASAP7
+scan flops give the inverse of their data on the scan path, so a chain of odd
+length inverts.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through a
+synchronizer on ``clk``. No port accepts a transfer while the logic behind it
+is in reset: ``req_ready`` is gated by the core reset's synchronizer output,
+and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` by the AXI reset's synchronizer output, without a clock edge.
+A reset that falls between two clock edges while ``req_valid`` and
+``req_ready`` are high therefore completes no transfer at the next edge.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset clears the request stage, the continuation queue, the
+selector's history and the credit counters, and starts a 128-cycle sweep that
+clears the sequence table and every counter array. ``req_ready`` and every
+``pN_desc_active`` are low from the reset's assertion until the sweep has
+ended. Credit returns and departures are ignored while ``pN_desc_active`` is
+low. The AXI4-Lite port, the registers and the reach table are not affected,
+and ``axi_clk`` keeps running. Requests in flight are lost without a count,
+and their sequence numbers are cleared with the table. The status counters
+keep their values.
+
+AXI reset (``axi_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI reset returns the AXI4-Lite slave and every register to its reset
+value and clears the reach table with a sweep of 64 ``clk`` cycles. Its
+assertion reaches the core logic only through a ``clk`` register, so it can't
+change ``req_ready`` between edges. The sequence on ``clk``:
+
+1. The AXI readies, ``axi_bvalid`` and ``axi_rvalid`` fall at once.
+2. One ``clk`` edge after the synchronizer output falls, ``req_ready`` falls,
+   the divider stops ``axi_clk`` and ``axi_phase`` stays low.
+3. At release, the divider restarts first. The AXI4-Lite slave and the
+   register block are held in reset for two more ``axi_clk`` edges, so their
+   synchronous resets act, and only then released.
+4. The reach table is swept after the release.
+
+``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
+stay low until the sweep has ended. A request taken before step 2 completes
+with the reach bits that its read returns, which may be old or cleared. An
+AXI4-Lite transfer in flight at the assertion is lost, and the master must
+start again after the reset. The core keeps running, and credit counters,
+sequence numbers and counter arrays are unchanged.
+
+Requests and descriptors
+------------------------
+
+A request of ``n`` cells for destination ``D`` with tag ``T`` reserves the
+sequence numbers ``s`` to ``s + n - 1``, where ``s`` is ``D``'s next sequence
+number, and makes one descriptor for each. Sequence numbers are 16 bits wide,
+start at 0 after a core reset and wrap. Without contention, the descriptors of
+a request taken in cycle 0 are on the plane ports in cycle 10.
+
+``req_ready`` is high when all of these hold at the start of the cycle:
+
+* neither domain is in reset, and neither sweep is running;
+* no continuation is waiting in the queue or on its way through the pipeline;
+* no AXI4-Lite read of the reach table is waiting for its slot.
+
+A request with ``req_cells`` of 0 or above 8 is taken, reserves no sequence
+number, and is counted in ``REQ_ERROR_COUNT``.
+
+The pipeline
+~~~~~~~~~~~~
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+0      handshake; the request is taken at the end of the cycle
+1      reach and sequence table reads; destination sent to the partitions
+2      drop decision; sequence number written back unless dropped
+3-4    partitions read and merge their counters
+5      backlog received from all four partitions
+6      selector stage 1: eligibility, backlog corrected for passes 2 to 5
+       ahead
+7      selector stage 2: correction for the pass just ahead, credit cap,
+       assignment; remaining cells go to the continuation queue
+8      assignment sent to the partitions
+9      partitions stage the descriptors and update the enqueue counters
+10     descriptors on the plane ports
+=====  ====================================================================
+
+Every cycle one pass may enter the pipeline: the head of the continuation
+queue if it holds one, else a waiting AXI4-Lite reach-table read (which uses
+the reach table's read port and nothing else), else a new request.
+
+Plane selection
+~~~~~~~~~~~~~~~
+
+For each pass the selector knows, for each plane ``p``:
+
+* ``eligible[p]``: bit ``p`` of ``D``'s reach entry and bit ``p`` of
+  ``PLANE_HEALTH``, both as read for this pass (health in cycle 6);
+* ``backlog[p]``: the corrected backlog, a 16-bit sum of the partition's
+  15-bit ``backlog_count`` and the cells that earlier passes for ``D`` have
+  assigned to ``p`` but that the count does not yet hold;
+* ``credit[p]``: the plane's credit counter after the previous pass's
+  assignment and every return that has reached it.
+
+The cap of plane ``p`` is 0 if it is not eligible or its corrected backlog is
+above 32,765, else the smaller of 2 and ``credit[p]``. The 32,765 bound keeps
+a destination's backlog below 2\ :sup:`15`, so the partition's 15-bit count
+never wraps. Cells are then given out one at a time. Each goes to the plane
+with the smallest ``backlog[p] + assigned[p]`` among the planes whose
+``assigned[p]`` is below their cap, ties to the lower plane, until all cells of
+the pass are placed or no plane has room. The pass's sequence numbers go to
+the planes in plane order: plane 0's cells take the first, then plane 1's,
+and so on. Each assigned cell takes one credit.
+
+For example, a 4-cell request for D with backlogs 5, 3, 3, 9, every plane
+eligible and with credit, gives one cell each to planes 1 and 2 (backlog 3,
+tie to plane 1 first), then planes 1 and 2 again (now 4 each, ahead of plane 0
+at 5). Plane 1 gets sequence numbers ``s`` and ``s + 1``, plane 2 ``s + 2``
+and ``s + 3``.
+
+Drops and continuations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A first pass whose destination has no plane that is both reachable and
+healthy in cycle 2 is dropped in cycle 2. It reserves no sequence number and
+is counted in ``DROP_COUNT``.
+
+A pass that cannot place all its cells leaves the rest as a continuation.
+It enters the continuation queue at the end of cycle 7 with its destination,
+tag, reach entry, remaining count and next sequence number, and enters the
+pipeline again from the queue's head in the next free slot, without reading
+the sequence table again. A continuation keeps the reach entry of its first
+pass and reads health afresh. A continuation whose reachable planes are all
+unhealthy in cycle 2 is dropped, counted in ``CONT_DROP_COUNT``, and its
+destination and sequence range are logged in ``CONT_DROP_DEST`` and
+``CONT_DROP_SEQ``.
+
+Continuations keep ``req_ready`` low, so a waiting continuation is never
+passed by a newer request, and a credit that a continuation could use stays in
+the counter for it. A destination that only a healthy plane without credit
+reaches holds ``req_ready`` low until that plane returns credit. This
+head-of-line blocking is the intended behaviour. Clearing the plane's health
+bit drops the continuation and logs its range.
+
+Credits
+~~~~~~~
+
+Each plane has a 7-bit credit counter in the top, 0 after a core reset. An
+assignment takes one credit a cell. A return of ``pN_credit`` in cycle ``c``,
+while ``pN_desc_active`` is high, can be spent by a selector stage 2 in cycle
+``c + 2`` or later. A return that would take the counter above 127, and a
+return value of 3, is ignored and counted in that plane's field of
+``CREDIT_ERROR``.
+
+Departures
+~~~~~~~~~~
+
+A departure on ``pN_dep_valid`` and ``pN_dep_dest`` adds one to the
+destination's departure count in partition ``N``. It is counted in the
+backlog of every pass whose cycle 0 is the departure's cycle or later.
+A departure must name a destination for which this plane has sent a
+descriptor that has not yet departed; the dispatcher does not check this,
+and a departure without such a descriptor corrupts that destination's
+backlog on that plane until the next core reset.
+
+Where requests meet
+-------------------
+
+Back-to-back requests to one destination
+  Each request sees the sequence number written by the one just ahead
+  (a bypass on the sequence table), so the numbers are consecutive.
+  The selector sees every earlier assignment to that destination, including
+  the pass just ahead, and every credit it took.
+
+Requests to one counter word
+  Destinations ``4w`` to ``4w + 3`` share counter word ``w``. Each partition
+  merges every update still in flight into each read, so requests to
+  different lanes of one word never disturb each other.
+
+A departure and a lookup on one word
+  The rule under Departures applies. A departure in the same cycle as the
+  lookup pass's cycle 0 is counted; one a cycle later is not.
+
+An AXI4-Lite write and a request on one reach word
+  The reach table is written on ``clk`` in the cycle before ``axi_phase``
+  is next high after the write data is taken, and ``axi_bvalid`` rises after
+  that. A request reads the table in its cycle 1. A read and a write of the
+  same word at the same edge return the old word. A request whose cycle 1
+  is after the write sees the new entry.
+
+A credit return and an assignment on one plane
+  Both act on the counter in the same update. A credit returned in cycle
+  ``c`` can be spent by a stage 2 in cycle ``c + 2``.
+
+A continuation and a new request
+  The continuation takes the slot, and ``req_ready`` stays low until no
+  continuation remains.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
+high, with ``axi_awready`` and ``axi_wready`` high together, and answers on
+``axi_b*``. It takes a read on ``axi_ar*`` and answers on ``axi_r*``. It holds
+one write and one read at a time: a new address is not taken until the
+previous response has been accepted. A read of the reach table completes a
+few cycles later than a register read, since it waits for its slot. Writes
+to read-only registers are ignored with OKAY. Accesses to unmapped addresses
+answer SLVERR, and reads of them return 0.
+
+Registers
+---------
+
+================= ======= ======== =========== ================================
+offset            name    access   reset       contents
+================= ======= ======== =========== ================================
+``0x000``         ID      RO       0x564F5144  block identifier
+``0x004``         PLANE_  RW       0x0000000F  bit ``p``: plane ``p`` is
+                  HEALTH                       healthy
+``0x008``         STATUS  RO       see text    bit 0: core ready (out of reset,
+                                               sweep ended); bits 7:4:
+                                               ``pN_desc_active`` of each plane
+``0x00C``         PARITY_ RO       0           bit ``p``: ``backlog_parity``
+                  ERROR                        of plane ``p``
+``0x010``         DROP_   RC       0           first passes dropped, 16 bits,
+                  COUNT                        saturating
+``0x014``         CONT_   RC       0           continuations dropped, 16
+                  DROP_                        bits, saturating
+                  COUNT
+``0x018``         CONT_   RO       0           bit 31: a drop is logged; bits
+                  DROP_                        8:0: its destination
+                  DEST
+``0x01C``         CONT_   RO       0           bits 15:0: first sequence
+                  DROP_SEQ                     number dropped, bits 31:16: last
+``0x020``         CREDIT_ RC       0           byte ``p``: credit returns
+                  ERROR                        ignored on plane ``p``, 8 bits,
+                                               saturating
+``0x024``         REQ_    RC       0           requests with a cell count of 0
+                  ERROR_                       or above 8, 16 bits, saturating
+                  COUNT
+``0x030`` +4p     CREDIT_ RO       0           bits 6:0: credit counter of
+                  Pp                           plane ``p``
+``0x800`` +4w     REACH   RW       0           entry of destinations ``4w`` to
+                                               ``4w + 3``, one byte each
+================= ======= ======== =========== ================================
+
+RC registers clear on any write; a count that meets a clear in the same cycle
+is lost. The counters and the log are in the AXI domain's reset and are kept
+across a core reset. Events during an AXI reset are not counted.
+
+Each reach entry byte holds the plane reach of one destination in bits 3:0.
+Bits 7:4 are stored and read back but not used. The table is 0 after an AXI
+reset, so every destination is unreachable, and requests are dropped, until
+software writes it. Byte strobes select the bytes written.
+
+Plane transmitters
+------------------
+
+The transmitter of each plane must follow these rules:
+
+* It is reset with the core domain. While ``pN_desc_active`` is low it sends
+  no credit and no departure, and it discards what it held before the reset.
+* After ``pN_desc_active`` rises it returns one credit for each descriptor it
+  can hold, at most 127 and at most 2 a cycle, and then one for each slot it
+  frees.
+* It takes both descriptors of a cycle, and sends at most one departure a
+  cycle, each for a descriptor it holds.
+
+The sustained rate of four cells a cycle needs a buffer of at least 32
+descriptors on each plane, since a continuation holds ``req_ready`` low for
+up to eight cycles while the transmitters keep draining.
+
+Parity
+------
+
+Each counter lane holds a 15-bit count and an even parity bit over it. Parity
+is written with every update and checked on every SRAM read that a lookup or
+an update uses. A mismatch sets the partition's ``backlog_parity`` output,
+which stays set until a core reset and is read in ``PARITY_ERROR``. The count is used as read.

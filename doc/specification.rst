@@ -1,0 +1,239 @@
+Headland-VOQD specification
+===========================
+
+Headland-VOQD is a plane-aware virtual output queue request dispatcher. It
+takes one request a cycle from an ingress core, each for 1 to 8 cells to one
+of 512 destination devices, and sprays the cells over four fabric planes.
+Each cell gets the destination's next reorder sequence number and goes to the
+plane with the lowest backlog for that destination among those that reach it,
+are healthy and have link credit. The block is built in ASAP7 at 800 MHz.
+
+The design is one top level, ``voqd``, and one hardened partition,
+``plane_slice``, placed four times as ``u_plane0`` to ``u_plane3``. Instance
+``N`` serves plane ``N`` and keeps that plane's per-destination enqueue and
+departure counters. The ports and every behaviour seen at them are given in
+``interface.rst``. This document explains how the design meets them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - level
+     - unit
+     - job
+   * - voqd
+     - request stage
+     - request port register, slot choice between the continuation queue, an
+       AXI reach read and a new request, drop decision, ``req_ready``
+   * - voqd
+     - continuation queue
+     - eight entries, one for each pass in flight
+   * - voqd
+     - sequence table
+     - 128x64 SRAM with four 16-bit sequence numbers a word, read in cycle 1
+       and written in cycle 2, with a one-deep bypass for the pass just
+       behind
+   * - voqd
+     - reach table
+     - 64x64 SRAM with one byte a destination, written over AXI4-Lite
+   * - voqd
+     - plane selector
+     - eligibility, backlog correction, cell-to-plane assignment in two
+       stages
+   * - voqd
+     - credit counters
+     - one 7-bit counter a plane
+   * - voqd
+     - AXI4-Lite slave and register block
+     - the port on ``axi_clk``, control and status registers, event counters
+   * - voqd
+     - clock and reset
+     - divider with its clock gate and ``axi_phase``, reset synchronizers
+       and sequencing
+   * - plane_slice
+     - counter arrays
+     - enqueue, departure and departure-mirror 128x64 SRAMs, four lanes of a
+       15-bit count and a parity bit a word
+   * - plane_slice
+     - forwarding network
+     - the last ``FWD_DEPTH`` updates of each array, merged into every read
+   * - plane_slice
+     - lookup path
+     - merged enqueue minus departure count of the destination's lane
+   * - plane_slice
+     - update paths
+     - enqueue and departure read-modify-write loops, reset sweep
+   * - plane_slice
+     - descriptor stage
+     - two 33-bit descriptors a cycle, credit forwarding, ``desc_active``
+
+Memories
+--------
+
+All fourteen memories are the platform's two-port register files, with one
+synchronous read port and one write port with a per-bit mask, every pin on the
+left edge on M4. Each partition holds three ``fakeregfile_128x64`` and the top
+holds one ``fakeregfile_64x64`` (reach) and one ``fakeregfile_128x64``
+(sequence). Both ports of each run on ``clk``. Each sits behind a wrapper
+(``sram_128x64``, ``sram_64x64``) with a behavioural model of our own, since
+the shipped model does not have the LEF's pins. The macros have typical
+Liberty only, so every timing figure through them is an estimate and carries
+a 10% derate.
+
+Pipeline
+--------
+
+The pipeline of a pass is given cycle by cycle in ``interface.rst``. Here we
+explain the two loops that set its shape.
+
+The enqueue counter word that a partition reads in cycle 2 is the base of the
+increment it writes at the end of cycle 9. Between the two, up to seven more
+passes can write the same word, and the SRAM returns none of them. The
+forwarding window therefore holds the last ``FWD_DEPTH`` write-backs, each as
+a whole 64-bit word with its address, and every read takes the newest matching
+entry, else the SRAM data. A write-back must reach the increment of the next
+pass to the same word one cycle later, so the path from the write-back
+register through the window compare and merge into the next increment is a
+one-cycle loop. The departure loop has the same form with a shorter distance:
+the departure register, a read of the departure array, the merge and the
+increment, written to both the departure array and its mirror. The mirror
+exists only to give lookups a read port of their own every cycle.
+
+The plane selector needs every earlier assignment to the same destination.
+The partition's backlog, registered at the end of cycle 4, holds every
+enqueue write-back registered by the end of cycle 3, which covers passes six
+and more ahead. Selector stage 1 adds the per-plane cell counts of passes 2 to
+5 ahead from its own registered history, and stage 2 adds the pass just
+ahead, whose decision is registered only at the end of cycle 6. Stage 2 also
+takes each plane's credit counter after that pass's decrement. In this way
+each choice sees every earlier assignment and credit exactly, as the first
+review required (finding R1).
+
+``FWD_DEPTH``
+~~~~~~~~~~~~~
+
+The natural depth is the enqueue read-to-write distance, 8, and the depth is
+never set above it, because older entries only repeat what the SRAM returns.
+It may be lowered toward 6 only if the partition comes out above its estimate
+of 19,000 cells. Below 8 the request stage holds back a pass whose counter
+word matches one still in flight beyond the window, and the continuation
+queue keeps one entry for each pass in flight, so it never overflows. The
+first synthesis and the decision are recorded below under Sizes.
+
+Continuations
+~~~~~~~~~~~~~
+
+A pass that cannot place all its cells is never held at the selector. Its
+remaining cells go to the continuation queue with their sequence numbers
+already reserved, and the queue's head takes the next slot. Keeping every pass
+moving keeps every read-to-write distance fixed, so the window never runs
+short. While any continuation waits or is in flight ``req_ready`` is low,
+which keeps a newer request from taking the credit that an older
+continuation waits for (second review, S2). This costs no throughput at the
+sustained rate as long as each transmitter buffers at least 32 descriptors,
+because the transmitters keep draining while the request port is held.
+
+Clocking
+--------
+
+================ ====================================== ========= ======
+clock            source                                 period    mode
+================ ====================================== ========= ======
+``clk``          port ``clk``                           1.25 ns   func
+``axi_clk``      clock gate on ``clk``, enabled every   2.5 ns    func
+                 other cycle (edges 1, 2, 5 of ``clk``)
+``scan_clk``     port ``clk``                           10 ns     shift
+================ ====================================== ========= ======
+
+The clocks are related and none is asynchronous. Paths between ``clk`` and
+``axi_clk`` are ordinary synchronous paths. The reach table's two ports are
+both on ``clk``, and AXI writes reach it qualified by the phase (finding m3).
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 40 ps of uncertainty
+(80 ps on ``axi_clk``), hold at SS and FF with 8 ps. Clock insertion delay is
+at most 595 ps on ``clk`` and 714 ps on ``axi_clk``, and skew at most 100 ps
+across both levels.
+
+The divider's enable flop is reset only by the AXI reset, through a ``clk``
+register, so a core reset alone never stops or moves ``axi_clk``. During an
+AXI reset the divider stops, and it restarts before the AXI registers leave
+reset, so that their synchronous resets see two ``axi_clk`` edges (S5).
+
+Modes and scan
+--------------
+
+``func`` has ``test_mode`` and ``scan_en`` at 0, ``shift`` has both at 1. Scan
+is full: every flop except the reset synchronizers' is a scan flop
+(``SDFHx*``), swapped in after the floorplan, and every clock gate is an ICG
+cell with its test enable on ``scan_en``. In shift the divider's gate is held
+open, so every scan flop shifts on ``scan_clk``. ASAP7 scan flops have no
+asynchronous reset, so the RTL uses synchronous resets behind the
+synchronizers. Each level has four chains of its own, and the top's ports
+carry the partitions' chains as well (20 in all). Chains are stitched by
+location after a first global placement, with a lockup latch where a chain
+changes clock branch, and no chain ends on a synchronizer.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on ``clk``. Core logic sees only synchronous resets. The ready
+outputs are gated by the synchronizer outputs without a clock edge, so no
+transfer completes at the first edge of a reset (R9). That gate is a path
+from the reset pin to an output, and it is constrained by a bounded maximum
+delay. The AXI reset reaches ``req_ready``, the divider and the reach table
+only through a further ``clk`` register (S4), so an AXI reset can never make
+the dispatcher and the request source disagree about a handshake.
+
+The partition takes the top's registered core reset as its synchronous
+``rst_n`` and registers it again at its edge.
+
+Floorplan
+---------
+
+The floorplan and its derivation are in ``floorplan.rst``. In short, the
+partition is a 1.6:1 outline at 54% utilization with its lookup pins on the
+south edge at the west end and its plane pins on the east edge. The top is
+1.25:1 with the four partitions in a 2 x 2 cluster in the north, the south
+row mirrored about the x axis, a 12 um spine between the rows and a 12 um
+column channel, the top's own logic and SRAMs in the strip to the south, and
+the PLL keep-out in the south-east corner.
+
+Partition budgets
+-----------------
+
+One constraint set serves all four instances. Its derivation is in
+``partition_budgets.rst``.
+
+Verification
+------------
+
+The reference model and the top-level testbench are written from
+``interface.rst`` alone. The bench checks every descriptor and register read
+against the model and checks the invariants of the interface on its own. The
+counter pipeline and the messages between the top and a partition were
+model-checked in Murphi before the partition's counter logic was written
+(``models.rst``). The findings of both design reviews and the runs that cover
+them are in ``design_review.rst``.
+
+Bench runs
+~~~~~~~~~~
+
+================== =========================================================
+run                what it does
+================== =========================================================
+``workload``       sustained traffic above four cells a cycle, prints
+                   ``FIGURE cells_per_kcycle``, gives the activity for power
+``random``         random traffic with same-destination and same-word bursts
+                   (two seeds)
+``core_reset``     core reset alone in mid-traffic, first-cycle request
+``axi_reset``      AXI reset alone in mid-traffic, first-cycle access
+``reset_edges``    each reset between clock edges with valid and ready high
+``axi_traffic``    AXI4-Lite accesses meeting traffic
+``errors``         credit overflow, bad cell counts, unreachable destinations
+``selector``       review cases R1, S1 and S2
+``health``         continuation drops and head-of-line blocking
+``backlog_limit``  the 32,765 backlog bound
+================== =========================================================

@@ -1,0 +1,24 @@
+# Tool commands for the Makefile and flow/flow.mk. Nothing outside tools/
+# names a tool, so a change of tools touches only this folder.
+
+TOOL_THREADS := 4
+
+# Synthesis: tools/synth.tcl with key=value words, then the hook that puts
+# every clock gate's test enable on scan_en and holds the SLVT share
+SYNTH_RUN := gatesyn tools/synth.tcl threads=$(TOOL_THREADS)
+SYNTH_HOOK := python3 tools/synth_hook.py
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# Equivalence: tools/equiv.sh with key=value words, which writes the job
+EQUIV_RUN := TOOL_THREADS=$(TOOL_THREADS) tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# Place and route: a Tcl script in OpenROAD's commands
+PNR_RUN := laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# Simulation: poppy sim takes a file list, the top and a seed
+SIM_RUN := poppy sim
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+
+TOOL_VERSIONS := $(SYNTH_VERSION) / $(EQUIV_VERSION) / $(PNR_VERSION) / $(SIM_VERSION)

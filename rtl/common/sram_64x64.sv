@@ -1,0 +1,26 @@
+// 64-word by 64-bit register file with one synchronous read and one masked write port
+module sram_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  // A read and a write of one word at one edge return the old word
+  fakeregfile_64x64 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .ren_in    (read_enable),
+    .rclk      (clk),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .wen_in    (write_enable),
+    .wclk      (clk)
+  );
+
+endmodule

@@ -30,8 +30,9 @@ First round
        ahead. Selector stage 1 corrects for passes 2 to 5 ahead from
        registered history, stage 2 for the pass just ahead, and stage 2
        caps each plane by its counter after that pass's decrement.
-     - ``selector`` (2 and 1 credits, equal-backlog burst); the model's
-       check that no counter goes below zero in every run
+     - ``selector`` (2 and 1 credits, equal-backlog bursts from tie
+       pointers 0 and 2); the model's check that no counter goes below zero
+       in every run
    * - R2
      - The AXI4-Lite port had no clock or phase at the boundary, and a core
        reset could stop or re-phase the divider.
@@ -166,20 +167,100 @@ Second round
        ``req_ready`` and the divider without a register, so the source and
        the dispatcher could disagree on a handshake.
      - serious
-     - The AXI reset reaches core logic only through a ``clk`` register.
-       Only the AXI outputs are gated without a clock edge.
+     - Both resets reach core logic only through a second two-flop
+       synchronizer on ``clk``. Only the ready outputs (and the AXI valids)
+       are gated without a clock edge, and the dispatch takes a request only
+       when the gated ``req_ready`` shows it.
      - ``reset_edges``; the crossings check
    * - S5
      - The AXI reset stopped ``axi_clk``, so the AXI registers' synchronous
        resets never acted and an old response survived.
      - serious
      - The divider restarts first, the AXI registers stay in reset for two
-       more ``axi_clk`` edges, and ``axi_bvalid`` and ``axi_rvalid`` are
-       gated low during the reset.
-     - ``axi_reset`` (reset with a read response pending)
+       more ``axi_clk`` edges, and the AXI outputs are gated by a reset
+       synchronizer on ``axi_clk`` that opens only after those edges, so no
+       response from before the reset reappears.
+     - ``axi_reset`` (reset while a read response waits on ``rready``),
+       ``reset_edges``
    * - S6
      - A plane that takes credits faster than it departs let a backlog pass
        32,767 and wrap to 0 in the partition.
      - serious
      - A plane whose corrected backlog is above 32,765 takes no cells.
      - ``backlog_limit``
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Under sustained load with random destinations almost every backlog
+       is equal, and ties always went to the lower plane. Plane 3 got too
+       few cells while planes 0 to 2 ran out of credit, and the workload
+       gave 3,936 cells per 1,000 cycles against the limit of 3,980.
+     - serious
+     - Ties go to the first tied plane at or after a tie pointer, the count
+       of requests taken since the core reset modulo 4. The workload gives
+       4,011, with the four planes within 0.5% of each other.
+     - ``workload``; ``selector`` (bursts from pointers 0 and 2)
+
+The changes C1, S4 and S5 were reviewed again in the same way, and the
+review found five more cases. All held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A core reset pulse shorter than a cycle released the first
+       synchronizer before the core's registers saw the reset, so
+       ``req_ready`` rose for one cycle and the request taken then was
+       cleared by the reset.
+     - serious
+     - ``req_ready``, and the offer that the dispatch sees, are also gated
+       by the core's own synchronizer output.
+     - ``reset_edges`` (short pulse)
+   * - V2
+     - Descriptors of passes in flight still leave for up to five cycles
+       after ``rst_n`` falls, with ``pN_desc_active`` high. A transmitter out
+       of its own reset takes them and later departs them against cleared
+       counters.
+     - serious
+     - The transmitter takes descriptors only while ``pN_desc_active`` is
+       high and discards all it holds when it falls.
+     - ``core_reset`` (the bench's transmitters follow the rule)
+   * - V3
+     - A pass dropped within two cycles of a core reset's assertion was
+       still counted, against the rule that passes in flight are lost
+       without a count.
+     - minor
+     - The specification now says such a pass may be counted.
+     - none needed
+   * - V4
+     - What the core saw of ``PLANE_HEALTH`` during an AXI reset seemed to
+       depend on the ``axi_clk`` phase.
+     - minor
+     - ``PLANE_HEALTH`` is a ``clk`` register reset by the ``clk``-side AXI
+       reset, so it reads 0xF to the core from the fourth edge after the
+       assertion, whatever the phase. The specification says so.
+     - ``axi_reset``
+   * - V5
+     - It was unclear whether a request counts itself in its own tie
+       pointer.
+     - minor
+     - The pointer counts requests taken before the pass's cycle 0, so the
+       first request after a reset has pointer 0.
+     - ``selector``

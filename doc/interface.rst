@@ -201,30 +201,38 @@ A reset that falls between two clock edges while ``req_valid`` and
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core reset clears the request stage, the continuation queue, the
-selector's history and the credit counters, and starts a 128-cycle sweep that
-clears the sequence table and every counter array. ``req_ready`` and every
-``pN_desc_active`` are low from the reset's assertion until the sweep has
-ended. Credit returns and departures are ignored while ``pN_desc_active`` is
+The core reset reaches the core logic through a second synchronizer, within
+three ``clk`` edges of its assertion, while ``req_ready`` falls at once. It
+clears the request stage, the continuation queue, the selector's history and
+the credit counters, and starts a 128-cycle sweep that
+clears the sequence table and every counter array. ``req_ready`` is low from
+the reset's assertion until every sweep has ended. Each ``pN_desc_active``
+falls within five ``clk`` edges of the assertion, because it comes from a
+partition register behind the core reset's registers, and rises when that
+partition's sweep has ended. Credit returns and departures are ignored while ``pN_desc_active`` is
 low. The AXI4-Lite port, the registers and the reach table are not affected,
-and ``axi_clk`` keeps running. Requests in flight are lost without a count,
-and their sequence numbers are cleared with the table. The status counters
+and ``axi_clk`` keeps running. Requests in flight are lost, and their
+sequence numbers are cleared with the table. A pass that reaches its drop
+decision within two cycles of the assertion may still be counted. No
+descriptor is sent while ``pN_desc_active`` is low. The status counters
 keep their values.
 
 AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI reset returns the AXI4-Lite slave and every register to its reset
-value and clears the reach table with a sweep of 64 ``clk`` cycles. Its
-assertion reaches the core logic only through a ``clk`` register, so it can't
-change ``req_ready`` between edges. The sequence on ``clk``:
+value (``PLANE_HEALTH`` reads 0xF to the core from the fourth ``clk`` edge
+after the assertion) and clears the reach table with a sweep of 64 ``clk`` cycles. Its
+assertion reaches the core logic only through a second synchronizer on
+``clk``, so it can't change ``req_ready`` between edges. The sequence:
 
 1. The AXI readies, ``axi_bvalid`` and ``axi_rvalid`` fall at once.
-2. One ``clk`` edge after the synchronizer output falls, ``req_ready`` falls,
-   the divider stops ``axi_clk`` and ``axi_phase`` stays low.
+2. Within three ``clk`` edges, ``req_ready`` falls, the divider stops
+   ``axi_clk`` and ``axi_phase`` stays low.
 3. At release, the divider restarts first. The AXI4-Lite slave and the
    register block are held in reset for two more ``axi_clk`` edges, so their
-   synchronous resets act, and only then released.
+   synchronous resets act, and only then released. The AXI outputs stay
+   gated until then, so no value from before the reset is seen.
 4. The reach table is swept after the release.
 
 ``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
@@ -248,6 +256,10 @@ a request taken in cycle 0 are on the plane ports in cycle 10.
 * neither domain is in reset, and neither sweep is running;
 * no continuation is waiting in the queue or on its way through the pipeline;
 * no AXI4-Lite read of the reach table is waiting for its slot.
+
+A reach-table read waits from the second ``clk`` cycle after the slave takes
+its address until the end of the first cycle whose slot holds no first pass.
+With requests flowing it waits, and holds ``req_ready`` low, for two cycles.
 
 A request with ``req_cells`` of 0 or above 8 is taken, reserves no sequence
 number, and is counted in ``REQ_ERROR_COUNT``.
@@ -282,7 +294,8 @@ Plane selection
 For each pass the selector knows, for each plane ``p``:
 
 * ``eligible[p]``: bit ``p`` of ``D``'s reach entry and bit ``p`` of
-  ``PLANE_HEALTH``, both as read for this pass (health in cycle 6);
+  ``PLANE_HEALTH``, both as read for this pass (health as it stands in
+  cycle 6);
 * ``backlog[p]``: the corrected backlog, a 16-bit sum of the partition's
   15-bit ``backlog_count`` and the cells that earlier passes for ``D`` have
   assigned to ``p`` but that the count does not yet hold;
@@ -294,15 +307,25 @@ above 32,765, else the smaller of 2 and ``credit[p]``. The 32,765 bound keeps
 a destination's backlog below 2\ :sup:`15`, so the partition's 15-bit count
 never wraps. Cells are then given out one at a time. Each goes to the plane
 with the smallest ``backlog[p] + assigned[p]`` among the planes whose
-``assigned[p]`` is below their cap, ties to the lower plane, until all cells of
-the pass are placed or no plane has room. The pass's sequence numbers go to
+``assigned[p]`` is below their cap, until all cells of the pass are placed or
+no plane has room. Ties go to the first tied plane at or after the pass's tie
+pointer, counting upward from the pointer and wrapping from plane 3 to
+plane 0. A pass takes its tie pointer in its cycle 0: it is the number of
+requests taken before that cycle since the last core reset, modulo 4, so the
+first request after a reset has pointer 0. Every first-pass handshake counts,
+including requests that are dropped or have a bad cell count. Continuations
+do not count. With random
+destinations most backlogs are equal, and a fixed preference for the lower
+plane would leave plane 3 short of cells while the lower planes run out of
+credit, so the pointer rotates the preference from request to request. The pass's sequence numbers go to
 the planes in plane order: plane 0's cells take the first, then plane 1's,
 and so on. Each assigned cell takes one credit.
 
-For example, a 4-cell request for D with backlogs 5, 3, 3, 9, every plane
-eligible and with credit, gives one cell each to planes 1 and 2 (backlog 3,
-tie to plane 1 first), then planes 1 and 2 again (now 4 each, ahead of plane 0
-at 5). Plane 1 gets sequence numbers ``s`` and ``s + 1``, plane 2 ``s + 2``
+For example, a 4-cell request for D with backlogs 5, 3, 3, 9 and tie
+pointer 0, every plane eligible and with credit, gives one cell each to
+planes 1 and 2 (backlog 3, tie to plane 1 first), then planes 1 and 2 again
+(now 4 each, ahead of plane 0 at 5). With tie pointer 2 the first cell goes
+to plane 2, and the result is the same. Plane 1 gets sequence numbers ``s`` and ``s + 1``, plane 2 ``s + 2``
 and ``s + 3``.
 
 Drops and continuations
@@ -320,7 +343,10 @@ the sequence table again. A continuation keeps the reach entry of its first
 pass and reads health afresh. A continuation whose reachable planes are all
 unhealthy in cycle 2 is dropped, counted in ``CONT_DROP_COUNT``, and its
 destination and sequence range are logged in ``CONT_DROP_DEST`` and
-``CONT_DROP_SEQ``.
+``CONT_DROP_SEQ``, which hold the latest drop. A continuation's cycle 0 is
+the cycle after the cycle 7 of the pass that left it, unless an earlier
+continuation still waits in the queue. A dropped continuation stops holding
+``req_ready`` low in the cycle after its cycle 2.
 
 Continuations keep ``req_ready`` low, so a waiting continuation is never
 passed by a newer request, and a credit that a continuation could use stays in
@@ -335,8 +361,8 @@ Credits
 Each plane has a 7-bit credit counter in the top, 0 after a core reset. An
 assignment takes one credit a cell. A return of ``pN_credit`` in cycle ``c``,
 while ``pN_desc_active`` is high, can be spent by a selector stage 2 in cycle
-``c + 2`` or later. A return that would take the counter above 127, and a
-return value of 3, is ignored and counted in that plane's field of
+``c + 2`` or later. A return that would take the counter above 127, after
+that cycle's assignment is taken off, and a return value of 3, is ignored and counted in that plane's field of
 ``CREDIT_ERROR``.
 
 Departures
@@ -431,8 +457,11 @@ offset            name    access   reset       contents
                                                ``4w + 3``, one byte each
 ================= ======= ======== =========== ================================
 
-RC registers clear on any write; a count that meets a clear in the same cycle
-is lost. The counters and the log are in the AXI domain's reset and are kept
+RC registers clear on any write to their address, whatever the strobes; a
+count that meets a clear in the same cycle is lost. A write to
+``PLANE_HEALTH`` takes effect at the ``clk`` edge at which ``axi_bvalid``
+rises, so every pass whose cycle 2 or cycle 6 starts at that edge or later
+sees the new value. The counters and the log are in the AXI domain's reset and are kept
 across a core reset. Events during an AXI reset are not counted.
 
 Each reach entry byte holds the plane reach of one destination in bits 3:0.
@@ -445,11 +474,13 @@ Plane transmitters
 
 The transmitter of each plane must follow these rules:
 
-* It is reset with the core domain. While ``pN_desc_active`` is low it sends
-  no credit and no departure, and it discards what it held before the reset.
-* After ``pN_desc_active`` rises it returns one credit for each descriptor it
-  can hold, at most 127 and at most 2 a cycle, and then one for each slot it
-  frees.
+* It is reset with the core domain. It takes descriptors only while
+  ``pN_desc_active`` is high, and when ``pN_desc_active`` falls it discards
+  every descriptor it holds, including any taken after its own reset began.
+  While ``pN_desc_active`` is low it sends no credit and no departure.
+* After each rise of ``pN_desc_active`` it returns one credit for each
+  descriptor it can hold, at most 127 and at most 2 a cycle, and then one for
+  each slot it frees.
 * It takes both descriptors of a cycle, and sends at most one departure a
   cycle, each for a descriptor it holds.
 

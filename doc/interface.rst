@@ -221,8 +221,8 @@ AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI reset returns the AXI4-Lite slave and every register to its reset
-value (``PLANE_HEALTH`` reads 0xF to the core from the fourth ``clk`` edge
-after the assertion) and clears the reach table with a sweep of 64 ``clk`` cycles. Its
+value (the core sees the old ``PLANE_HEALTH`` up to the third ``clk`` edge
+after the assertion and 0xF from the fourth) and clears the reach table with a sweep of 64 ``clk`` cycles. Its
 assertion reaches the core logic only through a second synchronizer on
 ``clk``, so it can't change ``req_ready`` between edges. The sequence:
 

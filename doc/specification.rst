@@ -118,10 +118,14 @@ review required (finding R1).
 The natural depth is the enqueue read-to-write distance, 8, and the depth is
 never set above it, because older entries only repeat what the SRAM returns.
 It may be lowered toward 6 only if the partition comes out above its estimate
-of 19,000 cells. Below 8 the request stage holds back a pass whose counter
-word matches one still in flight beyond the window, and the continuation
-queue keeps one entry for each pass in flight, so it never overflows. The
-first synthesis and the decision are recorded below under Sizes.
+of 19,000 cells. Below 8 the request stage holds a pass in its port register
+while its counter word (``dest[8:2]``) matched, in the cycle before, the word
+of a pass in cycles ``FWD_DEPTH`` + 1 to 8 that can still write it. A pass
+past stage 2 can write only if it placed cells, and a request with a bad cell
+count writes nothing, so it is never held. A held pass keeps the tie pointer
+of its handshake. The continuation queue keeps one entry for each pass in
+flight, so it never overflows while passes are held. The first synthesis and
+the decision are recorded below under Sizes.
 
 Continuations
 ~~~~~~~~~~~~~

@@ -1,0 +1,82 @@
+{
+  "top": "plane_slice",
+  "files": [
+    "rtl/common/voqd_config_pkg.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/plane_slice/slice_departure_update.sv",
+    "rtl/plane_slice/slice_descriptor_stage.sv",
+    "rtl/plane_slice/slice_enqueue_update.sv",
+    "rtl/plane_slice/slice_forward_window.sv",
+    "rtl/plane_slice/slice_lane_increment.sv",
+    "rtl/plane_slice/slice_lookup_path.sv",
+    "rtl/plane_slice/slice_newest_select.sv",
+    "rtl/plane_slice/slice_reset_sweep.sv",
+    "rtl/plane_slice/plane_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "voqd_tb",
+    "files": [
+      "rtl/common/clock_gate.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/signal_sync.sv",
+      "rtl/common/sram_64x64.sv",
+      "rtl/voqd/voqd_axi_slave.sv",
+      "rtl/voqd/voqd_clock_reset.sv",
+      "rtl/voqd/voqd_continuation_queue.sv",
+      "rtl/voqd/voqd_credit_counters.sv",
+      "rtl/voqd/voqd_dispatch.sv",
+      "rtl/voqd/voqd_plane_selector.sv",
+      "rtl/voqd/voqd_reach_table.sv",
+      "rtl/voqd/voqd_register_block.sv",
+      "rtl/voqd/voqd_request_stage.sv",
+      "rtl/voqd/voqd_sequence_table.sv",
+      "rtl/voqd/voqd.sv",
+      "models/sram/fakeregfile_64x64.sv",
+      "tb/voqd_model.sv",
+      "tb/voqd_agents.sv",
+      "tb/voqd_scoreboard.sv",
+      "tb/voqd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_plane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/voqd_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/plane_slice/config.mk",
+    "sdc": [
+      "constraints/plane_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

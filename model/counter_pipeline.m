@@ -3,7 +3,7 @@
 -- Each pass reads its enqueue word and its mirror word at the end of cycle 2,
 -- is looked up and assigned in cycle 3, reaches the slice in cycle 4,
 -- increments its lane in cycle 5 and writes the array from the write-back
--- register in cycle 6. This is the plan's pipeline at half length, so the
+-- register in cycle 6. This is the design's pipeline at half length, so the
 -- enqueue read-to-write distance is 4 instead of 8, and a continuation still
 -- re-enters exactly that distance behind its parent. Departures run their own
 -- loop (edge register, departure array read, merge and increment, write to the

@@ -32,7 +32,7 @@ type
   pass_index_t: 0..PASSES - 1;
   link_index_t: 0..LINK_DEPTH - 1;
 
-  top_state_t: enum { TOP_ACTIVE, TOP_RESET, TOP_SWEEP };
+  top_state_t: enum { TOP_ACTIVE, TOP_RESET_PENDING, TOP_RESET, TOP_SWEEP };
   slice_state_t: enum { SLICE_ACTIVE, SLICE_RESET, SLICE_SWEEP };
   transmitter_state_t: enum { TRANSMITTER_ACTIVE, TRANSMITTER_RESET, TRANSMITTER_IDLE };
   kind_t: enum { LOOKUP, ASSIGN };
@@ -87,7 +87,7 @@ var
   held: array [dest_t] of slot_count_t;
   owed: slot_count_t;
 
-  -- reference: sequence numbers reserved and not yet sent to the plane
+  -- reference, sequence numbers reserved and not yet sent to the plane
   outstanding: array [dest_t] of array [sequence_t] of boolean;
   resets_left: 0..RESETS;
   health_changes_left: 0..HEALTH_CHANGES;
@@ -105,6 +105,11 @@ end;
 function request_ready(): boolean;
 begin
   return top_state = TOP_ACTIVE & queue_count = 0 & !continuation_in_flight();
+end;
+
+function top_running(): boolean;
+begin
+  return top_state = TOP_ACTIVE | top_state = TOP_RESET_PENDING;
 end;
 
 function cells_on_the_way(): 0..LINK_DEPTH * 2;
@@ -288,7 +293,7 @@ end;
 end;
 
 rule "continuation enters"
-  top_state = TOP_ACTIVE & queue_count > 0 & pass_count < PASSES
+  top_running() & queue_count > 0 & pass_count < PASSES
   & to_slice_count < LINK_DEPTH
 ==>
 var head: continuation_t;
@@ -316,10 +321,10 @@ begin
   end;
 end;
 
--- selector: the oldest answered pass takes what this plane's cap allows
+-- selector, oldest answered pass first
 
 rule "top assigns"
-  top_state = TOP_ACTIVE & answered > 0 & to_slice_count < LINK_DEPTH
+  top_running() & answered > 0 & to_slice_count < LINK_DEPTH
 ==>
 var head: pass_t;
 var cap: placed_t;
@@ -394,7 +399,7 @@ rule "top takes a backlog"
 begin
   backlogs := backlogs - 1;
   switch top_state
-  case TOP_ACTIVE:
+  case TOP_ACTIVE, TOP_RESET_PENDING:
     if answered < pass_count then
       answered := answered + 1;
     else
@@ -451,14 +456,11 @@ rule "transmitter takes a descriptor"
 ==>
 begin
   descriptors[dest] := descriptors[dest] - 1;
-  switch transmitter_state
-  case TRANSMITTER_ACTIVE:
-    assert total_held() < SLOTS "descriptor without a free slot";
-    held[dest] := held[dest] + 1;
-  case TRANSMITTER_RESET:
-  case TRANSMITTER_IDLE:
-    error "descriptor reaches a transmitter before desc_active";
+  if slice_state != SLICE_ACTIVE then
+    error "descriptor reaches the transmitter while desc_active is low";
   end;
+  assert total_held() < SLOTS "descriptor without a free slot";
+  held[dest] := held[dest] + 1;
 end;
 
 rule "departure"
@@ -502,19 +504,28 @@ begin
   health_changes_left := health_changes_left - 1;
 end;
 
--- The top and the transmitter see the reset at once, the slice a register
--- later, so messages can reach a slice that still runs.
+-- The assertion stops requests and resets the transmitter at once. The top's
+-- logic resets a few edges later and the slice after it, so passes still run
+-- and messages still reach a slice that has not yet reset.
 rule "core reset asserted"
-  resets_left > 0 & top_state != TOP_RESET
+  resets_left > 0 & (top_state = TOP_ACTIVE | top_state = TOP_SWEEP)
+==>
+begin
+  top_state := TOP_RESET_PENDING;
+  transmitter_state := TRANSMITTER_RESET;
+  owed := 0;
+  resets_left := resets_left - 1;
+end;
+
+rule "top reset"
+  top_state = TOP_RESET_PENDING
 ==>
 begin
   top_state := TOP_RESET;
   clear_top();
-  transmitter_state := TRANSMITTER_RESET;
-  clear_transmitter();
-  resets_left := resets_left - 1;
 end;
 
+-- desc_active falls, and the transmitter drops what it holds
 rule "slice reset"
   top_state = TOP_RESET & slice_state != SLICE_RESET
 ==>
@@ -524,6 +535,7 @@ begin
   for d: dest_t do
     backlog[d] := 0;
   end;
+  clear_transmitter();
 end;
 
 rule "core reset released"
@@ -553,13 +565,12 @@ end;
 -- checks
 
 invariant "slice count matches the cells on the plane"
-  transmitter_state != TRANSMITTER_RESET
-  -> forall d: dest_t do
-       backlog[d] = descriptors[d] + held[d] + departures[d]
-     end;
+  forall d: dest_t do
+    backlog[d] = descriptors[d] + held[d] + departures[d]
+  end;
 
 invariant "top credit matches the transmitter's free slots"
-  transmitter_state = TRANSMITTER_ACTIVE & top_state != TOP_RESET
+  transmitter_state = TRANSMITTER_ACTIVE & top_running()
   & slice_state = SLICE_ACTIVE
   -> credit + credit_forwarded + credit_returns + owed + total_held()
      + total_descriptors() + cells_on_the_way() = SLOTS;

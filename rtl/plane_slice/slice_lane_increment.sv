@@ -9,12 +9,25 @@ module slice_lane_increment (
   logic [14:0] count;
   logic [14:0] sum;
 
-  assign count = word[{lane, 4'd0} +: 15];
-  assign sum = count + 15'(amount);
-
+  // Lanes are picked and written at constant offsets. A part-select written
+  // at a variable offset came out of the mutation flow's netlist as an
+  // out-of-range select, which its simulator read as zero.
   always_comb begin
+    count = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (lane == 2'(index)) begin
+        count = word[16*index +: 15];
+      end
+    end
+
+    sum = count + 15'(amount);
+
     result = word;
-    result[{lane, 4'd0} +: 16] = {^sum, sum};
+    for (int index = 0; index < 4; index++) begin
+      if (lane == 2'(index)) begin
+        result[16*index +: 16] = {^sum, sum};
+      end
+    end
   end
 
 endmodule

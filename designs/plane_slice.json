@@ -56,7 +56,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_plane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_edges",
+      "+test=axi_traffic",
+      "+test=errors",
+      "+test=selector",
+      "+test=health",
+      "+test=backlog_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -92,8 +92,17 @@ module slice_enqueue_update #(
     .result (new_word)
   );
 
-  // The counters follow the pass's own lookup
-  assert property (@(posedge clk) disable iff (!reset_n) first_cell |-> assign_dest == write_dest);
+  // The counters follow the pass's own lookup. The check waits for the
+  // first reset, because the pipeline registers hold no passes before it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !reset_n) first_cell |-> assign_dest == write_dest);
 
   // Write-back and window
   slice_forward_window #(

@@ -22,3 +22,10 @@ SIM_RUN := poppy sim
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(EQUIV_VERSION) / $(PNR_VERSION) / $(SIM_VERSION)
+
+# The four tools must be on PATH
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed" >&2; exit 1; }; \
+	done

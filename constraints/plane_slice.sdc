@@ -1,0 +1,81 @@
+# plane_slice constraints, times in ps and loads in fF
+
+# The layout loads this file alone and times both modes together, with
+# test_mode and scan_en left free so that shift paths also get hold repair.
+# The mode files set sdc_modes to one mode and hold those inputs by case analysis.
+if {![info exists sdc_modes]} {
+  set sdc_modes {func shift}
+}
+
+# Clocks
+if {"func" in $sdc_modes} {
+  create_clock -name clk -period 1250 [get_ports clk]
+  set_clock_uncertainty -setup 40 [get_clocks clk]
+  set_clock_uncertainty -hold 8 [get_clocks clk]
+}
+
+if {"shift" in $sdc_modes} {
+  create_clock -name scan_clk -period 10000 -add [get_ports clk]
+  set_clock_uncertainty -setup 40 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+}
+
+if {[llength $sdc_modes] > 1} {
+  # clk and scan_clk share the clock port and never run together
+  set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The counter arrays have a typical view only, so they get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 20 [all_outputs]
+
+# Port groups
+set spine_inputs [get_ports {rst_n lookup_* assign_*}]
+set spine_outputs [get_ports {backlog_* credit_out*}]
+set plane_inputs [get_ports {dep_* credit_in*}]
+set plane_outputs [get_ports {desc_*}]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports {scan_out*}]
+
+# Port budgets
+# Each budget counts from the mean clock arrival at this block's registers
+# and holds for all four instances (doc/partition_budgets.rst).
+source /opt/signoff/sdc.tcl
+
+if {"func" in $sdc_modes} {
+  set core [at_mean_arrival clk]
+
+  set_input_delay {*}$core -max 300 $spine_inputs
+  set_input_delay {*}$core -min 0 $spine_inputs
+  set_output_delay {*}$core -max 400 $spine_outputs
+  set_output_delay {*}$core -min -30 $spine_outputs
+
+  set_input_delay {*}$core -max 800 $plane_inputs
+  set_input_delay {*}$core -min -40 $plane_inputs
+  set_output_delay {*}$core -max 800 $plane_outputs
+  set_output_delay {*}$core -min -40 $plane_outputs
+
+  set_input_delay {*}$core -max 850 $test_inputs
+  set_input_delay {*}$core -min -40 $test_inputs
+  set_output_delay {*}$core -max 850 $test_outputs
+  set_output_delay {*}$core -min -40 $test_outputs
+}
+
+if {"shift" in $sdc_modes} {
+  set scan [at_mean_arrival scan_clk]
+
+  set_input_delay {*}$scan -max 2700 -add_delay [all_inputs -no_clocks]
+  set_input_delay {*}$scan -min -40 -add_delay [all_inputs -no_clocks]
+  set_output_delay {*}$scan -max 2700 -add_delay [all_outputs]
+  set_output_delay {*}$scan -min -40 -add_delay [all_outputs]
+}

@@ -1,0 +1,98 @@
+# plane_slice, the hardened partition placed four times in voqd
+include = "signoff/plane_slice.limits.toml"
+design = "designs/plane_slice.json"
+
+[files]
+synth = "build/plane_slice/synth.v"
+def = "build/plane_slice/final.def"
+gds = "build/plane_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plane_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plane_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/sram/fakeregfile_128x64.sv"]
+
+# Port budgets of the one constraint set for all four instances, derived in
+# doc/partition_budgets.rst. Each counts from the mean clock arrival at the
+# partition's own registers.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "lookup_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "assign_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "backlog_*"
+modes = ["func"]
+output_ns = [-0.030, 0.400]
+
+[[timing.port]]
+name = "credit_out*"
+modes = ["func"]
+output_ns = [-0.030, 0.400]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["func"]
+input_ns = [-0.040, 0.800]
+
+[[timing.port]]
+name = "credit_in*"
+modes = ["func"]
+input_ns = [-0.040, 0.800]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+output_ns = [-0.040, 0.800]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.040, 0.850]
+output_ns = [-0.040, 0.850]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [-0.040, 0.850]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.040, 2.700]
+output_ns = [-0.040, 2.700]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20.0
+
+# Scan is stitched after placement, and the clock gates that synthesis infers
+# get scan_en on their test enable. Functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched into the placed netlist, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic, and the port is kept so that every instance matches the top's wiring"

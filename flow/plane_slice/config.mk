@@ -1,0 +1,7 @@
+# Plane slice make settings
+
+NETLIST_plane_slice ?= $(BUILD)/plane_slice/synth.v
+SDC_plane_slice ?= constraints/plane_slice.sdc
+LAYOUT_RESOLUTION_plane_slice := 0.14
+IMAGE_RESOLUTION_plane_slice := 0.08
+MACRO_LEFS_plane_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

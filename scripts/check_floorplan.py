@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# Targets of the specification
+TOP_LAYER = {"plane_slice": "M6", "voqd": "M7"}
+UTILIZATION_TOLERANCE = 4.0
+ASPECT_TOLERANCE = 0.03
+CHANNEL_LIMIT = 12.0
+SCAN_CHAINS = 4
+EDGE_SLACK = 0.1
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+                "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+SETTINGS = [
+    "aspect_ratio", "target_utilization", "core_margin_x", "core_margin_y",
+    "max_routing_layer", "scan_keep_patterns", "macro_lefs", "cell_lefs",
+    "lookup_pins", "plane_pins", "clock_pins", "west_pins", "plane_groups",
+    "sram_master", "sram_roles", "sram_orientations", "partition_master",
+    "partition_places", "table_masters", "table_roles", "table_orientations",
+    "keepout_size", "keepout_clearance", "keepout_top_layer",
+]
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+            print(f"PASS {name}" + (f": {detail}" if detail else ""))
+        else:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+
+def read_settings(flow, block, block_dir):
+    """Source the block's setup in tclsh and return each setting as a list."""
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    script = "\n".join([
+        f"set platform_dir {{{platform}}}",
+        f"set block_dir {{{block_dir}}}",
+        "set corner SS",
+        "set macro_lefs {}",
+        "set scan_keep_patterns {}",
+        f"set cell_lefs [glob {{{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef}}]",
+        f"source {{{flow}/{block}/setup.tcl}}",
+        f"foreach name {{{' '.join(SETTINGS)}}} {{",
+        "  if {[info exists $name]} {",
+        "    puts \"$name [llength [set $name]]\"",
+        "    foreach item [set $name] {puts $item}",
+        "  }",
+        "}",
+    ])
+    result = subprocess.run(["tclsh"], input=script, text=True, capture_output=True, check=False)
+    if result.returncode != 0:
+        raise RuntimeError(f"settings of {block}: {result.stderr.strip()}")
+    lines = result.stdout.splitlines()
+    settings = {}
+    while lines:
+        name, count = lines.pop(0).split()
+        settings[name] = [lines.pop(0) for _ in range(int(count))]
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design = {"units": units, "die": die, "components": {}, "pins": {},
+              "blockages": [], "nets": {}}
+
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+        component = {"master": words[2], "status": None, "x": 0.0, "y": 0.0, "orient": None}
+        if place:
+            component.update(status=place.group(1), x=float(place.group(2)) / units,
+                             y=float(place.group(3)) / units, orient=place.group(4))
+        design["components"][unescape(words[1])] = component
+
+    for statement in def_statements(text, "PINS"):
+        name = unescape(statement.split()[1])
+        if "+ SPECIAL" in statement:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \)", statement)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+        }
+
+    for statement in def_statements(text, "BLOCKAGES"):
+        kind = re.search(r"- (LAYER (\S+)|PLACEMENT)", statement)
+        for rect in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+            box = [float(v) / units for v in rect]
+            design["blockages"].append((kind.group(2) or "PLACEMENT", box))
+
+    for statement in def_statements(text, "NETS"):
+        name = unescape(statement.split()[1])
+        body = statement.split("+", 1)
+        connections = [(unescape(a), unescape(b)) for a, b in
+                       re.findall(r"\( (\S+) (\S+) \)", body[0])]
+        wires = []
+        if len(body) > 1:
+            for layer, points in re.findall(r"(?:ROUTED|NEW) (\S+)((?: \( [^)]* \))+)", body[1]):
+                coords = re.findall(r"\( (\S+) (\S+)", points)
+                wires.append((layer, coords))
+        design["nets"][name] = {"connections": connections, "wires": wires}
+    return design
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match.group(1)) if match else 0
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def pin_edge(pin, die):
+    if pin["x"] is None:
+        return "unplaced"
+    if pin["x"] <= die[0] + EDGE_SLACK:
+        return "west"
+    if pin["x"] >= die[2] - EDGE_SLACK:
+        return "east"
+    if pin["y"] <= die[1] + EDGE_SLACK:
+        return "south"
+    if pin["y"] >= die[3] - EDGE_SLACK:
+        return "north"
+    return "inside"
+
+
+def check_pin_group(report, design, label, patterns, edge, bound=None):
+    names = [n for n in design["pins"] if matches(n, patterns)]
+    wrong = [n for n in names if pin_edge(design["pins"][n], design["die"]) != edge
+             or (bound and not bound(design["pins"][n]))]
+    report.check(f"pins {label}", names and not wrong,
+                 f"{len(names)} on the {edge} edge" if not wrong else
+                 f"{len(wrong)} of {len(names)} misplaced, such as {wrong[:3]}")
+    return names
+
+
+def check_outline(report, design, settings, block):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    target = float(settings["aspect_ratio"][0])
+    report.check("outline aspect", abs(aspect / target - 1) <= ASPECT_TOLERANCE,
+                 f"{width:.3f} x {height:.3f} um, {aspect:.3f}:1 against {target}:1")
+    top = settings["max_routing_layer"][0]
+    report.check("routing layers", top == TOP_LAYER[block],
+                 f"settings route up to {top}, the specification's top layer is {TOP_LAYER[block]}")
+    high_pins = [n for n, p in design["pins"].items()
+                 if layer_number(p["layer"]) > layer_number(TOP_LAYER[block])]
+    high_wires = [n for n, net in design["nets"].items()
+                  if any(layer_number(w[0]) > layer_number(TOP_LAYER[block]) for w in net["wires"])]
+    report.check("signal layers", not high_pins and not high_wires,
+                 f"{len(high_pins)} pins and {len(high_wires)} nets above {TOP_LAYER[block]}")
+
+
+def utilization(design, sizes, settings):
+    die = design["die"]
+    margin_x = float(settings["core_margin_x"][0])
+    margin_y = float(settings["core_margin_y"][0])
+    core = (die[2] - die[0] - 2 * margin_x) * (die[3] - die[1] - 2 * margin_y)
+    area = 0.0
+    missing = set()
+    for component in design["components"].values():
+        master = component["master"]
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    if missing:
+        raise RuntimeError(f"no LEF size for {sorted(missing)[:5]}")
+    return 100 * area / core
+
+
+def check_orientations(report, design, label, settings, prefix):
+    patterns = dict(zip(settings[f"{prefix}_roles"][0::2], settings[f"{prefix}_roles"][1::2]))
+    planned = dict(zip(settings[f"{prefix}_orientations"][0::2],
+                       settings[f"{prefix}_orientations"][1::2]))
+    masters = settings.get(f"{prefix}_masters") or settings.get(f"{prefix}_master")
+    for role, orient in planned.items():
+        found = [(n, c) for n, c in design["components"].items()
+                 if c["master"] in masters and fnmatch.fnmatchcase(n, patterns[role])]
+        if len(found) != 1:
+            report.check(f"{label} {role}", False, f"{len(found)} instances match {patterns[role]}")
+            continue
+        name, component = found[0]
+        actual = ORIENTATIONS.get(component["orient"], component["orient"])
+        report.check(f"{label} {role}",
+                     actual == orient and component["status"] in ("FIXED", "FIRM", "PLACED"),
+                     f"{name} placed {actual}, planned {orient}")
+
+
+def flops(design, keep_patterns):
+    scan = [n for n, c in design["components"].items() if c["master"].startswith("SDF")]
+    plain = [n for n, c in design["components"].items()
+             if re.match(r"(DFF|ASYNC_DFF)", c["master"])]
+    kept = [n for n in plain if matches(n, keep_patterns)]
+    return scan, [n for n in plain if n not in kept], kept
+
+
+PASS_THROUGH = {"A": "Y", "D": "Q"}
+
+
+def trace_chains(design):
+    """Follow each scan input port to its scan output, through SI pins and
+    partitions, and through buffers, inverters and lockup latches between them."""
+    nets_of = {}
+    for net_name, net in design["nets"].items():
+        for connection in net["connections"]:
+            nets_of[connection] = net_name
+    masters = {n: c["master"] for n, c in design["components"].items()}
+
+    def passes(master, pin):
+        if re.match(r"(BUF|HB|INV)", master):
+            return pin == "A"
+        return master.startswith("DLL") and pin == "D"
+
+    def next_stops(net):
+        """Scan inputs, partition scan inputs and scan output ports that the
+        net reaches through pass-through cells alone."""
+        stops = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen or current not in design["nets"]:
+                continue
+            seen.add(current)
+            for instance, pin in design["nets"][current]["connections"]:
+                master = masters.get(instance, "")
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    stops.append(("port", pin))
+                elif pin == "SI" and master.startswith("SDF"):
+                    stops.append(("flop", instance))
+                elif pin.startswith("scan_in[") and instance in masters:
+                    stops.append(("partition", instance, pin))
+                elif passes(master, pin):
+                    pending.append(nets_of.get((instance, PASS_THROUGH[pin])))
+        return stops
+
+    chains = {}
+    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
+        net = nets_of.get(("PIN", port))
+        length = 0
+        through = None
+        end = None
+        visited = set()
+        while net and net not in visited:
+            visited.add(net)
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            stop = stops[0]
+            if stop[0] == "port":
+                end = stop[1]
+                break
+            if stop[0] == "flop":
+                length += 1
+                net = nets_of.get((stop[1], "QN"))
+            else:
+                through = stop[1]
+                net = nets_of.get((stop[1], stop[2].replace("scan_in", "scan_out")))
+        chains[port] = {"length": length, "end": end, "through": through}
+    return chains
+
+
+def check_scan(report, design, settings):
+    keep = settings.get("scan_keep_patterns", [])
+    scan, plain, kept = flops(design, keep)
+    si_pins = [c for net in design["nets"].values() for c in net["connections"] if c[1] == "SI"]
+    if not si_pins:
+        report.check("scan flops", scan and not plain,
+                     f"{len(scan)} scan flops, {len(plain)} plain flops, {len(kept)} synchronizer flops"
+                     + (f", such as {plain[:3]}" if plain else ""))
+        print("NOTE scan chains are not stitched yet")
+        return
+    chains = trace_chains(design)
+    own = {p: c for p, c in chains.items() if c["through"] is None}
+    stitched = sum(c["length"] for c in own.values())
+    report.check("scan chains", len(own) == SCAN_CHAINS and not plain and stitched == len(scan),
+                 f"{len(own)} chains of the block's own, planned {SCAN_CHAINS}, holding "
+                 f"{stitched} of {len(scan)} scan flops"
+                 + (f", {len(plain)} plain flops" if plain else ""))
+    lengths = [c["length"] for c in own.values()]
+    report.check("scan balance", lengths and max(lengths) - min(lengths) <= 1,
+                 "lengths " + ", ".join(str(n) for n in lengths))
+    wrong = [p for p, c in chains.items() if c["end"] != p.replace("scan_in", "scan_out")]
+    report.check("scan ends", chains and not wrong,
+                 f"{len(chains)} chains each end on their own scan output"
+                 + (f", {len(chains) - len(own)} of them through partitions" if len(own) < len(chains) else "")
+                 if not wrong else
+                 f"{len(wrong)} do not, such as {[(p, chains[p]['end']) for p in wrong[:3]]}")
+
+
+def check_partition(report, design, settings, sizes, routed):
+    die = design["die"]
+    width = die[2] - die[0]
+    value = utilization(design, sizes, settings)
+    target = 100 * float(settings["target_utilization"][0])
+    if routed:
+        print(f"NOTE utilization {value:.1f}% with the clock tree and hold repair "
+              f"(placement target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%)")
+    else:
+        report.check("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
+                     f"{value:.1f}% against {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+    check_pin_group(report, design, "lookup", settings["lookup_pins"], "south",
+                    lambda p: p["x"] <= die[0] + width / 2)
+    check_pin_group(report, design, "plane", settings["plane_pins"], "east")
+    check_pin_group(report, design, "clock", settings["clock_pins"], "south")
+    check_orientations(report, design, "array", settings, "sram")
+
+
+def check_top(report, design, settings, sizes):
+    die = design["die"]
+    print(f"NOTE utilization {utilization(design, sizes, settings):.1f}% (no target at the top)")
+
+    # Partitions and channels
+    master = settings["partition_master"][0]
+    boxes = {}
+    for name, place in zip(settings["partition_places"][0::2], settings["partition_places"][1::2]):
+        column, row, orient = place.split()
+        component = design["components"].get(name)
+        if not component or component["master"] != master:
+            report.check(f"partition {name}", False, "missing")
+            continue
+        actual = ORIENTATIONS.get(component["orient"], component["orient"])
+        report.check(f"partition {name}", actual == orient, f"placed {actual}, planned {orient}")
+        w, h = sizes[master]
+        boxes[(column, row)] = (component["x"], component["y"],
+                                component["x"] + w, component["y"] + h)
+    if len(boxes) == 4:
+        north_east, north_west = boxes[("east", "north")], boxes[("west", "north")]
+        south_east, south_west = boxes[("east", "south")], boxes[("west", "south")]
+        quadrants = (north_east[0] > north_west[0] and south_east[0] > south_west[0]
+                     and north_east[1] > south_east[1] and north_west[1] > south_west[1])
+        report.check("partition quadrants", quadrants, "each partition in its planned quadrant")
+        spine = min(north_east[1], north_west[1]) - max(south_east[3], south_west[3])
+        column = min(north_east[0], south_east[0]) - max(north_west[2], south_west[2])
+        report.check("channels", 0 < spine <= CHANNEL_LIMIT and 0 < column <= CHANNEL_LIMIT,
+                     f"spine {spine:.2f} um, column channel {column:.2f} um, limit {CHANNEL_LIMIT}")
+        print(f"NOTE strip below the cluster {min(south_east[1], south_west[1]) - die[1]:.2f} um")
+    else:
+        report.check("partition quadrants", False, f"{len(boxes)} of 4 partitions found")
+    check_orientations(report, design, "table", settings, "table")
+
+    # Keep-out
+    size = float(settings["keepout_size"][0])
+    keepout = (die[2] - size, die[1], die[2], die[1] + size)
+
+    def overlaps(box):
+        return box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]
+
+    inside = []
+    for name, component in design["components"].items():
+        w, h = sizes.get(component["master"], (0, 0))
+        if component["status"] and overlaps((component["x"], component["y"],
+                                             component["x"] + w, component["y"] + h)):
+            inside.append(name)
+    report.check("keep-out cells", not inside,
+                 f"{len(inside)} cells in the keep-out" + (f", such as {inside[:3]}" if inside else ""))
+    top = layer_number(settings["keepout_top_layer"][0])
+    covered = {layer for layer, box in design["blockages"]
+               if box[0] <= keepout[0] and box[1] <= keepout[1]
+               and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    wanted = {"PLACEMENT"} | {f"M{n}" for n in range(1, top + 1)}
+    report.check("keep-out blockages", wanted <= covered,
+                 f"missing {sorted(wanted - covered)}" if wanted - covered else
+                 f"placement and M1 to M{top} blocked")
+    clearance = float(settings["keepout_clearance"][0])
+    beside = [n for n, p in design["pins"].items() if p["x"] is not None
+              and p["x"] >= keepout[0] - EDGE_SLACK and p["y"] <= keepout[3] + clearance]
+    wires = [n for n, net in design["nets"].items()
+             if any(layer_number(layer) <= top and
+                    any(keepout[0] < float(x) / design["units"] < keepout[2] and
+                        keepout[1] < float(y) / design["units"] < keepout[3]
+                        for x, y in coords if x != "*" and y != "*")
+                    for layer, coords in net["wires"])]
+    report.check("keep-out signals", not beside and not wires,
+                 f"{len(beside)} pins beside it, {len(wires)} nets through it")
+
+    # Pins
+    check_pin_group(report, design, "west", settings["west_pins"], "west")
+    check_pin_group(report, design, "clock", settings["clock_pins"], "west")
+    spans = []
+    for pattern in settings["plane_groups"]:
+        names = check_pin_group(report, design, f"plane {pattern}", [pattern], "east")
+        ys = [design["pins"][n]["y"] for n in names]
+        spans.append((min(ys), max(ys)) if ys else (0, 0))
+    ordered = all(spans[i][0] > spans[i + 1][1] for i in range(len(spans) - 1))
+    report.check("plane order", ordered,
+                 "groups " + ", ".join(f"{lo:.1f}-{hi:.1f}" for lo, hi in spans) + " um from north to south")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("definition", help="placed DEF")
+    parser.add_argument("--block", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--flow", default="flow", help="flow folder with the block settings")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files for sizes")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF, whose utilization is only noted")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        block_dir = str(Path(args.definition).resolve().parent)
+        settings = read_settings(args.flow, args.block, block_dir)
+        sizes = read_lef_sizes(settings["cell_lefs"] + settings["macro_lefs"] + args.lef)
+        design = read_def(args.definition)
+        check_outline(report, design, settings, args.block)
+        if args.block == "plane_slice":
+            check_partition(report, design, settings, sizes, args.routed)
+        else:
+            check_top(report, design, settings, sizes)
+        check_scan(report, design, settings)
+    except (OSError, RuntimeError, KeyError, AttributeError, ValueError) as error:
+        report.check("check ran", False, f"{type(error).__name__}: {error}")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

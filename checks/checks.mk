@@ -1,0 +1,119 @@
+# The project's own sign-off checks, for what the sign-off command does not
+# measure. Each check ends with one PASS or FAIL line and fails the target.
+#
+# CHECK_SOURCE names the layout that the checks read. signoff, the default,
+# takes the final netlists and extracted parasitics of the last whole
+# sign-off run of each level. For a trial, a folder path takes the output of
+# another sign-off run, and a stage name such as 5_cts takes that stage of
+# the layout with parasitics estimated from the placement.
+# CHECK_PARTITION_SOURCE gives the partition a source of its own.
+
+CHECK_SOURCE ?= signoff
+CHECK_PARTITION_SOURCE ?= $(CHECK_SOURCE)
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_CASES := $(CHECKS_BUILD)/cases
+PYTHON ?= python3
+
+check_python = SIM_RUN="$(SIM_RUN)" $(PYTHON) checks/$(1).py
+source_words = --source $(CHECK_SOURCE) --partition-source $(CHECK_PARTITION_SOURCE) \
+  --build $(BUILD) --pnr "$(PNR_RUN)"
+
+.PHONY: check-scan check-four-state check-clock-tree check-flat-timing check-targets
+.PHONY: budget-table own-checks check-cases
+
+check-scan:
+	$(call check_python,scan_shift) $(source_words) --sim tools/simulate.sh \
+	  --out $(CHECKS_BUILD)/scan
+
+check-four-state:
+	$(call check_python,four_state) --sim tools/simulate.sh --design $(DESIGN_JSON_voqd) \
+	  --out $(CHECKS_BUILD)/four_state
+
+check-clock-tree:
+	$(call check_python,clock_tree) $(source_words) --out $(CHECKS_BUILD)/clock_tree
+
+check-flat-timing:
+	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing
+
+# The table is written even when timing fails, since its figures are the
+# record of the budgets against the flat slack
+budget-table:
+	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
+	  --rst doc/budget_table.rst
+
+check-targets:
+	$(call check_python,targets) --source $(CHECK_SOURCE) \
+	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)
+
+# All checks in turn, one line each. A check that ends without its verdict
+# line, or exits with an error after a PASS line, counts as failed.
+OWN_CHECKS := scan four-state clock-tree flat-timing targets
+
+own-checks:
+	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(CHECKS_BUILD)/own-checks.txt
+	@for check in $(OWN_CHECKS); do \
+	  log=$(CHECKS_BUILD)/$$check.log; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-$$check \
+	    CHECK_SOURCE=$(CHECK_SOURCE) CHECK_PARTITION_SOURCE=$(CHECK_PARTITION_SOURCE) > $$log 2>&1; then \
+	    status=0; else status=$$?; fi; \
+	  line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -n 1 || true); \
+	  if [[ -z "$$line" ]]; then line="FAIL $$check: no verdict, see $$log"; \
+	  elif [[ $$status -ne 0 && $$line == PASS* ]]; then line="FAIL $$check: exit status $$status, see $$log"; fi; \
+	  echo "$$line" | tee -a $(CHECKS_BUILD)/own-checks.txt; \
+	done
+	@echo "$$(grep -c '^PASS' $(CHECKS_BUILD)/own-checks.txt || true) passed, $$(grep -c '^FAIL' $(CHECKS_BUILD)/own-checks.txt || true) failed"
+	@! grep -q '^FAIL' $(CHECKS_BUILD)/own-checks.txt
+
+# Every check must fail on its bad input in tests/cases, with its own message
+# expect_check_failure name,message,command
+define expect_check_failure
+	@mkdir -p $(CHECK_CASES)/$(1)
+	@if $(3) > $(CHECK_CASES)/$(1)/run.log 2>&1; then \
+	  echo "FAIL $(1): the check passed"; echo fail >> $(CHECK_CASES)/results; \
+	elif grep -q -- "$(2)" $(CHECK_CASES)/$(1)/run.log; then \
+	  echo "PASS $(1): failed as it should"; echo pass >> $(CHECK_CASES)/results; \
+	else \
+	  echo "FAIL $(1): failed without '$(2)'"; tail -n 5 $(CHECK_CASES)/$(1)/run.log; \
+	  echo fail >> $(CHECK_CASES)/results; \
+	fi
+endef
+
+HIERARCHY_CASE := --top-netlist tests/cases/check_hierarchy_top.v \
+  --partition-netlist tests/cases/check_hierarchy_partition.v \
+  --top-spef tests/cases/check_hierarchy_top.spef \
+  --partition-spef tests/cases/check_hierarchy_partition.spef \
+  --sdc tests/cases/check_hierarchy.sdc --pnr "$(PNR_RUN)"
+
+check-cases:
+	@mkdir -p $(CHECK_CASES)
+	@rm -f $(CHECK_CASES)/results
+	$(call expect_check_failure,check_scan_chains,chain 1: does not invert against the prediction,\
+	  $(call check_python,scan_shift) --sim tools/simulate.sh \
+	    --partition-netlist tests/cases/check_scan_chains.v --out $(CHECK_CASES)/check_scan_chains)
+	$(call expect_check_failure,check_scan_open,chain 2: no chain,\
+	  $(call check_python,scan_shift) --sim tools/simulate.sh \
+	    --partition-netlist tests/cases/check_scan_chains.v --out $(CHECK_CASES)/check_scan_open)
+	$(call expect_check_failure,check_four_state_unknown,axi_phase unknown until cycle,\
+	  $(call check_python,four_state) --sim tools/simulate.sh --design $(DESIGN_JSON_voqd) \
+	    --extra tests/cases/check_four_state_unknown.sv --out $(CHECK_CASES)/check_four_state_unknown)
+	$(call expect_check_failure,check_clock_tree,clk insertion 917.0 ps at SS over 595 ps,\
+	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_clock_tree)
+	$(call expect_check_failure,check_flat_timing,hold -777 ps in func at SS,\
+	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_flat_timing)
+	$(call expect_check_failure,check_targets_slvt,FAIL voqd SLVT: 2 of 4 cells,\
+	  $(call check_python,targets) --no-layout --no-floorplan --no-ir --flow $(FLOW_DIR) \
+	    --top-def tests/cases/check_targets_top.def)
+	$(call expect_check_failure,check_targets_keepout,FAIL voqd keep-out wires: 1 signal net crosses,\
+	  $(call check_python,targets) --no-layout --no-floorplan --no-ir --flow $(FLOW_DIR) \
+	    --top-def tests/cases/check_targets_top.def)
+	$(call expect_check_failure,check_targets_ir,FAIL voqd IR drop: 2.40%,\
+	  $(call check_python,targets) --no-layout --no-floorplan \
+	    --partition-report tests/cases/check_targets_partition_report.json \
+	    --top-report tests/cases/check_targets_top_report.json)
+	$(call expect_check_failure,check_targets_report,no sign-off report at,\
+	  $(call check_python,targets) --no-layout --no-floorplan \
+	    --partition-report tests/cases/check_targets_partition_report.json \
+	    --top-report $(CHECK_CASES)/missing/report.json)
+	@echo "$$(grep -c pass $(CHECK_CASES)/results || true) passed, $$(grep -c fail $(CHECK_CASES)/results || true) failed"
+	@! grep -q fail $(CHECK_CASES)/results

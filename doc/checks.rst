@@ -1,0 +1,255 @@
+Project checks
+==============
+
+The sign-off command judges each level of Headland-VOQD on its own. A few
+targets of the specification fall outside it: the scan chains as a tester
+sees them, unknown values after reset, the clock tree and timing across
+both levels, and some floorplan, Vt and IR-drop figures. The scripts in
+``checks/`` cover those. Each ends with one line that starts with ``PASS``
+or ``FAIL`` and exits non-zero on a failure. A check that cannot run (a
+missing netlist, report or tool, a crash, a time-out or a line that it
+cannot parse) fails.
+
+Running them
+------------
+
+``make own-checks`` runs every check in turn and prints one line for each,
+then a count of passes and failures. The logs are in ``build/checks/``.
+
+=================== ===========================================================
+target              check
+=================== ===========================================================
+check-scan          scan shift simulation of both levels
+check-four-state    four-state simulation of the RTL from reset
+check-clock-tree    insertion delay and skew from ``clk`` across both levels
+check-flat-timing   flat timing of both levels, with the budget table as CSV
+check-targets       floorplan check, SLVT share, keep-out wires, IR-drop split
+budget-table        flat timing, writing ``doc/budget_table.rst`` as well
+own-checks          all five checks above, one line each
+check-cases         each check on its bad input in ``tests/cases``
+=================== ===========================================================
+
+The checks read the layout of the last whole sign-off run of each level,
+from its output folder ``build/signoff/BLOCK``. That is the final netlist
+``layout/final.v`` and DEF ``layout/final.def``, the extracted parasitics
+``parasitics/SS.spef`` and ``FF.spef``, and the report ``report.json``.
+Until those exist the checks fail.
+
+For a trial on a layout that is not yet signed off, ``CHECK_SOURCE`` can
+name another source. A folder path (``build/signoff/plane_slice.timing``,
+say) takes the output of a sign-off run made with ``--only`` and ``--out``,
+which also holds the final netlist and the parasitics. A stage name such as
+``5_cts`` or ``final`` takes ``build/BLOCK/STAGE.def``, from which the
+layout tool writes the netlist and estimates the parasitics from the
+placement, also for a routed stage, so the figures are estimates.
+``CHECK_PARTITION_SOURCE`` gives the partition a source of its own, for
+example::
+
+  make own-checks CHECK_SOURCE=final CHECK_PARTITION_SOURCE=build/signoff/plane_slice.timing
+
+Every run names its source in its first line. The IR-drop split reads the
+sign-off reports in every case.
+
+Scan shift
+----------
+
+``checks/scan_shift.py`` simulates the partition's netlist with its four
+chains, then the top's netlist with the four partition netlists and its 20
+chains (chains 0 to 3 the top's own, chains 4 + 4N to 7 + 4N those of
+``u_planeN``). The testbench ``tests/scan/scan_shift_tb.sv`` holds
+``test_mode`` and ``scan_en`` high and both resets inactive, and shifts
+every chain at the scan clock of 10 ns with the kit's cell models at zero
+delay. Flops start unknown. Each chain gets its own pseudo-random pattern,
+so two chains that are swapped or joined do not match.
+
+The platform ships RVT cell models only, so the script writes run-time
+copies for the LVT and SLVT names into ``build/checks/scan/cells``, with the
+UDP tables of all copies in one file. The SRAMs run on the models in
+``models/sram``.
+
+A chain of L flops must return each bit L cycles later, inverted when L is
+odd, since every ASAP7 scan flop drives the inverse of ``SI`` on ``QN``. The
+script looks for the one delay at which the output repeats the input for at
+least 256 cycles without an unknown bit. It then requires:
+
+* Every chain shows a delay, and it inverts exactly when its length is odd.
+* The top's chains 4 to 19 are as long as the partition's chains 0 to 3.
+* The chains of each level hold all of its own scan flops (the netlist's
+  ``SDF*`` cells).
+* Where the layout left a record of its chains
+  (``build/BLOCK/scan_chains.txt``), each chain has the recorded number of
+  flops.
+
+A chain that is not stitched gives a constant ``scan_out`` and fails as
+``no chain``. A lockup latch adds no flop to a chain, so it does not change
+the length.
+
+Four-state simulation
+---------------------
+
+``checks/four_state.py`` simulates the RTL that ``design.json`` lists, with
+the SRAM models in ``models/sram`` and the clock gate model in
+``models/cells``, in the simulator's four-state mode. The testbench
+``tests/four_state/four_state_tb.sv`` holds every input at an idle value
+(valids low, ``axi_bready`` and ``axi_rready`` high, ``test_mode`` and
+``scan_en`` low, data at 0), asserts both resets for 8 cycles of ``clk`` and
+releases them together.
+
+From the 12th rising edge of ``clk`` after the release to the 400th, which
+is past both reset sweeps, none of these outputs may be X or Z:
+
+``req_ready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_bresp``, ``axi_arready``, ``axi_rvalid``, ``axi_rresp``, ``axi_phase``,
+``pN_desc_valid`` and ``pN_desc_active`` of each plane.
+
+The AXI registers reset only once ``axi_clk`` runs again after the release,
+which sets the limit. The run is made twice: once with every SRAM cleared at
+time 0 (``tests/four_state/sram_preset.sv``, by ``bind``), so that only the
+logic's own reset is judged, and once with the SRAMs unknown, as after
+power-up. The report gives the last cycle at which each output was unknown.
+With the present RTL every output is known by cycle 6.
+
+Clock tree
+----------
+
+``checks/clock_tree.py`` links the top's netlist with the partition's, reads
+each level's parasitics (the partition's once for each instance, under its
+path) and the top's functional constraints, and propagates the clocks, in
+one layout-tool session at SS and one at FF (``checks/hierarchy.tcl`` and
+``checks/clock_tree.tcl``). It reads the arrival of the rising clock edge at
+every sink: each register clock pin and each SRAM ``rclk`` and ``wclk`` of
+both levels. A partition register is reached through the top's tree to the
+instance's ``clk`` pin and then the partition's own tree, so its arrival
+holds both.
+
+========================= =========== =====================================
+figure                    limit       taken over
+========================= =========== =====================================
+insertion delay, clk      595 ps      latest arrival of any ``clk`` sink
+insertion delay, axi_clk  714 ps      latest arrival of any ``axi_clk`` sink
+skew                      100 ps      latest less earliest arrival among
+                                      all sinks of one clock
+========================= =========== =====================================
+
+Arrivals count from the ``clk`` port and leave out the 5% OCV derates of the
+constraints, which belong to the timing checks. The skew is taken over all
+sinks of a clock at once, which is stricter than the skew between registers
+that share a path. The report also gives the mean arrival in each instance.
+
+Flat timing and the budget table
+--------------------------------
+
+``checks/flat_timing.py`` uses the same linked design as the clock tree
+check, with the top's constraints for each mode (``constraints/voqd.func.sdc``
+and ``voqd.shift.sdc``), at SS and FF. Clocks are propagated and the port
+budgets count from the mean arrival of the built tree. Note that this mean
+takes in the partitions' registers too, which the clock-arrival window of
+the partition budgets keeps within 30 ps of the top's own. The worst setup and
+hold slack of the flat design must not be negative in any of the four runs.
+Since all four instances are in the one design, this covers all four placed
+contexts.
+
+For each partition port group and instance, the script also finds the worst
+setup and hold slack of the paths through that group's pins. It takes the
+group's budget from the first ``[[timing.port]]`` entry of
+``signoff/plane_slice.toml`` that binds each port in the mode. The result is
+written for every mode, corner and check to
+``build/checks/flat_timing/budget_table.csv``. ``make budget-table`` also
+writes ``doc/budget_table.rst``, which gives the functional budget and the
+worst slack over both modes and corners for each instance. A group without
+a timed path in an instance fails the check.
+
+======================= ===================================================
+group                   ports
+======================= ===================================================
+``lookup_*``            ``lookup_valid``, ``lookup_dest``
+``backlog_*``           ``backlog_count``, ``backlog_parity``
+``assign_*``            ``assign_count``, ``assign_dest``, ``assign_tag``,
+                        ``assign_seq``
+``credit_out``          ``credit_out``
+``desc_*``              ``desc_valid``, ``desc_data``, ``desc_active``
+``dep_*``               ``dep_valid``, ``dep_dest``
+``credit_in``           ``credit_in``
+``rst_n``               ``rst_n``
+scan                    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+======================= ===================================================
+
+The SRAMs have a typical view only, so their figures are estimates with the
+10% derate of the constraints.
+
+Targets
+-------
+
+``checks/targets.py`` first runs ``scripts/check_floorplan.py`` on each
+level's final DEF and counts each of its items. That check holds the
+partition's utilization to 54% within 4 points, the channel widths at the
+top to 12 um, the pin sides, the plane order on the east edge (plane 0 to 3
+from north to south), no pin beside the keep-out, and no cell or wire
+vertex in it. The script then adds what the floorplan check leaves out.
+
+=================== =========== =============================================
+item                limit       how it is counted
+=================== =========== =============================================
+SLVT share          25%         cells named ``*_ASAP7_75t_SL`` among the
+                                standard cells of each level's DEF, without
+                                taps, fillers and decaps, and for the whole
+                                design with four partitions
+keep-out wires      none        signal wire segments on M1 to M7 of the top
+                                that cross the 40 x 40 um keep-out, ends
+                                outside it included
+IR drop, partition  1%          ``ir_drop_pct`` of the partition's report
+IR drop, top        2%          ``ir_drop_pct`` of the top's report
+IR drop, both       3%          sum of the two
+=================== =========== =============================================
+
+A missing report or figure fails the IR-drop items.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each check on a bad input and passes only if the
+check fails with the expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - input in ``tests/cases``
+     - check
+     - expected failure
+   * - ``check_scan_chains.v``
+     - scan shift
+     - Chain 1 has an inverter behind its last flop (``does not invert
+       against the prediction``), and chain 2 is open (``no chain``).
+   * - ``check_four_state_unknown.sv``
+     - four-state
+     - The divider's enable is held unknown (``axi_phase unknown``).
+   * - ``check_hierarchy_top.v``, ``check_hierarchy_partition.v``, their
+       ``.spef`` files and ``check_hierarchy.sdc``
+     - clock tree
+     - A partition register is clocked through 40 buffers (``clk insertion
+       917.0 ps``).
+   * - the same
+     - flat timing
+     - That register misses hold (``hold -777 ps``).
+   * - ``check_targets_top.def``
+     - targets
+     - Two of four cells are SLVT, and one wire runs straight through the
+       keep-out.
+   * - ``check_targets_partition_report.json``,
+       ``check_targets_top_report.json``
+     - targets
+     - The top's drop is 2.4%, and in a second run the top's report is
+       missing.
+
+What is not checked
+-------------------
+
+The scan check shifts only. Capture is not a mode of this block, and no
+test patterns are applied. The four-state run keeps its inputs idle, so it
+does not show unknowns that only traffic would reach. The clock tree and
+flat timing checks read the netlists as the sign-off run wrote them, with
+the SRAMs by their typical Liberty view, and they do not check that every
+net carries parasitics, which the sign-off command does at each level. On a
+layout stage the parasitics are estimates from the placement, and a stage
+before the clock tree gives insertion delays of several nanoseconds.

@@ -1,0 +1,210 @@
+# Headland-VOQD build
+#
+#   make synth-BLOCK         synthesize BLOCK (plane_slice, voqd) into build/BLOCK/synth.v
+#   make equiv-BLOCK         prove build/BLOCK/synth.v equal to the RTL
+#   make equiv-placed-BLOCK  prove the placed netlist with its scan flops equal to the RTL
+#   make early-BLOCK         sign-off's constraint checks on the placed DEF or the netlist
+#   make bench               sign-off's lock, design and bench checks of the top
+#   make model               protocol models, outside CI
+#   make versions            versions of the tools in use
+#
+# The floorplan and placement targets (floorplan-BLOCK, place-BLOCK and the
+# rest) come from flow/flow.mk. A stage runs again when the content of its
+# inputs or its settings change, not their dates.
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.SUFFIXES:
+
+BLOCKS := plane_slice voqd
+BUILD := build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := ci
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM)/lib/NLDM
+SLOW_CORNER := SS
+slow_libs = $(foreach vt,$(1), \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(SLOW_CORNER)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(SLOW_CORNER)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(SLOW_CORNER)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(SLOW_CORNER)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(SLOW_CORNER)_nldm_220123.lib)
+SRAM_LIBS := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_64x64.lib
+
+# LVT is the base. The top's selector needs SLVT on its latest paths, and the
+# synthesis hook fails a netlist with more than a quarter of its cells in SLVT.
+SYNTH_VTS_plane_slice := LVT
+SYNTH_VTS_voqd := LVT SLVT
+SLVT_PERCENT := 25
+SYNTH_EFFORT := high
+
+# Designs
+DESIGN_JSON_plane_slice := designs/plane_slice.json
+DESIGN_JSON_voqd := design.json
+design_rtl = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(DESIGN_JSON_$(1)) 2>/dev/null)
+RTL_plane_slice = $(call design_rtl,plane_slice)
+RTL_voqd = $(call design_rtl,voqd)
+
+# Synthesis is timed in the functional mode alone, since shift at 10 ns asks
+# less of every path. Layout takes the level's SDC with both modes.
+SYNTH_SDC_plane_slice := constraints/plane_slice.func.sdc
+SYNTH_SDC_voqd := constraints/voqd.func.sdc
+FLOW_SDC_plane_slice := constraints/plane_slice.sdc
+FLOW_SDC_voqd := constraints/voqd.sdc
+
+# The top sees the partition as a hardened block, timed by its Liberty once
+# the layout has written one.
+BLACKBOXES_voqd := plane_slice
+BLOCK_LIBS_voqd = $(wildcard $(BUILD)/plane_slice/plane_slice_$(SLOW_CORNER).lib)
+
+CLOCK_PORTS := clk
+TEST_ENABLE := scan_en
+SCAN_OUTPUTS := scan_out
+
+# Content stamps
+# $(call stamp,FILES,WORDS) leaves $@ untouched unless the files' content or
+# the words change, so a stage that depends on $@ runs only then.
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+check_rtl = @if [[ -z "$(strip $(RTL_$(1)))" ]]; then \
+  echo "no RTL for $(1): $(DESIGN_JSON_$(1)) is missing or lists none" >&2; exit 1; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+synth_inputs = $(RTL_$(1)) $(SYNTH_SDC_$(1)) $(FLOW_SDC_$(1)) $(BLOCK_LIBS_$(1)) \
+  tools/synth.tcl tools/synth_hook.py
+synth_words = "$(SYNTH_VERSION)" $(call slow_libs,$(SYNTH_VTS_$(1))) $(SRAM_LIBS) \
+  $(BLACKBOXES_$(1)) $(SLVT_PERCENT) $(SYNTH_EFFORT)
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call check_rtl,$*)
+	$(call stamp,$(call synth_inputs,$*),$(call synth_words,$*))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH_RUN) top=$* out=$(@D)/synth_raw.v sdc=$(SYNTH_SDC_$*) effort=$(SYNTH_EFFORT) \
+	  "rtl=$(RTL_$*)" "libraries=$(call slow_libs,$(SYNTH_VTS_$*))" "macros=$(SRAM_LIBS)" \
+	  "blackboxes=$(BLACKBOXES_$*)" "block_libraries=$(BLOCK_LIBS_$*)" \
+	  2>&1 | tee $(@D)/synth.log
+	$(SYNTH_HOOK) $(@D)/synth_raw.v $@ --test-enable $(TEST_ENABLE) \
+	  --slvt-percent $(SLVT_PERCENT) 2>&1 | tee -a $(@D)/synth.log
+
+.PHONY: $(addprefix synth-,$(BLOCKS))
+$(addprefix synth-,$(BLOCKS)): synth-%: $(BUILD)/%/synth.v
+
+# Equivalence
+# The synthesized netlist is proved against the RTL with the stages and hints
+# of its own run. The placed netlist has scan flops and stitched chains, so
+# scan_en is held low and the scan outputs leave both designs.
+EQUIV_VTS := RVT LVT SLVT
+EQUIV_LIBS := "libraries=$(call slow_libs,$(EQUIV_VTS))" "macros=$(SRAM_LIBS)"
+equiv_words = "$(EQUIV_VERSION)" $(EQUIV_LIBS) $(BLACKBOXES_$(1)) $(CLOCK_PORTS) $(TEST_ENABLE)
+EQUIV_STAGE ?= 4_place
+PLACED_NETLIST = $(BUILD)/$(1)/$(EQUIV_STAGE).v
+
+$(BUILD)/equiv/%/synth.stamp: $(BUILD)/%/synth.v FORCE
+	$(call check_rtl,$*)
+	$(call stamp,$< $(RTL_$*) tools/equiv.sh,$(call equiv_words,$*))
+
+$(BUILD)/equiv/%/synth.proved: $(BUILD)/equiv/%/synth.stamp
+	$(EQUIV_RUN) top=$* netlist=$(BUILD)/$*/synth.v folder=$(@D)/synth "rtl=$(RTL_$*)" \
+	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_$*)" "clocks=$(CLOCK_PORTS)" \
+	  "hints=$(BUILD)/$*/stages $(BUILD)/$*/hints" constants=$(TEST_ENABLE):0 wall=1800
+	touch $@
+
+$(BUILD)/equiv/%/placed.stamp: FORCE
+	$(call check_rtl,$*)
+	$(call stamp,$(call PLACED_NETLIST,$*) $(RTL_$*) tools/equiv.sh,$(call equiv_words,$*) $(SCAN_OUTPUTS))
+
+$(BUILD)/equiv/%/placed.proved: $(BUILD)/equiv/%/placed.stamp
+	$(EQUIV_RUN) top=$* netlist=$(call PLACED_NETLIST,$*) folder=$(@D)/placed "rtl=$(RTL_$*)" \
+	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_$*)" "clocks=$(CLOCK_PORTS)" \
+	  "hints=$(BUILD)/$*/stages $(BUILD)/$*/hints" constants=$(TEST_ENABLE):0 \
+	  remove_ports=$(SCAN_OUTPUTS) wall=1800
+	touch $@
+
+.PHONY: $(addprefix equiv-,$(BLOCKS)) $(addprefix equiv-placed-,$(BLOCKS))
+$(addprefix equiv-,$(BLOCKS)): equiv-%: $(BUILD)/equiv/%/synth.proved
+$(addprefix equiv-placed-,$(BLOCKS)): equiv-placed-%: $(BUILD)/equiv/%/placed.proved
+
+# Early sign-off
+# The partition is judged on its placed DEF, as CI places it. The top is
+# judged on its netlist, with the partition's timing views.
+EARLY_STAGE ?= 4_place
+EARLY_DATABASE_plane_slice := $(BUILD)/plane_slice/$(EARLY_STAGE).def
+EARLY_DATABASE_voqd := $(BUILD)/voqd/synth.v
+EARLY_NEEDS_voqd := $(foreach corner,SS TT FF,$(BUILD)/plane_slice/plane_slice_$(corner).lib)
+EARLY_OPTIONS_voqd :=
+
+$(BUILD)/plane_slice/$(EARLY_STAGE).def: $(BUILD)/plane_slice/$(EARLY_STAGE).odb
+
+.PHONY: $(addprefix early-,$(BLOCKS))
+$(addprefix early-,$(BLOCKS)): early-%: FORCE
+	$(MAKE) $(EARLY_DATABASE_$*) $(EARLY_NEEDS_$*)
+	signoff run signoff/$*.toml -j $(TOOL_THREADS) --early $(EARLY_DATABASE_$*) \
+	  $(EARLY_OPTIONS_$*) --out $(BUILD)/signoff/$*.early
+
+# Bench and models
+.PHONY: bench model versions
+bench:
+	signoff run signoff/voqd.toml -j $(TOOL_THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/voqd.bench
+
+model:
+	$(MAKE) -C model
+
+versions:
+	@echo "$(TOOL_VERSIONS)"
+
+-include flow/flow.mk
+-include checks/checks.mk
+-include tests/bench.mk
+
+# Continuous integration
+# The function checks of both levels, the partition's flow through global
+# placement with its gates, the proof of that netlist, the early sign-off of
+# both levels, and the checks of the floorplan. The top is judged on its
+# netlist without the partition's views, which only a full layout makes.
+CI_DIR := $(BUILD)/ci
+
+# ci_step name,command
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(1)"
+	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then \
+	  echo "PASS $(1)"; echo "pass $(1)" >> $(CI_DIR)/results; \
+	else \
+	  echo "FAIL $(1)"; tail -n 25 $(CI_DIR)/$(1).log; echo "fail $(1)" >> $(CI_DIR)/results; \
+	fi
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/no_views
+	$(call ci_step,function-voqd,signoff run signoff/voqd.toml -j $(TOOL_THREADS) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/voqd)
+	$(call ci_step,function-plane_slice,signoff run signoff/plane_slice.toml -j $(TOOL_THREADS) \
+	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plane_slice)
+	$(call ci_step,global-placement-plane_slice,$(MAKE) --no-print-directory gpl-plane_slice)
+	$(call ci_step,equivalence-plane_slice,$(MAKE) --no-print-directory equiv-placed-plane_slice EQUIV_STAGE=3_gpl)
+	$(call ci_step,early-plane_slice,$(MAKE) --no-print-directory early-plane_slice EARLY_STAGE=3_gpl)
+	$(call ci_step,synthesis-voqd,$(MAKE) --no-print-directory synth-voqd)
+	$(call ci_step,early-voqd,$(MAKE) --no-print-directory early-voqd EARLY_NEEDS_voqd= \
+	  "EARLY_OPTIONS_voqd=-D plane_slice_views=$(CI_DIR)/no_views")
+	$(call ci_step,floorplan-plane_slice,$(MAKE) --no-print-directory check-floorplan-plane_slice CHECK_STAGE=3_gpl)
+	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
+	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
+	@echo "$$(grep -c '^pass' $(CI_DIR)/results) passed, $$(grep -c '^fail' $(CI_DIR)/results) failed"
+	@! grep -q '^fail' $(CI_DIR)/results

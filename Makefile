@@ -26,6 +26,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := ci
 
 # Kit
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM)/lib/NLDM
 SLOW_CORNER := SS
@@ -178,6 +179,7 @@ versions:
 # both levels, and the checks of the floorplan. The top is judged on its
 # netlist without the partition's views, which only a full layout makes.
 CI_DIR := $(BUILD)/ci
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # ci_step name,command
 define ci_step
@@ -194,9 +196,9 @@ endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/no_views
 	$(call ci_step,function-voqd,signoff run signoff/voqd.toml -j $(TOOL_THREADS) \
-	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/voqd)
+	  --only $(CI_FUNCTION) --out $(CI_DIR)/voqd)
 	$(call ci_step,function-plane_slice,signoff run signoff/plane_slice.toml -j $(TOOL_THREADS) \
-	  --only lock,design,bench,coverage,mutants --out $(CI_DIR)/plane_slice)
+	  --only $(CI_FUNCTION) --out $(CI_DIR)/plane_slice)
 	$(call ci_step,global-placement-plane_slice,$(MAKE) --no-print-directory gpl-plane_slice)
 	$(call ci_step,equivalence-plane_slice,$(MAKE) --no-print-directory equiv-placed-plane_slice EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice,$(MAKE) --no-print-directory early-plane_slice EARLY_STAGE=3_gpl)

@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=selector",
       "+test=health",
-      "+test=backlog_limit"
+      "+test=backlog_limit",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

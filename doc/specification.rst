@@ -240,4 +240,6 @@ run                what it does
 ``selector``       review cases R1, S1 and S2
 ``health``         continuation drops and head-of-line blocking
 ``backlog_limit``  the 32,765 backlog bound
+``counters``       counter sweeps across a core reset, departures above 256
+                   on one lane, stray departures while a plane is inactive
 ================== =========================================================

@@ -285,14 +285,18 @@ package voqd_agents;
 
   // AXI4-Lite master on axi_clk. It samples at the clk edges that end a
   // cycle with axi_phase high, and changes its outputs half a clk cycle
-  // after such an edge.
+  // after such an edge. Address and data lines carry noise whenever their
+  // valid is low. With pipelined set it offers the next write as soon as
+  // the last one is taken, without waiting for its response.
   class axi_master;
     axi_op write_queue[$];
     axi_op read_queue[$];
     axi_op write_op;
+    axi_op write_sent[$];
     axi_op read_op;
     bit write_taken;
     bit read_taken;
+    bit pipelined;
 
     bit awvalid;
     bit [11:0] awaddr;
@@ -329,11 +333,14 @@ package voqd_agents;
     int first_ready_edge;
     int reset_cycles;
     prng rng;
+    prng noise;
 
     function new(int unsigned seed);
       rng = new(seed);
+      noise = new(seed + 7919);
       write_op = null;
       read_op = null;
+      pipelined = 0;
       back_pressure = 0;
       hold_bready = 0;
       hold_rready = 0;
@@ -373,11 +380,18 @@ package voqd_agents;
     endfunction
 
     function bit idle();
-      return write_op == null && read_op == null && write_queue.size() == 0 && read_queue.size() == 0;
+      return write_op == null && write_sent.size() == 0 && read_op == null && write_queue.size() == 0 && read_queue.size() == 0;
     endfunction
 
     // Everything in flight is lost in an AXI reset
     function void abort(int t);
+      foreach (write_sent[i]) begin
+        write_sent[i].aborted = 1;
+        write_sent[i].done = 1;
+        write_sent[i].done_cycle = t;
+        finished.push_back(write_sent[i]);
+      end
+      write_sent.delete();
       if (write_op != null) begin
         write_op.aborted = 1;
         write_op.done = 1;
@@ -458,25 +472,30 @@ package voqd_agents;
       if (write_op != null && t - write_op.issue_cycle > timeout) begin
         bench_fail($sformatf("cycle %0d: AXI4-Lite write to 0x%03h issued in cycle %0d never completed", t, write_op.address, write_op.issue_cycle));
       end
+      if (write_sent.size() > 0 && t - write_sent[0].issue_cycle > timeout) begin
+        bench_fail($sformatf("cycle %0d: AXI4-Lite write to 0x%03h issued in cycle %0d never had its response", t, write_sent[0].address, write_sent[0].issue_cycle));
+      end
       if (read_op != null && t - read_op.issue_cycle > timeout) begin
         bench_fail($sformatf("cycle %0d: AXI4-Lite read of 0x%03h issued in cycle %0d never completed", t, read_op.address, read_op.issue_cycle));
       end
     endfunction
 
     function void after_edge(int edge_cycle);
+      if (edge_b) begin
+        axi_op answered;
+        answered = write_sent.pop_front();
+        answered.resp = edge_bresp;
+        answered.done = 1;
+        answered.done_cycle = edge_cycle;
+        finished.push_back(answered);
+      end
       if (edge_write) begin
         awvalid = 0;
         wvalid = 0;
-        write_taken = 1;
-      end
-      if (edge_b) begin
-        write_op.resp = edge_bresp;
-        write_op.done = 1;
-        write_op.done_cycle = edge_cycle;
-        finished.push_back(write_op);
+        write_sent.push_back(write_op);
         write_op = null;
-        write_taken = 0;
       end
+      write_taken = write_sent.size() > 0;
       if (edge_ar) begin
         arvalid = 0;
         read_taken = 1;
@@ -495,18 +514,24 @@ package voqd_agents;
       edge_ar = 0;
       edge_r = 0;
 
-      if (write_op == null && write_queue.size() > 0) begin
+      if (write_op == null && write_queue.size() > 0 && (pipelined || write_sent.size() == 0)) begin
         write_op = write_queue.pop_front();
         awvalid = 1;
         wvalid = 1;
         awaddr = write_op.address[11:0];
         wdata = write_op.data;
         wstrb = write_op.strobe;
+      end else if (write_op == null) begin
+        awaddr = 12'(noise.next());
+        wdata = noise.next();
+        wstrb = 4'(noise.next());
       end
       if (read_op == null && read_queue.size() > 0) begin
         read_op = read_queue.pop_front();
         arvalid = 1;
         araddr = read_op.address[11:0];
+      end else if (read_op == null) begin
+        araddr = 12'(noise.next());
       end
       bready = hold_bready ? 0 : (back_pressure > 0 ? !rng.chance(back_pressure) : 1);
       rready = hold_rready ? 0 : (back_pressure > 0 ? !rng.chance(back_pressure) : 1);
@@ -523,6 +548,10 @@ package voqd_agents;
       end
       if (bvalid && !write_taken) begin
         bench_fail($sformatf("cycle %0d: bvalid without a write taken", t));
+      end
+      if (awvalid && wvalid && awready && wready && write_taken) begin
+        bench_fail($sformatf("cycle %0d: a write to 0x%03h was taken while the response to the write to 0x%03h taken in cycle %0d was still open",
+                             t, write_op.address, write_sent[0].address, write_sent[0].address_cycle));
       end
       if (rvalid && !read_taken) begin
         bench_fail($sformatf("cycle %0d: rvalid without a read taken", t));

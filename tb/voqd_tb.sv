@@ -177,6 +177,12 @@ module voqd_tb;
   int burst_dest;
   int next_tag;
 
+  // Departures and credits that the bench drives while a plane is not
+  // active, which the design must ignore
+  bit stray_on;
+  int stray_dest [PLANES][2];
+  int stray_count [PLANES];
+
   bit log_descriptors;
   int sent_cycle[$];
   int sent_plane[$];
@@ -453,6 +459,12 @@ module voqd_tb;
       bit [1:0] returned;
       transmitter[p].step(cycle, !core_level, desc_active[p] === 1'b1, desc_valid[p], desc_data[p],
                           departure, departure_dest, returned);
+      if (stray_on && desc_active[p] === 1'b0) begin
+        departure = 1;
+        departure_dest = stray_dest[p][stray_count[p] % 2];
+        returned = 2'(1 + stray_count[p] % 2);
+        stray_count[p]++;
+      end
       dep_valid[p] = departure;
       dep_dest[p] = departure_dest;
       credit[p] = returned;
@@ -1328,8 +1340,9 @@ module voqd_tb;
     bit [31:0] data;
     axi_op write_op;
     axi_op read_op;
+    axi_op burst[$];
     int meetings;
-    $display("axi_traffic: every register, byte strobes, SLVERR, back-pressure, reach writes and reads meeting requests");
+    $display("axi_traffic: every register, byte strobes, SLVERR, back-pressure, back-to-back writes, reach writes and reads meeting requests");
     start_up();
     set_reach_words(0, 15, 32'h0f0f0f0f);
 
@@ -1424,18 +1437,59 @@ module voqd_tb;
     master.back_pressure = 0;
     $display("check: axi_traffic: reads and writes held by bready and rready kept their responses");
 
+    // Writes offered back to back, the first response held on bready for
+    // 16 cycles. Each must be taken only after the response before it.
+    master.pipelined = 1;
+    master.hold_bready = 1;
+    burst.delete();
+    burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * 70, 32'h01020304));
+    burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * 70, 32'h05060708, 4'b0110));
+    burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * 71, 32'h0a0b0c0d));
+    burst.push_back(master.queue_write(cycle, ADDR_PLANE_HEALTH, 'hf));
+    burst.push_back(master.queue_write(cycle, 'h028, 32'hffffffff));
+    burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * 70, 32'h0f0e0d0c, 4'b1001));
+    burst.push_back(master.queue_write(cycle, ADDR_DROP_COUNT, 0));
+    burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * 71, 32'h11111111, 4'b0001));
+    wait_cycles(16);
+    master.hold_bready = 0;
+    foreach (burst[i]) begin
+      wait_op(burst[i]);
+      if (i > 0 && burst[i].address_cycle <= burst[i - 1].done_cycle) begin
+        bench_fail($sformatf("axi_traffic: the write to 0x%03h was taken in cycle %0d, before the response to the one ahead in cycle %0d",
+                             burst[i].address, burst[i].address_cycle, burst[i - 1].done_cycle));
+      end
+    end
+    expect_read(ADDR_REACH + 4 * 70, 32'h0f06070c, "reach word 70 after three back-to-back writes");
+    expect_read(ADDR_REACH + 4 * 71, 32'h0a0b0c11, "reach word 71 after two back-to-back writes");
+
+    // The same under random bready
+    master.back_pressure = 60;
+    burst.delete();
+    for (int i = 0; i < 12; i++) begin
+      burst.push_back(master.queue_write(cycle, ADDR_REACH + 4 * (72 + i % 4), rng.next(), 4'(rng.range(1, 15))));
+    end
+    foreach (burst[i]) begin
+      wait_op(burst[i]);
+    end
+    master.back_pressure = 0;
+    master.pipelined = 0;
+    for (int w = 72; w < 76; w++) begin
+      axi_read(ADDR_REACH + 4 * w, data);
+    end
+    $display("check: axi_traffic: 20 writes offered back to back each waited for the response ahead and applied once, in order");
+
     drain(400, "axi_traffic");
     board.check_sequences("axi_traffic");
     read_registers("axi_traffic, after traffic");
   endtask
 
-  // One cell to a destination that only this plane reaches, with a credit
-  // return in the request's cycle 6, so that the cell's credit and the return
-  // meet in one counter update
-  task automatic cell_meets_return(int plane, int dest, int amount);
+  // Cells to a destination that only this plane reaches, with a credit
+  // return in the request's cycle 6, so that the cells' credits and the
+  // return meet in one counter update
+  task automatic cell_meets_return(int plane, int dest, int amount, int cells = 1);
     int taken_before;
     taken_before = driver.taken;
-    send(dest, 1);
+    send(dest, cells);
     while (driver.taken == taken_before) begin
       @(cycle_done);
     end
@@ -1447,16 +1501,31 @@ module voqd_tb;
     wait_cycles(10);
   endtask
 
+  // The four RC registers against the values given, in address order
+  task automatic expect_counters(bit [31:0] values[4], string when);
+    string names[4] = '{"DROP_COUNT", "CONT_DROP_COUNT", "CREDIT_ERROR", "REQ_ERROR_COUNT"};
+    int addresses[4] = '{ADDR_DROP_COUNT, ADDR_CONT_DROP_COUNT, ADDR_CREDIT_ERROR, ADDR_REQ_ERROR_COUNT};
+    for (int i = 0; i < 4; i++) begin
+      expect_read(addresses[i], values[i], {names[i], " ", when});
+    end
+  endtask
+
   // Test: misuse that the registers count
   task automatic test_errors();
     bit [31:0] data;
     int seq_before;
-    $display("errors: credit returns beyond 127, meeting an assignment at 127 and of 3, cell counts of 0 and 9 to 15, an unreachable destination, RC clears");
+    bit [31:0] credit_errors;
+    bit [31:0] counter_values[4] = '{1, 1, 32'hff02_0302, 8};
+    int other_address[$] = '{ADDR_ID, ADDR_PLANE_HEALTH, ADDR_STATUS, ADDR_PARITY_ERROR, ADDR_CONT_DROP_DEST, ADDR_CONT_DROP_SEQ,
+                             ADDR_CREDIT_P0, ADDR_CREDIT_P0 + 4, ADDR_CREDIT_P0 + 8, ADDR_CREDIT_P0 + 12, ADDR_REACH + 4 * 4,
+                             'h028, 'h02c, 'h400};
+    bit [31:0] other_data[$] = '{0, 'hf, 0, 'hf, 'h1ff, 'hffff, 0, 0, 0, 0, 32'h08040102, 32'hffffffff, 32'hffffffff, 32'hffffffff};
+    $display("errors: credit returns beyond 127 on every plane, meeting one or two cells at 127 and of 3, cell counts of 0 and 9 to 15, an unreachable destination, RC clears by address");
     transmitter[1].hold_credits = 1;
     transmitter[3].hold_credits = 1;
     start_up();
     set_reach_words(0, 3, 32'h05050505);
-    set_reach(16, 'h2);
+    set_reach_words(4, 4, 32'h08040102);
 
     // Plane 1 to 127 credits, then returns that would pass it
     transmitter[1].force_credits(127);
@@ -1486,20 +1555,54 @@ module voqd_tb;
     expect_read(ADDR_CREDIT_P0 + 4, 126, "CREDIT_P1 after one cell and a return of 2 in one update at 127");
     expect_read(ADDR_CREDIT_ERROR, 32'h0000_0300, "CREDIT_ERROR after one cell and a return of 2 in one update at 127");
 
+    // Each plane judges its own overflow, with one or two cells in the update.
+    // Destinations 17, 18 and 19 reach planes 0, 2 and 3 alone.
+    credit_errors = 32'h0000_0300;
+    for (int p = 0; p < PLANES; p++) begin
+      int dest;
+      int address;
+      if (p == 1) begin
+        continue;
+      end
+      dest = p == 0 ? 17 : 16 + p;
+      address = ADDR_CREDIT_P0 + 4 * p;
+      transmitter[p].hold_credits = 1;
+      wait_cycles(4);
+      transmitter[p].force_credits(CREDIT_LIMIT - board.model().credit[p]);
+      wait_forced_credits(p);
+      expect_read(address, 127, $sformatf("CREDIT_P%0d after filling it", p));
+      transmitter[p].forced_credit.push_back(1);
+      wait_forced_credits(p);
+      credit_errors[8 * p +: 8]++;
+      expect_read(address, 127, $sformatf("CREDIT_P%0d after a return beyond 127", p));
+      cell_meets_return(p, dest, 1);
+      expect_read(address, 127, $sformatf("CREDIT_P%0d after one cell and a return of 1 in one update at 127", p));
+      cell_meets_return(p, dest, 2);
+      credit_errors[8 * p +: 8]++;
+      expect_read(address, 126, $sformatf("CREDIT_P%0d after one cell and a return of 2 in one update at 127", p));
+      transmitter[p].forced_credit.push_back(1);
+      wait_forced_credits(p);
+      cell_meets_return(p, dest, 2, 2);
+      expect_read(address, 127, $sformatf("CREDIT_P%0d after two cells and a return of 2 in one update at 127", p));
+      cell_meets_return(p, dest, 1, 2);
+      expect_read(address, 126, $sformatf("CREDIT_P%0d after two cells and a return of 1 in one update at 127", p));
+      expect_read(ADDR_CREDIT_ERROR, credit_errors, $sformatf("CREDIT_ERROR after the overflow cases on plane %0d", p));
+    end
+
     // A return of 3 is ignored and counted
-    transmitter[3].forced_credit.push_back(2);
+    transmitter[3].forced_credit.push_back(1);
     transmitter[3].forced_credit.push_back(3);
     wait_forced_credits(3);
-    expect_read(ADDR_CREDIT_P0 + 12, 2, "CREDIT_P3 after returns of 2 and 3");
-    expect_read(ADDR_CREDIT_ERROR, 32'h0100_0300, "CREDIT_ERROR after a return of 3");
+    expect_read(ADDR_CREDIT_P0 + 12, 127, "CREDIT_P3 after returns of 1 and 3 at 126");
+    expect_read(ADDR_CREDIT_ERROR, 32'h0302_0302, "CREDIT_ERROR after a return of 3");
 
     // The plane's field saturates
     repeat (260) begin
       transmitter[3].forced_credit.push_back(3);
     end
     wait_forced_credits(3);
-    expect_read(ADDR_CREDIT_ERROR, 32'hff00_0300, "CREDIT_ERROR after 261 returns of 3 on plane 3");
-    expect_read(ADDR_CREDIT_P0 + 12, 2, "CREDIT_P3 after 261 returns of 3");
+    expect_read(ADDR_CREDIT_ERROR, 32'hff02_0302, "CREDIT_ERROR after 261 returns of 3 on plane 3");
+    expect_read(ADDR_CREDIT_P0 + 12, 127, "CREDIT_P3 after 261 returns of 3");
 
     // Cell counts out of range
     send(5, 2);
@@ -1532,14 +1635,33 @@ module voqd_tb;
     end
     $display("check: errors: the request after the drop took sequence number 0");
 
-    // RC registers clear on any write to their address, whatever the strobes
+    // A continuation dropped when plane 0 is made unhealthy under it
+    send(17, 8);
+    wait_sent(20, "eight cells for plane 0");
+    axi_write(ADDR_PLANE_HEALTH, 'he);
+    drain(100, "continuation dropped by health");
+    axi_write(ADDR_PLANE_HEALTH, 'hf);
+    expect_read(ADDR_CONT_DROP_COUNT, 1, "CONT_DROP_COUNT after plane 0 became unhealthy under a continuation");
+
+    // Every RC register holds a count. A write to any other address leaves
+    // them all, and a write to one clears that one alone, whatever the strobes.
+    expect_counters(counter_values, "before the writes to other addresses");
+    foreach (other_address[i]) begin
+      axi_write(other_address[i], other_data[i]);
+      expect_counters(counter_values, $sformatf("after a write to 0x%03h", other_address[i]));
+    end
     axi_write(ADDR_DROP_COUNT, 0, 4'b0001);
+    counter_values[0] = 0;
+    expect_counters(counter_values, "after a write of byte 0 to DROP_COUNT");
     axi_write(ADDR_CREDIT_ERROR, 32'hffffffff, 4'b0000);
+    counter_values[2] = 0;
+    expect_counters(counter_values, "after a write with no strobes to CREDIT_ERROR");
     axi_write(ADDR_REQ_ERROR_COUNT, 0, 4'b0100);
+    counter_values[3] = 0;
+    expect_counters(counter_values, "after a write of byte 2 to REQ_ERROR_COUNT");
     axi_write(ADDR_CONT_DROP_COUNT, 0);
-    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT after a clear");
-    expect_read(ADDR_CREDIT_ERROR, 0, "CREDIT_ERROR after a clear");
-    expect_read(ADDR_REQ_ERROR_COUNT, 0, "REQ_ERROR_COUNT after a clear");
+    counter_values[1] = 0;
+    expect_counters(counter_values, "after a write to CONT_DROP_COUNT");
     send(301, 1);
     send(5, 0);
     wait_sent(20, "counts after the clears");
@@ -1597,6 +1719,16 @@ module voqd_tb;
     $display("check: selector: a one-cell burst with equal backlogs from tie pointer %0d went to planes %s", pointer, list_text(order));
   endtask
 
+  // Backlog of one destination on one plane, through a reach of that plane alone
+  task automatic load_plane(int dest, int plane, int cells);
+    set_reach(dest, 1 << plane);
+    while (cells > 0) begin
+      send(dest, cells > 1 ? 2 : 1);
+      cells -= 2;
+    end
+    wait_sent(100, "cells for one plane");
+  endtask
+
   // Test: selector corner cases
   task automatic test_selector();
     int order[$];
@@ -1604,7 +1736,9 @@ module voqd_tb;
     int ninth_taken;
     int pointer;
     int made;
-    $display("selector: initial credits, two credits for back-to-back requests, equal backlogs from two tie pointers, starvation");
+    int first_backlog[$] = '{1, 0, 3, 0, 5, 0, 15, 0, 17, 0, 40, 23, 14, 13, 30, 29, 46, 45, 62, 61, 33, 32};
+    int second_backlog[$] = '{0, 1, 0, 3, 0, 5, 0, 15, 0, 17, 23, 40, 13, 14, 29, 30, 45, 46, 61, 62, 32, 33};
+    $display("selector: initial credits, two credits for back-to-back requests, equal backlogs from two tie pointers, starvation, small backlog gaps between planes 0 and 2");
     start_up();
 
     // Credits returned from the first cycle pN_desc_active is high all count
@@ -1745,6 +1879,43 @@ module voqd_tb;
     end
     $display("check: selector: eight 3-cell requests to one destination left eight continuations and sent all 24 cells (queue depth up to %0d, %0d cycles with a pass held in the port register)",
              board.model().queue_peak, board.model().stall_cycles);
+
+    // Planes 0 and 2 alone, from backlogs a small gap apart either way.
+    // Bursts to one destination close the gap through the corrections for
+    // the passes ahead, then alternate between equal and off by one, across
+    // a multiple of 16 for the pairs that start just below one. Cells for
+    // plane 1 in between move the tie pointer against that rhythm.
+    set_reach(239, 'h2);
+    for (int p = 0; p <= 2; p += 2) begin
+      if (board.model().credit[p] < 100) begin
+        transmitter[p].force_credits(100 - board.model().credit[p]);
+        wait_forced_credits(p);
+      end
+      transmitter[p].hold_credits = 0;
+      transmitter[p].credit_on_receipt = 1;
+    end
+    foreach (first_backlog[i]) begin
+      int dest;
+      int gap;
+      dest = 240 + i;
+      load_plane(dest, 0, first_backlog[i]);
+      load_plane(dest, 2, second_backlog[i]);
+      set_reach(dest, 'h5);
+      wait_cycles(8);
+      if (board.model().backlog_of(0, dest) != first_backlog[i] || board.model().backlog_of(2, dest) != second_backlog[i]) begin
+        bench_fail($sformatf("selector: destination %0d starts from backlogs %0d and %0d, not %0d and %0d", dest,
+                             board.model().backlog_of(0, dest), board.model().backlog_of(2, dest), first_backlog[i], second_backlog[i]));
+      end
+      gap = first_backlog[i] > second_backlog[i] ? first_backlog[i] - second_backlog[i] : second_backlog[i] - first_backlog[i];
+      repeat (gap + 40) begin
+        int draw;
+        draw = rng.range(0, 99);
+        send(draw < 20 ? 239 : dest, draw >= 80 ? 2 : 1);
+      end
+      wait_sent(100, "burst on planes 0 and 2");
+    end
+    drain(100, "bursts on planes 0 and 2");
+    $display("check: selector: bursts on planes 0 and 2 from %0d pairs of backlogs up to 17 apart, closing the gap and crossing multiples of 16", first_backlog.size());
     log_descriptors = 0;
     board.check_sequences("selector");
     read_registers("selector");
@@ -1946,6 +2117,168 @@ module voqd_tb;
     read_registers("backlog_limit");
   endtask
 
+  task automatic wait_transmitters_empty(int limit, string what);
+    int start;
+    start = cycle;
+    for (int p = 0; p < PLANES; p++) begin
+      while (transmitter[p].held.size() > 0 || transmitter[p].owed > 0) begin
+        if (cycle - start > limit) begin
+          bench_fail($sformatf("cycle %0d: plane %0d still holds %0d descriptors after %0d cycles (%s)", cycle, p, transmitter[p].held.size(), limit, what));
+        end
+        @(cycle_done);
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Four one-cell requests to one destination. From equal backlogs they go
+  // to the four planes in turn, whatever the tie pointer. A count two too
+  // high on one plane, or on two planes and not the others, moves a cell.
+  task automatic send_round(int dest);
+    repeat (PLANES) begin
+      send(dest, 1);
+    end
+  endtask
+
+  // Test: counter words past 256 departures and across a core reset
+  task automatic test_counters();
+    int loaded[$];
+    int stray[$];
+    int checked[$];
+    int fewest;
+    int waited;
+    $display("counters: one lane past 256 departures on every plane, cells held over a core reset on every counter word, departures and credits while pN_desc_active is low");
+    start_up();
+    set_reach_words(0, 0, 32'h0f0f0f0f);
+
+    // Lane 3 of word 0 past 256 departures on every plane, departing in
+    // consecutive cycles
+    fewest = 0;
+    waited = 0;
+    while (fewest < 400) begin
+      if (driver.pending.size() < 3) begin
+        send(rng.chance(85) ? 3 : rng.range(0, 2), rng.range(1, 8));
+      end
+      @(cycle_done);
+      fewest = board.model().departed[0][3];
+      for (int p = 1; p < PLANES; p++) begin
+        if (board.model().departed[p][3] < fewest) begin
+          fewest = board.model().departed[p][3];
+        end
+      end
+      waited++;
+      if (waited > 2500) begin
+        bench_fail($sformatf("counters: destination 3 has only %0d departures on some plane after %0d cycles", fewest, waited));
+      end
+    end
+    drain(400, "departures of destination 3");
+    wait_transmitters_empty(800, "departures of destination 3");
+    $display("check: counters: destination 3 departed %0d/%0d/%0d/%0d cells on planes 0 to 3",
+             board.model().departed[0][3], board.model().departed[1][3], board.model().departed[2][3], board.model().departed[3][3]);
+
+    // Two lanes of every counter word and all four of word 127 hold two
+    // cells on each of two planes, which keep them until the core reset
+    // drops them. The pairs differ, since every partition may keep the
+    // same words.
+    for (int p = 0; p < PLANES; p++) begin
+      transmitter[p].depart_percent = 0;
+      transmitter[p].credit_on_receipt = 1;
+    end
+    for (int w = 0; w < REACH_WORDS; w++) begin
+      bit [31:0] value;
+      value = 32'h0f0f0f0f;
+      value[8 * (w % 4) +: 8] = 8'h03;
+      value[8 * ((w + 2) % 4) +: 8] = 8'h0c;
+      loaded.push_back(4 * w + w % 4);
+      loaded.push_back(4 * w + (w + 2) % 4);
+      if (w == REACH_WORDS - 1) begin
+        value[7:0] = 8'h05;
+        value[23:16] = 8'h0a;
+        loaded.push_back(4 * w);
+        loaded.push_back(4 * w + 2);
+      end
+      axi_write(ADDR_REACH + 4 * w, value);
+    end
+    foreach (loaded[i]) begin
+      send(loaded[i], 4);
+    end
+    wait_sent(800, "cells held over the core reset");
+    drain(200, "cells held over the core reset");
+    foreach (loaded[i]) begin
+      int held;
+      held = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        held += board.model().backlog_of(p, loaded[i]);
+      end
+      if (held != 4) begin
+        bench_fail($sformatf("counters: destination %0d has a backlog of %0d over the planes before the reset, not 4", loaded[i], held));
+      end
+    end
+    $display("check: counters: %0d destinations, two on every counter word, hold two cells on each of two planes when rst_n falls", loaded.size());
+
+    // Stray departures and credits on every plane while it is not active,
+    // to destinations near both ends of the sweep
+    for (int p = 0; p < PLANES; p++) begin
+      stray_dest[p][0] = 4 * (2 * p + 1) + 2;
+      stray_dest[p][1] = 4 * (126 - 2 * p) + 1;
+      stray_count[p] = 0;
+      stray.push_back(stray_dest[p][0]);
+      stray.push_back(stray_dest[p][1]);
+    end
+    stray_on = 1;
+    request_core_reset(0);
+    for (int p = 0; p < PLANES; p++) begin
+      transmitter[p].depart_percent = 100;
+      transmitter[p].credit_on_receipt = 0;
+    end
+    wait_cycles(4);
+    request_core_reset(1);
+    wait_ready(400, "core reset with cells held");
+    stray_on = 0;
+    check_reset_timing("counters", core_release_cycle, SWEEP_CYCLES);
+    $display("check: counters: %0d/%0d/%0d/%0d stray departures and credits while planes 0 to 3 were not active",
+             stray_count[0], stray_count[1], stray_count[2], stray_count[3]);
+    set_reach_words(0, REACH_WORDS - 1, 32'h0f0f0f0f);
+
+    // Every count is 0 after the sweep, so each round gives every plane one cell
+    clear_sent();
+    log_descriptors = 1;
+    foreach (loaded[i]) begin
+      send_round(loaded[i]);
+      checked.push_back(loaded[i]);
+    end
+    foreach (stray[i]) begin
+      send_round(stray[i]);
+      checked.push_back(stray[i]);
+    end
+    wait_sent(1500, "rounds after the core reset");
+    drain(400, "rounds after the core reset");
+    log_descriptors = 0;
+    foreach (checked[i]) begin
+      int planes[PLANES];
+      for (int p = 0; p < PLANES; p++) begin
+        planes[p] = 0;
+      end
+      foreach (sent_dest[k]) begin
+        if (sent_dest[k] == checked[i]) begin
+          planes[sent_plane[k]]++;
+        end
+      end
+      if (planes[0] != 1 || planes[1] != 1 || planes[2] != 1 || planes[3] != 1) begin
+        bench_fail($sformatf("counters: four one-cell requests to %0d after the core reset went %0d/%0d/%0d/%0d to planes 0 to 3",
+                             checked[i], planes[0], planes[1], planes[2], planes[3]));
+      end
+    end
+    $display("check: counters: after the sweep, four one-cell requests to each of %0d destinations gave one cell to every plane", checked.size());
+
+    wait_transmitters_empty(800, "counters");
+    for (int p = 0; p < PLANES; p++) begin
+      expect_read(ADDR_CREDIT_P0 + 4 * p, transmitter[p].capacity, $sformatf("CREDIT_P%0d after stray credits while plane %0d was not active", p, p));
+    end
+    board.check_sequences("counters");
+    read_registers("counters");
+  endtask
+
   initial begin : test_sequence
     rst_n = 1;
     axi_rst_n = 1;
@@ -1998,6 +2331,10 @@ module voqd_tb;
     burst_left = 0;
     next_tag = 0;
     log_descriptors = 0;
+    stray_on = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      stray_count[p] = 0;
+    end
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2030,6 +2367,7 @@ module voqd_tb;
       "selector": test_selector();
       "health": test_health();
       "backlog_limit": test_backlog_limit();
+      "counters": test_counters();
       default: bench_fail({"unknown test ", test_name});
     endcase
 

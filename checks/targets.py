@@ -36,11 +36,12 @@ class Report:
             self.failures.append(f"{name}: {text}")
 
 
-def floorplan(report, block, definition, flow):
-    """The floorplan check of the layout, with its items counted here."""
+def floorplan(report, block, definition, flow, block_dir):
+    """The floorplan check of the routed layout, with its items counted here."""
     script = Path(check_floorplan.__file__)
     result = subprocess.run([sys.executable, str(script), "--block", block, "--flow", flow,
-                             str(definition)], capture_output=True, text=True, check=False)
+                             "--routed", "--block-dir", str(block_dir), str(definition)],
+                            capture_output=True, text=True, check=False)
     lines = result.stdout.splitlines()
     closing = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
     if not closing:
@@ -167,7 +168,7 @@ def run(args):
     for block, path in definitions.items():
         levels.require(path, f"DEF of {block}")
         if not args.no_floorplan:
-            floorplan(report, block, path, args.flow)
+            floorplan(report, block, path, args.flow, Path(args.build) / block)
         designs[block] = check_floorplan.read_def(path)
     if designs:
         slvt_share(report, designs)

@@ -2,8 +2,6 @@
 
 NETLIST_voqd ?= $(BUILD)/voqd/synth.v
 SDC_voqd ?= constraints/voqd.sdc
-LAYOUT_RESOLUTION_voqd := 0.32
-IMAGE_RESOLUTION_voqd := 0.15
 MACRO_LEFS_voqd := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD)/plane_slice/plane_slice.lef
 
@@ -12,3 +10,8 @@ MACRO_LEFS_voqd := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 BLOCK_INPUTS_voqd := $(BUILD)/plane_slice/plane_slice.lef \
   $(BUILD)/plane_slice/plane_slice_SS.lib $(BUILD)/plane_slice/plane_slice_FF.lib
 BLOCK_GDS_voqd := $(BUILD)/plane_slice/final.gds
+
+# Pictures in um a pixel, the final layout coarser so that its file stays
+# small
+IMAGE_RESOLUTION_voqd := 0.15
+LAYOUT_RESOLUTION_voqd := 0.32

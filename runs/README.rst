@@ -1,0 +1,49 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow, or a sign-off run on the layout of
+the row above it. Slack is in ps, setup at the slow corner (SS) and hold the
+worst of all corners. Overflow is the global route's after its repair, DRC
+the count that the router left, and area the standard cells' without fill,
+taps included. Figures that touch the register files rest on their typical
+view and are estimates.
+
+=== ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
+run block        change                                reached    WNS    TNS    hold  overflow DRC  area   record
+=== ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
+1   plane_slice  first clock tree                      clock tree +7.9   0      -12.2 --       --   1738   ``plane_slice_clock_tree.rst``
+2   plane_slice  SRAM clock buffers, no hold padding   clock tree +76.6  0      +20.0 --       --   1688   ``plane_slice_clock_tree.rst``
+                 on static test inputs
+3   plane_slice  first route                           route      +87.4  0      +20.0 0        6    1697   ``plane_slice_routing.rst``
+4   plane_slice  departure array a site clear          route      +44.6  0      +20.1 0        3    1706   ``plane_slice_routing.rst``
+5   plane_slice  arrays on the M5 track grid           route      +70.0  0      +20.0 0        363  1704   ``plane_slice_routing.rst``
+6   plane_slice  M4 blocked behind the pins            route      +45.3  0      +20.0 0        756  1706   ``plane_slice_routing.rst``
+7   plane_slice  M5 blocked behind the pins            GDS        +44.5  0      +20.0 0        0    1706   ``plane_slice_routing.rst``
+8   voqd         top on views without wires            sign-off   -102.7 --     +16.0 0        0    14330  ``partition_views.rst``
+9   plane_slice  views from extracted wires            GDS        +70.3  0      +16.3 0        0    1706   ``partition_views.rst``
+10  voqd         top on the new views                  GDS        -113.4 -556.4 +14.0 0        0    14316  ``voqd_axi_outputs.rst``
+11  plane_slice  whole sign-off of run 7               sign-off   +82.0  0      +14.0 0        0    1706   ``plane_slice_signoff.rst``
+12  plane_slice  whole sign-off, recorded              sign-off   +82.0  0      +14.0 0        0    1706   ``plane_slice_signoff.rst``
+13  voqd         whole sign-off of run 10              sign-off   -113.6 --     +16.9 0        0    14316  ``voqd_power_grid.rst``
+14  voqd         table straps, register block change   sign-off   -119.6 --     +18.4 0        0    --     ``voqd_power_grid.rst``
+15  plane_slice  whole sign-off, recorded              sign-off   +82.0  0      +14.0 0        0    1706   ``plane_slice_signoff.rst``
+16  voqd         AXI gate exception, whole sign-off    sign-off   +75.9  0      +17.6 0        0    --     ``voqd_power_grid.rst``
+17  voqd         upper grid at twice the density       sign-off   +70.4  0      +17.7 0        0    14359  ``voqd_power_grid.rst``
+18  voqd         whole sign-off of run 17              sign-off   +70.4  0      +17.7 0        0    14359  ``voqd_signoff.rst``
+19  plane_slice  placement stage ends legal, whole     sign-off   +86.7  0      +15.3 0        0    1714   ``global_placement_legal.rst``
+                 sign-off
+20  voqd         whole sign-off of run 19              sign-off   +64.8  0      +14.9 0        0    14350  ``voqd_signoff.rst``
+21  plane_slice  whole sign-off, partition RTL change  sign-off   +86.7  0      +15.3 0        0    1714   ``plane_slice_signoff.rst``
+22  voqd         whole sign-off of run 19              sign-off   +64.8  0      +14.9 0        0    14350  ``voqd_signoff.rst``
+23  plane_slice  whole sign-off against the record     sign-off   +86.7  0      +15.3 0        0    1714   ``plane_slice_signoff.rst``
+24  voqd         whole sign-off against the record     sign-off   +64.8  0      +14.9 0        0    14350  ``voqd_signoff.rst``
+=== ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
+
+Runs 1 to 7 used the partition netlist synthesized after the package change.
+Runs 3 to 7 differ in the floorplan alone, and their slack is the flow's at
+global route, before any wire was extracted. Runs 9 and 10 give the flow's
+slack on extracted wires, and the sign-off rows sign-off's slack.
+
+``signoff.csv`` holds the figures that the ``record`` check compares against.
+It is written by ``signoff run ... --record`` and changes only with such a
+run.

@@ -69,14 +69,15 @@ First round
        with a short window.
      - serious
      - Eight-entry continuation queue, one entry per pass in flight.
-     - pipeline model at window 3 with the stall; simulation at
-       ``FWD_DEPTH`` = 6 (``make sim-fwd6``)
+     - pipeline model at window 3 with the stall (``make model``); the
+       bench at ``FWD_DEPTH`` = 6 with eight continuations to one
+       destination (``make sim-fwd6``)
    * - R7
      - Choosing ``FWD_DEPTH`` to reach a cell count pads or cuts function.
      - serious
      - The depth is the read-to-write distance (8), lowered toward 6 only
        if the partition exceeds its estimate.
-     - first synthesis, recorded in the specification
+     - first synthesis, recorded under Sizes in the specification
    * - R8
      - The partition constraint set took hold limits from the wrong
        instances, and the keep-out premise was wrong.
@@ -84,7 +85,8 @@ First round
      - Maximum delays from the longest instance, minimum from the shortest,
        a clock-arrival window at the four ``clk`` pins, and a hold margin
        for flat OCV.
-     - partition budgets; flat timing in all four contexts (first assembly)
+     - flat timing in all four contexts at SS and FF in both modes, the
+       first column of ``budget_table.rst``
    * - R9
      - A reset falling between edges with valid and ready high completed a
        handshake at the next edge while the request register reset.
@@ -124,7 +126,7 @@ First round
      - minor
      - Lookup pin group at the partition's west end, M2 counted in the
        channel.
-     - the top's global-route congestion map (not yet run)
+     - the top's global route, with no overflow (run 20 in ``runs/``)
 
 Second round
 ------------

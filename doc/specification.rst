@@ -179,6 +179,19 @@ carry the partitions' chains as well (20 in all). Chains are stitched by
 location after a first global placement, with a lockup latch where a chain
 changes clock branch, and no chain ends on a synchronizer.
 
+======== ======================= ============ ==============================
+level    chain lengths           scan flops   notes
+======== ======================= ============ ==============================
+plane    346, 346, 346, 345      1,383        chain 3 inverts end to end
+slice
+voqd     326, 326, 326, 326      1,304        one lockup latch in chain 0,
+                                              after its 98 ``axi_clk`` flops
+======== ======================= ============ ==============================
+
+The top's ten synchronizer flops stay out of the chains. Top chain ``k``
+(``k`` = 0 to 3) is the top's own, and top chains 4 + 4N to 7 + 4N are the
+chains of ``u_planeN``.
+
 Resets
 ------
 
@@ -204,6 +217,35 @@ south edge at the west end and its plane pins on the east edge. The top is
 row mirrored about the x axis, a 12 um spine between the rows and a 12 um
 column channel, the top's own logic and SRAMs in the strip to the south, and
 the PLL keep-out in the south-east corner.
+
+Sizes
+-----
+
+The first synthesis of the partition at the natural depth of 8 gave 3,434
+cells and 1,348 flops, and 3,154 cells at a depth of 6. With scan-ready flops
+and every register kept by name for the equivalence checks it gives 4,012
+cells, 1,383 flops and 1,456 um\ :sup:`2` including the three register files.
+That is far below the estimate of 19,000 cells, so the depth stays at 8, the
+read-to-write distance, and the planned size is corrected instead: the
+forwarding window holds 8 x 72 bits on the enqueue loop and 2 x 72 on the
+departure loop, and the merges are 64-bit multiplexers, which in ASAP7 come
+to a few thousand cells, not the planned 19,000.
+
+The top's own logic synthesizes to about 5,100 cells including its two
+register files, against an estimate of 14,000. Both levels together hold
+about 30,700 placed cells with the four partitions (sign-off runs 20 and 21).
+
+========================= ==================== ============================
+figure                    plane_slice          voqd
+========================= ==================== ============================
+synthesized cells         4,012                5,119 (partitions as blocks)
+die                       70.848 x 44.280 um   181.008 x 145.260 um
+die area                  3,137 um\ :sup:`2`   26,293 um\ :sup:`2`
+utilization at floorplan  54.1%                --
+========================= ==================== ============================
+
+The outlines are computed from the synthesized area by the floorplan scripts,
+so they follow the netlist (``floorplan.rst``).
 
 Partition budgets
 -----------------

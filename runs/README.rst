@@ -47,3 +47,12 @@ slack on extracted wires, and the sign-off rows sign-off's slack.
 ``signoff.csv`` holds the figures that the ``record`` check compares against.
 It is written by ``signoff run ... --record`` and changes only with such a
 run.
+
+RTL freeze
+----------
+
+The RTL is frozen from runs 23 and 24 on. At freeze the partition
+synthesizes to 4,012 cells (1,456 um\ :sup:`2` with its three register files),
+its die is 70.848 x 44.280 um (3,137 um\ :sup:`2`) and the top's die is
+181.008 x 145.260 um (26,293 um\ :sup:`2`). A later RTL change needs a reason
+from a report, a review or a failing test, recorded here with its run.

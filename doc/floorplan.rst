@@ -8,7 +8,9 @@ spine. The top's own logic sits in a strip south of the partitions, with the
 request and AXI4-Lite ports on the west edge and the four plane ports on the
 east edge. Every size below is computed by the flow scripts from the netlist
 and the partition's abstract, so the figures given here are examples from the
-present netlists, not settings.
+present netlists, not settings. Unless another run is named, they are those
+of the layouts built in run 19 (``runs/README.rst``), which runs 19 to 24
+signed off.
 
 Partition
 ---------
@@ -50,13 +52,49 @@ departure        MY            north edge   departure update and descriptor
 ================ ============= ============ ===================================
 
 The enqueue and mirror arrays stand on the south edge, next to the lookup
-pins, both facing west. The departure array stands on the north edge back to
-back with the mirror, mirrored so that its pins face the plane pins. The
-width that the arrays and their 2 um halos leave free is divided, 40% to
-the west logic, 25% to the channel between the south arrays and the rest to
-the east strip. In the present outline that is 14.4 um, 9.0 um and 14.6 um.
+pins, both facing west. The departure array stands on the north edge with
+its back to the mirror's, mirrored so that its pins face the plane pins.
 Every array sits on the site grid in x and on the 0.048 um M4 pitch in y, so
 its pins are on tracks.
+
+The departure array is placed at least one site (0.054 um) clear of the
+mirror array. Its origin is the mirror's east edge plus a site, rounded up to
+the site grid. The arrays' obstructions on M1 to M3 reach their edges, and a
+gap narrower than the spacing rule between two of them is a violation on
+each of those layers. That is what the router reported in run 3, where the
+departure array stood 10 nm off the mirror after rounding. In the present
+outline the gap is 0.064 um.
+
+The width that the arrays and their 2 um halos leave free is divided, 40% to
+the west logic, 25% to the channel between the south arrays and the rest to
+the east strip. In the present outline that is 14.4 um, 9.0 um and 12.5 um.
+The east strip gives up the gap behind the mirror.
+
+Pin column blockage
+~~~~~~~~~~~~~~~~~~~
+
+Behind each array's pin column, M5 is blocked over the whole height of the
+array, from 0.024 um to 0.1 um in from its pin edge (17.304 to 17.380 um for
+the enqueue array here). The pins are 0.024 um squares on M4 at the array's
+edge. The array's M4 obstruction starts only 0.1 um in, while its M4 supply
+rails start 0.048 um in, level with some of the pins. Without the blockage
+the router dropped a via from an M5 track into that strip and ran M4 from it
+to the pin across a VDD rail, which shorted ``_1456_`` to ``VDD`` at the
+mirror's ``rdata_out[8]`` (run 4). With M5 blocked, the pins are reached from
+the M5 tracks outside the array.
+
+=== ============================================ ==========================
+run floorplan                                    violations left
+=== ============================================ ==========================
+4   arrays on the site grid                      3 (one short)
+5   arrays on the 0.432 um grid, pins centred    363 (96 shorts)
+    on M5 tracks
+6   M4 blocked over the strip                    756 (262 shorts)
+7   M5 blocked over the strip                    0
+=== ============================================ ==========================
+
+Blocking M4 instead left the router no room for the pins' minimum area. The
+top's two tables get the same blockage.
 
 Pins
 ~~~~
@@ -76,9 +114,8 @@ plane       east   whole core height            ``desc_*``, ``dep_*``,
 
 South-edge pins are on M5 and east-edge pins on M4. Because every partition
 edge register is next to its pin, the pin order within a group is left to
-the pin placer. The clock pin faces the spine, where the top's tree arrives,
-and the partition's own tree starts from the middle of its outline. A port
-that no group names stops the floorplan.
+the pin placer. The clock pin faces the spine, where the top's tree arrives.
+A port that no group names stops the floorplan.
 
 Power grid
 ~~~~~~~~~~
@@ -153,7 +190,10 @@ quarter of the way across. The reach table is R0 and faces west, onto the
 request stage and the register block behind the west pins. The sequence
 table is MY and faces east, onto the dispatch logic and the selector, which
 global placement puts under the column channel, where the buses leave for
-the spine.
+the spine. The sequence table abuts the reach table (45.684 and 54.044 um
+here), so no gap is left between their obstructions. Both tables get the
+pin column blockage of the partition's arrays and dedicated M5 straps
+(see the power grid below).
 
 Keep-out
 ~~~~~~~~
@@ -162,7 +202,8 @@ The fabric SerDes reference PLL takes a 40 x 40 um square in the south-east
 corner. It has no rows, a placement blockage, and routing blockages on M1 to
 M7, which also keep the M5 to M7 supply straps out. Only the M8 and M9
 straps cross it. ``u_plane3`` stands 2.72 um above it, and no east-edge pin
-is placed below 42 um.
+is placed below 42 um. The placement blockage binds legal placement only,
+which is why the global placement stage ends legal (see the flow below).
 
 Pins
 ~~~~
@@ -196,51 +237,251 @@ layer        width         pitch     purpose
 M1, M2       0.018 um      0.54 um   rails for the top's own rows
 M5, M6       0.12, 0.288   5.4 um    straps over the strip and channels, as
              um                      in the partition
-M7           0.544 um      10.8 um   vertical straps over everything
-M8           1.6 um        21.6 um   horizontal straps
-M9           1.6 um        21.6 um   vertical straps, the top's pins
+M5, tables   0.12 um       1.35 um   vertical straps over each table
+M7           0.544 um      5.4 um    vertical straps over everything
+M8           1.6 um        10.8 um   horizontal straps
+M9           1.6 um        10.8 um   vertical straps, the top's pins
 ============ ============= ========= ======================================
 
-Each partition is crossed by six or seven M7 strap pairs, whose vias reach
-its M6 pins. The vias from M6 to M7 are drawn at a cut pitch of 0.078 um and
-those from M8 to M9 at 0.114 um, because the default arrays break the cut
-spacing rules there. The top routes signals on M2 to M7.
+Each partition is crossed by 13 M7 strap pairs, whose vias reach its M6
+pins. The vias from M6 to M7 are drawn at a cut pitch of 0.078 um and those
+from M8 to M9 at 0.114 um, because the default arrays break the cut spacing
+rules there. The top routes signals on M2 to M7, so M8 and M9 carry the grid
+alone. The M7 straps take 29% of the M7 tracks, where the top's signals use
+under 2%. The kit gives M8 and M9 no resistance, which stops the supply
+analysis, so the flow gives them the values of the extraction rules.
+
+The grid was sized by sign-off's static drop check, whose limit at the top is
+2%. Two changes came out of it (``voqd_power_grid.rst``).
+
+The tables' straps came first. A table is 8.36 um wide, so the core's M5
+straps cross it once or twice, and its 96 nm M4 rails carried the table's
+whole current sideways to them. In run 13 the reach table, which has half as
+many rails as the sequence table, showed 17.2 mV while the cells around it
+saw about 6 mV. The tables now have M5 straps at a quarter of the core's
+pitch, which meet their M4 rails below and the core's M6 straps above. The
+first strap is 0.6 um inside the west edge, which keeps the straps clear of
+the pin column in either orientation. On the old upper grid this alone gave
+1.53% (10.7 mV, run 14).
+
+The upper grid came second. Once the top counted each partition at its
+sign-off power of 23 mW, the total rose from 15 to 107 mW. Each partition
+then draws 33 mA through its M6 pins from the M7 straps, which were at
+10.8 um with M8 and M9 at 21.6 um. At about 0.74 ohm a micron, an M7 strap
+that carries 5 mA over 10 um from the nearest M8 strap drops most of the
+24 mV seen in run 16. We halved the pitch of M7, M8 and M9 and kept their
+widths.
+
+=========================== ============ ============ ============
+figure                      run 13       run 16       run 17
+=========================== ============ ============ ============
+grid                        old          table        table
+                                         straps       straps,
+                                                      upper grid
+                                                      halved
+power counted               15 mW        107 mW       107 mW
+VDD drop                    2.46%        3.47%        1.65%
+                            (17.2 mV)    (24.3 mV)    (11.6 mV)
+worst point                 reach table  ``u_plane1`` ``u_plane1``
+standard cells, worst       6.2 mV       6.9 mV       4.6 mV
+reach table                 17.2 mV      not given    5.1 mV
+=========================== ============ ============ ============
+
+The present layout reads 1.66% in run 24. The tables are counted at 1.5 and
+2.5 mW from ``signoff/voqd.limits.toml``, so the drop figures stay estimates
+until the register files have a real power view.
+
+Clock trees
+-----------
+
+Both levels build their tree with the same settings: a ``BUFx12f`` root,
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers, a 30 ps skew target, and sinks
+clustered 20 at a time within 30 um. Clock wires are estimated on M5 until
+global route.
+
+The register files hang on the register tree. The tree builder would put
+their clock pins on a macro tree of their own, which clocks them far from
+their registers, so their clock pins are taken off the net before the tree
+is built. Afterwards each file gets a buffer beside its clock pins, driven
+from the net one level above the leaf of the nearest register on its old
+clock net. The buffer is sized from ``BUFx4``, ``BUFx6f``, ``BUFx8``,
+``BUFx12f`` and ``BUFx16f``, taking the one that brings the file's late
+arrival closest to the registers' mean. A file's clock pin loads a net with
+25 fF, as much as 40 register clock pins. In run 1 the files were joined
+straight to a leaf, which slowed it to a 159 ps slew and clocked the arrays
+55 to 70 ps behind their registers at SS. With their buffers the arrays came
+within 5 ps of the registers' mean (run 2). The top's reach and sequence
+tables are handled the same way.
+
+At the top the four partitions stay on the tree as sinks, and the tree
+builder balances each ``clk`` pin with the insertion delay of the
+partition's timing model. A partition's registers are then clocked at its
+``clk`` pin arrival plus the partition's mean insertion, which the
+partition's stages write to ``build/plane_slice/clock_arrival.txt``. From
+the clock tree stage on, the top's ``clock_arrival.rpt`` compares that sum
+for each instance, at SS and FF, with the mean arrival at the top's
+registers, and marks it within or outside a 30 ps window. The report is
+read, not enforced. In run 19 all four partitions lay within 6 ps of the
+top's mean at SS.
+
+From the clock tree stage on, the constraints are read against the built
+tree, so the port budgets count from the registers' mean arrival, and setup
+is repaired at SS and hold at SS and FF in one session. Hold repair aims
+20 ps past zero to cover the 5% derate that flat timing puts on the top's
+tree ahead of each partition. The flow drops the hold checks that start at
+``scan_en`` and ``test_mode``, which sign-off holds constant in both modes.
+In run 1 the scan enable pins were most of the 1,879 hold endpoints below
+the margin, and repair stopped at its limit of 1,096 buffers.
+
+Scan chains
+-----------
+
+Each level stitches four chains, on bits 0 to 3 of ``scan_in`` and
+``scan_out``. They are stitched by location in the global placement stage,
+once each scan flop has a place. The flops are grouped by clock domain, and
+each domain is walked in bands 3.24 um (six rows) tall, west to east and
+back, so that neighbours on a chain are neighbours on the die. The domains
+follow each other on the walk, the smallest first, and the walk is cut into
+four equal chains, the first ones a flop longer where the count does not
+divide.
+
+Where a chain passes from one domain to the next, a lockup latch
+(``DLLx1``) goes between the two flops, on the clock net of the launching
+flop. It holds the launching flop's bit for half a cycle, which covers any
+skew between the two branches in shift. Ordering the domains smallest first
+keeps the latches few.
+
+================ ============ ======================= ========================
+level            scan flops   chain lengths           lockup latches
+================ ============ ======================= ========================
+``plane_slice``  1,383        346, 346, 346, 345      none
+``voqd``         1,304        326, 326, 326, 326      one in chain 0, after
+                                                      its 98 ``axi_clk`` flops
+================ ============ ======================= ========================
+
+At the top the ``axi_clk`` domain is the smaller, so chain 0 holds its 98
+flops, then the latch, then 228 ``clk`` flops. The top's ports also carry
+the partitions' chains on bits 4 to 19, four to an instance from
+``u_plane0`` upwards, and the stitcher leaves those alone.
+
+The RTL ties each ``scan_out`` low through a buffer. The stitcher removes
+those cells and joins the port to the last flop's output. ASAP7 scan flops
+drive ``QN`` alone, so each flop inverts what it passes on, and
+``build/BLOCK/scan_chains.txt`` records each flop's chain, position,
+domain and parity.
 
 Flow
 ----
 
-The flow runs in four stages at each level, and each saves a database and a
-DEF under ``build/BLOCK``. A stage runs again only when the content of one of
-its inputs changes, so a changed script reruns its own stage and those after
-it.
+The flow runs in the stages below at each level, and each stage saves a
+database, a DEF and a netlist under ``build/BLOCK``, with its log in
+``logs`` and its reports in ``reports``. A stage runs again only when the
+content of one of its inputs changes. Those are its scripts, the block's
+settings, the constraints and the layout tool's version, and at the top also
+the partition's abstract and SS and FF models. A changed script therefore
+reruns its stage and those after it, and new partition views rerun the
+whole top.
 
-============== ====================================================
-stage          what it does
-============== ====================================================
-1 floorplan    outline, rows, tracks, macros, taps, pins, grid
-2 scan         every plain flop becomes its scan flop
-3 global       timing-driven global placement, gate checks
-4 place        port buffers, repair, legal placement
-============== ====================================================
+=============== ===========================================================
+stage           what it does
+=============== ===========================================================
+1_floorplan     outline, rows, tracks, macros, pin column blockages, taps,
+                pins, grid
+2_scan          each plain flop becomes its scan flop
+3_gpl           timing-driven global placement, scan stitching, incremental
+                global placement, legal placement, gate checks
+4_place         port buffers, repair, legal placement
+5_cts           clock tree, register file buffers, setup and hold repair
+6_grt           global route, repair on the routes
+7_route         detailed route
+final           fill, checks, extraction, timing on the extracted wires
+final.gds       GDS from the final DEF
+views           partition abstract and timing models (``plane_slice``)
+=============== ===========================================================
+
+Scan swap
+~~~~~~~~~
 
 The scan stage replaces each plain flop by the scan flop of the same edge
-and drive, with ``SE`` on ``scan_en``. ASAP7 scan flops have only a ``QN``
-output, so a flop with a ``Q`` output gets an inverter behind the new flop,
-and the register keeps its value. Flops with an asynchronous reset (the reset
-synchronizers) keep their own cells. ``SI`` stays open until the chains are
-stitched by location after global placement. The global placement stage
-sources the stitching script named by ``SCAN_STITCH_TCL`` at that point and
-then places again incrementally.
+and the nearest drive, with ``SE`` on ``scan_en``. ASAP7 scan flops have only
+a ``QN`` output, so a flop with a ``Q`` output gets an inverter behind the
+new flop, and the register keeps its value. Flops with an asynchronous reset
+keep their cells, and so do the top's synchronizers (the reset synchronizers
+and those that retime the released resets). ``SI`` stays open until the
+chains are stitched.
 
-The global placement stage stops on an endpoint that no constraint times, an
-SDC line that names nothing, a macro off the grid, outside the core, turned
-or overlapping another, and a supply pin that is not on its net or a grid
-that is not whole. Until the chains are stitched, the open ``SI`` pins and
-the tied scan outputs are counted apart.
+Global placement
+~~~~~~~~~~~~~~~~
 
-After placement, the partition's LEF abstract and its timing models are
-written into ``build/plane_slice``, one corner a session, from the constraint
-set without its ``set_driving_cell`` lines. The top reads those views.
+Global placement is timing driven, at a target density of 0.62 in the
+partition and 0.45 at the top. Once the flops have their places, the stage
+sources the stitching script named by ``SCAN_STITCH_TCL``, places again
+incrementally, and then legalizes all cells. Timing-driven placement leaves
+the buffers that it adds where it made them, and the keep-out's placement
+blockage does not hold them back. Before the stage ended legal, the
+floorplan check of the top failed on ``3_gpl`` with ``rebuffer302`` at
+(170.8, 39.8) um, on the edge of the keep-out. Both levels were rebuilt from
+this stage in run 19.
+
+Every stage that reads the constraints stops on an SDC line that names
+nothing. The floorplan and global placement stages stop on a macro off the
+grid, outside the core, turned or overlapping another. The floorplan,
+global placement, placement, clock tree and final stages stop on a supply
+pin that is not on its net or a grid that is not whole. Global placement
+also stops on an endpoint that no constraint times. If it runs without the
+stitching script, the open ``SI`` pins and the tied scan outputs are counted
+apart.
+
+Placement, clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage buffers the ports, repairs slew, load and fanout,
+repairs setup and legalizes. Up to here the clocks are ideal and timing is
+at SS alone. The clock tree stage is described above.
+
+Global routing stops on overflow and writes its congestion map to
+``reports/congestion.rpt``. Repair then runs again on the routed wires, with
+the same hold margin, and the routes are updated incrementally. The
+partition has had no overflow since its first route. Its tightest spot is
+the mirror array's pin column, at 110% of what detailed routing can fill
+over 0.4% of the die (runs 3 to 7).
+
+Detailed routing uses M2 up to the block's top layer and writes the
+violations that it leaves to ``reports/7_route_drc.rpt``. The final stage
+counts them and sign-off judges them. In run 19 the router left none at
+either level.
+
+Final stage and GDS
+~~~~~~~~~~~~~~~~~~~
+
+The final stage places fillers, repeats the placement and supply checks and
+counts the router's violations. It saves the database and the DEF before
+extraction, because extraction drops the router's patches. It then extracts
+the wires with the kit's rules into ``final.spef``, reads that file back,
+and reports timing and clock arrival on the extracted wires.
+
+``final.gds`` is streamed by KLayout from the final DEF, with the kit's cell
+layouts placed as instances. The register files are placeholders whose kit
+layout is empty, and they are allowed to stay empty. Any other cell without
+a layout stops the stream. The top takes in the partition's ``final.gds``.
+No time stamps are written, so the same layout gives the same file.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The partition's LEF abstract and its timing models are written from the
+final database into ``build/plane_slice``, one corner (SS, TT and FF) a
+session. Each session reads ``final.spef``, so the models hold the extracted
+wires. The model is written from the constraint set without its
+``set_driving_cell`` lines, since a driver on the clock port would be
+counted into every arc. The SS session also writes the abstract. The top's
+stages read the abstract and the SS and FF models.
+
+Run 8 used views written without the extracted wires. Their clock tree
+paths at SS were 30 to 35 ps short, and the flow put the partition's mean
+register arrival at 82.9 ps where sign-off read 117.6 ps. With the wires
+read, the flow gave 118.8 ps in run 9 (``partition_views.rst``), and in
+run 19 its final stage gave 112.5 ps against sign-off's 111.4 ps.
 
 Make targets
 ~~~~~~~~~~~~
@@ -249,12 +490,23 @@ Make targets
 target                           result
 ================================ ==============================================
 ``floorplan-BLOCK``              stage 1
-``gpl-BLOCK``                    stages 1 to 3, with the gate checks
-``place-BLOCK``                  stages 1 to 4
-``abstract-plane_slice``         partition abstract and SS and FF models
-``images-BLOCK``                 ``floorplan.png`` and ``placement.png``
+``scan-BLOCK``                   stages 1 and 2
+``gpl-BLOCK``                    up to global placement, with the gate checks
+``place-BLOCK``                  up to placement
+``cts-BLOCK``                    up to the clock tree
+``grt-BLOCK``                    up to global route
+``route-BLOCK``                  up to detailed route
+``final-BLOCK``                  up to the final stage
+``gds-BLOCK``                    ``final.gds``
+``abstract-plane_slice``         partition abstract and SS, TT and FF models
+``images-BLOCK``                 ``floorplan.png`` with the grid,
+                                 ``placement.png`` and ``layout.png``
 ``check-floorplan-BLOCK``        the floorplan check on ``CHECK_STAGE``
                                  (``3_gpl`` unless set)
+``check-final-BLOCK``            the floorplan check on the routed final DEF
+``signoff``                      both levels to GDS with their pictures, the
+                                 partition views, the routed floorplan check
+                                 and sign-off, then the project's checks
 ``flow-cases``                   each gate check and the floorplan check on
                                  its bad input in ``tests/cases``
 ================================ ==============================================
@@ -262,11 +514,16 @@ target                           result
 Floorplan check
 ~~~~~~~~~~~~~~~
 
-``scripts/check_floorplan.py`` reads a placed DEF and the block's settings.
-It holds the partition to 54 +- 4% utilization, since taps, port buffers and
-repair add about two points after the floorplan. At both levels it checks
-the aspect ratio within 3%, the top routing layer in the settings (M6 and
-M7), the pin edges, the array and partition orientations, and the scan flops
-or, once stitched, the chains. At the top it also checks the quadrants, both
-channel widths, the keep-out (no cells, no pins beside it, no signal wires,
-and all its blockages) and the plane order on the east edge.
+``scripts/check_floorplan.py`` reads a placed or routed DEF and the block's
+settings. It holds the partition to 54 +- 4% utilization, since taps, port
+buffers and repair add about two points after the floorplan. On a routed DEF
+the utilization is only noted, because the clock tree and hold repair add
+more. At both levels it checks the aspect ratio within 3%, the top routing
+layer in the settings (M6 and M7), the pin edges and the array and
+partition orientations. It checks the scan flops before stitching, and once
+stitched it traces each chain from its ``scan_in`` bit. The four chains of
+the block must hold all of its scan flops, differ in length by one flop at
+most, and each chain must end on the matching ``scan_out`` bit, through the
+partitions where they carry it. At the top it also checks the quadrants,
+both channel widths, the keep-out (no cells, no pins beside it, no signal
+wires, and all its blockages) and the plane order on the east edge.

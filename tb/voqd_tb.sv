@@ -493,7 +493,7 @@ module voqd_tb;
     end
   end
 
-  // Helpers for the tests
+  // Common test steps
   task automatic wait_cycles(int count);
     repeat (count) begin
       @(cycle_done);

@@ -28,8 +28,9 @@ clocking ([specification.rst](doc/specification.rst),
 Both levels give SIGNOFF PASS: `plane_slice` in run 23 and `voqd` in run 24
 of [runs/README.rst](runs/README.rst), and the project's own checks pass on
 those runs (`make own-checks`, 5 passed). `make signoff` from a clean
-checkout of commit `c368afd` reproduced every figure (runs 25 and 26). Timing through the register files
-rests on their typical-only view and is an estimate.
+checkout of commit `c368afd` reproduced every figure (runs 25 and 26).
+Timing through the register files rests on their typical-only view and is
+an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -95,5 +96,9 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | `make own-checks` | scan shift, four-state reset, clock tree, flat timing, targets |
 | `make model` | the Murphi models (outside CI) |
 | `make sim-fwd6` | the bench with the forwarding window at depth 6 |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff` |
+
+The test command is `make ci`, which `.ci/run` calls after checking that the
+tools are installed.
 
 `build/` may be a link to a cache folder; CI starts with it empty.

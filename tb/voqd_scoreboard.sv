@@ -9,6 +9,7 @@ package voqd_scoreboard;
     int left;
     int allowed;
     int cycle;
+    pass_record pass;
   endclass
 
   class scoreboard;
@@ -23,6 +24,7 @@ package voqd_scoreboard;
     bit [31:0] reach_shadow[REACH_WORDS];
     bit [31:0] reach_shadow_before[REACH_WORDS];
     int reach_shadow_cycle[REACH_WORDS];
+    bit reach_shadow_reset[REACH_WORDS];
     value_timeline health_shadow;
     request_record outstanding[$];
     bit seen[int];
@@ -43,6 +45,7 @@ package voqd_scoreboard;
         reach_shadow[w] = 0;
         reach_shadow_before[w] = 0;
         reach_shadow_cycle[w] = NEVER;
+        reach_shadow_reset[w] = 0;
       end
       cells_total = 0;
       descriptors_checked = 0;
@@ -237,26 +240,49 @@ package voqd_scoreboard;
       return 0;
     endfunction
 
+    // Reach entry as the table holds it in cycle t + 1, the request's cycle 1.
+    // A write taken at the edge ending cycle w is in the table from cycle w + 2.
+    function int reach_allowed(request_record record, int t);
+      int word;
+      bit [31:0] entry;
+      word = record.dest >> 2;
+      entry = reach_shadow[word];
+      if (reach_shadow_reset[word]) begin
+        // Taken before the AXI reset reaches req_ready: old or cleared
+        if (reach_shadow_cycle[word] >= record.cycle - 4) begin
+          entry = entry | reach_shadow_before[word];
+        end
+      end else if (reach_shadow_cycle[word] == t) begin
+        entry = reach_shadow_before[word];
+      end
+      return (entry >> (8 * (record.dest & 3))) & 'hf;
+    endfunction
+
     function void advance(int t, cycle_input in);
       reference.advance(t, in);
       if (in.handshake && in.cells >= 1 && in.cells <= 8) begin
         request_record record;
-        int word;
-        int lane;
-        bit [31:0] entry;
-        word = in.dest >> 2;
-        lane = in.dest & 3;
-        entry = reach_shadow[word];
-        if (reach_shadow_cycle[word] >= t - 4) begin
-          entry = entry | reach_shadow_before[word];
-        end
         record = new();
         record.dest = in.dest;
         record.tag = in.tag;
         record.left = in.cells;
-        record.allowed = (entry >> (8 * lane)) & 'hf;
         record.cycle = t;
+        record.pass = null;
+        foreach (reference.flight[i]) begin
+          if (reference.flight[i].first && reference.flight[i].cycle0 == t
+              && reference.flight[i].dest == in.dest && reference.flight[i].tag == in.tag) begin
+            record.pass = reference.flight[i];
+          end
+        end
+        record.allowed = reach_allowed(record, t);
         outstanding.push_back(record);
+      end
+      // A held pass reads the reach table in the cycle after it leaves the
+      // port register. The model moves its cycle 0 on while it waits.
+      foreach (outstanding[i]) begin
+        if (outstanding[i].pass != null && outstanding[i].pass.cycle0 == t && outstanding[i].cycle != t) begin
+          outstanding[i].allowed = reach_allowed(outstanding[i], t);
+        end
       end
     endfunction
 
@@ -270,6 +296,7 @@ package voqd_scoreboard;
         if (reach_shadow[w] != 0) begin
           reach_shadow_before[w] = reach_shadow[w];
           reach_shadow_cycle[w] = t;
+          reach_shadow_reset[w] = 1;
           reach_shadow[w] = 0;
         end
       end
@@ -289,6 +316,7 @@ package voqd_scoreboard;
         mask = strobe_mask(op.strobe);
         reach_shadow_before[word] = reach_shadow[word];
         reach_shadow_cycle[word] = t;
+        reach_shadow_reset[word] = 0;
         reach_shadow[word] = (reach_shadow[word] & ~mask) | (op.data & mask);
       end else if ((op.address & 'hffc) == ADDR_PLANE_HEALTH && op.strobe[0]) begin
         health_written = op.data & 'hf;

@@ -1719,14 +1719,16 @@ module voqd_tb;
     $display("check: selector: a one-cell burst with equal backlogs from tie pointer %0d went to planes %s", pointer, list_text(order));
   endtask
 
-  // Backlog of one destination on one plane, through a reach of that plane alone
+  // Backlog of one destination on one plane, through a reach of that plane
+  // alone. Below depth 8 the last request may wait in the port register and
+  // read the reach table after the next write, so the cells must leave first.
   task automatic load_plane(int dest, int plane, int cells);
     set_reach(dest, 1 << plane);
     while (cells > 0) begin
       send(dest, cells > 1 ? 2 : 1);
       cells -= 2;
     end
-    wait_sent(100, "cells for one plane");
+    drain(100, "cells for one plane");
   endtask
 
   // Test: selector corner cases
@@ -1912,7 +1914,9 @@ module voqd_tb;
         draw = rng.range(0, 99);
         send(draw < 20 ? 239 : dest, draw >= 80 ? 2 : 1);
       end
-      wait_sent(100, "burst on planes 0 and 2");
+      // Below depth 8 requests to one word wait in the port register behind
+      // the passes in cycles FWD_DEPTH + 1 to 8, about two cycles a request
+      wait_sent(WINDOW_DEPTH < WRITE_DISTANCE ? 3 * (gap + 40) : 100, "burst on planes 0 and 2");
     end
     drain(100, "bursts on planes 0 and 2");
     $display("check: selector: bursts on planes 0 and 2 from %0d pairs of backlogs up to 17 apart, closing the gap and crossing multiples of 16", first_backlog.size());

@@ -39,6 +39,8 @@ run block        change                                reached    WNS    TNS    
 24  voqd         whole sign-off against the record     sign-off   +64.8  0      +14.9 0        0    14350  ``voqd_signoff.rst``
 25  plane_slice  make signoff, clean checkout          sign-off   +86.7  0      +15.3 0        0    1714   ``clean_rebuild.rst``
 26  voqd         make signoff, clean checkout          sign-off   +64.8  0      +14.9 0        0    14350  ``clean_rebuild.rst``
+27  plane_slice  whole sign-off with the final bench    sign-off   +86.7  0      +15.3 0        0    1714   ``clean_rebuild.rst``
+28  voqd         whole sign-off with the final bench    sign-off   +64.8  0      +14.9 0        0    14350  ``clean_rebuild.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

@@ -33,3 +33,17 @@ power               23.1 mW      107.2 mW
 
 Not run here: the hand-off target, and the Murphi models, which stay
 outside CI and ``make signoff``.
+
+Final bench, runs 27 and 28
+---------------------------
+
+The bench changed after this rebuild (the reach check of a held pass, commit
+``5633c71``), and the RTL did not. Both levels were signed off again on the
+same layouts with the final bench, so that bench, gate simulation, coverage
+and mutants are judged with it:
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+

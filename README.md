@@ -28,7 +28,9 @@ clocking ([specification.rst](doc/specification.rst),
 Both levels give SIGNOFF PASS: `plane_slice` in run 23 and `voqd` in run 24
 of [runs/README.rst](runs/README.rst), and the project's own checks pass on
 those runs (`make own-checks`, 5 passed). `make signoff` from a clean
-checkout of commit `c368afd` reproduced every figure (runs 25 and 26).
+checkout of commit `c368afd` reproduced every figure (runs 25 and 26), and
+both levels pass again with the final bench of commit `5633c71` (runs 27 and
+28).
 Timing through the register files rests on their typical-only view and is
 an estimate.
 

@@ -25,3 +25,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline frozen at RTL freeze: 70.848 x 44.280 um, 1.6:1 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3138

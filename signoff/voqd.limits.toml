@@ -79,3 +79,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cells_per_kcycle"
 min = 3980
+
+# Outline frozen at RTL freeze: 181.008 x 145.260 um, 1.25:1 around the partition cluster,
+# its channels and the strip that clears the PLL keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 26294

@@ -36,10 +36,13 @@ check-flat-timing:
 	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing
 
 # The table is written even when timing fails, since its figures are the
-# record of the budgets against the flat slack
+# record of the budgets against the flat slack. It sets the first assembly's
+# figures beside those of the runs named in BUDGET_RUNS.
+BUDGET_RUNS ?= the last sign-off runs
 budget-table:
 	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
-	  --rst doc/budget_table.rst
+	  --rst doc/budget_table.rst --before doc/budget_table_first_assembly.csv \
+	  --run-label "$(BUDGET_RUNS)"
 
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \

@@ -40,42 +40,69 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 20 [all_outputs]
 
 # Port groups
-set spine_inputs [get_ports {rst_n lookup_* assign_*}]
-set spine_outputs [get_ports {backlog_* credit_out*}]
-set plane_inputs [get_ports {dep_* credit_in*}]
-set plane_outputs [get_ports {desc_*}]
+set reset_input [get_ports rst_n]
+set lookup_inputs [get_ports lookup_*]
+set assign_inputs [get_ports assign_*]
+set backlog_outputs [get_ports backlog_*]
+set credit_outputs [get_ports credit_out*]
+set departure_inputs [get_ports dep_*]
+set credit_inputs [get_ports credit_in*]
+set descriptor_outputs [get_ports desc_*]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
 # Port budgets
 # Each budget counts from the mean clock arrival at this block's registers
-# and holds for all four instances (doc/partition_budgets.rst).
+# and holds for all four instances. The set was revised once from flat
+# timing of the first assembly (doc/partition_budgets.rst).
 source /opt/signoff/sdc.tcl
 
 if {"func" in $sdc_modes} {
   set core [at_mean_arrival clk]
 
-  set_input_delay {*}$core -max 300 $spine_inputs
-  set_input_delay {*}$core -min 0 $spine_inputs
-  set_output_delay {*}$core -max 400 $spine_outputs
-  set_output_delay {*}$core -min -30 $spine_outputs
+  # Spine
+  set_input_delay {*}$core -max 300 $reset_input
+  set_input_delay {*}$core -min 15 $reset_input
+  set_input_delay {*}$core -max 600 $lookup_inputs
+  set_input_delay {*}$core -min 40 $lookup_inputs
+  set_input_delay {*}$core -max 550 $assign_inputs
+  set_input_delay {*}$core -min 10 $assign_inputs
+  set_output_delay {*}$core -max 550 $backlog_outputs
+  set_output_delay {*}$core -min -65 $backlog_outputs
+  set_output_delay {*}$core -max 950 $credit_outputs
+  set_output_delay {*}$core -min 20 $credit_outputs
 
-  set_input_delay {*}$core -max 800 $plane_inputs
-  set_input_delay {*}$core -min -40 $plane_inputs
-  set_output_delay {*}$core -max 800 $plane_outputs
-  set_output_delay {*}$core -min -40 $plane_outputs
+  # Plane edge
+  set_input_delay {*}$core -max 875 $departure_inputs
+  set_input_delay {*}$core -min -30 $departure_inputs
+  set_input_delay {*}$core -max 855 $credit_inputs
+  set_input_delay {*}$core -min -25 $credit_inputs
+  set_output_delay {*}$core -max 940 $descriptor_outputs
+  set_output_delay {*}$core -min -15 $descriptor_outputs
 
-  set_input_delay {*}$core -max 850 $test_inputs
-  set_input_delay {*}$core -min -40 $test_inputs
-  set_output_delay {*}$core -max 850 $test_outputs
-  set_output_delay {*}$core -min -40 $test_outputs
+  # Test
+  set_input_delay {*}$core -max 930 $test_inputs
+  set_input_delay {*}$core -min -20 $test_inputs
+  set_output_delay {*}$core -max 930 $test_outputs
+  set_output_delay {*}$core -min -20 $test_outputs
 }
 
+# Shift mode keeps the functional minimum delays, which flat timing found
+# the same in both modes, and one maximum for every port.
 if {"shift" in $sdc_modes} {
   set scan [at_mean_arrival scan_clk]
 
-  set_input_delay {*}$scan -max 2700 -add_delay [all_inputs -no_clocks]
-  set_input_delay {*}$scan -min -40 -add_delay [all_inputs -no_clocks]
-  set_output_delay {*}$scan -max 2700 -add_delay [all_outputs]
-  set_output_delay {*}$scan -min -40 -add_delay [all_outputs]
+  set_input_delay {*}$scan -max 2850 -add_delay [all_inputs -no_clocks]
+  set_output_delay {*}$scan -max 2850 -add_delay [all_outputs]
+
+  set_input_delay {*}$scan -min 15 -add_delay $reset_input
+  set_input_delay {*}$scan -min 40 -add_delay $lookup_inputs
+  set_input_delay {*}$scan -min 10 -add_delay $assign_inputs
+  set_output_delay {*}$scan -min -65 -add_delay $backlog_outputs
+  set_output_delay {*}$scan -min 20 -add_delay $credit_outputs
+  set_input_delay {*}$scan -min -30 -add_delay $departure_inputs
+  set_input_delay {*}$scan -min -25 -add_delay $credit_inputs
+  set_output_delay {*}$scan -min -15 -add_delay $descriptor_outputs
+  set_input_delay {*}$scan -min -20 -add_delay $test_inputs
+  set_output_delay {*}$scan -min -20 -add_delay $test_outputs
 }

@@ -128,12 +128,83 @@ is a register and an edge buffer, about 100 ps at SS, so the setup budgets are
 easy to meet inside. The minimum delays are the binding ones, and they ask
 the partition's hold repair for up to 40 ps at the plane-edge ports.
 
-What is not yet checked
------------------------
+Revision from flat timing
+-------------------------
 
-The route delays are estimates on ideal wires of one layer. After the first
-assembly the set is revised once from flat timing in all four placed
-contexts, and the worst flat slack of each port is recorded beside its budget
-before and after that revision. The top's clock-arrival window is checked
-only by flat timing, since the top's own sign-off does not see the
-partition's registers.
+The figures above were first estimates. After the first assembly (runs 27
+and 28) we timed both levels flat, with extracted parasitics in all four
+placed contexts at SS and FF in both modes (``make budget-table``). Beside the
+slack through each port, that run measures what the top actually uses of each
+budget: for an input, the latest and earliest arrival at the partition pin,
+and for an output, the time the top still needs after the pin and the hold it
+needs there. Each is counted from the mean clock arrival at the instance's
+own registers, as ``at_mean_arrival`` counts it, so it reads directly as the
+delay that the partition's constraints would need to describe that placement.
+The table gives the worst figure over the four instances, both corners and
+both modes.
+
+================== ============ =========== ============ ============ ===========================================
+ports              old (ps)     flat slack  top uses     new (ps)     reason
+================== ============ =========== ============ ============ ===========================================
+``lookup_*``       0 / 300      +473 / +149 +74 / +484   40 / 600     top's spine route needs more than 300 ps
+``assign_*``       0 / 300      +518 / +110 +43 / +452   10 / 550     as lookup, from the selector
+``backlog_*``      -30 / 400    +551 / +35  -33 / +440   -65 / 550    top needs more hold than budgeted
+``credit_out``     -30 / 400    +92 / +117  +53 / +900   20 / 950     top's counter logic after the route
+``desc_*``         -40 / 800    +109 / +61  +16 / +887   -15 / 940    west instances to the east edge
+``dep_*``          -40 / 800    +125 / +68  +4 / +824    -30 / 875    east edge to the west instances
+``credit_in``      -40 / 800    +173 / +66  +6 / +805    -25 / 855    east edge to the west instances
+``rst_n``          0 / 300      +800 / +118 +48 / +168   15 / 300     maximum kept
+``scan_*``,        -40 / 850    +127 / +75  +11 / +878   -20 / 930    west edge to the east instances
+``test_mode``
+every port, shift  -40 / 2700   +4801 / +12 +4 / +2764   as func /    top's shift budget and route
+                                                         2850
+================== ============ =========== ============ ============ ===========================================
+
+Each new maximum is the top's worst use plus a margin of at least 50 ps for
+the re-routed top, and each new minimum is the top's earliest use less 30 ps.
+The flat slack of a path is the sum of the top's margin and the partition's,
+so where it is large the time goes to the side that needs it, and where it is
+small we say which side gets what.
+
+* ``lookup_*``, ``assign_*`` and ``backlog_*`` have 470 to 720 ps of flat
+  slack, and the partition's side of each is a register and a buffer. The
+  spine route is the design's known risk, so the top gets the time, with
+  100 to 116 ps of margin over its present use. The partition keeps 610 to
+  660 ps for paths that take about 250 ps.
+* ``credit_out`` has only 92 ps of flat slack, because the top adds and
+  compares the returned credits before its register. The partition's side is
+  a register and an output buffer (about 220 ps at SS), which the partition
+  cannot shorten much, so the top gets 50 ps of margin and the partition
+  keeps the rest, about 40 ps.
+* ``desc_*``, ``dep_*`` and ``credit_in`` have 109 to 173 ps on the west
+  instances, whose routes cross the top to the east edge. The top gets 53,
+  51 and 50 ps of margin, and the partition keeps 56 to 123 ps over its
+  present side.
+* ``backlog_*`` hold has 35 ps of flat slack, and the top already needs
+  3 ps more hold than the old minimum of -30 ps asked for. The new minimum of
+  -65 ps makes the partition provide that hold with 30 ps of margin, which
+  its clock-to-output delay covers.
+* Every other minimum rises, since the top's earliest arrivals are 4 to 74 ps
+  after the partition's mean clock arrival. The old figures made the
+  partition pad these inputs and outputs for hold that flat timing shows is
+  not needed (five buffers on ``lookup_valid`` alone).
+* In shift mode the top puts 2500 ps of external delay on its own ports, so
+  the partition's plane-edge ports see up to 2764 ps, above the old 2700 ps.
+  Every port gets 2850 ps, which leaves the partition over 7 ns. The minimum
+  delays are the functional ones, because flat timing measured the same
+  hold needs in both modes.
+
+The clock-arrival window of plus or minus 30 ps stays. Flat timing measured
+the top's mean register arrival 7 to 10 ps after the instances' means at SS
+(204.0 ps against 193.5 to 196.9 ps) and 4 to 6 ps after them at FF, well
+inside the window. The re-hardened partition changes its own insertion delay
+and the top's tree is balanced again to the new views, so the window remains
+the top's target. The separate hold margin for flat OCV (35 ps at SS, 20 ps
+at FF) is no longer added, because the measured figures already carry the 5%
+derates on both trees. The 30 ps hold margin covers the re-routed top and a
+move of the offset within the window.
+
+Every input is still driven by ``BUFx4_ASAP7_75t_L`` and every output still
+carries 20 fF. The revised set is in ``constraints/plane_slice.sdc`` and as
+port limits in ``signoff/plane_slice.toml``. ``doc/budget_table.rst`` shows
+each port's budget and flat slack before and after the revision.

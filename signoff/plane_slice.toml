@@ -19,65 +19,110 @@ sdc = ["constraints/plane_slice.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/sram/fakeregfile_128x64.sv"]
 
-# Port budgets of the one constraint set for all four instances, derived in
-# doc/partition_budgets.rst. Each counts from the mean clock arrival at the
-# partition's own registers.
+# Port budgets of the one constraint set for all four instances, revised
+# once from flat timing (doc/partition_budgets.rst). Each counts
+# from the mean clock arrival at the partition's own registers.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.015, 0.300]
 
 [[timing.port]]
 name = "lookup_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.040, 0.600]
 
 [[timing.port]]
 name = "assign_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.010, 0.550]
 
 [[timing.port]]
 name = "backlog_*"
 modes = ["func"]
-output_ns = [-0.030, 0.400]
+output_ns = [-0.065, 0.550]
 
 [[timing.port]]
 name = "credit_out*"
 modes = ["func"]
-output_ns = [-0.030, 0.400]
+output_ns = [0.020, 0.950]
 
 [[timing.port]]
 name = "dep_*"
 modes = ["func"]
-input_ns = [-0.040, 0.800]
+input_ns = [-0.030, 0.875]
 
 [[timing.port]]
 name = "credit_in*"
 modes = ["func"]
-input_ns = [-0.040, 0.800]
+input_ns = [-0.025, 0.855]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-output_ns = [-0.040, 0.800]
+output_ns = [-0.015, 0.940]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.040, 0.850]
-output_ns = [-0.040, 0.850]
+input_ns = [-0.020, 0.930]
+output_ns = [-0.020, 0.930]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [-0.040, 0.850]
+input_ns = [-0.020, 0.930]
 
 [[timing.port]]
-name = "*"
+name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.040, 2.700]
-output_ns = [-0.040, 2.700]
+input_ns = [0.015, 2.850]
+
+[[timing.port]]
+name = "lookup_*"
+modes = ["shift"]
+input_ns = [0.040, 2.850]
+
+[[timing.port]]
+name = "assign_*"
+modes = ["shift"]
+input_ns = [0.010, 2.850]
+
+[[timing.port]]
+name = "backlog_*"
+modes = ["shift"]
+output_ns = [-0.065, 2.850]
+
+[[timing.port]]
+name = "credit_out*"
+modes = ["shift"]
+output_ns = [0.020, 2.850]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["shift"]
+input_ns = [-0.030, 2.850]
+
+[[timing.port]]
+name = "credit_in*"
+modes = ["shift"]
+input_ns = [-0.025, 2.850]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+output_ns = [-0.015, 2.850]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.020, 2.850]
+output_ns = [-0.020, 2.850]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [-0.020, 2.850]
 
 [[timing.port]]
 name = "*"

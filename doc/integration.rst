@@ -3,8 +3,96 @@ Integration notes
 
 Headland-VOQD sits between one ingress core and the four plane transmitters
 of a fabric interface chip. The chip carries two of them, one per ingress
-core. This note lists what the chip around it must provide. The ports and
-their behaviour are specified in ``interface.rst``.
+core. The block is delivered hardened. Its top level ``voqd`` holds the
+request pipeline, the AXI4-Lite register block, the reach and sequence
+tables and four placed instances of the partition ``plane_slice``, each of
+which keeps the counters of one plane. This note lists what the chip around
+it must provide. The ports and their behaviour are specified in
+``interface.rst`` and the floorplan is derived in ``floorplan.rst``.
+
+Measured figures come from the signed-off layouts of run 27
+(``plane_slice``) and run 28 (``voqd``) in ``runs/README.rst``, and from the
+project's own checks on those layouts. Timing, power and drop figures that
+involve the register files rest on their typical-only view and are
+estimates.
+
+Placement
+---------
+
+The top is 181.008 x 145.260 um and the partition 70.848 x 44.280 um. The
+four instances form a 2 x 2 cluster in the north of the top, and the top's
+own logic and its two tables fill the strip to the south. In the sketch,
+which is not to scale, ``L`` marks the lookup pins, ``c`` the partition's
+``clk`` pin and ``>`` the plane pins.
+
+::
+
+              x = 0   13.824       84.672   96.336      167.184   181.008
+                  |   |                 |   |                 |   |
+   y = 145.260 -  +-----------------------------------------------+
+       143.256 -  |   +-----------------+   +-----------------+   |
+                  |   |  u_plane1  R0   |>  |  u_plane0  R0   |>  |  p0
+                  |   |                 |>  |                 |>  |  p1
+        98.976 -  |   +LLLL---c---------+   +LLLL---c---------+   |
+   clk ->         |                     spine                     |
+        87.000 -  |   +LLLL---c---------+   +LLLL---c---------+   |
+                  |   |                 |>  |                 |>  |  p2
+                  |   |  u_plane2  MX   |>  |  u_plane3  MX   |>  |  p3
+        42.720 -  |   +-----------------+   +-----------------+   |
+   control ->     |                                +--------------+
+   pins           |   strip: top's own logic       | PLL keep-out |
+                  |   and the two tables           | 40 x 40 um   |
+         0.000 -  +--------------------------------+--------------+
+                                               x = 141.008
+
+The partition has its lookup pins on a long edge and its plane pins on a
+short edge. The south row is mirrored about the x axis (MX), which turns its
+lookup edge north, so all four lookup edges face the channel between the
+rows, the spine. No instance is mirrored about the y axis, and every plane
+edge faces east. The instances are fixed, with their origins on the
+0.432 um grid in x. In y the north row is on the 0.048 um M4 pitch and the
+south row is offset so that its mirrored pins land on M4 tracks too.
+
+========== ========== ================ ====== ========== =========================
+instance   quadrant   origin (um)      orient lookup     plane pins (um, run 28)
+========== ========== ================ ====== ========== =========================
+u_plane0   north-east 96.336, 98.976   R0     south      x 167.184, y 100.1-129.2
+u_plane1   north-west 13.824, 98.976   R0     south      x 84.672, y 100.1-129.2
+u_plane2   south-west 13.824, 42.720   MX     north      x 84.672, y 56.7-85.9
+u_plane3   south-east 96.336, 42.720   MX     north      x 167.184, y 56.7-85.9
+========== ========== ================ ====== ========== =========================
+
+The origin is the outline's lower-left corner. On the lookup edge the
+``lookup_*``, ``backlog_*``, ``assign_*``, ``credit_out``, ``rst_n``,
+``test_mode`` and ``scan_*`` pins take the western 14 um on M5 (x 15.0 to
+29.1 um in the west instances, 97.5 to 111.6 um in the east ones), and
+``clk`` is at x 45.04 and 127.55 um. The plane pins (``desc_*``,
+``dep_*``, ``credit_in``) are on M4. The plane edges of ``u_plane0`` and
+``u_plane3`` face the top's east edge 13.8 um away. Those of ``u_plane1`` and
+``u_plane2`` open into the column channel, and their wires run east along
+the spine.
+
+In run 28 the spine (y 87.000 to 98.976 um) is 11.976 um wide and the
+column channel (x 84.672 to 96.336 um) 11.664 um, both within their 12 um.
+The cluster leaves 13.824 um at each side and 2.004 um at the north edge. The partition
+routes signals on M2 to M6 and its abstract blocks M1 to M6 over its whole
+outline. The top routes signals on M2 to M7, so it crosses a partition on M7
+alone, and M8 and M9 carry supply only.
+
+Every signal pin of the top is on M4. A new layout can move a pin within its
+region below but not out of it.
+
+========= ====== ======================= =======================================
+group     edge   place (um, run 28)      ports
+========= ====== ======================= =======================================
+control   west   y 1.55 to 42.64         ``rst_n``, ``axi_rst_n``, ``axi_*``,
+                                         ``req_*``, ``scan_*``, ``test_mode``
+clock     west   y 92.08, at the spine   ``clk``
+plane 0   east   y 118.67 to 129.23      ``p0_*``
+plane 1   east   y 100.14 to 118.57      ``p1_*``
+plane 2   east   y 67.60 to 85.84        ``p2_*``
+plane 3   east   y 47.82 to 67.50        ``p3_*``
+========= ====== ======================= =======================================
 
 Clocks
 ------
@@ -14,56 +102,220 @@ Clocks
 made inside the block by gating ``clk`` every other cycle. The master must
 sample and launch on the ``clk`` edges that end a cycle with ``axi_phase``
 high. A master that runs from its own 400 MHz clock must be phase-locked to
-those edges. The AXI4-Lite budget of 1,000 ps is counted from the mean
-arrival of ``axi_clk`` at the block's registers.
+those edges.
+
+The top's tree starts at the ``clk`` pin level with the spine, so its trunk
+runs straight to the four partition ``clk`` pins. Those pins stay on the tree
+as sinks, and the tree builder balances each with the clock tree delay of the
+partition's timing model. The partition's own mean insertion, from its
+``clk`` pin to its registers, is 111.4 ps at SS and 64.8 ps at FF (run 27).
+The two tables are taken off the net while the tree is built and then get a
+buffer each, sized to bring them closest to the registers' mean arrival.
+
+The partition's constraints assume that the mean clock arrival at an
+instance's registers lies within 30 ps of the mean arrival at the top's own
+registers (``partition_budgets.rst``). At the instance's ``clk`` pin that is
+plus or minus 30 ps around the top's mean less the partition's insertion,
+or 99.1 ps at SS and 59.8 ps at FF in runs 27 and 28. The layout flow reports
+the comparison but does not enforce it. The table gives late arrivals from
+the ``clk`` port in runs 27 and 28, without OCV derates, as the project's
+clock tree check reads them across both levels. The offset is the
+instance's register mean less the top's, which is 210.5 ps at SS and
+124.6 ps at FF.
+
+========== ======== ========= ======== ======== ========= ========
+instance   pin, SS  regs, SS  offset   pin, FF  regs, FF  offset
+========== ======== ========= ======== ======== ========= ========
+u_plane0   88.2     199.5     -11.0    54.5     120.0     -4.6
+u_plane1   91.7     202.8     -7.7     53.8     118.4     -6.2
+u_plane2   91.7     202.8     -7.7     53.9     118.4     -6.2
+u_plane3   88.2     199.5     -11.0    54.4     119.9     -4.7
+========== ======== ========= ======== ======== ========= ========
+
+Insertion delay from the ``clk`` port is limited to 595 ps on ``clk`` and
+714 ps on ``axi_clk``, and skew to 100 ps over every sink of both levels.
+The figures are those of runs 27 and 28.
+
+=========== ======= ================ ==========
+clock       corner  insertion (ps)   skew (ps)
+=========== ======= ================ ==========
+``clk``     SS      194.4 to 229.6   35.1
+``clk``     FF      114.2 to 137.0   22.8
+``axi_clk`` SS      210.1 to 213.6   3.4
+``axi_clk`` FF      122.3 to 125.5   3.1
+=========== ======= ================ ==========
+
+The latest ``clk`` sink is the reach table's write clock, whose load comes
+from the typical-only view, so the upper ends and the ``clk`` skew are
+estimates. The registers alone span 25.0 ps at SS and 16.7 ps at FF.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean arrival of
+the clock at the block's registers. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output carries 10 fF. The resets are
+asynchronous and have no budget.
+
+=============================================== ===== ======== ======== ========
+ports                                           dir   clock    max (ps) min (ps)
+=============================================== ===== ======== ======== ========
+``req_valid``, ``req_dest``, ``req_cells``,     both  clk      450      0
+``req_tag``, ``req_ready``
+``axi_phase``                                   out   clk      1000     0
+other ``axi_*``                                 both  axi_clk  1000     0
+``pN_desc_*``, ``pN_dep_*``, ``pN_credit``      both  clk      625      0
+``scan_*``, ``test_mode``                       both  clk      625      0
+every port but the resets, shift mode           both  scan_clk 2500     0
+=============================================== ===== ======== ======== ========
+
+Run 28 signs off the top at +64.8 ps of setup slack at SS, on a path into the
+sequence table, so that figure is an estimate, and at +14.9 ps of hold slack.
+Run 27 signs off the partition at +86.7 ps and +15.3 ps.
+
+Power
+-----
+
+The partition's grid stops at M6, with M1 and M2 rails along its rows and
+M5 and M6 straps at a 5.4 um pitch. Its eight M6 straps of each net,
+0.288 um wide across the whole core, are its supply pins. The top has the
+same lower grid over its own rows, and above it a grid that also covers the
+partitions.
+
+====== ======== ======== ========== ==========================================
+layer  width    pitch    direction  purpose
+====== ======== ======== ========== ==========================================
+M7     0.544 um 5.4 um   vertical   13 pairs across each instance, with vias
+                                    to its M6 pins
+M8     1.6 um   10.8 um  horizontal across the whole core
+M9     1.6 um   10.8 um  vertical   the top's supply pins, 17 of each net
+====== ======== ======== ========== ==========================================
+
+The supply enters through the M9 straps. Sign-off's static analysis feeds
+each level with ideal supplies on its own pins, the top on its M9 straps and
+the partition on its M6 straps. No bump or package is modelled, so the chip's
+own drop down to M9 comes on top of the figures below. The top's drop ends at
+the partition's M6 pins, where the partition's begins, so the two add. The
+3% static drop allowed on each rail is split 1.0% to the partition and 2.0%
+to the top.
+
+The top draws 107.2 mW in all (run 28, workload test at TT), counting each
+partition at the 23.1 mW of run 27. The register files are counted at a
+fixed 2.5 mW (``fakeregfile_128x64``) and 1.5 mW (``fakeregfile_64x64``), so
+the drops below, given as a share of the 0.7 V supply, are estimates.
+
+================ ====== ================ ================ =======================
+level            share  VDD              VSS              worst point, VDD / VSS
+================ ====== ================ ================ =======================
+``plane_slice``  1.0%   0.92% (6.44 mV)  0.87% (6.08 mV)  departure / enqueue
+(run 27)                                                  array
+``voqd``         2.0%   1.66% (11.6 mV)  1.41% (9.89 mV)  ``u_plane1`` /
+(run 28)                                                  ``u_plane2``
+both             3.0%   2.58%            2.28%
+================ ====== ================ ================ =======================
+
+PLL keep-out
+------------
+
+The fabric SerDes reference PLL takes a 40 x 40 um square in the south-east
+corner of the top, from x 141.008 um to the east edge and from the south
+edge to y 40 um. The block has no rows there and puts a placement blockage
+and routing blockages on M1 to M7 over it, which keep out every cell, signal
+wire and M5 to M7 strap. Only the M8 and M9 straps cross the square (four of
+each net on each layer in run 28), so the PLL has M1 to M7 to itself and must allow for
+supply straps above it. ``u_plane3`` stands 2.72 um above the square, and no
+east-edge pin lies below 42 um. On the layout of run 28 the project's targets
+check found no signal wire across the square up to M7, and the floorplan
+check no cell or pin in it.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` can be asserted at any time, without a clock, and
-must be released while ``clk`` runs. Each takes at least three ``clk`` edges
-to act after its release, because it passes a two-flop synchronizer and a
-register. Either reset can be applied alone.
+``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite port, the
+registers and the reach table. Either can be applied alone. Each is asserted
+asynchronously, at any time and without a clock, and released through a
+two-flop synchronizer on ``clk``, so the release needs no timing against the
+clock. The logic behind the synchronizers has synchronous resets, and
+``clk`` must run for a reset to act.
 
-The plane transmitters must be reset with ``rst_n``. After a core reset they
-hold no descriptors and no credits, and they return their first credit only
-once ``pN_desc_active`` is high. Cells that were in flight at the reset are
-lost, and the egress reorder logic must be reset with the same domain, since
-sequence numbers restart at 0.
+A core reset drops ``req_ready`` at once and reaches the core logic within
+three ``clk`` edges, and each ``pN_desc_active`` falls within five. After the
+release a 128-cycle sweep clears the sequence table and the counter arrays.
+``req_ready`` stays low until it has ended, and each ``pN_desc_active`` rises
+when its partition's sweep has ended. The AXI side and ``axi_clk`` are not
+affected. Cells in flight are lost and sequence numbers restart at 0, so the
+egress reorder logic must be reset with the core.
 
-After an AXI reset the reach table is 0. Software must write the reach entry
-of every destination in use before traffic is useful, since requests to
-unreachable destinations are dropped and counted.
+An AXI reset drops the AXI readies, ``axi_bvalid`` and ``axi_rvalid`` at
+once. Within three ``clk`` edges ``req_ready`` falls and ``axi_clk`` stops
+with ``axi_phase`` low. After the release the divider restarts, the AXI logic
+leaves reset two ``axi_clk`` edges later, and a 64-cycle sweep clears the
+reach table. The AXI readies and ``req_ready`` stay low until the sweep has
+ended. A transfer in flight at the assertion is lost and must be started
+again. Software must then write the reach entry of every destination in
+use, since requests to unreachable destinations are dropped and counted.
 
 Plane transmitters
 ------------------
 
-Each transmitter takes both descriptors of a cycle without back-pressure,
-since its credits are its buffer space. It returns at most 2 credits a cycle
-and at most 127 in all, and sends at most one departure a cycle, each for a
-descriptor it holds. The dispatcher does not check departures. A departure
-for a destination with no descriptor outstanding on that plane corrupts that
-destination's backlog on that plane until the next core reset, so the
-transmitter must never send one.
+Each transmitter must follow these rules:
 
-For the rate of four cells a cycle each transmitter needs at least 32
-descriptors of buffer, because a continuation can hold the request port for
-eight cycles while the transmitters keep draining.
+* It is reset with the core. It takes descriptors only while
+  ``pN_desc_active`` is high. When ``pN_desc_active`` falls it discards every
+  descriptor it holds, including any taken after its own reset began, and
+  while it is low it sends no credit and no departure.
+* After each rise of ``pN_desc_active`` it returns one credit for each
+  descriptor it can hold, at most 127 and at most 2 a cycle, and then one for
+  each slot it frees.
+* It takes both descriptors of a cycle, without back-pressure, since its
+  credits are its buffer space.
+* It sends at most one departure a cycle, each for a descriptor it holds.
+  The dispatcher does not check departures, and one for a destination with
+  no descriptor outstanding on that plane corrupts that destination's
+  backlog on that plane until the next core reset.
+
+A credit return of 3, or one that would take the plane's counter above 127,
+is ignored and counted in ``CREDIT_ERROR``. For the rate of four cells a
+cycle each transmitter needs at least 32 descriptors of buffer, because a
+continuation can hold the request port for eight cycles while the
+transmitters keep draining.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional mode and 1 in scan shift.
-Capture is not a separate mode of this block. The scan chains are listed in
-the specification with their lengths once they are stitched.
+Sign-off times two modes. In ``func`` both ``test_mode`` and ``scan_en`` are
+0. In ``shift`` both are 1, the divider's clock gate is held open and every
+scan flop of both levels shifts on ``clk`` at 100 MHz. ``scan_en`` drives the
+scan enable of every flop and the test enable of every clock gate.
+``test_mode`` reaches no logic in either level, so capture with ``scan_en``
+low is timed as the functional mode and is not a separate mode. Both resets
+must be held inactive while the chains shift.
 
-Physical
---------
+The top's ``scan_in`` and ``scan_out`` carry 20 chains. Bits 0 to 3 are the
+top's own, and bits 4 + 4N to 7 + 4N are chains 0 to 3 of ``u_planeN``,
+which use the partition's own ``scan_in[3:0]`` and ``scan_out[3:0]`` on its
+lookup edge.
 
-The block is hardened as one top level with four placed copies of
-``plane_slice``. Requests, the AXI4-Lite port, clock, resets and scan enter on
-the west edge, and the plane ports leave on the east edge from north to south
-in plane order. The south-east corner holds a 40 x 40 um keep-out for the
-fabric SerDes reference PLL, with no cells and no signal routing up to M7.
-Signals route up to M7; M8 and M9 carry the block's power grid, which the
-chip's grid reaches from above.
+================ ===================== ======== ======== ================================
+top bits         chain                 flops    inverts  lockup latch
+================ ===================== ======== ======== ================================
+0                top chain 0           326      no       ``scan_lockup_0_98``, after the
+                                                         98 ``axi_clk`` flops
+1 to 3           top chains 1 to 3     326 each no       none
+4 + 4N to 6 + 4N ``u_planeN`` 0 to 2   346 each no       none
+7 + 4N           ``u_planeN`` 3        345      yes      none
+================ ===================== ======== ======== ================================
+
+The lengths are those of the netlists of runs 27 and 28 (1,304 scan flops
+in the top, 1,383 in each partition), on which the project's scan shift check
+shifted every chain. ASAP7 scan flops pass the inverse of their data on the
+scan path, so a chain of odd length inverts. The lockup latch holds the last
+``axi_clk`` bit for half a cycle to cover the skew between the two branches
+in shift. The top's ten synchronizer flops are on no chain.
+
+Views and budgets
+-----------------
+
+The views handed to the chip are listed in ``handoff.rst``. The partition's
+port budgets are derived in ``partition_budgets.rst`` and given with the
+flat slack through each port group of each instance in ``budget_table.rst``.

@@ -175,27 +175,7 @@ versions:
 -include checks/checks.mk
 -include tests/bench.mk
 
-# Hand-off views
-# The GDS, final netlist, parasitics and constraints of both levels, and the
-# partition's abstract and timing views, one corner a session, written from
-# constraints without the driving-cell lines.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := plane_slice.lef $(foreach corner,SS TT FF,plane_slice_$(corner).lib)
-HANDOFF_SDC := $(foreach block,$(BLOCKS),$(foreach mode,func shift,constraints/$(block).$(mode).sdc) \
-  constraints/$(block).sdc)
-
-.PHONY: handoff
-handoff: $(addprefix gds-,$(BLOCKS)) abstract-plane_slice
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/constraints
-	for block in $(BLOCKS); do \
-	  cp $(BUILD)/$$block/final.gds $(HANDOFF_DIR)/$$block.gds; \
-	  cp $(BUILD)/$$block/final.v $(HANDOFF_DIR)/$$block.v; \
-	  cp $(BUILD)/$$block/final.spef $(HANDOFF_DIR)/$$block.spef; \
-	done
-	cp $(addprefix $(BUILD)/plane_slice/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/constraints/
-	cd $(HANDOFF_DIR) && sha256sum *.* constraints/* > SHA256SUMS
+-include handoff.mk
 
 # Continuous integration
 # The function checks of both levels, the partition's flow through global

@@ -1,0 +1,116 @@
+# Hand-off views of both levels for integration
+
+# HANDOFF_SOURCE holds the layout and sign-off results, the live build by
+# default. A saved copy of the same shape gives a hand-off without running
+# the layout.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF_LOGS ?= $(BUILD)/handoff_logs
+HANDOFF_RUN ?= $(PNR_RUN)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# The integrator has no /opt/signoff, so each mode's constraints are written
+# again with the helper's calls resolved on the hand-off's own netlist and
+# parasitics. The source files go out beside them.
+HANDOFF_SOURCE_SDC := $(foreach block,$(BLOCKS),constraints/$(block).sdc \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(block).$(mode).sdc))
+PYTHON ?= python3
+RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
+
+# The layout is brought up to date only from the live build
+HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice)
+
+# Views of each level
+HANDOFF_LEFS_plane_slice := $(PLATFORM)/lef/fakeregfile_128x64.lef
+HANDOFF_LEFS_voqd := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(HANDOFF_DIR)/plane_slice.lef
+HANDOFF_LIBS_plane_slice := $(KIT_LIB)/fakeregfile_128x64.lib
+HANDOFF_LIBS_voqd := $(SRAM_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/plane_slice_$(corner).lib)
+
+# resolve_words block: the hand-off database and source constraints of a level
+resolve_words = --block $(1) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/constraints/source/$(1).$(mode).sdc) \
+  --netlist $(HANDOFF_DIR)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(1)_$(corner).spef) \
+  $(addprefix --lef ,$(HANDOFF_LEFS_$(1))) $(addprefix --liberty ,$(HANDOFF_LIBS_$(1)))
+
+# Bad inputs of the resolver, timed on the small partition netlist of the
+# hierarchy cases. check-cases runs the first one as well.
+RESOLVE_SDC_CASES := unknown_clock unknown_helper unbalanced
+RESOLVE_SDC_MESSAGE_unknown_clock := at_mean_arrival core_clk: no clock of that name exists
+RESOLVE_SDC_MESSAGE_unknown_helper := clock_arrival::sinks is a helper call that resolve_sdc does not know
+RESOLVE_SDC_MESSAGE_unbalanced := resolve_sdc_unbalanced.sdc:5: missing close-brace
+
+# resolve_sdc_case name,folder
+resolve_sdc_case = $(RESOLVE_SDC) resolve --block plane_slice --platform $(PLATFORM) \
+  --pnr "$(PNR_RUN)" --sdc func=tests/cases/resolve_sdc_$(1).sdc \
+  --netlist tests/cases/check_hierarchy_partition.v --spef tests/cases/check_hierarchy_partition.spef \
+  --out $(2) --work $(2)
+
+.PHONY: handoff handoff-views handoff-sdc check-handoff
+handoff: $(HANDOFF_NEEDS)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory check-handoff
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR), $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files"
+
+# The sign-off extracts the parasitics again from the final DEF, so they
+# must be newer than it
+handoff-views:
+	@for block in $(BLOCKS); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF_SOURCE)/signoff/$$block/parasitics/$$corner.spef; \
+	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $$block in $$spef" >&2; exit 1; fi; \
+	    if [[ $(HANDOFF_SOURCE)/$$block/final.def -nt $$spef ]]; then \
+	      echo "handoff: $$spef is older than the layout of $$block, so the sign-off must run again" >&2; exit 1; \
+	    fi; \
+	  done; \
+	done
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR)/constraints/source $(HANDOFF_LOGS)
+	for block in $(BLOCKS); do \
+	  cp $(HANDOFF_SOURCE)/$$block/final.gds $(HANDOFF_DIR)/$$block.gds; \
+	  cp $(HANDOFF_SOURCE)/$$block/final.v $(HANDOFF_DIR)/$$block.v; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_SOURCE)/signoff/$$block/parasitics/$$corner.spef $(HANDOFF_DIR)/$${block}_$$corner.spef; \
+	  done; \
+	done
+	cp $(HANDOFF_SOURCE)/plane_slice/plane_slice.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/plane_slice/plane_slice_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SOURCE)/voqd/final.odb $(HANDOFF_DIR)/voqd.odb
+	cp $(HANDOFF_SOURCE)/voqd/final.def $(HANDOFF_DIR)/voqd.def
+	cp $(HANDOFF_SOURCE_SDC) $(HANDOFF_DIR)/constraints/source/
+
+handoff-sdc:
+	$(foreach block,$(BLOCKS),$(RESOLVE_SDC) resolve $(call resolve_words,$(block)) \
+	  --out $(HANDOFF_DIR)/constraints --work $(HANDOFF_LOGS)/$(block) &&) true
+
+# Every check runs to its verdict, and the target fails at the end if any
+# failed. A check that ends without one, or exits with an error after a
+# PASS line, counts as failed.
+check-handoff:
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $(HANDOFF_LOGS)/results
+	@$(foreach block,$(BLOCKS),log=$(HANDOFF_LOGS)/check_$(block).log; \
+	  if $(RESOLVE_SDC) check $(call resolve_words,$(block)) --resolved $(HANDOFF_DIR)/constraints \
+	    --work $(HANDOFF_LOGS)/$(block) --report $(HANDOFF_LOGS)/slack_$(block).txt > $$log 2>&1; \
+	  then status=0; else status=$$?; fi; \
+	  line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -n 1 || true); \
+	  if [[ -z "$$line" ]]; then line="FAIL resolved SDC of $(block): no verdict, see $$log"; \
+	  elif [[ $$status -ne 0 && $$line == PASS* ]]; then line="FAIL resolved SDC of $(block): exit status $$status, see $$log"; fi; \
+	  echo "$$line" | tee -a $(HANDOFF_LOGS)/results;)
+	@$(foreach case,$(RESOLVE_SDC_CASES),log=$(HANDOFF_LOGS)/case_$(case).log; \
+	  if $(call resolve_sdc_case,$(case),$(HANDOFF_LOGS)/cases/$(case)) > $$log 2>&1; then \
+	    echo "FAIL resolve_sdc_$(case): the resolver passed" | tee -a $(HANDOFF_LOGS)/results; \
+	  elif grep -q -- "$(RESOLVE_SDC_MESSAGE_$(case))" $$log; then \
+	    echo "PASS resolve_sdc_$(case): failed as it should" | tee -a $(HANDOFF_LOGS)/results; \
+	  else \
+	    echo "FAIL resolve_sdc_$(case): failed without '$(RESOLVE_SDC_MESSAGE_$(case))'" \
+	      | tee -a $(HANDOFF_LOGS)/results; \
+	  fi;)
+	@cat $(HANDOFF_LOGS)/slack_*.txt 2>/dev/null || true
+	@echo "$$(grep -c '^PASS' $(HANDOFF_LOGS)/results || true) passed, $$(grep -c '^FAIL' $(HANDOFF_LOGS)/results || true) failed"
+	@! grep -q '^FAIL' $(HANDOFF_LOGS)/results

@@ -118,5 +118,7 @@ check-cases:
 	  $(call check_python,targets) --no-layout --no-floorplan \
 	    --partition-report tests/cases/check_targets_partition_report.json \
 	    --top-report $(CHECK_CASES)/missing/report.json)
+	$(call expect_check_failure,resolve_sdc_unknown_clock,$(RESOLVE_SDC_MESSAGE_unknown_clock),\
+	  $(call resolve_sdc_case,unknown_clock,$(CHECK_CASES)/resolve_sdc_unknown_clock))
 	@echo "$$(grep -c pass $(CHECK_CASES)/results || true) passed, $$(grep -c fail $(CHECK_CASES)/results || true) failed"
 	@! grep -q fail $(CHECK_CASES)/results

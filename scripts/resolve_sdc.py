@@ -123,10 +123,31 @@ class Scanner:
                 break
         command = Command(start, position, words, not bracketed)
         self.commands.append(command)
-        for body in self.bodies(command):
+        bodies, expressions = self.bodies(command)
+        for body in bodies:
             if body.kind == "braced":
                 command.inner += self.script(body.start + 1, body.end - 1, False)[0]
+        for expression in expressions:
+            if expression.kind == "braced":
+                self.expression(expression.start + 1, expression.end - 1)
         return command, position
+
+    def expression(self, position, limit):
+        """Command substitutions of a braced expression; braces inside are strings."""
+        text = self.text
+        while position < limit:
+            if text[position] == "{":
+                depth = 0
+                while position < limit:
+                    if text[position] == "\\":
+                        position += 2
+                        continue
+                    depth += {"{": 1, "}": -1}.get(text[position], 0)
+                    position += 1
+                    if depth == 0:
+                        break
+            else:
+                position = self.step(position, limit)
 
     def word(self, start, limit, bracketed):
         text = self.text
@@ -177,12 +198,17 @@ class Scanner:
         return position + 1
 
     def bodies(self, command):
+        """Words of a command that are scripts, and those that are expressions."""
         words = [self.word_text(word) for word in command.words]
         name = words[0].lstrip(":")
+        if name == "expr":
+            return [], command.words[1:]
         if name == "if":
             found = []
+            conditions = []
             index = 1
             while index < len(words):
+                conditions.append(command.words[index])
                 index += 1
                 if index < len(words) and words[index] == "then":
                     index += 1
@@ -194,20 +220,23 @@ class Scanner:
                         found.append(command.words[index + 1])
                     break
                 if index < len(words) and words[index] == "elseif":
+                    index += 1
                     continue
                 if index < len(words):
                     found.append(command.words[index])
                 break
-            return found
-        if name in ("foreach", "while", "proc") and len(words) > 2:
-            return [command.words[-1]]
+            return found, conditions
+        if name == "while" and len(words) == 3:
+            return [command.words[2]], [command.words[1]]
+        if name in ("foreach", "proc") and len(words) > 2:
+            return [command.words[-1]], []
         if name == "for" and len(words) == 5:
-            return [command.words[1], command.words[3], command.words[4]]
+            return [command.words[1], command.words[3], command.words[4]], [command.words[2]]
         if name == "catch" and len(words) > 1:
-            return [command.words[1]]
+            return [command.words[1]], []
         if name == "namespace" and len(words) > 3 and words[1] == "eval":
-            return [command.words[-1]]
-        return []
+            return [command.words[-1]], []
+        return [], []
 
 
 # Source files and inlining
@@ -618,22 +647,20 @@ def line_start(text, position):
 def comment_place(parsed, call):
     """Start of the line above which a call's comment goes.
 
-    That is the innermost statement around the call that begins its own
-    line, or else the first statement of the line of the outermost one.
+    That is the line of the innermost statement around the call whose line
+    begins with a statement, so the comment never splits a command.
     """
     text = parsed.source.text
-    around = sorted((command for command in parsed.scanner.commands
-                     if command.statement and command.start <= call.start < command.end),
+    statements = [command for command in parsed.scanner.commands if command.statement]
+    starts = {command.start for command in statements}
+    around = sorted((command for command in statements
+                     if command.start <= call.start < command.end),
                     key=lambda command: command.start, reverse=True)
     for command in around:
         start = line_start(text, command.start)
-        if not text[start:command.start].strip():
+        first = start + len(re.match(r"[ \t]*", text[start:]).group(0))
+        if first in starts:
             return start
-    start = line_start(text, around[-1].start)
-    first = min((command.start for command in parsed.scanner.commands
-                 if command.statement and command.start >= start), default=None)
-    if first is not None and not text[start:first].strip():
-        return start
     raise ResolveError(f"{call.key}: no line of its own above which the figures can go")
 
 

@@ -208,3 +208,47 @@ Every input is still driven by ``BUFx4_ASAP7_75t_L`` and every output still
 carries 20 fF. The revised set is in ``constraints/plane_slice.sdc`` and as
 port limits in ``signoff/plane_slice.toml``. ``doc/budget_table.rst`` shows
 each port's budget and flat slack before and after the revision.
+
+Result and freeze
+-----------------
+
+We re-hardened the partition with the revised set (run 30), assembled the
+top again on its new views (run 31) and signed off both levels (runs 32 and
+34). Flat timing then passed in all four placed contexts at SS and FF in
+both modes, with a worst setup slack through a partition port of +112 ps
+(``credit_out`` of ``u_plane3``) and a worst hold slack of +49 ps
+(``desc_valid`` of ``u_plane3``). Setup figures through the register files
+are estimates, since their timing view is typical only.
+
+=========================== ============== ==============
+figure                      runs 27, 28    runs 32, 34
+=========================== ============== ==============
+partition setup, sign-off   +86.7 ps       +67.7 ps
+partition hold, sign-off    +15.3 ps       +17.1 ps
+partition placed cells      5,472          5,297
+top setup, sign-off         +64.8 ps       +62.4 ps
+top hold, sign-off          +14.9 ps       +13.0 ps
+flat setup, worst           +51 ps         +34 ps
+flat hold, worst            +12 ps         +12 ps
+=========================== ============== ==============
+
+The partition lost 19 ps of setup because its outputs now have the time that
+the top needs and no more (``desc_data``, ``credit_out``), and it dropped 175
+cells, most of them hold buffers that the old minimum delays asked for. The
+worst flat setup and hold paths lie wholly in the top (the ``axi_phase``
+output and the first flop of top scan chain 2), so the revision does not move
+them.
+
+The top's re-route took more of two budgets than before. The plane-edge
+descriptor outputs of the west instances (``u_plane1`` and ``u_plane2``) now
+need 947 ps against the frozen 940 ps, and ``credit_out`` 947 ps against
+950 ps. The top's path from ``desc_valid`` to its east port runs through
+nine repeaters of ``BUFx3_ASAP7_75t_R`` (about 310 ps over 170 um), because
+its flow repairs only negative slack and the whole path has +134 ps. Flat
+timing covers the 7 ps, since the partition's side of the path is well inside
+its budget. We leave the set as it is, and a later re-hardening of the
+partition must first take this back by faster repeaters in the top.
+
+The set is frozen at the figures of commit ``b5c5d7b``, which runs 32 and
+34 signed off. It changes only with a reason from a report, recorded in
+``runs/`` with the run that showed it.

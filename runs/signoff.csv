@@ -3,32 +3,32 @@ plane_slice,bench_cells_per_kcycle,4011
 plane_slice,bench_cycles,3032
 plane_slice,bench_steady_from_ns,2333
 plane_slice,bench_steady_to_ns,3583
-plane_slice,cell_area_um2,845.29
+plane_slice,cell_area_um2,827.94
 plane_slice,core_area_um2,2911.33
 plane_slice,die_area_um2,3137.15
 plane_slice,excepted_endpoints,0
 plane_slice,exceptions,4
-plane_slice,hold_slack_ns,0.015273
+plane_slice,hold_slack_ns,0.017126
 plane_slice,period_ns,1.25
-plane_slice,power_mw,23.0621
-plane_slice,setup_slack_ns,0.086686
-plane_slice,synth_cells,4009
+plane_slice,power_mw,22.9865
+plane_slice,setup_slack_ns,0.067728
+plane_slice,synth_cells,4011
 plane_slice,timed_endpoints,6200
-plane_slice,wire_length_um,29337.2
+plane_slice,wire_length_um,29903.8
 voqd,bench_cells_per_kcycle,4011
 voqd,bench_cycles,3032
 voqd,bench_steady_from_ns,2333
 voqd,bench_steady_to_ns,3583
-voqd,cell_area_um2,1193.77
+voqd,cell_area_um2,1190.15
 voqd,core_area_um2,25655
 voqd,die_area_um2,26293.2
 voqd,excepted_endpoints,101
 voqd,exceptions,9
-voqd,hold_slack_ns,0.014886
+voqd,hold_slack_ns,0.012981
 voqd,max_delays_ns,13.75
 voqd,period_ns,1.25
-voqd,power_mw,107.223
-voqd,setup_slack_ns,0.06484
-voqd,synth_cells,5113
+voqd,power_mw,106.897
+voqd,setup_slack_ns,0.06238
+voqd,synth_cells,5103
 voqd,timed_endpoints,7122
-voqd,wire_length_um,80108.5
+voqd,wire_length_um,80425.8

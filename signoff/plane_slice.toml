@@ -20,7 +20,7 @@ name = "fakeregfile_128x64"
 model = ["models/sram/fakeregfile_128x64.sv"]
 
 # Port budgets of the one constraint set for all four instances, revised
-# once from flat timing (doc/partition_budgets.rst). Each counts
+# once from flat timing and frozen (doc/partition_budgets.rst). Each counts
 # from the mean clock arrival at the partition's own registers.
 [[timing.port]]
 name = "rst_n"

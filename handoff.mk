@@ -114,3 +114,11 @@ check-handoff:
 	@cat $(HANDOFF_LOGS)/slack_*.txt 2>/dev/null || true
 	@echo "$$(grep -c '^PASS' $(HANDOFF_LOGS)/results || true) passed, $$(grep -c '^FAIL' $(HANDOFF_LOGS)/results || true) failed"
 	@! grep -q '^FAIL' $(HANDOFF_LOGS)/results
+
+# Checksum table for doc/handoff.rst, from the last hand-off. HANDOFF_RUNS
+# names the sign-off runs that judged its layout.
+HANDOFF_RUNS ?= the last sign-off runs
+.PHONY: handoff-manifest
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR)/SHA256SUMS --commit "$$(git rev-parse --short HEAD)" \
+	  --runs "$(HANDOFF_RUNS)" --out doc/handoff_manifest.rst

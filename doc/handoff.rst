@@ -1,0 +1,124 @@
+Hand-off views
+==============
+
+Chip integration receives Headland-VOQD as the top level ``voqd`` with four
+placed copies of the hardened partition ``plane_slice``. ``make handoff``
+collects every view that integration needs from the signed-off layout into
+``build/handoff``, writes stand-alone constraint files, checks them and
+writes the checksum list ``SHA256SUMS``. It takes about two minutes once
+``make signoff`` has run. The partition's constraint set is the frozen one
+(``doc/partition_budgets.rst``), and the budget table is
+``doc/budget_table.rst``.
+
+Files
+-----
+
+==================================== =========== ============================================
+file                                 level       contents
+==================================== =========== ============================================
+``plane_slice.gds``                  partition   layout, with the kit's cells merged in
+``plane_slice.lef``                  partition   abstract: outline, pins, blockages up to M6
+``plane_slice_SS.lib``               partition   timing model at SS (0.63 V, 100 C)
+``plane_slice_TT.lib``               partition   timing model at TT
+``plane_slice_FF.lib``               partition   timing model at FF
+``plane_slice.v``                    partition   routed netlist with scan, fill and tap cells
+``plane_slice_{SS,TT,FF}.spef``      partition   extracted parasitics of one copy
+``voqd.gds``                         top         assembled layout, partitions included
+``voqd.odb``                         top         routed database as the router writes it
+``voqd.def``                         top         routed design, the portable form of the above
+``voqd.v``                           top         routed netlist, partitions as cells
+``voqd_{SS,TT,FF}.spef``             top         extracted parasitics of the top's own nets
+``constraints/LEVEL.MODE.sdc``       both        stand-alone constraints of each mode
+``constraints/source/*.sdc``         both        the project's constraint files as committed
+``SHA256SUMS``                       both        checksum of every file above
+==================================== =========== ============================================
+
+The parasitics are those that the sign-off extracted from the final layout.
+ASAP7 has one set of RC rules, so the three corner files of a level are the
+same. The partition's file describes one copy and is read once for each
+instance under that instance's path.
+
+The register files are the kit's ``fakeregfile_128x64`` (three in each
+partition) and ``fakeregfile_64x64`` (two in the top). Their layouts are
+empty in the kit, so both GDS files hold them as abstracts only, and the
+chip must place the real macros in their outlines. Their timing views are
+typical only. Every slack of a path that passes a register file, in the
+sign-off and in the partition's margins behind the timing models, is
+therefore an estimate, and so is the static IR drop, which takes the
+specification's macro power rather than a characterized figure.
+
+Timing views
+------------
+
+Each Liberty model is written in a session with one corner loaded, from the
+partition's final layout and extracted parasitics, because a session with
+several corners gave the fast model the slow corner's clock-to-output
+delays. The constraints used for it leave out ``set_driving_cell``, which
+would otherwise be counted into every arc. The sign-off times the top at SS
+and FF on these models. The TT model is delivered for power and is not used
+by any check.
+
+Every partition port is registered at the partition's edge, so each arc of
+a model is a register's setup or hold against ``clk``, or its clock to
+output delay. The arcs stand for the frozen port budgets, which count from
+the mean clock arrival at the partition's registers. The top's tree must
+bring ``clk`` to each instance's pin within the window given in
+``doc/integration.rst``.
+
+Stand-alone constraints
+-----------------------
+
+The project's constraint files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) and call ``at_mean_arrival``, which picks the
+register whose clock arrival lies nearest the mean and returns it as a
+``-reference_pin``. An integrator without that command gets the files in
+``constraints/``, in which the main file is read into each mode's file, the
+``source`` line is removed and each call is replaced by the registers that
+it picked on the hand-off database, with the mean arrival of every corner in
+a comment beside it. ``scripts/resolve_sdc.py`` writes them and marks each
+as generated, with the checksums of its sources and of the database.
+
+The register that the helper picks depends on the corners timed together,
+so a session must set ``sdc_corners`` to ``SS``, ``TT``, ``FF`` or
+``{SS TT FF}`` before it reads a file. The file stops with an error
+otherwise. A file must be read alone, on the netlist and parasitics listed
+in its header, and the session must propagate its clocks, since the helper
+used to do that itself.
+
+``make handoff`` checks each file in the timer on the hand-off database, for
+both levels, both modes and each of the four corner sets:
+
+* it loads with no warning and no error,
+* its clocks, periods and propagation equal those of the source files,
+* the worst setup and hold slack, and the worst slack through every port,
+  equal those of the source files (the tolerance is 0.0 ps),
+* and the resolver fails, with its own message, on three bad inputs in
+  ``tests/cases/`` (a clock that does not exist, a helper call that it does
+  not know, and an unbalanced block).
+
+In the last hand-off (runs 32 and 34) all 499 ports of the top and 156 of
+the partition gave the same slack to the last printed digit. The files
+follow the registers that the router's timer picks. The sign-off's OpenSTA
+can pick another register of nearly the same arrival (at FF in the
+partition, ``u_enqueue.carry[93]`` where the files name
+``u_enqueue.carry[153]``), since the helper computes the mean slightly
+differently in each. Every register named lies within 0.3 ps of the mean in
+the partition and 0.7 ps in the top.
+
+Which run made them
+-------------------
+
+================================= ============================ ==========
+view                              made by                      judged by
+================================= ============================ ==========
+partition layout, netlist         layout flow, run 30          run 32
+partition LEF and Liberty         views of run 30              run 34
+top layout, netlist, database     layout flow, run 31          run 34
+parasitics                        sign-off runs 32 and 34      the same
+stand-alone constraints           ``make handoff`` after them  own check
+================================= ============================ ==========
+
+Checksums
+---------
+
+.. include:: handoff_manifest.rst

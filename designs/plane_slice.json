@@ -67,7 +67,7 @@
       "+test=selector",
       "+test=health",
       "+test=backlog_limit",
-      "+test=counters"
+      "+test=parity,counters +regfile_flip=u_plane0.*u_enqueue_array:20:20:400,u_plane1.*u_departure_array:21:36:400,u_plane2.*u_mirror_array:22:52:400,u_plane3.*u_enqueue_array:23:15:400"
     ]
   },
   "spec": "doc/interface.rst",

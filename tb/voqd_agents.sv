@@ -105,6 +105,7 @@ package voqd_agents;
     bit hold_credits;
     bit credit_on_receipt;
     int forced_credit[$];
+    int forced_departure[$];
     int held[$];
     longint held_id[$];
     bit discarded[longint];
@@ -224,9 +225,23 @@ package voqd_agents;
       end
 
       freed = 0;
-      if (held.size() > 0 && rng.chance(depart_percent)) begin
+      if (forced_departure.size() > 0 || held.size() > 0 && rng.chance(depart_percent)) begin
         int index;
-        index = random_order ? rng.range(0, held.size() - 1) : 0;
+        if (forced_departure.size() > 0) begin
+          index = -1;
+          foreach (held[i]) begin
+            if (index < 0 && held[i] == forced_departure[0]) begin
+              index = i;
+            end
+          end
+          if (index < 0) begin
+            bench_fail($sformatf("cycle %0d: plane %0d holds no descriptor for %0d to depart", t, plane, forced_departure[0]));
+            return;
+          end
+          void'(forced_departure.pop_front());
+        end else begin
+          index = random_order ? rng.range(0, held.size() - 1) : 0;
+        end
         if (discarded.exists(held_id[index])) begin
           bench_fail($sformatf("cycle %0d: plane %0d transmitter departs a descriptor it discarded", t, plane));
         end

@@ -35,6 +35,11 @@ package voqd_model;
   localparam int SWEEP_CYCLES = 128;
   localparam int REACH_SWEEP_CYCLES = 64;
 
+  // Counter arrays of a partition, as the parity hook names them
+  localparam int ARRAY_ENQUEUE = 0;
+  localparam int ARRAY_DEPARTURE = 1;
+  localparam int ARRAY_MIRROR = 2;
+
   // Register map
   localparam int ADDR_ID = 'h000;
   localparam int ADDR_PLANE_HEALTH = 'h004;
@@ -246,6 +251,15 @@ package voqd_model;
       return values[$];
     endfunction
 
+    function bit [31:0] at(int cycle);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        if (change_cycles[i] <= cycle) begin
+          return values[i];
+        end
+      end
+      return values[0];
+    endfunction
+
     function bit accepts(int first, int last, bit [31:0] value);
       for (int i = 0; i < values.size(); i++) begin
         int start;
@@ -335,6 +349,24 @@ package voqd_model;
     event_counter req_errors;
     event_counter credit_errors[PLANES];
 
+    // Parity of the partitions' counter lanes. A lane's timeline gives 1 for
+    // each cycle at whose end a read of it returns bad parity. Lookups see
+    // the departure count through the mirror, which differs from departed
+    // by mirror_xor until a departure write copies the word across.
+    value_timeline parity_register;
+    bit parity_flag[PLANES];
+    int parity_due_cycle[$];
+    int parity_due_plane[$];
+    value_timeline lane_parity[int];
+    int mirror_xor[int];
+    int flip_cycle[$];
+    int flip_plane[$];
+    int flip_array[$];
+    int flip_word[$];
+    int flip_bit[$];
+    int last_departure[PLANES];
+    int parity_reads;
+
     // Accounting for the bench's end checks
     int dropped_dest[$];
     int dropped_first[$];
@@ -358,6 +390,8 @@ package voqd_model;
       reach_reads_done = 0;
       health_register = new('hf);
       status_register = new(0);
+      parity_register = new(0);
+      parity_reads = 0;
       log_dest = new(0);
       log_seq = new(0);
       drops = new('hffff);
@@ -398,7 +432,13 @@ package voqd_model;
         credit_waiting[p] = 0;
         plane_active[p] = 0;
         plane_fell[p] = 0;
+        parity_flag[p] = 0;
+        last_departure[p] = NEVER;
       end
+      parity_due_cycle.delete();
+      parity_due_plane.delete();
+      lane_parity.delete();
+      mirror_xor.delete();
       flight.delete();
       queue.delete();
       recent.delete();
@@ -445,6 +485,7 @@ package voqd_model;
       for (int p = 0; p < PLANES; p++) begin
         credit_register[p].set(t, 0);
       end
+      parity_register.set(t, 0);
     endfunction
 
     function void enter_axi_reset(int t);
@@ -533,6 +574,144 @@ package voqd_model;
         return 0;
       end
       return word_in_flight(pass.dest >> 2, t - 1, WINDOW_DEPTH + 1, WRITE_DISTANCE);
+    endfunction
+
+    // Parity of counter lanes
+    function int lane_key(int array, int plane, int dest);
+      return (array * PLANES + plane) * DESTS + dest;
+    endfunction
+
+    function bit lane_bad(int array, int plane, int dest, int read_cycle);
+      int key;
+      key = lane_key(array, plane, dest);
+      return lane_parity.exists(key) && lane_parity[key].at(read_cycle) != 0;
+    endfunction
+
+    function void set_lane(int array, int plane, int dest, int from_cycle, bit bad);
+      int key;
+      key = lane_key(array, plane, dest);
+      if (!lane_parity.exists(key)) begin
+        lane_parity[key] = new(0);
+      end
+      lane_parity[key].set(from_cycle, bad);
+    endfunction
+
+    function int mirror_difference(int plane, int dest);
+      int key;
+      key = plane * DESTS + dest;
+      return mirror_xor.exists(key) ? mirror_xor[key] : 0;
+    endfunction
+
+    // Departure count of a lane as a lookup reads it
+    function int seen_departed(int plane, int dest);
+      return departed[plane][dest] ^ mirror_difference(plane, dest);
+    endfunction
+
+    function int seen_backlog(int plane, int dest);
+      return (enqueued[plane][dest] - seen_departed(plane, dest)) & COUNT_MASK;
+    endfunction
+
+    // A read found bad parity, and the partition's flag shows two cycles later
+    function void parity_seen(int plane, int visible_cycle);
+      parity_due_cycle.push_back(visible_cycle);
+      parity_due_plane.push_back(plane);
+      parity_reads++;
+    endfunction
+
+    function void update_parity_flags(int t);
+      bit [31:0] value;
+      for (int i = parity_due_cycle.size() - 1; i >= 0; i--) begin
+        if (parity_due_cycle[i] <= t) begin
+          parity_flag[parity_due_plane[i]] = 1;
+          parity_due_cycle.delete(i);
+          parity_due_plane.delete(i);
+        end
+      end
+      value = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        value[p] = parity_flag[p];
+      end
+      parity_register.set(t, value);
+    endfunction
+
+    // A bit of a stored counter word inverted just after the edge that
+    // starts cycle t, so reads at the end of cycle t and later return it
+    function void plan_flip(int t, int plane, int array, int word, int bit_index);
+      if (t <= cycle) begin
+        bench_fail($sformatf("model: cycle %0d: a flip at edge %0d is planned too late", cycle, t));
+      end
+      flip_cycle.push_back(t);
+      flip_plane.push_back(plane);
+      flip_array.push_back(array);
+      flip_word.push_back(word);
+      flip_bit.push_back(bit_index);
+    endfunction
+
+    function void apply_flips(int t);
+      for (int i = 0; i < flip_cycle.size(); i++) begin
+        int dest;
+        int mask;
+        int plane;
+        if (flip_cycle[i] != t) begin
+          continue;
+        end
+        plane = flip_plane[i];
+        dest = 4 * flip_word[i] + flip_bit[i] / 16;
+        mask = flip_bit[i] % 16 < 15 ? 1 << (flip_bit[i] % 16) : 0;
+
+        // Passes and departures in flight would mix the flip with the
+        // forwarding windows, which the model does not follow
+        if (!pipeline_empty() || core_state != DOMAIN_RUNNING || t - last_departure[plane] < 8) begin
+          bench_fail($sformatf("model: cycle %0d: the flip of bit %0d of word %0d on plane %0d meets traffic or a reset",
+                               t, flip_bit[i], flip_word[i], plane));
+        end
+        case (flip_array[i])
+          ARRAY_ENQUEUE: begin
+            enqueued[plane][dest] ^= mask;
+            set_lane(ARRAY_ENQUEUE, plane, dest, t, !lane_bad(ARRAY_ENQUEUE, plane, dest, t));
+          end
+          ARRAY_DEPARTURE: begin
+            departed[plane][dest] ^= mask;
+            mirror_xor[plane * DESTS + dest] = mirror_difference(plane, dest) ^ mask;
+            set_lane(ARRAY_DEPARTURE, plane, dest, t, !lane_bad(ARRAY_DEPARTURE, plane, dest, t));
+          end
+          default: begin
+            mirror_xor[plane * DESTS + dest] = mirror_difference(plane, dest) ^ mask;
+            set_lane(ARRAY_MIRROR, plane, dest, t, !lane_bad(ARRAY_MIRROR, plane, dest, t));
+          end
+        endcase
+      end
+    endfunction
+
+    // A lookup reads the enqueue and mirror words at the end of its cycle 2
+    function void lookup_parity(pass_record pass, int t);
+      for (int p = 0; p < PLANES; p++) begin
+        if (plane_active[p] && (lane_bad(ARRAY_ENQUEUE, p, pass.dest, t) || lane_bad(ARRAY_MIRROR, p, pass.dest, t))) begin
+          parity_seen(p, t + 2);
+        end
+      end
+    endfunction
+
+    // A departure in cycle t is read at the end of t + 1 and written to both
+    // arrays at the end of t + 3. The write refreshes the parity of its own
+    // lane and copies the whole departure word into the mirror.
+    function void count_departure(int plane, int dest, int t);
+      int word;
+      word = dest >> 2;
+      if (lane_bad(ARRAY_DEPARTURE, plane, dest, t + 1)) begin
+        parity_seen(plane, t + 3);
+      end
+      departed[plane][dest] = (departed[plane][dest] + 1) & COUNT_MASK;
+      set_lane(ARRAY_DEPARTURE, plane, dest, t + 4, 0);
+      for (int d = 4 * word; d < 4 * word + 4; d++) begin
+        if (mirror_xor.exists(plane * DESTS + d)) begin
+          mirror_xor.delete(plane * DESTS + d);
+        end
+        if (lane_bad(ARRAY_MIRROR, plane, d, t + 4) != lane_bad(ARRAY_DEPARTURE, plane, d, t + 4)) begin
+          set_lane(ARRAY_MIRROR, plane, d, t + 4, lane_bad(ARRAY_DEPARTURE, plane, d, t + 4));
+        end
+      end
+      last_departure[plane] = t;
     endfunction
 
     // A first pass reads the reach table in its cycle 1, and a held pass
@@ -661,6 +840,8 @@ package voqd_model;
         reach_reads_done++;
       end
 
+      apply_flips(t);
+      update_parity_flags(t);
       if (core_state == DOMAIN_RESET) begin
         apply_reach_writes(t);
         return;
@@ -669,7 +850,7 @@ package voqd_model;
       // Departures of this cycle count for passes whose cycle 0 is now or later
       for (int p = 0; p < PLANES; p++) begin
         if (plane_active[p] && in.dep_valid[p]) begin
-          departed[p][in.dep_dest[p]] = (departed[p][in.dep_dest[p]] + 1) & COUNT_MASK;
+          count_departure(p, in.dep_dest[p], t);
         end
       end
 
@@ -728,9 +909,12 @@ package voqd_model;
         end
       end
 
-      // Cycle 2: drop decision and sequence numbers
+      // Cycle 2: counter reads, drop decision and sequence numbers
       foreach (flight[i]) begin
         if (flight[i].cycle0 == t - 2) begin
+          if (!flight[i].bad_cells) begin
+            lookup_parity(flight[i], t);
+          end
           decide_drop(flight[i], t);
         end
       end
@@ -827,7 +1011,7 @@ package voqd_model;
 
     function void take_departures(pass_record pass);
       for (int p = 0; p < PLANES; p++) begin
-        pass.departures[p] = departed[p][pass.dest];
+        pass.departures[p] = seen_departed(p, pass.dest);
         pass.assigned[p] = 0;
       end
     endfunction
@@ -943,6 +1127,11 @@ package voqd_model;
           schedule.push_back(slot);
           seq = (seq + pass.assigned[p]) & SEQ_MASK;
           enqueued[p][pass.dest] = (enqueued[p][pass.dest] + pass.assigned[p]) & COUNT_MASK;
+
+          // The write-back at the end of cycle 10 refreshes the lane's parity
+          if (lane_bad(ARRAY_ENQUEUE, p, pass.dest, pass.cycle0 + 11)) begin
+            set_lane(ARRAY_ENQUEUE, p, pass.dest, pass.cycle0 + 11, 0);
+          end
           if (backlog[p] + pass.assigned[p] > backlog_peak[p]) begin
             backlog_peak[p] = backlog[p] + pass.assigned[p];
           end
@@ -1071,8 +1260,8 @@ package voqd_model;
           return status_register.accepts(first, last, data);
         end
         ADDR_PARITY_ERROR: begin
-          expected = "0";
-          return data == 0;
+          expected = {"one of", parity_register.describe(first, last)};
+          return parity_register.accepts(first, last, data);
         end
         ADDR_DROP_COUNT: return counter_ok(drops, first, last, data, 'hffff, expected);
         ADDR_CONT_DROP_COUNT: return counter_ok(cont_drops, first, last, data, 'hffff, expected);

@@ -646,6 +646,30 @@ module voqd_tb;
     return count;
   endfunction
 
+  // Both resets between two tests of one run, with fresh agents for the next
+  task automatic restart();
+    traffic_on = 0;
+    driver.clear();
+    core_reset_pending = 1;
+    core_reset_level = 0;
+    axi_reset_pending = 1;
+    axi_reset_level = 0;
+    @(cycle_done);
+    wait_cycles(8);
+    rng = new(seed);
+    master = new(seed + 100);
+    for (int p = 0; p < PLANES; p++) begin
+      transmitter[p] = new(p, seed * 8 + p);
+    end
+    traffic_mode = TRAFFIC_UNIFORM;
+    traffic_gap_percent = 0;
+    burst_left = 0;
+    next_tag = 0;
+    log_descriptors = 0;
+    stray_on = 0;
+    clear_sent();
+  endtask
+
   // Releases the resets asserted at time zero and waits for the core
   task automatic start_up();
     wait_cycles(POWER_UP_CYCLES - 1);
@@ -2283,6 +2307,260 @@ module voqd_tb;
     read_registers("counters");
   endtask
 
+  // Counter word flips named by +regfile_flip, read as the register-file model reads them
+  int flip_plane[$];
+  int flip_array[$];
+  int flip_word[$];
+  int flip_bit[$];
+  int flip_edge[$];
+
+  function automatic int text_position(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void take_flip(string entry);
+    string field[4];
+    int count;
+    int start;
+    int at;
+    string names[3] = '{"u_enqueue_array", "u_departure_array", "u_mirror_array"};
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= entry.len(); i++) begin
+      if (i == entry.len() || entry.getc(i) == ":") begin
+        if (count < 4) begin
+          field[count] = entry.substr(start, i - 1);
+        end
+        count++;
+        start = i + 1;
+      end
+    end
+    at = text_position(field[0], "u_plane");
+    if (count != 4 || at < 0 || at + 7 >= field[0].len()) begin
+      bench_fail($sformatf("regfile_flip entry '%s' does not name u_planeN and an array as PATH:WORD:BIT:EDGE", entry));
+      return;
+    end
+    flip_plane.push_back(field[0].getc(at + 7) - "0");
+    flip_array.push_back(-1);
+    foreach (names[a]) begin
+      if (text_position(field[0], names[a]) >= 0) begin
+        flip_array[$] = a;
+      end
+    end
+    flip_word.push_back(field[1].atoi());
+    flip_bit.push_back(field[2].atoi());
+    flip_edge.push_back(field[3].atoi());
+    if (flip_plane[$] < 0 || flip_plane[$] >= PLANES || flip_array[$] < 0 || flip_word[$] >= DESTS / 4 || flip_bit[$] > 63 || flip_edge[$] < 1) begin
+      bench_fail($sformatf("regfile_flip entry '%s' names no counter word the bench can follow", entry));
+    end
+  endfunction
+
+  function automatic bit read_flips();
+    string list;
+    int start;
+    if (!$value$plusargs("regfile_flip=%s", list)) begin
+      return 0;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        take_flip(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return flip_plane.size() > 0;
+  endfunction
+
+  function automatic int flip_dest(int i);
+    return 4 * flip_word[i] + flip_bit[i] / 16;
+  endfunction
+
+  function automatic string array_name(int array);
+    return array == ARRAY_ENQUEUE ? "enqueue" : array == ARRAY_DEPARTURE ? "departure" : "mirror";
+  endfunction
+
+  function automatic string flip_text(int i);
+    return $sformatf("%s lane of %0d on plane %0d (bit %0d of word %0d)", array_name(flip_array[i]),
+                     flip_dest(i), flip_plane[i], flip_bit[i], flip_word[i]);
+  endfunction
+
+  function automatic string placement_text(int dest);
+    int planes[PLANES];
+    for (int p = 0; p < PLANES; p++) begin
+      planes[p] = 0;
+    end
+    foreach (sent_dest[i]) begin
+      if (sent_dest[i] == dest) begin
+        planes[sent_plane[i]]++;
+      end
+    end
+    return $sformatf("%0d/%0d/%0d/%0d", planes[0], planes[1], planes[2], planes[3]);
+  endfunction
+
+  function automatic string seen_backlog_text(int dest);
+    return $sformatf("%0d/%0d/%0d/%0d", board.model().seen_backlog(0, dest), board.model().seen_backlog(1, dest),
+                     board.model().seen_backlog(2, dest), board.model().seen_backlog(3, dest));
+  endfunction
+
+  // A request to a corrupted lane, with the backlogs a lookup reads and where the cells went
+  task automatic request_lane(int dest, int cells, string why);
+    string backlogs;
+    backlogs = seen_backlog_text(dest);
+    clear_sent();
+    log_descriptors = 1;
+    send(dest, cells);
+    drain(100, why);
+    log_descriptors = 0;
+    $display("check: parity: %0d cells to %0d %s read backlogs %s and went %s to planes 0 to 3",
+             cells, dest, why, backlogs, placement_text(dest));
+  endtask
+
+  // Test: counter words inverted in the partitions' register files
+  task automatic test_parity();
+    int expected;
+    int first_flip;
+    int last_flip;
+    int last_dest;
+    int plane_flips[PLANES];
+    $display("parity: one bit inverted in a counter word of the enqueue, departure and mirror arrays, the reads that find it, PARITY_ERROR through an AXI reset and until a core reset");
+    if (!read_flips()) begin
+      bench_fail("parity: no +regfile_flip names a counter word to invert");
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      transmitter[p].configure(64, 0, 100, 0);
+      plane_flips[p] = 0;
+    end
+
+    // One flip a plane, so that each PARITY_ERROR bit tells of one flip
+    first_flip = flip_edge[0];
+    last_flip = flip_edge[0];
+    foreach (flip_plane[i]) begin
+      plane_flips[flip_plane[i]]++;
+      if (plane_flips[flip_plane[i]] > 1) begin
+        bench_fail($sformatf("parity: more than one flip on plane %0d", flip_plane[i]));
+      end
+      first_flip = flip_edge[i] < first_flip ? flip_edge[i] : first_flip;
+      last_flip = flip_edge[i] > last_flip ? flip_edge[i] : last_flip;
+      board.model().plan_flip(flip_edge[i], flip_plane[i], flip_array[i], flip_word[i], flip_bit[i]);
+    end
+    start_up();
+    foreach (flip_plane[i]) begin
+      set_reach_words(flip_word[i], flip_word[i], 32'h0f0f0f0f);
+    end
+
+    // Two cells on every plane for each lane, then quiet until the flips
+    foreach (flip_plane[i]) begin
+      send(flip_dest(i), 8);
+    end
+    drain(200, "backlog before the flips");
+    expect_read(ADDR_PARITY_ERROR, 0, "PARITY_ERROR before the flips");
+    if (cycle >= first_flip - 2) begin
+      bench_fail($sformatf("parity: cycle %0d: the backlog was not in place before the first flip at edge %0d", cycle, first_flip));
+    end
+    $display("check: parity: backlog in place and PARITY_ERROR read by cycle %0d, flips at edges %0d to %0d", cycle, first_flip, last_flip);
+    while (cycle < last_flip + 2) begin
+      @(cycle_done);
+    end
+    expect_read(ADDR_PARITY_ERROR, 0, "PARITY_ERROR after the flips, before any read of the words");
+
+    // Requests with no cells look nothing up
+    foreach (flip_plane[i]) begin
+      send(flip_dest(i), 0);
+    end
+    drain(100, "requests with no cells");
+    expect_read(ADDR_PARITY_ERROR, 0, "PARITY_ERROR after requests with no cells to every corrupted lane");
+
+    // The first read of each corrupted lane sets its plane's bit. A lookup
+    // reads the mirror and not the departure array, which only a departure of
+    // that lane reads.
+    expected = 0;
+    foreach (flip_plane[i]) begin
+      int dest;
+      dest = flip_dest(i);
+      if (flip_array[i] == ARRAY_DEPARTURE) begin
+        request_lane(dest, 4, "before its departure");
+        expect_read(ADDR_PARITY_ERROR, expected, $sformatf("PARITY_ERROR after a lookup over the %s", flip_text(i)));
+        transmitter[flip_plane[i]].forced_departure.push_back(dest);
+        wait_cycles(12);
+      end else begin
+        request_lane(dest, 6, "after the flip");
+      end
+      expected |= 1 << flip_plane[i];
+      expect_read(ADDR_PARITY_ERROR, expected, $sformatf("PARITY_ERROR after the first read of the %s", flip_text(i)));
+    end
+
+    // The counts are used as read. A departure copies the departure word
+    // into the mirror, which mends a flip in the mirror.
+    foreach (flip_plane[i]) begin
+      int dest;
+      dest = flip_dest(i);
+      if (flip_array[i] == ARRAY_MIRROR) begin
+        transmitter[flip_plane[i]].forced_departure.push_back(dest);
+        wait_cycles(12);
+      end
+      request_lane(dest, 4, "later");
+    end
+    expect_read(ADDR_PARITY_ERROR, expected, "PARITY_ERROR after more reads of the corrupted lanes");
+
+    // The bits are kept through an AXI reset
+    request_axi_reset(0);
+    wait_cycles(8);
+    request_axi_reset(1);
+    wait_ready(400, "AXI reset with parity errors");
+    expect_read(ADDR_PARITY_ERROR, expected, "PARITY_ERROR after an AXI reset");
+    foreach (flip_plane[i]) begin
+      set_reach_words(flip_word[i], flip_word[i], 32'h0f0f0f0f);
+    end
+
+    // The last lookup before the core reset reads a lane that is still bad,
+    // which the read port then holds through the reset
+    last_dest = -1;
+    foreach (flip_plane[i]) begin
+      int dest;
+      dest = flip_dest(i);
+      if (board.model().lane_bad(ARRAY_ENQUEUE, flip_plane[i], dest, cycle + 2)
+          || board.model().lane_bad(ARRAY_MIRROR, flip_plane[i], dest, cycle + 2)) begin
+        last_dest = dest;
+      end
+    end
+    if (last_dest < 0) begin
+      bench_fail("parity: no enqueue or mirror lane is still corrupted for the lookup before the core reset");
+    end
+    request_lane(last_dest, 1, "before the core reset");
+    request_core_reset(0);
+    wait_cycles(4);
+    request_core_reset(1);
+    wait_ready(400, "core reset after the parity errors");
+    wait_cycles(10);
+    expect_read(ADDR_PARITY_ERROR, 0, $sformatf("PARITY_ERROR after a core reset, with the read port holding the bad lane of %0d", last_dest));
+
+    // The sweep cleared every count, so each round gives every plane one cell
+    clear_sent();
+    log_descriptors = 1;
+    foreach (flip_plane[i]) begin
+      send_round(flip_dest(i));
+    end
+    drain(200, "rounds after the core reset");
+    log_descriptors = 0;
+    foreach (flip_plane[i]) begin
+      int dest;
+      dest = flip_dest(i);
+      if (placement_text(dest) != "1/1/1/1") begin
+        bench_fail($sformatf("parity: four one-cell requests to %0d after the core reset went %s to planes 0 to 3", dest, placement_text(dest)));
+      end
+    end
+    $display("check: parity: after the sweep, four one-cell requests to each corrupted lane gave one cell to every plane");
+    expect_read(ADDR_PARITY_ERROR, 0, "PARITY_ERROR after lookups of the swept words");
+    $display("check: parity: %0d reads found bad parity", board.model().parity_reads);
+    board.check_sequences("parity");
+    read_registers("parity");
+  endtask
+
   initial begin : test_sequence
     rst_n = 1;
     axi_rst_n = 1;
@@ -2346,7 +2624,6 @@ module voqd_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    max_cycles = test_name == "backlog_limit" ? 20000 : 9000;
     rng = new(seed);
     driver = new();
     master = new(seed + 100);
@@ -2360,20 +2637,40 @@ module voqd_tb;
     rst_n = 0;
     axi_rst_n = 0;
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "reset_edges": test_reset_edges();
-      "axi_traffic": test_axi_traffic();
-      "errors": test_errors();
-      "selector": test_selector();
-      "health": test_health();
-      "backlog_limit": test_backlog_limit();
-      "counters": test_counters();
-      default: bench_fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests after commas. Each starts from both
+    // resets, as the first does from power-up.
+    begin
+      string names[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          restart();
+        end
+        max_cycles = cycle + (names[i] == "backlog_limit" ? 20000 : 9000);
+        case (names[i])
+          "workload": test_workload();
+          "random": test_random();
+          "core_reset": test_core_reset();
+          "axi_reset": test_axi_reset();
+          "reset_edges": test_reset_edges();
+          "axi_traffic": test_axi_traffic();
+          "errors": test_errors();
+          "selector": test_selector();
+          "health": test_health();
+          "backlog_limit": test_backlog_limit();
+          "counters": test_counters();
+          "parity": test_parity();
+          default: bench_fail({"unknown test ", names[i]});
+        endcase
+      end
+    end
 
     wait_cycles(2);
     $display("FIGURE cycles %0d", cycle);

@@ -139,6 +139,8 @@ package voqd_model;
   class pass_record;
     bit first;
     int cycle0;
+    int handshake;
+    int reach_literal;
     int dest;
     int tag;
     int cells;
@@ -372,6 +374,8 @@ package voqd_model;
     int dropped_first[$];
     int dropped_count[$];
     int reach_meetings;
+    int reach_hold_meetings;
+    int held_passes;
     int continuations_made;
     int queue_peak;
     int backlog_peak[PLANES];
@@ -412,6 +416,8 @@ package voqd_model;
       end
       clear_core();
       reach_meetings = 0;
+      reach_hold_meetings = 0;
+      held_passes = 0;
       continuations_made = 0;
       port_stalled = 0;
       stall_cycles = 0;
@@ -919,18 +925,31 @@ package voqd_model;
         end
       end
 
-      // Cycle 1: reach read, before any write at the end of this cycle
+      // Cycle 1: reach read, before any write at the end of this cycle. The
+      // entry a request would read in the cycle after its handshake is kept
+      // too, to count the held passes for which the two differ.
       foreach (flight[i]) begin
+        int word;
+        int lane;
+        word = flight[i].dest >> 2;
+        lane = flight[i].dest & 3;
+        if (flight[i].first && flight[i].handshake == t - 1) begin
+          flight[i].reach_literal = (reach_table[word] >> (8 * lane)) & 'hf;
+        end
         if (flight[i].cycle0 == t - 1 && flight[i].first) begin
-          int word;
-          int lane;
-          word = flight[i].dest >> 2;
-          lane = flight[i].dest & 3;
           flight[i].reach = (reach_table[word] >> (8 * lane)) & 'hf;
           foreach (reach_write_cycle[w]) begin
             if (reach_write_cycle[w] == t && reach_write_word[w] == word) begin
               reach_meetings++;
               $display("check: request taken in cycle %0d reads reach word %0d at the edge that writes it and sees the old entry 0x%0h", flight[i].cycle0, word, flight[i].reach);
+            end
+          end
+          if (flight[i].handshake != flight[i].cycle0) begin
+            held_passes++;
+            if (flight[i].reach != flight[i].reach_literal) begin
+              reach_hold_meetings++;
+              $display("check: request to %0d taken in cycle %0d waited in the port register and reads reach 0x%0h in cycle %0d, where the table held 0x%0h in cycle %0d",
+                       flight[i].dest, flight[i].handshake, flight[i].reach, t, flight[i].reach_literal, flight[i].handshake + 1);
             end
           end
         end
@@ -958,6 +977,7 @@ package voqd_model;
         request = new();
         request.first = 1;
         request.cycle0 = t;
+        request.handshake = t;
         request.dest = in.dest;
         request.tag = in.tag;
         request.cells = in.cells;

@@ -2561,6 +2561,126 @@ module voqd_tb;
     read_registers("parity");
   endtask
 
+  // Test: a reach entry written while a request waits in the port register.
+  // Request A to word w is taken in cycle h, and request B to another lane of
+  // w in h + 7, so below depth 8 B waits while A is in cycles FWD_DEPTH + 1
+  // to 8 and reads the reach table when it leaves. The write to B's entry is
+  // taken at edges from h + 6 to h + 9 around that read.
+  task automatic test_reach_hold();
+    int offsets[8] = '{6, 7, 8, 9, 6, 7, 8, 9};
+    int old_entry[8] = '{'h1, 'h4, 'h0, 'h2, 'h8, 'h1, 'h2, 'h0};
+    int new_entry[8] = '{'h2, 'h0, 'h8, 'h4, 'h1, 'h8, 'h0, 'h4};
+    int latency;
+    int hold;
+    int drops;
+    int meetings;
+    axi_op op;
+    $display("reach_hold: reach entries written while a request waits in the port register behind a pass to its counter word");
+    start_up();
+
+    // Cycles that B waits, and the edge that takes a write queued in a cycle with axi_phase high
+    hold = 0;
+    for (int c = STAGE_2_CYCLE; c <= WRITE_DISTANCE && c > WINDOW_DEPTH; c++) begin
+      hold++;
+    end
+    while (axi_phase !== 1'b1) begin
+      @(cycle_done);
+    end
+    op = master.queue_write(cycle, ADDR_REACH + 4 * 31, 32'h0f0f0f0f);
+    wait_op(op);
+    latency = op.address_cycle - op.issue_cycle;
+
+    drops = 0;
+    meetings = 0;
+    foreach (offsets[a]) begin
+      int word;
+      int first_dest;
+      int held_dest;
+      int queue_cycle;
+      int h;
+      int read_cycle;
+      int taken;
+      int first_taken;
+      int held_taken;
+      int entry;
+      bit literal_new;
+      bit actual_new;
+      word = 32 + a;
+      first_dest = 4 * word + 1;
+      held_dest = 4 * word + 2;
+      set_reach(first_dest, 'hf);
+      set_reach(held_dest, old_entry[a]);
+      drain(40, "reach entries before the case");
+
+      // The write is queued in queue_cycle, which has axi_phase high
+      while (axi_phase !== 1'b1) begin
+        @(cycle_done);
+      end
+      queue_cycle = cycle + 12;
+      h = queue_cycle + latency - offsets[a];
+      read_cycle = h + 8 + hold;
+      taken = driver.taken;
+      driver.push(first_dest, 1, next_tag, h);
+      driver.push(held_dest, 1, (next_tag + 1) & 'hff, h + 7);
+      next_tag = (next_tag + 2) & 'hff;
+      clear_sent();
+      log_descriptors = 1;
+      while (cycle < queue_cycle) begin
+        @(cycle_done);
+      end
+      op = master.queue_write(cycle, ADDR_REACH + 4 * word, new_entry[a] << 16, 4'b0100);
+      while (driver.taken < taken + 1) begin
+        @(cycle_done);
+      end
+      first_taken = driver.last_taken_cycle;
+      while (driver.taken < taken + 2) begin
+        @(cycle_done);
+      end
+      held_taken = driver.last_taken_cycle;
+      wait_op(op);
+      drain(60, "held request");
+      log_descriptors = 0;
+      if (op.address_cycle != queue_cycle + latency || first_taken != h || held_taken != h + 7) begin
+        bench_fail($sformatf("reach_hold: the write was taken in cycle %0d and the requests in %0d and %0d, not in %0d, %0d and %0d",
+                             op.address_cycle, first_taken, held_taken, queue_cycle + latency, h, h + 7));
+      end
+
+      // The write lands at the end of the cycle after the edge that takes
+      // it, and a read at that edge still returns the old entry. B reads in
+      // its own cycle 1, the cycle in which it leaves the port register.
+      actual_new = op.address_cycle + 1 < read_cycle;
+      literal_new = op.address_cycle + 1 < h + 8;
+      entry = actual_new ? new_entry[a] : old_entry[a];
+      if (entry == 0) begin
+        drops++;
+        if (sent_for(held_dest) != 0) begin
+          bench_fail($sformatf("reach_hold: the request to %0d sent a cell, but its entry was 0", held_dest));
+        end
+      end else if (sent_for(held_dest) != 1 || entry != 1 << sent_plane[sent_plane.size() - 1]
+                   || sent_dest[sent_dest.size() - 1] != held_dest || sent_cycle[sent_cycle.size() - 1] != read_cycle + 9) begin
+        bench_fail($sformatf("reach_hold: the request to %0d taken in cycle %0d sent %0d cells, the last on plane %0d in cycle %0d, expected one on reach %04b in cycle %0d",
+                             held_dest, held_taken, sent_for(held_dest), sent_plane[sent_plane.size() - 1], sent_cycle[sent_cycle.size() - 1],
+                             entry[3:0], read_cycle + 9));
+      end
+      if (hold > 0 && actual_new != literal_new) begin
+        meetings++;
+      end
+      $display("check: reach_hold: write taken at the edge ending cycle %0d, request taken in cycle %0d and held %0d cycles, reach %04b read in cycle %0d, where the table held %04b in cycle %0d",
+               op.address_cycle, held_taken, hold, entry[3:0], read_cycle, (literal_new ? new_entry[a] : old_entry[a]) & 'hf, h + 8);
+    end
+    expect_read(ADDR_DROP_COUNT, drops, "DROP_COUNT after the held requests");
+
+    // The case must have happened, here and in the model
+    if (meetings == 0 || board.model().reach_hold_meetings != meetings) begin
+      bench_fail($sformatf("reach_hold: %0d requests waited in the port register while their reach entry changed, the model saw %0d",
+                           meetings, board.model().reach_hold_meetings));
+      return;
+    end
+    $display("check: reach_hold: %0d requests waited in the port register while their reach entry changed, each using the entry of the cycle it left", meetings);
+    board.check_sequences("reach_hold");
+    read_registers("reach_hold");
+  endtask
+
   initial begin : test_sequence
     rst_n = 1;
     axi_rst_n = 1;
@@ -2667,6 +2787,7 @@ module voqd_tb;
           "backlog_limit": test_backlog_limit();
           "counters": test_counters();
           "parity": test_parity();
+          "reach_hold": test_reach_hold();
           default: bench_fail({"unknown test ", names[i]});
         endcase
       end

@@ -5,12 +5,13 @@ BENCH_MK_GOAL := $(.DEFAULT_GOAL)
 
 # Forwarding window at depth 6
 # The test copy of the configuration package replaces the design's own. The
-# random runs and the selector run must each end with BENCH PASS.
+# random runs, the selector run and the reach_hold run, whose requests wait in
+# the port register only below depth 8, must each end with BENCH PASS.
 FWD6_DIR := $(or $(BUILD),build)/sim-fwd6
 FWD6_PACKAGE := tests/cases/fwd_depth_6/voqd_config_pkg.sv
 FWD6_MODELS := $(wildcard models/sram/*.sv models/cells/*.sv)
 FWD6_SOURCES := design.json $(FWD6_PACKAGE) $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv)
-FWD6_RUNS := test=random,seed=1 test=random,seed=2 test=selector
+FWD6_RUNS := test=random,seed=1 test=random,seed=2 test=selector test=reach_hold
 FWD6_PERIOD_NS := 1.25
 
 $(FWD6_DIR)/files.f: $(FWD6_SOURCES) tests/bench.mk

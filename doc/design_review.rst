@@ -266,3 +266,68 @@ review found five more cases. All held.
      - The pointer counts requests taken before the pass's cycle 0, so the
        first request after a reset has pointer 0.
      - ``selector``
+
+Review of the signed-off design
+-------------------------------
+
+The design as first signed off (runs 27 and 28) was reviewed once more for
+what its tests and figures leave unshown. The findings and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Four mutants in the partition's parity checks survived, because no
+       port can corrupt a stored counter word, so a parity check that never
+       fires looked the same as a working one.
+     - serious
+     - The register-file model takes a test-only plusarg that inverts one
+       stored bit after a given write-clock edge. The ``parity`` test
+       corrupts a word of the enqueue, departure and mirror arrays and a
+       parity bit, one plane each, and checks ``PARITY_ERROR`` before and
+       after each first read, through an AXI reset and after a core reset,
+       and the counts used as read. The four parity mutants and one lookup
+       enable mutant are now killed. Three survivors remain, none visible at
+       a port (README).
+     - ``parity,counters``
+   * - L2
+     - At a forwarding depth of 6 a request can wait in the port register
+       while an AXI4-Lite write changes its reach entry, and no run placed
+       a write there. The specification did not say which entry a held pass
+       reads.
+     - serious
+     - A held pass's cycle 0 is the last cycle it spends in the port
+       register, so it reads reach in the cycle after it leaves
+       (specification, ``FWD_DEPTH``). The RTL already did so.
+     - ``reach_hold`` in ``make sim-fwd6`` (the entry changed under a held
+       request in 4 of 8 cases)
+   * - L3
+     - The worst flat hold slack, +12 ps at FF, was not named. It runs from
+       ``scan_in[1]`` to the first flop of top scan chain 1
+       (``u_dispatch.u_request_stage.cont_drop_first_seq[4]``), wholly in the
+       top, with its input delay counted from a register in ``u_plane1``.
+     - minor
+     - None needed. The budget revision does not touch it, and after the
+       top's re-route the worst hold path is ``scan_in[2]`` to
+       ``u_dispatch.u_continuation_queue.entry_dest[3][3]`` at +12.0 ps.
+     - flat timing check; ``runs/budget_revision.rst``
+   * - L4
+     - Margins that rest on the register files' typical-only views were
+       quoted without saying so in some documents.
+     - minor
+     - Every such figure in the README, the budget documents, the hand-off
+       and integration notes and the run records is marked as an estimate.
+     - none needed
+   * - L5
+     - The specification did not say what happens to the other lanes of a
+       counter word whose one lane fails parity.
+     - minor
+     - Only the lane in use is checked and rewritten. The others keep what
+       they hold (interface, Parity).
+     - ``parity``

@@ -495,3 +495,6 @@ Each counter lane holds a 15-bit count and an even parity bit over it. Parity
 is written with every update and checked on every SRAM read that a lookup or
 an update uses. A mismatch sets the partition's ``backlog_parity`` output,
 which stays set until a core reset and is read in ``PARITY_ERROR``. The count is used as read.
+Only the lane that the lookup or update uses is checked and written with new
+parity. The other three lanes of the word keep what they hold, so a
+corrupted lane stays corrupted until its own destination is updated.

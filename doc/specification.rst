@@ -123,7 +123,9 @@ while its counter word (``dest[8:2]``) matched, in the cycle before, the word
 of a pass in cycles ``FWD_DEPTH`` + 1 to 8 that can still write it. A pass
 past stage 2 can write only if it placed cells, and a request with a bad cell
 count writes nothing, so it is never held. A held pass keeps the tie pointer
-of its handshake. The continuation queue keeps one entry for each pass in
+of its handshake, and its cycle 0 is the last cycle that it spends in the
+port register, so it reads the reach table and the counters in the cycle
+after it leaves. The continuation queue keeps one entry for each pass in
 flight, so it never overflows while passes are held. The first synthesis and
 the decision are recorded below under Sizes.
 

@@ -10,9 +10,10 @@ which keeps the counters of one plane. This note lists what the chip around
 it must provide. The ports and their behaviour are specified in
 ``interface.rst`` and the floorplan is derived in ``floorplan.rst``.
 
-Measured figures come from the signed-off layouts of run 27
-(``plane_slice``) and run 28 (``voqd``) in ``runs/README.rst``, and from the
-project's own checks on those layouts. Timing, power and drop figures that
+Measured figures come from the signed-off layouts of run 32
+(``plane_slice``) and run 34 (``voqd``) in ``runs/README.rst``, built on the
+frozen partition constraint set, and from the project's own checks on those
+layouts. Timing, power and drop figures that
 involve the register files rest on their typical-only view and are
 estimates.
 
@@ -54,7 +55,7 @@ edge faces east. The instances are fixed, with their origins on the
 south row is offset so that its mirrored pins land on M4 tracks too.
 
 ========== ========== ================ ====== ========== =========================
-instance   quadrant   origin (um)      orient lookup     plane pins (um, run 28)
+instance   quadrant   origin (um)      orient lookup     plane pins (um, run 34)
 ========== ========== ================ ====== ========== =========================
 u_plane0   north-east 96.336, 98.976   R0     south      x 167.184, y 100.1-129.2
 u_plane1   north-west 13.824, 98.976   R0     south      x 84.672, y 100.1-129.2
@@ -72,7 +73,7 @@ The origin is the outline's lower-left corner. On the lookup edge the
 ``u_plane2`` open into the column channel, and their wires run east along
 the spine.
 
-In run 28 the spine (y 87.000 to 98.976 um) is 11.976 um wide and the
+In run 34 the spine (y 87.000 to 98.976 um) is 11.976 um wide and the
 column channel (x 84.672 to 96.336 um) 11.664 um, both within their 12 um.
 The cluster leaves 13.824 um at each side and 2.004 um at the north edge. The partition
 routes signals on M2 to M6 and its abstract blocks M1 to M6 over its whole
@@ -83,7 +84,7 @@ Every signal pin of the top is on M4. A new layout can move a pin within its
 region below but not out of it.
 
 ========= ====== ======================= =======================================
-group     edge   place (um, run 28)      ports
+group     edge   place (um, run 34)      ports
 ========= ====== ======================= =======================================
 control   west   y 1.55 to 42.64         ``rst_n``, ``axi_rst_n``, ``axi_*``,
                                          ``req_*``, ``scan_*``, ``test_mode``
@@ -108,7 +109,7 @@ The top's tree starts at the ``clk`` pin level with the spine, so its trunk
 runs straight to the four partition ``clk`` pins. Those pins stay on the tree
 as sinks, and the tree builder balances each with the clock tree delay of the
 partition's timing model. The partition's own mean insertion, from its
-``clk`` pin to its registers, is 111.4 ps at SS and 64.8 ps at FF (run 27).
+``clk`` pin to its registers, is 113.6 ps at SS and 66.3 ps at FF (run 32).
 The two tables are taken off the net while the tree is built and then get a
 buffer each, sized to bring them closest to the registers' mean arrival.
 
@@ -116,38 +117,38 @@ The partition's constraints assume that the mean clock arrival at an
 instance's registers lies within 30 ps of the mean arrival at the top's own
 registers (``partition_budgets.rst``). At the instance's ``clk`` pin that is
 plus or minus 30 ps around the top's mean less the partition's insertion,
-or 99.1 ps at SS and 59.8 ps at FF in runs 27 and 28. The layout flow reports
+or 95.4 ps at SS and 57.0 ps at FF in runs 32 and 34. The layout flow reports
 the comparison but does not enforce it. The table gives late arrivals from
-the ``clk`` port in runs 27 and 28, without OCV derates, as the project's
+the ``clk`` port in runs 32 and 34, without OCV derates, as the project's
 clock tree check reads them across both levels. The offset is the
-instance's register mean less the top's, which is 210.5 ps at SS and
-124.6 ps at FF.
+instance's register mean less the top's, which is 209.0 ps at SS and
+123.3 ps at FF.
 
 ========== ======== ========= ======== ======== ========= ========
 instance   pin, SS  regs, SS  offset   pin, FF  regs, FF  offset
 ========== ======== ========= ======== ======== ========= ========
-u_plane0   88.2     199.5     -11.0    54.5     120.0     -4.6
-u_plane1   91.7     202.8     -7.7     53.8     118.4     -6.2
-u_plane2   91.7     202.8     -7.7     53.9     118.4     -6.2
-u_plane3   88.2     199.5     -11.0    54.4     119.9     -4.7
+u_plane0   90.7     202.0     -7.0     57.3     122.4     -0.9
+u_plane1   92.0     204.6     -4.4     54.5     120.0     -3.3
+u_plane2   92.0     204.6     -4.4     54.5     120.0     -3.3
+u_plane3   90.7     202.1     -6.9     57.4     122.5     -0.8
 ========== ======== ========= ======== ======== ========= ========
 
 Insertion delay from the ``clk`` port is limited to 595 ps on ``clk`` and
 714 ps on ``axi_clk``, and skew to 100 ps over every sink of both levels.
-The figures are those of runs 27 and 28.
+The figures are those of runs 32 and 34.
 
 =========== ======= ================ ==========
 clock       corner  insertion (ps)   skew (ps)
 =========== ======= ================ ==========
-``clk``     SS      194.4 to 229.6   35.1
-``clk``     FF      114.2 to 137.0   22.8
-``axi_clk`` SS      210.1 to 213.6   3.4
-``axi_clk`` FF      122.3 to 125.5   3.1
+``clk``     SS      196.1 to 217.6   21.4
+``clk``     FF      114.0 to 130.5   16.4
+``axi_clk`` SS      199.5 to 216.8   17.4
+``axi_clk`` FF      118.1 to 128.0   9.9
 =========== ======= ================ ==========
 
-The latest ``clk`` sink is the reach table's write clock, whose load comes
-from the typical-only view, so the upper ends and the ``clk`` skew are
-estimates. The registers alone span 25.0 ps at SS and 16.7 ps at FF.
+The latest ``clk`` sink at SS is the sequence table's read clock, whose
+load comes from the typical-only view, so that upper end and the ``clk`` skew
+at SS are estimates.
 
 Port budgets
 ------------
@@ -169,9 +170,10 @@ other ``axi_*``                                 both  axi_clk  1000     0
 every port but the resets, shift mode           both  scan_clk 2500     0
 =============================================== ===== ======== ======== ========
 
-Run 28 signs off the top at +64.8 ps of setup slack at SS, on a path into the
-sequence table, so that figure is an estimate, and at +14.9 ps of hold slack.
-Run 27 signs off the partition at +86.7 ps and +15.3 ps.
+Run 34 signs off the top at +62.4 ps of setup slack at SS and +13.0 ps of
+hold slack, and run 32 the partition at +67.7 ps and +17.1 ps. Setup slack
+of paths that touch a register file rests on its typical-only view and is an
+estimate.
 
 Power
 -----
@@ -199,8 +201,8 @@ the partition's M6 pins, where the partition's begins, so the two add. The
 3% static drop allowed on each rail is split 1.0% to the partition and 2.0%
 to the top.
 
-The top draws 107.2 mW in all (run 28, workload test at TT), counting each
-partition at the 23.1 mW of run 27. The register files are counted at a
+The top draws 106.9 mW in all (run 34, workload test at TT), counting each
+partition at the 23.0 mW of run 32. The register files are counted at a
 fixed 2.5 mW (``fakeregfile_128x64``) and 1.5 mW (``fakeregfile_64x64``), so
 the drops below, given as a share of the 0.7 V supply, are estimates.
 
@@ -208,10 +210,10 @@ the drops below, given as a share of the 0.7 V supply, are estimates.
 level            share  VDD              VSS              worst point, VDD / VSS
 ================ ====== ================ ================ =======================
 ``plane_slice``  1.0%   0.92% (6.44 mV)  0.87% (6.08 mV)  departure / enqueue
-(run 27)                                                  array
-``voqd``         2.0%   1.66% (11.6 mV)  1.41% (9.89 mV)  ``u_plane1`` /
-(run 28)                                                  ``u_plane2``
-both             3.0%   2.58%            2.28%
+(run 32)                                                  array
+``voqd``         2.0%   1.65% (11.6 mV)  1.41% (9.86 mV)  ``u_plane1`` /
+(run 34)                                                  ``u_plane2``
+both             3.0%   2.57%            2.28%
 ================ ====== ================ ================ =======================
 
 PLL keep-out
@@ -222,9 +224,9 @@ corner of the top, from x 141.008 um to the east edge and from the south
 edge to y 40 um. The block has no rows there and puts a placement blockage
 and routing blockages on M1 to M7 over it, which keep out every cell, signal
 wire and M5 to M7 strap. Only the M8 and M9 straps cross the square (four of
-each net on each layer in run 28), so the PLL has M1 to M7 to itself and must allow for
+each net on each layer in run 34), so the PLL has M1 to M7 to itself and must allow for
 supply straps above it. ``u_plane3`` stands 2.72 um above the square, and no
-east-edge pin lies below 42 um. On the layout of run 28 the project's targets
+east-edge pin lies below 42 um. On the layout of run 34 the project's targets
 check found no signal wire across the square up to M7, and the floorplan
 check no cell or pin in it.
 
@@ -306,7 +308,7 @@ top bits         chain                 flops    inverts  lockup latch
 7 + 4N           ``u_planeN`` 3        345      yes      none
 ================ ===================== ======== ======== ================================
 
-The lengths are those of the netlists of runs 27 and 28 (1,304 scan flops
+The lengths are those of the netlists of runs 32 and 34 (1,304 scan flops
 in the top, 1,383 in each partition), on which the project's scan shift check
 shifted every chain. ASAP7 scan flops pass the inverse of their data on the
 scan path, so a chain of odd length inverts. The lockup latch holds the last
@@ -317,5 +319,6 @@ Views and budgets
 -----------------
 
 The views handed to the chip are listed in ``handoff.rst``. The partition's
-port budgets are derived in ``partition_budgets.rst`` and given with the
-flat slack through each port group of each instance in ``budget_table.rst``.
+port budgets are derived, revised once from flat timing and frozen in
+``partition_budgets.rst``, and ``budget_table.rst`` gives each port's budget
+and flat slack in each instance before and after that revision.

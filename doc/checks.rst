@@ -149,15 +149,22 @@ hold slack of the flat design must not be negative in any of the four runs.
 Since all four instances are in the one design, this covers all four placed
 contexts.
 
-For each partition port group and instance, the script also finds the worst
-setup and hold slack of the paths through that group's pins. It takes the
-group's budget from the first ``[[timing.port]]`` entry of
-``signoff/plane_slice.toml`` that binds each port in the mode. The result is
-written for every mode, corner and check to
-``build/checks/flat_timing/budget_table.csv``. ``make budget-table`` also
-writes ``doc/budget_table.rst``, which gives the functional budget and the
-worst slack over both modes and corners for each instance. A group without
-a timed path in an instance fails the check.
+For each partition port (a bus as one port) and instance, the script also
+finds the worst setup and hold slack of the paths through its pins, and
+measures what the top uses of its budget. For an input that is the latest
+and earliest arrival at the pin, and for an output the time and the hold that
+the top still needs after the pin, each counted from the mean clock arrival
+at the instance's registers. It takes each port's budget from the first
+``[[timing.port]]`` entry of ``signoff/plane_slice.toml`` that binds it in
+the mode, and prints an ``over budget`` line where the top needs more than
+the budget gives, which does not fail the check. The figures of every port
+and instance are written to ``build/checks/flat_timing/budget_table.csv``.
+``make budget-table BUDGET_RUNS=...`` also writes ``doc/budget_table.rst``,
+which sets them beside those of the first assembly in
+``doc/budget_table_first_assembly.csv``. A port without a timed path in an
+instance fails the check, unless the top holds it by case analysis in every
+mode or no cell inside reads it (``scan_en`` and ``test_mode``), which the
+table marks as held or unread.
 
 ======================= ===================================================
 group                   ports

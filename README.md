@@ -19,70 +19,91 @@ clocking ([specification.rst](doc/specification.rst),
 ([interface.rst](doc/interface.rst)), the integration notes
 ([integration.rst](doc/integration.rst)), the review findings
 ([design_review.rst](doc/design_review.rst)), the Murphi models
-([models.rst](doc/models.rst)) and the project's own checks
-([checks.rst](doc/checks.rst)). Layout runs are recorded in
+([models.rst](doc/models.rst)), the project's own checks
+([checks.rst](doc/checks.rst)) and the hand-off views
+([handoff.rst](doc/handoff.rst)). Layout runs are recorded in
 [runs/](runs/README.rst).
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS: `plane_slice` in run 23 and `voqd` in run 24
-of [runs/README.rst](runs/README.rst), and the project's own checks pass on
-those runs (`make own-checks`, 5 passed). `make signoff` from a clean
-checkout of commit `c368afd` reproduced every figure (runs 25 and 26), and
-both levels pass again with the final bench of commit `5633c71` (runs 27 and
-28).
-Timing through the register files rests on their typical-only view and is
-an estimate.
+Both levels give SIGNOFF PASS with the frozen partition constraint set:
+`plane_slice` in run 32 and `voqd` in run 34 of
+[runs/README.rst](runs/README.rst), on the layouts built from commit
+`b5c5d7b`, and the project's own checks pass on those runs
+(`make own-checks`, 5 passed). The set was revised once from flat timing of
+the first assembly and then frozen
+([partition_budgets.rst](doc/partition_budgets.rst)), and
+[budget_table.rst](doc/budget_table.rst) gives every port's budget and flat
+slack in each instance before and after. Setup slack of paths that touch a
+register file, and the IR drop, rest on the register files' typical-only
+views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 800 MHz | 0 | plane_slice +86.7 ps, voqd +64.8 ps | runs 23, 24 |
-| hold at SS and FF | 0 | plane_slice +15.3 ps, voqd +14.9 ps | runs 23, 24 |
-| flat timing, four placed contexts | 0 | setup +51 ps, hold +12 ps | own check on runs 23, 24 |
-| sustained rate | 3,980 cells per 1,000 cycles | 4,011 | bench `workload` |
+| setup at SS, 5% OCV, 800 MHz | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 |
+| hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 |
+| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps | own check on runs 32, 34 |
+| sustained rate | 3,980 cells per 1,000 cycles | 4,011 | bench `workload`, runs 32, 34 |
 | request-to-descriptor latency | 12 cycles | 10 cycles | bench |
-| clock insertion, `clk`, both levels | 595 ps | 229.6 ps at SS | own check |
-| clock insertion, `axi_clk` | 714 ps | 213.6 ps at SS | own check |
-| clock skew across both levels | 100 ps | 35.1 ps at SS | own check |
-| static IR drop | 2% top, 1% partition | 1.66%, 0.92% | runs 24, 23 |
-| SLVT share | 25% of cells | 1 of 30,691 cells | own check |
-| partition outline | 1.6:1 at 54% | 70.848 x 44.280 um, 54.1% at floorplan | run 23 |
-| top outline | 1.25:1 | 181.008 x 145.260 um | run 24 |
-| channels | 12 um | spine 11.98 um, column 11.66 um | run 24 |
-| PLL keep-out | no cells or signal wires up to M7 | empty | own check |
-| DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 23, 24 |
-| coverage | 90% of lines and branches | met at both levels | `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | met at both levels | `make ci` |
+| clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | own check on runs 32, 34 |
+| clock insertion, `axi_clk` | 714 ps | 216.8 ps at SS | own check on runs 32, 34 |
+| clock skew across both levels | 100 ps | 21.4 ps at SS | own check on runs 32, 34 |
+| static IR drop | 1% partition, 2% top, 3% both | 0.92%, 1.65%, 2.57% (estimates) | runs 32, 34 |
+| SLVT share | 25% of cells | 1 of 29,756 cells | own check on runs 32, 34 |
+| partition outline | 1.6:1 at 54%, frozen 3,138 um2 | 70.848 x 44.280 um, 3,137 um2, 54.1% at floorplan | run 32 |
+| top outline | 1.25:1, frozen 26,294 um2 | 181.008 x 145.260 um, 26,293 um2 | run 34 |
+| channels | 12 um | spine 11.98 um, column 11.66 um | run 34 |
+| PLL keep-out | no cells or signal wires up to M7 | empty | own check on run 34 |
+| DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 32, 34 |
+| coverage | 90% of lines and branches | met at both levels | runs 32, 34 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | function runs on commit `e67d1ca` |
 
-The cell counts are far below the plan's estimates: 4,012 cells a partition
-at its natural forwarding depth of 8, against 19,000, and 5,119 at the top
-with the partitions as blocks, against 14,000. By the plan's own rule the
-planned size is corrected rather than the function padded, and the outlines
-follow the synthesized area ([specification.rst](doc/specification.rst),
-Sizes).
+Size correction. The partition synthesizes to 4,011 cells at its natural
+forwarding depth of 8, against an estimate of 19,000, and the top's own
+logic to 5,103 with the partitions as blocks, against 14,000. Placed with
+scan, the clock trees and repair, that is 29,756 cells in all (5,297 in each
+partition and 8,568 in the top), against the plan's "about 90,000". By the
+plan's own rule the depth stays at 8 and the planned size is corrected
+rather than the function padded, and the outlines follow the synthesized
+area ([specification.rst](doc/specification.rst), Sizes).
 
 ## Status
 
-RTL freeze is declared at the commit that adds this line. At freeze the
-partition synthesizes to 4,012 cells (1,456 um2 with its three register
-files, 845 um2 of placed standard cells), its die is 3,137 um2 and the top's
-die is 26,293 um2. Later RTL changes need a reason from a report, a review
-or a failing test.
+RTL freeze holds from runs 23 and 24, and the partition constraint set is
+frozen at the figures of commit `b5c5d7b` from runs 32 and 34. Later changes
+to either need a reason from a report, a review or a failing test, recorded
+in [runs/](runs/README.rst).
 
-Closed: the specification and both design reviews with a review of the later
-changes, the Murphi models, the RTL of both levels, the testbench with its
-reference model (12 runs), coverage and mutants, synthesis and equivalence,
-both floorplans, scan, clock trees, routing and GDS, sign-off of both levels,
-the project's own checks, the first column of the budget table
-([budget_table.rst](doc/budget_table.rst)) and the hand-off target.
+Closed: the specification and its reviews, with a review of the signed-off
+design; the Murphi models; the RTL of both levels; the testbench with its
+reference model (12 sign-off runs, among them a parity run that corrupts
+stored counter words through a test-only hook in the register-file model,
+and a directed run at forwarding depth 6 in `make sim-fwd6`); coverage and
+mutants; synthesis and equivalence; both floorplans, scan, clock trees,
+routing and GDS; the one revision of the partition constraint set from flat
+timing, the re-hardening and the freeze; sign-off of both levels; the
+project's own checks; the budget table before and after the revision; the
+hand-off views with stand-alone constraints ([handoff.rst](doc/handoff.rst))
+and the integration notes ([integration.rst](doc/integration.rst)).
 
-Open: the one revision of the partition constraint set from flat timing,
-with the partition hardened again and the set frozen, and the second column
-of the budget table. Eight mutants survive, within the limits: four in the
-parity check and two in lookup enables, which no port can reach because no
-counter word can be corrupted from outside and an extra lookup changes only
-a value that nobody reads, and two that change no port (a sweep that visits
-the words in another order, and an address register loaded while unused).
+Open, or known and kept:
+
+* Three mutants survive, within the limits, because no port shows them:
+  17 (the sweep's address bit 4 inverted, so it clears all 128 words in
+  another order), 97 (the lookup's result valid stuck at 1, so the backlog
+  output reloads every cycle, though the top samples it only in a pass's
+  cycle 5, when it holds that pass's result either way) and, at the top,
+  104 (the AXI write address register also loads at edges with no write,
+  and is read only while a write it took is executed).
+* After the top's re-route the west instances' descriptor outputs need
+  947 ps of their frozen 940 ps budget. Flat timing passes by +134 ps
+  because the partition's side is well inside its budget
+  ([partition_budgets.rst](doc/partition_budgets.rst)).
+* The register files are the kit's placeholders, with typical-only timing
+  and no layout, so the chip must place real macros in their outlines, and
+  every figure that rests on them is an estimate.
+* The top's routed database (`voqd.odb`) is in the router's own format, so
+  the hand-off gives the DEF beside it.
 
 ## Use
 
@@ -98,7 +119,8 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | `make own-checks` | scan shift, four-state reset, clock tree, flat timing, targets |
 | `make model` | the Murphi models (outside CI) |
 | `make sim-fwd6` | the bench with the forwarding window at depth 6 |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | the hand-off views in `build/handoff`, with stand-alone constraints and their checks ([handoff.rst](doc/handoff.rst)) |
+| `make budget-table` | flat timing, writing the budget table |
 
 The test command is `make ci`, which `.ci/run` calls after checking that the
 tools are installed.

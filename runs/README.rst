@@ -48,6 +48,8 @@ run block        change                                reached    WNS    TNS    
 33  voqd         whole sign-off beside run 32          sign-off   +62.4  0      +13.0 0        0    14346  ``budget_revision.rst``
                  (levels failed)
 34  voqd         whole sign-off after run 32           sign-off   +62.4  0      +13.0 0        0    14346  ``budget_revision.rst``
+35  plane_slice  make signoff, clean clone of cedfe17   sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+36  voqd         make signoff, clean clone of cedfe17   sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

@@ -17,8 +17,12 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    sums = Path(args.sums)
+    if not sums.is_file():
+        print(f"handoff_manifest: no {sums}; run make handoff first", file=sys.stderr)
+        return 1
     rows = []
-    for number, line in enumerate(Path(args.sums).read_text().splitlines(), 1):
+    for number, line in enumerate(sums.read_text().splitlines(), 1):
         match = LINE.match(line)
         if not match:
             print(f"handoff_manifest: {args.sums}:{number}: unparsed line: {line!r}", file=sys.stderr)

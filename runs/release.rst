@@ -1,0 +1,51 @@
+Release rebuild, runs 35 and 36
+===============================
+
+``make signoff`` was run as a new user would, in a fresh clone of commit
+``cedfe17`` with an empty build folder and an empty home folder. It
+synthesized both levels, ran the layout flow to GDS, wrote the partition's
+views, signed off the partition (run 35) and then the top (run 36), and ran
+the project's own checks. It took 25 minutes (24 min 59 s) on 4 threads.
+``make handoff`` then took 1 min 21 s in the same clone, and ``.ci/run``
+passed in another fresh clone with an empty home folder in 6 min 29 s
+(10 passed, 0 failed).
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS scan shift: 26 items on both levels shift as predicted
+    PASS four-state: every control output known by cycle 6 after the resets' release (limit 12), with the SRAMs cleared and unknown
+    PASS clock tree: insertion and skew within limits at SS and FF
+    PASS flat timing: setup and hold met in 4 mode and corner runs
+    PASS targets: 9 items met
+    PASS resolved SDC of plane_slice: same worst and port slack as the source in every session (tolerance 0.0 ps)
+    PASS resolved SDC of voqd: same worst and port slack as the source in every session (tolerance 0.0 ps)
+
+Both levels' ``record`` checks passed against ``signoff.csv``, which runs 32
+and 34 wrote. Every figure equals the README's, which come from those runs,
+because every stage runs at a fixed thread count:
+
+===================================== ============== ==============
+figure                                runs 32, 34    runs 35, 36
+===================================== ============== ==============
+partition setup, SS (estimate)        +67.7 ps       +67.7 ps
+partition hold                        +17.1 ps       +17.1 ps
+top setup, SS (estimate)              +62.4 ps       +62.4 ps
+top hold                              +13.0 ps       +13.0 ps
+flat setup / hold, worst              +34 / +12 ps   +34 / +12 ps
+static drop, partition + top          0.92% + 1.65%  0.92% + 1.65%
+power, top with partitions            106.9 mW       106.9 mW
+synthesized cells, partition / top    4,011 / 5,103  4,011 / 5,103
+mutants caught, partition             29/30, 19/20   29/30, 19/20
+mutants caught, top                   30/30, 19/20   30/30, 19/20
+===================================== ============== ==============
+
+The hand-off files are bit for bit those of the working build, except the
+parasitics, whose header carries the date of extraction, and the resolved
+constraint files, whose headers name the parasitics' checksums.
+``doc/handoff_manifest.rst`` lists the rebuild's checksums.
+
+Not run here: the Murphi models (``make model``) and ``make sim-fwd6``,
+which stay outside ``make signoff``. The mutant figures of the README now
+come from this rebuild.

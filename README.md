@@ -26,6 +26,10 @@ clocking ([specification.rst](doc/specification.rst),
 
 ## Targets and results
 
+Release 1.0 is commit `cedfe17` ([release.rst](doc/release.rst)). A fresh
+clone of it rebuilt both levels with `make signoff` in 25 minutes and gave
+SIGNOFF PASS at both levels (runs 35 and 36), with every figure below.
+
 Both levels give SIGNOFF PASS with the frozen partition constraint set:
 `plane_slice` in run 32 and `voqd` in run 34 of
 [runs/README.rst](runs/README.rst), on the layouts built from commit
@@ -55,8 +59,8 @@ views and are estimates.
 | channels | 12 um | spine 11.98 um, column 11.66 um | run 34 |
 | PLL keep-out | no cells or signal wires up to M7 | empty | own check on run 34 |
 | DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 32, 34 |
-| coverage | 90% of lines and branches | met at both levels | runs 32, 34 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | function runs on commit `e67d1ca` |
+| coverage | 90% of lines and branches | 100% and 100% (partition), 98.5% and 99.1% (top) | runs 35, 36 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | runs 35, 36 |
 
 Size correction. The partition synthesizes to 4,011 cells at its natural
 forwarding depth of 8, against an estimate of 19,000, and the top's own

@@ -424,38 +424,34 @@ answer SLVERR, and reads of them return 0.
 Registers
 ---------
 
-================= ======= ======== =========== ================================
-offset            name    access   reset       contents
-================= ======= ======== =========== ================================
-``0x000``         ID      RO       0x564F5144  block identifier
-``0x004``         PLANE_  RW       0x0000000F  bit ``p``: plane ``p`` is
-                  HEALTH                       healthy
-``0x008``         STATUS  RO       see text    bit 0: core ready (out of reset,
-                                               sweep ended); bits 7:4:
-                                               ``pN_desc_active`` of each plane
-``0x00C``         PARITY_ RO       0           bit ``p``: ``backlog_parity``
-                  ERROR                        of plane ``p``
-``0x010``         DROP_   RC       0           first passes dropped, 16 bits,
-                  COUNT                        saturating
-``0x014``         CONT_   RC       0           continuations dropped, 16
-                  DROP_                        bits, saturating
-                  COUNT
-``0x018``         CONT_   RO       0           bit 31: a drop is logged; bits
-                  DROP_                        8:0: its destination
-                  DEST
-``0x01C``         CONT_   RO       0           bits 15:0: first sequence
-                  DROP_SEQ                     number dropped, bits 31:16: last
-``0x020``         CREDIT_ RC       0           byte ``p``: credit returns
-                  ERROR                        ignored on plane ``p``, 8 bits,
-                                               saturating
-``0x024``         REQ_    RC       0           requests with a cell count of 0
-                  ERROR_                       or above 8, 16 bits, saturating
-                  COUNT
-``0x030`` +4p     CREDIT_ RO       0           bits 6:0: credit counter of
-                  Pp                           plane ``p``
-``0x800`` +4w     REACH   RW       0           entry of destinations ``4w`` to
-                                               ``4w + 3``, one byte each
-================= ======= ======== =========== ================================
+================= =================== ======== =========== ================================
+offset            name                access   reset       contents
+================= =================== ======== =========== ================================
+``0x000``         ``ID``              RO       0x564F5144  block identifier
+``0x004``         ``PLANE_HEALTH``    RW       0x0000000F  bit ``p``: plane ``p`` is healthy
+``0x008``         ``STATUS``          RO       see text    bit 0: core ready (out of reset,
+                                                           sweep ended); bits 7:4:
+                                                           ``pN_desc_active`` of each plane
+``0x00C``         ``PARITY_ERROR``    RO       0           bit ``p``: ``backlog_parity``
+                                                           of plane ``p``
+``0x010``         ``DROP_COUNT``      RC       0           first passes dropped, 16 bits,
+                                                           saturating
+``0x014``         ``CONT_DROP_COUNT`` RC       0           continuations dropped, 16
+                                                           bits, saturating
+``0x018``         ``CONT_DROP_DEST``  RO       0           bit 31: a drop is logged; bits
+                                                           8:0: its destination
+``0x01C``         ``CONT_DROP_SEQ``   RO       0           bits 15:0: first sequence
+                                                           number dropped, bits 31:16: last
+``0x020``         ``CREDIT_ERROR``    RC       0           byte ``p``: credit returns
+                                                           ignored on plane ``p``, 8 bits,
+                                                           saturating
+``0x024``         ``REQ_ERROR_COUNT`` RC       0           requests with a cell count of 0
+                                                           or above 8, 16 bits, saturating
+``0x030`` +4p     ``CREDIT_Pp``       RO       0           bits 6:0: credit counter of
+                                                           plane ``p``
+``0x800`` +4w     ``REACH``           RW       0           entry of destinations ``4w`` to
+                                                           ``4w + 3``, one byte each
+================= =================== ======== =========== ================================
 
 RC registers clear on any write to their address, whatever the strobes; a
 count that meets a clear in the same cycle is lost. A write to

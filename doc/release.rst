@@ -6,9 +6,10 @@ holds the frozen RTL and the frozen partition constraint set, and signs off
 at both levels: ``make signoff`` in a fresh clone of that commit gave
 SIGNOFF PASS for ``plane_slice`` (run 35) and ``voqd`` (run 36), and the
 project's own checks passed, with every figure equal to those of runs 32
-and 34 on which the README's table rests (``runs/release.rst``). The commit
-after it adds only the record of that rebuild, this note and the hand-off
-checksums.
+and 34 on which the README's table rests (``runs/release.rst``). The commits
+after it add the record of that rebuild, this note, the hand-off checksums
+and markup fixes to two document tables. None of them touches the design,
+its constraints, its flow or its tests.
 
 What it contains
 ----------------

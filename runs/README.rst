@@ -39,17 +39,17 @@ run block        change                                reached    WNS    TNS    
 24  voqd         whole sign-off against the record     sign-off   +64.8  0      +14.9 0        0    14350  ``voqd_signoff.rst``
 25  plane_slice  make signoff, clean checkout          sign-off   +86.7  0      +15.3 0        0    1714   ``clean_rebuild.rst``
 26  voqd         make signoff, clean checkout          sign-off   +64.8  0      +14.9 0        0    14350  ``clean_rebuild.rst``
-27  plane_slice  whole sign-off with the final bench    sign-off   +86.7  0      +15.3 0        0    1714   ``clean_rebuild.rst``
-28  voqd         whole sign-off with the final bench    sign-off   +64.8  0      +14.9 0        0    14350  ``clean_rebuild.rst``
-29  plane_slice  revised set, functional mode only      GDS        +16.1  0      +17.3 0        0    1720   ``budget_revision.rst``
+27  plane_slice  whole sign-off with the final bench   sign-off   +86.7  0      +15.3 0        0    1714   ``clean_rebuild.rst``
+28  voqd         whole sign-off with the final bench   sign-off   +64.8  0      +14.9 0        0    14350  ``clean_rebuild.rst``
+29  plane_slice  revised set, functional mode only     GDS        +16.1  0      +17.3 0        0    1720   ``budget_revision.rst``
 30  plane_slice  revised set in both modes             GDS        +48.0  0      +17.1 0        0    1697   ``budget_revision.rst``
 31  voqd         top on the views of run 30            GDS        +47.2  0      +18.2 0        0    14346  ``budget_revision.rst``
 32  plane_slice  whole sign-off of run 30              sign-off   +67.7  0      +17.1 0        0    1697   ``budget_revision.rst``
 33  voqd         whole sign-off beside run 32          sign-off   +62.4  0      +13.0 0        0    14346  ``budget_revision.rst``
                  (levels failed)
 34  voqd         whole sign-off after run 32           sign-off   +62.4  0      +13.0 0        0    14346  ``budget_revision.rst``
-35  plane_slice  make signoff, clean clone of cedfe17   sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
-36  voqd         make signoff, clean clone of cedfe17   sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+35  plane_slice  make signoff, clean clone of cedfe17  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+36  voqd         make signoff, clean clone of cedfe17  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

@@ -88,7 +88,10 @@ used to do that itself.
 ``make handoff`` checks each file in the timer on the hand-off database, for
 both levels, both modes and each of the four corner sets:
 
-* it loads with no warning and no error,
+* it loads with no warning and no error (at the top's first timing update
+  the timer warns that the partition model's ``scan_en`` pins are tied by
+  case analysis, with the source files as well, and the check counts that
+  warning as shared rather than failing),
 * its clocks, periods and propagation equal those of the source files,
 * the worst setup and hold slack, and the worst slack through every port,
   equal those of the source files (the tolerance is 0.0 ps),

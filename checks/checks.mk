@@ -10,7 +10,7 @@
 
 CHECK_SOURCE ?= signoff
 CHECK_PARTITION_SOURCE ?= $(CHECK_SOURCE)
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_CASES := $(CHECKS_BUILD)/cases
 PYTHON ?= python3
 
@@ -32,8 +32,10 @@ check-four-state:
 check-clock-tree:
 	$(call check_python,clock_tree) $(source_words) --out $(CHECKS_BUILD)/clock_tree
 
+# FLAT_OPTIONS adds options, such as --hold-budgets for an ECO
+FLAT_OPTIONS ?=
 check-flat-timing:
-	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing
+	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
 
 # The table is written even when timing fails, since its figures are the
 # record of the budgets against the flat slack. It sets the first assembly's
@@ -104,6 +106,15 @@ check-cases:
 	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_clock_tree)
 	$(call expect_check_failure,check_flat_timing,hold -777 ps in func at SS,\
 	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_flat_timing)
+	$(call expect_check_failure,check_flat_budgets,u_plane0/lookup_valid in func at FF over its minimum of 40 ps by 20 ps,\
+	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --hold-budgets --out $(CHECK_CASES)/check_flat_budgets)
+	$(call expect_check_failure,check_flat_short_list,entry without a reason,\
+	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --hold-budgets \
+	    --short-list tests/cases/check_flat_short_list.toml --out $(CHECK_CASES)/check_flat_short_list)
+	@mkdir -p $(CHECK_CASES)/eco_start
+	@sed '4s/,[0-9.]*$$/,999.9/' $(ECO_PINS) > $(CHECK_CASES)/eco_start/pins.csv
+	$(call expect_check_failure,eco_start,FAIL eco start,\
+	  $(call eco_compare,$(ECO_PINS),$(CHECK_CASES)/eco_start/pins.csv,$(CHECK_CASES)/eco_start/pins.diff))
 	$(call expect_check_failure,check_targets_slvt,FAIL voqd SLVT: 2 of 4 cells,\
 	  $(call check_python,targets) --no-layout --no-floorplan --no-ir --flow $(FLOW_DIR) \
 	    --top-def tests/cases/check_targets_top.def)

@@ -29,19 +29,6 @@ proc worst_path {delay args} {
   return $worst
 }
 
-# Arrival or required times of a pin that a path sets, without the
-# unset values of a pin under case analysis or off every path
-proc timed_values {pin args} {
-  set values {}
-  foreach property $args {
-    set value [get_property $pin $property]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      lappend values $value
-    }
-  }
-  return $values
-}
-
 # Whole design
 foreach {check delay} {setup max hold min} {
   lassign [worst_path $delay] slack endpoint
@@ -106,58 +93,19 @@ foreach instance $partitions {
     }
   }
 
-  # What the top uses of each functional budget
-  # The figure is the delay that the partition's own constraints would need
-  # to describe this placement, counted from the mean clock arrival at the
-  # instance's registers as at_mean_arrival counts it.
-  set clock [lindex [get_clocks -quiet {clk scan_clk}] 0]
-  set period [get_property $clock period]
-  set setup_uncertainty 40
-  set hold_uncertainty 8
-  set latencies {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match $instance/* [get_full_name $pin]]} {
-      continue
-    }
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      continue
-    }
-    set late [timed_values $pin arrival_max_rise]
-    set early [timed_values $pin arrival_min_rise]
-    if {[llength $late] > 0 && [llength $early] > 0} {
-      lappend latencies [expr {($late + $early) / 2.0}]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  # What the top uses of each budget
+  set mean [instance_mean_arrival $instance]
   puts "MEAN $instance $mean"
-
   dict for {port pins} $pins_of {
     set use_max none
     set use_min none
     foreach pin $pins {
-      if {[get_property $pin direction] eq "input"} {
-        set late [timed_values $pin arrival_max_rise arrival_max_fall]
-        set early [timed_values $pin arrival_min_rise arrival_min_fall]
-        if {[llength $late] > 0} {
-          set needed_max [expr {[tcl::mathfunc::max {*}$late] - $mean}]
-        }
-        if {[llength $early] > 0} {
-          set needed_min [expr {[tcl::mathfunc::min {*}$early] - $mean}]
-        }
-      } else {
-        set late [timed_values $pin required_max_rise required_max_fall]
-        set early [timed_values $pin required_min_rise required_min_fall]
-        if {[llength $late] > 0} {
-          set needed_max [expr {$period + $mean - $setup_uncertainty - [tcl::mathfunc::min {*}$late]}]
-        }
-        if {[llength $early] > 0} {
-          set needed_min [expr {$mean + $hold_uncertainty - [tcl::mathfunc::max {*}$early]}]
-        }
-      }
-      if {[llength $late] > 0 && ($use_max eq "none" || $needed_max > $use_max)} {
+      lassign [pin_use $pin $mean] needed_max needed_min
+      puts "BIT $instance $port [regsub {^.*/} [get_full_name $pin] {}] $needed_max $needed_min"
+      if {$needed_max ne "none" && ($use_max eq "none" || $needed_max > $use_max)} {
         set use_max $needed_max
       }
-      if {[llength $early] > 0 && ($use_min eq "none" || $needed_min < $use_min)} {
+      if {$needed_min ne "none" && ($use_min eq "none" || $needed_min < $use_min)} {
         set use_min $needed_min
       }
     }

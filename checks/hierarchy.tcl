@@ -41,3 +41,73 @@ foreach instance $partitions {
 set clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# Arrival or required times of a pin that a path sets, without the
+# unset values of a pin under case analysis or off every path
+proc timed_values {pin args} {
+  set values {}
+  foreach property $args {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# Mean clock arrival at an instance's registers, early and late averaged,
+# the register files aside
+proc instance_mean_arrival {instance} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match $instance/* [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set late [timed_values $pin arrival_max_rise]
+    set early [timed_values $pin arrival_min_rise]
+    if {[llength $late] > 0 && [llength $early] > 0} {
+      lappend latencies [expr {($late + $early) / 2.0}]
+    }
+  }
+  if {[llength $latencies] == 0} {
+    error "no clocked register in $instance"
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# What the top uses of the budget at one partition pin, as the pair of
+# maximum and minimum delays that the partition's own constraints would need
+# to describe this placement, counted from the mean clock arrival at the
+# instance's registers as at_mean_arrival counts it. Either is "none" where
+# no path sets it.
+proc pin_use {pin mean} {
+  set clock [lindex [get_clocks -quiet {clk scan_clk}] 0]
+  set period [get_property $clock period]
+  set setup_uncertainty 40
+  set hold_uncertainty 8
+  set needed_max none
+  set needed_min none
+  if {[get_property $pin direction] eq "input"} {
+    set late [timed_values $pin arrival_max_rise arrival_max_fall]
+    set early [timed_values $pin arrival_min_rise arrival_min_fall]
+    if {[llength $late] > 0} {
+      set needed_max [expr {[tcl::mathfunc::max {*}$late] - $mean}]
+    }
+    if {[llength $early] > 0} {
+      set needed_min [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+    }
+  } else {
+    set late [timed_values $pin required_max_rise required_max_fall]
+    set early [timed_values $pin required_min_rise required_min_fall]
+    if {[llength $late] > 0} {
+      set needed_max [expr {$period + $mean - $setup_uncertainty - [tcl::mathfunc::min {*}$late]}]
+    }
+    if {[llength $early] > 0} {
+      set needed_min [expr {$mean + $hold_uncertainty - [tcl::mathfunc::max {*}$early]}]
+    }
+  }
+  return [list $needed_max $needed_min]
+}

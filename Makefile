@@ -176,6 +176,7 @@ versions:
 -include tests/bench.mk
 
 -include handoff.mk
+-include eco/eco.mk
 
 # Continuous integration
 # The function checks of both levels, the partition's flow through global

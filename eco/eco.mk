@@ -1,0 +1,96 @@
+# ECO stages on the routed top of a release
+#
+# Release 1.0's flow stays as it is, so `make final-voqd` still rebuilds the
+# release database. Each ECO is a script on that database, with its own
+# sign-off configuration, and writes its views beside the release's:
+#
+#   make eco-diagnosis  flat timing on the release's sign-off runs, the use
+#                       of every partition pin's budget (ECO_PINS) and the
+#                       paths through the pins within the margins
+#   make eco-start      the same figures from the present release build,
+#                       which must equal the committed ECO_PINS
+#   make eco-voqd       the ECO: build/voqd/eco.{odb,def,v,spef}
+#   make gds-eco        build/voqd/eco.gds
+#   make images-eco     build/voqd/eco_layout.png
+#   make signoff-eco    the ECO's sign-off and the project's own checks on it
+#
+# ECO 1 (eco/voqd_timing.tcl) brings the top's use of every partition port
+# back within the frozen budgets, with the margins of the budget revision.
+
+ECO_PINS := eco/voqd_timing_pins.csv
+ECO_SCRIPT := eco/voqd_timing.tcl
+ECO_START_RUN := run 34 (release 1.0)
+ECO_DIR := $(BUILD)/eco
+ECO_SDC := constraints/voqd.func.sdc
+ECO_SHORT_LIST := eco/voqd_timing_short.toml
+
+flat_words = --build $(BUILD) --pnr "$(PNR_RUN)"
+
+.PHONY: eco-diagnosis eco-start eco-voqd gds-eco images-eco signoff-eco own-checks-eco
+
+# The diagnosis rewrites the committed start figures. Run it only on the
+# release's own sign-off runs.
+eco-diagnosis:
+	$(call check_python,flat_timing) --source signoff --partition-source signoff $(flat_words) \
+	  --out $(ECO_DIR)/diagnosis --paths --pins $(ECO_PINS) --run-label "$(ECO_START_RUN)"
+
+# The ECO starts from the committed figures; they hold only if the release
+# database that the build holds is the one that they were measured on.
+eco-start:
+	$(call check_python,flat_timing) --source signoff --partition-source signoff $(flat_words) \
+	  --out $(ECO_DIR)/start --pins $(ECO_DIR)/start/pins.csv --run-label "$(ECO_START_RUN)"
+	@$(call eco_compare,$(ECO_PINS),$(ECO_DIR)/start/pins.csv,$(ECO_DIR)/start/pins.diff)
+
+# eco_compare committed,fresh,diff: the figures of both files equal, their
+# comment lines aside
+eco_compare = ( if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(3); then \
+  echo "PASS eco start: the release build gives the committed start figures"; \
+  else echo "FAIL eco start: $(2) differs from $(1), see $(3)"; exit 1; fi )
+
+$(BUILD)/voqd/hash/eco: $(BUILD)/voqd/final.odb $(ECO_SCRIPT) $(ECO_PINS) $(ECO_SDC) $(FLOW_COMMON) \
+    $(FLOW_DIR)/voqd/setup.tcl $(BLOCK_INPUTS_voqd) FORCE
+	$(call update_hash,$(PNR_RUN) $(PNR_VERSION))
+
+$(BUILD)/voqd/eco.odb: $(BUILD)/voqd/hash/eco
+	@mkdir -p $(BUILD)/voqd/logs
+	@echo "flow: voqd eco"
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=voqd BLOCK_DIR=$(BUILD)/voqd SDC=$(ECO_SDC) ECO_PINS=$(ECO_PINS) \
+	  $(PNR_RUN) $(ECO_SCRIPT) > $(BUILD)/voqd/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/voqd/logs/eco.log; rm -f $@; exit 1; }
+	@grep -h -E '^(Cells swapped|Buffers added|SLVT share|Pins left|Routing:|worst slack)' \
+	  $(BUILD)/voqd/logs/eco.log | cut -c1-160
+
+$(BUILD)/voqd/eco.def $(BUILD)/voqd/eco.v $(BUILD)/voqd/eco.spef: $(BUILD)/voqd/eco.odb
+
+$(BUILD)/voqd/eco.gds: $(BUILD)/voqd/eco.odb $(FLOW_DIR)/common/stream.py $(BLOCK_GDS_voqd)
+	@echo "flow: voqd eco.gds"
+	@$(PYTHON) $(FLOW_DIR)/common/stream.py $(BUILD)/voqd/eco.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_voqd)) \
+	  $(addprefix --gds ,$(BLOCK_GDS_voqd) $(CELL_GDS)) $(addprefix --allow-empty ,$(EMPTY_MACROS)) \
+	  > $(BUILD)/voqd/logs/eco_stream.log 2>&1 || { cat $(BUILD)/voqd/logs/eco_stream.log; rm -f $@; exit 1; }
+
+$(BUILD)/voqd/eco_layout.png: $(BUILD)/voqd/eco.odb $(FLOW_DIR)/common/image.tcl
+	$(call draw,voqd,$(BUILD)/voqd/eco.def,$@,$(LAYOUT_RESOLUTION_voqd),false)
+
+eco-voqd: $(BUILD)/voqd/eco.odb
+gds-eco: $(BUILD)/voqd/eco.gds
+images-eco: $(BUILD)/voqd/eco_layout.png
+
+# The project's own checks on the ECO's sign-off run, with the partition's
+# from its own, and flat timing holding every pin within its frozen budget
+# and margins, or on the ECO's short list
+ECO_CHECK_SOURCE := $(BUILD)/signoff/voqd_eco
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks CHECKS_BUILD=$(BUILD)/checks_eco \
+	  CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
+	  "FLAT_OPTIONS=--hold-budgets --short-list $(ECO_SHORT_LIST)"
+
+signoff-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-start || failed="$$failed start"; \
+	$(MAKE) --no-print-directory gds-eco images-eco || failed="$$failed layout"; \
+	signoff run signoff/voqd_eco.toml -j $(TOOL_THREADS) --out $(ECO_CHECK_SOURCE) \
+	  || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks"; \
+	if [[ -n "$$failed" ]]; then echo "signoff-eco: failed$$failed"; exit 1; fi

@@ -39,12 +39,14 @@ check-flat-timing:
 
 # The table is written even when timing fails, since its figures are the
 # record of the budgets against the flat slack. It sets the first assembly's
-# figures beside those of the runs named in BUDGET_RUNS.
+# figures beside those of the runs named in BUDGET_RUNS. With BUDGET_RELEASE,
+# the frozen set's figures come from that file and the runs' figures go into
+# a table of their own, as an ECO's.
 BUDGET_RUNS ?= the last sign-off runs
 budget-table:
 	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
 	  --rst doc/budget_table.rst --before doc/budget_table_first_assembly.csv \
-	  --run-label "$(BUDGET_RUNS)"
+	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE))
 
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \

@@ -259,7 +259,50 @@ def write_figures(path, figures, members, label):
                                              "use_max_shift", "use_min_shift")])
 
 
-def write_rst(path, members, before, after, before_label, after_label):
+def pair_text(first, second):
+    return f"{text(first)} / {text(second)}"
+
+
+def eco_section(members, after, eco, after_label, eco_label):
+    """The ECO's table: what the top uses of each budget in each instance,
+    before and after the ECO, and the flat slack after it."""
+    title = "After ECO 1"
+    lines = ["", title, "-" * len(title), ""] + textwrap.wrap(
+        f"The frozen set's assembly ({after_label}) against the top after ECO 1 "
+        f"({eco_label}), on the same partition. For each instance, the top's use of the "
+        "functional budget as minimum / maximum in ps, the worst over SS and FF, before "
+        "and after the ECO, and the worst flat slack through the port after it, as "
+        "setup / hold in ps over both corners and both modes. The budget is the "
+        "partition's, unchanged; the revision's margins ask the use to stay 30 ps over "
+        "the minimum and 50 ps under the maximum.", width=76) + [""]
+    header = ["port", "dir", "budget"]
+    for instance in levels.INSTANCES:
+        header += [f"{instance} use before", f"{instance} use after", f"{instance} slack after"]
+    table = [header]
+    for port, (_, direction) in members.items():
+        line = [f"``{port}``", "in" if direction == "input" else "out",
+                eco[(port, levels.INSTANCES[0])]["budget"]]
+        for instance in levels.INSTANCES:
+            old = after.get((port, instance))
+            new = eco[(port, instance)]
+            line.append("none" if old is None else pair_text(old["use_min"], old["use_max"]))
+            line.append(pair_text(new["use_min"], new["use_max"]))
+            line.append(pair_text(new["setup"], new["hold"]))
+        table.append(line)
+    return lines + rst_table(table)
+
+
+def rst_table(table):
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(table[0], widths)).rstrip(), rule]
+    for row in table[1:]:
+        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def write_rst(path, members, before, after, before_label, after_label, eco=None, eco_label=None):
     title = "Partition budget table"
     text_lines = textwrap.wrap(
         "Each partition port (a bus as one row) is listed with its functional budget "
@@ -288,14 +331,9 @@ def write_rst(path, members, before, after, before_label, after_label):
                 line.append("none" if figures is None else
                             f"{text(figures['setup'])} / {text(figures['hold'])}")
         table.append(line)
-    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    lines.append(rule)
-    lines.append(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
-    lines.append(rule)
-    for row in table[1:]:
-        lines.append(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
+    lines += rst_table(table)
+    if eco is not None:
+        lines += eco_section(members, after, eco, after_label, eco_label)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -438,7 +476,14 @@ def run(args):
         if not args.before or not args.run_label:
             raise levels.CheckError("the table needs --before and --run-label")
         before_label, before = read_figures(args.before)
-        write_rst(args.rst, members, before, figures, before_label, args.run_label)
+        if args.release:
+            # The frozen set's figures come from their file, and this run's
+            # are the ECO's
+            after_label, after = read_figures(args.release)
+            write_rst(args.rst, members, before, after, before_label, after_label,
+                      figures, args.run_label)
+        else:
+            write_rst(args.rst, members, before, figures, before_label, args.run_label)
         print(f"wrote {args.rst}")
 
     for failure in failures[:20]:
@@ -458,6 +503,8 @@ def main():
     parser.add_argument("--rst", help="write the budget table as reStructuredText here")
     parser.add_argument("--before", help="per-port figures of the first assembly, for the table")
     parser.add_argument("--figures", help="write the per-port figures here as well")
+    parser.add_argument("--release", help="per-port figures of the frozen set's assembly, for the "
+                        "table of an ECO whose figures this run gives")
     parser.add_argument("--run-label", help="the runs that this check reads, for the table")
     parser.add_argument("--margins", type=lambda text: tuple(int(v) for v in text.split(",")),
                         default=(50, 30),

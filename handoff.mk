@@ -18,8 +18,18 @@ HANDOFF_SOURCE_SDC := $(foreach block,$(BLOCKS),constraints/$(block).sdc \
 PYTHON ?= python3
 RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 
+# Layout of each level that goes out, and the sign-off run that judged it.
+# The top goes out as ECO 1 left it (release 1.1); the partition as release
+# 1.0 built it. HANDOFF_STAGE_voqd=final HANDOFF_SIGNOFF_voqd=voqd gives
+# release 1.0's top instead.
+HANDOFF_STAGE_plane_slice ?= final
+HANDOFF_SIGNOFF_plane_slice ?= plane_slice
+HANDOFF_STAGE_voqd ?= eco
+HANDOFF_SIGNOFF_voqd ?= voqd_eco
+
 # The layout is brought up to date only from the live build
-HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice)
+HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
+  $(if $(filter eco,$(HANDOFF_STAGE_voqd)),gds-eco))
 
 # Views of each level
 HANDOFF_LEFS_plane_slice := $(PLATFORM)/lef/fakeregfile_128x64.lef
@@ -60,28 +70,23 @@ handoff: $(HANDOFF_NEEDS)
 # The sign-off extracts the parasitics again from the final DEF, so they
 # must be newer than it
 handoff-views:
-	@for block in $(BLOCKS); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    spef=$(HANDOFF_SOURCE)/signoff/$$block/parasitics/$$corner.spef; \
-	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $$block in $$spef" >&2; exit 1; fi; \
-	    if [[ $(HANDOFF_SOURCE)/$$block/final.def -nt $$spef ]]; then \
-	      echo "handoff: $$spef is older than the layout of $$block, so the sign-off must run again" >&2; exit 1; \
+	@$(foreach block,$(BLOCKS),for corner in $(HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(block))/parasitics/$$corner.spef; \
+	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $(block) in $$spef" >&2; exit 1; fi; \
+	    if [[ $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).def -nt $$spef ]]; then \
+	      echo "handoff: $$spef is older than the layout of $(block), so the sign-off must run again" >&2; exit 1; \
 	    fi; \
-	  done; \
-	done
+	  done;)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/constraints/source $(HANDOFF_LOGS)
-	for block in $(BLOCKS); do \
-	  cp $(HANDOFF_SOURCE)/$$block/final.gds $(HANDOFF_DIR)/$$block.gds; \
-	  cp $(HANDOFF_SOURCE)/$$block/final.v $(HANDOFF_DIR)/$$block.v; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_SOURCE)/signoff/$$block/parasitics/$$corner.spef $(HANDOFF_DIR)/$${block}_$$corner.spef; \
-	  done; \
-	done
+	$(foreach block,$(BLOCKS),cp $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).gds $(HANDOFF_DIR)/$(block).gds && \
+	  cp $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).v $(HANDOFF_DIR)/$(block).v && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(block))/parasitics/$(corner).spef \
+	    $(HANDOFF_DIR)/$(block)_$(corner).spef &&)) true
 	cp $(HANDOFF_SOURCE)/plane_slice/plane_slice.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/plane_slice/plane_slice_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SOURCE)/voqd/final.odb $(HANDOFF_DIR)/voqd.odb
-	cp $(HANDOFF_SOURCE)/voqd/final.def $(HANDOFF_DIR)/voqd.def
+	cp $(HANDOFF_SOURCE)/voqd/$(HANDOFF_STAGE_voqd).odb $(HANDOFF_DIR)/voqd.odb
+	cp $(HANDOFF_SOURCE)/voqd/$(HANDOFF_STAGE_voqd).def $(HANDOFF_DIR)/voqd.def
 	cp $(HANDOFF_SOURCE_SDC) $(HANDOFF_DIR)/constraints/source/
 
 handoff-sdc:

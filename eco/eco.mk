@@ -12,7 +12,10 @@
 #   make eco-voqd       the ECO: build/voqd/eco.{odb,def,v,spef}
 #   make gds-eco        build/voqd/eco.gds
 #   make images-eco     build/voqd/eco_layout.png
-#   make signoff-eco    the ECO's sign-off and the project's own checks on it
+#   make equiv-eco      the ECO's netlist proved equal to the frozen RTL
+#   make signoff-eco    all of these, the ECO's sign-off and the project's
+#                       own checks on it
+#   make budget-table-eco  doc/budget_table.rst with the ECO's table
 #
 # ECO 1 (eco/voqd_timing.tcl) brings the top's use of every partition port
 # back within the frozen budgets, with the margins of the budget revision.
@@ -26,7 +29,10 @@ ECO_SHORT_LIST := eco/voqd_timing_short.toml
 
 flat_words = --build $(BUILD) --pnr "$(PNR_RUN)"
 
-.PHONY: eco-diagnosis eco-start eco-voqd gds-eco images-eco signoff-eco own-checks-eco
+# make signoff runs the ECO and its sign-off after the release's
+SIGNOFF_AFTER += signoff-eco
+
+.PHONY: eco-diagnosis eco-start eco-voqd gds-eco images-eco signoff-eco own-checks-eco budget-table-eco
 
 # The diagnosis rewrites the committed start figures. Run it only on the
 # release's own sign-off runs.
@@ -77,6 +83,22 @@ eco-voqd: $(BUILD)/voqd/eco.odb
 gds-eco: $(BUILD)/voqd/eco.gds
 images-eco: $(BUILD)/voqd/eco_layout.png
 
+# The ECO's netlist, scan chains and all, proved equal to the frozen RTL as
+# the placed netlist is
+$(BUILD)/equiv/voqd/eco.stamp: FORCE
+	$(call check_rtl,voqd)
+	$(call stamp,$(BUILD)/voqd/eco.v $(RTL_voqd) tools/equiv.sh,$(call equiv_words,voqd) $(SCAN_OUTPUTS))
+
+$(BUILD)/equiv/voqd/eco.proved: $(BUILD)/equiv/voqd/eco.stamp
+	$(EQUIV_RUN) top=voqd netlist=$(BUILD)/voqd/eco.v folder=$(@D)/eco "rtl=$(RTL_voqd)" \
+	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" \
+	  "hints=$(BUILD)/voqd/stages $(BUILD)/voqd/hints" constants=$(TEST_ENABLE):0 \
+	  remove_ports=$(SCAN_OUTPUTS) wall=1800
+	touch $@
+
+.PHONY: equiv-eco
+equiv-eco: $(BUILD)/equiv/voqd/eco.proved
+
 # The project's own checks on the ECO's sign-off run, with the partition's
 # from its own, and flat timing holding every pin within its frozen budget
 # and margins, or on the ECO's short list
@@ -90,7 +112,15 @@ signoff-eco:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-start || failed="$$failed start"; \
 	$(MAKE) --no-print-directory gds-eco images-eco || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory equiv-eco || failed="$$failed equivalence"; \
 	signoff run signoff/voqd_eco.toml -j $(TOOL_THREADS) --out $(ECO_CHECK_SOURCE) \
 	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks"; \
 	if [[ -n "$$failed" ]]; then echo "signoff-eco: failed$$failed"; exit 1; fi
+
+# The budget table with the frozen set's figures from their file and the
+# ECO's from its sign-off run
+ECO_RUN_LABEL ?= the ECO's last sign-off run
+budget-table-eco:
+	$(MAKE) --no-print-directory budget-table CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
+	  BUDGET_RELEASE=doc/budget_table_release.csv "BUDGET_RUNS=$(ECO_RUN_LABEL)"

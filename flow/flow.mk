@@ -154,9 +154,12 @@ abstract-plane_slice: $(PARTITION_VIEWS) $(BUILD)/plane_slice/plane_slice_TT.lib
   $(BUILD)/plane_slice/plane_slice_FF.lib
 
 # Whole sign-off of both levels from the netlists to GDS, the partition
-# first, then the project's own checks on those runs. Each step goes on past
-# a failure, and the target fails at the end if any of them did.
+# first, then the project's own checks on those runs, then each target in
+# SIGNOFF_AFTER (the ECOs on the routed layouts, with their own sign-off).
+# Each step goes on past a failure, and the target fails at the end if any
+# of them did.
 SIGNOFF_LEVELS := plane_slice voqd
+SIGNOFF_AFTER ?=
 
 .PHONY: signoff
 signoff:
@@ -171,6 +174,9 @@ signoff:
 	    || failed="$$failed $$level:signoff"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	for after in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory $$after || failed="$$failed $$after"; \
+	done; \
 	if [[ -n "$$failed" ]]; then echo "signoff: failed$$failed"; exit 1; fi
 
 # Every gate check must be seen to fail on a bad input. Each case runs in

@@ -84,3 +84,30 @@ reason = "scan lockup latches between the axi_clk and clk branches of a chain"
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the register block decodes word addresses only"
+
+# Goals of ECO 1 on the figures of the frozen check, from the diagnosis of
+# run 37 (runs/eco_diagnosis.rst). The worst paths through the pins beyond
+# their setup goal hold about 210 of the top's cells, which may change
+# threshold voltage; no start cell moves or goes; each pin on the hold side
+# gets at most one buffer on sites that fillers held (7 pins in the
+# diagnosis, more once faster cells shorten early paths), and each buffer
+# splits one net into two that are routed again.
+[[goal]]
+figure = "cells_resized"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40

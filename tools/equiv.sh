@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # Equivalence of a gate netlist with the RTL: tools/equiv.sh key=value ..
+# With golden=NETLIST the netlist is compared with that netlist instead,
+# register by register from the first cycle (an ECO against its start); the
+# RTL then only gives the black boxes' ports.
 set -euo pipefail
 
-declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800)
+declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800 [golden]="")
 for word in "$@"; do
   option[${word%%=*}]="${word#*=}"
 done
@@ -78,16 +81,27 @@ for constant in ${option[constants]}; do
   constant_list+="${constant%%:*}: ${constant#*:}, "
 done
 
+golden_file=in/ref.v
+if [[ -n "${option[golden]}" ]]; then
+  cp "${option[golden]}" "$folder/in/golden.v"
+  golden_file=in/golden.v
+fi
+
 # Job
 {
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['$golden_file', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '${option[top]}'"
   echo "verilog_design2_top: '${option[top]}'"
   echo "liberty_files: [${liberty_list%, }]"
-  echo "mode: replace"
-  echo "golden_x: free"
+  if [[ -n "${option[golden]}" ]]; then
+    echo "registers: paired"
+    echo "mode: strict"
+  else
+    echo "mode: replace"
+    echo "golden_x: free"
+  fi
   echo "coarse_cells: true"
   echo "clock: [${clock_list%, }]"
   if [[ -n "$hint_list" ]]; then

@@ -12,7 +12,7 @@
 #   make eco-voqd       the ECO: build/voqd/eco.{odb,def,v,spef}
 #   make gds-eco        build/voqd/eco.gds
 #   make images-eco     build/voqd/eco_layout.png
-#   make equiv-eco      the ECO's netlist proved equal to the frozen RTL
+#   make equiv-eco      the ECO's netlist proved equal to release 1.0's
 #   make signoff-eco    all of these, the ECO's sign-off and the project's
 #                       own checks on it
 #   make budget-table-eco  doc/budget_table.rst with the ECO's table
@@ -83,21 +83,36 @@ eco-voqd: $(BUILD)/voqd/eco.odb
 gds-eco: $(BUILD)/voqd/eco.gds
 images-eco: $(BUILD)/voqd/eco_layout.png
 
-# The ECO's netlist, scan chains and all, proved equal to the frozen RTL as
-# the placed netlist is
+# The ECO's netlist proved equal to release 1.0's routed netlist, register
+# by register from the first cycle, in every mode with the scan chains. The
+# sign-off's rtl check proves the ECO's netlist against the frozen RTL.
 $(BUILD)/equiv/voqd/eco.stamp: FORCE
 	$(call check_rtl,voqd)
-	$(call stamp,$(BUILD)/voqd/eco.v $(RTL_voqd) tools/equiv.sh,$(call equiv_words,voqd) $(SCAN_OUTPUTS))
+	$(call stamp,$(BUILD)/voqd/eco.v $(BUILD)/voqd/final.v $(RTL_voqd) tools/equiv.sh,$(call equiv_words,voqd))
 
 $(BUILD)/equiv/voqd/eco.proved: $(BUILD)/equiv/voqd/eco.stamp
-	$(EQUIV_RUN) top=voqd netlist=$(BUILD)/voqd/eco.v folder=$(@D)/eco "rtl=$(RTL_voqd)" \
-	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" \
-	  "hints=$(BUILD)/voqd/stages $(BUILD)/voqd/hints" constants=$(TEST_ENABLE):0 \
-	  remove_ports=$(SCAN_OUTPUTS) wall=1800
+	$(EQUIV_RUN) top=voqd netlist=$(BUILD)/voqd/eco.v golden=$(BUILD)/voqd/final.v folder=$(@D)/eco \
+	  "rtl=$(RTL_voqd)" $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" wall=900
 	touch $@
 
+# The same proof must fail on a netlist with one AND gate made an OR
+ECO_EQUIV_CASE := $(BUILD)/equiv/voqd/eco_case
+$(ECO_EQUIV_CASE)/failed: $(BUILD)/equiv/voqd/eco.proved
+	@mkdir -p $(ECO_EQUIV_CASE)
+	@awk '!done && /^ *AND2x2_ASAP7_75t_L /{sub(/AND2x2_ASAP7_75t_L/, "OR2x2_ASAP7_75t_L"); done=1} {print}' \
+	  $(BUILD)/voqd/eco.v > $(ECO_EQUIV_CASE)/eco_or.v
+	@if $(EQUIV_RUN) top=voqd netlist=$(ECO_EQUIV_CASE)/eco_or.v golden=$(BUILD)/voqd/final.v \
+	  folder=$(ECO_EQUIV_CASE)/run "rtl=$(RTL_voqd)" $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" \
+	  "clocks=$(CLOCK_PORTS)" wall=900 > $(ECO_EQUIV_CASE)/run.log 2>&1; then \
+	  echo "FAIL eco_equiv: the proof passed a netlist with an OR for an AND"; exit 1; \
+	elif grep -q 'voqd exit 1 ' $(ECO_EQUIV_CASE)/run.log; then \
+	  echo "PASS eco_equiv: the proof finds the OR for an AND"; touch $@; \
+	else \
+	  echo "FAIL eco_equiv: the proof ended without finding the OR, see $(ECO_EQUIV_CASE)/run.log"; exit 1; \
+	fi
+
 .PHONY: equiv-eco
-equiv-eco: $(BUILD)/equiv/voqd/eco.proved
+equiv-eco: $(BUILD)/equiv/voqd/eco.proved $(ECO_EQUIV_CASE)/failed
 
 # The project's own checks on the ECO's sign-off run, with the partition's
 # from its own, and flat timing holding every pin within its frozen budget

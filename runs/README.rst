@@ -50,6 +50,12 @@ run block        change                                reached    WNS    TNS    
 34  voqd         whole sign-off after run 32           sign-off   +62.4  0      +13.0 0        0    14346  ``budget_revision.rst``
 35  plane_slice  make signoff, clean clone of cedfe17  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
 36  voqd         make signoff, clean clone of cedfe17  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+37  voqd         flat check of runs 34 and 32 for the  diagnosis  +62.4  0      +13.0 0        0    14346  ``eco_diagnosis.rst``
+                 top's use of each budget
+38  voqd         ECO 1 on release 1.0's top, whole     sign-off   +62.4  0      +13.0 0        0    14347  ``eco_signoff.rst``
+                 sign-off, recorded
+39  voqd         ECO 1, ``make signoff-eco`` with the  sign-off   +62.4  0      +13.0 0        0    14347  ``eco_signoff.rst``
+                 goals
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -60,6 +66,18 @@ slack on extracted wires, and the sign-off rows sign-off's slack.
 ``signoff.csv`` holds the figures that the ``record`` check compares against.
 It is written by ``signoff run ... --record`` and changes only with such a
 run.
+
+ECO 1
+-----
+
+Runs 38 and 39 judge ECO 1 (``eco/voqd_timing.tcl``), a script on release
+1.0's routed top that brings the top's use of every partition pin's budget
+back within the frozen set with the revision's margins, by threshold swaps
+and hold buffers in the top alone. Its sign-off configuration is
+``signoff/voqd_eco.toml``, with the same locked limits, a ``[frozen]``
+table that starts from release 1.0's DEF, and goals on the frozen check's
+figures. Release 1.0's database still builds with ``make final-voqd`` and
+is signed off by ``signoff/voqd.toml``.
 
 Frozen constraint set
 ---------------------

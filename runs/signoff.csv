@@ -32,3 +32,20 @@ voqd,setup_slack_ns,0.06238
 voqd,synth_cells,5103
 voqd,timed_endpoints,7122
 voqd,wire_length_um,80425.8
+voqd_eco,bench_cells_per_kcycle,4011
+voqd_eco,bench_cycles,3032
+voqd_eco,bench_steady_from_ns,2333
+voqd_eco,bench_steady_to_ns,3583
+voqd_eco,cell_area_um2,1191.17
+voqd_eco,core_area_um2,25655
+voqd_eco,die_area_um2,26293.2
+voqd_eco,excepted_endpoints,101
+voqd_eco,exceptions,9
+voqd_eco,hold_slack_ns,0.01298
+voqd_eco,max_delays_ns,13.75
+voqd_eco,period_ns,1.25
+voqd_eco,power_mw,106.898
+voqd_eco,setup_slack_ns,0.06238
+voqd_eco,synth_cells,5103
+voqd_eco,timed_endpoints,7122
+voqd_eco,wire_length_um,80449.6

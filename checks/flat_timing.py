@@ -254,7 +254,7 @@ def write_figures(path, figures, members, label):
             for instance in levels.INSTANCES:
                 row = figures[(port, instance)]
                 writer.writerow([port, group, direction, instance, row["budget"]] +
-                                ["none" if row[key] is None else f"{row[key]:.1f}"
+                                ["none" if row[key] is None else f"{row[key]:.3f}"
                                  for key in ("setup", "hold", "use_max", "use_min",
                                              "use_max_shift", "use_min_shift")])
 

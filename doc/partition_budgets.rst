@@ -240,14 +240,35 @@ output and the first flop of top scan chain 2), so the revision does not move
 them.
 
 The top's re-route took more of two budgets than before. The plane-edge
-descriptor outputs of the west instances (``u_plane1`` and ``u_plane2``) now
-need 947 ps against the frozen 940 ps, and ``credit_out`` 947 ps against
-950 ps. The top's path from ``desc_valid`` to its east port runs through
-nine repeaters of ``BUFx3_ASAP7_75t_R`` (about 310 ps over 170 um), because
-its flow repairs only negative slack and the whole path has +134 ps. Flat
-timing covers the 7 ps, since the partition's side of the path is well inside
-its budget. We leave the set as it is, and a later re-hardening of the
-partition must first take this back by faster repeaters in the top.
+descriptor outputs of the west instances (``u_plane1`` and ``u_plane2``)
+needed 947 ps against the frozen 940 ps, and ``credit_out`` 947 ps against
+950 ps. Flat timing covered the 7 ps, since the partition's side of the path
+is well inside its budget, but the top broke the set's contract there and
+left 12 more port bounds of the four instances within the revision's
+margins (run 37).
+
+ECO 1 takes this back without reopening the set (``runs/eco_diagnosis.rst``,
+run 37; ``runs/eco_signoff.rst``, runs 38 and 39). The cause was the top's
+repair, which left every cell on those paths in RVT (the ``desc_valid``
+route of ``u_plane1`` is nine RVT repeaters, 310 ps over about 115 um of
+wire) because it sees each path whole, with 110 to 190 ps of slack, and no
+budget at the partition pin. The ECO swapped the 208 RVT cells on the worst
+paths through 24 pins to LVT of the same footprint and put 14 hold buffers
+beside pins that needed them. On the ECO's layout every port of every
+instance keeps the margins, at SS and FF in both modes: the descriptor
+outputs need at most 879 ps of 940 ps, ``credit_out`` 835 ps of 950 ps, and
+the closest minimum is ``backlog_count`` of ``u_plane0`` at -34 ps against
+-65 ps. Nothing of this remains open.
+
+A full re-implementation of the top must time its layout stages against
+the budgets, not only the partitions' real views: the top's layout flow
+should read, for each partition, a timing model written from this
+constraint set whose outputs arrive at the period less the uncertainty
+less the maximum budget, plus the 50 ps margin, after the mean clock
+arrival, whose inputs need their data that long before it, and whose hold
+arcs stand at the minimum plus 30 ps. Its repair then closes each budget
+with its margin as it closes any path; the real views stay for sign-off and
+the flat check. Run 37 is the reason.
 
 The set is frozen at the figures of commit ``b5c5d7b``, which runs 32 and
 34 signed off. It changes only with a reason from a report, recorded in

@@ -10,6 +10,15 @@ writes the checksum list ``SHA256SUMS``. It takes about two minutes once
 (``doc/partition_budgets.rst``), and the budget table is
 ``doc/budget_table.rst``.
 
+From release 1.1 the top goes out as ECO 1 left it (``eco/voqd_timing.tcl``,
+signed off in run 39 with ``signoff/voqd_eco.toml``): release 1.0's routed
+top with 208 cells on paths through partition pins swapped from RVT to LVT
+and 14 hold buffers beside partition pins, so that the top's use of every
+partition port's budget lies within the frozen set with the revision's
+margins. The partition views are those of release 1.0, unchanged.
+``make handoff HANDOFF_STAGE_voqd=final HANDOFF_SIGNOFF_voqd=voqd`` gives
+release 1.0's top instead.
+
 Files
 -----
 
@@ -23,10 +32,10 @@ file                                 level       contents
 ``plane_slice_FF.lib``               partition   timing model at FF
 ``plane_slice.v``                    partition   routed netlist with scan, fill and tap cells
 ``plane_slice_{SS,TT,FF}.spef``      partition   extracted parasitics of one copy
-``voqd.gds``                         top         assembled layout, partitions included
-``voqd.odb``                         top         routed database as the router writes it
-``voqd.def``                         top         routed design, the portable form of the above
-``voqd.v``                           top         routed netlist, partitions as cells
+``voqd.gds``                         top         assembled layout after ECO 1, partitions included
+``voqd.odb``                         top         database after ECO 1 as the router writes it
+``voqd.def``                         top         routed design after ECO 1, the portable form
+``voqd.v``                           top         netlist after ECO 1, partitions as cells
 ``voqd_{SS,TT,FF}.spef``             top         extracted parasitics of the top's own nets
 ``constraints/LEVEL.MODE.sdc``       both        stand-alone constraints of each mode
 ``constraints/source/*.sdc``         both        the project's constraint files as committed
@@ -99,8 +108,9 @@ both levels, both modes and each of the four corner sets:
   ``tests/cases/`` (a clock that does not exist, a helper call that it does
   not know, and an unbalanced block).
 
-In the last hand-off (runs 32 and 34) all 499 ports of the top and 156 of
-the partition gave the same slack to the last printed digit. The files
+In the hand-off of release 1.1 (runs 32 and 39) all 499 ports of the top and
+156 of the partition gave the same slack to the last printed digit, as they
+did in release 1.0's (runs 32 and 34). The files
 follow the registers that the router's timer picks. The sign-off's OpenSTA
 can pick another register of nearly the same arrival (at FF in the
 partition, ``u_enqueue.carry[93]`` where the files name
@@ -116,8 +126,9 @@ view                              made by                      judged by
 ================================= ============================ ==========
 partition layout, netlist         layout flow, run 30          run 32
 partition LEF and Liberty         views of run 30              run 34
-top layout, netlist, database     layout flow, run 31          run 34
-parasitics                        sign-off runs 32 and 34      the same
+top layout, netlist, database     layout flow, run 31, then    run 39
+                                  ECO 1 (``make eco-voqd``)
+parasitics                        sign-off runs 32 and 39      the same
 stand-alone constraints           ``make handoff`` after them  own check
 ================================= ============================ ==========
 

@@ -17,6 +17,13 @@ layouts. Timing, power and drop figures that
 involve the register files rest on their typical-only view and are
 estimates.
 
+From release 1.1 the top is delivered as ECO 1 left it (script
+``eco/voqd_timing.tcl`` from commit ``ca11aa6``, signed off in run 39; see
+"ECO 1" below). The ECO changed no placement, pin, clock tree, supply or
+floorplan figure of this note, and the project's own checks on run 39 gave
+the same clock, skew, drop, keep-out and scan figures as on run 34, so the
+figures below hold for both releases.
+
 Placement
 ---------
 
@@ -171,9 +178,35 @@ every port but the resets, shift mode           both  scan_clk 2500     0
 =============================================== ===== ======== ======== ========
 
 Run 34 signs off the top at +62.4 ps of setup slack at SS and +13.0 ps of
-hold slack, and run 32 the partition at +67.7 ps and +17.1 ps. Setup slack
-of paths that touch a register file rests on its typical-only view and is an
-estimate.
+hold slack, and run 32 the partition at +67.7 ps and +17.1 ps. Run 39 signs
+off the top after ECO 1 with the same +62.4 ps and +13.0 ps, whose paths lie
+wholly in the top. Setup slack of paths that touch a register file rests on
+its typical-only view and is an estimate.
+
+ECO 1
+-----
+
+Release 1.0's top used more than the frozen budget of two port groups: the
+west instances' descriptor outputs needed 947 ps of 940 ps and
+``credit_out`` 947 ps of 950 ps, and 12 more port bounds lay within the
+margins that the budget revision left the top (run 37,
+``runs/eco_diagnosis.rst``). ECO 1 swapped 208 RVT cells of the top on the
+worst paths through those pins to LVT of the same footprint, and put 14 RVT
+``BUFx2`` hold buffers on filler sites within 12 um of partition pins
+(``rst_n`` of ``u_plane0`` and ``u_plane2``, ``lookup_dest[4]`` of
+``u_plane2``, ``assign_tag[6]`` and ``[7]`` of ``u_plane1``, ``scan_in[0]``
+of ``u_plane1`` and ``u_plane2`` and ``scan_in[1]`` of ``u_plane1``,
+``backlog_count`` bits 2, 3, 8 and 9 of ``u_plane0``, ``credit_in[0]`` of
+``u_plane0`` and ``credit_in[1]`` of ``u_plane3``). It moved no cell and
+rerouted only the
+28 nets that the buffers split. On run 39 every port of every instance uses
+its budget with at least 50 ps to spare under the maximum and 30 ps over
+the minimum, at SS and FF in both modes: the descriptor outputs at most
+879 ps, ``credit_out`` at most 835 ps, and the closest minimum
+``backlog_count`` of ``u_plane0`` at -34 ps against -65 ps. Flat timing
+through partition ports is +157 ps setup and +49 ps hold at worst
+(``doc/budget_table.rst``). A chip that re-places or re-hardens a partition
+against the frozen set can rely on the top's side of every budget.
 
 Power
 -----

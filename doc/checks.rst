@@ -157,11 +157,22 @@ the top still needs after the pin, each counted from the mean clock arrival
 at the instance's registers. It takes each port's budget from the first
 ``[[timing.port]]`` entry of ``signoff/plane_slice.toml`` that binds it in
 the mode, and prints an ``over budget`` line where the top needs more than
-the budget gives, which does not fail the check. The figures of every port
+the budget gives in either mode, and a ``short of margin`` line where it
+leaves less than 50 ps under a maximum or 30 ps over a minimum (the margins
+of the budget revision; ``--margins`` sets others). These lines do not fail
+the check unless ``--hold-budgets`` is given, as for ECO 1's layout: then a
+use beyond a budget fails, and so does a use within the margins unless the
+short list (``--short-list``, ``eco/voqd_timing_short.toml``) names that
+instance, port and bound with the figure it was left at and a reason. The
+rows within the margins go to ``margins.csv``; ``--paths`` reports the flat
+path that sets each of them, at the worst bit, and ``--pins`` writes every
+pin's use and budgets, which ECO 1 starts from. The figures of every port
 and instance are written to ``build/checks/flat_timing/budget_table.csv``.
 ``make budget-table BUDGET_RUNS=...`` also writes ``doc/budget_table.rst``,
 which sets them beside those of the first assembly in
-``doc/budget_table_first_assembly.csv``. A port without a timed path in an
+``doc/budget_table_first_assembly.csv``; ``make budget-table-eco`` keeps the
+frozen set's figures from ``doc/budget_table_release.csv`` and adds the
+ECO's in a table of their own. A port without a timed path in an
 instance fails the check, unless the top holds it by case analysis in every
 mode or no cell inside reads it (``scan_en`` and ``test_mode``), which the
 table marks as held or unread.
@@ -239,6 +250,18 @@ check fails with the expected message.
    * - the same
      - flat timing
      - That register misses hold (``hold -777 ps``).
+   * - the same, with ``--hold-budgets``
+     - flat timing, budget mode
+     - ``lookup_valid`` of ``u_plane0`` arrives 20 ps under its minimum
+       (``over its minimum of 40 ps by 20 ps``).
+   * - ``check_flat_short_list.toml``
+     - flat timing, short list
+     - An entry of the short list has an empty reason (``entry without a
+       reason``).
+   * - ``eco/voqd_timing_pins.csv`` with one figure changed
+     - ECO start
+     - The fresh figures differ from the committed ones (``FAIL eco
+       start``).
    * - ``check_targets_top.def``
      - targets
      - Two of four cells are SLVT, and one wire runs straight through the

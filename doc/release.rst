@@ -1,5 +1,74 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Headland-VOQD is the commit tagged ``v1.1``. It is release
+1.0's design with ECO 1 on its routed top: nothing of release 1.0's RTL,
+constraints, flow scripts or tests changed, ``make`` still rebuilds release
+1.0's databases, and ``signoff/plane_slice.toml`` and ``signoff/voqd.toml``
+still sign them off. The record of its rebuild from a clean clone is
+``runs/release.rst``.
+
+What it adds
+~~~~~~~~~~~~
+
+* ECO 1 (``eco/voqd_timing.tcl``, ``eco/eco.mk``): a script on release
+  1.0's routed top that brings the top's use of every partition port's
+  budget back within the frozen set with the revision's margins (50 ps
+  under each maximum, 30 ps over each minimum). It swapped 208 RVT cells on
+  the worst paths through the pins beyond their goals to LVT of the same
+  footprint and put 14 hold buffers on filler sites beside partition pins;
+  no cell moved, 28 nets were routed again. Its diagnosis is run 37
+  (``runs/eco_diagnosis.rst``), its sign-off runs 38 and 39
+  (``runs/eco_signoff.rst``).
+* ``signoff/voqd_eco.toml``: the same locked ``voqd`` limits, a
+  ``[frozen]`` table that starts from release 1.0's routed top and keeps its
+  logic, ports, pins, pin order, outline and clock tree, and goals on the
+  cells and nets that the ECO may change.
+* The flat check's budget mode (``--hold-budgets``), which fails where the
+  top uses a budget beyond its figure in either mode, or within the
+  margins unless the ECO's short list names the pin with its reason; the
+  list is empty.
+* ``make signoff`` runs the ECO after the two levels, then its sign-off, its
+  proof against release 1.0's netlist and the project's own checks on it.
+* The hand-off's top is the ECO's (GDS, database, DEF, netlist, SPEF and the
+  stand-alone constraints checked on it); the partition's views are release
+  1.0's. ``doc/budget_table.rst`` adds the ECO's figures.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing fails, and ``signoff/pending`` is empty. Release 1.0's descriptor
+budget overrun is closed. Still known and kept:
+
+* Three mutants survive within the limits, none of them visible at a port
+  (README).
+* The register files are the kit's placeholders, with typical-only timing
+  views and empty layouts. Every figure that rests on them is an estimate,
+  and the chip must place real macros in their outlines.
+* The top's routed database is in the router's own format, so the DEF is
+  delivered beside it.
+* The top's layout flow still times the partitions by their real views; a
+  full re-implementation must time its layout stages against budget models
+  of the partitions (``doc/partition_budgets.rst``). That is recorded, not
+  built.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+From a clean checkout of ``v1.1`` with the tools of ``tools/README.rst``
+and the sign-off command installed:
+
+.. code-block:: text
+
+    make signoff     # both levels, their sign-off and own checks, then ECO 1 and its sign-off
+    make handoff     # hand-off views with the ECO's top, and their checks
+    make ci          # the test command
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Headland-VOQD is commit ``cedfe17``, tagged ``v1.0``. It
 holds the frozen RTL and the frozen partition constraint set, and signs off
@@ -12,7 +81,7 @@ and markup fixes to two document tables. None of them touches the design,
 its constraints, its flow or its tests.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 * The RTL of both levels and its testbench with 12 sign-off runs, the
   reference model and the Murphi models.
@@ -26,7 +95,7 @@ What it contains
   and the integration notes (``doc/integration.rst``).
 
 Rebuilding it
--------------
+~~~~~~~~~~~~~
 
 From a clean checkout of ``v1.0`` with the tools of ``tools/README.rst``
 and the sign-off command installed:
@@ -38,14 +107,15 @@ and the sign-off command installed:
     make ci          # the test command
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Nothing fails, and ``signoff/pending`` is empty. What is known and kept:
 
 * Three mutants survive within the limits, none of them visible at a port
   (README).
 * The west instances' descriptor outputs use 947 ps of their frozen 940 ps
-  budget after the top's re-route. Flat timing passes with +134 ps.
+  budget after the top's re-route. Flat timing passes with +134 ps. (Closed
+  in release 1.1 by ECO 1.)
 * The register files are the kit's placeholders, with typical-only timing
   views and empty layouts. Every figure that rests on them is an estimate,
   and the chip must place real macros in their outlines.

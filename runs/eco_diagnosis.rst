@@ -17,28 +17,28 @@ corner where the top's use lies within those margins or beyond the budget,
 worst bit of a bus. Left is the distance to the budget: negative is over
 it.
 
-============ ============== ===== ====== ===== ======== ======= ========
-instance     port           mode  corner bound budget   use     left
-============ ============== ===== ====== ===== ======== ======= ========
-``u_plane1`` ``desc_valid`` func  SS     max   940      947.4   -7.4
-``u_plane2`` ``desc_valid`` func  SS     max   940      947.2   -7.2
-``u_plane1`` ``desc_data``  func  SS     max   940      941.0   -1.0
-``u_plane3`` ``credit_out`` func  SS     max   950      947.2   +2.8
-``u_plane1`` ``credit_out`` func  SS     max   950      943.6   +6.4
-``u_plane2`` ``desc_data``  func  SS     max   940      923.9   +16.1
-``u_plane0`` ``scan_out``   func  SS     max   930      912.7   +17.3
-``u_plane2`` ``desc_active`` func SS     max   940      913.2   +26.8
-``u_plane1`` ``desc_valid`` shift SS     max   2850     2822.3  +27.7
-``u_plane2`` ``desc_valid`` shift SS     max   2850     2822.2  +27.8
-``u_plane1`` ``desc_data``  shift SS     max   2850     2815.9  +34.1
-``u_plane1`` ``dep_dest``   func  SS     max   875      836.1   +38.9
-``u_plane2`` ``credit_out`` func  SS     max   950      910.5   +39.5
-``u_plane2`` ``credit_in``  func  SS     max   855      815.1   +39.9
-``u_plane2`` ``rst_n``      both  FF     min   15       36.1    +21.1
-``u_plane2`` ``lookup_dest`` both FF     min   40       64.7    +24.7
-``u_plane0`` ``backlog_count`` both SS   min   -65      -36.5   +28.5
-``u_plane1`` ``assign_tag`` both  FF     min   10       38.9    +28.9
-============ ============== ===== ====== ===== ======== ======= ========
+============ ================= ===== ====== ===== ====== ====== =====
+instance     port              mode  corner bound budget use    left
+============ ================= ===== ====== ===== ====== ====== =====
+``u_plane1`` ``desc_valid``    func  SS     max   940    947.4  -7.4
+``u_plane2`` ``desc_valid``    func  SS     max   940    947.2  -7.2
+``u_plane1`` ``desc_data``     func  SS     max   940    941.0  -1.0
+``u_plane3`` ``credit_out``    func  SS     max   950    947.2  +2.8
+``u_plane1`` ``credit_out``    func  SS     max   950    943.6  +6.4
+``u_plane2`` ``desc_data``     func  SS     max   940    923.9  +16.1
+``u_plane0`` ``scan_out``      func  SS     max   930    912.7  +17.3
+``u_plane2`` ``desc_active``   func  SS     max   940    913.2  +26.8
+``u_plane1`` ``desc_valid``    shift SS     max   2850   2822.3 +27.7
+``u_plane2`` ``desc_valid``    shift SS     max   2850   2822.2 +27.8
+``u_plane1`` ``desc_data``     shift SS     max   2850   2815.9 +34.1
+``u_plane1`` ``dep_dest``      func  SS     max   875    836.1  +38.9
+``u_plane2`` ``credit_out``    func  SS     max   950    910.5  +39.5
+``u_plane2`` ``credit_in``     func  SS     max   855    815.1  +39.9
+``u_plane2`` ``rst_n``         both  FF     min   15     36.1   +21.1
+``u_plane2`` ``lookup_dest``   both  FF     min   40     64.7   +24.7
+``u_plane0`` ``backlog_count`` both  SS     min   -65    -36.5  +28.5
+``u_plane1`` ``assign_tag``    both  FF     min   10     38.9   +28.9
+============ ================= ===== ====== ===== ====== ====== =====
 
 Per bit, 26 pins lie within the margin of a maximum in func mode and 7
 within that of a minimum (``eco/voqd_timing_pins.csv``). Flat timing itself

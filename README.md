@@ -10,7 +10,7 @@ SRAMs, and places four copies (`u_plane0` to `u_plane3`) of the hardened
 partition `plane_slice`, which keeps one plane's per-destination counters in
 three SRAMs and drives that plane's transmitter.
 
-![voqd layout](runs/voqd_layout.png)
+![voqd layout after ECO 1](runs/voqd_eco_layout.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan and
 clocking ([specification.rst](doc/specification.rst),
@@ -22,13 +22,29 @@ clocking ([specification.rst](doc/specification.rst),
 ([models.rst](doc/models.rst)), the project's own checks
 ([checks.rst](doc/checks.rst)) and the hand-off views
 ([handoff.rst](doc/handoff.rst)). Layout runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), and the ECO scripts on the routed top are in
+[eco/](eco/eco.mk).
 
 ## Targets and results
 
-Release 1.0 is commit `cedfe17` ([release.rst](doc/release.rst)). A fresh
-clone of it rebuilt both levels with `make signoff` in 25 minutes and gave
-SIGNOFF PASS at both levels (runs 35 and 36), with every figure below.
+Release 1.1 is the commit tagged `v1.1` ([release.rst](doc/release.rst)):
+release 1.0's design with ECO 1 on its routed top, which brings the top's
+use of every partition port's budget back within the frozen constraint set
+with the margins that the set's revision gave the top
+([eco_signoff.rst](runs/eco_signoff.rst)). `make signoff` builds and signs
+off release 1.0's two levels as before (`signoff/plane_slice.toml`,
+`signoff/voqd.toml`), then runs the ECO and signs off its top with
+`signoff/voqd_eco.toml`: the same locked limits, a `[frozen]` table that
+starts from release 1.0's routed top and keeps its logic, ports, pins, pin
+order, outline and clock tree, and goals on what the ECO may change. In run
+39 that gave SIGNOFF PASS with 208 cells swapped from RVT to LVT, 14 buffers
+added, none moved or removed and 28 nets routed again, the ECO's netlist
+proved against the RTL and against release 1.0's, and the project's own
+checks passing on it with every pin within its budget and margins.
+
+Release 1.0 is commit `cedfe17`. A fresh clone of it rebuilt both levels
+with `make signoff` in 25 minutes and gave SIGNOFF PASS at both levels
+(runs 35 and 36), with every figure below but the ECO's.
 
 Both levels give SIGNOFF PASS with the frozen partition constraint set:
 `plane_slice` in run 32 and `voqd` in run 34 of
@@ -46,7 +62,10 @@ views and are estimates.
 |---|---|---|---|
 | setup at SS, 5% OCV, 800 MHz | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 |
 | hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 |
-| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps | own check on runs 32, 34 |
+| top after ECO 1: setup, hold | 0 | +62.4 ps (estimate), +13.0 ps | run 39 |
+| top's use of each partition budget, with the revision's margins | 50 ps under each maximum, 30 ps over each minimum | release 1.0: 3 pin bounds over the budget (desc outputs 947 of 940 ps) and 12 within the margins; ECO 1: none, descriptor outputs 879 of 940 ps, `credit_out` 835 of 950 ps, closest minimum -34 of -65 ps | own check on runs 34 (37), 39 |
+| ECO 1's changes (frozen check) | goals: 250 resized, 20 added, 0 moved or removed, 40 nets | 208 resized, 14 added, 0, 0, 28 nets | run 39 |
+| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps (after ECO 1: +157 ps, +49 ps) | own check on runs 32, 34 (39) |
 | sustained rate | 3,980 cells per 1,000 cycles | 4,011 | bench `workload`, runs 32, 34 |
 | request-to-descriptor latency | 12 cycles | 10 cycles | bench |
 | clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | own check on runs 32, 34 |
@@ -76,7 +95,10 @@ area ([specification.rst](doc/specification.rst), Sizes).
 RTL freeze holds from runs 23 and 24, and the partition constraint set is
 frozen at the figures of commit `b5c5d7b` from runs 32 and 34. Later changes
 to either need a reason from a report, a review or a failing test, recorded
-in [runs/](runs/README.rst).
+in [runs/](runs/README.rst). Release 1.0's scripts stay as they are, so
+`make` still rebuilds its database; a change to the released design is an
+ECO script on that database in [eco/](eco/eco.mk), with its own sign-off
+configuration and targets.
 
 Closed: the specification and its reviews, with a review of the signed-off
 design; the Murphi models; the RTL of both levels; the testbench with its
@@ -88,7 +110,10 @@ routing and GDS; the one revision of the partition constraint set from flat
 timing, the re-hardening and the freeze; sign-off of both levels; the
 project's own checks; the budget table before and after the revision; the
 hand-off views with stand-alone constraints ([handoff.rst](doc/handoff.rst))
-and the integration notes ([integration.rst](doc/integration.rst)).
+and the integration notes ([integration.rst](doc/integration.rst)); ECO 1
+on the routed top, with its diagnosis, its own sign-off configuration, its
+proofs and its figures in the budget table, which takes back release 1.0's
+descriptor budget overrun.
 
 Open, or known and kept:
 
@@ -99,10 +124,17 @@ Open, or known and kept:
   cycle 5, when it holds that pass's result either way) and, at the top,
   104 (the AXI write address register also loads at edges with no write,
   and is read only while a write it took is executed).
-* After the top's re-route the west instances' descriptor outputs need
-  947 ps of their frozen 940 ps budget. Flat timing passes by +134 ps
-  because the partition's side is well inside its budget
-  ([partition_budgets.rst](doc/partition_budgets.rst)).
+* The top's layout flow times the partitions by their real views, which is
+  why its repair left release 1.0's top over two budgets. ECO 1 mends that
+  layout; a full re-implementation of the top must time its layout stages
+  against budget models of the partitions written from the frozen set
+  ([partition_budgets.rst](doc/partition_budgets.rst)). That model and flow
+  are recorded, not built.
+* The project's eqcheck proof of the routed top against the RTL ends
+  without an answer (the synthesis hints cannot be read with the
+  partitions as boxes); the sign-off's rtl check proves the routed top and
+  the ECO's netlist against the RTL, and `make equiv-eco` proves the ECO's
+  netlist against release 1.0's.
 * The register files are the kit's placeholders, with typical-only timing
   and no layout, so the chip must place real macros in their outlines, and
   every figure that rests on them is an estimate.
@@ -119,7 +151,10 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants of both levels, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`) |
+| `make eco-diagnosis` | flat timing on release 1.0's sign-off runs, writing each partition pin's use of its budget (`eco/voqd_timing_pins.csv`) and the paths within the margins |
+| `make eco-voqd`, `make equiv-eco` | ECO 1 alone (`build/voqd/eco.*`), and its proof against release 1.0's netlist |
+| `make budget-table-eco` | the budget table with the ECO's figures |
 | `make own-checks` | scan shift, four-state reset, clock tree, flat timing, targets |
 | `make model` | the Murphi models (outside CI) |
 | `make sim-fwd6` | the bench with the forwarding window at depth 6 |

@@ -331,3 +331,45 @@ what its tests and figures leave unshown. The findings and what covers them:
      - Only the lane in use is checked and rewritten. The others keep what
        they hold (interface, Parity).
      - ``parity``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed for what its hand-off promises. The findings and
+what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flow had no ECO stage, though the requirements list ECO scripts
+       among the deliverables, so a change to the released layout would
+       have meant a new run of the frozen flow.
+     - serious
+     - ``eco/`` holds ECO scripts on the routed top with their make rules;
+       ``make signoff`` runs them after the release's levels, and each has
+       its own sign-off configuration with the locked limits, a
+       ``[frozen]`` table that starts from the release database, and goals
+       on what it changes. Release 1.0's database still builds and signs
+       off as before.
+     - ``signoff/voqd_eco.toml`` (runs 38, 39)
+   * - E2
+     - The top used more than the frozen budget of the west instances'
+       descriptor outputs (947 of 940 ps) and came within 3 ps of
+       ``credit_out``'s, the one place where the hand-off contradicted its
+       own budget table; 12 more port bounds lay within the revision's
+       margins.
+     - serious
+     - ECO 1 swapped the top's RVT cells on those paths to LVT and added
+       14 hold buffers; every port of every instance now keeps the margins
+       (``runs/eco_signoff.rst``). A full re-implementation of the top must
+       time its layout against budget models of the partitions
+       (``doc/partition_budgets.rst``).
+     - flat check with ``--hold-budgets`` on run 39; run 37 for the
+       diagnosis

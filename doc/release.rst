@@ -4,12 +4,17 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Headland-VOQD is the commit tagged ``v1.1``. It is release
+Release 1.1 of Headland-VOQD is commit ``c2c31f1``, tagged ``v1.1``. It is release
 1.0's design with ECO 1 on its routed top: nothing of release 1.0's RTL,
 constraints, flow scripts or tests changed, ``make`` still rebuilds release
 1.0's databases, and ``signoff/plane_slice.toml`` and ``signoff/voqd.toml``
-still sign them off. The record of its rebuild from a clean clone is
-``runs/release.rst``.
+still sign them off. ``make signoff`` in a fresh clone of that commit with
+an empty home folder gave SIGNOFF PASS for ``plane_slice`` (run 40),
+``voqd`` (run 41) and ``voqd_eco`` (run 42) in 35 minutes, with every figure
+equal to those of runs 32, 34 and 39 (``runs/release.rst``). The commits
+after it add that record, the hand-off checksums and the review rows of
+release 1.0's findings; none of them touches the design, its constraints,
+its flow, the ECO or the tests.
 
 What it adds
 ~~~~~~~~~~~~

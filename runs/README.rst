@@ -56,6 +56,9 @@ run block        change                                reached    WNS    TNS    
                  sign-off, recorded
 39  voqd         ECO 1, ``make signoff-eco`` with the  sign-off   +62.4  0      +13.0 0        0    14347  ``eco_signoff.rst``
                  goals
+40  plane_slice  make signoff, clean clone of c2c31f1  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+41  voqd         make signoff, clean clone of c2c31f1  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+42  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

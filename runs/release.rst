@@ -1,5 +1,70 @@
-Release rebuild, runs 35 and 36
-===============================
+Release rebuilds
+================
+
+Release 1.1, runs 40 to 42
+--------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of commit
+``c2c31f1`` (tag ``v1.1``) with an empty build folder and an empty home
+folder. It synthesized both levels, ran the layout flow to GDS, wrote the
+partition's views, signed off the partition (run 40) and release 1.0's top
+(run 41), ran the project's own checks, then checked that the release build
+gives the committed start figures of the ECO, ran ECO 1, proved its netlist
+against release 1.0's, signed off the ECO's top (run 42) and ran the own
+checks on it. It took 34 min 46 s on 4 threads. ``make handoff`` then took
+1 min 22 s in the same clone and passed its 5 checks, and ``.ci/run`` passed
+in another fresh clone of the same commit with an empty home folder in
+5 min 58 s (10 passed, 0 failed).
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS eco start: the release build gives the committed start figures
+    equiv.sh: voqd exit 0 (0 is a proof)
+    PASS eco_equiv: the proof finds the OR for an AND
+    SIGNOFF PASS voqd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS scan shift: 26 items on both levels shift as predicted
+    PASS four-state: every control output known by cycle 6 after the resets' release (limit 12), with the SRAMs cleared and unknown
+    PASS clock tree: insertion and skew within limits at SS and FF
+    PASS flat timing: setup and hold met in 4 mode and corner runs
+    PASS targets: 9 items met
+
+The own checks ran twice, on release 1.0's top and on the ECO's, with the
+same verdicts; on the ECO's, flat timing ran with ``--hold-budgets`` and
+found no pin of any instance over its budget or within the margins. All
+three ``record`` checks passed against ``signoff.csv``. The databases are
+bit for bit those of the working build (``final.def`` of both levels,
+``eco.def`` and ``eco.v``), and every figure equals the README's:
+
+===================================== ============== ==============
+figure                                runs 32, 34,   runs 40, 41,
+                                      39             42
+===================================== ============== ==============
+partition setup, SS (estimate)        +67.7 ps       +67.7 ps
+partition hold                        +17.1 ps       +17.1 ps
+top setup, SS (estimate), release 1.0 +62.4 ps       +62.4 ps
+top hold, release 1.0                 +13.0 ps       +13.0 ps
+top setup / hold after ECO 1          +62.4 / +13.0  +62.4 / +13.0
+ECO 1: resized, added, moved,         208, 14, 0,    208, 14, 0,
+removed, nets routed again            0, 28          0, 28
+top's use within budget and margins   every pin      every pin
+flat setup / hold, worst              +34 / +12 ps   +34 / +12 ps
+static drop, partition + top          0.92% + 1.65%  0.92% + 1.65%
+power, top with partitions            106.9 mW       106.9 mW
+mutants caught, top after ECO 1       30/30, 19/20   30/30, 19/20
+===================================== ============== ==============
+
+The hand-off files are bit for bit those of the working build, except the
+parasitics, whose header carries the date of extraction, and the resolved
+constraint files, whose headers name the parasitics' checksums.
+``doc/handoff_manifest.rst`` lists this rebuild's checksums.
+
+Not run here: the Murphi models (``make model``) and ``make sim-fwd6``,
+which stay outside ``make signoff``.
+
+Release 1.0, runs 35 and 36
+---------------------------
 
 ``make signoff`` was run as a new user would, in a fresh clone of commit
 ``cedfe17`` with an empty build folder and an empty home folder. It

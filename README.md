@@ -27,7 +27,7 @@ clocking ([specification.rst](doc/specification.rst),
 
 ## Targets and results
 
-Release 1.1 is the commit tagged `v1.1` ([release.rst](doc/release.rst)):
+Release 1.1 is commit `c2c31f1`, tagged `v1.1` ([release.rst](doc/release.rst)):
 release 1.0's design with ECO 1 on its routed top, which brings the top's
 use of every partition port's budget back within the frozen constraint set
 with the margins that the set's revision gave the top
@@ -40,7 +40,10 @@ order, outline and clock tree, and goals on what the ECO may change. In run
 39 that gave SIGNOFF PASS with 208 cells swapped from RVT to LVT, 14 buffers
 added, none moved or removed and 28 nets routed again, the ECO's netlist
 proved against the RTL and against release 1.0's, and the project's own
-checks passing on it with every pin within its budget and margins.
+checks passing on it with every pin within its budget and margins. A fresh
+clone of `c2c31f1` rebuilt it all with `make signoff` in 35 minutes, with
+SIGNOFF PASS for `plane_slice`, `voqd` and `voqd_eco` (runs 40 to 42) and
+every figure below ([runs/release.rst](runs/release.rst)).
 
 Release 1.0 is commit `cedfe17`. A fresh clone of it rebuilt both levels
 with `make signoff` in 25 minutes and gave SIGNOFF PASS at both levels

@@ -10,8 +10,10 @@ writes the checksum list ``SHA256SUMS``. It takes about two minutes once
 (``doc/partition_budgets.rst``), and the budget table is
 ``doc/budget_table.rst``.
 
-From release 1.1 the top goes out as ECO 1 left it (``eco/voqd_timing.tcl``,
-signed off in run 39 with ``signoff/voqd_eco.toml``): release 1.0's routed
+From release 1.1 (commit ``c2c31f1``) the top goes out as ECO 1 left it
+(``eco/voqd_timing.tcl``, from commit ``ca11aa6``, signed off in run 39 with
+``signoff/voqd_eco.toml`` and again in the release rebuild, run 42): release
+1.0's routed
 top with 208 cells on paths through partition pins swapped from RVT to LVT
 and 14 hold buffers beside partition pins, so that the top's use of every
 partition port's budget lies within the frozen set with the revision's
@@ -126,7 +128,7 @@ view                              made by                      judged by
 ================================= ============================ ==========
 partition layout, netlist         layout flow, run 30          run 32
 partition LEF and Liberty         views of run 30              run 34
-top layout, netlist, database     layout flow, run 31, then    run 39
+top layout, netlist, database     layout flow, run 31, then    runs 39, 42
                                   ECO 1 (``make eco-voqd``)
 parasitics                        sign-off runs 32 and 39      the same
 stand-alone constraints           ``make handoff`` after them  own check

@@ -133,7 +133,7 @@ Open, or known and kept:
   against budget models of the partitions written from the frozen set
   ([partition_budgets.rst](doc/partition_budgets.rst)). That model and flow
   are recorded, not built.
-* The project's eqcheck proof of the routed top against the RTL ends
+* The project's own equivalence proof of the routed top against the RTL ends
   without an answer (the synthesis hints cannot be read with the
   partitions as boxes); the sign-off's rtl check proves the routed top and
   the ECO's netlist against the RTL, and `make equiv-eco` proves the ECO's

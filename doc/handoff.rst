@@ -10,7 +10,7 @@ writes the checksum list ``SHA256SUMS``. It takes about two minutes once
 (``doc/partition_budgets.rst``), and the budget table is
 ``doc/budget_table.rst``.
 
-From release 1.1 (commit ``c2c31f1``) the top goes out as ECO 1 left it
+From release 1.1 (commit ``7d93aa6``) the top goes out as ECO 1 left it
 (``eco/voqd_timing.tcl``, from commit ``ca11aa6``, signed off in run 39 with
 ``signoff/voqd_eco.toml`` and again in the release rebuild, run 42): release
 1.0's routed

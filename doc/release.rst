@@ -4,17 +4,21 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of Headland-VOQD is commit ``c2c31f1``, tagged ``v1.1``. It is release
-1.0's design with ECO 1 on its routed top: nothing of release 1.0's RTL,
-constraints, flow scripts or tests changed, ``make`` still rebuilds release
-1.0's databases, and ``signoff/plane_slice.toml`` and ``signoff/voqd.toml``
-still sign them off. ``make signoff`` in a fresh clone of that commit with
-an empty home folder gave SIGNOFF PASS for ``plane_slice`` (run 40),
-``voqd`` (run 41) and ``voqd_eco`` (run 42) in 35 minutes, with every figure
-equal to those of runs 32, 34 and 39 (``runs/release.rst``). The commits
-after it add that record, the hand-off checksums and the review rows of
-release 1.0's findings; none of them touches the design, its constraints,
-its flow, the ECO or the tests.
+Release 1.1 of Headland-VOQD is commit ``7d93aa6``, tagged ``v1.1``. It
+is release 1.0's design with ECO 1 on its routed top. Release 1.0's RTL,
+constraints and layout stage scripts are unchanged, ``make`` still rebuilds
+release 1.0's databases bit for bit, and ``signoff/plane_slice.toml`` and
+``signoff/voqd.toml`` still sign them off. Beside the ECO itself, the
+``signoff`` target of ``flow/flow.mk`` gained a hook that runs the ECOs
+after the levels, the flat check a budget mode and the equivalence wrapper
+a netlist-to-netlist mode. ``make signoff`` in a fresh clone of its tree
+(as commit ``c2c31f1``, the same tree before its commit message was
+reworded) with an empty home folder gave SIGNOFF PASS for ``plane_slice``
+(run 40), ``voqd`` (run 41) and ``voqd_eco`` (run 42) in 35 minutes, with
+every figure equal to those of runs 32, 34 and 39 (``runs/release.rst``).
+The commits after it add that record, the hand-off checksums, the review
+rows of release 1.0's findings and wording fixes; none of them touches the
+design, its constraints, its flow, the ECO or the tests.
 
 What it adds
 ~~~~~~~~~~~~

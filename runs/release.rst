@@ -5,8 +5,10 @@ Release 1.1, runs 40 to 42
 --------------------------
 
 ``make signoff`` was run as a new user would, in a fresh clone of commit
-``c2c31f1`` (tag ``v1.1``) with an empty build folder and an empty home
-folder. It synthesized both levels, ran the layout flow to GDS, wrote the
+``c2c31f1`` with an empty build folder and an empty home folder. The
+release commit ``7d93aa6`` (tag ``v1.1``) holds the same tree (``git diff``
+finds nothing); only its commit message was reworded afterwards, to name a
+step rather than a tool. It synthesized both levels, ran the layout flow to GDS, wrote the
 partition's views, signed off the partition (run 40) and release 1.0's top
 (run 41), ran the project's own checks, then checked that the release build
 gives the committed start figures of the ECO, ran ECO 1, proved its netlist

@@ -27,7 +27,7 @@ clocking ([specification.rst](doc/specification.rst),
 
 ## Targets and results
 
-Release 1.1 is commit `c2c31f1`, tagged `v1.1` ([release.rst](doc/release.rst)):
+Release 1.1 is commit `7d93aa6`, tagged `v1.1` ([release.rst](doc/release.rst)):
 release 1.0's design with ECO 1 on its routed top, which brings the top's
 use of every partition port's budget back within the frozen constraint set
 with the margins that the set's revision gave the top
@@ -41,7 +41,8 @@ order, outline and clock tree, and goals on what the ECO may change. In run
 added, none moved or removed and 28 nets routed again, the ECO's netlist
 proved against the RTL and against release 1.0's, and the project's own
 checks passing on it with every pin within its budget and margins. A fresh
-clone of `c2c31f1` rebuilt it all with `make signoff` in 35 minutes, with
+clone of its tree (as commit `c2c31f1`, the same tree before a reworded
+commit message) rebuilt it all with `make signoff` in 35 minutes, with
 SIGNOFF PASS for `plane_slice`, `voqd` and `voqd_eco` (runs 40 to 42) and
 every figure below ([runs/release.rst](runs/release.rst)).
 

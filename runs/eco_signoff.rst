@@ -17,8 +17,8 @@ What the script did
 Its own log (``build/voqd/reports/eco.rpt``) records each step. Before any
 change, 27 pins lay beyond their setup goal (the budget less the 50 ps
 margin and a 5 ps guard for what the top's own timing may differ from the
-flat check's) and 14 beyond their hold goal (the budget plus 30 ps and a
-1 ps guard).
+flat check's). The hold goal is the budget plus 30 ps and a 1 ps guard; the
+script judges it after the swaps, which shorten early paths too.
 
 * Setup side: 24 steps, each on the worst pin left, swapped the RVT cells
   of the worst path through it to LVT of the same size: 208 cells in all,

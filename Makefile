@@ -177,6 +177,7 @@ versions:
 
 -include handoff.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 
 # Continuous integration
 # The function checks of both levels, the partition's flow through global

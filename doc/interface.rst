@@ -494,3 +494,99 @@ which stays set until a core reset and is read in ``PARITY_ERROR``. The count is
 Only the lane that the lookup or update uses is checked and written with new
 parity. The other three lanes of the word keep what they hold, so a
 corrupted lane stays corrupted until its own destination is updated.
+
+The flag rises at a fixed edge after the read that finds the error:
+
+* A lookup checks the enqueue and mirror lanes of its destination when
+  ``pN_desc_active`` is high in its cycle 2. If either is bad, the flag is
+  high from cycle 4 of that pass, first pass or continuation.
+* A departure on the plane port in cycle ``c`` checks its departure lane.
+  If it is bad, the flag is high from cycle ``c + 3``.
+
+A core reset clears the flag. It falls in the same cycle as
+``pN_desc_active``, within five ``clk`` edges of the assertion. An AXI reset
+does not touch it.
+
+Parity and plane health
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 the flag only reads in ``PARITY_ERROR``, and the core goes
+on using the plane as ``PLANE_HEALTH`` says, until software clears the
+plane's health bit. From release 1.2 the core also treats plane ``p`` as
+unhealthy while its flag is set, exactly as if bit ``p`` of ``PLANE_HEALTH``
+were 0. The drop, continuation-drop and logging rules above apply
+unchanged. ``PLANE_HEALTH`` still reads what was written, and
+``PARITY_ERROR`` still reads the flags.
+
+The core reads the flag through a register of its own, loaded at every
+``clk`` edge. If the flag of plane ``p`` rises at edge ``E`` (it is first
+high in the cycle that starts at ``E``), every pass whose cycle 2 or cycle 6
+starts at edge ``E + 1`` or later sees plane ``p`` unhealthy there. So the
+health that a pass sees in a cycle is ``PLANE_HEALTH`` as the core sees it
+in that cycle, with bit ``p`` cleared if the flag was high in the cycle
+before.
+
+For a lookup that finds the error in the pass with cycle 0 in cycle ``T``,
+the flag rises at the start of cycle ``T + 4`` and the core sees it from
+cycle ``T + 5``:
+
+================================ =============== ===============================
+pass, by its cycle 0             cycle 2         cycle 6
+================================ =============== ===============================
+``T - 2`` or earlier             plane healthy   plane eligible, if reachable
+                                                 and in ``PLANE_HEALTH``
+``T - 1``                        plane healthy   plane not eligible
+``T`` (the pass that finds it)   plane healthy   plane not eligible
+``T + 1``, ``T + 2``             plane healthy   plane not eligible
+``T + 3`` or later               plane unhealthy plane not eligible
+================================ =============== ===============================
+
+For a departure in cycle ``c`` that finds the error, the flag rises at the
+start of cycle ``c + 3``, and the passes with cycle 0 in cycle ``c + 2`` or
+later see the plane unhealthy in cycle 2, those with cycle 0 in cycle
+``c - 2`` or later not eligible in cycle 6.
+
+A pass that has passed cycle 6 keeps its assignment, so the last cells on
+plane ``p`` come from the pass with cycle 0 in ``T - 2``, in its cycle 10
+(``T + 8``). From cycle ``T + 9`` on, until a core reset, plane ``p`` sends
+no descriptor.
+
+A pass that counted the plane healthy in cycle 2 but finds it not eligible in
+cycle 6 goes on with the other eligible planes. Cells that it can't place
+there become a continuation, as for any pass short of credit. That
+continuation reads health afresh in its own cycle 2, so if the flagged plane
+was its destination's only healthy reachable plane, it is dropped there,
+counted in ``CONT_DROP_COUNT``, and logged. A first pass that counted the
+plane healthy in cycle 2 has reserved its sequence numbers, so its cells
+can only leave as a continuation drop, never as a first-pass drop. A first
+pass that sees the plane unhealthy in cycle 2, with no other healthy
+reachable plane, is dropped there and counted in ``DROP_COUNT``.
+
+For example, take destination ``D`` whose only reachable plane is plane 1,
+with requests for ``D`` in every cycle, and a lookup of the pass ``P``
+(cycle 0 in ``T``) that finds a bad lane on plane 1. The passes with cycle 0
+in ``T - 1``, ``T``, ``T + 1`` and ``T + 2`` place no cell and each leaves
+its whole request as a continuation, which is dropped in its own cycle 2
+and counted in ``CONT_DROP_COUNT`` (four drops, the last one logged). Any
+first pass that reaches cycle 2 from cycle ``T + 5`` on is dropped there and
+counted in ``DROP_COUNT``. ``req_ready`` is held low from the first of
+these continuations until the cycle after the last one's cycle 2, as for any
+continuation.
+
+Other cases:
+
+* A continuation that waits for the credit of plane ``p``, its only
+  healthy reachable plane, is dropped at its next cycle 2 that starts at
+  ``E + 1`` or later, counted and logged. If other healthy reachable planes
+  remain, it goes on with them.
+* A plane that is flagged and written healthy stays unhealthy for the core.
+  Writing its health bit, to 1 or to 0, changes nothing until the flag is
+  cleared. ``PLANE_HEALTH`` reads back the value written.
+* A core reset clears the flag, and the core's register follows one cycle
+  later, long before the 128-cycle sweep ends. The first request taken
+  after the sweep sees every plane as ``PLANE_HEALTH`` gives it, and the
+  sweep has rewritten every counter word with good parity.
+* An AXI reset alone returns ``PLANE_HEALTH`` to 0xF but leaves the flags,
+  so a flagged plane stays unhealthy for the core, and ``PARITY_ERROR``
+  still reads it. The reach table is also cleared, so until software
+  writes it every request is dropped anyway.

@@ -255,6 +255,57 @@ Partition budgets
 One constraint set serves all four instances. Its derivation is in
 ``partition_budgets.rst``.
 
+Parity flag and plane health
+----------------------------
+
+Up to release 1.1 a counter parity error only sets the partition's sticky
+``backlog_parity``, which software reads in ``PARITY_ERROR``. The selector
+keeps giving cells to that plane by backlogs that can no longer be trusted,
+until software clears the plane's health bit. From release 1.2 the core
+treats the plane as unhealthy while its flag is set, in both places where it
+reads health (the drop decision in cycle 2 and eligibility in cycle 6). The
+change is made as an ECO on the routed top (ECO 2), so the partition, its
+pins and its frozen budgets stay as they are.
+
+``backlog_parity`` comes from a partition register, and its frozen output
+budget is -65 / 550 ps. The revision's margins leave the top at most 500 ps
+of it. We had to decide whether the flag can gate health directly, as a
+combinational input of both health reads, or needs a register of its own in
+the top. We timed the gate on ECO 1's routed database
+(``eco/voqd_parity_estimate.tcl``, ``make eco-parity-estimate``): the gate
+takes the place of the inverter behind each health register, and the flag's
+route is timed at the delay per micron of its present, buffered route. The
+worst endpoint is the same for all four instances, the sequence table's
+bypass register, loaded in cycle 2 through the drop decision. The register
+file's write enable, with its larger setup, has more slack.
+
+========== ========= ============ ============ =================
+instance   use now   route to the use with a   use with a
+                     gate         gate         register
+========== ========= ============ ============ =================
+u_plane0   446 ps    153 um       581 ps       446 ps
+u_plane1   252 ps    100 um       490 ps       252 ps
+u_plane2   242 ps    88 um        478 ps       242 ps
+u_plane3   344 ps    138 um       542 ps       344 ps
+========== ========= ============ ============ =================
+
+With a gate, ``u_plane0`` would use 581 ps, over the budget itself, and
+``u_plane3`` 542 ps, over the margin. Even at the LVT repeater delay of
+``partition_budgets.rst`` (0.76 ps a micron) ``u_plane0`` would need about
+505 ps. The two west instances would stay within 10 to 22 ps of the margin.
+So the flag is registered in the top, one register per plane beside the
+health logic that it joins, and the gate reads that register. The
+register's own path from the pin is shorter than the present path into the
+register block's read multiplexer, so each pin's use stays as it is now.
+
+The register moves every edge below by one cycle against a gate. A lookup
+that reads a bad lane sets the flag at the end of its cycle 3, and the top's
+register takes it at the end of cycle 4, so the first pass that sees the
+plane unhealthy in cycle 2 is the third behind the pass that found the
+error. The finder, the two passes behind it and the pass just ahead of it
+all reach cycle 6 after the register has risen, so the plane is not
+eligible for any of them. ``interface.rst`` gives these edges exactly.
+
 Verification
 ------------
 

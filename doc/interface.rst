@@ -492,8 +492,15 @@ is written with every update and checked on every SRAM read that a lookup or
 an update uses. A mismatch sets the partition's ``backlog_parity`` output,
 which stays set until a core reset and is read in ``PARITY_ERROR``. The count is used as read.
 Only the lane that the lookup or update uses is checked and written with new
-parity. The other three lanes of the word keep what they hold, so a
-corrupted lane stays corrupted until its own destination is updated.
+parity. In the enqueue array the other three lanes of the word keep what
+they hold, so a corrupted lane stays corrupted until its own destination is
+updated. A departure in cycle ``c`` writes its whole departure word, with
+new parity in its own lane, to both the departure and the mirror array at
+the end of cycle ``c + 3``, so every mirror lane of that word then equals
+its departure lane. A bad departure lane is thereby copied into the mirror,
+where lookups check it, and a bad mirror lane is repaired. A lookup whose
+cycle 0 is in cycle ``c + 2`` or later reads the copy. A request with a bad
+cell count makes no lookup, so it never sets the flag.
 
 The flag rises at a fixed edge after the read that finds the error:
 

@@ -279,24 +279,32 @@ worst endpoint is the same for all four instances, the sequence table's
 bypass register, loaded in cycle 2 through the drop decision. The register
 file's write enable, with its larger setup, has more slack.
 
-========== ========= ============ ============ =================
-instance   use now   route to the use with a   use with a
-                     gate         gate         register
-========== ========= ============ ============ =================
-u_plane0   446 ps    153 um       581 ps       446 ps
-u_plane1   252 ps    100 um       490 ps       252 ps
-u_plane2   242 ps    88 um        478 ps       242 ps
-u_plane3   344 ps    138 um       542 ps       344 ps
-========== ========= ============ ============ =================
+========== ========= ============ ============ ================= =================
+instance   use now   route to the use with a   use with a        minimum use with
+                     gate         gate         register          a register
+========== ========= ============ ============ ================= =================
+u_plane0   446 ps    153 um       581 ps       446 ps            68 ps
+u_plane1   252 ps    100 um       490 ps       252 ps            35 ps
+u_plane2   242 ps    88 um        478 ps       242 ps            29 ps
+u_plane3   344 ps    138 um       542 ps       344 ps            61 ps
+========== ========= ============ ============ ================= =================
 
 With a gate, ``u_plane0`` would use 581 ps, over the budget itself, and
 ``u_plane3`` 542 ps, over the margin. Even at the LVT repeater delay of
 ``partition_budgets.rst`` (0.76 ps a micron) ``u_plane0`` would need about
 505 ps. The two west instances would stay within 10 to 22 ps of the margin.
-So the flag is registered in the top, one register per plane beside the
-health logic that it joins, and the gate reads that register. The
-register's own path from the pin is shorter than the present path into the
-register block's read multiplexer, so each pin's use stays as it is now.
+The register is timed beside the health register, with that register's
+setup and hold at its data pin and the same route, at SS for the maximum
+and at FF for the minimum. Its path is shorter than the present path into
+the register block's read multiplexer, so the maximum use stays as it is
+now, and its minimum use stays at least 63 ps above the margin's floor of
+-35 ps. So the flag is registered in the top, one register per plane placed
+beside the health logic that it joins, and the gate reads that register.
+
+Each new register goes into one of the top's four chains, in the chain's
+``clk`` section, so every chain grows from 326 to 327 flops and, being of
+odd length, inverts end to end. One register a chain keeps the chains
+within one flop of each other, as the chain check requires.
 
 The register moves every edge below by one cycle against a gate. A lookup
 that reads a bad lane sets the flag at the end of its cycle 3, and the top's

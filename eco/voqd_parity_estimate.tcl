@@ -75,8 +75,8 @@ proc point_arrival {path pin_name} {
   error "$pin_name is not on the path"
 }
 
-note [format "%-9s %8s %8s %9s %8s %10s %10s %10s %12s" instance start_use slack wire_ps \
-  route_um endpoint slack_new use_gate use_register]
+note [format "%-9s %8s %8s %9s %8s %10s %10s %10s %12s %12s" instance start_use slack wire_ps \
+  route_um endpoint slack_new use_gate use_register min_register]
 
 dict for {instance row} $start {
   set use_start [dict get $row use_max_func_ps]
@@ -144,11 +144,43 @@ dict for {instance row} $start {
   }
   set use_gate [expr {$use_start + max(0.0, $slack_start - $worst_new)}]
 
-  # A register at the pin, clocked by the nearest leaf of the tree
-  set use_register $use_start
-  note [format "%-9s %8.1f %8.1f %9.1f %8.1f %10s %10.1f %10.1f %12.1f" $instance $use_start \
-    $slack_start $wire $wire_length [lindex [split $worst_end /] 0] $worst_new $use_gate $use_register]
+  # A register beside the health register, timed by the health register's
+  # own setup and hold at its data pin, with the route at each corner's
+  # delay per micron
+  set register_d [get_pins $register/D]
+  set setup_path [worst_path -to $register_d]
+  set setup_required [expr {[get_property $setup_path arrival] + [get_property $setup_path slack]}]
+  set register_setup [expr {$setup_required - $pin_arrival - $wire}]
+  set use_register [expr {$use_start + max(0.0, $slack_start - $register_setup)}]
+
+  set early [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1 -sort_by_slack] 0]
+  set hold_start [get_property $early slack]
+  set early_arrival [point_arrival $early $pin_name]
+  set early_end {}
+  foreach point [get_property $early points] {
+    set point_pin [get_property $point pin]
+    set cell [get_cells -of_objects $point_pin]
+    if {[get_property $point_pin direction] ne "input" || [get_property $cell is_hierarchical]
+        || [string match "BUF*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set early_end [list [get_full_name $cell] [get_property $point arrival]]
+    break
+  }
+  set early_per_um [expr {([lindex $early_end 1] - $early_arrival) \
+                          / [distance [centre $instance backlog_parity] [centre [lindex $early_end 0]]]}]
+  set hold_path [lindex [find_timing_paths -path_delay min -to $register_d -group_path_count 1 -sort_by_slack] 0]
+  set hold_required [expr {[get_property $hold_path arrival] - [get_property $hold_path slack]}]
+  set register_hold [expr {$early_arrival + $wire_length * $early_per_um - $hold_required}]
+  set use_min_start [dict get $row use_min_func_ps]
+  set use_min_register [expr {$use_min_start + min(0.0, $register_hold - $hold_start)}]
+
+  note [format "%-9s %8.1f %8.1f %9.1f %8.1f %10s %10.1f %10.1f %12.1f %12.1f" $instance $use_start \
+    $slack_start $wire $wire_length [lindex [split $worst_end /] 0] $worst_new $use_gate $use_register \
+    $use_min_register]
   dict set start $instance use_gate $use_gate
+  dict set start $instance use_register $use_register
+  dict set start $instance use_min_register $use_min_register
   dict set start $instance limit [expr {$budget_max - $max_margin}]
 }
 
@@ -163,4 +195,14 @@ dict for {instance row} $start {
   }
 }
 note "Instances over the margin with a gate: $over of 4"
+set over 0
+dict for {instance row} $start {
+  if {[dict get $row use_register] > [dict get $row limit]
+      || [dict get $row use_min_register] < [dict get $row budget_min_func_ps] + $min_margin} {
+    incr over
+    note [format "%s: a register would use %.1f / %.1f ps, outside the margins" $instance \
+      [dict get $row use_min_register] [dict get $row use_register]]
+  }
+}
+note "Instances outside the margins with a register: $over of 4"
 close $out

@@ -53,7 +53,7 @@ eco_compare = ( if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(3); then
   echo "PASS eco start: the release build gives the committed start figures"; \
   else echo "FAIL eco start: $(2) differs from $(1), see $(3)"; exit 1; fi )
 
-$(BUILD)/voqd/hash/eco: $(BUILD)/voqd/final.odb $(ECO_SCRIPT) $(ECO_PINS) $(ECO_SDC) $(FLOW_COMMON) \
+$(BUILD)/voqd/hash/eco: $(BUILD)/voqd/final.odb $(ECO_SCRIPT) eco/placement.tcl $(ECO_PINS) $(ECO_SDC) $(FLOW_COMMON) \
     $(FLOW_DIR)/voqd/setup.tcl $(BLOCK_INPUTS_voqd) FORCE
 	$(call update_hash,$(PNR_RUN) $(PNR_VERSION))
 

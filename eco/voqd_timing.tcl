@@ -1,39 +1,8 @@
 # ECO 1 of the top level: every partition pin back within its frozen budget
-#
-# Opens the routed top of release 1.0 (final.odb) and brings what the top
-# uses of each partition port's budget back to the frozen figures, with the
-# margins of the budget revision: at least 50 ps under each maximum and
-# 30 ps over each minimum (doc/partition_budgets.rst). It changes only the
-# top's own combinational cells on the paths through the pins that miss, and
-# adds buffers only in front of a partition pin that needs more hold:
-#
-#   1. setup side: every RVT cell on the worst path through a pin that
-#      misses goes to LVT of the same size and footprint; where a path still
-#      misses, its LVT cells go to SLVT within the design's SLVT share
-#   2. hold side: a pin whose earliest use is under its minimum and margin
-#      gets a BUFx2 RVT buffer next to it, in the top's channel, on sites
-#      that fillers held
-#   3. the fillers under new buffers go, the rest of each gap is filled
-#      again, only the touched nets are routed again, and the layout is
-#      extracted again
-#
-# Partition instances, registers, the clock tree, pins, outline, keep-out
-# and supply grid are never touched: the script refuses such a cell.
-#
-# The start figures are the flat check's use of each budget at each pin on
-# the release database (ECO_PINS, made by checks/flat_timing.py --pins).
-# This session times the top alone with the partitions' timing views, which
-# gives its own slack through each pin. Since the partition's side of a
-# path is fixed, a change of that slack is the change of the top's use, so
-# the use after a change is the flat figure less the gain in setup slack, or
-# plus the gain in hold slack. The flat check on the ECO's layout has the
-# last word.
-#
-# Output beside the release views: eco.odb, eco.def, eco.v, eco.spef and
-# reports/eco.rpt in the block's folder.
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/checks.tcl
+source [file join [file dirname [info script]] placement.tcl]
 
 # Settings
 set eco_name eco
@@ -306,78 +275,6 @@ proc pin_centre {name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $term_name]
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Nearest run of filler cells, in one row and outside every partition, that
-# is wide enough for the master. Returns the fillers to take and the spot.
-proc free_spot {x y master_name reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set width [[[ord::get_db] findMaster $master_name] getWidth]
-  set reach_dbu [expr {round($reach * $dbu)}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isFiller]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {abs([$box xMin] - $x) > $reach_dbu || abs([$box yMin] - $y) > $reach_dbu} {
-      continue
-    }
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set best {}
-  set best_distance -1
-  dict for {row_y fillers} $rows {
-    set fillers [lsort -integer -index 0 $fillers]
-    set run {}
-    foreach filler [concat $fillers [list {-1 -1 NULL}]] {
-      lassign $filler x1 x2 inst
-      if {[llength $run] > 0 && $x1 != [lindex $run end 1]} {
-        set run_x1 [lindex $run 0 0]
-        set run_x2 [lindex $run end 1]
-        if {$run_x2 - $run_x1 >= $width} {
-          # the cell starts at a filler's edge, so it stays on the sites
-          foreach piece $run {
-            set spot [lindex $piece 0]
-            if {$spot + $width > $run_x2} {
-              break
-            }
-            set distance [expr {abs($spot + $width / 2 - $x) + abs($row_y - $y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-              set best_distance $distance
-              set taken {}
-              foreach other $run {
-                if {[lindex $other 0] < $spot + $width && [lindex $other 1] > $spot} {
-                  lappend taken [lindex $other 2]
-                }
-              }
-              set best [list $spot $row_y $taken]
-            }
-          }
-        }
-        set run {}
-      }
-      if {$inst ne "NULL"} {
-        lappend run $filler
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no free sites for $master_name within $reach um of ($x, $y)"
-  }
-  return $best
-}
-
-# Orientation of the row that holds a point
-proc row_orient {y} {
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $y} {
-      return [$row getOrient]
-    }
-  }
-  error "no row at $y"
 }
 
 set added {}

@@ -21,12 +21,15 @@ source_words = --source $(CHECK_SOURCE) --partition-source $(CHECK_PARTITION_SOU
 .PHONY: check-scan check-four-state check-clock-tree check-flat-timing check-targets
 .PHONY: budget-table own-checks check-cases
 
+# An ECO that stitches new flops gives its own chain record and design
+SCAN_RECORD ?=
+CHECK_DESIGN ?= $(DESIGN_JSON_voqd)
 check-scan:
 	$(call check_python,scan_shift) $(source_words) --sim tools/simulate.sh \
-	  --out $(CHECKS_BUILD)/scan
+	  --out $(CHECKS_BUILD)/scan $(if $(SCAN_RECORD),--top-record $(SCAN_RECORD))
 
 check-four-state:
-	$(call check_python,four_state) --sim tools/simulate.sh --design $(DESIGN_JSON_voqd) \
+	$(call check_python,four_state) --sim tools/simulate.sh --design $(CHECK_DESIGN) \
 	  --out $(CHECKS_BUILD)/four_state
 
 check-clock-tree:

@@ -140,7 +140,10 @@ def chain_record(path):
 
 
 def check_level(level, netlists, expected, args, report):
-    record = chain_record(Path(args.build) / level / "scan_chains.txt") if args.record else None
+    record_file = Path(args.build) / level / "scan_chains.txt"
+    if level == levels.TOP and args.top_record:
+        record_file = levels.require(args.top_record, "top chain record")
+    record = chain_record(record_file) if args.record else None
     if args.record:
         print(f"{level}: " + ("no chain record, so only the flop count is compared" if record is None
                               else f"chains compared with the record of {sum(record.values())} stitched flops"))
@@ -213,6 +216,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--no-record", dest="record", action="store_false",
                         help="leave out the layout's record of its chains")
+    parser.add_argument("--top-record", help="the top's chain record, in place of the layout's own")
     parser.add_argument("--partition-netlist", help="partition netlist, in place of the source")
     parser.add_argument("--top-netlist", help="top netlist, with --partition-netlist")
     args = parser.parse_args()

@@ -9,7 +9,9 @@ modes, and measures at each partition pin what the top uses of that pin's
 budget, counted from the mean clock arrival at the instance's registers
 (``doc/partition_budgets.rst``, "Revision from flat timing"). The per-pin
 figures are committed as ``eco/voqd_timing_pins.csv``, which the ECO starts
-from.
+from. The record was written before the ECO script existed, except for the
+last sentence of the final section, which cites the gains of the ECO's
+first sign-off run (run 38) and was added after it.
 
 The revision gave the top a margin of at least 50 ps under each maximum and
 30 ps over each minimum. The table lists every port, instance, mode and

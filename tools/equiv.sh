@@ -2,20 +2,14 @@
 # Equivalence of a gate netlist with the RTL: tools/equiv.sh key=value ..
 # With golden=NETLIST the netlist is compared with that netlist instead,
 # register by register from the first cycle (an ECO against its start); the
-# RTL then only gives the black boxes' ports. With rtl2=FILES, in place of
-# netlist=, the RTL is compared with other RTL in the same way.
+# RTL then only gives the black boxes' ports.
 set -euo pipefail
 
-declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800 [golden]=""
-                   [rtl2]="" [netlist]="")
+declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800 [golden]="")
 for word in "$@"; do
   option[${word%%=*}]="${word#*=}"
 done
-if [[ -z "${option[netlist]}" && -z "${option[rtl2]}" ]]; then
-  echo "equiv.sh: netlist=... or rtl2=... is missing" >&2
-  exit 4
-fi
-for key in top folder rtl libraries macros clocks; do
+for key in top netlist folder rtl libraries macros clocks; do
   if [[ -z "${option[$key]:-}" ]]; then
     echo "equiv.sh: $key=... is missing" >&2
     exit 4
@@ -49,14 +43,6 @@ gatesyn ref --top "${option[top]}" "${library_words[@]}" "${reference_words[@]}"
 # Findings other than names in use can call for dont_care, which is left to a
 # person to decide
 grep -v -E '^(wire|memory|module|file|box) ' "$folder/in/ref.findings" || true
-
-# Second RTL, elaborated the same way as the reference
-if [[ -n "${option[rtl2]}" ]]; then
-  gatesyn ref --top "${option[top]}" "${library_words[@]}" "${reference_words[@]}" \
-    --threads "${TOOL_THREADS:-4}" --findings "$folder/in/net.findings" \
-    -o "$folder/in/net2.v" ${option[rtl2]}
-  option[netlist]="$folder/in/net2.v"
-fi
 
 # Netlist copy, without the ports that the reference lost
 python3 - "${option[netlist]}" "$folder/in/net.v" ${option[remove_ports]} <<'EOF'
@@ -109,7 +95,7 @@ fi
   echo "verilog_design1_top: '${option[top]}'"
   echo "verilog_design2_top: '${option[top]}'"
   echo "liberty_files: [${liberty_list%, }]"
-  if [[ -n "${option[golden]}" || -n "${option[rtl2]}" ]]; then
+  if [[ -n "${option[golden]}" ]]; then
     echo "registers: paired"
     echo "mode: strict"
   else

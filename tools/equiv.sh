@@ -5,7 +5,8 @@
 # RTL then only gives the black boxes' ports.
 set -euo pipefail
 
-declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800 [golden]="")
+declare -A option=([blackboxes]="" [hints]="" [remove_ports]="" [constants]="" [wall]=1800 [golden]=""
+                   [control_rule]="")
 for word in "$@"; do
   option[${word%%=*}]="${word#*=}"
 done
@@ -109,6 +110,11 @@ fi
   fi
   if [[ -n "$constant_list" ]]; then
     echo "constants: {${constant_list%, }}"
+  fi
+  # control_rule=off: the design's own clock gates and reset synchronizers
+  # have no partner in a reference, so their glitch rule is left out
+  if [[ "${option[control_rule]}" == off ]]; then
+    echo "control_rule: off"
   fi
   echo "threads: ${TOOL_THREADS:-4}"
   echo "budget_wall_s: ${option[wall]}"

@@ -80,39 +80,61 @@ synth-eco2: $(ECO2_DIR)/synth.v
 
 # The patch must change nothing but the health that the core reads. With the
 # mask that it adds held at all ones, the patched RTL must equal the frozen
-# RTL, register by register. The same proof must fail on a patch that also
-# changes the PARITY_ERROR read.
+# RTL. The checker compares a netlist with RTL, so the held copy is
+# synthesized, and its netlist is proved equal both to its own RTL and to
+# the frozen RTL. The second proof must fail on a copy that also inverts
+# the PARITY_ERROR read. The top's clock gate and reset synchronizers have
+# no partner in the reference, so the proofs leave out the checker's glitch
+# rule on clocks and resets, which sign-off's crossing check covers.
 ECO2_INACTIVE_DIR := $(BUILD)/eco2_inactive
 ECO2_INACTIVE_MASK := eco/voqd_parity_mask_inactive.sv
 ECO2_MASK_FILE := rtl/voqd/voqd_parity_mask.sv
 ECO2_CASE_DIR := $(BUILD)/eco2_inactive_case
+ECO2_CASE_FILE := rtl/voqd/voqd_register_block.sv
 ECO2_CASE_EDIT := s/read_data\[3:0\] = backlog_parity;/read_data[3:0] = ~backlog_parity;/
 
-# inactive_proof folder,design: the design's RTL against the frozen RTL
-inactive_proof = $(EQUIV_RUN) top=voqd rtl2="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(2))" \
-  folder=$(1) "rtl=$(RTL_voqd)" $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" wall=900
+design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# inactive_synth folder: synthesis of the folder's design, with the top's settings
+define inactive_synth
+	rm -rf $(1)/stages $(1)/hints
+	$(SYNTH_RUN) top=voqd out=$(1)/synth_raw.v sdc=$(SYNTH_SDC_voqd) effort=$(SYNTH_EFFORT) \
+	  "rtl=$(call design_files,$(1)/design.json)" "libraries=$(call slow_libs,$(SYNTH_VTS_voqd))" \
+	  "macros=$(SRAM_LIBS)" "blackboxes=$(BLACKBOXES_voqd)" "block_libraries=$(BLOCK_LIBS_voqd)" \
+	  > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+	$(SYNTH_HOOK) $(1)/synth_raw.v $(1)/synth.v --test-enable $(TEST_ENABLE) \
+	  --slvt-percent $(SLVT_PERCENT) >> $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+endef
+
+# inactive_proof folder,name,rtl: the folder's netlist against that RTL
+inactive_proof = $(EQUIV_RUN) top=voqd netlist=$(1)/synth.v folder=$(1)/$(2) "rtl=$(3)" \
+  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" \
+  "hints=$(1)/stages $(1)/hints" constants=$(TEST_ENABLE):0 control_rule=off wall=900 > $(1)/$(2).log 2>&1
 
 equiv-eco2-inactive: $(ECO2_DESIGN)
 	$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --out $(ECO2_INACTIVE_DIR) \
 	  --replace $(ECO2_MASK_FILE)=$(ECO2_INACTIVE_MASK) > /dev/null
-	$(call inactive_proof,$(ECO2_INACTIVE_DIR)/proof,$(ECO2_INACTIVE_DIR)/design.json) \
-	  > $(ECO2_INACTIVE_DIR)/proof.log 2>&1 || { tail -n 20 $(ECO2_INACTIVE_DIR)/proof.log; \
-	  echo "FAIL eco2_inactive: the patched RTL with the mask held at ones differs from the frozen RTL"; exit 1; }
+	$(call inactive_synth,$(ECO2_INACTIVE_DIR))
+	@$(call inactive_proof,$(ECO2_INACTIVE_DIR),own,$(call design_files,$(ECO2_INACTIVE_DIR)/design.json)) \
+	  || { tail -n 5 $(ECO2_INACTIVE_DIR)/own.log; \
+	  echo "FAIL eco2_inactive: the held copy's netlist is not proved equal to its RTL"; exit 1; }
+	@$(call inactive_proof,$(ECO2_INACTIVE_DIR),frozen,$(RTL_voqd)) \
+	  || { tail -n 5 $(ECO2_INACTIVE_DIR)/frozen.log; \
+	  echo "FAIL eco2_inactive: with the mask held at ones the patched RTL differs from the frozen RTL"; exit 1; }
 	@echo "PASS eco2_inactive: with the mask held at ones the patched RTL equals the frozen RTL"
 	@$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --out $(ECO2_CASE_DIR) \
 	  --replace $(ECO2_MASK_FILE)=$(ECO2_INACTIVE_MASK) > /dev/null
-	@sed -i '$(ECO2_CASE_EDIT)' $(ECO2_CASE_DIR)/tree/rtl/voqd/voqd_register_block.sv
-	@grep -q '~backlog_parity' $(ECO2_CASE_DIR)/tree/rtl/voqd/voqd_register_block.sv \
+	@sed -i '$(ECO2_CASE_EDIT)' $(ECO2_CASE_DIR)/tree/$(ECO2_CASE_FILE)
+	@grep -q '~backlog_parity' $(ECO2_CASE_DIR)/tree/$(ECO2_CASE_FILE) \
 	  || { echo "FAIL eco2_inactive_case: the case's edit did not apply"; exit 1; }
-	@sed -i 's|"rtl/voqd/voqd_register_block.sv"|"$(ECO2_CASE_DIR)/tree/rtl/voqd/voqd_register_block.sv"|' \
-	  $(ECO2_CASE_DIR)/design.json
-	@if $(call inactive_proof,$(ECO2_CASE_DIR)/proof,$(ECO2_CASE_DIR)/design.json) \
-	  > $(ECO2_CASE_DIR)/proof.log 2>&1; then \
-	  echo "FAIL eco2_inactive_case: the proof passed a patch that also inverts the PARITY_ERROR read"; exit 1; \
-	elif grep -q 'voqd exit 1 ' $(ECO2_CASE_DIR)/proof.log; then \
+	@sed -i 's|"$(ECO2_CASE_FILE)"|"$(ECO2_CASE_DIR)/tree/$(ECO2_CASE_FILE)"|' $(ECO2_CASE_DIR)/design.json
+	@$(call inactive_synth,$(ECO2_CASE_DIR))
+	@if $(call inactive_proof,$(ECO2_CASE_DIR),frozen,$(RTL_voqd)); then \
+	  echo "FAIL eco2_inactive_case: the proof passed a copy that also inverts the PARITY_ERROR read"; exit 1; \
+	elif grep -q 'voqd exit 1 ' $(ECO2_CASE_DIR)/frozen.log; then \
 	  echo "PASS eco2_inactive_case: the proof finds the inverted PARITY_ERROR read"; \
 	else \
-	  echo "FAIL eco2_inactive_case: the proof ended without an answer, see $(ECO2_CASE_DIR)/proof.log"; exit 1; \
+	  echo "FAIL eco2_inactive_case: the proof ended without an answer, see $(ECO2_CASE_DIR)/frozen.log"; exit 1; \
 	fi
 
 # The ECO on ECO 1's database

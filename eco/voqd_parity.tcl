@@ -9,9 +9,10 @@ set eco_name $::env(ECO_NAME)
 set eco_report $report_dir/$eco_name.rpt
 
 # New cells. The flag register takes the health register's own master, and
-# the gate is LVT, as synthesis maps the top.
-set health_register {u_register_block.plane_health[%d]$_DFFE_PP_}
-set flag_register {u_parity_mask.parity_seen[%d]$_DFF_P_}
+# the gate is LVT, as synthesis maps the top. Register names keep the
+# escaped brackets of the database, or the DEF loses their nets' wires.
+set health_register {u_register_block.plane_health\[%d\]$_DFFE_PP_}
+set flag_register {u_parity_mask.parity_seen\[%d\]$_DFF_P_}
 set gate_master AND2x2_ASAP7_75t_L
 set gate_name {eco2_health_gate_%d}
 set mask_net_name {eco2_health_mask_%d}

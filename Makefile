@@ -205,6 +205,8 @@ ci:
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/voqd)
 	$(call ci_step,function-plane_slice,signoff run signoff/plane_slice.toml -j $(TOOL_THREADS) \
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/plane_slice)
+	$(call ci_step,function-voqd_eco2,{ $(MAKE) --no-print-directory eco2-design && \
+	  signoff run signoff/voqd_eco2.toml -j $(TOOL_THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/voqd_eco2; })
 	$(call ci_step,global-placement-plane_slice,$(MAKE) --no-print-directory gpl-plane_slice)
 	$(call ci_step,equivalence-plane_slice,$(MAKE) --no-print-directory equiv-placed-plane_slice EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice,$(MAKE) --no-print-directory early-plane_slice EARLY_STAGE=3_gpl)

@@ -19,17 +19,17 @@ PYTHON ?= python3
 RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 
 # Layout of each level that goes out, and the sign-off run that judged it.
-# The top goes out as ECO 1 left it (release 1.1); the partition as release
-# 1.0 built it. HANDOFF_STAGE_voqd=final HANDOFF_SIGNOFF_voqd=voqd gives
-# release 1.0's top instead.
+# The top goes out as ECO 2 left it (release 1.2); the partition as release
+# 1.0 built it. HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco gives
+# release 1.1's top, and final with voqd release 1.0's.
 HANDOFF_STAGE_plane_slice ?= final
 HANDOFF_SIGNOFF_plane_slice ?= plane_slice
-HANDOFF_STAGE_voqd ?= eco
-HANDOFF_SIGNOFF_voqd ?= voqd_eco
+HANDOFF_STAGE_voqd ?= eco2
+HANDOFF_SIGNOFF_voqd ?= voqd_eco2
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
-  $(if $(filter eco,$(HANDOFF_STAGE_voqd)),gds-eco))
+  $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)))
 
 # Views of each level
 HANDOFF_LEFS_plane_slice := $(PLATFORM)/lef/fakeregfile_128x64.lef

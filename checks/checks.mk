@@ -44,12 +44,15 @@ check-flat-timing:
 # record of the budgets against the flat slack. It sets the first assembly's
 # figures beside those of the runs named in BUDGET_RUNS. With BUDGET_RELEASE,
 # the frozen set's figures come from that file and the runs' figures go into
-# a table of their own, as an ECO's.
+# a table of their own, as an ECO's. With BUDGET_ECO1 as well, ECO 1's
+# figures come from that file too, and the runs' figures are ECO 2's, for
+# the ports in BUDGET_ECO2_PORTS.
 BUDGET_RUNS ?= the last sign-off runs
 budget-table:
 	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
 	  --rst doc/budget_table.rst --before doc/budget_table_first_assembly.csv \
-	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE))
+	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE)) \
+	  $(if $(BUDGET_ECO1),--eco1 $(BUDGET_ECO1) --eco2-ports $(BUDGET_ECO2_PORTS))
 
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \

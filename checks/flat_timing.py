@@ -263,23 +263,32 @@ def pair_text(first, second):
     return f"{text(first)} / {text(second)}"
 
 
-def eco_section(members, after, eco, after_label, eco_label):
-    """The ECO's table: what the top uses of each budget in each instance,
+ECO_TEXT = {
+    1: "The frozen set's assembly ({before}) against the top after ECO 1 ({after}), on "
+       "the same partition.",
+    2: "The top after ECO 1 ({before}) against the top after ECO 2 ({after}), for the "
+       "ports that ECO 2 touches, on the same partition.",
+}
+
+
+def eco_section(members, after, eco, after_label, eco_label, number=1, ports=None):
+    """An ECO's table: what the top uses of each budget in each instance,
     before and after the ECO, and the flat slack after it."""
-    title = "After ECO 1"
+    title = f"After ECO {number}"
     lines = ["", title, "-" * len(title), ""] + textwrap.wrap(
-        f"The frozen set's assembly ({after_label}) against the top after ECO 1 "
-        f"({eco_label}), on the same partition. For each instance, the top's use of the "
-        "functional budget as minimum / maximum in ps, the worst over SS and FF, before "
-        "and after the ECO, and the worst flat slack through the port after it, as "
-        "setup / hold in ps over both corners and both modes. The budget is the "
-        "partition's, unchanged; the revision's margins ask the use to stay 30 ps over "
+        ECO_TEXT[number].format(before=after_label, after=eco_label) + " For each instance, "
+        "the top's use of the functional budget as minimum / maximum in ps, the worst over "
+        "SS and FF, before and after the ECO, and the worst flat slack through the port "
+        "after it, as setup / hold in ps over both corners and both modes. The budget is "
+        "the partition's, unchanged; the revision's margins ask the use to stay 30 ps over "
         "the minimum and 50 ps under the maximum.", width=76) + [""]
     header = ["port", "dir", "budget"]
     for instance in levels.INSTANCES:
         header += [f"{instance} use before", f"{instance} use after", f"{instance} slack after"]
     table = [header]
     for port, (_, direction) in members.items():
+        if ports is not None and port not in ports:
+            continue
         line = [f"``{port}``", "in" if direction == "input" else "out",
                 eco[(port, levels.INSTANCES[0])]["budget"]]
         for instance in levels.INSTANCES:
@@ -302,7 +311,8 @@ def rst_table(table):
     return lines
 
 
-def write_rst(path, members, before, after, before_label, after_label, eco=None, eco_label=None):
+def write_rst(path, members, before, after, before_label, after_label, eco=None, eco_label=None,
+              eco2=None, eco2_label=None, eco2_ports=None):
     title = "Partition budget table"
     text_lines = textwrap.wrap(
         "Each partition port (a bus as one row) is listed with its functional budget "
@@ -334,6 +344,8 @@ def write_rst(path, members, before, after, before_label, after_label, eco=None,
     lines += rst_table(table)
     if eco is not None:
         lines += eco_section(members, after, eco, after_label, eco_label)
+    if eco2 is not None:
+        lines += eco_section(members, eco, eco2, eco_label, eco2_label, 2, eco2_ports)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -476,7 +488,17 @@ def run(args):
         if not args.before or not args.run_label:
             raise levels.CheckError("the table needs --before and --run-label")
         before_label, before = read_figures(args.before)
-        if args.release:
+        if args.release and args.eco1:
+            # The frozen set's and ECO 1's figures come from their files, and
+            # this run's are ECO 2's, for the ports that it touches
+            after_label, after = read_figures(args.release)
+            eco1_label, eco1 = read_figures(args.eco1)
+            unknown = set(args.eco2_ports) - set(members)
+            if not args.eco2_ports or unknown:
+                raise levels.CheckError(f"--eco2-ports names no port or unknown ports: {sorted(unknown)}")
+            write_rst(args.rst, members, before, after, before_label, after_label,
+                      eco1, eco1_label, figures, args.run_label, args.eco2_ports)
+        elif args.release:
             # The frozen set's figures come from their file, and this run's
             # are the ECO's
             after_label, after = read_figures(args.release)
@@ -506,6 +528,10 @@ def main():
     parser.add_argument("--release", help="per-port figures of the frozen set's assembly, for the "
                         "table of an ECO whose figures this run gives")
     parser.add_argument("--run-label", help="the runs that this check reads, for the table")
+    parser.add_argument("--eco1", help="per-port figures after ECO 1, with --release, so that "
+                        "this run's figures are ECO 2's")
+    parser.add_argument("--eco2-ports", nargs="*", default=[],
+                        help="the ports of ECO 2's table")
     parser.add_argument("--margins", type=lambda text: tuple(int(v) for v in text.split(",")),
                         default=(50, 30),
                         help="margin in ps that the top keeps under each maximum and over each minimum")

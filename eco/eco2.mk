@@ -199,7 +199,8 @@ signoff-eco2:
 ECO2_RUN_LABEL ?= ECO 2's last sign-off run
 budget-table-eco2:
 	$(MAKE) --no-print-directory budget-table CHECK_SOURCE=$(ECO2_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
-	  BUDGET_RELEASE=doc/budget_table_release.csv "BUDGET_RUNS=$(ECO2_RUN_LABEL)"
+	  BUDGET_RELEASE=doc/budget_table_release.csv BUDGET_ECO1=doc/budget_table_eco1.csv \
+	  BUDGET_ECO2_PORTS=backlog_parity "BUDGET_RUNS=$(ECO2_RUN_LABEL)"
 
 # The patch is written from a working copy: ECO2_WORK/frozen holds the
 # frozen rtl/, tb/ and design.json, ECO2_WORK/tree the changed ones

@@ -373,3 +373,95 @@ what covers them:
        (``doc/partition_budgets.rst``).
      - flat check with ``--hold-budgets`` on run 39; run 37 for the
        diagnosis
+
+ECO 2: parity flag gates plane health
+-------------------------------------
+
+The change of release 1.2 (``interface.rst``, "Parity and plane health")
+was reviewed twice. A review of the plan for it found P1 to P4 before the
+specification was written. A reviewer who had no part in the change then
+worked cases through the requirements, the changed specification, the
+budgets of ``backlog_parity`` and the frozen layout, and found P5 to P8.
+Every edge that the new text states was also checked against the frozen
+RTL, and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The specification never timed ``backlog_parity``, so a model written
+       from it could not split a flagged destination's drops between
+       ``DROP_COUNT`` and ``CONT_DROP_COUNT``: the pass that found the error
+       and the passes around it have already passed cycle 2.
+     - serious
+     - The interface gives the cycle at which the flag rises after a lookup
+       and after a departure, the edge from which a pass sees the plane
+       unhealthy in cycles 2 and 6, and a table of the passes around the
+       finder.
+     - RUN_P1
+   * - P2
+     - The choice between gating health with the flag directly and
+       registering it moves every edge by a cycle. Made after the
+       specification, it would invalidate the model, the bench and the
+       goals.
+     - serious
+     - The choice was timed first on ECO 1's database
+       (``make eco-parity-estimate``): a gate would use 581 ps of the 550 ps
+       budget on ``u_plane0``, so the flag is registered, and the
+       specification was written from that.
+     - ``specification.rst`` ("Parity flag and plane health"), ECO 2's run
+       record
+   * - P3
+     - A proof that ties the ``backlog_parity`` outputs to 0 fails on a
+       correct patch, because ``PARITY_ERROR`` still reads them.
+     - moderate
+     - The proof holds the health mask that the patch adds at all ones and
+       leaves the flags as they are.
+     - ``make equiv-eco2-inactive``, which also fails on a copy that inverts
+       the ``PARITY_ERROR`` read
+   * - P4
+     - Four new registers in one chain would leave the chains four flops
+       apart, beyond the chain check's limit of one.
+     - moderate
+     - One register a chain, in the chain's ``clk`` section, so every top
+       chain has 327 flops.
+     - shift simulation and chain check on ECO 2's layout
+   * - P5
+     - The interface said that an update leaves the other three lanes of a
+       word as they are, but a departure writes its whole word into the
+       mirror array too. A bad departure lane of destination 21 is copied
+       into the mirror by a departure for destination 20 and found by the
+       next lookup of 21, which a model written from the text would miss.
+     - serious
+     - The interface says that a departure writes its whole word to both
+       arrays at the end of cycle ``c + 3``, so a bad departure lane reaches
+       lookups and a bad mirror lane is repaired.
+     - RUN_P5
+   * - P6
+     - Nothing said that a request with a bad cell count makes no lookup, so
+       a model would raise the flag for a zero-cell request to a corrupted
+       lane.
+     - minor
+     - The interface says that such a request never sets the flag.
+     - RUN_P6
+   * - P7
+     - The register's minimum use of the budget was never timed, though a
+       path from the pin straight to a register has no logic to delay it.
+     - minor
+     - The estimate times the register beside the health logic at both
+       bounds: minimum use 29 to 68 ps against the floor of -35 ps.
+     - flat check with ``--hold-budgets`` on ECO 2's sign-off run
+   * - P8
+     - With one register a chain every top chain has odd length and
+       inverts end to end, which the chain tables did not say, and a
+       register ahead of the lockup latch would shift on the wrong branch.
+     - minor
+     - The registers go behind the lockup latch, in the ``clk`` section,
+       and the chain tables give 327 flops, inverting.
+     - shift simulation on ECO 2's layout with its chain record

@@ -24,6 +24,11 @@ floorplan figure of this note, and the project's own checks on run 39 gave
 the same clock, skew, drop, keep-out and scan figures as on run 34, so the
 figures below hold for both releases.
 
+From release 1.2 the top is delivered as ECO 2 left it, on top of ECO 1
+(see "ECO 2" below). ECO 2 changes what software sees of a parity error,
+adds one flop to each of the top's four scan chains and one sink to a leaf
+of the ``clk`` tree, and leaves every other figure of this note as it is.
+
 Placement
 ---------
 
@@ -208,6 +213,40 @@ through partition ports is +157 ps setup and +49 ps hold at worst
 (``doc/budget_table.rst``). A chip that re-places or re-hardens a partition
 against the frozen set can rely on the top's side of every budget.
 
+ECO 2
+-----
+
+Up to release 1.1 a counter parity error only sets the plane's bit in
+``PARITY_ERROR``, and the core keeps giving cells to that plane until
+software clears its bit in ``PLANE_HEALTH``. From release 1.2 the core
+treats a plane whose parity flag is set as unhealthy by itself, from cycle
+5 of the pass whose lookup found the error, and software sees the effect in
+the drop counters (``interface.rst``, "Parity and plane health"). For the
+chip's software this means:
+
+* A parity error now stops cells to its plane without software. Requests
+  whose destinations that plane alone reached are dropped and counted in
+  ``DROP_COUNT``, and the few passes already in flight at the edge become
+  continuation drops, counted in ``CONT_DROP_COUNT`` and logged in
+  ``CONT_DROP_DEST`` and ``CONT_DROP_SEQ``. The egress reorder logic sees
+  these sequence ranges go missing.
+* Writing the plane's health bit back to 1 does not bring it back, and
+  ``PLANE_HEALTH`` still reads what was written. Only a core reset clears
+  the flag, and the reset's sweep rewrites every counter word with good
+  parity. An AXI reset alone returns ``PLANE_HEALTH`` to 0xF but leaves the
+  flag and its effect.
+* ``PARITY_ERROR`` is read as before. Software that polled it to clear the
+  health bit may go on doing so, and it does no harm.
+
+ECO 2 adds four registers (``u_parity_mask.parity_seen[0]`` to ``[3]``) and
+four gates on filler sites in the top's south strip, beside the health
+logic, on one leaf of the ``clk`` tree, and routes again only the 28 nets
+that they touch. It moves and removes no cell. Each register is stitched
+into one top chain between two ``clk`` flops, behind the lockup latch in
+chain 0, so every top chain now has 327 flops and inverts (see "Test"). The
+top's use of the ``backlog_parity`` budget stays within the margins in
+every instance (``doc/budget_table.rst``, "After ECO 2").
+
 Power
 -----
 
@@ -331,18 +370,19 @@ top's own, and bits 4 + 4N to 7 + 4N are chains 0 to 3 of ``u_planeN``,
 which use the partition's own ``scan_in[3:0]`` and ``scan_out[3:0]`` on its
 lookup edge.
 
-================ ===================== ======== ======== ================================
-top bits         chain                 flops    inverts  lockup latch
-================ ===================== ======== ======== ================================
-0                top chain 0           326      no       ``scan_lockup_0_98``, after the
-                                                         98 ``axi_clk`` flops
-1 to 3           top chains 1 to 3     326 each no       none
-4 + 4N to 6 + 4N ``u_planeN`` 0 to 2   346 each no       none
-7 + 4N           ``u_planeN`` 3        345      yes      none
-================ ===================== ======== ======== ================================
+================ ===================== ================== ======== ================================
+top bits         chain                 flops              inverts  lockup latch
+================ ===================== ================== ======== ================================
+0                top chain 0           327 (326 before    yes (no  ``scan_lockup_0_98``, after the
+                                       release 1.2)       before)  98 ``axi_clk`` flops
+1 to 3           top chains 1 to 3     327 each (326)     yes (no) none
+4 + 4N to 6 + 4N ``u_planeN`` 0 to 2   346 each           no       none
+7 + 4N           ``u_planeN`` 3        345                yes      none
+================ ===================== ================== ======== ================================
 
 The lengths are those of the netlists of runs 32 and 34 (1,304 scan flops
-in the top, 1,383 in each partition), on which the project's scan shift check
+in the top, 1,383 in each partition), and from release 1.2 of ECO 2's
+netlist (1,308 in the top), on which the project's scan shift check
 shifted every chain. ASAP7 scan flops pass the inverse of their data on the
 scan path, so a chain of odd length inverts. The lockup latch holds the last
 ``axi_clk`` bit for half a cycle to cover the skew between the two branches

@@ -188,6 +188,10 @@ plane    346, 346, 346, 345      1,383        chain 3 inverts end to end
 slice
 voqd     326, 326, 326, 326      1,304        one lockup latch in chain 0,
                                               after its 98 ``axi_clk`` flops
+voqd     327, 327, 327, 327      1,308        from release 1.2 (ECO 2): one
+                                              flag register in each chain's
+                                              ``clk`` section, every chain
+                                              inverts
 ======== ======================= ============ ==============================
 
 The top's ten synchronizer flops stay out of the chains. Top chain ``k``

@@ -14,6 +14,7 @@
 #   make equiv-eco2-inactive  the patched RTL with its health mask held at all
 #                             ones proved equal to the frozen RTL, and the
 #                             same proof failing on a patch that changes more
+#   make equiv-eco2           the ECO's netlist proved equal to the patched RTL
 #   make eco2-voqd            the ECO: build/voqd/eco2.{odb,def,v,spef}
 #   make signoff-eco2         all of these, the ECO's sign-off and the
 #                             project's own checks on it
@@ -137,6 +138,35 @@ equiv-eco2-inactive: $(ECO2_DESIGN)
 	  echo "FAIL eco2_inactive_case: the proof ended without an answer, see $(ECO2_CASE_DIR)/frozen.log"; exit 1; \
 	fi
 
+# The ECO's routed netlist, with its scan chains, proved equal to the
+# patched RTL in functional mode. It must fail on a copy with the first
+# flag gate made an OR.
+ECO2_EQUIV_DIR := $(BUILD)/equiv/voqd/eco2
+ECO2_EQUIV_CASE := $(BUILD)/equiv/voqd/eco2_case
+eco2_proof = $(EQUIV_RUN) top=voqd netlist=$(1) folder=$(2) "rtl=$(call design_files,$(ECO2_DESIGN))" \
+  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" \
+  "hints=$(ECO2_DIR)/stages $(ECO2_DIR)/hints" constants=$(TEST_ENABLE):0 remove_ports=$(SCAN_OUTPUTS) \
+  control_rule=off wall=900 > $(2).log 2>&1
+
+.PHONY: equiv-eco2
+equiv-eco2: $(BUILD)/voqd/eco2.odb $(ECO2_DIR)/synth.v
+	@mkdir -p $(dir $(ECO2_EQUIV_DIR))
+	@$(call eco2_proof,$(BUILD)/voqd/eco2.v,$(ECO2_EQUIV_DIR)) || { tail -n 5 $(ECO2_EQUIV_DIR).log; \
+	  echo "FAIL eco2_equiv: ECO 2's netlist is not proved equal to the patched RTL"; exit 1; }
+	@echo "PASS eco2_equiv: ECO 2's netlist equals the patched RTL"
+	@mkdir -p $(ECO2_EQUIV_CASE)
+	@sed 's/^ AND2x2_ASAP7_75t_L eco2_health_gate_0 / OR2x2_ASAP7_75t_L eco2_health_gate_0 /' \
+	  $(BUILD)/voqd/eco2.v > $(ECO2_EQUIV_CASE)/eco2_or.v
+	@grep -q '^ OR2x2_ASAP7_75t_L eco2_health_gate_0 ' $(ECO2_EQUIV_CASE)/eco2_or.v \
+	  || { echo "FAIL eco2_equiv_case: the case's edit did not apply"; exit 1; }
+	@if $(call eco2_proof,$(ECO2_EQUIV_CASE)/eco2_or.v,$(ECO2_EQUIV_CASE)/run); then \
+	  echo "FAIL eco2_equiv_case: the proof passed a netlist with an OR for the flag gate"; exit 1; \
+	elif grep -q 'voqd exit 1 ' $(ECO2_EQUIV_CASE)/run.log; then \
+	  echo "PASS eco2_equiv_case: the proof finds the OR for the flag gate"; \
+	else \
+	  echo "FAIL eco2_equiv_case: the proof ended without an answer, see $(ECO2_EQUIV_CASE)/run.log"; exit 1; \
+	fi
+
 # The ECO on ECO 1's database
 $(BUILD)/voqd/hash/eco2: $(BUILD)/voqd/eco.odb $(ECO2_SCRIPT) eco/placement.tcl $(ECO_SDC) $(FLOW_COMMON) \
     $(FLOW_DIR)/voqd/setup.tcl $(BUILD)/voqd/scan_chains.txt $(BLOCK_INPUTS_voqd) FORCE
@@ -189,6 +219,7 @@ signoff-eco2:
 	$(MAKE) --no-print-directory gds-eco2 images-eco2 || failed="$$failed layout"; \
 	$(MAKE) --no-print-directory eco2-chains || failed="$$failed chains"; \
 	$(MAKE) --no-print-directory equiv-eco2-inactive || failed="$$failed inactive-proof"; \
+	$(MAKE) --no-print-directory equiv-eco2 || failed="$$failed equivalence"; \
 	signoff run signoff/voqd_eco2.toml -j $(TOOL_THREADS) --out $(ECO2_CHECK_SOURCE) \
 	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks-eco2 || failed="$$failed own-checks"; \

@@ -195,9 +195,19 @@ $(BUILD)/voqd/eco2.gds: $(BUILD)/voqd/eco2.odb $(FLOW_DIR)/common/stream.py $(BL
 $(BUILD)/voqd/eco2_layout.png: $(BUILD)/voqd/eco2.odb $(FLOW_DIR)/common/image.tcl
 	$(call draw,voqd,$(BUILD)/voqd/eco2.def,$@,$(LAYOUT_RESOLUTION_voqd),false)
 
+# The new cells, highlighted, with 5 um around them
+$(BUILD)/voqd/eco2_detail.png: $(BUILD)/voqd/eco2.odb eco/eco_detail.tcl
+	@echo "flow: voqd eco2_detail.png"
+	@rm -f $@
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=voqd BLOCK_DIR=$(BUILD)/voqd IMAGE_DEF=$(abspath $(BUILD)/voqd/eco2.def) \
+	  IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.012 IMAGE_MARGIN=5 \
+	  IMAGE_CELLS="*parity_seen* eco2_health_gate_*" QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_RUN) eco/eco_detail.tcl > $(BUILD)/voqd/logs/eco2_detail.log 2>&1
+	@test -s $@
+
 eco2-voqd: $(BUILD)/voqd/eco2.odb
 gds-eco2: $(BUILD)/voqd/eco2.gds
-images-eco2: $(BUILD)/voqd/eco2_layout.png
+images-eco2: $(BUILD)/voqd/eco2_layout.png $(BUILD)/voqd/eco2_detail.png
 
 # The project's chain check on the ECO's layout: every chain ends on its own
 # output, and the four of the top differ by at most one flop

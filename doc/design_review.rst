@@ -404,7 +404,8 @@ RTL, and held.
        and after a departure, the edge from which a pass sees the plane
        unhealthy in cycles 2 and 6, and a table of the passes around the
        finder.
-     - RUN_P1
+     - bench run ``parity_health,health`` of ECO 2's patched design, which
+       checks both counters, the log and the last descriptor on the plane
    * - P2
      - The choice between gating health with the flag directly and
        registering it moves every edge by a cycle. Made after the
@@ -442,14 +443,17 @@ RTL, and held.
      - The interface says that a departure writes its whole word to both
        arrays at the end of cycle ``c + 3``, so a bad departure lane reaches
        lookups and a bad mirror lane is repaired.
-     - RUN_P5
+     - bench run ``parity_health,health``: a bad departure lane is found
+       only once a departure has copied it, and a bad mirror lane mended by a
+       departure raises no flag
    * - P6
      - Nothing said that a request with a bad cell count makes no lookup, so
        a model would raise the flag for a zero-cell request to a corrupted
        lane.
      - minor
      - The interface says that such a request never sets the flag.
-     - RUN_P6
+     - bench run ``parity_health,health``: requests of 0 and 9 cells to a
+       corrupted lane raise no flag, and the next real request does
    * - P7
      - The register's minimum use of the budget was never timed, though a
        path from the pin straight to a register has no logic to delay it.

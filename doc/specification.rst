@@ -350,3 +350,21 @@ run                what it does
 ``counters``       counter sweeps across a core reset, departures above 256
                    on one lane, stray departures while a plane is inactive
 ================== =========================================================
+
+From release 1.2 the bench is patched with the design (ECO 2). The
+``health`` run becomes ``parity_health,health``, and ``parity`` expects a
+flagged plane to take no cells until the core reset.
+
+================== =========================================================
+run                what it adds in release 1.2
+================== =========================================================
+``parity_health``  a parity error found in traffic, with both drop counters,
+                   the log and the last descriptor on the plane checked
+                   exactly; a plane that is a destination's only healthy
+                   reachable one; a continuation waiting for the flagged
+                   plane's credit; a core reset and an AXI reset with a
+                   flag set; a plane flagged and written healthy; a bad
+                   departure lane copied into the mirror, a bad mirror lane
+                   mended, and requests with bad cell counts that raise no
+                   flag
+================== =========================================================

@@ -169,20 +169,40 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
-# Paths before
-proc report_flag_paths {title} {
+# Paths before: through each flag pin, and through each health bit into the
+# core, where the gate will go
+proc report_path {pin delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -through [get_pins $pin] \
+                      -group_path_count 1 -sort_by_slack] 0]
+  note [format "  %-40s %s slack %8.1f ps to %s" $pin $delay [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+proc report_flag_paths {title {gates {}}} {
   note "$title"
   foreach plane {0 1 2 3} {
-    set pin u_plane$plane/backlog_parity
     foreach delay {max min} {
-      set path [lindex [find_timing_paths -path_delay $delay -through [get_pins $pin] \
-                          -group_path_count 1 -sort_by_slack] 0]
-      note [format "  %-26s %s slack %8.1f ps to %s" $pin $delay [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
+      report_path u_plane$plane/backlog_parity $delay
+    }
+  }
+  foreach pin $gates {
+    foreach delay {max min} {
+      report_path $pin $delay
     }
   }
 }
-report_flag_paths "Paths through the flags before"
+
+set health_pins {}
+foreach plane {0 1 2 3} {
+  set register [$block findInst [format $health_register $plane]]
+  foreach iterm [signal_loads [[$register findITerm QN] getNet]] {
+    if {[string match "INV*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend health_pins [get_full_name [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+                                            -filter "direction==output"]]
+    }
+  }
+}
+report_flag_paths "Paths through the flags and the health bits before" $health_pins
 
 set touched {}
 set added {}
@@ -385,6 +405,10 @@ save_stage $eco_name
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $block_dir/$eco_name.spef
 read_spef $block_dir/$eco_name.spef
-report_flag_paths "Paths through the flags after"
+set gate_pins {}
+foreach plane {0 1 2 3} {
+  lappend gate_pins [format $gate_name $plane]/Y [format $flag_register $plane]/D
+}
+report_flag_paths "Paths through the flags, the gates and into the registers after" $gate_pins
 close $report
 report_stage 9_$eco_name

@@ -59,6 +59,11 @@ run block        change                                reached    WNS    TNS    
 40  plane_slice  make signoff, clean clone of c2c31f1  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
 41  voqd         make signoff, clean clone of c2c31f1  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
 42  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+43  voqd         ECO 2 on release 1.1's top, layout,   sign-off   +62.5  0      +13.0 0        0    14349  ``eco2_signoff.rst``
+                 logic and timing (parasitics failed)
+44  voqd         ECO 2, registers named as in the      sign-off   +62.5  0      +13.0 0        0    14349  ``eco2_signoff.rst``
+                 database, same groups
+45  voqd         ECO 2, whole sign-off, recorded       sign-off   +62.5  0      +13.0 0        0    14349  ``eco2_signoff.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -81,6 +86,18 @@ and hold buffers in the top alone. Its sign-off configuration is
 table that starts from release 1.0's DEF, and goals on the frozen check's
 figures. Release 1.0's database still builds with ``make final-voqd`` and
 is signed off by ``signoff/voqd.toml``.
+
+ECO 2
+-----
+
+Runs 43 to 45 judge ECO 2 (``eco/voqd_parity.tcl`` with the patch
+``eco/voqd_parity.patch``), a functional change on ECO 1's routed top: a
+plane whose counter parity flag is set counts as unhealthy in the core.
+Its sign-off configuration is ``signoff/voqd_eco2.toml``, whose design is
+the patched copy that make writes, with the same locked limits, a
+``[frozen]`` table that starts from ECO 1's DEF, and goals committed before
+run 43. Releases 1.0 and 1.1 still build and are signed off by their own
+configurations.
 
 Frozen constraint set
 ---------------------

@@ -49,3 +49,20 @@ voqd_eco,setup_slack_ns,0.06238
 voqd_eco,synth_cells,5103
 voqd_eco,timed_endpoints,7122
 voqd_eco,wire_length_um,80449.6
+voqd_eco2,bench_cells_per_kcycle,4011
+voqd_eco2,bench_cycles,3042
+voqd_eco2,bench_steady_from_ns,2333
+voqd_eco2,bench_steady_to_ns,3583
+voqd_eco2,cell_area_um2,1192.98
+voqd_eco2,core_area_um2,25655
+voqd_eco2,die_area_um2,26293.2
+voqd_eco2,excepted_endpoints,101
+voqd_eco2,exceptions,9
+voqd_eco2,hold_slack_ns,0.012999
+voqd_eco2,max_delays_ns,13.75
+voqd_eco2,period_ns,1.25
+voqd_eco2,power_mw,106.901
+voqd_eco2,setup_slack_ns,0.062486
+voqd_eco2,synth_cells,5048
+voqd_eco2,timed_endpoints,7138
+voqd_eco2,wire_length_um,80685.8

@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
        "+test=errors",
        "+test=selector",
 -      "+test=health",
-+      "+test=parity_health,health +regfile_flip=u_plane1.*u_enqueue_array:2:15:450,u_plane2.*u_departure_array:10:15:1250,u_plane3.*u_mirror_array:18:47:1420,u_plane3.*u_enqueue_array:14:15:1600,u_plane0.*u_departure_array:16:31:1780",
++      "+test=parity_health,health +regfile_flip=u_plane1.*u_enqueue_array:2:15:450,u_plane2.*u_departure_array:10:15:1250,u_plane3.*u_mirror_array:18:47:1420,u_plane3.*u_enqueue_array:14:15:1600,u_plane0.*u_departure_array:16:31:1780,u_plane1.*u_departure_array:60:31:2200,u_plane2.*u_departure_array:70:47:2400,u_plane3.*u_departure_array:80:63:2600",
        "+test=backlog_limit",
        "+test=parity,counters +regfile_flip=u_plane0.*u_enqueue_array:20:20:400,u_plane1.*u_departure_array:21:36:400,u_plane2.*u_mirror_array:22:52:400,u_plane3.*u_enqueue_array:23:15:400"
      ]
@@ -344,20 +344,27 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
      request_core_reset(0);
      wait_cycles(4);
      request_core_reset(1);
-@@ -2561,6 +2580,428 @@
+@@ -2561,6 +2580,727 @@
      read_registers("parity");
    endtask
  
 +  // Test: a parity flag makes its plane unhealthy for the core (release 1.2).
-+  // The five flips of +regfile_flip come in this order: plane 1 enqueue
++  // The eight flips of +regfile_flip come in this order: plane 1 enqueue
 +  // (found in traffic), plane 2 departure (under a waiting continuation),
 +  // plane 3 mirror (mended by a departure), plane 3 enqueue (bad cell
-+  // counts) and plane 0 departure (copied into the mirror).
++  // counts), plane 0 departure (copied into the mirror), then three
++  // departure lanes for the exact edges after a second core reset: plane 1
++  // (copy timing), plane 2 (departure edge) and plane 3 (a continuation
++  // that goes on with plane 0).
 +  localparam int FLIP_TRAFFIC = 0;
 +  localparam int FLIP_CREDIT = 1;
 +  localparam int FLIP_MENDED = 2;
 +  localparam int FLIP_COUNTS = 3;
 +  localparam int FLIP_COPIED = 4;
++  localparam int FLIP_COPY_EDGE = 5;
++  localparam int FLIP_DEPARTURE_EDGE = 6;
++  localparam int FLIP_OTHER_PLANE = 7;
++  localparam int FLIPS = 8;
 +
 +  int lone_dest;
 +  int pair_dest;
@@ -557,14 +564,15 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +
 +  task automatic test_parity_health();
 +    int expected_drops;
-+    int plane_order[5] = '{1, 2, 3, 3, 0};
-+    int array_order[5] = '{ARRAY_ENQUEUE, ARRAY_DEPARTURE, ARRAY_MIRROR, ARRAY_ENQUEUE, ARRAY_DEPARTURE};
++    int plane_order[FLIPS] = '{1, 2, 3, 3, 0, 1, 2, 3};
++    int array_order[FLIPS] = '{ARRAY_ENQUEUE, ARRAY_DEPARTURE, ARRAY_MIRROR, ARRAY_ENQUEUE, ARRAY_DEPARTURE,
++                               ARRAY_DEPARTURE, ARRAY_DEPARTURE, ARRAY_DEPARTURE};
 +    $display("parity_health: parity flags as plane health, in traffic, under a waiting continuation, over both resets and health writes");
-+    if (!read_flips() || flip_plane.size() != 5) begin
-+      bench_fail("parity_health: +regfile_flip must name five counter words");
++    if (!read_flips() || flip_plane.size() != FLIPS) begin
++      bench_fail($sformatf("parity_health: +regfile_flip must name %0d counter words", FLIPS));
 +      return;
 +    end
-+    for (int i = 0; i < 5; i++) begin
++    for (int i = 0; i < FLIPS; i++) begin
 +      if (flip_plane[i] != plane_order[i] || flip_array[i] != array_order[i] || flip_bit[i] % 16 != 15) begin
 +        bench_fail($sformatf("parity_health: flip %0d must invert a parity bit in the %s array of plane %0d",
 +                             i, array_name(array_order[i]), plane_order[i]));
@@ -610,6 +618,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    parity_health_core_reset();
 +    parity_health_credit();
 +    parity_health_review();
++    parity_health_edges();
 +    board.check_sequences("parity_health");
 +    read_registers("parity_health");
 +  endtask
@@ -770,10 +779,300 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    log_descriptors = 0;
 +  endtask
 +
++  // Exact edges of the flag. Every request of a step is offered in a fixed
++  // cycle, and what each pass did is compared with the side of the edge it
++  // must be on, so a design or model one cycle off fails here even where
++  // the two agree.
++  localparam int COPY_FIRST_DEST = 200;
++  localparam int COPY_HEALTHY_DEST = 204;
++  localparam int COPY_DROPPED_DEST = 208;
++  localparam int EDGE_PLACED_DEST = 300;
++  localparam int EDGE_HELD_DEST = 304;
++  localparam int EDGE_HEALTHY_DEST = 308;
++  localparam int EDGE_DROPPED_DEST = 312;
++  localparam int OTHER_PLANE_DEST = 330;
++
++  string edge_misses[$];
++
++  function automatic void edge_expect(bit holds, string what);
++    if (!holds) begin
++      edge_misses.push_back(what);
++    end
++  endfunction
++
++  // Misses of one step are listed together, so a design one cycle off shows
++  // every boundary that moved
++  function automatic void edge_report(string step);
++    string text;
++    if (edge_misses.size() == 0) begin
++      return;
++    end
++    text = "";
++    foreach (edge_misses[i]) begin
++      text = {text, i == 0 ? "" : "; ", edge_misses[i]};
++    end
++    edge_misses.delete();
++    bench_fail($sformatf("parity_health: %s: %s", step, text));
++  endfunction
++
++  // Requests offered at fixed cycles, one a cycle at most
++  task automatic offer_at(int dest, int cells, int offer_cycle);
++    driver.push(dest, cells, next_tag, offer_cycle);
++    next_tag = (next_tag + 1) & 'hff;
++  endtask
++
++  function automatic int taken_in(int dest, int offer_cycle);
++    foreach (taken_cycle[i]) begin
++      if (taken_dest[i] == dest && taken_cycle[i] >= offer_cycle) begin
++        return taken_cycle[i];
++      end
++    end
++    return NEVER;
++  endfunction
++
++  function automatic void expect_taken(int dest, int offer_cycle, string role);
++    edge_expect(taken_in(dest, offer_cycle) == offer_cycle,
++                $sformatf("the request to %0d for %s was taken in cycle %0d, not %0d", dest, role, taken_in(dest, offer_cycle), offer_cycle));
++  endfunction
++
++  task automatic edge_read(int address, bit [31:0] value, string what);
++    bit [31:0] data;
++    axi_read(address, data);
++    edge_expect(data == value, $sformatf("%s reads 0x%08h, expected 0x%08h", what, data, value));
++    $display("check: %s reads 0x%08h", what, data);
++  endtask
++
++  task automatic expect_drops(int drops, int cont_drops, int logged_dest, int logged_seq, string when);
++    bit [31:0] data;
++    axi_read(ADDR_DROP_COUNT, data);
++    edge_expect(data == drops, $sformatf("DROP_COUNT %s reads %0d, expected %0d", when, data, drops));
++    axi_read(ADDR_CONT_DROP_COUNT, data);
++    edge_expect(data == cont_drops, $sformatf("CONT_DROP_COUNT %s reads %0d, expected %0d", when, data, cont_drops));
++    if (logged_dest >= 0) begin
++      axi_read(ADDR_CONT_DROP_DEST, data);
++      edge_expect(data == (32'h8000_0000 | logged_dest), $sformatf("CONT_DROP_DEST %s reads 0x%08h, expected %0d", when, data, logged_dest));
++      axi_read(ADDR_CONT_DROP_SEQ, data);
++      edge_expect(data == (logged_seq << 16 | logged_seq), $sformatf("CONT_DROP_SEQ %s reads 0x%08h, expected %0d", when, data, logged_seq));
++    end
++    $display("check: parity_health: %s: %0d first-pass drops and %0d continuation drops", when, drops, cont_drops);
++  endtask
++
++  // A plane that holds a cell for the word of a flipped departure lane
++  task automatic hold_cell(int plane, int dest, string what);
++    clear_sent();
++    log_descriptors = 1;
++    send(dest, 1);
++    drain(40, what);
++    if (cells_on(dest, plane) != 1) begin
++      bench_fail($sformatf("parity_health: %s: the cell to %0d went %s to planes 0 to 3", what, dest, placement_text(dest)));
++    end
++  endtask
++
++  task automatic parity_health_edges();
++    // Planes 1 and 2 keep every cell and return their 64 credits after the
++    // reset, planes 0 and 3 return credit only when the test forces it
++    for (int p = 0; p < PLANES; p++) begin
++      transmitter[p].configure(64, 0, 100, 0);
++      transmitter[p].hold_credits = p == 0 || p == 3;
++    end
++    request_core_reset(0);
++    wait_cycles(4);
++    request_core_reset(1);
++    wait_ready(400, "core reset before the edge steps");
++    expect_read(ADDR_PARITY_ERROR, 0, "PARITY_ERROR after the core reset before the edge steps");
++    axi_write(ADDR_DROP_COUNT, 0);
++    axi_write(ADDR_CONT_DROP_COUNT, 0);
++    parity_health_copy_edge();
++    parity_health_departure_edge();
++    parity_health_other_plane();
++    log_descriptors = 0;
++  endtask
++
++  // Mirror copy and lookup edge. A departure in cycle c for the other lane
++  // of the word copies the bad departure lane into the mirror at the end of
++  // c + 3. The lookup of c + 1 reads the old mirror word, the one of c + 2
++  // (T) finds the copy, and the flag rises at T + 4.
++  //
++  //   cycle 0   dest         plane 1 in cycle 2   in cycle 6
++  //   T - 2     first        healthy              eligible, one cell placed
++  //   T - 1     flipped      healthy              not eligible, dropped later
++  //   T         flipped      healthy              not eligible, dropped later
++  //   T + 2     healthy      healthy              not eligible, dropped later
++  //   T + 3     dropped      unhealthy            first-pass drop
++  task automatic parity_health_copy_edge();
++    int flip;
++    int dest;
++    int other;
++    int departure;
++    int finder;
++    int logged_seq;
++    flip = FLIP_COPY_EDGE;
++    dest = flip_dest(flip);
++    other = dest ^ 1;
++    set_reach(other, 'h2);
++    set_reach(dest, 'h2);
++    set_reach(COPY_FIRST_DEST, 'h2);
++    set_reach(COPY_HEALTHY_DEST, 'h2);
++    set_reach(COPY_DROPPED_DEST, 'h2);
++    wait_edge(flip_edge[flip], 30, "plane 1 holds a cell for the word of the bad departure lane");
++    hold_cell(1, other, "cell held by plane 1");
++    while (cycle < flip_edge[flip] + 2) begin
++      @(cycle_done);
++    end
++
++    departure = cycle + 8;
++    finder = departure + 2;
++    logged_seq = board.model().seq_next[COPY_HEALTHY_DEST];
++    clear_sent();
++    log_descriptors = 1;
++    offer_at(COPY_FIRST_DEST, 1, finder - 2);
++    offer_at(dest, 1, finder - 1);
++    offer_at(dest, 1, finder);
++    offer_at(COPY_HEALTHY_DEST, 1, finder + 2);
++    offer_at(COPY_DROPPED_DEST, 1, finder + 3);
++    while (cycle < departure - 1) begin
++      @(cycle_done);
++    end
++    transmitter[1].forced_departure.push_back(other);
++    drain(100, "lookups around the mirror copy");
++
++    expect_taken(COPY_FIRST_DEST, finder - 2, "T - 2");
++    expect_taken(dest, finder - 1, "the lookup of c + 1");
++    expect_taken(dest, finder, "the lookup of c + 2");
++    expect_taken(COPY_HEALTHY_DEST, finder + 2, "T + 2");
++    expect_taken(COPY_DROPPED_DEST, finder + 3, "T + 3");
++    edge_expect(cells_on(COPY_FIRST_DEST, 1) == 1,
++                $sformatf("the pass of T - 2 sent %s to planes 0 to 3, so a lookup before T found the lane", placement_text(COPY_FIRST_DEST)));
++    edge_expect(sent_for(dest) == 0 && sent_for(COPY_HEALTHY_DEST) == 0 && sent_for(COPY_DROPPED_DEST) == 0,
++                "a pass from T - 1 on sent a cell to plane 1");
++    expect_drops(1, 3, COPY_HEALTHY_DEST, logged_seq, "after the lookups around the mirror copy");
++    edge_read(ADDR_PARITY_ERROR, 'h2, $sformatf("PARITY_ERROR after the lookups of the copied %s", flip_text(flip)));
++    edge_report("mirror copy and lookup edge");
++    $display("check: parity_health: departure in cycle %0d, the lookup of %0d found nothing and the one of %0d (T) the copy; T - 2 placed its cell, T + 2 was kept in cycle 2 and T + 3 dropped there",
++             departure, finder - 1, finder);
++  endtask
++
++  // Departure edge. A departure in cycle c finds the bad lane, the flag
++  // rises at c + 3 and the core sees it from c + 4.
++  //
++  //   cycle 0   dest         plane 2 in cycle 2   in cycle 6
++  //   c - 3     placed       healthy              eligible, one cell placed
++  //   c - 2     held         healthy              not eligible, dropped later
++  //   c + 1     healthy      healthy              not eligible, dropped later
++  //   c + 2     dropped      unhealthy            first-pass drop
++  task automatic parity_health_departure_edge();
++    int flip;
++    int dest;
++    int departure;
++    int logged_seq;
++    flip = FLIP_DEPARTURE_EDGE;
++    dest = flip_dest(flip);
++    set_reach(dest, 'h4);
++    set_reach(EDGE_PLACED_DEST, 'h4);
++    set_reach(EDGE_HELD_DEST, 'h4);
++    set_reach(EDGE_HEALTHY_DEST, 'h4);
++    set_reach(EDGE_DROPPED_DEST, 'h4);
++    axi_write(ADDR_DROP_COUNT, 0);
++    axi_write(ADDR_CONT_DROP_COUNT, 0);
++    wait_edge(flip_edge[flip], 30, "plane 2 holds a cell for the bad departure lane");
++    hold_cell(2, dest, "cell held by plane 2");
++    while (cycle < flip_edge[flip] + 2) begin
++      @(cycle_done);
++    end
++
++    departure = cycle + 8;
++    logged_seq = board.model().seq_next[EDGE_HEALTHY_DEST];
++    clear_sent();
++    log_descriptors = 1;
++    offer_at(EDGE_PLACED_DEST, 1, departure - 3);
++    offer_at(EDGE_HELD_DEST, 1, departure - 2);
++    offer_at(EDGE_HEALTHY_DEST, 1, departure + 1);
++    offer_at(EDGE_DROPPED_DEST, 1, departure + 2);
++    while (cycle < departure - 1) begin
++      @(cycle_done);
++    end
++    transmitter[2].forced_departure.push_back(dest);
++    drain(100, "passes around the departure");
++
++    expect_taken(EDGE_PLACED_DEST, departure - 3, "c - 3");
++    expect_taken(EDGE_HELD_DEST, departure - 2, "c - 2");
++    expect_taken(EDGE_HEALTHY_DEST, departure + 1, "c + 1");
++    expect_taken(EDGE_DROPPED_DEST, departure + 2, "c + 2");
++    edge_expect(cells_on(EDGE_PLACED_DEST, 2) == 1,
++                $sformatf("the pass of c - 3 sent %s to planes 0 to 3, with plane 2 eligible in its cycle 6", placement_text(EDGE_PLACED_DEST)));
++    edge_expect(sent_for(EDGE_HELD_DEST) == 0,
++                $sformatf("the pass of c - 2 sent %s to planes 0 to 3, with plane 2 not eligible in its cycle 6", placement_text(EDGE_HELD_DEST)));
++    edge_expect(sent_for(EDGE_HEALTHY_DEST) == 0 && sent_for(EDGE_DROPPED_DEST) == 0, "a pass from c + 1 on sent a cell to plane 2");
++    expect_drops(1, 2, EDGE_HEALTHY_DEST, logged_seq, "after the passes around the departure");
++    edge_read(ADDR_PARITY_ERROR, 'h6, $sformatf("PARITY_ERROR after a departure in cycle %0d found the %s", departure, flip_text(flip)));
++    edge_report("departure edge");
++    $display("check: parity_health: departure in cycle %0d (c): c - 3 placed its cell, c - 2 did not, c + 1 was kept in cycle 2 and c + 2 dropped there",
++             departure);
++  endtask
++
++  // A continuation for planes 0 and 3 waits, with no credit on either, when
++  // a departure finds a bad lane on plane 3. Its next cycle 2 is the first
++  // that sees plane 3 unhealthy, and both planes return credit in time for
++  // that pass's stage 2. It must go on with plane 0 alone.
++  task automatic parity_health_other_plane();
++    int flip;
++    int dest;
++    int taken;
++    int departure;
++    int resumed;
++    flip = FLIP_OTHER_PLANE;
++    dest = flip_dest(flip);
++    set_reach(dest, 'h8);
++    set_reach(OTHER_PLANE_DEST, 'h9);
++    axi_write(ADDR_DROP_COUNT, 0);
++    axi_write(ADDR_CONT_DROP_COUNT, 0);
++    wait_edge(flip_edge[flip], 60, "plane 3 holds a cell and a continuation waits for planes 0 and 3");
++    transmitter[3].forced_credit.push_back(1);
++    wait_forced_credits(3);
++    hold_cell(3, dest, "cell held by plane 3");
++    clear_sent();
++    send(OTHER_PLANE_DEST, 2);
++    wait_sent(20, "request for planes 0 and 3 without credit");
++    taken = driver.last_taken_cycle;
++    while (cycle < flip_edge[flip]) begin
++      @(cycle_done);
++    end
++    if (req_ready !== 1'b0) begin
++      bench_fail("parity_health: req_ready is high with a continuation waiting for planes 0 and 3");
++    end
++
++    // The continuation's cycle 0 is taken + 8k, and its cycle 2 must be c + 4
++    departure = taken + 8 * ((cycle + 2 - taken + 2 + 7) / 8) - 2;
++    while (cycle < departure - 1) begin
++      @(cycle_done);
++    end
++    transmitter[3].forced_departure.push_back(dest);
++    while (cycle < departure + 2) begin
++      @(cycle_done);
++    end
++    transmitter[0].forced_credit.push_back(2);
++    transmitter[3].forced_credit.push_back(2);
++    wait_ready(40, "continuation that goes on with plane 0");
++    resumed = latest_ready_rise;
++    drain(40, "continuation that goes on with plane 0");
++
++    edge_expect(cells_on(OTHER_PLANE_DEST, 0) == 2 && cells_on(OTHER_PLANE_DEST, 3) == 0,
++                $sformatf("the continuation sent %s to planes 0 to 3, expected both cells on plane 0", placement_text(OTHER_PLANE_DEST)));
++    foreach (sent_dest[i]) begin
++      edge_expect(sent_dest[i] != OTHER_PLANE_DEST || sent_cycle[i] == departure + 12,
++                  $sformatf("a cell of the continuation left in cycle %0d, not in c + 12 = %0d", sent_cycle[i], departure + 12));
++    end
++    expect_drops(0, 0, -1, 0, "after the continuation went on with plane 0");
++    edge_read(ADDR_PARITY_ERROR, 'he, $sformatf("PARITY_ERROR after a departure in cycle %0d found the %s", departure, flip_text(flip)));
++    edge_report("continuation with another plane");
++    $display("check: parity_health: departure in cycle %0d, the continuation's cycle 2 in cycle %0d kept it, both cells left on plane 0 in cycle %0d, req_ready rose in cycle %0d",
++             departure, departure + 4, departure + 12, resumed);
++  endtask
++
    // Test: a reach entry written while a request waits in the port register.
    // Request A to word w is taken in cycle h, and request B to another lane of
    // w in h + 7, so below depth 8 B waits while A is in cycles FWD_DEPTH + 1
-@@ -2787,6 +3228,7 @@
+@@ -2787,6 +3527,7 @@
            "backlog_limit": test_backlog_limit();
            "counters": test_counters();
            "parity": test_parity();

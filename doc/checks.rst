@@ -78,7 +78,9 @@ least 256 cycles without an unknown bit. It then requires:
   ``SDF*`` cells).
 * Where the layout left a record of its chains
   (``build/BLOCK/scan_chains.txt``), each chain has the recorded number of
-  flops.
+  flops. An ECO that stitches new flops gives its own record of the top's
+  chains (``--top-record``, ``SCAN_RECORD``), as ECO 2 does with
+  ``build/voqd/eco2_scan_chains.txt``.
 
 A chain that is not stitched gives a constant ``scan_out`` and fails as
 ``no chain``. A lockup latch adds no flop to a chain, so it does not change
@@ -172,7 +174,9 @@ and instance are written to ``build/checks/flat_timing/budget_table.csv``.
 which sets them beside those of the first assembly in
 ``doc/budget_table_first_assembly.csv``; ``make budget-table-eco`` keeps the
 frozen set's figures from ``doc/budget_table_release.csv`` and adds the
-ECO's in a table of their own. A port without a timed path in an
+ECO's in a table of their own, and ``make budget-table-eco2`` keeps ECO 1's
+from ``doc/budget_table_eco1.csv`` and adds ECO 2's for the ports that it
+touches. A port without a timed path in an
 instance fails the check, unless the top holds it by case analysis in every
 mode or no cell inside reads it (``scan_en`` and ``test_mode``), which the
 table marks as held or unread.
@@ -262,6 +266,19 @@ check fails with the expected message.
      - ECO start
      - The fresh figures differ from the committed ones (``FAIL eco
        start``).
+   * - ECO 2's netlist with the release's chain record (run 45)
+     - scan shift
+     - Each top chain has one flop more than the record
+       (``327 flops where the record has 326``). Run once by hand, since CI
+       has no layout.
+   * - ECO 2's patch with the ``PARITY_ERROR`` read also inverted
+     - ECO 2 inactive-mask proof
+     - The held copy differs from the frozen RTL (``PASS
+       eco2_inactive_case``), in every ``make equiv-eco2-inactive``.
+   * - ECO 2's netlist with its first flag gate made an OR
+     - ECO 2 equivalence
+     - The netlist differs from the patched RTL (``PASS eco2_equiv_case``),
+       in every ``make equiv-eco2``.
    * - ``check_targets_top.def``
      - targets
      - Two of four cells are SLVT, and one wire runs straight through the

@@ -18,8 +18,15 @@ top with 208 cells on paths through partition pins swapped from RVT to LVT
 and 14 hold buffers beside partition pins, so that the top's use of every
 partition port's budget lies within the frozen set with the revision's
 margins. The partition views are those of release 1.0, unchanged.
-``make handoff HANDOFF_STAGE_voqd=final HANDOFF_SIGNOFF_voqd=voqd`` gives
-release 1.0's top instead.
+
+From release 1.2 the top goes out as ECO 2 left it (``eco/voqd_parity.tcl``
+with ``eco/voqd_parity.patch``, signed off in run 45 with
+``signoff/voqd_eco2.toml``): ECO 1's top with four flag registers and four
+gates added, so that a plane whose parity flag is set counts as unhealthy.
+The partition views are still those of release 1.0.
+``make handoff HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco`` gives
+release 1.1's top instead, and ``HANDOFF_STAGE_voqd=final
+HANDOFF_SIGNOFF_voqd=voqd`` release 1.0's.
 
 Files
 -----
@@ -34,10 +41,10 @@ file                                 level       contents
 ``plane_slice_FF.lib``               partition   timing model at FF
 ``plane_slice.v``                    partition   routed netlist with scan, fill and tap cells
 ``plane_slice_{SS,TT,FF}.spef``      partition   extracted parasitics of one copy
-``voqd.gds``                         top         assembled layout after ECO 1, partitions included
-``voqd.odb``                         top         database after ECO 1 as the router writes it
-``voqd.def``                         top         routed design after ECO 1, the portable form
-``voqd.v``                           top         netlist after ECO 1, partitions as cells
+``voqd.gds``                         top         assembled layout after ECO 2, partitions included
+``voqd.odb``                         top         database after ECO 2 as the router writes it
+``voqd.def``                         top         routed design after ECO 2, the portable form
+``voqd.v``                           top         netlist after ECO 2, partitions as cells
 ``voqd_{SS,TT,FF}.spef``             top         extracted parasitics of the top's own nets
 ``constraints/LEVEL.MODE.sdc``       both        stand-alone constraints of each mode
 ``constraints/source/*.sdc``         both        the project's constraint files as committed
@@ -128,9 +135,11 @@ view                              made by                      judged by
 ================================= ============================ ==========
 partition layout, netlist         layout flow, run 30          run 32
 partition LEF and Liberty         views of run 30              run 34
-top layout, netlist, database     layout flow, run 31, then    runs 39, 42
+top layout, netlist, database     layout flow, run 31, then    run 45
                                   ECO 1 (``make eco-voqd``)
-parasitics                        sign-off runs 32 and 39      the same
+                                  and ECO 2 (``make
+                                  eco2-voqd``)
+parasitics                        sign-off runs 32 and 45      the same
 stand-alone constraints           ``make handoff`` after them  own check
 ================================= ============================ ==========
 

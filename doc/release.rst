@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Headland-VOQD is release 1.1 with ECO 2 on its routed top:
+a plane whose counter parity flag is set counts as unhealthy in the core,
+in the cycle 2 drop decision and in cycle 6 eligibility, from the edge
+after the top's copy of the flag rises (``interface.rst``, "Parity and
+plane health"). ``PLANE_HEALTH`` still reads what was written, and
+``PARITY_ERROR`` the flags. Releases 1.0 and 1.1 are unchanged: their RTL,
+model, bench, constraints and scripts stay as they were, ``make`` rebuilds
+their databases, and their own configurations sign them off.
+
+What it adds
+~~~~~~~~~~~~
+
+* The timing estimate that chose a register over a direct gate
+  (``make eco-parity-estimate``, ``specification.rst``), and the
+  specification of the flag's timing and its use as health, reviewed before
+  the patch was written (``design_review.rst``, P1 to P8).
+* ``eco/voqd_parity.patch``: the RTL change (``voqd_parity_mask``, one
+  register a plane, and the mask on the health that the core reads), the
+  reference model and the bench, whose ``parity_health`` test checks the
+  drops, the log, the last descriptor and every edge of the new text. make
+  applies it to a copy (``make eco2-design``), which the ECO's synthesis,
+  bench, coverage and mutants use, in CI too.
+* ``make equiv-eco2-inactive``: with the mask held at all ones the patched
+  RTL equals the frozen RTL, and the proof fails on a copy that also
+  changes the ``PARITY_ERROR`` read.
+* ECO 2 (``eco/voqd_parity.tcl``, ``eco/eco2.mk``): four registers and four
+  gates on filler sites beside the health logic of ECO 1's routed top, one
+  register in the ``clk`` section of each top chain (327 flops each), the
+  28 touched nets routed again. ``make equiv-eco2`` proves the routed
+  netlist against the patched RTL.
+* ``signoff/voqd_eco2.toml``: the same locked limits, the patched copy as
+  its design, a ``[frozen]`` table from ECO 1's DEF keeping ports, pins,
+  pin order and outline, and goals on the frozen figures. Run 45 gave
+  SIGNOFF PASS (``runs/eco2_signoff.rst``).
+* ``make signoff`` runs ECO 2 after ECO 1. The hand-off's top is ECO 2's,
+  the partition's views are release 1.0's, and ``doc/budget_table.rst``
+  adds ECO 2's figures for ``backlog_parity``.
+
+For the chip's software, a parity error now stops cells to its plane by
+itself, and only a core reset brings the plane back (``integration.rst``,
+"ECO 2").
+
+What is open
+~~~~~~~~~~~~
+
+Nothing fails, and ``signoff/pending`` is empty. Known and kept, as in
+release 1.1: the surviving mutants (the top's 104 also with the patch), the
+register files as placeholders with typical-only views, and the top's
+database in the router's own format with the DEF beside it. The project's
+own proofs of the routed top against RTL leave out the checker's glitch
+rule on clocks and resets.
+
 Release 1.1
 -----------
 

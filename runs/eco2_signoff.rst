@@ -179,9 +179,13 @@ Proofs and own checks
 Not checked here
 ----------------
 
-The bench does not yet reach every edge of the new text at its exact
-boundary: a lookup one cycle before the mirror copy, the pass whose cycle 2
-starts at the flag's own rising edge, the departure case's first pass not
-eligible in cycle 6, and a waiting continuation that goes on with another
-healthy plane. Coverage and mutants of run 45 come from the bench as
-committed for it.
+Run 45 ran the bench of commit ``1c088b4``, which did not yet reach every
+edge of the new text at its exact boundary. Commit ``2a309fc`` added those
+cases to ``parity_health``: a lookup one cycle before the mirror copy and
+the one at it, the pass whose cycle 2 starts at the flag's own rising edge
+and the one after, the departure case's last pass that keeps the plane
+eligible in cycle 6 and the first that does not, and a waiting
+continuation that goes on with another healthy plane. Each check was seen
+to fail on a copy of the design and model moved by one cycle. Coverage and
+mutants did not change with them (98.55% of lines, 30 of 30 and 19 of 20
+mutants). The release rebuild judges the bench with those cases.

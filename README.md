@@ -10,7 +10,7 @@ SRAMs, and places four copies (`u_plane0` to `u_plane3`) of the hardened
 partition `plane_slice`, which keeps one plane's per-destination counters in
 three SRAMs and drives that plane's transmitter.
 
-![voqd layout after ECO 1](runs/voqd_eco_layout.png)
+![voqd layout after ECO 2](runs/voqd_eco2_layout.png)
 
 The specification is in [doc/](doc/): the plan with its floorplan and
 clocking ([specification.rst](doc/specification.rst),
@@ -22,10 +22,29 @@ clocking ([specification.rst](doc/specification.rst),
 ([models.rst](doc/models.rst)), the project's own checks
 ([checks.rst](doc/checks.rst)) and the hand-off views
 ([handoff.rst](doc/handoff.rst)). Layout runs are recorded in
-[runs/](runs/README.rst), and the ECO scripts on the routed top are in
-[eco/](eco/eco.mk).
+[runs/](runs/README.rst), and the ECO scripts and patches on the routed top
+are in [eco/](eco/eco.mk).
 
 ## Targets and results
+
+Release 1.2 ([release.rst](doc/release.rst)) is release 1.1 with ECO 2, the
+first functional change to the released design: a plane whose counter
+parity flag is set now counts as unhealthy in the core, in both places where
+health is read, exactly as if software had cleared its health bit
+([interface.rst](doc/interface.rst), "Parity and plane health";
+[eco2_signoff.rst](runs/eco2_signoff.rst)). The flag is registered in the
+top, because a direct gate would have used 581 ps of the 550 ps budget of
+`backlog_parity` on `u_plane0`. The change is a patch in `eco/` that make
+applies to a copy of the RTL, model and bench, and a script that adds four
+registers and four gates on filler sites of ECO 1's routed top, stitches
+one register into each top chain and routes the 28 touched nets again.
+`make signoff` runs it after ECO 1 and signs it off with
+`signoff/voqd_eco2.toml`: the same locked limits, the patched copy as its
+design, a `[frozen]` table that starts from ECO 1's DEF and keeps ports,
+pins, pin order and outline, and goals committed before its first run. In
+run 45 that gave SIGNOFF PASS with 8 cells added, none moved, resized or
+removed, 32 nets rerouted, the routed netlist proved against the patched
+RTL, and the project's own checks passing on it.
 
 Release 1.1 is commit `7d93aa6`, tagged `v1.1` ([release.rst](doc/release.rst)):
 release 1.0's design with ECO 1 on its routed top, which brings the top's
@@ -67,10 +86,13 @@ views and are estimates.
 | setup at SS, 5% OCV, 800 MHz | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 |
 | hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 |
 | top after ECO 1: setup, hold | 0 | +62.4 ps (estimate), +13.0 ps | run 39 |
+| top after ECO 2: setup, hold | 0 | +62.5 ps (estimate), +13.0 ps | run 45 |
+| ECO 2's changes (frozen check) | goals: 8 added, 0 removed, moved or resized, 40 nets | 8 added, 0, 0, 0, 32 nets | run 45 |
+| top's use of the `backlog_parity` budget after ECO 2 | -65 / 550 ps less the margins | +30 to +449 ps (u_plane0 +74 / +449) | own check on run 45 |
 | top's use of each partition budget, with the revision's margins | 50 ps under each maximum, 30 ps over each minimum | release 1.0: 3 pin bounds over the budget (desc outputs 947 of 940 ps) and 12 within the margins; ECO 1: none, descriptor outputs 879 of 940 ps, `credit_out` 835 of 950 ps, closest minimum -34 of -65 ps | own check on runs 34 (37), 39 |
 | ECO 1's changes (frozen check) | goals: 250 resized, 20 added, 0 moved or removed, 40 nets | 208 resized, 14 added, 0, 0, 28 nets | run 39 |
 | flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps (after ECO 1: +157 ps, +49 ps) | own check on runs 32, 34 (39) |
-| sustained rate | 3,980 cells per 1,000 cycles | 4,011 | bench `workload`, runs 32, 34 |
+| sustained rate | 3,980 cells per 1,000 cycles | 4,011 (also with ECO 2's patch) | bench `workload`, runs 32, 34, 45 |
 | request-to-descriptor latency | 12 cycles | 10 cycles | bench |
 | clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | own check on runs 32, 34 |
 | clock insertion, `axi_clk` | 714 ps | 216.8 ps at SS | own check on runs 32, 34 |
@@ -83,7 +105,7 @@ views and are estimates.
 | PLL keep-out | no cells or signal wires up to M7 | empty | own check on run 34 |
 | DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 32, 34 |
 | coverage | 90% of lines and branches | 100% and 100% (partition), 98.5% and 99.1% (top) | runs 35, 36 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) | runs 35, 36 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top, and top with ECO 2's patch) | runs 35, 36, 45 |
 
 Size correction. The partition synthesizes to 4,011 cells at its natural
 forwarding depth of 8, against an estimate of 19,000, and the top's own
@@ -117,7 +139,11 @@ hand-off views with stand-alone constraints ([handoff.rst](doc/handoff.rst))
 and the integration notes ([integration.rst](doc/integration.rst)); ECO 1
 on the routed top, with its diagnosis, its own sign-off configuration, its
 proofs and its figures in the budget table, which takes back release 1.0's
-descriptor budget overrun.
+descriptor budget overrun; ECO 2, the parity flag as plane health, with its
+timing estimate, its reviewed specification, its RTL, model and bench patch
+(a directed run that checks every edge of the new text), the proof that the
+patch changes nothing else when its mask is held inactive, its own sign-off
+configuration and its figures in the budget table.
 
 Open, or known and kept:
 
@@ -134,11 +160,12 @@ Open, or known and kept:
   against budget models of the partitions written from the frozen set
   ([partition_budgets.rst](doc/partition_budgets.rst)). That model and flow
   are recorded, not built.
-* The project's own equivalence proof of the routed top against the RTL ends
-  without an answer (the synthesis hints cannot be read with the
-  partitions as boxes); the sign-off's rtl check proves the routed top and
-  the ECO's netlist against the RTL, and `make equiv-eco` proves the ECO's
-  netlist against release 1.0's.
+* The project's own equivalence proofs of a routed top against the RTL
+  (`make equiv-eco2`, and the inactive-mask proof) leave out the checker's
+  glitch rule on clocks and resets, because the top's own clock gate and
+  reset synchronizers have no partner in the reference; with the rule, the
+  proof ends without an answer. The sign-off's rtl and crossing checks
+  cover those in full.
 * The register files are the kit's placeholders, with typical-only timing
   and no layout, so the chip must place real macros in their outlines, and
   every figure that rests on them is an estimate.
@@ -154,11 +181,15 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels and of ECO 2's patched design, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`), and ECO 2 after it (`make signoff-eco2`) |
 | `make eco-diagnosis` | flat timing on release 1.0's sign-off runs, writing each partition pin's use of its budget (`eco/voqd_timing_pins.csv`) and the paths within the margins |
 | `make eco-voqd`, `make equiv-eco` | ECO 1 alone (`build/voqd/eco.*`), and its proof against release 1.0's netlist |
 | `make budget-table-eco` | the budget table with the ECO's figures |
+| `make eco-parity-estimate` | the use of each `backlog_parity` budget if the flag gated health directly, on ECO 1's top |
+| `make eco2-design`, `make eco2-bench` | ECO 2's patched copy and its design file, and the bench on it |
+| `make eco2-voqd`, `make equiv-eco2`, `make equiv-eco2-inactive` | ECO 2 alone (`build/voqd/eco2.*`), its proof against the patched RTL, and the proof that the patch with its mask held inactive equals the frozen RTL |
+| `make budget-table-eco2` | the budget table with ECO 2's figures |
 | `make own-checks` | scan shift, four-state reset, clock tree, flat timing, targets |
 | `make model` | the Murphi models (outside CI) |
 | `make sim-fwd6` | the bench with the forwarding window at depth 6 |

@@ -89,7 +89,8 @@ the length.
 Four-state simulation
 ---------------------
 
-``checks/four_state.py`` simulates the RTL that ``design.json`` lists, with
+``checks/four_state.py`` simulates the RTL that ``design.json`` lists (for an
+ECO with a patch, the patched copy's design file, ``CHECK_DESIGN``), with
 the SRAM models in ``models/sram`` and the clock gate model in
 ``models/cells``, in the simulator's four-state mode. The testbench
 ``tests/four_state/four_state_tb.sv`` holds every input at an idle value

@@ -29,6 +29,8 @@ include tools/tools.mk
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
+# The layout scripts and the own checks read it from the environment
+export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM)/lib/NLDM
 SLOW_CORNER := SS

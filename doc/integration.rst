@@ -26,8 +26,9 @@ figures below hold for both releases.
 
 From release 1.2 the top is delivered as ECO 2 left it, on top of ECO 1
 (see "ECO 2" below). ECO 2 changes what software sees of a parity error,
-adds one flop to each of the top's four scan chains and one sink to a leaf
-of the ``clk`` tree, and leaves every other figure of this note as it is.
+adds one flop to each of the top's four scan chains and four sinks to one
+leaf of the ``clk`` tree, and leaves every other figure of this note as it
+is.
 
 Placement
 ---------

@@ -189,3 +189,10 @@ continuation that goes on with another healthy plane. Each check was seen
 to fail on a copy of the design and model moved by one cycle. Coverage and
 mutants did not change with them (98.55% of lines, 30 of 30 and 19 of 20
 mutants). The release rebuild judges the bench with those cases.
+
+Two of those checks are indirect. That the lookup one cycle before the
+mirror copy finds nothing is read from where the pass two ahead of the
+finder puts its cell, not from the flag itself, since the bench sees only
+the ports. The continuation that goes on with another healthy plane gets
+that plane's credit only at the flag's edge, so the case checks the rule
+and not a one-cycle boundary.

@@ -19,9 +19,10 @@ and 14 hold buffers beside partition pins, so that the top's use of every
 partition port's budget lies within the frozen set with the revision's
 margins. The partition views are those of release 1.0, unchanged.
 
-From release 1.2 the top goes out as ECO 2 left it (``eco/voqd_parity.tcl``
-with ``eco/voqd_parity.patch``, signed off in run 45 with
-``signoff/voqd_eco2.toml``): ECO 1's top with four flag registers and four
+From release 1.2 (commit ``05a5f85``) the top goes out as ECO 2 left it
+(``eco/voqd_parity.tcl`` with ``eco/voqd_parity.patch``, signed off in run
+45 with ``signoff/voqd_eco2.toml`` and again in the release rebuild, run
+49): ECO 1's top with four flag registers and four
 gates added, so that a plane whose parity flag is set counts as unhealthy.
 The partition views are still those of release 1.0.
 ``make handoff HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco`` gives
@@ -117,9 +118,9 @@ both levels, both modes and each of the four corner sets:
   ``tests/cases/`` (a clock that does not exist, a helper call that it does
   not know, and an unbalanced block).
 
-In the hand-off of release 1.1 (runs 32 and 39) all 499 ports of the top and
+In the hand-off of release 1.2 (runs 46 and 49) all 499 ports of the top and
 156 of the partition gave the same slack to the last printed digit, as they
-did in release 1.0's (runs 32 and 34). The files
+did in release 1.1's (runs 32 and 39) and release 1.0's (runs 32 and 34). The files
 follow the registers that the router's timer picks. The sign-off's OpenSTA
 can pick another register of nearly the same arrival (at FF in the
 partition, ``u_enqueue.carry[93]`` where the files name
@@ -135,7 +136,7 @@ view                              made by                      judged by
 ================================= ============================ ==========
 partition layout, netlist         layout flow, run 30          run 32
 partition LEF and Liberty         views of run 30              run 34
-top layout, netlist, database     layout flow, run 31, then    run 45
+top layout, netlist, database     layout flow, run 31, then    runs 45, 49
                                   ECO 1 (``make eco-voqd``)
                                   and ECO 2 (``make
                                   eco2-voqd``)

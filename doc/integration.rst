@@ -24,8 +24,10 @@ floorplan figure of this note, and the project's own checks on run 39 gave
 the same clock, skew, drop, keep-out and scan figures as on run 34, so the
 figures below hold for both releases.
 
-From release 1.2 the top is delivered as ECO 2 left it, on top of ECO 1
-(see "ECO 2" below). ECO 2 changes what software sees of a parity error,
+From release 1.2 (commit ``05a5f85``) the top is delivered as ECO 2 left
+it, on top of ECO 1 (script ``eco/voqd_parity.tcl`` with the patch
+``eco/voqd_parity.patch``, signed off in runs 45 and 49; see "ECO 2"
+below). ECO 2 changes what software sees of a parity error,
 adds one flop to each of the top's four scan chains and four sinks to one
 leaf of the ``clk`` tree, and leaves every other figure of this note as it
 is.

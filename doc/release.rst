@@ -4,14 +4,22 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Headland-VOQD is release 1.1 with ECO 2 on its routed top:
+Release 1.2 of Headland-VOQD is commit ``05a5f85``, tagged ``v1.2``. It
+is release 1.1 with ECO 2 on its routed top:
 a plane whose counter parity flag is set counts as unhealthy in the core,
 in the cycle 2 drop decision and in cycle 6 eligibility, from the edge
 after the top's copy of the flag rises (``interface.rst``, "Parity and
 plane health"). ``PLANE_HEALTH`` still reads what was written, and
 ``PARITY_ERROR`` the flags. Releases 1.0 and 1.1 are unchanged: their RTL,
 model, bench, constraints and scripts stay as they were, ``make`` rebuilds
-their databases, and their own configurations sign them off.
+their databases, and their own configurations sign them off. ``make
+signoff`` in a fresh clone of the release commit with an empty home folder
+gave SIGNOFF PASS for ``plane_slice`` (run 46), ``voqd`` (run 47),
+``voqd_eco`` (run 48) and ``voqd_eco2`` (run 49) in 52 minutes, with bit-equal
+databases and every figure equal to runs 32, 34, 39 and 45
+(``runs/release.rst``). The commits after it add that record, the hand-off
+checksums and wording fixes; none of them touches the design, its
+constraints, its flow, the ECOs or the tests.
 
 What it adds
 ~~~~~~~~~~~~

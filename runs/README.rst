@@ -64,6 +64,10 @@ run block        change                                reached    WNS    TNS    
 44  voqd         ECO 2, registers named as in the      sign-off   +62.5  0      +13.0 0        0    14349  ``eco2_signoff.rst``
                  database, same groups
 45  voqd         ECO 2, whole sign-off, recorded       sign-off   +62.5  0      +13.0 0        0    14349  ``eco2_signoff.rst``
+46  plane_slice  make signoff, clean clone of 05a5f85  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+47  voqd         make signoff, clean clone of 05a5f85  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+48  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+49  voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

@@ -1,6 +1,72 @@
 Release rebuilds
 ================
 
+Release 1.2, runs 46 to 49
+--------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of the
+release commit ``05a5f85`` (tag ``v1.2``) with an empty build folder, an
+empty home folder and no environment but ``PATH``. It synthesized both
+levels, ran the layout flow to GDS, wrote the partition's views, signed off
+the partition (run 46) and release 1.0's top (run 47) and ran the own
+checks, then ran ECO 1 with its start check and proof and signed off its
+top (run 48), then applied ECO 2's patch to a copy, synthesized it, ran
+ECO 2 on ECO 1's database, checked its chains, ran the inactive-mask proof
+and the proof against the patched RTL with their failing cases, signed off
+its top (run 49) and ran the own checks on it. It took 51 min 52 s on 4
+threads. ``make handoff`` then took 1 min 12 s in the same clone and passed
+its 5 checks, and ``.ci/run`` passed in another fresh clone of the same
+commit with an empty home folder in 9 min 18 s (11 passed, 0 failed),
+beside the rebuild.
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS scan balance: lengths 327, 327, 327, 327
+    PASS eco2_inactive: with the mask held at ones the patched RTL equals the frozen RTL
+    PASS eco2_inactive_case: the proof finds the inverted PARITY_ERROR read
+    PASS eco2_equiv: ECO 2's netlist equals the patched RTL
+    PASS eco2_equiv_case: the proof finds the OR for the flag gate
+    SIGNOFF PASS voqd_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS scan shift: 26 items on both levels shift as predicted
+    PASS flat timing: setup and hold met in 4 mode and corner runs
+    PASS targets: 9 items met
+
+The own checks ran three times, on release 1.0's top, on ECO 1's and on
+ECO 2's, 5 of 5 each time; on both ECOs flat timing ran with
+``--hold-budgets`` and found no pin over its budget or within the margins.
+All four ``record`` checks passed against ``signoff.csv``. The databases
+are bit for bit those of the working build (``final.def`` of both levels,
+``eco.def``, ``eco2.def`` and ``eco2.v``), and every figure equals the
+README's:
+
+===================================== ================ ================
+figure                                runs 32, 34,     runs 46 to 49
+                                      39, 45
+===================================== ================ ================
+partition setup / hold                +67.7 / +17.1 ps +67.7 / +17.1 ps
+top setup / hold, release 1.0         +62.4 / +13.0 ps +62.4 / +13.0 ps
+top setup / hold after ECO 1          +62.4 / +13.0 ps +62.4 / +13.0 ps
+top setup / hold after ECO 2          +62.5 / +13.0 ps +62.5 / +13.0 ps
+ECO 2: added, removed, moved,         8, 0, 0, 0, 32   8, 0, 0, 0, 32
+resized, nets rerouted
+``backlog_parity`` use after ECO 2    +30 to +449 ps   +30 to +449 ps
+flat setup / hold, worst              +34 / +12 ps     +34 / +12 ps
+static drop, partition + top          0.92% + 1.65%    0.92% + 1.65%
+power, top with partitions, ECO 2     106.9 mW         106.9 mW
+mutants caught, top with ECO 2        30/30, 19/20     30/30, 19/20
+workload, cells per 1,000 cycles      4,011            4,011
+===================================== ================ ================
+
+Run 49 judged the bench of the release commit, with the boundary cases of
+``parity_health`` that run 45 did not yet have. The hand-off's top views
+are ECO 2's, its partition views release 1.0's; the resolved constraints
+gave the same worst and per-port slack as their sources on all 499 ports of
+the top and 156 of the partition, and ``doc/handoff_manifest.rst`` lists
+the checksums of this hand-off.
+
 Release 1.1, runs 40 to 42
 --------------------------
 

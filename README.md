@@ -27,7 +27,8 @@ are in [eco/](eco/eco.mk).
 
 ## Targets and results
 
-Release 1.2 ([release.rst](doc/release.rst)) is release 1.1 with ECO 2, the
+Release 1.2 is commit `05a5f85`, tagged `v1.2` ([release.rst](doc/release.rst)):
+release 1.1 with ECO 2, the
 first functional change to the released design: a plane whose counter
 parity flag is set now counts as unhealthy in the core, in both places where
 health is read, exactly as if software had cleared its health bit
@@ -44,7 +45,11 @@ design, a `[frozen]` table that starts from ECO 1's DEF and keeps ports,
 pins, pin order and outline, and goals committed before its first run. In
 run 45 that gave SIGNOFF PASS with 8 cells added, none moved, resized or
 removed, 32 nets rerouted, the routed netlist proved against the patched
-RTL, and the project's own checks passing on it.
+RTL, and the project's own checks passing on it. A fresh clone of the
+release commit with an empty home folder rebuilt it all with `make signoff`
+in 52 minutes, with SIGNOFF PASS for `plane_slice`, `voqd`, `voqd_eco` and
+`voqd_eco2` (runs 46 to 49) and every figure below
+([runs/release.rst](runs/release.rst)).
 
 Release 1.1 is commit `7d93aa6`, tagged `v1.1` ([release.rst](doc/release.rst)):
 release 1.0's design with ECO 1 on its routed top, which brings the top's

@@ -28,10 +28,10 @@ are in [eco/](eco/eco.mk).
 ## Targets and results
 
 Release 1.2 is commit `05a5f85`, tagged `v1.2` ([release.rst](doc/release.rst)):
-release 1.1 with ECO 2, the
-first functional change to the released design: a plane whose counter
-parity flag is set now counts as unhealthy in the core, in both places where
-health is read, exactly as if software had cleared its health bit
+release 1.1 with ECO 2, the first functional change to the released design.
+A plane whose counter parity flag is set now counts as unhealthy in the
+core, in both places where health is read, exactly as if software had
+cleared its health bit
 ([interface.rst](doc/interface.rst), "Parity and plane health";
 [eco2_signoff.rst](runs/eco2_signoff.rst)). The flag is registered in the
 top, because a direct gate would have used 581 ps of the 550 ps budget of

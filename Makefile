@@ -99,7 +99,7 @@ $(BUILD)/%/synth.stamp: FORCE
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(@D)/stages $(@D)/hints
-	$(SYNTH_RUN) top=$* out=$(@D)/synth_raw.v sdc=$(SYNTH_SDC_$*) effort=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) top=$(call design_top,$*) out=$(@D)/synth_raw.v sdc=$(SYNTH_SDC_$*) effort=$(SYNTH_EFFORT) \
 	  "rtl=$(RTL_$*)" "libraries=$(call slow_libs,$(SYNTH_VTS_$*))" "macros=$(SRAM_LIBS)" \
 	  "blackboxes=$(BLACKBOXES_$*)" "block_libraries=$(BLOCK_LIBS_$*)" \
 	  2>&1 | tee $(@D)/synth.log
@@ -124,7 +124,7 @@ $(BUILD)/equiv/%/synth.stamp: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$< $(RTL_$*) tools/equiv.sh,$(call equiv_words,$*))
 
 $(BUILD)/equiv/%/synth.proved: $(BUILD)/equiv/%/synth.stamp
-	$(EQUIV_RUN) top=$* netlist=$(BUILD)/$*/synth.v folder=$(@D)/synth "rtl=$(RTL_$*)" \
+	$(EQUIV_RUN) top=$(call design_top,$*) netlist=$(BUILD)/$*/synth.v folder=$(@D)/synth "rtl=$(RTL_$*)" \
 	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_$*)" "clocks=$(CLOCK_PORTS)" \
 	  "hints=$(BUILD)/$*/stages $(BUILD)/$*/hints" constants=$(TEST_ENABLE):0 wall=1800
 	touch $@
@@ -134,7 +134,7 @@ $(BUILD)/equiv/%/placed.stamp: FORCE
 	$(call stamp,$(call PLACED_NETLIST,$*) $(RTL_$*) tools/equiv.sh,$(call equiv_words,$*) $(SCAN_OUTPUTS))
 
 $(BUILD)/equiv/%/placed.proved: $(BUILD)/equiv/%/placed.stamp
-	$(EQUIV_RUN) top=$* netlist=$(call PLACED_NETLIST,$*) folder=$(@D)/placed "rtl=$(RTL_$*)" \
+	$(EQUIV_RUN) top=$(call design_top,$*) netlist=$(call PLACED_NETLIST,$*) folder=$(@D)/placed "rtl=$(RTL_$*)" \
 	  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_$*)" "clocks=$(CLOCK_PORTS)" \
 	  "hints=$(BUILD)/$*/stages $(BUILD)/$*/hints" constants=$(TEST_ENABLE):0 \
 	  remove_ports=$(SCAN_OUTPUTS) wall=1800
@@ -173,6 +173,9 @@ model:
 versions:
 	@echo "$(TOOL_VERSIONS)"
 
+# Layout blocks: each level, and each level of the 900 MHz grade
+FLOW_BLOCKS := plane_slice voqd plane_slice_900 voqd_900
+
 -include flow/flow.mk
 -include checks/checks.mk
 -include tests/bench.mk
@@ -180,6 +183,7 @@ versions:
 -include handoff.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include grade/grade.mk
 
 # Continuous integration
 # The function checks of both levels, the partition's flow through global

@@ -11,8 +11,12 @@ PYTHON ?= python3
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Settings of each block
-include $(FLOW_DIR)/plane_slice/config.mk $(FLOW_DIR)/voqd/config.mk
+# Settings of each block. A grade of a design is a block of its own, with
+# its own settings folder and build folder, whose DESIGN_TOP_<block> names
+# the design's top module.
+FLOW_BLOCKS ?= plane_slice voqd
+include $(foreach block,$(FLOW_BLOCKS),$(FLOW_DIR)/$(block)/config.mk)
+design_top = $(or $(DESIGN_TOP_$(1)),$(1))
 
 # Scan chains are stitched in the global placement stage by this script
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/common/scan_stitch.tcl
@@ -21,8 +25,6 @@ SCAN_STITCH_TCL ?= $(FLOW_DIR)/common/scan_stitch.tcl
 CHECK_STAGE ?= 3_gpl
 
 FLOW_COMMON := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/checks.tcl
-PARTITION_VIEWS := $(BUILD)/plane_slice/plane_slice.lef \
-  $(BUILD)/plane_slice/plane_slice_SS.lib
 
 .PHONY: FORCE
 FORCE:
@@ -39,7 +41,7 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "flow: $(1) $(basename $(notdir $(3)))"
-	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) \
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_top,$(1)) \
 	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
 	  CORNER=$(4) \
 	  $(PNR_RUN) $(FLOW_DIR)/common/$(2) \
@@ -51,7 +53,7 @@ endef
 define draw
 	@echo "flow: $(1) $(notdir $(3))"
 	@rm -f $(3)
-	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) \
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_top,$(1)) \
 	  IMAGE_DEF=$(abspath $(2)) IMAGE_PNG=$(abspath $(3)) IMAGE_RESOLUTION=$(4) IMAGE_SUPPLY=$(5) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_RUN) $(FLOW_DIR)/common/image.tcl \
@@ -122,11 +124,12 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 images-$(1): $(BUILD)/$(1)/floorplan.png $(BUILD)/$(1)/placement.png $(BUILD)/$(1)/layout.png
 
 check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --block $(1) --flow $(FLOW_DIR) \
-	  $(BUILD)/$(1)/$(CHECK_STAGE).def
+	$(PYTHON) scripts/check_floorplan.py --block $(call design_top,$(1)) --flow $(FLOW_DIR) \
+	  $(if $(DESIGN_TOP_$(1)),--settings $(1)) $(BUILD)/$(1)/$(CHECK_STAGE).def
 
 check-final-$(1): $(BUILD)/$(1)/final.odb
-	$(PYTHON) scripts/check_floorplan.py --block $(1) --flow $(FLOW_DIR) --routed $(BUILD)/$(1)/final.def
+	$(PYTHON) scripts/check_floorplan.py --block $(call design_top,$(1)) --flow $(FLOW_DIR) \
+	  $(if $(DESIGN_TOP_$(1)),--settings $(1)) --routed $(BUILD)/$(1)/final.def
 endef
 
 # Kit views for the GDS
@@ -137,21 +140,25 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # The register files are placeholders whose kit layout is empty
 EMPTY_MACROS := fakeregfile_*
 
-$(foreach block,plane_slice voqd,$(eval $(call block_rules,$(block),$(BLOCK_INPUTS_$(block)),$(BLOCK_GDS_$(block)),$(IMAGE_RESOLUTION_$(block)))))
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block),$(BLOCK_INPUTS_$(block)),$(BLOCK_GDS_$(block)),$(IMAGE_RESOLUTION_$(block)))))
 
 # Partition views for the top from the final layout: a LEF abstract and one
 # timing model a corner, each corner in a session of its own
-$(BUILD)/plane_slice/plane_slice.lef $(BUILD)/plane_slice/plane_slice_SS.lib &: \
-    $(BUILD)/plane_slice/final.odb $(FLOW_DIR)/common/abstract.tcl
-	$(call run_stage,plane_slice,abstract.tcl,$(BUILD)/plane_slice/logs/abstract_SS.log,SS)
+# partition_views block
+define partition_views
+$(BUILD)/$(1)/plane_slice.lef $(BUILD)/$(1)/plane_slice_SS.lib &: \
+    $(BUILD)/$(1)/final.odb $(FLOW_DIR)/common/abstract.tcl
+	$$(call run_stage,$(1),abstract.tcl,$(BUILD)/$(1)/logs/abstract_SS.log,SS)
 
-$(BUILD)/plane_slice/plane_slice_%.lib: \
-    $(BUILD)/plane_slice/final.odb $(FLOW_DIR)/common/abstract.tcl
-	$(call run_stage,plane_slice,abstract.tcl,$(BUILD)/plane_slice/logs/abstract_$*.log,$*)
+$(BUILD)/$(1)/plane_slice_%.lib: \
+    $(BUILD)/$(1)/final.odb $(FLOW_DIR)/common/abstract.tcl
+	$$(call run_stage,$(1),abstract.tcl,$(BUILD)/$(1)/logs/abstract_$$*.log,$$*)
 
-.PHONY: abstract-plane_slice
-abstract-plane_slice: $(PARTITION_VIEWS) $(BUILD)/plane_slice/plane_slice_TT.lib \
-  $(BUILD)/plane_slice/plane_slice_FF.lib
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/plane_slice.lef $(BUILD)/$(1)/plane_slice_SS.lib \
+  $(BUILD)/$(1)/plane_slice_TT.lib $(BUILD)/$(1)/plane_slice_FF.lib
+endef
+$(eval $(call partition_views,plane_slice))
 
 # Whole sign-off of both levels from the netlists to GDS, the partition
 # first, then the project's own checks on those runs, then each target in

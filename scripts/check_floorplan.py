@@ -443,6 +443,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files for sizes")
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF, whose utilization is only noted")
+    parser.add_argument("--settings", help="settings folder under --flow, for a grade of the block; "
+                        "default the block's own")
     parser.add_argument("--block-dir", help="build folder of the block, for its settings; "
                         "default the DEF's folder")
     args = parser.parse_args()
@@ -450,7 +452,7 @@ def main():
     report = Report()
     try:
         block_dir = str(Path(args.block_dir or Path(args.definition).parent).resolve())
-        settings = read_settings(args.flow, args.block, block_dir)
+        settings = read_settings(args.flow, args.settings or args.block, block_dir)
         sizes = read_lef_sizes(settings["cell_lefs"] + settings["macro_lefs"] + args.lef)
         design = read_def(args.definition)
         check_outline(report, design, settings, args.block)

@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 set_layout_parasitics
 read_spef $block_dir/final.spef
 
-write_timing_model -library_name ${block}_$corner $block_dir/${block}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner $block_dir/${design_top}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $block_dir/$block.lef
+  write_abstract_lef -bloat_occupied_layers $block_dir/$design_top.lef
 }

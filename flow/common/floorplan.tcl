@@ -5,7 +5,7 @@ source $flow_dir/common/checks.tcl
 
 read_libraries
 read_verilog $::env(NETLIST)
-link_design $block
+link_design $design_top
 read_constraints $::env(SDC)
 
 source $flow_dir/$block/floorplan.tcl

@@ -2,6 +2,12 @@
 
 set flow_dir $::env(FLOW_DIR)
 set block $::env(BLOCK)
+# A grade of a design has its own settings folder under the block's name and
+# links the design's own top module
+set design_top $block
+if {[info exists ::env(DESIGN_TOP)] && $::env(DESIGN_TOP) ne ""} {
+  set design_top $::env(DESIGN_TOP)
+}
 set block_dir $::env(BLOCK_DIR)
 set report_dir $block_dir/reports
 file mkdir $report_dir

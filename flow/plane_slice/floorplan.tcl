@@ -6,20 +6,26 @@ set dbu [$block_db getDefUnits]
 
 # Outline from the netlist's area. The die height H solves
 # (a H - 2 mx) (H - 2 my) = core area, with a the aspect ratio and mx, my
-# the core margins.
+# the core margins. A grade that keeps another's outline sets fixed_outline
+# to its die's width and height instead.
 lassign [netlist_area] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set a $aspect_ratio
-set b [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
-set c [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline die_width die_height
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set a $aspect_ratio
+  set b [expr {2 * $core_margin_x + 2 * $aspect_ratio * $core_margin_y}]
+  set c [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
+  set die_height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
-# The height is a whole number of row pairs, and the width then keeps the
-# utilization, in steps of eight sites (nine M5 tracks)
-set die_height [snap $die_height 0.54]
-set core_height [expr {$die_height - 2 * $core_margin_y}]
-set core_width [expr {$core_area / $core_height}]
-set die_width [snap [expr {$core_width + 2 * $core_margin_x}] 0.432]
+  # The height is a whole number of row pairs, and the width then keeps the
+  # utilization, in steps of eight sites (nine M5 tracks)
+  set die_height [snap $die_height 0.54]
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+  set core_width [expr {$core_area / $core_height}]
+  set die_width [snap [expr {$core_width + 2 * $core_margin_x}] 0.432]
+}
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 
 set core_lx $core_margin_x

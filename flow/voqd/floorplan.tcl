@@ -25,6 +25,14 @@ set least_height [expr {$cluster_height + $keepout_size + $keepout_clearance + $
 set die_width [expr {max($cluster_width + 2 * $side_margin, $aspect_ratio * $least_height)}]
 set die_width [snap $die_width 0.432 0 up]
 set die_height [snap [expr {$die_width / $aspect_ratio}] 0.54 0 up]
+# A grade that keeps another's outline sets fixed_outline to its die's width
+# and height, and the partitions must still fit it
+if {[info exists fixed_outline]} {
+  if {[lindex $fixed_outline 0] < $die_width - 1e-6 || [lindex $fixed_outline 1] < $least_height - 1e-6} {
+    error "fixed outline $fixed_outline is smaller than the cluster and the strip need"
+  }
+  lassign $fixed_outline die_width die_height
+}
 
 set core_lx $core_margin_x
 set core_ly $core_margin_y

@@ -1,0 +1,9 @@
+# plane_slice functional mode, 900 MHz grade
+set sdc_modes func
+
+# Functional mode holds both test inputs low, as in the chip's own operation
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off, so every scan flop takes its functional data input
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] plane_slice_900.sdc]

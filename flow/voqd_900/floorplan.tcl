@@ -1,0 +1,3 @@
+# Top level floorplan, 900 MHz grade: the 800 MHz grade's script on the
+# fixed outline of the grade's settings
+source $flow_dir/voqd/floorplan.tcl

@@ -1,0 +1,48 @@
+# The 900 MHz grade of release 1.2: design files, synthesis and layout settings
+
+GRADE := 900
+GRADE_PERIOD_NS := 1.111
+GRADE_DIR := $(BUILD)/grade
+GRADE_PARTITION := plane_slice_$(GRADE)
+GRADE_TOP := voqd_$(GRADE)
+
+# Design files: release 1.2's patched design with clk at the grade's period
+DESIGN_JSON_plane_slice_900 := $(GRADE_DIR)/plane_slice/design.json
+DESIGN_JSON_voqd_900 := $(GRADE_DIR)/voqd/design.json
+GRADE_DESIGNS := $(DESIGN_JSON_voqd_900) $(DESIGN_JSON_plane_slice_900)
+
+$(GRADE_DIR)/design.stamp: $(ECO2_DESIGN) designs/plane_slice.json grade/grade_design.py FORCE
+	$(call stamp,$(ECO2_DESIGN) designs/plane_slice.json grade/grade_design.py $(ECO2_DIR)/rtl.txt,$(GRADE_PERIOD_NS))
+
+$(GRADE_DESIGNS) &: $(GRADE_DIR)/design.stamp
+	$(PYTHON) grade/grade_design.py --top $(ECO2_DESIGN) --partition designs/plane_slice.json \
+	  --period-ns $(GRADE_PERIOD_NS) --grade $(GRADE) --out $(GRADE_DIR)
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGNS)
+
+RTL_plane_slice_900 = $(call design_rtl,plane_slice_900)
+RTL_voqd_900 = $(call design_rtl,voqd_900)
+
+# Synthesis at the grade's period, with the 800 MHz grade's cell choice
+SYNTH_VTS_plane_slice_900 := $(SYNTH_VTS_plane_slice)
+SYNTH_VTS_voqd_900 := $(SYNTH_VTS_voqd)
+SYNTH_SDC_plane_slice_900 := constraints/plane_slice_900.func.sdc
+SYNTH_SDC_voqd_900 := constraints/voqd_900.func.sdc
+FLOW_SDC_plane_slice_900 := constraints/plane_slice_900.sdc
+FLOW_SDC_voqd_900 := constraints/voqd_900.sdc
+BLACKBOXES_voqd_900 := plane_slice
+BLOCK_LIBS_voqd_900 = $(wildcard $(BUILD)/plane_slice_900/plane_slice_$(SLOW_CORNER).lib)
+
+$(BUILD)/plane_slice_900/synth.stamp $(BUILD)/equiv/plane_slice_900/synth.stamp \
+  $(BUILD)/equiv/plane_slice_900/placed.stamp: $(DESIGN_JSON_plane_slice_900)
+$(BUILD)/voqd_900/synth.stamp $(BUILD)/equiv/voqd_900/synth.stamp \
+  $(BUILD)/equiv/voqd_900/placed.stamp: $(DESIGN_JSON_voqd_900)
+
+.PHONY: synth-plane_slice_900 synth-voqd_900 equiv-plane_slice_900 equiv-voqd_900
+.PHONY: equiv-placed-plane_slice_900 equiv-placed-voqd_900
+synth-plane_slice_900 synth-voqd_900: synth-%: $(BUILD)/%/synth.v
+equiv-plane_slice_900 equiv-voqd_900: equiv-%: $(BUILD)/equiv/%/synth.proved
+equiv-placed-plane_slice_900 equiv-placed-voqd_900: equiv-placed-%: $(BUILD)/equiv/%/placed.proved
+
+$(eval $(call partition_views,plane_slice_900))

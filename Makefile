@@ -1,18 +1,4 @@
 # Headland-VOQD build
-#
-#   make synth-BLOCK         synthesize BLOCK (plane_slice, voqd) into build/BLOCK/synth.v
-#   make equiv-BLOCK         prove build/BLOCK/synth.v equal to the RTL
-#   make equiv-placed-BLOCK  prove the placed netlist with its scan flops equal to the RTL
-#   make early-BLOCK         sign-off's constraint checks on the placed DEF or the netlist
-#   make bench               sign-off's lock, design and bench checks of the top
-#   make model               protocol models, outside CI
-#   make versions            versions of the tools in use
-#   make handoff             GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
-#   make ci                  the test command
-#
-# The floorplan and placement targets (floorplan-BLOCK, place-BLOCK and the
-# rest) come from flow/flow.mk. A stage runs again when the content of its
-# inputs or its settings change, not their dates.
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -107,6 +93,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	  --slvt-percent $(SLVT_PERCENT) 2>&1 | tee -a $(@D)/synth.log
 
 .PHONY: $(addprefix synth-,$(BLOCKS))
+# Synthesis of one level into build/BLOCK/synth.v
 $(addprefix synth-,$(BLOCKS)): synth-%: $(BUILD)/%/synth.v
 
 # Equivalence
@@ -141,6 +128,7 @@ $(BUILD)/equiv/%/placed.proved: $(BUILD)/equiv/%/placed.stamp
 	touch $@
 
 .PHONY: $(addprefix equiv-,$(BLOCKS)) $(addprefix equiv-placed-,$(BLOCKS))
+# Proofs of the synthesized and the placed netlist against the RTL
 $(addprefix equiv-,$(BLOCKS)): equiv-%: $(BUILD)/equiv/%/synth.proved
 $(addprefix equiv-placed-,$(BLOCKS)): equiv-placed-%: $(BUILD)/equiv/%/placed.proved
 
@@ -156,6 +144,7 @@ EARLY_OPTIONS_voqd :=
 $(BUILD)/plane_slice/$(EARLY_STAGE).def: $(BUILD)/plane_slice/$(EARLY_STAGE).odb
 
 .PHONY: $(addprefix early-,$(BLOCKS))
+# Sign-off's constraint checks on the placed DEF or the netlist
 $(addprefix early-,$(BLOCKS)): early-%: FORCE
 	$(MAKE) $(EARLY_DATABASE_$*) $(EARLY_NEEDS_$*)
 	signoff run signoff/$*.toml -j $(TOOL_THREADS) --early $(EARLY_DATABASE_$*) \
@@ -163,13 +152,16 @@ $(addprefix early-,$(BLOCKS)): early-%: FORCE
 
 # Bench and models
 .PHONY: bench model versions
+# Sign-off's lock, design and bench checks of the top
 bench:
 	signoff run signoff/voqd.toml -j $(TOOL_THREADS) --only lock,design,bench \
 	  --out $(BUILD)/signoff/voqd.bench
 
+# Protocol models, outside CI
 model:
 	$(MAKE) -C model
 
+# Versions of the tools in use
 versions:
 	@echo "$(TOOL_VERSIONS)"
 

@@ -1,14 +1,11 @@
-# The project's own sign-off checks, for what the sign-off command does not
-# measure. Each check ends with one PASS or FAIL line and fails the target.
-#
-# CHECK_SOURCE names the layout that the checks read. signoff, the default,
-# takes the final netlists and extracted parasitics of the last whole
-# sign-off run of each level. For a trial, a folder path takes the output of
-# another sign-off run, and a stage name such as 5_cts takes that stage of
-# the layout with parasitics estimated from the placement.
-# CHECK_PARTITION_SOURCE gives the partition a source of its own.
+# Sign-off checks beyond the sign-off command
 
+# CHECK_SOURCE=signoff reads the final netlists and extracted parasitics of
+# each level's last whole sign-off run. A folder path reads another sign-off
+# run instead, and a stage name such as 5_cts reads that stage of the layout
+# with parasitics estimated from the placement.
 CHECK_SOURCE ?= signoff
+# The partition can be given a source of its own
 CHECK_PARTITION_SOURCE ?= $(CHECK_SOURCE)
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_CASES := $(CHECKS_BUILD)/cases

@@ -1,25 +1,8 @@
 # ECO stages on the routed top of a release
-#
-# Release 1.0's flow stays as it is, so `make final-voqd` still rebuilds the
-# release database. Each ECO is a script on that database, with its own
-# sign-off configuration, and writes its views beside the release's:
-#
-#   make eco-diagnosis  flat timing on the release's sign-off runs, the use
-#                       of every partition pin's budget (ECO_PINS) and the
-#                       paths through the pins within the margins
-#   make eco-start      the same figures from the present release build,
-#                       which must equal the committed ECO_PINS
-#   make eco-voqd       the ECO: build/voqd/eco.{odb,def,v,spef}
-#   make gds-eco        build/voqd/eco.gds
-#   make images-eco     build/voqd/eco_layout.png
-#   make equiv-eco      the ECO's netlist proved equal to release 1.0's
-#   make signoff-eco    all of these, the ECO's sign-off and the project's
-#                       own checks on it
-#   make budget-table-eco  doc/budget_table.rst with the ECO's table
-#
-# ECO 1 (eco/voqd_timing.tcl) brings the top's use of every partition port
-# back within the frozen budgets, with the margins of the budget revision.
 
+# ECO_PINS holds the use of every partition pin's budget on the release's
+# sign-off runs. ECO 1 brings each of them back within the frozen budgets,
+# with the margins of the budget revision.
 ECO_PINS := eco/voqd_timing_pins.csv
 ECO_SCRIPT := eco/voqd_timing.tcl
 ECO_START_RUN := run 34 (release 1.0)
@@ -36,12 +19,14 @@ SIGNOFF_AFTER += signoff-eco
 
 # The diagnosis rewrites the committed start figures. Run it only on the
 # release's own sign-off runs.
+# Pin budget use on the release
 eco-diagnosis:
 	$(call check_python,flat_timing) --source signoff --partition-source signoff $(flat_words) \
 	  --out $(ECO_DIR)/diagnosis --paths --pins $(ECO_PINS) --run-label "$(ECO_START_RUN)"
 
 # The ECO starts from the committed figures; they hold only if the release
 # database that the build holds is the one that they were measured on.
+# Release build against the committed figures
 eco-start:
 	$(call check_python,flat_timing) --source signoff --partition-source signoff $(flat_words) \
 	  --out $(ECO_DIR)/start --pins $(ECO_DIR)/start/pins.csv --run-label "$(ECO_START_RUN)"
@@ -53,6 +38,8 @@ eco_compare = ( if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(3); then
   echo "PASS eco start: the release build gives the committed start figures"; \
   else echo "FAIL eco start: $(2) differs from $(1), see $(3)"; exit 1; fi )
 
+# The ECO is a script on the release database and writes its views beside
+# the release's, so make final-voqd still rebuilds release 1.0.
 $(BUILD)/voqd/hash/eco: $(BUILD)/voqd/final.odb $(ECO_SCRIPT) eco/placement.tcl $(ECO_PINS) $(ECO_SDC) $(FLOW_COMMON) \
     $(FLOW_DIR)/voqd/setup.tcl $(BLOCK_INPUTS_voqd) FORCE
 	$(call update_hash,$(PNR_RUN) $(PNR_VERSION))
@@ -79,8 +66,11 @@ $(BUILD)/voqd/eco.gds: $(BUILD)/voqd/eco.odb $(FLOW_DIR)/common/stream.py $(BLOC
 $(BUILD)/voqd/eco_layout.png: $(BUILD)/voqd/eco.odb $(FLOW_DIR)/common/image.tcl
 	$(call draw,voqd,$(BUILD)/voqd/eco.def,$@,$(LAYOUT_RESOLUTION_voqd),false)
 
+# The ECO's database and views
 eco-voqd: $(BUILD)/voqd/eco.odb
+# The ECO's GDS
 gds-eco: $(BUILD)/voqd/eco.gds
+# The ECO's layout picture
 images-eco: $(BUILD)/voqd/eco_layout.png
 
 # The ECO's netlist proved equal to release 1.0's routed netlist, register
@@ -112,6 +102,7 @@ $(ECO_EQUIV_CASE)/failed: $(BUILD)/equiv/voqd/eco.proved
 	fi
 
 .PHONY: equiv-eco
+# Proof against release 1.0 and its failing case
 equiv-eco: $(BUILD)/equiv/voqd/eco.proved $(ECO_EQUIV_CASE)/failed
 
 # The project's own checks on the ECO's sign-off run, with the partition's
@@ -123,6 +114,7 @@ own-checks-eco:
 	  CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
 	  "FLAT_OPTIONS=--hold-budgets --short-list $(ECO_SHORT_LIST)"
 
+# ECO stages, sign-off and project checks
 signoff-eco:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-start || failed="$$failed start"; \
@@ -133,9 +125,10 @@ signoff-eco:
 	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks"; \
 	if [[ -n "$$failed" ]]; then echo "signoff-eco: failed$$failed"; exit 1; fi
 
-# The budget table with the frozen set's figures from their file and the
-# ECO's from its sign-off run
+# The frozen set's figures come from their file and the ECO's from its
+# sign-off run.
 ECO_RUN_LABEL ?= the ECO's last sign-off run
+# The ECO's table in doc/budget_table.rst
 budget-table-eco:
 	$(MAKE) --no-print-directory budget-table CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
 	  BUDGET_RELEASE=doc/budget_table_release.csv "BUDGET_RUNS=$(ECO_RUN_LABEL)"

@@ -1,31 +1,15 @@
-# ECO 2 on the routed top of release 1.1: a plane whose counter parity flag
-# is set takes no new cells
-#
-# The frozen RTL, model and bench stay as they are. The change is the patch
-# ECO2_PATCH, which make applies to a copy under $(ECO2_DIR)/tree; the
-# copy's design file names the patched files and the frozen ones beside them.
-#
-#   make eco-parity-estimate  the top's use of each backlog_parity budget if
-#                             the flag gated health directly, on ECO 1's
-#                             database
-#   make eco2-design          the patched copy and its design file
-#   make eco2-bench           sign-off's lock, design and bench checks on it
-#   make synth-eco2           the patched RTL synthesized, the ECO's reference
-#   make equiv-eco2-inactive  the patched RTL with its health mask held at all
-#                             ones proved equal to the frozen RTL, and the
-#                             same proof failing on a patch that changes more
-#   make equiv-eco2           the ECO's netlist proved equal to the patched RTL
-#   make eco2-voqd            the ECO: build/voqd/eco2.{odb,def,v,spef}
-#   make signoff-eco2         all of these, the ECO's sign-off and the
-#                             project's own checks on it
-#   make budget-table-eco2    doc/budget_table.rst with ECO 2's table
+# ECO 2 on the routed top of release 1.1
 
+# With the patch, a plane whose counter parity flag is set takes no new cells.
+# It is applied to a copy under $(ECO2_DIR)/tree because the frozen RTL, model
+# and bench must stay as they are.
 ECO2_PATCH := eco/voqd_parity.patch
 ECO2_SCRIPT := eco/voqd_parity.tcl
 ECO2_START := eco
 ECO2_START_RUN := run 42 (release 1.1)
 ECO2_PINS := eco/voqd_parity_pins.csv
 ECO2_DIR := $(BUILD)/eco2
+# The copy's design file names the patched files and the frozen ones beside them
 ECO2_DESIGN := $(ECO2_DIR)/design.json
 ECO2_SHORT_LIST := eco/voqd_parity_short.toml
 ECO2_SCAN_RECORD := $(BUILD)/voqd/eco2_scan_chains.txt
@@ -36,6 +20,7 @@ SIGNOFF_AFTER += signoff-eco2
 .PHONY: eco-parity-estimate eco2-design eco2-bench synth-eco2 equiv-eco2-inactive eco2-voqd
 .PHONY: gds-eco2 images-eco2 signoff-eco2 own-checks-eco2 budget-table-eco2 eco2-chains
 
+# Budget use if the flag gated health directly
 eco-parity-estimate: $(BUILD)/voqd/eco.odb
 	@mkdir -p $(ECO2_DIR)
 	@FLOW_DIR=$(FLOW_DIR) BLOCK=voqd BLOCK_DIR=$(BUILD)/voqd SDC=$(ECO_SDC) ECO_START_NAME=$(ECO2_START) \
@@ -53,12 +38,14 @@ $(ECO2_DIR)/design.stamp: FORCE
 $(ECO2_DESIGN): $(ECO2_DIR)/design.stamp
 	$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --out $(ECO2_DIR)
 
+# Patched copy and its design file
 eco2-design: $(ECO2_DESIGN)
 
 RTL_eco2 = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN) 2>/dev/null)
 
 # The sign-off configuration names the copy's design file, so the bench,
-# coverage and mutants run on the patched design
+# coverage and mutants run on the patched design.
+# Lock, design and bench checks
 eco2-bench: $(ECO2_DESIGN)
 	signoff run signoff/voqd_eco2.toml -j $(TOOL_THREADS) --only lock,design,bench \
 	  --out $(BUILD)/signoff/voqd_eco2.bench
@@ -77,6 +64,7 @@ $(ECO2_DIR)/synth.v: $(ECO2_DIR)/synth.stamp
 	$(SYNTH_HOOK) $(@D)/synth_raw.v $@ --test-enable $(TEST_ENABLE) \
 	  --slvt-percent $(SLVT_PERCENT) >> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 
+# The ECO's reference netlist
 synth-eco2: $(ECO2_DIR)/synth.v
 
 # The patch must change nothing but the health that the core reads. With the
@@ -112,6 +100,7 @@ inactive_proof = $(EQUIV_RUN) top=voqd netlist=$(1)/synth.v folder=$(1)/$(2) "rt
   $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd)" "clocks=$(CLOCK_PORTS)" \
   "hints=$(1)/stages $(1)/hints" constants=$(TEST_ENABLE):0 control_rule=off wall=900 > $(1)/$(2).log 2>&1
 
+# Held mask against the frozen RTL
 equiv-eco2-inactive: $(ECO2_DESIGN)
 	$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --out $(ECO2_INACTIVE_DIR) \
 	  --replace $(ECO2_MASK_FILE)=$(ECO2_INACTIVE_MASK) > /dev/null
@@ -149,6 +138,7 @@ eco2_proof = $(EQUIV_RUN) top=voqd netlist=$(1) folder=$(2) "rtl=$(call design_f
   control_rule=off wall=900 > $(2).log 2>&1
 
 .PHONY: equiv-eco2
+# ECO netlist against the patched RTL
 equiv-eco2: $(BUILD)/voqd/eco2.odb $(ECO2_DIR)/synth.v
 	@mkdir -p $(dir $(ECO2_EQUIV_DIR))
 	@$(call eco2_proof,$(BUILD)/voqd/eco2.v,$(ECO2_EQUIV_DIR)) || { tail -n 5 $(ECO2_EQUIV_DIR).log; \
@@ -205,8 +195,11 @@ $(BUILD)/voqd/eco2_detail.png: $(BUILD)/voqd/eco2.odb eco/eco_detail.tcl
 	  $(IMAGE_RUN) eco/eco_detail.tcl > $(BUILD)/voqd/logs/eco2_detail.log 2>&1
 	@test -s $@
 
+# ECO 2's database and views
 eco2-voqd: $(BUILD)/voqd/eco2.odb
+# ECO 2's GDS
 gds-eco2: $(BUILD)/voqd/eco2.gds
+# ECO 2's layout pictures
 images-eco2: $(BUILD)/voqd/eco2_layout.png $(BUILD)/voqd/eco2_detail.png
 
 # The project's chain check on the ECO's layout: every chain ends on its own
@@ -223,6 +216,7 @@ own-checks-eco2: $(ECO2_DESIGN)
 	  SCAN_RECORD=$(ECO2_SCAN_RECORD) CHECK_DESIGN=$(ECO2_DESIGN) \
 	  "FLAT_OPTIONS=--hold-budgets --short-list $(ECO2_SHORT_LIST)"
 
+# ECO 2 stages, sign-off and project checks
 signoff-eco2:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco2-design synth-eco2 || failed="$$failed design"; \
@@ -235,9 +229,10 @@ signoff-eco2:
 	$(MAKE) --no-print-directory own-checks-eco2 || failed="$$failed own-checks"; \
 	if [[ -n "$$failed" ]]; then echo "signoff-eco2: failed$$failed"; exit 1; fi
 
-# The budget table with the frozen set's figures from their file and ECO 2's
-# from its sign-off run
+# The frozen set's figures come from their file and ECO 2's from its
+# sign-off run.
 ECO2_RUN_LABEL ?= ECO 2's last sign-off run
+# ECO 2's table in doc/budget_table.rst
 budget-table-eco2:
 	$(MAKE) --no-print-directory budget-table CHECK_SOURCE=$(ECO2_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
 	  BUDGET_RELEASE=doc/budget_table_release.csv BUDGET_ECO1=doc/budget_table_eco1.csv \

@@ -46,3 +46,5 @@ equiv-plane_slice_900 equiv-voqd_900: equiv-%: $(BUILD)/equiv/%/synth.proved
 equiv-placed-plane_slice_900 equiv-placed-voqd_900: equiv-placed-%: $(BUILD)/equiv/%/placed.proved
 
 $(eval $(call partition_views,plane_slice_900))
+
+-include grade/budget.mk

@@ -21,8 +21,10 @@ $(GRADE_DESIGNS) &: $(GRADE_DIR)/design.stamp
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGNS)
 
-RTL_plane_slice_900 = $(call design_rtl,plane_slice_900)
-RTL_voqd_900 = $(call design_rtl,voqd_900)
+# The grade's RTL holds the patched copy's files beside the frozen ones
+grade_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON_$(1)) 2>/dev/null)
+RTL_plane_slice_900 = $(call grade_rtl,plane_slice_900)
+RTL_voqd_900 = $(call grade_rtl,voqd_900)
 
 # Synthesis at the grade's period, with the 800 MHz grade's cell choice
 SYNTH_VTS_plane_slice_900 := $(SYNTH_VTS_plane_slice)
@@ -47,4 +49,5 @@ equiv-placed-plane_slice_900 equiv-placed-voqd_900: equiv-placed-%: $(BUILD)/equ
 
 $(eval $(call partition_views,plane_slice_900))
 
+-include grade/estimate.mk
 -include grade/budget.mk

@@ -46,7 +46,7 @@ define run_stage
 	  CORNER=$(4) \
 	  $(PNR_RUN) $(FLOW_DIR)/common/$(2) \
 	  > $(3) 2>&1 || { tail -n 30 $(3); rm -f $@; exit 1; }
-	@grep -h -E '^(Outline|Macros|Supply|Constraints|Scan|tns|wns|worst slack|Design area)' $(3) || true
+	@grep -h -E '^(Outline|Macros|Supply|Constraints|Scan|Spares|tns|wns|worst slack|Design area)' $(3) || true
 endef
 
 # draw block,def,png,resolution,supply shown (true or false)
@@ -83,7 +83,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/hash/1_floorplan
 	$$(call run_stage,$(1),floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
 
 $(call stage_rule,$(1),2_scan,scan_swap.tcl,1_floorplan,$(2))
-$(call stage_rule,$(1),3_gpl,global_place.tcl,2_scan,$(SCAN_STITCH_TCL) $(2))
+$(call stage_rule,$(1),3_gpl,global_place.tcl,2_scan,$(SCAN_STITCH_TCL) $(FLOW_DIR)/common/spares.tcl $(2))
 $(call stage_rule,$(1),4_place,place.tcl,3_gpl,$(2))
 $(call stage_rule,$(1),5_cts,clock_tree.tcl,4_place,$(FLOW_DIR)/$(1)/clock.tcl $(2))
 $(call stage_rule,$(1),6_grt,global_route.tcl,5_cts,$(2))
@@ -141,6 +141,23 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 EMPTY_MACROS := fakeregfile_*
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block),$(BLOCK_INPUTS_$(block)),$(BLOCK_GDS_$(block)),$(IMAGE_RESOLUTION_$(block)))))
+
+# Spare cells of a grade level, highlighted on its placed layout
+define spare_picture
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/3_gpl.odb $(FLOW_DIR)/common/spare_image.tcl
+	@echo "flow: $(1) spares.png"
+	@rm -f $$@
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_top,$(1)) \
+	  IMAGE_DEF=$$(abspath $(BUILD)/$(1)/3_gpl.def) IMAGE_PNG=$$(abspath $$@) IMAGE_RESOLUTION=$(2) \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_RUN) $(FLOW_DIR)/common/spare_image.tcl > $(BUILD)/$(1)/logs/spares_image.log 2>&1
+	@test -s $$@
+
+.PHONY: images-spares-$(1)
+images-spares-$(1): $(BUILD)/$(1)/spares.png
+endef
+$(eval $(call spare_picture,plane_slice_900,0.06))
+$(eval $(call spare_picture,voqd_900,0.15))
 
 # Partition views for the top from the final layout: a LEF abstract and one
 # timing model a corner, each corner in a session of its own
@@ -228,5 +245,26 @@ flow-cases: $(BUILD)/plane_slice/2_scan.odb $(BUILD)/plane_slice/3_gpl.odb
 	$(call expect_failure,open_chain,FAIL scan ends,\
 	  $(PYTHON) scripts/check_floorplan.py --block plane_slice --flow $(FLOW_DIR) \
 	    $(CASES_DIR)/open_chain/3_gpl.def)
+	@echo "$$(grep -c pass $(CASES_DIR)/results) passed, $$(grep -c fail $(CASES_DIR)/results) failed"
+	@! grep -q fail $(CASES_DIR)/results
+
+# The floorplan check on the grade partition's placed DEF with one spare
+# taken out, and with one moved to the south-west corner of the core
+spare_check = $(PYTHON) scripts/check_floorplan.py --block plane_slice --flow $(FLOW_DIR) \
+  --settings plane_slice_900 --block-dir $(BUILD)/plane_slice_900 $(1)
+
+.PHONY: spare-cases
+spare-cases: CASES_DIR := $(BUILD)/pnr/spare_cases
+spare-cases: $(BUILD)/plane_slice_900/3_gpl.odb
+	@rm -f $(CASES_DIR)/results
+	@mkdir -p $(CASES_DIR)/spare_removed $(CASES_DIR)/spare_moved
+	@grep -v -E '^ +- spare_enqueue_0_1 ' $(BUILD)/plane_slice_900/3_gpl.def \
+	  > $(CASES_DIR)/spare_removed/3_gpl.def
+	$(call expect_failure,spare_removed,FAIL spare count,\
+	  $(call spare_check,$(CASES_DIR)/spare_removed/3_gpl.def))
+	@sed -E 's/^( +- spare_descriptor_0_1 [^ ]+ \+ PLACED \( )[0-9]+ [0-9]+/\11728 1080/' \
+	  $(BUILD)/plane_slice_900/3_gpl.def > $(CASES_DIR)/spare_moved/3_gpl.def
+	$(call expect_failure,spare_moved,FAIL spare spread,\
+	  $(call spare_check,$(CASES_DIR)/spare_moved/3_gpl.def))
 	@echo "$$(grep -c pass $(CASES_DIR)/results) passed, $$(grep -c fail $(CASES_DIR)/results) failed"
 	@! grep -q fail $(CASES_DIR)/results

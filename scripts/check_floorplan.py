@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -26,6 +27,7 @@ SETTINGS = [
     "sram_master", "sram_roles", "sram_orientations", "partition_master",
     "partition_places", "table_masters", "table_roles", "table_orientations",
     "keepout_size", "keepout_clearance", "keepout_top_layer",
+    "spare_cells", "spare_groups", "spare_cluster_size", "spare_reach", "utilization_ceiling",
 ]
 
 
@@ -47,6 +49,7 @@ def read_settings(flow, block, block_dir):
     """Source the block's setup in tclsh and return each setting as a list."""
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     script = "\n".join([
+        f"set flow_dir {{{flow}}}",
         f"set platform_dir {{{platform}}}",
         f"set block_dir {{{block_dir}}}",
         "set corner SS",
@@ -83,6 +86,22 @@ def read_lef_sizes(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_outputs(paths, masters):
+    """Output pins of the given masters."""
+    outputs = {master: set() for master in masters}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1] if words[1] in outputs else None
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+    return outputs
 
 
 def def_statements(text, section):
@@ -286,6 +305,7 @@ def trace_chains(design):
     for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
         net = nets_of.get(("PIN", port))
         length = 0
+        members = []
         through = None
         end = None
         visited = set()
@@ -300,11 +320,12 @@ def trace_chains(design):
                 break
             if stop[0] == "flop":
                 length += 1
+                members.append(stop[1])
                 net = nets_of.get((stop[1], "QN"))
             else:
                 through = stop[1]
                 net = nets_of.get((stop[1], stop[2].replace("scan_in", "scan_out")))
-        chains[port] = {"length": length, "end": end, "through": through}
+        chains[port] = {"length": length, "end": end, "through": through, "flops": members}
     return chains
 
 
@@ -334,6 +355,170 @@ def check_scan(report, design, settings):
                  + (f", {len(chains) - len(own)} of them through partitions" if len(own) < len(chains) else "")
                  if not wrong else
                  f"{len(wrong)} do not, such as {[(p, chains[p]['end']) for p in wrong[:3]]}")
+    return chains
+
+
+SPARE_NAME = re.compile(r"spare_(.+)_(\d+)_(\d+|tie)$")
+
+
+def spare_shares(plan, groups, members, cluster_size):
+    """Spares each group should hold: a cluster each, the other clusters by
+    the groups' cell counts with the largest remainders first, and the spares
+    dealt to the clusters in turn."""
+    total = sum(count for _, count in plan)
+    clusters = math.ceil(total / cluster_size)
+    free = clusters - len(groups)
+    exact = {group: free * len(members[group]) / sum(len(m) for m in members.values())
+             for group, _ in groups}
+    counts = {group: 1 + int(exact[group]) for group, _ in groups}
+    for group in sorted(exact, key=lambda g: exact[g] - int(exact[g]), reverse=True):
+        if sum(counts.values()) >= clusters:
+            break
+        counts[group] += 1
+    first = 0
+    shares = {}
+    for group, _ in groups:
+        own = range(first, first + counts[group])
+        shares[group] = sum(1 for index in range(total) if index % clusters in own)
+        first += counts[group]
+    return shares
+
+
+def check_spares(report, design, settings, sizes, chains):
+    """Count, ties, chains and spread of the spare cells of a grade."""
+    if "spare_cells" not in settings:
+        return
+    plan = [(master, int(count)) for master, count in
+            zip(settings["spare_cells"][0::2], settings["spare_cells"][1::2])]
+    groups = list(zip(settings["spare_groups"][0::2], settings["spare_groups"][1::2]))
+    macros = set(read_lef_sizes(settings["macro_lefs"]))
+
+    spares = {}
+    ties = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            continue
+        if match.group(3) == "tie":
+            ties[name] = component
+        else:
+            spares[name] = dict(component, group=match.group(1))
+
+    # Count by kind. Placement may resize a spare flop, so flops count
+    # together; a combinational spare is dont_touch and keeps its master.
+    def kind(master):
+        return "SDF" if master.startswith("SDF") else master
+    found = {}
+    for spare in spares.values():
+        found[kind(spare["master"])] = found.get(kind(spare["master"]), 0) + 1
+    wanted = {}
+    for master, count in plan:
+        wanted[kind(master)] = wanted.get(kind(master), 0) + count
+    short = [f"{k} {found.get(k, 0)} of {n}" for k, n in wanted.items() if found.get(k, 0) < n]
+    report.check("spare count", not short,
+                 f"{len(spares)} spares of {sum(wanted.values())} planned, " +
+                 ", ".join(f"{k.split('_')[0]} {found.get(k, 0)}" for k in wanted)
+                 if not short else "short of the plan: " + ", ".join(short))
+
+    # Ties and open outputs, and the flops' clock and scan enable
+    flops = [n for n, s in spares.items() if s["master"].startswith("SDF")]
+    masters = {c["master"] for c in spares.values()}
+    outputs = read_lef_outputs(settings["cell_lefs"], masters)
+    pins = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance in spares:
+                pins[(instance, pin)] = net_name
+    tie_nets = {n for n, net in design["nets"].items()
+                if any(i in ties for i, _ in net["connections"])}
+    clock = settings["clock_pins"][0] if settings.get("clock_pins") else "clk"
+    masters_of = {n: c["master"] for n, c in design["components"].items()}
+    nets_of = {c: n for n, net in design["nets"].items() for c in net["connections"]}
+
+    def source_port(net):
+        """The port behind a net, through the buffers and inverter pairs of
+        repair and the tree."""
+        inverted = False
+        for _ in range(64):
+            connections = design["nets"].get(net, {}).get("connections", [])
+            ports = [pin for instance, pin in connections if instance == "PIN"]
+            if ports:
+                return None if inverted else ports[0]
+            drivers = [i for i, pin in connections
+                       if pin == "Y" and re.match(r"(BUF|HB|INV)", masters_of.get(i, ""))]
+            if len(drivers) != 1:
+                return None
+            inverted ^= masters_of[drivers[0]].startswith("INV")
+            net = nets_of.get((drivers[0], "A"))
+        return None
+    faults = []
+    for (instance, pin), net in pins.items():
+        master = spares[instance]["master"]
+        if pin in outputs[master]:
+            if not master.startswith("SDF"):
+                faults.append(f"{instance}/{pin} drives {net}")
+        elif master.startswith("SDF") and pin in ("SI", "SE", "CLK"):
+            port = {"SE": "scan_en", "CLK": clock}.get(pin)
+            if port and source_port(net) != port:
+                faults.append(f"{instance}/{pin} on {net}, not from {port}")
+        elif net not in tie_nets:
+            faults.append(f"{instance}/{pin} on {net}, no tie")
+    untied = [n for n in spares if not any(i == n and net in tie_nets for (i, _), net in pins.items())]
+    faults += [f"{n} has no tied input" for n in untied]
+    report.check("spare ties", not faults,
+                 f"inputs of {len(spares)} spares on {len(ties)} tie cells, outputs open, "
+                 f"{len(flops)} flops on {clock} and scan_en"
+                 if not faults else f"{len(faults)} faults, such as {faults[:3]}")
+
+    # Flops on the chains
+    chained = set()
+    for chain in (chains or {}).values():
+        chained.update(chain["flops"])
+    loose = [n for n in flops if n not in chained]
+    report.check("spare flops", flops and len(flops) % SCAN_CHAINS == 0 and not loose,
+                 f"{len(flops)} spare flops, a multiple of {SCAN_CHAINS}, "
+                 + (f"{len(loose)} off the chains, such as {loose[:3]}" if loose else "every one on a chain"))
+
+    # Spread over the groups, each spare near its group's cells
+    members = {group: [] for group, _ in groups}
+    for name, component in design["components"].items():
+        if component["master"] in macros or not component["status"]:
+            continue
+        for group, pattern in groups:
+            if fnmatch.fnmatchcase(name, pattern):
+                members[group].append((component["x"], component["y"]))
+                break
+    empty = [group for group, cells in members.items() if not cells]
+    if empty:
+        report.check("spare spread", False, f"no cells in the groups {empty}")
+        return
+    shares = spare_shares(plan, groups, members, int(settings["spare_cluster_size"][0]))
+    reach = float(settings["spare_reach"][0])
+    lines = []
+    faults = []
+    for group, _ in groups:
+        own = [s for s in spares.values() if s["group"] == group]
+        far = max((min(math.hypot(s["x"] - x, s["y"] - y) for x, y in members[group])
+                   for s in own), default=0.0)
+        lines.append(f"{group} {len(own)} of {shares[group]} within {far:.1f} um")
+        if len(own) < shares[group]:
+            faults.append(f"{group} holds {len(own)} of its {shares[group]}")
+        if far > reach:
+            faults.append(f"a spare of {group} lies {far:.1f} um from the group's cells")
+    stray = [n for n, s in spares.items() if s["group"] not in members]
+    if stray:
+        faults.append(f"{len(stray)} spares of no group, such as {stray[:3]}")
+    report.check("spare spread", not faults,
+                 ", ".join(lines) + f", reach {reach:.1f} um" if not faults else "; ".join(faults))
+
+
+def check_ceiling(report, value, settings):
+    """A grade on a fixed outline holds its cells under a ceiling of the core."""
+    if "utilization_ceiling" not in settings:
+        return
+    ceiling = 100 * float(settings["utilization_ceiling"][0])
+    report.check("utilization ceiling", value <= ceiling,
+                 f"cells take {value:.1f}% of the core, ceiling {ceiling:.0f}%")
 
 
 def check_partition(report, design, settings, sizes, routed):
@@ -347,6 +532,7 @@ def check_partition(report, design, settings, sizes, routed):
     else:
         report.check("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
                      f"{value:.1f}% against {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+    check_ceiling(report, value, settings)
     check_pin_group(report, design, "lookup", settings["lookup_pins"], "south",
                     lambda p: p["x"] <= die[0] + width / 2)
     check_pin_group(report, design, "plane", settings["plane_pins"], "east")
@@ -356,7 +542,11 @@ def check_partition(report, design, settings, sizes, routed):
 
 def check_top(report, design, settings, sizes):
     die = design["die"]
-    print(f"NOTE utilization {utilization(design, sizes, settings):.1f}% (no target at the top)")
+    value = utilization(design, sizes, settings)
+    if "utilization_ceiling" in settings:
+        check_ceiling(report, value, settings)
+    else:
+        print(f"NOTE utilization {value:.1f}% (no target at the top)")
 
     # Partitions and channels
     master = settings["partition_master"][0]
@@ -460,7 +650,8 @@ def main():
             check_partition(report, design, settings, sizes, args.routed)
         else:
             check_top(report, design, settings, sizes)
-        check_scan(report, design, settings)
+        chains = check_scan(report, design, settings)
+        check_spares(report, design, settings, sizes, chains)
     except (OSError, RuntimeError, KeyError, AttributeError, ValueError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
     print(f"{report.passed} passed, {report.failed} failed")

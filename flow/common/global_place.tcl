@@ -6,6 +6,12 @@ open_stage 2_scan
 
 global_placement -timing_driven -density $placement_density
 
+# Spare cells of a grade, placed ahead of the stitching so that their flops
+# join the chains
+if {[info exists spare_cells]} {
+  source $flow_dir/common/spares.tcl
+}
+
 # Scan chains are stitched by location here, once every flop has a place
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)

@@ -7,6 +7,9 @@ SHELL := bash
 .SUFFIXES:
 
 BLOCKS := plane_slice voqd
+# The levels of the 900 MHz grade, with rules of their own in grade/grade.mk
+GRADE_BLOCKS := plane_slice_900 voqd_900
+LEVELS := $(BLOCKS) $(GRADE_BLOCKS)
 BUILD := build
 
 include tools/tools.mk
@@ -92,9 +95,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(SYNTH_HOOK) $(@D)/synth_raw.v $@ --test-enable $(TEST_ENABLE) \
 	  --slvt-percent $(SLVT_PERCENT) 2>&1 | tee -a $(@D)/synth.log
 
-.PHONY: $(addprefix synth-,$(BLOCKS))
+.PHONY: $(addprefix synth-,$(LEVELS))
 # Synthesis of one level into build/BLOCK/synth.v
-$(addprefix synth-,$(BLOCKS)): synth-%: $(BUILD)/%/synth.v
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
 # Equivalence
 # The synthesized netlist is proved against the RTL with the stages and hints
@@ -127,10 +130,10 @@ $(BUILD)/equiv/%/placed.proved: $(BUILD)/equiv/%/placed.stamp
 	  remove_ports=$(SCAN_OUTPUTS) wall=1800
 	touch $@
 
-.PHONY: $(addprefix equiv-,$(BLOCKS)) $(addprefix equiv-placed-,$(BLOCKS))
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-placed-,$(LEVELS))
 # Proofs of the synthesized and the placed netlist against the RTL
-$(addprefix equiv-,$(BLOCKS)): equiv-%: $(BUILD)/equiv/%/synth.proved
-$(addprefix equiv-placed-,$(BLOCKS)): equiv-placed-%: $(BUILD)/equiv/%/placed.proved
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/equiv/%/synth.proved
+$(addprefix equiv-placed-,$(LEVELS)): equiv-placed-%: $(BUILD)/equiv/%/placed.proved
 
 # Early sign-off
 # The partition is judged on its placed DEF, as CI places it. The top is
@@ -143,9 +146,9 @@ EARLY_OPTIONS_voqd :=
 
 $(BUILD)/plane_slice/$(EARLY_STAGE).def: $(BUILD)/plane_slice/$(EARLY_STAGE).odb
 
-.PHONY: $(addprefix early-,$(BLOCKS))
+.PHONY: $(addprefix early-,$(LEVELS))
 # Sign-off's constraint checks on the placed DEF or the netlist
-$(addprefix early-,$(BLOCKS)): early-%: FORCE
+$(addprefix early-,$(LEVELS)): early-%: FORCE
 	$(MAKE) $(EARLY_DATABASE_$*) $(EARLY_NEEDS_$*)
 	signoff run signoff/$*.toml -j $(TOOL_THREADS) --early $(EARLY_DATABASE_$*) \
 	  $(EARLY_OPTIONS_$*) --out $(BUILD)/signoff/$*.early
@@ -166,7 +169,7 @@ versions:
 	@echo "$(TOOL_VERSIONS)"
 
 # Layout blocks: each level, and each level of the 900 MHz grade
-FLOW_BLOCKS := plane_slice voqd plane_slice_900 voqd_900
+FLOW_BLOCKS := $(LEVELS)
 
 -include flow/flow.mk
 -include checks/checks.mk
@@ -178,10 +181,10 @@ FLOW_BLOCKS := plane_slice voqd plane_slice_900 voqd_900
 -include grade/grade.mk
 
 # Continuous integration
-# The function checks of both levels, the partition's flow through global
-# placement with its gates, the proof of that netlist, the early sign-off of
-# both levels, and the checks of the floorplan. The top is judged on its
-# netlist without the partition's views, which only a full layout makes.
+# The top is judged on its netlist without the partition's views, which only
+# a full layout makes. The 900 MHz grade's bench, its partition through
+# global placement and the early sign-off of both its levels follow the
+# 800 MHz grade's checks.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
@@ -212,6 +215,14 @@ ci:
 	$(call ci_step,early-voqd,$(MAKE) --no-print-directory early-voqd EARLY_NEEDS_voqd= \
 	  "EARLY_OPTIONS_voqd=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,floorplan-plane_slice,$(MAKE) --no-print-directory check-floorplan-plane_slice CHECK_STAGE=3_gpl)
+	$(call ci_step,function-voqd_900,{ $(MAKE) --no-print-directory grade-design && \
+	  signoff run signoff/voqd_900.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_DIR)/voqd_900; })
+	$(call ci_step,global-placement-plane_slice_900,$(MAKE) --no-print-directory gpl-plane_slice_900)
+	$(call ci_step,early-plane_slice_900,$(MAKE) --no-print-directory early-plane_slice_900 EARLY_STAGE=3_gpl)
+	$(call ci_step,floorplan-plane_slice_900,$(MAKE) --no-print-directory check-floorplan-plane_slice_900 CHECK_STAGE=3_gpl)
+	$(call ci_step,synthesis-voqd_900,$(MAKE) --no-print-directory synth-voqd_900)
+	$(call ci_step,early-voqd_900,$(MAKE) --no-print-directory early-voqd_900 EARLY_NEEDS_voqd_900= \
+	  "EARLY_OPTIONS_voqd_900=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
 	@echo "$$(grep -c '^pass' $(CI_DIR)/results) passed, $$(grep -c '^fail' $(CI_DIR)/results) failed"

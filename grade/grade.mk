@@ -41,11 +41,12 @@ $(BUILD)/plane_slice_900/synth.stamp $(BUILD)/equiv/plane_slice_900/synth.stamp 
 $(BUILD)/voqd_900/synth.stamp $(BUILD)/equiv/voqd_900/synth.stamp \
   $(BUILD)/equiv/voqd_900/placed.stamp: $(DESIGN_JSON_voqd_900)
 
-.PHONY: synth-plane_slice_900 synth-voqd_900 equiv-plane_slice_900 equiv-voqd_900
-.PHONY: equiv-placed-plane_slice_900 equiv-placed-voqd_900
-synth-plane_slice_900 synth-voqd_900: synth-%: $(BUILD)/%/synth.v
-equiv-plane_slice_900 equiv-voqd_900: equiv-%: $(BUILD)/equiv/%/synth.proved
-equiv-placed-plane_slice_900 equiv-placed-voqd_900: equiv-placed-%: $(BUILD)/equiv/%/placed.proved
+# Early sign-off: the partition on its placed DEF, the top on its netlist
+EARLY_DATABASE_plane_slice_900 := $(BUILD)/plane_slice_900/$(EARLY_STAGE).def
+EARLY_DATABASE_voqd_900 := $(BUILD)/voqd_900/synth.v
+EARLY_NEEDS_voqd_900 := $(foreach corner,SS TT FF,$(BUILD)/plane_slice_900/plane_slice_$(corner).lib)
+EARLY_OPTIONS_voqd_900 :=
+$(BUILD)/plane_slice_900/$(EARLY_STAGE).def: $(BUILD)/plane_slice_900/$(EARLY_STAGE).odb
 
 $(eval $(call partition_views,plane_slice_900))
 

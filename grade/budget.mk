@@ -1,0 +1,87 @@
+# Budget models of the grade partition, which the grade top's layout stages read
+
+# Views and budgets. For a trial on another set, point these elsewhere, such
+# as the 800 MHz views with signoff/plane_slice.toml and a period of 1250 ps.
+BUDGET_VIEWS ?= $(BUILD)/$(GRADE_PARTITION)
+BUDGET_CONFIG ?= signoff/$(GRADE_PARTITION).toml
+BUDGET_DIR ?= $(BUILD)/$(GRADE_TOP)/budget
+BUDGET_PERIOD_PS ?= $(shell $(PYTHON) -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
+BUDGET_CORNERS := SS FF
+
+# Clock uncertainty of the grade's constraints and the margins that the top
+# keeps under each budget
+BUDGET_SETUP_UNCERTAINTY_PS ?= 40
+BUDGET_HOLD_UNCERTAINTY_PS ?= 8
+BUDGET_SETUP_MARGIN_PS ?= 50
+BUDGET_HOLD_MARGIN_PS ?= 30
+
+# The top's constraints derate every cell by 5%, the models too, so the
+# script divides the output arcs by these to keep them on the budget.
+BUDGET_LATE_DERATE ?= 1.05
+BUDGET_EARLY_DERATE ?= 0.95
+
+BUDGET_MODELS := $(foreach corner,$(BUDGET_CORNERS),$(BUDGET_DIR)/plane_slice_$(corner).lib)
+
+# budget_model view,config,arrival file,corner,output,further options
+budget_model = $(PYTHON) scripts/budget_model.py --view $(1) --budgets $(2) --arrival $(3) \
+  --corner $(4) --period $(BUDGET_PERIOD_PS) \
+  --setup-uncertainty $(BUDGET_SETUP_UNCERTAINTY_PS) --hold-uncertainty $(BUDGET_HOLD_UNCERTAINTY_PS) \
+  --setup-margin $(BUDGET_SETUP_MARGIN_PS) --hold-margin $(BUDGET_HOLD_MARGIN_PS) \
+  --output $(5) $(6)
+
+# Every corner takes the slow corner's worst output transition
+$(BUDGET_DIR)/plane_slice_%.lib: $(BUDGET_VIEWS)/plane_slice_%.lib $(BUDGET_VIEWS)/plane_slice_SS.lib \
+    $(BUDGET_VIEWS)/clock_arrival.txt $(BUDGET_CONFIG) scripts/budget_model.py
+	$(call budget_model,$<,$(BUDGET_CONFIG),$(BUDGET_VIEWS)/clock_arrival.txt,$*,$@,\
+	  --transition-view $(BUDGET_VIEWS)/plane_slice_SS.lib \
+	  --late-derate $(BUDGET_LATE_DERATE) --early-derate $(BUDGET_EARLY_DERATE))
+
+.PHONY: budget-models budget-model-cases
+budget-models: $(BUDGET_MODELS)
+
+# Cases on a small partition view: the slack through its model in OpenSTA,
+# with and without the derates, must be the budget less the top's use and
+# the margin, and the script must refuse each bad input.
+BUDGET_CASES := $(BUILD)/budget/cases
+
+budget_case = $(call budget_model,tests/cases/budget_model_view.lib,$(1),tests/cases/budget_model_arrival.txt,\
+  $(2),$(BUDGET_CASES)/$(3).lib,$(4))
+
+budget-model-cases: BUDGET_PERIOD_PS := 1250
+budget-model-cases:
+	@mkdir -p $(BUDGET_CASES)
+	@rm -f $(BUDGET_CASES)/results
+	@for derate in 0 1; do \
+	  options=""; [[ $$derate == 1 ]] && options="--late-derate 1.05 --early-derate 0.95"; \
+	  log=$(BUDGET_CASES)/slack_$$derate.log; \
+	  if $(call budget_case,tests/cases/budget_model.toml,SS,slice_$$derate,$$options) > $$log 2>&1 && \
+	    MODEL=$(BUDGET_CASES)/slice_$$derate.lib DERATE=$$derate CASE_DIR=tests/cases \
+	    $(STA_RUN) tests/cases/budget_model_check.tcl >> $$log 2>&1 && \
+	    grep -q '^PASS budget model' $$log; then \
+	    echo "PASS budget_slack_$$derate: slack on the budget"; echo pass >> $(BUDGET_CASES)/results; \
+	  else \
+	    echo "FAIL budget_slack_$$derate: see $$log"; echo fail >> $(BUDGET_CASES)/results; \
+	  fi; \
+	done
+	$(call budget_expect_failure,budget_unnamed,names no pin of slice with its output budget 'desc_\*',\
+	  $(call budget_case,tests/cases/budget_model_unnamed.toml,SS,unnamed))
+	$(call budget_expect_failure,budget_unbudgeted,no func budget in .* for: output dout,\
+	  $(call budget_case,tests/cases/budget_model_unbudgeted.toml,SS,unbudgeted))
+	$(call budget_expect_failure,budget_no_arrival,has no mean register arrival of clk at TT,\
+	  $(call budget_case,tests/cases/budget_model.toml,TT,no_arrival))
+	@echo "$$(grep -c pass $(BUDGET_CASES)/results) passed, $$(grep -c fail $(BUDGET_CASES)/results) failed"
+	@! grep -q fail $(BUDGET_CASES)/results
+
+STA_RUN ?= sta -no_init -no_splash -exit -threads $(or $(TOOL_THREADS),4)
+
+# budget_expect_failure name,message,command
+define budget_expect_failure
+	@if $(3) > $(BUDGET_CASES)/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the script passed"; echo fail >> $(BUDGET_CASES)/results; \
+	elif grep -q -- "$(2)" $(BUDGET_CASES)/$(1).log; then \
+	  echo "PASS $(1): failed as it should"; echo pass >> $(BUDGET_CASES)/results; \
+	else \
+	  echo "FAIL $(1): failed without '$(2)'"; tail -n 5 $(BUDGET_CASES)/$(1).log; \
+	  echo fail >> $(BUDGET_CASES)/results; \
+	fi
+endef

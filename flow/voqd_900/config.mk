@@ -15,3 +15,9 @@ BLOCK_GDS_voqd_900 := $(BUILD)/plane_slice_900/final.gds
 
 IMAGE_RESOLUTION_voqd_900 := 0.15
 LAYOUT_RESOLUTION_voqd_900 := 0.32
+
+# Budget models
+# The layout stages read the partition's budget models, so a changed budget
+# reruns them
+BLOCK_INPUTS_voqd_900 += $(BUILD)/voqd_900/budget/plane_slice_SS.lib \
+  $(BUILD)/voqd_900/budget/plane_slice_FF.lib

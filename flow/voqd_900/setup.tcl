@@ -16,3 +16,15 @@ set macro_libs [list \
   $platform_dir/lib/NLDM/fakeregfile_64x64.lib \
   $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
   $partition_dir/plane_slice_%.lib]
+
+# Budget models
+# The layout stages time each partition by a model written from its port
+# budgets (grade/budget.mk), so that the repair closes every budget with its
+# margin. Sign-off and the flat check take the real views from their own
+# settings, not from here.
+set budget_model_dir $block_dir/budget
+set real_views [lsearch -exact $macro_libs $partition_dir/plane_slice_%.lib]
+if {$real_views < 0} {
+  error "macro_libs has no entry $partition_dir/plane_slice_%.lib for the budget models"
+}
+set macro_libs [lreplace $macro_libs $real_views $real_views $budget_model_dir/plane_slice_%.lib]

@@ -18,6 +18,10 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   global_placement -incremental -timing_driven -density $placement_density
 }
 
+if {[info exists spare_cells]} {
+  release_spares
+}
+
 # Timing-driven placement leaves the buffers that it adds where it made
 # them, some inside placement blockages, so the stage ends legal
 detailed_placement

@@ -99,6 +99,9 @@ foreach {group pattern} $spare_groups {
 }
 
 # Ties and spares
+# Spares are held FIRM on their sites through the incremental placement,
+# which would otherwise carry whole clusters several microns off their
+# groups at the top, and are released for legalization.
 # Spares are dealt to the clusters in turn, kind after kind, so that a kind
 # with no more cells than there are clusters has one in each. Every input is
 # tied low by its cluster's tie cell, and outputs stay open.
@@ -115,7 +118,7 @@ foreach site $sites {
   set net [odb::dbNet_create $block_db ${name}_low]
   [$tie findITerm $tie_pin] connect $net
   $tie setLocation $x $y
-  $tie setPlacementStatus PLACED
+  $tie setPlacementStatus FIRM
   $tie setDoNotTouch 1
   lappend ties [list $name $net $x $y]
 }
@@ -145,7 +148,7 @@ foreach master_name $spares {
     $spare setDoNotTouch 1
   }
   $spare setLocation $x $y
-  $spare setPlacementStatus PLACED
+  $spare setPlacementStatus FIRM
 }
 global_connect
 
@@ -156,3 +159,11 @@ foreach item $ties {
 
 set counts [lmap {group pattern} $spare_groups {format "%s %d" $group [dict get $shares $group]}]
 puts "Spares: [llength $spares] cells, $flops of them flops, in $cluster_total clusters ([join $counts {, }])"
+
+proc release_spares {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}

@@ -53,8 +53,8 @@ set test_outputs [get_ports {scan_out*}]
 
 # Port budgets
 # Each budget counts from the mean clock arrival at this block's registers
-# and holds for all four instances. The grade's set is derived in
-# doc/grade_900.rst.
+# and holds for all four instances. The grade's set starts from the frozen
+# 800 MHz set and the top's use of each port at 1.111 ns (run 50).
 source /opt/signoff/sdc.tcl
 
 if {"func" in $sdc_modes} {
@@ -69,21 +69,21 @@ if {"func" in $sdc_modes} {
   set_input_delay {*}$core -min 10 $assign_inputs
   set_output_delay {*}$core -max 550 $backlog_outputs
   set_output_delay {*}$core -min -65 $backlog_outputs
-  set_output_delay {*}$core -max 950 $credit_outputs
+  set_output_delay {*}$core -max 890 $credit_outputs
   set_output_delay {*}$core -min 20 $credit_outputs
 
   # Plane edge
-  set_input_delay {*}$core -max 806 $departure_inputs
+  set_input_delay {*}$core -max 820 $departure_inputs
   set_input_delay {*}$core -min -30 $departure_inputs
-  set_input_delay {*}$core -max 786 $credit_inputs
+  set_input_delay {*}$core -max 800 $credit_inputs
   set_input_delay {*}$core -min -25 $credit_inputs
-  set_output_delay {*}$core -max 871 $descriptor_outputs
+  set_output_delay {*}$core -max 880 $descriptor_outputs
   set_output_delay {*}$core -min -15 $descriptor_outputs
 
   # Test
-  set_input_delay {*}$core -max 861 $test_inputs
+  set_input_delay {*}$core -max 870 $test_inputs
   set_input_delay {*}$core -min -20 $test_inputs
-  set_output_delay {*}$core -max 861 $test_outputs
+  set_output_delay {*}$core -max 870 $test_outputs
   set_output_delay {*}$core -min -20 $test_outputs
 }
 

@@ -1,7 +1,7 @@
 # voqd constraints of the 900 MHz grade, times in ps and loads in fF
 #
 # The 800 MHz grade's constraints with the grade's periods and external
-# budgets (doc/grade_900.rst); the structure and exceptions are the same.
+# budgets. The structure and exceptions are the same.
 
 # The layout loads this file alone and times both modes together, with
 # test_mode and scan_en left free so that shift paths also get hold repair.

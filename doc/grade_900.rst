@@ -1,0 +1,185 @@
+900 MHz grade
+=============
+
+The 900 MHz grade is release 1.2's design hardened again with ``clk`` at
+1.111 ns. Its function is the frozen RTL with ECO 2's patch
+(``eco/voqd_parity.patch``), so every port keeps release 1.2's cycle
+behaviour and the locked testbench runs on it unchanged. The macros, both
+outlines, the floorplans and the pin edges are those of the 800 MHz grade.
+What changes is the period, the budgets that follow from it, the top's
+layout flow, which now repairs against the partition's port budgets, and
+spare cells at both levels for a later metal-only change.
+
+The grade is built beside the 800 MHz grade, which stays as it is. Its
+design files are written by ``grade/grade_design.py`` from release 1.2's
+patched design file with only the clock periods changed, so the bench and
+its power run at the grade's period. Its constraints
+(``constraints/plane_slice_900*.sdc``, ``constraints/voqd_900*.sdc``),
+layout settings (``flow/plane_slice_900``, ``flow/voqd_900``), sign-off
+configurations (``signoff/plane_slice_900.toml``,
+``signoff/voqd_900.toml``) and build folders are its own.
+
+Targets
+-------
+
+Each figure is derived from the 800 MHz figure in the same way, and the
+last column says how.
+
+======================== ================ ================ ===================================
+target                   800 MHz grade    900 MHz grade    derivation
+======================== ================ ================ ===================================
+``clk`` period           1.25 ns          1.111 ns         written as 1111 ps, since 1/900 MHz
+                                                           is 0.1 ps longer
+``axi_clk`` period       2.5 ns           2.222 ns         ``clk`` divided by two
+``scan_clk`` period      10 ns            10 ns            the tester's, unchanged
+uncertainty, setup       40 ps            40 ps            absolute, unchanged
+(80 ps on ``axi_clk``)
+uncertainty, hold        8 ps             8 ps             absolute, unchanged
+request ports            450 ps           400 ps           36% of the period
+descriptor, departure    625 ps           556 ps           50% of the period
+and credit ports
+AXI4-Lite ports          1,000 ps         889 ps           40% of ``axi_clk``
+``axi_phase``            1,000 ps         889 ps           80% of ``clk``
+scan ports, func mode    625 ps           556 ps           50% of the period
+every port, shift mode   2,500 ps         2,500 ps         25% of ``scan_clk``, unchanged
+clock insertion, ``clk`` 595 ps           528 ps           scaled with the period
+insertion, ``axi_clk``   714 ps           634 ps           scaled with the period
+skew, both levels        100 ps           88 ps            scaled with the period
+SLVT share               25% of cells     25% of cells     unchanged
+static IR drop           1% + 2%          1.07% + 1.93%    3% split in the measured ratio
+                                                           0.92 : 1.65
+macro power, 128x64      2.5 mW           2.8125 mW        scaled with the clock
+macro power, 64x64       1.5 mW           1.6875 mW        scaled with the clock
+outline, partition       3,138 um2        3,138 um2        the same die and core
+outline, top             26,294 um2       26,294 um2       the same die and core
+sustained rate           3,980 cells per  3,980 cells per  the same bench
+                         1,000 cycles     1,000 cycles
+latency                  12 cycles        12 cycles        the same RTL
+======================== ================ ================ ===================================
+
+Scaling a figure with the period multiplies it by 1.111 / 1.25 = 0.8888 and
+rounds down: 595 ps gives 528 ps, 714 ps gives 634 ps and 100 ps gives 88 ps.
+The static IR drop of release 1.0 was 0.92% in the partition and 1.65% at
+the top (runs 32 and 34). Both drops scale with the partitions' current, so
+the 3% is split in that ratio: 3% x 0.92 / 2.57 = 1.07% for the partition and
+1.93% for the top. The register files' power is given to sign-off per
+macro, and it rises with the clock by 900 / 800.
+
+The clock targets are the project's own and are checked by
+``checks/clock_tree.py`` from ``checks/grade_targets.toml``, which holds each
+grade's insertion and skew figures. The locked limits hold the periods,
+budgets, IR shares, macro power and outlines.
+
+Outline and utilization
+-----------------------
+
+The partition's floorplan script derives the core from the netlist's cell
+area at 54% utilization, in steps of eight sites. The grade's netlist is
+larger, and 0.45% more cell area would already step the die to 3,156 um2,
+over the locked 3,138 um2. So the grade's settings fix both dies at the
+800 MHz grade's (``fixed_outline``, 70.848 x 44.280 um and
+181.008 x 145.260 um), and the floorplan scripts place the macros, pins and
+grid on them exactly as before. The floorplan check holds the grade's
+utilization within its ceiling.
+
+Partition budgets
+-----------------
+
+The grade's partition has one constraint set for all four instances, as the
+800 MHz grade does, and it is derived the same way (``doc/partition_budgets.rst``):
+each budget counts from the mean clock arrival at the partition's own
+registers, each maximum is the top's worst use plus a margin of at least
+50 ps, and each minimum the top's earliest use less 30 ps. The route delays
+of the top do not change with the period. What changes is the external
+budget on the plane-edge and test ports (625 ps to 556 ps) and the
+partition's own side of every path, which is the period less the 40 ps of
+uncertainty and the maximum.
+
+We started from the frozen 800 MHz set and the top's use of each port at
+1.111 ns on release 1.0's flow-built top (run 50,
+``grade/estimate_pins.csv``), not on release 1.2's, because ECO 1 had
+shortened the ``credit_out`` and descriptor paths by hand and the grade's
+top is built by the flow. Run 50 measured the spine ports (``lookup_*``,
+``assign_*``, ``backlog_*``, ``credit_out``, ``rst_n``) exactly as at
+800 MHz, and the plane-edge and test ports exactly 69 ps lower. No minimum
+moved.
+
+========================= ============ ====================== ============ =========== ============ ==============
+ports                     800 MHz set  top's use at 1.111 ns,  grade set    top's room  partition's  partition's
+                          (ps)         best / worst instance   (ps)         worst inst. side, 800    side, grade
+========================= ============ ====================== ============ =========== ============ ==============
+``lookup_*``              40 / 600     297 / 477 (u_plane0)   40 / 600     +123        610          471
+``assign_*``              10 / 550     294 / 446 (u_plane0)   10 / 550     +104        660          521
+``backlog_*``             -65 / 550    242 / 446 (u_plane0)   -65 / 550    +104        660          521
+``credit_out``            20 / 950     838 / 947 (u_plane3)   20 / 890     -57         260          181
+``desc_*``                -15 / 940    640 / 878 (u_plane1)   -15 / 880    +2          270          191
+``dep_*``                 -30 / 875    610 / 767 (u_plane1)   -30 / 820    +53         335          251
+``credit_in``             -25 / 855    618 / 746 (u_plane2)   -25 / 800    +54         355          271
+``rst_n``                 15 / 300     126 / 184 (u_plane1)   15 / 300     +116        910          771
+``scan_*``, ``test_mode`` -20 / 930    699 / 844 (u_plane0)   -20 / 870    +26         280          201
+every port, shift mode    as func /    as func / 2,764        as func /    +86         7,110        7,110
+                          2,850                               2,850
+========================= ============ ====================== ============ =========== ============ ==============
+
+The top's room is the grade's maximum less the worst instance's use on
+release 1.0's top, and the partition's side is what the maximum leaves it.
+Every minimum stays, because the earliest uses did not move and the top's
+hold margin of 30 ps still stands over each (the closest is ``backlog_*`` of
+``u_plane0``, -36.5 ps against -65 ps).
+
+* The spine inputs and ``backlog_*`` keep their maxima. The top's use does
+  not shrink with the period, and the partition's side of each path is a
+  register and a buffer, well inside the 471 to 521 ps it keeps.
+* ``credit_out`` is where the split binds. The partition's side is a
+  register, an inverter and an output buffer, 119 ps at SS after the
+  register's clock on a trial hardening at 1.111 ns, and up to 26 ps more
+  where that register's clock comes after the mean. With 890 ps the
+  partition keeps 181 ps, about 35 ps over that. The top must then use at
+  most 840 ps, against 947 ps on release 1.0's flow-built top and 838 ps
+  after ECO 1's swaps. Giving the top the 947 ps that it used would leave
+  the partition 74 ps, which no buffer reaches. So the top closes this
+  budget in its own flow, against the budget models below, with the Vt
+  policy that ECO 1 used by hand.
+* ``desc_*`` goes from 940 ps to 880 ps, 9 ps more than the external
+  budget's cut, so that the partition keeps 191 ps for its output register
+  and buffer. The top must use at most 830 ps, against 878 ps on release
+  1.0's top and 810 ps after ECO 1.
+* ``dep_*`` and ``credit_in`` follow the external cut with 50 ps and more
+  of margin over the top's use (820 ps and 800 ps). The partition keeps over
+  250 ps for an input register, and fewer hold buffers than before once its
+  repair sees these figures.
+* ``scan_out`` in functional mode reaches the west edge from ``u_plane0``
+  over about 230 um of the top. The top used 844 ps of it at 1.111 ns, and
+  the partition's own side was 212 ps on release 1.2's layout (run 50, 2 ps
+  short of the shortened set). We split the path at 870 ps: the partition
+  keeps 201 ps, and its repair must size the chain's output buffer, while
+  the top must use at most 820 ps, 24 ps less than its flow gave before and
+  14 ps more than ECO 1 reached.
+* In shift mode every port keeps 2,850 ps. The top's shift budget is still
+  2,500 ps and its routes did not change.
+
+Compared with the 800 MHz set, the partition's side of every spine path is
+139 ps shorter, the period's cut, because the top's side keeps its budget.
+On the plane-edge and test ports the partition's side is 79 to 84 ps
+shorter and the top's budget 55 to 60 ps shorter, of which 69 ps is the
+external cut. The top gets 9 to 14 ps more for its own routes there.
+
+Clock window and hold margin
+----------------------------
+
+The top's tree must bring each instance's mean register arrival within
+25 ps of the top's own mean, against 30 ps at 800 MHz. With the partition's
+own skew of about 30 ps, two instances at opposite ends of the window and
+the top's own registers then spread over at most 2 x 25 + 30 = 80 ps, inside
+the grade's 88 ps. A 30 ps window would allow 90 ps. At 800 MHz the top's
+tree placed the instances 4 to 10 ps from its mean (run 37), and a trial
+assembly at 1.111 ns placed them within 2.4 ps.
+
+The grade's insertion target is 528 ps on ``clk``. The separate hold margin
+for the 5% derates on the top's tree ahead of each instance, which the first
+800 MHz set added, would be 10% of up to 413 ps (528 ps less the
+partition's own 115 ps), so 41 ps at SS. As at 800 MHz it is not added,
+because the measured uses already carry the derates of both trees, and the
+30 ps margin under each minimum covers a move of the offset within the
+window. The measured insertion is far below the target (about 215 ps at SS
+on the trial assembly), so the derates' share is about 10 ps.

@@ -509,6 +509,10 @@ target                           result
                                  and sign-off, then the project's checks
 ``flow-cases``                   each gate check and the floorplan check on
                                  its bad input in ``tests/cases``
+``images-spares-BLOCK``          ``spares.png``, the spare cells on the placed
+                                 layout of a 900 MHz level
+``spare-cases``                  the floorplan check on the grade partition's
+                                 DEF with a spare removed and with one moved
 ================================ ==============================================
 
 Floorplan check
@@ -527,3 +531,206 @@ most, and each chain must end on the matching ``scan_out`` bit, through the
 partitions where they carry it. At the top it also checks the quadrants,
 both channel widths, the keep-out (no cells, no pins beside it, no signal
 wires, and all its blockages) and the plane order on the east edge.
+
+Spare cells
+-----------
+
+The 900 MHz grade is built with spare cells at both levels, so that a later
+functional change can be made on its base layouts in the metal layers alone.
+The 800 MHz grade has none. About 1% of each level's cells are spares: the
+few gate kinds that a small change needs, and scan flops. They stand in
+small clusters among the cells of the logic most likely to change, with
+their inputs tied low and their outputs open. The plan is in the block
+headed ``# Spare cells`` in ``flow/plane_slice_900/setup.tcl`` and
+``flow/voqd_900/setup.tcl``, and ``flow/common/spares.tcl`` builds it in the
+global placement stage when a level's settings hold ``spare_cells``.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+======================= ========= ===
+cell                    partition top
+======================= ========= ===
+``NAND2x1_ASAP7_75t_L`` 10        24
+``NOR2x1_ASAP7_75t_L``  10        24
+``INVx2_ASAP7_75t_L``   8         20
+``AOI22x1_ASAP7_75t_L`` 6         16
+``OAI22x1_ASAP7_75t_L`` 6         16
+``XOR2x1_ASAP7_75t_L``  4         12
+``BUFx2_ASAP7_75t_L``   4         12
+``SDFHx1_ASAP7_75t_L``  8         16
+spares                  56        140
+``TIELOx1_ASAP7_75t_L`` 8         20
+======================= ========= ===
+
+All are LVT cells of x1 drive or more, since repair may not use the ``xp``
+and ``x1p`` sizes. The kit's 7.5-track library has no two-input mux, so
+``AOI22``, ``OAI22`` and ``XOR2`` cover the data path. The partition has
+about 5,300 placed cells (5,301 at ``3_gpl`` before the spares, taps
+included), so 56 spares are 1.1%, and ``make gpl-plane_slice_900`` placed
+all 56 with their 8 tie cells at ``3_gpl``. The top is sized for the grade's expected
+14,000 cells of its own. Flop counts are multiples of four, so the chains
+stay balanced.
+
+Placement
+~~~~~~~~~
+
+========= ================== ================================ ===== ========
+level     group              instances                        cells clusters
+========= ================== ================================ ===== ========
+partition ``enqueue``        ``u_enqueue.*``                  1,024 5
+partition ``departure``      ``u_departure.*``                157   2
+partition ``descriptor``     ``u_descriptor.*``               68    1
+top       ``register_block`` ``u_register_block.*``           126   3
+top       ``request_stage``  ``u_dispatch.u_request_stage.*`` 185   4
+top       ``dispatch``       the rest of ``u_dispatch.*``     842   13
+========= ================== ================================ ===== ========
+
+The netlist is flat, so the cells that keep a group's name are its
+registers, and those are what the script counts and places by. A cell
+belongs to the first group whose pattern matches, which is why the request
+stage comes before the dispatch core that holds it. A level gets one
+cluster for every seven spares (8 in the partition, 20 at the top). Every
+group gets one cluster and the rest go by the groups' cell counts, largest
+remainder first. After the first global placement, each group's cells are
+walked in 3.24 um bands as the chains are, the walk is cut into equal runs,
+and each cluster is put on the middle cell of its run. The spares are then
+dealt to the clusters in turn, kind after kind, so that a kind with no more
+cells than there are clusters has at most one in each cluster.
+
+The spares and their tie cells are held ``FIRM`` through the incremental
+placement after stitching and are then released for legalization. Left
+free in a first trial, whole clusters drifted up to 9 um off their groups
+at the top. Held, every spare of the partition lies within 1.0 um of a cell
+of its own group at ``3_gpl``, and every spare of the top within 2.9 um.
+The picture shows the partition's clusters (green gates, yellow flops) over
+the enqueue, departure and descriptor cells (dark magenta, blue and green).
+
+.. image:: ../runs/plane_slice_900_spares.png
+
+Names give the group and the cluster. ``spare_enqueue_2_5`` is the fifth
+spare of the enqueue group's third cluster, ``spare_enqueue_2_tie`` its tie
+cell, and ``spare_enqueue_2_low`` the tie net.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Each cluster has one ``TIELOx1``, whose net takes every input of the
+cluster's gates and the ``D`` pin of its flop. Gate outputs are left open.
+The gates, the tie cells and the tie nets are ``dont_touch``, so repair
+never sizes, buffers or removes them. The flops are not ``dont_touch``,
+because the tree builder stops on such a flop (ODB-0370), so repair may
+size them and swap their threshold voltage like any register. Run on a
+scratch copy of the grade partition, placement repair, the clock tree stage
+and filler placement kept all 48 gates and 8 tie cells with their masters
+and tie nets, and legalization moved none by more than 1.3 um. Seven spare
+flops became ``SDFHx1_ASAP7_75t_R`` and one
+``SDFHx3_ASAP7_75t_L``, all still on their chains and within 0.9 um of
+their groups.
+
+Scan
+~~~~
+
+A spare flop gets ``SE`` on the ``scan_en`` net and ``CLK`` on the net of
+the level's ``clk`` port, so it is in the same domain as the registers of
+its group, and the tree builder takes it like any other register. Its
+``SI`` stays open. The spares are made before the stitching script runs,
+which takes every scan flop with a clock, so the spare flops are stitched
+by location with the rest and appear in ``build/BLOCK/scan_chains.txt``.
+None is on a synchronizer, since the top's synchronizers keep their plain
+flops and join no chain.
+
+============================= ============ ===================== ==================
+level                         scan flops   chain lengths         spare flops by
+                                                                 chain
+============================= ============ ===================== ==================
+``plane_slice_900``           1,391        348, 348, 348, 347    3, 1, 2, 2
+``voqd_900`` (trial)          1,320        330, 330, 330, 330    16 in all
+============================= ============ ===================== ==================
+
+The top row is from a trial of the top on the 800 MHz netlist and a scratch
+copy of the 800 MHz partition views, because the grade partition's views
+did not exist yet. Its one lockup latch is the one that the 800 MHz top has
+between the ``axi_clk`` and ``clk`` domains.
+
+The shift simulation (``checks/scan_shift.py --partition-netlist``) was run
+on ``build/plane_slice_900/3_gpl.v`` and found 1,391 of 1,391 scan flops on
+the four chains, with the lengths above and the predicted inversions. Given
+a netlist, the script compares only the flop count, because it reads a chain
+record only through the 800 MHz levels' build folders.
+
+Checks
+~~~~~~
+
+For a level whose settings hold ``spare_cells``, the floorplan check adds
+these items.
+
+======================= ====================================================
+item                    what must hold
+======================= ====================================================
+``spare count``         at least the planned number of each gate kind,
+                        and of scan flops in all
+``spare ties``          every gate input and flop ``D`` on a tie cell's
+                        net, every gate output open, each flop's ``SE``
+                        and ``CLK`` traced through buffers and inverter
+                        pairs to ``scan_en`` and ``clk``
+``spare flops``         a multiple of four, each on a traced chain
+``spare spread``        each group holds its share by the rule above, and
+                        each spare lies within ``spare_reach`` (5 um) of a
+                        cell of its group
+``utilization ceiling`` cells, arrays and partitions over the core area at
+                        most ``utilization_ceiling``
+======================= ====================================================
+
+The grade keeps the 800 MHz outlines, so its utilization can only grow. The
+partition's ceiling is its placement density, 62%, and the top's is 60%,
+four points above the 800 MHz top's routed 55.9%. The grade partition gave
+56.5% at ``3_gpl`` (and 57.2% after placement and 59.0% after the clock tree
+in the scratch trial), and the top's trial 55.5% at ``3_gpl``.
+
+``make check-floorplan-plane_slice_900 CHECK_STAGE=3_gpl`` gave 18 passed,
+0 failed. ``make spare-cases`` makes two bad copies of that DEF and expects
+each to fail. With ``spare_enqueue_0_1`` removed, the check gave ``FAIL
+spare count: short of the plan: NAND2x1_ASAP7_75t_L 9 of 10``, and with
+``spare_descriptor_0_1`` moved to the south-west corner, ``FAIL spare
+spread: a spare of descriptor lies 60.1 um from the group's cells``. On the
+grade's ``3_gpl`` DEF from before the spares, the check failed on count,
+flops and spread.
+
+Equivalence
+~~~~~~~~~~~
+
+``make equiv-placed-plane_slice_900 EQUIV_STAGE=3_gpl`` proved the placed
+netlist with its spares equal to the grade's RTL (exit code 0, in 1.5 s). The
+proof holds ``scan_en`` at 0, takes the scan outputs off both designs and
+leaves the registers unpaired, comparing the outputs and the array pins
+over reachable states. A register that the RTL lacks therefore needs no
+partner, and it passes only if no compared point depends on it. With
+``scan_en`` at 0 a spare flop loads its tied ``D`` and drives only the next
+flop's ``SI`` or a scan output, neither of which is compared, and the spare
+gates drive nothing. A spare wired into the logic would make the proof
+fail. On the scratch partition after the clock tree and fill, sign-off's
+``structure``, ``equiv``, ``rtl`` and ``crossings`` checks also passed with
+the spares, comparing with ``scan_en`` at 0 and without the scan outputs.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change takes spares of the kinds it needs from the cluster
+nearest the logic it changes, and keeps every cell where it is. For each
+spare gate it clears ``dont_touch`` on the gate and on its cluster's tie
+net (a ``dont_touch`` net takes no connection), disconnects the inputs it
+uses from the tie net, connects them and the output to the changed nets,
+and sets ``dont_touch`` on the tie net again. Unused inputs stay tied, and a
+tie cell whose net loses its last load stays in place, since removing it
+would change the base layers. A spare flop keeps ``CLK``, ``SE``, ``SI`` and
+its chain, so the chain record and the shift test stay valid. Only ``D``
+moves to the new logic, and its register value is read inverted from
+``QN``, which also feeds the next flop's ``SI``, so a new load goes on
+``QN`` beside it, through a spare inverter where the true value is needed.
+The touched nets are then routed again as in the ECOs on the 800 MHz top,
+and the new netlist is proved against the changed RTL.
+
+Not done yet: routing with spares at either level, any layout of the grade
+top with the grade partition's views and netlist, and a whole sign-off run.
+CI does not yet run the grade's floorplan check or ``make spare-cases``.

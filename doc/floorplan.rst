@@ -601,7 +601,7 @@ cells than there are clusters has at most one in each cluster.
 The spares and their tie cells are held ``FIRM`` through the incremental
 placement after stitching and are then released for legalization. Left
 free in a first trial, whole clusters drifted up to 9 um off their groups
-at the top. Held, every spare of the partition lies within 1.0 um of a cell
+at the top. Held, every spare of the partition lies within 1.9 um of a cell
 of its own group at ``3_gpl``, and every spare of the top within 2.9 um.
 The picture shows the partition's clusters (green gates, yellow flops) over
 the enqueue, departure and descriptor cells (dark magenta, blue and green).
@@ -693,7 +693,7 @@ in the scratch trial), and the top's trial 55.5% at ``3_gpl``.
 each to fail. With ``spare_enqueue_0_1`` removed, the check gave ``FAIL
 spare count: short of the plan: NAND2x1_ASAP7_75t_L 9 of 10``, and with
 ``spare_descriptor_0_1`` moved to the south-west corner, ``FAIL spare
-spread: a spare of descriptor lies 60.1 um from the group's cells``. On the
+spread: a spare of descriptor lies 59.2 um from the group's cells``. On the
 grade's ``3_gpl`` DEF from before the spares, the check failed on count,
 flops and spread.
 
@@ -701,7 +701,7 @@ Equivalence
 ~~~~~~~~~~~
 
 ``make equiv-placed-plane_slice_900 EQUIV_STAGE=3_gpl`` proved the placed
-netlist with its spares equal to the grade's RTL (exit code 0, in 1.5 s). The
+netlist with its spares equal to the grade's RTL (exit code 0, in 1.6 s). The
 proof holds ``scan_en`` at 0, takes the scan outputs off both designs and
 leaves the registers unpaired, comparing the outputs and the array pins
 over reachable states. A register that the RTL lacks therefore needs no

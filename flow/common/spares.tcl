@@ -99,12 +99,12 @@ foreach {group pattern} $spare_groups {
 }
 
 # Ties and spares
-# Spares are held FIRM on their sites through the incremental placement,
-# which would otherwise carry whole clusters several microns off their
-# groups at the top, and are released for legalization.
-# Spares are dealt to the clusters in turn, kind after kind, so that a kind
-# with no more cells than there are clusters has one in each. Every input is
-# tied low by its cluster's tie cell, and outputs stay open.
+# Spares are dealt to the clusters in turn, kind after kind, so that no
+# cluster gets two of a kind before every cluster has one. Every input is
+# tied low by its cluster's tie cell, and outputs stay open. Spares are held
+# FIRM on their sites through the incremental placement, which would
+# otherwise carry whole clusters several microns off their groups at the
+# top, and are released for legalization.
 set clock_net [[$block_db findBTerm [lindex $clock_pins 0]] getNet]
 set scan_enable [[$block_db findBTerm scan_en] getNet]
 if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {

@@ -11,16 +11,22 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_CASES := $(CHECKS_BUILD)/cases
 PYTHON ?= python3
 
+# Speed grade. Any grade but 800 reads its own levels (voqd_900 and
+# plane_slice_900), constraints, settings and targets.
+CHECK_GRADE ?= 800
+grade_suffix = $(if $(filter-out 800,$(CHECK_GRADE)),_$(CHECK_GRADE))
+grade_words = $(if $(filter-out 800,$(CHECK_GRADE)), --grade $(CHECK_GRADE))
+
 check_python = SIM_RUN="$(SIM_RUN)" $(PYTHON) checks/$(1).py
 source_words = --source $(CHECK_SOURCE) --partition-source $(CHECK_PARTITION_SOURCE) \
-  --build $(BUILD) --pnr "$(PNR_RUN)"
+  --build $(BUILD) --pnr "$(PNR_RUN)"$(grade_words)
 
 .PHONY: check-scan check-four-state check-clock-tree check-flat-timing check-targets
-.PHONY: budget-table own-checks check-cases
+.PHONY: budget-table own-checks own-checks-900 check-cases
 
 # An ECO that stitches new flops gives its own chain record and design
 SCAN_RECORD ?=
-CHECK_DESIGN ?= $(DESIGN_JSON_voqd)
+CHECK_DESIGN ?= $(DESIGN_JSON_voqd$(grade_suffix))
 check-scan:
 	$(call check_python,scan_shift) $(source_words) --sim tools/simulate.sh \
 	  --out $(CHECKS_BUILD)/scan $(if $(SCAN_RECORD),--top-record $(SCAN_RECORD))
@@ -53,7 +59,7 @@ budget-table:
 
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \
-	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)
+	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)$(grade_words)
 
 # All checks in turn, one line each. A check that ends without its verdict
 # line, or exits with an error after a PASS line, counts as failed.
@@ -75,6 +81,14 @@ own-checks:
 	@echo "$$(grep -c '^PASS' $(CHECKS_BUILD)/own-checks.txt || true) passed, $$(grep -c '^FAIL' $(CHECKS_BUILD)/own-checks.txt || true) failed"
 	@! grep -q '^FAIL' $(CHECKS_BUILD)/own-checks.txt
 
+# The same checks on the 900 MHz grade, with their logs and verdicts in a
+# folder of their own. The four-state run reads the grade's design file,
+# which make grade-design writes.
+CHECKS_BUILD_900 ?= $(BUILD)/checks_900
+own-checks-900:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks \
+	  CHECK_GRADE=900 CHECKS_BUILD=$(CHECKS_BUILD_900)
+
 # Every check must fail on its bad input in tests/cases, with its own message
 # expect_check_failure name,message,command
 define expect_check_failure
@@ -95,6 +109,9 @@ HIERARCHY_CASE := --top-netlist tests/cases/check_hierarchy_top.v \
   --partition-spef tests/cases/check_hierarchy_partition.spef \
   --sdc tests/cases/check_hierarchy.sdc --pnr "$(PNR_RUN)"
 
+# A top drop within the 800 MHz share and over the 900 MHz one
+TARGETS_IR_900_MESSAGE := FAIL voqd IR drop: 1.95% (share 1.93%
+
 check-cases:
 	@mkdir -p $(CHECK_CASES)
 	@rm -f $(CHECK_CASES)/results
@@ -109,6 +126,18 @@ check-cases:
 	    --extra tests/cases/check_four_state_unknown.sv --out $(CHECK_CASES)/check_four_state_unknown)
 	$(call expect_check_failure,check_clock_tree,clk insertion 917.0 ps at SS over 595 ps,\
 	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_clock_tree)
+	$(call expect_check_failure,check_clock_tree_900,clk insertion 917.0 ps at SS over 528 ps,\
+	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --grade 900 --out $(CHECK_CASES)/check_clock_tree_900)
+	@mkdir -p $(CHECK_CASES)/check_grade_targets
+	@sed '/^\["900"\.insertion_ps\]/,/^\[/{/^axi_clk/d}' checks/grade_targets.toml \
+	  > $(CHECK_CASES)/check_grade_targets/grade_targets.toml
+	$(call expect_check_failure,check_grade_targets,no figure insertion_ps.axi_clk for grade 900,\
+	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --grade 900 \
+	    --targets $(CHECK_CASES)/check_grade_targets/grade_targets.toml --out $(CHECK_CASES)/check_grade_targets)
+	$(call expect_check_failure,check_grade_unknown,no grade 950,\
+	  $(call check_python,targets) --grade 950 --no-layout --no-floorplan \
+	    --partition-report tests/cases/check_targets_partition_report.json \
+	    --top-report tests/cases/check_targets_top_report.json)
 	$(call expect_check_failure,check_flat_timing,hold -777 ps in func at SS,\
 	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_flat_timing)
 	$(call expect_check_failure,check_flat_budgets,u_plane0/lookup_valid in func at FF over its minimum of 40 ps by 20 ps,\
@@ -130,6 +159,10 @@ check-cases:
 	  $(call check_python,targets) --no-layout --no-floorplan \
 	    --partition-report tests/cases/check_targets_partition_report.json \
 	    --top-report tests/cases/check_targets_top_report.json)
+	$(call expect_check_failure,check_targets_ir_900,$(TARGETS_IR_900_MESSAGE),\
+	  $(call check_python,targets) --grade 900 --no-layout --no-floorplan \
+	    --partition-report tests/cases/check_targets_partition_report.json \
+	    --top-report tests/cases/check_targets_top_report_900.json)
 	$(call expect_check_failure,check_targets_report,no sign-off report at,\
 	  $(call check_python,targets) --no-layout --no-floorplan \
 	    --partition-report tests/cases/check_targets_partition_report.json \

@@ -352,7 +352,12 @@ def write_rst(path, members, before, after, before_label, after_label, eco=None,
 def run(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    entries = read_port_budgets(args.budgets)
+    name = levels.folder_name(levels.TOP, args.grade)
+    sdc = args.sdc or f"constraints/{name}.{{mode}}.sdc"
+    for mode in MODES:
+        levels.require(sdc.format(mode=mode), f"top constraints in {mode}")
+    budgets = args.budgets or f"signoff/{levels.folder_name(levels.PARTITION, args.grade)}.toml"
+    entries = read_port_budgets(levels.require(budgets, "partition's sign-off configuration"))
     top_netlist, top_spefs, partition_netlist, partition_spefs, label = levels.hierarchy_views(args)
     print(f"flat timing from {label}")
 
@@ -367,7 +372,7 @@ def run(args):
                     CHECK_PARTITION_NETLIST=str(partition_netlist),
                     CHECK_TOP_SPEF=str(top_spefs[corner]),
                     CHECK_PARTITION_SPEF=str(partition_spefs[corner]),
-                    CHECK_SDC=args.sdc.format(mode=mode))
+                    CHECK_SDC=sdc.format(mode=mode))
 
     for mode in MODES:
         for corner in levels.CORNERS:
@@ -518,9 +523,11 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     levels.add_source_options(parser)
+    levels.add_grade_options(parser)
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD Tcl script")
-    parser.add_argument("--sdc", default="constraints/voqd.{mode}.sdc")
-    parser.add_argument("--budgets", default="signoff/plane_slice.toml")
+    parser.add_argument("--sdc", help="top's constraints with {mode} for the mode, by default the grade's")
+    parser.add_argument("--budgets", help="partition's sign-off configuration with its port budgets, "
+                        "by default the grade's")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--rst", help="write the budget table as reStructuredText here")
     parser.add_argument("--before", help="per-port figures of the first assembly, for the table")

@@ -55,7 +55,8 @@ def run(args):
     if not harness:
         raise levels.CheckError(f"no testbench in {args.harness}")
     files = out / "files.f"
-    files.write_text("\n".join(design_files(args.design, [str(path) for path in models + harness]
+    design = levels.require(args.design or levels.grade_design(args.grade), "design file")
+    files.write_text("\n".join(design_files(design, [str(path) for path in models + harness]
                                             + args.extra)) + "\n")
 
     failures = []
@@ -95,7 +96,8 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", required=True, help="simulation command taking key=value words")
-    parser.add_argument("--design", default="design.json")
+    levels.add_grade_options(parser)
+    parser.add_argument("--design", help="design file, by default the grade's")
     parser.add_argument("--sram-models", default="models/sram")
     parser.add_argument("--cell-model", default="models/cells/ICGx1_ASAP7_75t_L.sv")
     parser.add_argument("--harness", default="tests/four_state")

@@ -4,6 +4,7 @@ import os
 import shlex
 import subprocess
 import sys
+import tomllib
 import traceback
 from pathlib import Path
 
@@ -13,6 +14,17 @@ TOP = "voqd"
 INSTANCES = ("u_plane0", "u_plane1", "u_plane2", "u_plane3")
 CORNERS = ("SS", "FF")
 SIGNOFF = "signoff"
+
+# Speed grades
+# Each grade is laid out as blocks of its own, whose build, sign-off,
+# settings and constraint names carry the suffix. The modules inside keep
+# their names, so the partition's LEF is plane_slice.lef in every grade.
+DEFAULT_GRADE = "800"
+GRADES = {
+    "800": {"suffix": "", "design": "design.json"},
+    "900": {"suffix": "_900", "design": "build/grade/voqd/design.json"},
+}
+TARGETS = Path(__file__).with_name("grade_targets.toml")
 
 
 class CheckError(Exception):
@@ -33,18 +45,74 @@ def require(path, what):
     return path
 
 
-def macro_lefs(block, build):
+def grade_entry(grade):
+    if grade not in GRADES:
+        raise CheckError(f"no grade {grade}, the grades are {', '.join(GRADES)}")
+    return GRADES[grade]
+
+
+def folder_name(block, grade=DEFAULT_GRADE):
+    """Name of a level's build, sign-off, settings and constraint files in a grade."""
+    return block + grade_entry(grade)["suffix"]
+
+
+def grade_design(grade=DEFAULT_GRADE):
+    return grade_entry(grade)["design"]
+
+
+def grade_label(grade):
+    return "" if grade == DEFAULT_GRADE else f" of the {grade} MHz grade"
+
+
+class Targets:
+    """One grade's figures from the targets file."""
+
+    def __init__(self, grade, path=TARGETS):
+        grade_entry(grade)
+        self.grade = grade
+        self.path = require(path, "targets file")
+        try:
+            table = tomllib.loads(self.path.read_text())
+        except tomllib.TOMLDecodeError as error:
+            raise CheckError(f"{self.path} cannot be read: {error}") from error
+        if grade not in table:
+            raise CheckError(f"no grade {grade} in {self.path}")
+        self.table = table[grade]
+
+    def figure(self, *keys):
+        name = ".".join(keys)
+        value = self.table
+        for key in keys:
+            if not isinstance(value, dict) or key not in value:
+                raise CheckError(f"no figure {name} for grade {self.grade} in {self.path}")
+            value = value[key]
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise CheckError(f"figure {name} for grade {self.grade} in {self.path} "
+                             f"is not a number: {value!r}")
+        return float(value)
+
+
+def add_grade_options(parser, targets=False):
+    parser.add_argument("--grade", default=DEFAULT_GRADE,
+                        help=f"speed grade, one of {', '.join(GRADES)}")
+    if targets:
+        parser.add_argument("--targets", default=str(TARGETS), help="each grade's targets")
+
+
+def macro_lefs(block, build, grade=DEFAULT_GRADE):
     lef = platform_dir() / "lef"
     lefs = [lef / "fakeregfile_128x64.lef"]
     if block == TOP:
-        lefs += [lef / "fakeregfile_64x64.lef", Path(build) / PARTITION / f"{PARTITION}.lef"]
+        lefs += [lef / "fakeregfile_64x64.lef",
+                 Path(build) / folder_name(PARTITION, grade) / f"{PARTITION}.lef"]
     return lefs
 
 
-def stage_views(block, stage, build, pnr):
+def stage_views(block, stage, build, pnr, grade=DEFAULT_GRADE):
     """Write the netlist and estimated parasitics of a layout stage, once."""
-    definition = require(Path(build) / block / f"{stage}.def", f"DEF of {block} at {stage}")
-    folder = Path(build) / "checks" / "views" / block / stage
+    name = folder_name(block, grade)
+    definition = require(Path(build) / name / f"{stage}.def", f"DEF of {name} at {stage}")
+    folder = Path(build) / "checks" / "views" / name / stage
     netlist = folder / "netlist.v"
     spef = folder / "estimate.spef"
     fresh = (netlist.is_file() and spef.is_file()
@@ -56,21 +124,21 @@ def stage_views(block, stage, build, pnr):
                            VIEW_DEF=str(definition),
                            VIEW_SPEF=str(spef),
                            VIEW_NETLIST=str(netlist),
-                           VIEW_MACRO_LEFS=" ".join(str(p) for p in macro_lefs(block, build)))
+                           VIEW_MACRO_LEFS=" ".join(str(p) for p in macro_lefs(block, build, grade)))
         script = Path(__file__).with_name("views.tcl")
         run_logged(shlex.split(pnr) + [str(script)], folder / "views.log", environment, 900)
     return require(netlist, f"netlist of {block} at {stage}"), require(spef, f"parasitics of {block} at {stage}")
 
 
-def signoff_folder(block, source, build):
+def signoff_folder(block, source, build, grade=DEFAULT_GRADE):
     """Output folder of a sign-off run, or None for a layout stage.
 
-    The source 'signoff' names the whole run's folder, build/signoff/BLOCK.
-    A folder path names the output of another run, such as one with --only
-    and --out, for a trial.
+    The source 'signoff' names the whole run's folder, build/signoff/BLOCK,
+    with the grade's suffix. A folder path names the output of another run,
+    such as one with --only and --out, for a trial.
     """
     if source == SIGNOFF:
-        return Path(build) / "signoff" / block
+        return Path(build) / "signoff" / folder_name(block, grade)
     if "/" in source:
         folder = Path(source)
         if not folder.is_dir():
@@ -79,14 +147,14 @@ def signoff_folder(block, source, build):
     return None
 
 
-def views(block, source, build, pnr=None):
+def views(block, source, build, pnr=None, grade=DEFAULT_GRADE):
     """Netlist and parasitics by corner of one level.
 
     The source is either a sign-off run, which leaves the final netlist and
     extracted parasitics, or a layout stage such as 4_place, whose
     parasitics are estimated from the placement.
     """
-    folder = signoff_folder(block, source, build)
+    folder = signoff_folder(block, source, build, grade)
     if folder:
         netlist = require(folder / "layout" / "final.v", f"final netlist of {block} from sign-off")
         spefs = {corner: require(folder / "parasitics" / f"{corner}.spef",
@@ -95,7 +163,7 @@ def views(block, source, build, pnr=None):
         return netlist, spefs
     if not pnr:
         raise CheckError("a layout stage needs the layout tool's command (--pnr)")
-    netlist, spef = stage_views(block, source, build, pnr)
+    netlist, spef = stage_views(block, source, build, pnr, grade)
     return netlist, {corner: spef for corner in CORNERS}
 
 
@@ -113,12 +181,12 @@ def hierarchy_views(args):
                            for corner in CORNERS}
         return top, top_spefs, partition, partition_spefs, "the given netlists"
     partition_source = args.partition_source or args.source
-    top, top_spefs = views(TOP, args.source, args.build, args.pnr)
-    partition, partition_spefs = views(PARTITION, partition_source, args.build, args.pnr)
+    top, top_spefs = views(TOP, args.source, args.build, args.pnr, args.grade)
+    partition, partition_spefs = views(PARTITION, partition_source, args.build, args.pnr, args.grade)
     label = source_label(args.source)
     if partition_source != args.source:
         label = f"{label} at the top, and {source_label(partition_source)} in the partition"
-    return top, top_spefs, partition, partition_spefs, label
+    return top, top_spefs, partition, partition_spefs, label + grade_label(args.grade)
 
 
 def add_source_options(parser):
@@ -135,12 +203,13 @@ def add_file_options(parser):
     parser.add_argument("--partition-spef", help="partition parasitics, with --partition-netlist")
 
 
-def layout_def(block, source, build):
+def layout_def(block, source, build, grade=DEFAULT_GRADE):
     """Final DEF of a level as sign-off read it, or a stage's DEF."""
-    folder = signoff_folder(block, source, build)
+    folder = signoff_folder(block, source, build, grade)
     if folder:
         return require(folder / "layout" / "final.def", f"final DEF of {block} from sign-off")
-    return require(Path(build) / block / f"{source}.def", f"DEF of {block} at {source}")
+    name = folder_name(block, grade)
+    return require(Path(build) / name / f"{source}.def", f"DEF of {name} at {source}")
 
 
 def source_label(source, parasitics=True):

@@ -140,7 +140,7 @@ def chain_record(path):
 
 
 def check_level(level, netlists, expected, args, report):
-    record_file = Path(args.build) / level / "scan_chains.txt"
+    record_file = Path(args.build) / levels.folder_name(level, args.grade) / "scan_chains.txt"
     if level == levels.TOP and args.top_record:
         record_file = levels.require(args.top_record, "top chain record")
     record = chain_record(record_file) if args.record else None
@@ -180,6 +180,7 @@ def run(args):
             failures.append(f"{name}: {text}")
         lines.append(name)
 
+    levels.grade_entry(args.grade)
     args.cells = str(cell_models(args.out))
     if args.partition_netlist:
         args.record = False
@@ -188,11 +189,11 @@ def run(args):
         print("scan chains of the given netlists")
     else:
         partition_source = args.partition_source or args.source
-        partition, _ = levels.views(levels.PARTITION, partition_source, args.build, args.pnr)
-        top, _ = levels.views(levels.TOP, args.source, args.build, args.pnr)
+        partition, _ = levels.views(levels.PARTITION, partition_source, args.build, args.pnr, args.grade)
+        top, _ = levels.views(levels.TOP, args.source, args.build, args.pnr, args.grade)
         print(f"scan chains from {levels.source_label(args.source, False)}"
               + (f" at the top, and {levels.source_label(partition_source, False)} in the partition"
-                 if partition_source != args.source else ""))
+                 if partition_source != args.source else "") + levels.grade_label(args.grade))
 
     lengths = check_level(levels.PARTITION, [partition], {}, args, report)
     if top:
@@ -208,6 +209,7 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     levels.add_source_options(parser)
+    levels.add_grade_options(parser)
     parser.add_argument("--pnr", help="command that runs an OpenROAD Tcl script, for a stage")
     parser.add_argument("--sim", required=True, help="simulation command taking key=value words")
     parser.add_argument("--harness", default="tests/scan/scan_shift_tb.sv")

@@ -16,10 +16,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 import check_floorplan  # noqa: E402
 
-SLVT_LIMIT = 25.0
-# Static IR drop is 3% in all, split between the levels because their drops add
-IR_SHARE = {levels.TOP: 2.0, levels.PARTITION: 1.0}
-IR_TOTAL = 3.0
+IR_KEYS = {levels.PARTITION: "partition", levels.TOP: "top"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -36,11 +33,12 @@ class Report:
             self.failures.append(f"{name}: {text}")
 
 
-def floorplan(report, block, definition, flow, block_dir):
+def floorplan(report, block, definition, flow, settings, block_dir):
     """The floorplan check of the routed layout, with its items counted here."""
     script = Path(check_floorplan.__file__)
     result = subprocess.run([sys.executable, str(script), "--block", block, "--flow", flow,
-                             "--routed", "--block-dir", str(block_dir), str(definition)],
+                             "--settings", settings, "--routed", "--block-dir", str(block_dir),
+                             str(definition)],
                             capture_output=True, text=True, check=False)
     lines = result.stdout.splitlines()
     closing = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
@@ -70,20 +68,20 @@ def cell_counts(design):
     return cells, slvt
 
 
-def slvt_share(report, designs):
+def slvt_share(report, designs, limit):
     counts = {block: cell_counts(design) for block, design in designs.items()}
     for block, (cells, slvt) in counts.items():
         share = 100 * slvt / cells if cells else 100.0
-        report.check(f"{block} SLVT", cells > 0 and share <= SLVT_LIMIT,
+        report.check(f"{block} SLVT", cells > 0 and share <= limit,
                      f"{slvt} of {cells} cells, "
-                     f"{share:.1f}% (limit {SLVT_LIMIT:.0f}%)")
+                     f"{share:.1f}% (limit {limit:g}%)")
     if len(counts) == 2:
         copies = len(levels.INSTANCES)
         cells = counts[levels.TOP][0] + copies * counts[levels.PARTITION][0]
         slvt = counts[levels.TOP][1] + copies * counts[levels.PARTITION][1]
         share = 100 * slvt / cells if cells else 100.0
-        report.check("whole design SLVT", cells > 0 and share <= SLVT_LIMIT,
-                     f"{slvt} of {cells} cells with four partitions, {share:.1f}% (limit {SLVT_LIMIT:.0f}%)")
+        report.check("whole design SLVT", cells > 0 and share <= limit,
+                     f"{slvt} of {cells} cells with four partitions, {share:.1f}% (limit {limit:g}%)")
 
 
 def keepout_wires(report, design, settings):
@@ -123,7 +121,7 @@ def keepout_wires(report, design, settings):
                  + (f", such as {crossing[:3]}" if crossing else ""))
 
 
-def ir_drop(report, reports):
+def ir_drop(report, reports, shares, total_limit):
     figures = {}
     for block, path in reports.items():
         path = Path(path)
@@ -142,16 +140,23 @@ def ir_drop(report, reports):
             report.check(f"{block} IR drop", False, f"{path} has no ir_drop_pct figure")
             continue
         figures[block] = float(value)
-        report.check(f"{block} IR drop", value <= IR_SHARE[block],
-                     f"{value:.2f}% (share {IR_SHARE[block]:.0f}%, from {path})")
+        report.check(f"{block} IR drop", value <= shares[block],
+                     f"{value:.2f}% (share {shares[block]:g}%, from {path})")
     if len(figures) == len(reports):
         total = sum(figures.values())
-        report.check("IR drop of both levels", total <= IR_TOTAL,
-                     f"{total:.2f}% (limit {IR_TOTAL:.0f}%)")
+        report.check("IR drop of both levels", total <= total_limit,
+                     f"{total:.2f}% (limit {total_limit:g}%)")
 
 
 def run(args):
     report = Report()
+    targets = levels.Targets(args.grade, args.targets)
+    slvt_limit = targets.figure("slvt_pct")
+    if not args.no_ir:
+        shares = {block: targets.figure("ir_drop_pct", key) for block, key in IR_KEYS.items()}
+        total_limit = targets.figure("ir_drop_pct", "total")
+    names = {block: levels.folder_name(block, args.grade) for block in levels.BLOCKS}
+
     definitions = {
         levels.PARTITION: Path(args.partition_def) if args.partition_def else None,
         levels.TOP: Path(args.top_def) if args.top_def else None,
@@ -159,7 +164,7 @@ def run(args):
     sources = {levels.PARTITION: args.partition_source or args.source, levels.TOP: args.source}
     for block in levels.BLOCKS:
         if definitions[block] is None and not args.no_layout:
-            definitions[block] = levels.layout_def(block, sources[block], args.build)
+            definitions[block] = levels.layout_def(block, sources[block], args.build, args.grade)
     definitions = {block: path for block, path in definitions.items() if path}
     if definitions:
         print(f"targets from {', '.join(str(path) for path in definitions.values())}")
@@ -168,12 +173,13 @@ def run(args):
     for block, path in definitions.items():
         levels.require(path, f"DEF of {block}")
         if not args.no_floorplan:
-            floorplan(report, block, path, args.flow, Path(args.build) / block)
+            floorplan(report, block, path, args.flow, names[block], Path(args.build) / names[block])
         designs[block] = check_floorplan.read_def(path)
     if designs:
-        slvt_share(report, designs)
+        slvt_share(report, designs, slvt_limit)
     if levels.TOP in designs:
-        settings = check_floorplan.read_settings(args.flow, levels.TOP, str(Path(args.build) / levels.TOP))
+        settings = check_floorplan.read_settings(args.flow, names[levels.TOP],
+                                                 str(Path(args.build) / names[levels.TOP]))
         keepout_wires(report, designs[levels.TOP], settings)
 
     # The drop is read from the sign-off reports, also when the layout
@@ -182,10 +188,10 @@ def run(args):
         reports = {}
         given = {levels.PARTITION: args.partition_report, levels.TOP: args.top_report}
         for block in levels.BLOCKS:
-            folder = (levels.signoff_folder(block, sources[block], args.build)
-                      or levels.signoff_folder(block, levels.SIGNOFF, args.build))
+            folder = (levels.signoff_folder(block, sources[block], args.build, args.grade)
+                      or levels.signoff_folder(block, levels.SIGNOFF, args.build, args.grade))
             reports[block] = given[block] or folder / "report.json"
-        ir_drop(report, reports)
+        ir_drop(report, reports, shares, total_limit)
 
     if report.count == 0:
         raise levels.CheckError("nothing was checked")
@@ -197,6 +203,7 @@ def run(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     levels.add_source_options(parser)
+    levels.add_grade_options(parser, targets=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--partition-def", help="partition DEF, in place of the source")
     parser.add_argument("--top-def", help="top DEF, in place of the source")

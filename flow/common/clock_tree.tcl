@@ -129,7 +129,7 @@ set_propagated_clock [all_clocks]
 # Repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 check_supply legal

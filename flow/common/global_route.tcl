@@ -12,7 +12,7 @@ report_stage 6_grt_before_repair
 # Repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_setup_and_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 check_placement -verbose

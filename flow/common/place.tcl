@@ -10,7 +10,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement -verbose
 check_supply legal

@@ -109,6 +109,39 @@ proc read_flow_constraints {sdc} {
   global static_test_ports
   read_constraints $sdc
   set_false_path -hold -from [get_ports $static_test_ports]
+  relax_static_tests
+}
+
+# A level that sets static_test_clocks also drops the setup checks from
+# those inputs to its functional clocks, which sign-off never times since
+# it holds the inputs constant there. Their shift-mode paths stay.
+proc relax_static_tests {} {
+  global static_test_ports static_test_clocks
+  if {[info exists static_test_clocks]} {
+    set_false_path -setup -from [get_ports $static_test_ports] -to [get_clocks $static_test_clocks]
+  }
+}
+
+# Setup and hold repair in one pass. A level with a setup margin repairs
+# setup first and hold after it, since hold repair under a setup margin
+# leaves every short path beside a near-critical one short of its margin.
+proc repair_setup_and_hold {} {
+  global hold_margin setup_margin
+  if {![info exists setup_margin]} {
+    repair_timing -setup -hold -hold_margin $hold_margin
+    return
+  }
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+proc repair_setup {} {
+  global setup_margin
+  if {![info exists setup_margin]} {
+    repair_timing -setup
+    return
+  }
+  repair_timing -setup -setup_margin $setup_margin
 }
 
 # The platform gives M8 and M9 no resistance, which stops the supply
@@ -131,6 +164,7 @@ proc open_stage {stage {corners {}}} {
   read_db $block_dir/$stage.odb
   if {[llength $corners] == 0} {
     read_constraints $::env(SDC)
+    relax_static_tests
   } else {
     set ::clock_tree_built 1
     read_flow_constraints $::env(SDC)
@@ -140,7 +174,10 @@ proc open_stage {stage {corners {}}} {
 }
 
 proc save_stage {stage} {
-  global block_dir
+  global block_dir slvt_share_limit
+  if {[info exists slvt_share_limit]} {
+    check_slvt_share
+  }
   write_db $block_dir/$stage.odb
   write_def $block_dir/$stage.def
   write_verilog $block_dir/$stage.v
@@ -160,6 +197,30 @@ proc report_stage {stage} {
   set channel [open $file]
   puts [read $channel]
   close $channel
+}
+
+# Share of SLVT among the standard cells, taps, fill and decap left out, as
+# the targets check counts it. A level that sets slvt_share_limit fails the
+# stage above it.
+proc check_slvt_share {} {
+  global slvt_share_limit
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+  puts [format "SLVT: %d of %d cells, %.1f%% (limit %.0f%%)" $slvt $cells $share $slvt_share_limit]
+  if {$share > $slvt_share_limit} {
+    error [format "SLVT share %.1f%% over %.0f%%" $share $slvt_share_limit]
+  }
 }
 
 # Mean register arrival of each clock at each corner, with the tree's

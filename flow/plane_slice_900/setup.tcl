@@ -32,3 +32,12 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 # within the placement density's share of the core.
 set spare_reach 5.0
 set utilization_ceiling 0.62
+
+# Timing repair
+# Repair aims 20 ps past each setup check, for what routing and extraction
+# take back at 1.111 ns
+set setup_margin 20
+# Sign-off holds scan_en and test_mode constant in the functional mode, so
+# the flow times them only on scan_clk
+set static_test_clocks {clk}
+set slvt_share_limit 25

@@ -34,14 +34,14 @@ set macro_libs [lreplace $macro_libs $real_views $real_views $budget_model_dir/p
 # cells, in clusters of seven with one tie cell each. The request stage
 # lies inside the dispatch core, so it is listed first.
 set spare_cells {
-  NAND2x1_ASAP7_75t_L 24
-  NOR2x1_ASAP7_75t_L  24
-  INVx2_ASAP7_75t_L   20
-  AOI22x1_ASAP7_75t_L 16
-  OAI22x1_ASAP7_75t_L 16
-  XOR2x1_ASAP7_75t_L  12
-  BUFx2_ASAP7_75t_L   12
-  SDFHx1_ASAP7_75t_L  16
+  NAND2x1_ASAP7_75t_L 14
+  NOR2x1_ASAP7_75t_L  14
+  INVx2_ASAP7_75t_L   12
+  AOI22x1_ASAP7_75t_L 10
+  OAI22x1_ASAP7_75t_L 10
+  XOR2x1_ASAP7_75t_L  6
+  BUFx2_ASAP7_75t_L   6
+  SDFHx1_ASAP7_75t_L  12
 }
 set spare_groups {
   register_block u_register_block.*
@@ -54,3 +54,22 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 # the cells, partitions and tables included, within this share of the core
 set spare_reach 5.0
 set utilization_ceiling 0.60
+
+# Timing repair
+# Repair aims 15 ps past each setup check, for what routing and extraction
+# take back at 1.111 ns
+set setup_margin 15
+# Sign-off holds scan_en and test_mode constant in the functional mode, so
+# the flow times them only on scan_clk
+set static_test_clocks {clk axi_clk}
+# The repair's new and resized cells are LVT, or SLVT where LVT does not
+# close a path, as ECO 1 chose by hand on the partition-port paths of the
+# 800 MHz top. Synthesis and repair together stay within the 25% SLVT share.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG*}
+
+# Clock-arrival window at the partitions, against the top's registers
+set partition_window 25
+# SLVT buffers stay out of design and hold repair, and every stage fails
+# above the share
+lappend dont_use_cells BUF*_ASAP7_75t_SL
+set slvt_share_limit 25

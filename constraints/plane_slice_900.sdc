@@ -62,14 +62,14 @@ if {"func" in $sdc_modes} {
 
   # Spine
   set_input_delay {*}$core -max 300 $reset_input
-  set_input_delay {*}$core -min 15 $reset_input
+  set_input_delay {*}$core -min 5 $reset_input
   set_input_delay {*}$core -max 600 $lookup_inputs
-  set_input_delay {*}$core -min 40 $lookup_inputs
+  set_input_delay {*}$core -min 30 $lookup_inputs
   set_input_delay {*}$core -max 550 $assign_inputs
-  set_input_delay {*}$core -min 10 $assign_inputs
+  set_input_delay {*}$core -min 5 $assign_inputs
   set_output_delay {*}$core -max 550 $backlog_outputs
-  set_output_delay {*}$core -min -65 $backlog_outputs
-  set_output_delay {*}$core -max 890 $credit_outputs
+  set_output_delay {*}$core -min -70 $backlog_outputs
+  set_output_delay {*}$core -max 905 $credit_outputs
   set_output_delay {*}$core -min 20 $credit_outputs
 
   # Plane edge
@@ -95,10 +95,10 @@ if {"shift" in $sdc_modes} {
   set_input_delay {*}$scan -max 2850 -add_delay [all_inputs -no_clocks]
   set_output_delay {*}$scan -max 2850 -add_delay [all_outputs]
 
-  set_input_delay {*}$scan -min 15 -add_delay $reset_input
-  set_input_delay {*}$scan -min 40 -add_delay $lookup_inputs
-  set_input_delay {*}$scan -min 10 -add_delay $assign_inputs
-  set_output_delay {*}$scan -min -65 -add_delay $backlog_outputs
+  set_input_delay {*}$scan -min 5 -add_delay $reset_input
+  set_input_delay {*}$scan -min 30 -add_delay $lookup_inputs
+  set_input_delay {*}$scan -min 5 -add_delay $assign_inputs
+  set_output_delay {*}$scan -min -70 -add_delay $backlog_outputs
   set_output_delay {*}$scan -min 20 -add_delay $credit_outputs
   set_input_delay {*}$scan -min -30 -add_delay $departure_inputs
   set_input_delay {*}$scan -min -25 -add_delay $credit_inputs

@@ -25,27 +25,27 @@ model = ["models/sram/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.015, 0.300]
+input_ns = [0.005, 0.300]
 
 [[timing.port]]
 name = "lookup_*"
 modes = ["func"]
-input_ns = [0.040, 0.600]
+input_ns = [0.030, 0.600]
 
 [[timing.port]]
 name = "assign_*"
 modes = ["func"]
-input_ns = [0.010, 0.550]
+input_ns = [0.005, 0.550]
 
 [[timing.port]]
 name = "backlog_*"
 modes = ["func"]
-output_ns = [-0.065, 0.550]
+output_ns = [-0.070, 0.550]
 
 [[timing.port]]
 name = "credit_out*"
 modes = ["func"]
-output_ns = [0.020, 0.890]
+output_ns = [0.020, 0.905]
 
 [[timing.port]]
 name = "dep_*"
@@ -76,22 +76,22 @@ input_ns = [-0.020, 0.870]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.015, 2.850]
+input_ns = [0.005, 2.850]
 
 [[timing.port]]
 name = "lookup_*"
 modes = ["shift"]
-input_ns = [0.040, 2.850]
+input_ns = [0.030, 2.850]
 
 [[timing.port]]
 name = "assign_*"
 modes = ["shift"]
-input_ns = [0.010, 2.850]
+input_ns = [0.005, 2.850]
 
 [[timing.port]]
 name = "backlog_*"
 modes = ["shift"]
-output_ns = [-0.065, 2.850]
+output_ns = [-0.070, 2.850]
 
 [[timing.port]]
 name = "credit_out*"

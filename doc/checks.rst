@@ -26,6 +26,7 @@ check-flat-timing   flat timing of both levels, with the budget table as CSV
 check-targets       floorplan check, SLVT share, keep-out wires, IR-drop split
 budget-table        flat timing, writing ``doc/budget_table.rst`` as well
 own-checks          all five checks above, one line each
+own-checks-900      the five checks on the 900 MHz grade
 check-cases         each check on its bad input in ``tests/cases``
 =================== ===========================================================
 
@@ -227,6 +228,71 @@ IR drop, both       3%          sum of the two
 
 A missing report or figure fails the IR-drop items.
 
+Speed grades
+------------
+
+The limits in the tables above are those of the 800 MHz grade, which the
+checks read by default. The 900 MHz grade (``doc/grade_900.rst``) is laid
+out as levels of its own, and every script takes ``--grade 900`` to read
+that grade's files in place of the 800 MHz ones. The module names stay
+``plane_slice`` and ``voqd`` in both grades, so the partition's abstract is
+``plane_slice.lef`` in either build folder.
+
+======================== ================================ ======================================
+input                    800 MHz grade                    900 MHz grade
+======================== ================================ ======================================
+sign-off output          ``build/signoff/plane_slice``,   ``build/signoff/plane_slice_900``,
+                         ``build/signoff/voqd``           ``build/signoff/voqd_900``
+layout stages, chain     ``build/plane_slice``,           ``build/plane_slice_900``,
+records, partition LEF   ``build/voqd``                   ``build/voqd_900``
+top constraints          ``constraints/voqd.func.sdc``,   ``constraints/voqd_900.func.sdc``,
+                         ``voqd.shift.sdc``               ``voqd_900.shift.sdc``
+partition budgets        ``signoff/plane_slice.toml``     ``signoff/plane_slice_900.toml``
+floorplan settings       ``flow/plane_slice``,            ``flow/plane_slice_900``,
+                         ``flow/voqd``                    ``flow/voqd_900``
+design file              ``design.json``                  ``build/grade/voqd/design.json``
+======================== ================================ ======================================
+
+The flat timing check takes the partition's budgets from the
+``[[timing.port]]`` entries of its sign-off configuration, which carry the
+figures of ``constraints/plane_slice_900.sdc``. With the grade's settings
+the floorplan check also holds the spare cells and the utilization ceiling.
+The grade's spare scan flops have their D input tied low and are stitched
+into the chains like any other flop, so the scan check counts them as scan
+flops and compares each chain with the grade's own chain record. No chain
+length is fixed in the script.
+
+The figures that the checks hold come from ``checks/grade_targets.toml``,
+one table for each grade:
+
+=================================== ========================== ======== ========
+figure                              key                        800 MHz  900 MHz
+=================================== ========================== ======== ========
+insertion delay, ``clk``            ``insertion_ps.clk``       595 ps   528 ps
+insertion delay, ``axi_clk``        ``insertion_ps.axi_clk``   714 ps   634 ps
+skew over both levels               ``skew_ps``                100 ps   88 ps
+SLVT share                          ``slvt_pct``               25%      25%
+IR drop, partition                  ``ir_drop_pct.partition``  1.0%     1.07%
+IR drop, top                        ``ir_drop_pct.top``        2.0%     1.93%
+IR drop, both levels                ``ir_drop_pct.total``      3%       3%
+=================================== ========================== ======== ========
+
+``--targets`` names another file. A grade or a figure that the file lacks
+stops the check, which then fails as one that cannot run.
+
+The grade's design file must be written first, then the checks are run in
+their own folder, ``build/checks_900/``::
+
+  make grade-design
+  make own-checks-900
+
+A single check runs on the grade with ``CHECK_GRADE=900``, for example
+``make check-clock-tree CHECK_GRADE=900``. ``CHECKS_BUILD_900`` moves the
+grade's logs. ``CHECK_SOURCE`` and ``CHECK_PARTITION_SOURCE`` work as for
+the 800 MHz grade, and a stage name reads ``build/plane_slice_900/STAGE.def``
+or ``build/voqd_900/STAGE.def``. Until the grade's whole sign-off runs exist
+the checks that read the layout fail, and only the four-state run passes.
+
 Bad inputs
 ----------
 
@@ -289,6 +355,22 @@ check fails with the expected message.
      - targets
      - The top's drop is 2.4%, and in a second run the top's report is
        missing.
+   * - the hierarchy case, with ``--grade 900``
+     - clock tree, 900 MHz grade
+     - The same register misses the grade's limit (``clk insertion 917.0 ps
+       at SS over 528 ps``).
+   * - ``checks/grade_targets.toml`` with the 900 MHz ``axi_clk`` figure
+       removed
+     - clock tree, 900 MHz grade
+     - The figure is read from the file, and without it the check cannot
+       run (``no figure insertion_ps.axi_clk for grade 900``).
+   * - ``check_targets_top_report_900.json``
+     - targets, 900 MHz grade
+     - The top's drop of 1.95% is within the 800 MHz share and over the
+       grade's (``FAIL voqd IR drop: 1.95% (share 1.93%``).
+   * - the IR-drop reports with ``--grade 950``
+     - targets
+     - No such grade (``no grade 950``).
 
 What is not checked
 -------------------

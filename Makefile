@@ -218,12 +218,15 @@ ci:
 	$(call ci_step,function-voqd_900,{ $(MAKE) --no-print-directory grade-design && \
 	  signoff run signoff/voqd_900.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_DIR)/voqd_900; })
 	$(call ci_step,global-placement-plane_slice_900,$(MAKE) --no-print-directory gpl-plane_slice_900)
+	$(call ci_step,equivalence-plane_slice_900,$(MAKE) --no-print-directory equiv-placed-plane_slice_900 EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice_900,$(MAKE) --no-print-directory early-plane_slice_900 EARLY_STAGE=3_gpl)
 	$(call ci_step,floorplan-plane_slice_900,$(MAKE) --no-print-directory check-floorplan-plane_slice_900 CHECK_STAGE=3_gpl)
 	$(call ci_step,synthesis-voqd_900,$(MAKE) --no-print-directory synth-voqd_900)
 	$(call ci_step,early-voqd_900,$(MAKE) --no-print-directory early-voqd_900 EARLY_NEEDS_voqd_900= \
 	  "EARLY_OPTIONS_voqd_900=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
+	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)
+	$(call ci_step,budget-model-cases,$(MAKE) --no-print-directory budget-model-cases)
 	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
 	@echo "$$(grep -c '^pass' $(CI_DIR)/results) passed, $$(grep -c '^fail' $(CI_DIR)/results) failed"
 	@! grep -q '^fail' $(CI_DIR)/results

@@ -469,3 +469,159 @@ RTL, and held.
      - The registers go behind the lockup latch, in the ``clk`` section,
        and the chain tables give 327 flops, inverting.
      - shift simulation on ECO 2's layout with its chain record
+
+900 MHz grade
+-------------
+
+The plan of the 900 MHz grade (``grade_900.rst``) was reviewed twice. A
+review of the plan found G-1 to G-8 before any design work. A reviewer who
+had no part in the grade then worked cases through the requirements, the
+grade's targets and budget derivation, run 50's estimate and the frozen
+layouts' figures, before the grade's partition was hardened, and found R-1
+to R-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - The top's side of ``credit_out`` and the descriptor outputs does not
+       shrink with the period. Release 1.0's flow-built top used 947 ps of
+       ``credit_out``, about -27 ps flat at 1.111 ns, and the revision rule
+       would leave the partition 74 ps. Release 1.2 hides it, since ECO 1
+       swapped those paths.
+     - serious
+     - The estimate times both released tops, the split is written per
+       port, and the top is repaired against budget models.
+     - run 50; the split in ``grade_900.rst``; flat check with
+       ``--hold-budgets`` on the grade's sign-off runs
+   * - G-2
+     - Spare flops with tied inputs fail the chain check if they are off
+       the chains, or break full scan once used if they are plain flops.
+     - serious
+     - Spare flops are scan flops, created before the chains are stitched
+       and stitched by location.
+     - floorplan check of the grade partition in CI; shift simulation on
+       both grade levels
+   * - G-3
+     - The partition's floorplan derives the outline from cell area, and
+       0.45% more cells give 3,156 um2, over the locked 3,138 um2.
+     - serious
+     - Both grade outlines are fixed in the grade's settings.
+     - floorplan check and the sign-off's die-area goal on both grade levels
+   * - G-4
+     - A 30 ps window with the partition's 30 ps skew allows 90 ps, over
+       the grade's 88 ps.
+     - minor
+     - The grade's window is 25 ps.
+     - ``own-checks-900``, clock tree
+   * - G-5
+     - A split of 1.1% + 1.9% left the top 2.4% of headroom and the
+       partition 6.3%, though both drops follow the partitions' current.
+     - minor
+     - The locked split is 1.07% + 1.93%.
+     - the grade's sign-off ``ir`` check at both levels
+   * - G-6
+     - A bench and power run at 1.25 ns would not match the grade's
+       constraints, and 1/900 MHz is 0.1 ps over the limit.
+     - minor
+     - The grade's design file has ``clk`` at 1.111 ns, and the
+       constraints write 1111 ps.
+     - the grade's sign-off ``power``, ``sdc`` and ``bench`` checks
+   * - G-7
+     - ``axi_phase`` keeps 889 ps on ``clk`` and was the worst flat path at
+       800 MHz.
+     - minor
+     - Estimated first (+5.7 ps), and the grade's top repair takes no RVT.
+     - run 50; flat check on the grade's sign-off runs
+   * - G-8
+     - CI does not place the top, so the top's spares are not checked there.
+     - minor
+     - The top's floorplan check runs in ``make signoff``.
+     - ``check-final-voqd_900`` and ``own-checks-900``
+   * - R-1
+     - The first split gave ``credit_out`` 890 ps: the partition kept
+       181 ps for a side of 129 to 145 ps, and the top had to reach 840 ps
+       from 947 ps.
+     - serious
+     - ``credit_out`` at 905 ps (partition 166 ps, top at most 855 ps), and
+       the three maxima under the 50 ps rule are named as such.
+     - flat check with ``--hold-budgets`` on the grade's sign-off runs
+   * - R-2
+     - ``scan_en`` had a functional budget of 870 ps, so the layout
+       repaired 1,391 scan enable pins to reach them in 201 ps (-8 ps at the
+       clock tree on a trial), a path that sign-off never times.
+     - serious
+     - The grade's layout drops the setup checks from ``scan_en`` and
+       ``test_mode`` to the functional clocks; shift-mode paths stay.
+     - the grade partition's clock-tree stage report, with no scan enable
+       endpoint on ``clk``
+   * - R-3
+     - Power scaled by 900 / 800 leaves the IR shares 3% and 4% of headroom,
+       before spares and faster cells.
+     - serious
+     - The expected drops are written down, and the grid is made denser if
+       a share is missed.
+     - the grade's sign-off ``ir`` checks and ``own-checks-900``, targets
+   * - R-4
+     - Nothing held the 25% SLVT share through layout once the top's
+       repair may use SLVT, and the share's cells were not defined.
+     - serious
+     - A cell is a standard cell other than a tap, filler or decap, per
+       level. SLVT buffers stay out of repair, and every grade stage fails
+       above 25%.
+     - the layout log of every grade stage; ``own-checks-900``, targets
+   * - R-5
+     - ``axi_clk`` runs at 450 MHz in the grade, which no document said.
+     - serious
+     - ``grade_900.rst`` and the integration notes state it.
+     - flat check at FF on the grade top; bench run ``axi_traffic``
+   * - R-6
+     - The grade's window and clock targets were not enforced, and the
+       window's derivation left out the top's own spread.
+     - serious
+     - The targets come from ``checks/grade_targets.toml``, and the
+       derivation includes the top's spread.
+     - ``own-checks-900``, clock tree; check case at 528 ps
+   * - R-7
+     - Four minimums kept less than 30 ps under the top's earliest use
+       (``rst_n`` 21 ps, ``lookup_*`` 25 ps).
+     - minor
+     - Each is the earliest use less 30 ps: 5, 30, 5 and -70 ps.
+     - flat check with ``--hold-budgets`` at FF in both modes
+   * - R-8
+     - The utilization ceilings were not derived, and the top's 140 spares
+       were 1.6% of its cells.
+     - minor
+     - The ceilings are derived in ``floorplan.rst``, and the top has 84
+       spares.
+     - ``check-final-plane_slice_900`` and ``check-final-voqd_900``
+   * - R-9
+     - The shift row gave the first assembly's 2,764 ps, not run 50's
+       2,822 ps.
+     - minor
+     - Corrected, with the reason the functional budgets bound it.
+     - flat check with ``--hold-budgets`` in shift mode
+   * - R-10
+     - Spare flops change the chain lengths that the tester's patterns
+       depend on.
+     - minor
+     - The chain tables give the grade's lengths.
+     - shift simulation on both grade levels
+   * - R-11
+     - CI did not prove the grade partition's placed netlist, spares
+       included, against the RTL.
+     - minor
+     - CI runs that proof.
+     - ``make ci``
+   * - R-12
+     - Run 50 and the trials behind figures in the grade page had no rows
+       or records.
+     - minor
+     - Rows and records for runs 50 to 54.
+     - ``runs/README.rst``

@@ -108,38 +108,47 @@ moved.
 ports                     800 MHz set  top's use at 1.111 ns,  grade set    top's room  partition's  partition's
                           (ps)         best / worst instance   (ps)         worst inst. side, 800    side, grade
 ========================= ============ ====================== ============ =========== ============ ==============
-``lookup_*``              40 / 600     297 / 477 (u_plane0)   40 / 600     +123        610          471
-``assign_*``              10 / 550     294 / 446 (u_plane0)   10 / 550     +104        660          521
-``backlog_*``             -65 / 550    242 / 446 (u_plane0)   -65 / 550    +104        660          521
-``credit_out``            20 / 950     838 / 947 (u_plane3)   20 / 890     -57         260          181
+``lookup_*``              40 / 600     297 / 477 (u_plane0)   30 / 600     +123        610          471
+``assign_*``              10 / 550     294 / 446 (u_plane0)   5 / 550      +104        660          521
+``backlog_*``             -65 / 550    242 / 446 (u_plane0)   -70 / 550    +104        660          521
+``credit_out``            20 / 950     838 / 947 (u_plane3)   20 / 905     -42         260          166
 ``desc_*``                -15 / 940    640 / 878 (u_plane1)   -15 / 880    +2          270          191
 ``dep_*``                 -30 / 875    610 / 767 (u_plane1)   -30 / 820    +53         335          251
 ``credit_in``             -25 / 855    618 / 746 (u_plane2)   -25 / 800    +54         355          271
-``rst_n``                 15 / 300     126 / 184 (u_plane1)   15 / 300     +116        910          771
+``rst_n``                 15 / 300     126 / 184 (u_plane1)   5 / 300      +116        910          771
 ``scan_*``, ``test_mode`` -20 / 930    699 / 844 (u_plane0)   -20 / 870    +26         280          201
-every port, shift mode    as func /    as func / 2,764        as func /    +86         7,110        7,110
+every port, shift mode    as func /    as func / 2,822        as func /    +28         7,110        7,110
                           2,850                               2,850
 ========================= ============ ====================== ============ =========== ============ ==============
 
 The top's room is the grade's maximum less the worst instance's use on
 release 1.0's top, and the partition's side is what the maximum leaves it.
-Every minimum stays, because the earliest uses did not move and the top's
-hold margin of 30 ps still stands over each (the closest is ``backlog_*`` of
-``u_plane0``, -36.5 ps against -65 ps).
+The earliest uses did not move with the period, so each minimum is the
+earliest use less 30 ps, rounded down to 5 ps: ``rst_n`` 5 ps (36.1 ps used
+at ``u_plane2``), ``lookup_*`` 30 ps (64.7 ps), ``assign_*`` 5 ps (38.9 ps)
+and ``backlog_*`` -70 ps (-36.5 ps at ``u_plane0``). The other minimums
+already kept 30 ps and stay as they were.
+
+Three maximums break the rule of 50 ps over the top's present use, on
+purpose: ``credit_out``, ``desc_*`` and ``scan_*``. The top's use of each
+came from a flow that saw no budget at the partition pin and left its
+repair cells in RVT. The grade's top is repaired against the budget models
+(``doc/budget_models.rst``) with LVT and SLVT cells, so it must reach these
+figures in its own flow, as ECO 1 reached them by hand on release 1.0's top.
 
 * The spine inputs and ``backlog_*`` keep their maxima. The top's use does
   not shrink with the period, and the partition's side of each path is a
   register and a buffer, well inside the 471 to 521 ps it keeps.
 * ``credit_out`` is where the split binds. The partition's side is a
   register, an inverter and an output buffer, 119 ps at SS after the
-  register's clock on a trial hardening at 1.111 ns, and up to 26 ps more
-  where that register's clock comes after the mean. With 890 ps the
-  partition keeps 181 ps, about 35 ps over that. The top must then use at
-  most 840 ps, against 947 ps on release 1.0's flow-built top and 838 ps
+  register's clock on a trial hardening at 1.111 ns (run 51), and up to
+  26 ps more where that register's clock comes after the mean. With 905 ps
+  the partition keeps 166 ps, 21 ps over that. The top must then use at
+  most 855 ps, against 947 ps on release 1.0's flow-built top and 838 ps
   after ECO 1's swaps. Giving the top the 947 ps that it used would leave
-  the partition 74 ps, which no buffer reaches. So the top closes this
-  budget in its own flow, against the budget models below, with the Vt
-  policy that ECO 1 used by hand.
+  the partition 74 ps, which no buffer reaches. The first split, 890 ps,
+  left the partition 36 ps it does not need and the top 15 ps less, so the
+  review moved it (``doc/design_review.rst``, R-1).
 * ``desc_*`` goes from 940 ps to 880 ps, 9 ps more than the external
   budget's cut, so that the partition keeps 191 ps for its output register
   and buffer. The top must use at most 830 ps, against 878 ps on release
@@ -156,7 +165,12 @@ hold margin of 30 ps still stands over each (the closest is ``backlog_*`` of
   the top must use at most 820 ps, 24 ps less than its flow gave before and
   14 ps more than ECO 1 reached.
 * In shift mode every port keeps 2,850 ps. The top's shift budget is still
-  2,500 ps and its routes did not change.
+  2,500 ps and its routes did not change. The worst use is 2,822 ps
+  (``desc_valid`` of ``u_plane1``), which leaves 28 ps. The budget models
+  carry the functional budgets only, and they bound the shift use as well:
+  a descriptor route that meets 830 ps in the functional mode with the
+  556 ps external budget takes 274 ps, so 2,774 ps with the shift mode's
+  2,500 ps.
 
 Compared with the 800 MHz set, the partition's side of every spine path is
 139 ps shorter, the period's cut, because the top's side keeps its budget.
@@ -169,11 +183,15 @@ Clock window and hold margin
 
 The top's tree must bring each instance's mean register arrival within
 25 ps of the top's own mean, against 30 ps at 800 MHz. With the partition's
-own skew of about 30 ps, two instances at opposite ends of the window and
-the top's own registers then spread over at most 2 x 25 + 30 = 80 ps, inside
-the grade's 88 ps. A 30 ps window would allow 90 ps. At 800 MHz the top's
-tree placed the instances 4 to 10 ps from its mean (run 37), and a trial
-assembly at 1.111 ns placed them within 2.4 ps.
+own skew of about 30 ps, two instances at opposite ends of the window then
+spread over at most 2 x 25 + 30 = 80 ps, inside the grade's 88 ps. A 30 ps
+window would allow 90 ps. The top's own registers lie around its mean, and
+their spread (21.4 ps at SS on release 1.0) stays inside the same 80 ps as
+long as it is less than the window on each side. At 800 MHz the top's tree
+placed the instances 4 to 10 ps from its mean (run 37), and a trial
+assembly at 1.111 ns placed them within 2.4 ps (run 52). The layout flow
+reports each instance's offset against the window at every stage, and the
+clock-tree check measures the skew across both levels.
 
 The grade's insertion target is 528 ps on ``clk``. The separate hold margin
 for the 5% derates on the top's tree ahead of each instance, which the first
@@ -183,3 +201,23 @@ because the measured uses already carry the derates of both trees, and the
 30 ps margin under each minimum covers a move of the offset within the
 window. The measured insertion is far below the target (about 215 ps at SS
 on the trial assembly), so the derates' share is about 10 ps.
+
+The AXI4-Lite clock
+-------------------
+
+The divider is fixed at two in the RTL, so ``axi_clk`` runs at 450 MHz in
+the grade, against 400 MHz, and the AXI4-Lite budget falls from 1,000 ps to
+889 ps. The chip's AXI master and its interconnect must run the bus at that
+rate. ``axi_phase`` keeps 80% of ``clk`` and had 5.7 ps of flat slack left
+on the released top at 1.111 ns (run 50), through two RVT buffers ahead of
+the port, which the grade's top flow no longer uses.
+
+Power and IR drop
+-----------------
+
+The 800 MHz drops were 0.92% in the partition and 1.65% at the top. Power
+rises with the clock by 900 / 800, so the same layouts would drop 1.035%
+and 1.856%, with 3% and 4% of each share to spare. The grade adds spare
+cells, more repair and faster cells, which draw more current, so each
+level's drop is read from its own sign-off run and the grid made denser if
+a share is missed.

@@ -15,6 +15,12 @@ BUDGET_HOLD_UNCERTAINTY_PS ?= 8
 BUDGET_SETUP_MARGIN_PS ?= 50
 BUDGET_HOLD_MARGIN_PS ?= 30
 
+# Output transitions are read at this load, not at the sign-off 20 fF. The
+# top's repair puts a buffer beside each partition output, so the 800 MHz
+# top loads them with 0.9 to 7.5 fF, and a transition at 20 fF (about
+# 125 ps at SS) took 40 to 60 ps from every path out of the partition.
+BUDGET_TRANSITION_LOAD_FF ?= 8
+
 # The top's constraints derate every cell by 5%, the models too, so the
 # script divides the output arcs by these to keep them on the budget.
 BUDGET_LATE_DERATE ?= 1.05
@@ -33,7 +39,7 @@ budget_model = $(PYTHON) scripts/budget_model.py --view $(1) --budgets $(2) --ar
 $(BUDGET_DIR)/plane_slice_%.lib: $(BUDGET_VIEWS)/plane_slice_%.lib $(BUDGET_VIEWS)/plane_slice_SS.lib \
     $(BUDGET_VIEWS)/clock_arrival.txt $(BUDGET_CONFIG) scripts/budget_model.py
 	$(call budget_model,$<,$(BUDGET_CONFIG),$(BUDGET_VIEWS)/clock_arrival.txt,$*,$@,\
-	  --transition-view $(BUDGET_VIEWS)/plane_slice_SS.lib \
+	  --transition-view $(BUDGET_VIEWS)/plane_slice_SS.lib --transition-load $(BUDGET_TRANSITION_LOAD_FF) \
 	  --late-derate $(BUDGET_LATE_DERATE) --early-derate $(BUDGET_EARLY_DERATE))
 
 .PHONY: budget-models budget-model-cases
@@ -85,3 +91,36 @@ define budget_expect_failure
 	  echo fail >> $(BUDGET_CASES)/results; \
 	fi
 endef
+
+# The 800 MHz partition's models in the 800 MHz top's sign-off run, beside
+# the flat check's use of each budget on the same run. The views are read,
+# not made, to avoid remaking the 800 MHz layouts.
+BUDGET_COMPARE := $(BUILD)/budget/compare
+BUDGET_COMPARE_VIEWS ?= $(BUILD)/plane_slice
+BUDGET_COMPARE_RUN ?= $(BUILD)/signoff/voqd
+
+.PHONY: budget-model-compare
+budget-model-compare: BUDGET_PERIOD_PS := 1250
+budget-model-compare:
+	@mkdir -p $(BUDGET_COMPARE)/models $(BUDGET_COMPARE)/flat
+	@rm -f $(BUDGET_COMPARE)/flat/pins.csv $(BUDGET_COMPARE)/slack_*.log
+	@for corner in $(BUDGET_CORNERS); do \
+	  $(call budget_model,$(BUDGET_COMPARE_VIEWS)/plane_slice_$$corner.lib,signoff/plane_slice.toml,\
+	    $(BUDGET_COMPARE_VIEWS)/clock_arrival.txt,$$corner,$(BUDGET_COMPARE)/models/plane_slice_$$corner.lib,\
+	    --transition-view $(BUDGET_COMPARE_VIEWS)/plane_slice_SS.lib --transition-load $(BUDGET_TRANSITION_LOAD_FF) \
+	    --late-derate $(BUDGET_LATE_DERATE) --early-derate $(BUDGET_EARLY_DERATE)) \
+	    > $(BUDGET_COMPARE)/models/plane_slice_$$corner.log; \
+	done
+	$(PYTHON) checks/flat_timing.py --source signoff --build $(BUILD) --pnr "$(PNR_RUN)" \
+	  --out $(BUDGET_COMPARE)/flat --pins $(BUDGET_COMPARE)/flat/pins.csv > $(BUDGET_COMPARE)/flat.log 2>&1 || true
+	@for corner in $(BUDGET_CORNERS); do \
+	  BUDGET_CORNER=$$corner BUDGET_MODEL_DIR=$(BUDGET_COMPARE)/models \
+	  BUDGET_TOP_NETLIST=$(BUDGET_COMPARE_RUN)/layout/final.v \
+	  BUDGET_TOP_SPEF=$(BUDGET_COMPARE_RUN)/parasitics/$$corner.spef BUDGET_TOP_SDC=constraints/voqd.func.sdc \
+	  $(STA_RUN) grade/budget_compare.tcl > $(BUDGET_COMPARE)/slack_$$corner.log 2>&1 \
+	  || { tail -n 5 $(BUDGET_COMPARE)/slack_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) grade/budget_compare.py --budgets signoff/plane_slice.toml --uses $(BUDGET_COMPARE)/flat/pins.csv \
+	  --slacks $(foreach corner,$(BUDGET_CORNERS),$(BUDGET_COMPARE)/slack_$(corner).log) \
+	  --setup-margin $(BUDGET_SETUP_MARGIN_PS) --hold-margin $(BUDGET_HOLD_MARGIN_PS) \
+	  --rst $(BUDGET_COMPARE)/table.rst

@@ -186,15 +186,16 @@ def template_index(library, name):
     return None
 
 
-# Worst output transition at the sign-off load, over every output arc
-def worst_transition(library, cell, loads, path):
-    worst = None
+# Output transition of each pin at a load, the slowest over its arcs, or
+# the fastest at the lightest load of its tables
+def pin_transitions(library, cell, loads, load, path, fastest=False):
+    found = {}
     for pin, bus in cell_pins(cell):
         if pin.attribute("direction") != "output":
             continue
-        load = port_figure(loads, pin.args, bus)
-        if load is None:
-            raise BudgetError(f"{path}: no sign-off load for output {pin.args}")
+        pin_load = load if load is not None else port_figure(loads, pin.args, bus)
+        if pin_load is None and not fastest:
+            raise BudgetError(f"no sign-off load for output {pin.args}, and no --transition-load")
         for timing in pin.groups("timing"):
             for kind in ("rise_transition", "fall_transition"):
                 for table in timing.groups(kind):
@@ -205,11 +206,10 @@ def worst_transition(library, cell, loads, path):
                         points = template_index(library, table.args)
                         if points is None or len(points) != len(values):
                             raise BudgetError(f"{path}: {kind} of {pin.args} is not a table of load")
-                        figure = interpolate(points, values, load)
-                    worst = figure if worst is None else max(worst, figure)
-    if worst is None:
-        raise BudgetError(f"{path}: no output transition to take")
-    return worst
+                        figure = min(values) if fastest else interpolate(points, values, pin_load)
+                    pick = min if fastest else max
+                    found[pin.args] = pick(found.get(pin.args, figure), figure)
+    return found
 
 
 # Budgets of one mode from the sign-off configuration, in ps
@@ -288,11 +288,11 @@ def arc(lines, indent="      "):
     return "\n".join(indent + line if line else line for line in lines)
 
 
-def output_arcs(clock, early, late, transition, derate_early, derate_late):
+def output_arcs(clock, early, late, fast, slow, derate_early, derate_late):
     # The top's constraints derate every cell, the models too, so each arc is
     # divided by its derate to land on the budget once derated
     groups = []
-    for value, condition in ((early / derate_early, True), (late / derate_late, False)):
+    for value, transition, condition in ((early / derate_early, fast, True), (late / derate_late, slow, False)):
         lines = ["timing() {", f'  related_pin : "{clock}";', "  timing_type : rising_edge;"]
         if condition:
             lines.append("  sdf_cond : \"1'b1\";")
@@ -326,6 +326,9 @@ def build_model(args):
     budgets, loads = read_budgets(args.budgets, args.mode)
     arrival = read_arrival(args.arrival, args.clock, args.corner)
 
+    # Late arcs take the slow corner's slowest transition at the given load,
+    # early arcs this corner's fastest, so that neither setup nor hold at
+    # the top gains from the slew at the pin
     slew_path = args.transition_view or args.view
     if slew_path == args.view:
         slew_library, slew_cell = library, cell
@@ -334,7 +337,8 @@ def build_model(args):
         slew_cell = slew_library.groups("cell")[0]
         if time_scale(slew_library, slew_path) != scale:
             raise BudgetError(f"{slew_path} and {args.view} differ in time unit")
-    transition = worst_transition(slew_library, slew_cell, loads, slew_path) * scale
+    slowest = pin_transitions(slew_library, slew_cell, loads, args.transition_load, slew_path)
+    fastest = pin_transitions(library, cell, loads, None, args.view, fastest=True)
 
     period = args.period
     setup_uncertainty = args.setup_uncertainty
@@ -377,9 +381,13 @@ def build_model(args):
             early = arrival + hold_uncertainty - budget_min - hold_margin
             if early > late:
                 raise BudgetError(f"output {name}: earliest arc {early:.1f} ps after its latest {late:.1f} ps")
-            block = output_arcs(args.clock, early / scale, late / scale, transition / scale,
+            if name not in slowest or name not in fastest:
+                raise BudgetError(f"{slew_path} or {args.view} has no output transition of {name}")
+            block = output_arcs(args.clock, early / scale, late / scale, fastest[name], slowest[name],
                                 args.early_derate, args.late_derate)
-            summary[bus or name] = f"out {budget_min:.0f} / {budget_max:.0f} ps, arcs {early:.1f} / {late:.1f} ps"
+            summary[bus or name] = (f"out {budget_min:.0f} / {budget_max:.0f} ps, arcs {early:.1f} / "
+                                    f"{late:.1f} ps, transitions {fastest[name] * scale:.1f} / "
+                                    f"{slowest[name] * scale:.1f} ps")
         else:
             # Capture: the top's timer adds the clk pin arrival and its own
             # uncertainty, so these leave the latest data at the budget less
@@ -409,11 +417,12 @@ def build_model(args):
 
     # Header and library name, in place of the real view's own header
     body = text[library.start:].replace(f"library ({library.args})", f"library ({library.args}_budget)", 1)
-    header = (f"/* generated-by: scripts/budget_model.py. Budget model of {cell.args} at {args.corner}: {args.view.name} with its data arcs "
+    header = (f"/* generated-by: scripts/budget_model.py */\n"
+              f"/* Budget model of {cell.args} at {args.corner}: {args.view.name} with its data arcs "
               f"from the {args.mode} budgets of {args.budgets.name}, {period:g} ps, "
               f"mean register arrival {arrival:g} ps. Early arcs carry an sdf_cond. */\n")
     result = header + body
-    return result, summary, transition
+    return result, summary
 
 
 def main():
@@ -432,19 +441,21 @@ def main():
     parser.add_argument("--late-derate", type=float, default=1.0)
     parser.add_argument("--early-derate", type=float, default=1.0)
     parser.add_argument("--transition-view", type=Path,
-                        help="view whose worst output transition all arcs take, the slow corner's")
+                        help="view whose slowest output transitions the late arcs take, the slow corner's")
+    parser.add_argument("--transition-load", type=float,
+                        help="fF at which the slowest transitions are read, in place of the sign-off load")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
 
     try:
-        model, summary, transition = build_model(args)
+        model, summary = build_model(args)
     except (BudgetError, tomllib.TOMLDecodeError, ValueError) as error:
         print(f"budget_model: {error}", file=sys.stderr)
         return 1
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(model)
-    print(f"budget_model: {args.output}, output transition {transition:.1f} ps")
+    print(f"budget_model: {args.output}")
     for name, line in summary.items():
         print(f"  {name}: {line}")
     return 0

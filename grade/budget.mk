@@ -15,10 +15,10 @@ BUDGET_HOLD_UNCERTAINTY_PS ?= 8
 BUDGET_SETUP_MARGIN_PS ?= 50
 BUDGET_HOLD_MARGIN_PS ?= 30
 
-# Output transitions are read at this load, not at the sign-off 20 fF. The
-# top's repair puts a buffer beside each partition output, so the 800 MHz
-# top loads them with 0.9 to 7.5 fF, and a transition at 20 fF (about
-# 125 ps at SS) took 40 to 60 ps from every path out of the partition.
+# Late output transitions are read at this load, not at the sign-off 20 fF.
+# The top's repair puts a buffer beside each partition output, so the
+# 800 MHz top loads them with 0.9 to 7.5 fF, and one transition at 20 fF
+# (155 ps at SS) cost every path out of the partition 13 to 25 ps more.
 BUDGET_TRANSITION_LOAD_FF ?= 8
 
 # The top's constraints derate every cell by 5%, the models too, so the
@@ -35,7 +35,7 @@ budget_model = $(PYTHON) scripts/budget_model.py --view $(1) --budgets $(2) --ar
   --setup-margin $(BUDGET_SETUP_MARGIN_PS) --hold-margin $(BUDGET_HOLD_MARGIN_PS) \
   --output $(5) $(6)
 
-# Every corner takes the slow corner's worst output transition
+# Late arcs of both corners take the slow corner's transitions
 $(BUDGET_DIR)/plane_slice_%.lib: $(BUDGET_VIEWS)/plane_slice_%.lib $(BUDGET_VIEWS)/plane_slice_SS.lib \
     $(BUDGET_VIEWS)/clock_arrival.txt $(BUDGET_CONFIG) scripts/budget_model.py
 	$(call budget_model,$<,$(BUDGET_CONFIG),$(BUDGET_VIEWS)/clock_arrival.txt,$*,$@,\
@@ -48,7 +48,20 @@ budget-models: $(BUDGET_MODELS)
 # Cases on a small partition view: the slack through its model in OpenSTA,
 # with and without the derates, must be the budget less the top's use and
 # the margin, and the script must refuse each bad input.
-BUDGET_CASES := $(BUILD)/budget/cases
+BUDGET_CASES := $(BUILD)/budget_models/cases
+STA_RUN ?= sta -no_init -no_splash -exit -threads $(or $(TOOL_THREADS),4)
+
+# budget_expect_failure name,message,command
+define budget_expect_failure
+	@if $(3) > $(BUDGET_CASES)/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the script passed"; echo fail >> $(BUDGET_CASES)/results; \
+	elif grep -q -- "$(2)" $(BUDGET_CASES)/$(1).log; then \
+	  echo "PASS $(1): failed as it should"; echo pass >> $(BUDGET_CASES)/results; \
+	else \
+	  echo "FAIL $(1): failed without '$(2)'"; tail -n 5 $(BUDGET_CASES)/$(1).log; \
+	  echo fail >> $(BUDGET_CASES)/results; \
+	fi
+endef
 
 budget_case = $(call budget_model,tests/cases/budget_model_view.lib,$(1),tests/cases/budget_model_arrival.txt,\
   $(2),$(BUDGET_CASES)/$(3).lib,$(4))
@@ -78,24 +91,12 @@ budget-model-cases:
 	@echo "$$(grep -c pass $(BUDGET_CASES)/results) passed, $$(grep -c fail $(BUDGET_CASES)/results) failed"
 	@! grep -q fail $(BUDGET_CASES)/results
 
-STA_RUN ?= sta -no_init -no_splash -exit -threads $(or $(TOOL_THREADS),4)
-
-# budget_expect_failure name,message,command
-define budget_expect_failure
-	@if $(3) > $(BUDGET_CASES)/$(1).log 2>&1; then \
-	  echo "FAIL $(1): the script passed"; echo fail >> $(BUDGET_CASES)/results; \
-	elif grep -q -- "$(2)" $(BUDGET_CASES)/$(1).log; then \
-	  echo "PASS $(1): failed as it should"; echo pass >> $(BUDGET_CASES)/results; \
-	else \
-	  echo "FAIL $(1): failed without '$(2)'"; tail -n 5 $(BUDGET_CASES)/$(1).log; \
-	  echo fail >> $(BUDGET_CASES)/results; \
-	fi
-endef
-
 # The 800 MHz partition's models in the 800 MHz top's sign-off run, beside
 # the flat check's use of each budget on the same run. The views are read,
-# not made, to avoid remaking the 800 MHz layouts.
-BUDGET_COMPARE := $(BUILD)/budget/compare
+# not made, to avoid remaking the 800 MHz layouts. The flat check exits 1
+# where timing fails and writes the pins all the same, so only a run that
+# leaves no pins file stops the comparison.
+BUDGET_COMPARE := $(BUILD)/budget_models/compare
 BUDGET_COMPARE_VIEWS ?= $(BUILD)/plane_slice
 BUDGET_COMPARE_RUN ?= $(BUILD)/signoff/voqd
 

@@ -52,3 +52,26 @@ $(eval $(call partition_views,plane_slice_900))
 
 -include grade/estimate.mk
 -include grade/budget.mk
+
+# Whole sign-off of the grade, after the 800 MHz grade's: the partition, then
+# the top on the partition's grade views and budget models, then the
+# project's own checks with the grade's targets. Each step goes on past a
+# failure, and the target fails at the end if any of them did.
+SIGNOFF_AFTER += signoff-900
+
+.PHONY: signoff-900
+signoff-900:
+	@failed=""; \
+	$(MAKE) --no-print-directory grade-design || failed="$$failed design"; \
+	$(MAKE) --no-print-directory gds-plane_slice_900 images-plane_slice_900 images-spares-plane_slice_900 \
+	  abstract-plane_slice_900 || failed="$$failed plane_slice_900:layout"; \
+	$(MAKE) --no-print-directory check-final-plane_slice_900 || failed="$$failed plane_slice_900:floorplan"; \
+	signoff run signoff/plane_slice_900.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/plane_slice_900 \
+	  || failed="$$failed plane_slice_900:signoff"; \
+	$(MAKE) --no-print-directory budget-models gds-voqd_900 images-voqd_900 images-spares-voqd_900 \
+	  || failed="$$failed voqd_900:layout"; \
+	$(MAKE) --no-print-directory check-final-voqd_900 || failed="$$failed voqd_900:floorplan"; \
+	signoff run signoff/voqd_900.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/voqd_900 \
+	  || failed="$$failed voqd_900:signoff"; \
+	$(MAKE) --no-print-directory own-checks-900 || failed="$$failed own-checks-900"; \
+	if [[ -n "$$failed" ]]; then echo "signoff-900: failed$$failed"; exit 1; fi

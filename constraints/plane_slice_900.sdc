@@ -62,29 +62,29 @@ if {"func" in $sdc_modes} {
 
   # Spine
   set_input_delay {*}$core -max 300 $reset_input
-  set_input_delay {*}$core -min 25 $reset_input
+  set_input_delay {*}$core -min 5 $reset_input
   set_input_delay {*}$core -max 600 $lookup_inputs
-  set_input_delay {*}$core -min 45 $lookup_inputs
+  set_input_delay {*}$core -min 30 $lookup_inputs
   set_input_delay {*}$core -max 550 $assign_inputs
-  set_input_delay {*}$core -min 15 $assign_inputs
+  set_input_delay {*}$core -min 5 $assign_inputs
   set_output_delay {*}$core -max 550 $backlog_outputs
-  set_output_delay {*}$core -min -30 $backlog_outputs
+  set_output_delay {*}$core -min -70 $backlog_outputs
   set_output_delay {*}$core -max 825 $credit_outputs
-  set_output_delay {*}$core -min 55 $credit_outputs
+  set_output_delay {*}$core -min 20 $credit_outputs
 
   # Plane edge
   set_input_delay {*}$core -max 740 $departure_inputs
-  set_input_delay {*}$core -min 0 $departure_inputs
+  set_input_delay {*}$core -min -30 $departure_inputs
   set_input_delay {*}$core -max 745 $credit_inputs
-  set_input_delay {*}$core -min -10 $credit_inputs
+  set_input_delay {*}$core -min -25 $credit_inputs
   set_output_delay {*}$core -max 780 $descriptor_outputs
-  set_output_delay {*}$core -min 10 $descriptor_outputs
+  set_output_delay {*}$core -min -15 $descriptor_outputs
 
   # Test
   set_input_delay {*}$core -max 755 $test_inputs
-  set_input_delay {*}$core -min 0 $test_inputs
+  set_input_delay {*}$core -min -20 $test_inputs
   set_output_delay {*}$core -max 755 $test_outputs
-  set_output_delay {*}$core -min 0 $test_outputs
+  set_output_delay {*}$core -min -20 $test_outputs
 }
 
 # Shift mode keeps the functional minimum delays, which flat timing found
@@ -95,14 +95,14 @@ if {"shift" in $sdc_modes} {
   set_input_delay {*}$scan -max 2850 -add_delay [all_inputs -no_clocks]
   set_output_delay {*}$scan -max 2850 -add_delay [all_outputs]
 
-  set_input_delay {*}$scan -min 25 -add_delay $reset_input
-  set_input_delay {*}$scan -min 45 -add_delay $lookup_inputs
-  set_input_delay {*}$scan -min 15 -add_delay $assign_inputs
-  set_output_delay {*}$scan -min -30 -add_delay $backlog_outputs
-  set_output_delay {*}$scan -min 55 -add_delay $credit_outputs
-  set_input_delay {*}$scan -min 0 -add_delay $departure_inputs
-  set_input_delay {*}$scan -min -10 -add_delay $credit_inputs
-  set_output_delay {*}$scan -min 10 -add_delay $descriptor_outputs
-  set_input_delay {*}$scan -min 0 -add_delay $test_inputs
-  set_output_delay {*}$scan -min 0 -add_delay $test_outputs
+  set_input_delay {*}$scan -min 5 -add_delay $reset_input
+  set_input_delay {*}$scan -min 30 -add_delay $lookup_inputs
+  set_input_delay {*}$scan -min 5 -add_delay $assign_inputs
+  set_output_delay {*}$scan -min -70 -add_delay $backlog_outputs
+  set_output_delay {*}$scan -min 20 -add_delay $credit_outputs
+  set_input_delay {*}$scan -min -30 -add_delay $departure_inputs
+  set_input_delay {*}$scan -min -25 -add_delay $credit_inputs
+  set_output_delay {*}$scan -min -15 -add_delay $descriptor_outputs
+  set_input_delay {*}$scan -min -20 -add_delay $test_inputs
+  set_output_delay {*}$scan -min -20 -add_delay $test_outputs
 }

@@ -25,104 +25,104 @@ model = ["models/sram/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.025, 0.300]
+input_ns = [0.005, 0.300]
 
 [[timing.port]]
 name = "lookup_*"
 modes = ["func"]
-input_ns = [0.045, 0.600]
+input_ns = [0.030, 0.600]
 
 [[timing.port]]
 name = "assign_*"
 modes = ["func"]
-input_ns = [0.015, 0.550]
+input_ns = [0.005, 0.550]
 
 [[timing.port]]
 name = "backlog_*"
 modes = ["func"]
-output_ns = [-0.030, 0.550]
+output_ns = [-0.070, 0.550]
 
 [[timing.port]]
 name = "credit_out*"
 modes = ["func"]
-output_ns = [0.055, 0.825]
+output_ns = [0.020, 0.825]
 
 [[timing.port]]
 name = "dep_*"
 modes = ["func"]
-input_ns = [0.000, 0.740]
+input_ns = [-0.030, 0.740]
 
 [[timing.port]]
 name = "credit_in*"
 modes = ["func"]
-input_ns = [-0.010, 0.745]
+input_ns = [-0.025, 0.745]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["func"]
-output_ns = [0.010, 0.780]
+output_ns = [-0.015, 0.780]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.000, 0.755]
-output_ns = [0.000, 0.755]
+input_ns = [-0.020, 0.755]
+output_ns = [-0.020, 0.755]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.000, 0.755]
+input_ns = [-0.020, 0.755]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.025, 2.850]
+input_ns = [0.005, 2.850]
 
 [[timing.port]]
 name = "lookup_*"
 modes = ["shift"]
-input_ns = [0.045, 2.850]
+input_ns = [0.030, 2.850]
 
 [[timing.port]]
 name = "assign_*"
 modes = ["shift"]
-input_ns = [0.015, 2.850]
+input_ns = [0.005, 2.850]
 
 [[timing.port]]
 name = "backlog_*"
 modes = ["shift"]
-output_ns = [-0.030, 2.850]
+output_ns = [-0.070, 2.850]
 
 [[timing.port]]
 name = "credit_out*"
 modes = ["shift"]
-output_ns = [0.055, 2.850]
+output_ns = [0.020, 2.850]
 
 [[timing.port]]
 name = "dep_*"
 modes = ["shift"]
-input_ns = [0.000, 2.850]
+input_ns = [-0.030, 2.850]
 
 [[timing.port]]
 name = "credit_in*"
 modes = ["shift"]
-input_ns = [-0.010, 2.850]
+input_ns = [-0.025, 2.850]
 
 [[timing.port]]
 name = "desc_*"
 modes = ["shift"]
-output_ns = [0.010, 2.850]
+output_ns = [-0.015, 2.850]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.000, 2.850]
-output_ns = [0.000, 2.850]
+input_ns = [-0.020, 2.850]
+output_ns = [-0.020, 2.850]
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift"]
-input_ns = [0.000, 2.850]
+input_ns = [-0.020, 2.850]
 
 [[timing.port]]
 name = "*"

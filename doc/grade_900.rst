@@ -178,6 +178,40 @@ On the plane-edge and test ports the partition's side is 79 to 84 ps
 shorter and the top's budget 55 to 60 ps shorter, of which 69 ps is the
 external cut. The top gets 9 to 14 ps more for its own routes there.
 
+Revision from flat timing
+-------------------------
+
+We hardened the partition on this set (run 55), assembled the top on its
+views against the budget models (run 57), and timed both levels flat in all
+four placed contexts at SS and FF in both modes (runs 56 and 58,
+``runs/grade_assembly.rst``). Every port of every instance kept the margins,
+and the top's repair used far less of the three tight budgets than the
+800 MHz flow had: 772 ps of ``credit_out``, 730 ps of ``desc_*`` and 704 ps
+of ``scan_*``. So the revision gave the time back to the partition. Each
+maximum that left the partition under 300 ps moved to the top's worst use
+plus at least 50 ps, and the spine maxima stayed.
+
+================== ============ ========= ============ ==================
+ports              before (ps)  top uses  grade's set  partition's side
+================== ============ ========= ============ ==================
+``credit_out``     20 / 905     85 / 772  20 / 825     166 to 246 ps
+``desc_*``         -15 / 880    42 / 730  -15 / 780    191 to 291 ps
+``dep_*``          -30 / 820    31 / 688  -30 / 740    251 to 331 ps
+``credit_in``      -25 / 800    22 / 694  -25 / 745    271 to 326 ps
+``scan_*``,        -20 / 870    31 / 704  -20 / 755    201 to 316 ps
+``test_mode``
+================== ============ ========= ============ ==================
+
+We also tried raising each minimum to the top's earliest use less 30 ps.
+The top assembled on that set (run 61) then missed the east instances'
+departure inputs by 27 ps of setup and 5 ps of hold against its models,
+because its repair padded the 7 um routes from their ports past the raised
+minimum and then past the maximum. The partition can take that padding
+behind its input registers at no cost to any top path, so the minimums
+stayed where the review left them. The set is frozen at these figures,
+which runs 62 to 65 signed off, and ``doc/budget_table_900.rst`` gives each
+port's budget against its flat slack in each instance before and after.
+
 Clock window and hold margin
 ----------------------------
 

@@ -192,6 +192,12 @@ voqd     327, 327, 327, 327      1,308        from release 1.2 (ECO 2): one
                                               flag register in each chain's
                                               ``clk`` section, every chain
                                               inverts
+plane    348, 348, 348, 347      1,391        900 MHz grade: 8 spare flops
+slice                                         among them, chain 3 inverts
+voqd     330, 330, 330, 330      1,320        900 MHz grade: the flag
+                                              registers and 12 spare flops
+                                              among them, one lockup latch
+                                              in chain 0, no chain inverts
 ======== ======================= ============ ==============================
 
 The top's ten synchronizer flops stay out of the chains. Top chain ``k``
@@ -258,6 +264,13 @@ Partition budgets
 
 One constraint set serves all four instances. Its derivation is in
 ``partition_budgets.rst``.
+
+Speed grades
+------------
+
+Release 1.2's design also comes as a 900 MHz grade, with ``clk`` at
+1.111 ns and the same function, macros, outlines and pin edges. Its targets,
+budgets and their derivation are in ``grade_900.rst``.
 
 Parity flag and plane health
 ----------------------------

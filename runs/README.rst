@@ -68,6 +68,25 @@ run block        change                                reached    WNS    TNS    
 47  voqd         make signoff, clean clone of 05a5f85  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
 48  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
 49  voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
+50  voqd         900 MHz estimate: both released tops  estimate   -60.7  --     +12.0 --       --   --     ``grade_estimate.rst``
+                 and the partition at 1.111 ns
+51  plane_slice  900 MHz trial, shortened frozen set   GDS        -18.8  -37.3  +15.8 0        0    1719   ``grade_trials.rst``
+52  voqd         900 MHz trial top on run 51's views   GDS        +33.9  0      +16.2 0        0    14325  ``grade_trials.rst``
+53  plane_slice  900 MHz trial, grade set and spares   GDS        -11.7  -1987  +11.1 0        0    1736   ``grade_trials.rst``
+54  plane_slice  900 MHz trial, setup margin, scan     GDS        +19.9  0      +0.6  0        0    1708   ``grade_trials.rst``
+                 enable untimed on ``clk``
+55  plane_slice  900 MHz hardening, set of the review  GDS        +3.1   0      +12.0 0        0    1708   ``grade_assembly.rst``
+56  plane_slice  900 MHz whole sign-off of run 55      sign-off   +1.7   0      +12.8 0        0    1708   ``grade_assembly.rst``
+                 (record failed: no row yet)
+57  voqd         900 MHz top on budget models, run     GDS        +55.5  0      +11.5 4        0    14443  ``grade_assembly.rst``
+                 55's views
+58  voqd         900 MHz timing sign-off of run 57     timing     +78.7  --     +15.6 --       --   14443  ``grade_assembly.rst``
+59  plane_slice  900 MHz revised set, raised minimums  GDS        +64.9  0      +17.8 0        0    1690   ``grade_assembly.rst``
+60  plane_slice  900 MHz sign-off of run 59, stopped   --         --     --     --    --       --   --     ``grade_assembly.rst``
+61  voqd         900 MHz top on run 59's views         GDS        -27.1  -761   -5.4  4        0    14542  ``grade_assembly.rst``
+62  plane_slice  900 MHz grade's set, minimums back    GDS        +75.6  0      +14.7 0        0    1700   ``grade_assembly.rst``
+63  voqd         900 MHz top on run 62's views         GDS        +6.8   0      +11.3 4        0    14443  ``grade_assembly.rst``
+64  plane_slice  900 MHz whole sign-off, recorded      sign-off   +81.7  0      +14.0 0        0    1700   ``grade_assembly.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -102,6 +121,20 @@ the patched copy that make writes, with the same locked limits, a
 ``[frozen]`` table that starts from ECO 1's DEF, and goals committed before
 run 43. Releases 1.0 and 1.1 still build and are signed off by their own
 configurations.
+
+900 MHz grade
+-------------
+
+Runs 50 to 65 build the 900 MHz grade of release 1.2 as layout blocks of
+their own (``plane_slice_900``, ``voqd_900``; ``doc/grade_900.rst``). Runs
+51 to 54 are trials in a scratch build folder. The top's layout figures of
+runs 57, 61 and 63 are the flow's own, against the partition's budget
+models, so they count each partition-port path against its budget less the
+margins, and sign-off's figures with the real views follow in the next
+sign-off row. The top's global route left 4 tracks of overflow on 2 gcell
+edges in runs 57 to 63, which detailed routing cleared with no violation.
+The grade's partition set is frozen at the figures that runs 62 to 65
+signed off.
 
 Frozen constraint set
 ---------------------

@@ -15,6 +15,22 @@ plane_slice,setup_slack_ns,0.067728
 plane_slice,synth_cells,4011
 plane_slice,timed_endpoints,6200
 plane_slice,wire_length_um,29903.8
+plane_slice_900,bench_cells_per_kcycle,4011
+plane_slice_900,bench_cycles,3042
+plane_slice_900,bench_steady_from_ns,2075
+plane_slice_900,bench_steady_to_ns,3187
+plane_slice_900,cell_area_um2,831.352
+plane_slice_900,core_area_um2,2911.33
+plane_slice_900,die_area_um2,3137.15
+plane_slice_900,excepted_endpoints,0
+plane_slice_900,exceptions,4
+plane_slice_900,hold_slack_ns,0.013998
+plane_slice_900,period_ns,1.111
+plane_slice_900,power_mw,25.8162
+plane_slice_900,setup_slack_ns,0.081739
+plane_slice_900,synth_cells,4028
+plane_slice_900,timed_endpoints,6216
+plane_slice_900,wire_length_um,31790
 voqd,bench_cells_per_kcycle,4011
 voqd,bench_cycles,3032
 voqd,bench_steady_from_ns,2333

@@ -75,3 +75,13 @@ signoff-900:
 	  || failed="$$failed voqd_900:signoff"; \
 	$(MAKE) --no-print-directory own-checks-900 || failed="$$failed own-checks-900"; \
 	if [[ -n "$$failed" ]]; then echo "signoff-900: failed$$failed"; exit 1; fi
+
+# The grade's budget table: each port's budget and worst flat slack in each
+# instance, in the first assembly and on the grade's frozen set
+GRADE_BUDGET_RUNS ?= the grade's last sign-off runs
+.PHONY: budget-table-900
+budget-table-900:
+	$(call check_python,flat_timing) $(source_words) --grade 900 --out $(BUILD)/checks_900/budget_table \
+	  --rst doc/budget_table_900.rst --before doc/budget_table_900_first_assembly.csv \
+	  --run-label "$(GRADE_BUDGET_RUNS)" --title "Partition budget table, 900 MHz grade" \
+	  --make-target budget-table-900

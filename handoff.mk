@@ -10,40 +10,67 @@ HANDOFF_RUN ?= $(PNR_RUN)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
+# Levels that go out, and the folder of each. The 900 MHz grade keeps the
+# design names plane_slice and voqd, so its files go in a folder of their own
+# under the same names as the 800 MHz files.
+HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS)
+HANDOFF_PARTITIONS := plane_slice plane_slice_900
+HANDOFF_TOPS := voqd voqd_900
+HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/grade_900
+HANDOFF_FOLDER_plane_slice := $(HANDOFF_DIR)
+HANDOFF_FOLDER_voqd := $(HANDOFF_DIR)
+HANDOFF_FOLDER_plane_slice_900 := $(HANDOFF_GRADE_DIR)
+HANDOFF_FOLDER_voqd_900 := $(HANDOFF_GRADE_DIR)
+
+# handoff_name level: a level's files in the hand-off, less the extension
+handoff_name = $(HANDOFF_FOLDER_$(1))/$(call design_top,$(1))
+
 # The integrator has no /opt/signoff, so each mode's constraints are written
 # again with the helper's calls resolved on the hand-off's own netlist and
 # parasitics. The source files go out beside them.
-HANDOFF_SOURCE_SDC := $(foreach block,$(BLOCKS),constraints/$(block).sdc \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(block).$(mode).sdc))
+handoff_source_sdc = constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
 PYTHON ?= python3
 RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 
 # Layout of each level that goes out, and the sign-off run that judged it.
 # The top goes out as ECO 2 left it (release 1.2); the partition as release
 # 1.0 built it. HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco gives
-# release 1.1's top, and final with voqd release 1.0's.
+# release 1.1's top, and final with voqd release 1.0's. Both levels of the
+# 900 MHz grade go out as their own flow built them.
 HANDOFF_STAGE_plane_slice ?= final
 HANDOFF_SIGNOFF_plane_slice ?= plane_slice
 HANDOFF_STAGE_voqd ?= eco2
 HANDOFF_SIGNOFF_voqd ?= voqd_eco2
+HANDOFF_STAGE_plane_slice_900 ?= final
+HANDOFF_SIGNOFF_plane_slice_900 ?= plane_slice_900
+HANDOFF_STAGE_voqd_900 ?= final
+HANDOFF_SIGNOFF_voqd_900 ?= voqd_900
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
-  $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)))
+  $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)) \
+  $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900)
 
 # Views of each level
+# The grade's top is timed on the grade partition's own abstract and models.
 HANDOFF_LEFS_plane_slice := $(PLATFORM)/lef/fakeregfile_128x64.lef
 HANDOFF_LEFS_voqd := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
   $(HANDOFF_DIR)/plane_slice.lef
 HANDOFF_LIBS_plane_slice := $(KIT_LIB)/fakeregfile_128x64.lib
 HANDOFF_LIBS_voqd := $(SRAM_LIBS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/plane_slice_$(corner).lib)
+HANDOFF_LEFS_plane_slice_900 := $(HANDOFF_LEFS_plane_slice)
+HANDOFF_LEFS_voqd_900 := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(HANDOFF_FOLDER_plane_slice_900)/plane_slice.lef
+HANDOFF_LIBS_plane_slice_900 := $(HANDOFF_LIBS_plane_slice)
+HANDOFF_LIBS_voqd_900 := $(SRAM_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_FOLDER_plane_slice_900)/plane_slice_$(corner).lib)
 
-# resolve_words block: the hand-off database and source constraints of a level
-resolve_words = --block $(1) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
-  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/constraints/source/$(1).$(mode).sdc) \
-  --netlist $(HANDOFF_DIR)/$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(1)_$(corner).spef) \
+# resolve_words level: the hand-off database and source constraints of a level
+resolve_words = --block $(call design_top,$(1)) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_FOLDER_$(1))/constraints/source/$(1).$(mode).sdc) \
+  --netlist $(call handoff_name,$(1)).v \
+  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(call handoff_name,$(1))_$(corner).spef) \
   $(addprefix --lef ,$(HANDOFF_LEFS_$(1))) $(addprefix --liberty ,$(HANDOFF_LIBS_$(1)))
 
 # Bad inputs of the resolver, timed on the small partition netlist of the
@@ -70,42 +97,44 @@ handoff: $(HANDOFF_NEEDS)
 # The sign-off extracts the parasitics again from the final DEF, so they
 # must be newer than it
 handoff-views:
-	@$(foreach block,$(BLOCKS),for corner in $(HANDOFF_CORNERS); do \
-	    spef=$(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(block))/parasitics/$$corner.spef; \
-	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $(block) in $$spef" >&2; exit 1; fi; \
-	    if [[ $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).def -nt $$spef ]]; then \
-	      echo "handoff: $$spef is older than the layout of $(block), so the sign-off must run again" >&2; exit 1; \
+	@$(foreach level,$(HANDOFF_LEVELS),for corner in $(HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(level))/parasitics/$$corner.spef; \
+	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $(level) in $$spef" >&2; exit 1; fi; \
+	    if [[ $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).def -nt $$spef ]]; then \
+	      echo "handoff: $$spef is older than the layout of $(level), so the sign-off must run again" >&2; exit 1; \
 	    fi; \
 	  done;)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	mkdir -p $(HANDOFF_DIR)/constraints/source $(HANDOFF_LOGS)
-	$(foreach block,$(BLOCKS),cp $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).gds $(HANDOFF_DIR)/$(block).gds && \
-	  cp $(HANDOFF_SOURCE)/$(block)/$(HANDOFF_STAGE_$(block)).v $(HANDOFF_DIR)/$(block).v && \
-	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(block))/parasitics/$(corner).spef \
-	    $(HANDOFF_DIR)/$(block)_$(corner).spef &&)) true
-	cp $(HANDOFF_SOURCE)/plane_slice/plane_slice.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/plane_slice/plane_slice_$(corner).lib) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SOURCE)/voqd/$(HANDOFF_STAGE_voqd).odb $(HANDOFF_DIR)/voqd.odb
-	cp $(HANDOFF_SOURCE)/voqd/$(HANDOFF_STAGE_voqd).def $(HANDOFF_DIR)/voqd.def
-	cp $(HANDOFF_SOURCE_SDC) $(HANDOFF_DIR)/constraints/source/
+	mkdir -p $(sort $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOLDER_$(level))/constraints/source)) $(HANDOFF_LOGS)
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).gds $(call handoff_name,$(level)).gds && \
+	  cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).v $(call handoff_name,$(level)).v && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(level))/parasitics/$(corner).spef \
+	    $(call handoff_name,$(level))_$(corner).spef &&)) true
+	$(foreach level,$(HANDOFF_PARTITIONS),cp $(HANDOFF_SOURCE)/$(level)/plane_slice.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/$(level)/plane_slice_$(corner).lib) $(HANDOFF_FOLDER_$(level))/ &&) true
+	$(foreach level,$(HANDOFF_TOPS),cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).odb $(call handoff_name,$(level)).odb && \
+	  cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).def $(call handoff_name,$(level)).def &&) true
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_source_sdc,$(level)) $(HANDOFF_FOLDER_$(level))/constraints/source/ &&) true
 
 handoff-sdc:
-	$(foreach block,$(BLOCKS),$(RESOLVE_SDC) resolve $(call resolve_words,$(block)) \
-	  --out $(HANDOFF_DIR)/constraints --work $(HANDOFF_LOGS)/$(block) &&) true
+	$(foreach level,$(HANDOFF_LEVELS),$(RESOLVE_SDC) resolve $(call resolve_words,$(level)) \
+	  --out $(HANDOFF_FOLDER_$(level))/constraints --work $(HANDOFF_LOGS)/$(level) &&) true
 
 # Every check runs to its verdict, and the target fails at the end if any
 # failed. A check that ends without one, or exits with an error after a
-# PASS line, counts as failed.
+# PASS line, counts as failed. The resolver names a level by its design, so
+# the grade's verdicts are renamed after its level.
 check-handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_LOGS)/results
-	@$(foreach block,$(BLOCKS),log=$(HANDOFF_LOGS)/check_$(block).log; \
-	  if $(RESOLVE_SDC) check $(call resolve_words,$(block)) --resolved $(HANDOFF_DIR)/constraints \
-	    --work $(HANDOFF_LOGS)/$(block) --report $(HANDOFF_LOGS)/slack_$(block).txt > $$log 2>&1; \
+	@$(foreach level,$(HANDOFF_LEVELS),log=$(HANDOFF_LOGS)/check_$(level).log; \
+	  if $(RESOLVE_SDC) check $(call resolve_words,$(level)) --resolved $(HANDOFF_FOLDER_$(level))/constraints \
+	    --work $(HANDOFF_LOGS)/$(level) --report $(HANDOFF_LOGS)/slack_$(level).txt > $$log 2>&1; \
 	  then status=0; else status=$$?; fi; \
 	  line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -n 1 || true); \
-	  if [[ -z "$$line" ]]; then line="FAIL resolved SDC of $(block): no verdict, see $$log"; \
-	  elif [[ $$status -ne 0 && $$line == PASS* ]]; then line="FAIL resolved SDC of $(block): exit status $$status, see $$log"; fi; \
+	  $(if $(DESIGN_TOP_$(level)),line=$${line/ $(DESIGN_TOP_$(level)):/ $(level):};) \
+	  if [[ -z "$$line" ]]; then line="FAIL resolved SDC of $(level): no verdict, see $$log"; \
+	  elif [[ $$status -ne 0 && $$line == PASS* ]]; then line="FAIL resolved SDC of $(level): exit status $$status, see $$log"; fi; \
 	  echo "$$line" | tee -a $(HANDOFF_LOGS)/results;)
 	@$(foreach case,$(RESOLVE_SDC_CASES),log=$(HANDOFF_LOGS)/case_$(case).log; \
 	  if $(call resolve_sdc_case,$(case),$(HANDOFF_LOGS)/cases/$(case)) > $$log 2>&1; then \
@@ -116,7 +145,8 @@ check-handoff:
 	    echo "FAIL resolve_sdc_$(case): failed without '$(RESOLVE_SDC_MESSAGE_$(case))'" \
 	      | tee -a $(HANDOFF_LOGS)/results; \
 	  fi;)
-	@cat $(HANDOFF_LOGS)/slack_*.txt 2>/dev/null || true
+	@$(foreach level,$(HANDOFF_LEVELS),if [[ -s $(HANDOFF_LOGS)/slack_$(level).txt ]]; then \
+	  echo "slack of $(level):"; cat $(HANDOFF_LOGS)/slack_$(level).txt; fi;)
 	@echo "$$(grep -c '^PASS' $(HANDOFF_LOGS)/results || true) passed, $$(grep -c '^FAIL' $(HANDOFF_LOGS)/results || true) failed"
 	@! grep -q '^FAIL' $(HANDOFF_LOGS)/results
 

@@ -187,6 +187,7 @@ FLOW_BLOCKS := $(LEVELS)
 # 800 MHz grade's checks.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_BENCH := lock,design,bench
 
 # ci_step name,command
 define ci_step
@@ -216,7 +217,7 @@ ci:
 	  "EARLY_OPTIONS_voqd=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,floorplan-plane_slice,$(MAKE) --no-print-directory check-floorplan-plane_slice CHECK_STAGE=3_gpl)
 	$(call ci_step,function-voqd_900,{ $(MAKE) --no-print-directory grade-design && \
-	  signoff run signoff/voqd_900.toml -j $(TOOL_THREADS) --only lock,design,bench --out $(CI_DIR)/voqd_900; })
+	  signoff run signoff/voqd_900.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900; })
 	$(call ci_step,global-placement-plane_slice_900,$(MAKE) --no-print-directory gpl-plane_slice_900)
 	$(call ci_step,equivalence-plane_slice_900,$(MAKE) --no-print-directory equiv-placed-plane_slice_900 EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice_900,$(MAKE) --no-print-directory early-plane_slice_900 EARLY_STAGE=3_gpl)

@@ -5,8 +5,9 @@ Chip integration receives Headland-VOQD as the top level ``voqd`` with four
 placed copies of the hardened partition ``plane_slice``. ``make handoff``
 collects every view that integration needs from the signed-off layout into
 ``build/handoff``, writes stand-alone constraint files, checks them and
-writes the checksum list ``SHA256SUMS``. It takes about two minutes once
-``make signoff`` has run. The partition's constraint set is the frozen one
+writes the checksum list ``SHA256SUMS``. The 800 MHz part takes about two
+minutes once ``make signoff`` has run, and the grade's part about one more.
+The partition's constraint set is the frozen one
 (``doc/partition_budgets.rst``), and the budget table is
 ``doc/budget_table.rst``.
 
@@ -28,6 +29,17 @@ The partition views are still those of release 1.0.
 ``make handoff HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco`` gives
 release 1.1's top instead, and ``HANDOFF_STAGE_voqd=final
 HANDOFF_SIGNOFF_voqd=voqd`` release 1.0's.
+
+The 900 MHz grade (``grade_900.rst``) goes out beside release 1.2, in the
+folder ``grade_900`` of the hand-off. Both of its levels go out as the
+grade's own flow built them, at stage ``final``: the partition from
+``build/plane_slice_900`` and the top from ``build/voqd_900``, judged by the
+sign-off runs in ``build/signoff/plane_slice_900`` and
+``build/signoff/voqd_900``. The grade keeps the design names ``plane_slice``
+and ``voqd``, so its folder holds the same file names as the 800 MHz files
+and a chip picks a grade by its folder. The grade's partition has its pins
+at other places along the same edges, so the grade's top must be read with
+the grade's own partition views and never with release 1.0's.
 
 Files
 -----
@@ -65,6 +77,48 @@ typical only. Every slack of a path that passes a register file, in the
 sign-off and in the partition's margins behind the timing models, is
 therefore an estimate, and so is the static IR drop, which takes the
 specification's macro power rather than a characterized figure.
+
+900 MHz grade
+~~~~~~~~~~~~~
+
+The grade's files are listed below, each with the sign-off run that judged
+it. The layout files are copied from stage ``final`` of the grade's build
+folders, the parasitics from the sign-off run's ``parasitics`` folder, and
+the partition's abstract and models from the views that the layout flow
+wrote beside its final layout (``make abstract-plane_slice_900``), which
+the top's sign-off run judges. Each model is written from the level's constraint file, which holds
+both modes, and a resolved constraint file serves every corner set.
+
+========================================================== ========= =========================== ====== =====
+file                                                       level     run                         corner mode
+========================================================== ========= =========================== ====== =====
+``grade_900/plane_slice.gds``                              partition ``signoff/plane_slice_900`` --     --
+``grade_900/plane_slice.lef``                              partition ``signoff/voqd_900``        --     --
+``grade_900/plane_slice_SS.lib``                           partition ``signoff/voqd_900``        SS     both
+``grade_900/plane_slice_TT.lib``                           partition ``signoff/voqd_900``        TT     both
+``grade_900/plane_slice_FF.lib``                           partition ``signoff/voqd_900``        FF     both
+``grade_900/plane_slice.v``                                partition ``signoff/plane_slice_900`` --     --
+``grade_900/plane_slice_SS.spef``                          partition ``signoff/plane_slice_900`` SS     --
+``grade_900/plane_slice_TT.spef``                          partition ``signoff/plane_slice_900`` TT     --
+``grade_900/plane_slice_FF.spef``                          partition ``signoff/plane_slice_900`` FF     --
+``grade_900/voqd.gds``                                     top       ``signoff/voqd_900``        --     --
+``grade_900/voqd.odb``                                     top       ``signoff/voqd_900``        --     --
+``grade_900/voqd.def``                                     top       ``signoff/voqd_900``        --     --
+``grade_900/voqd.v``                                       top       ``signoff/voqd_900``        --     --
+``grade_900/voqd_SS.spef``                                 top       ``signoff/voqd_900``        SS     --
+``grade_900/voqd_TT.spef``                                 top       ``signoff/voqd_900``        TT     --
+``grade_900/voqd_FF.spef``                                 top       ``signoff/voqd_900``        FF     --
+``grade_900/constraints/plane_slice_900.func.sdc``         partition ``make handoff``            all    func
+``grade_900/constraints/plane_slice_900.shift.sdc``        partition ``make handoff``            all    shift
+``grade_900/constraints/voqd_900.func.sdc``                top       ``make handoff``            all    func
+``grade_900/constraints/voqd_900.shift.sdc``               top       ``make handoff``            all    shift
+``grade_900/constraints/source/plane_slice_900.sdc``       partition as committed                all    both
+``grade_900/constraints/source/plane_slice_900.func.sdc``  partition as committed                all    func
+``grade_900/constraints/source/plane_slice_900.shift.sdc`` partition as committed                all    shift
+``grade_900/constraints/source/voqd_900.sdc``              top       as committed                all    both
+``grade_900/constraints/source/voqd_900.func.sdc``         top       as committed                all    func
+``grade_900/constraints/source/voqd_900.shift.sdc``        top       as committed                all    shift
+========================================================== ========= =========================== ====== =====
 
 Timing views
 ------------
@@ -128,6 +182,30 @@ partition, ``u_enqueue.carry[93]`` where the files name
 differently in each. Every register named lies within 0.3 ps of the mean in
 the partition and 0.7 ps in the top.
 
+The grade's four files go through the same check on the grade's own
+database in ``grade_900``, and its top is timed with the grade partition's
+abstract and models from that folder rather than release 1.0's. The
+resolver names a level by its design, so ``make handoff`` reports the
+grade's verdicts as ``plane_slice_900`` and ``voqd_900``.
+
+On the layouts of ``build/plane_slice_900`` and ``build/voqd_900`` and the
+parasitics of their sign-off runs, all 156 ports of the partition and all
+499 of the top gave the same slack with the resolved files as with the
+source files, in both modes and all four corner sets, with the largest
+difference 0.000000 ps. The worst setup slack at SS was +73.9 ps in the
+partition and +30.8 ps in the top, and the worst hold slack +13.7 ps and
++16.0 ps, the same from both kinds of file. At the top's first timing
+update the timer gives the same shared ``scan_en`` warning as at 800 MHz.
+
+These grade figures come from the hand-off's own targets run for the
+grade's levels alone, into a folder of their own (``make handoff-views
+handoff-sdc check-handoff`` with ``HANDOFF_LEVELS``, ``HANDOFF_PARTITIONS``,
+``HANDOFF_TOPS`` and ``HANDOFF_DIR`` set for the grade). The full ``make
+handoff`` stopped at its first check at that time, because
+``build/voqd/eco2.def`` had been written again after the parasitics in
+``build/signoff/voqd_eco2`` (with the same content), so the 800 MHz files
+were not delivered again and the checksums below are still release 1.2's.
+
 Which run made them
 -------------------
 
@@ -143,6 +221,20 @@ top layout, netlist, database     layout flow, run 31, then    runs 45, 49
 parasitics                        sign-off runs 32 and 45      the same
 stand-alone constraints           ``make handoff`` after them  own check
 ================================= ============================ ==========
+
+The grade's views were made and judged as below. Its sign-off runs are
+named by their folders under ``build/signoff``, since they have no number
+in ``runs/README.rst`` yet.
+
+============================= ================================ ===========================
+grade view                    made by                          judged by
+============================= ================================ ===========================
+partition layout, netlist     layout flow, ``plane_slice_900`` ``signoff/plane_slice_900``
+partition LEF and Liberty     views of that layout             ``signoff/voqd_900``
+top layout, netlist, database layout flow, ``voqd_900``        ``signoff/voqd_900``
+parasitics                    the two sign-off runs            the same
+stand-alone constraints       ``make handoff`` after them      own check
+============================= ================================ ===========================
 
 Checksums
 ---------

@@ -32,6 +32,10 @@ adds one flop to each of the top's four scan chains and four sinks to one
 leaf of the ``clk`` tree, and leaves every other figure of this note as it
 is.
 
+The 900 MHz grade, built beside release 1.2 with ``clk`` at 1.111 ns, has
+the same ports and floorplan, and what changes for the chip is given in
+"900 MHz grade" below.
+
 Placement
 ---------
 
@@ -390,6 +394,207 @@ shifted every chain. ASAP7 scan flops pass the inverse of their data on the
 scan path, so a chain of odd length inverts. The lockup latch holds the last
 ``axi_clk`` bit for half a cycle to cover the skew between the two branches
 in shift. The top's ten synchronizer flops are on no chain.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade (``grade_900.rst``) is release 1.2's design hardened
+again with ``clk`` at 1.111 ns, as two layout blocks of its own: the
+partition ``plane_slice_900`` and the top ``voqd_900``. For the chip it is
+the same block at a faster clock. The ports, their cycle behaviour and ECO
+2's parity handling are those of release 1.2, and the views are in
+``grade_900`` of the hand-off (``handoff.rst``). This section lists what
+changes for the chip. Its figures come from the grade's sign-off runs in
+``build/signoff/plane_slice_900`` and ``build/signoff/voqd_900`` (their
+``report.json``), from the top's layout report
+``build/voqd_900/reports/clock_arrival.rpt`` and from the chain records
+``build/plane_slice_900/scan_chains.txt`` and
+``build/voqd_900/scan_chains.txt``.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Both outlines, the register files and their places, the four instances'
+origins and orientations, the PLL keep-out and the supply hookup are those
+of the 800 MHz grade, so "Placement", "Power" (apart from the drops) and
+"PLL keep-out" above hold for the grade as written. The final DEFs of the
+two grades have the same die, rows, blockages, macro and instance
+placement and supply straps on every layer, and the top's 17 M9 straps of
+each net are still its supply pins.
+
+Every pin keeps its edge, its layer and its group's region, and the ``clk``
+pins of both levels are where they were. Most pins sit at other places
+along their edge, though: 359 of the top's 499 signal pins moved, by at
+most 16.1 um (``p1_desc_active``), and 115 of the partition's 156, by at
+most 8.7 um (``dep_dest[0]``). The chip must take the grade's pin places
+from its own DEF and LEF.
+
+Clocks
+~~~~~~
+
+============ ======== ======== ===================================
+clock        800 MHz  900 MHz  source
+============ ======== ======== ===================================
+``clk``      1.25 ns  1.111 ns the ``clk`` port
+``axi_clk``  2.5 ns   2.222 ns ``clk`` divided by two in the block
+``scan_clk`` 10 ns    10 ns    the ``clk`` port in shift mode
+============ ======== ======== ===================================
+
+The divider is fixed at two in the RTL, so the AXI4-Lite port runs at
+450 MHz in the grade against 400 MHz. The chip's AXI master and its
+interconnect must run the bus at 450 MHz, and sample and launch on the
+``clk`` edges that ``axi_phase`` marks, as before. The clock uncertainty
+is unchanged.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, as
+in "Port budgets" above. Every minimum stays 0 ps.
+
+=============================================== ===== ======== ======== ========
+ports                                           dir   clock    800 MHz  900 MHz
+                                                               max (ps) max (ps)
+=============================================== ===== ======== ======== ========
+``req_valid``, ``req_dest``, ``req_cells``,     both  clk      450      400
+``req_tag``, ``req_ready``
+``axi_phase``                                   out   clk      1000     889
+other ``axi_*``                                 both  axi_clk  1000     889
+``pN_desc_*``, ``pN_dep_*``, ``pN_credit``      both  clk      625      556
+``scan_*``, ``test_mode``                       both  clk      625      556
+every port but the resets, shift mode           both  scan_clk 2500     2500
+=============================================== ===== ======== ======== ========
+
+Sign-off run ``build/signoff/voqd_900`` gives the top +52.0 ps of setup
+slack at SS and +16.1 ps of hold slack at FF (shift mode), and
+``build/signoff/plane_slice_900`` gives the partition +81.7 ps and +14.0 ps
+(at FF, functional mode). Setup slack of paths that touch a register file
+is an estimate, as at 800 MHz.
+
+Clock targets
+~~~~~~~~~~~~~
+
+Insertion delay from the ``clk`` port is limited to 528 ps on ``clk`` and
+634 ps on ``axi_clk``, and skew to 88 ps over every sink of both levels.
+The top's tree must bring the mean register arrival of each instance within
+25 ps of the top's own mean, against 30 ps at 800 MHz. With the partition's
+own spread that keeps two instances at opposite ends of the window inside
+the 88 ps.
+
+Sign-off measured the mean register arrival from each level's ``clk``
+port and the skew within each level as below. The partition's figures
+count from its own ``clk`` pin.
+
+=========== ======= ================= ======================
+clock       corner  ``voqd_900``      ``plane_slice_900``
+=========== ======= ================= ======================
+``clk``     SS      201.7 ps          111.6 ps
+``clk``     FF      119.0 ps          65.1 ps
+``axi_clk`` SS      208.9 ps          --
+``axi_clk`` FF      123.7 ps          --
+skew        worst   17.3 ps           13.9 ps
+=========== ======= ================= ======================
+
+The instances' register means lie 3.9 to 5.7 ps before the top's mean at
+SS and 1.8 to 3.9 ps before it at FF, well within the 25 ps window, as the
+top's layout reported them at its final stage
+(``build/voqd_900/reports/clock_arrival.rpt``).
+
+========== ============= ============= ============= =============
+instance   regs, SS (ps) offset, SS    regs, FF (ps) offset, FF
+========== ============= ============= ============= =============
+u_plane0   196.9         -5.5          117.5         -1.8
+u_plane1   198.5         -3.9          115.4         -3.9
+u_plane2   198.5         -3.9          115.4         -3.9
+u_plane3   196.8         -5.7          117.3         -2.0
+========== ============= ============= ============= =============
+
+The project's clock-tree check across both levels (``make
+own-checks-900``), which compares the latest sink and the skew over every
+sink of both levels with 528 ps, 634 ps and 88 ps, had not run on these
+layouts, so those three targets are not yet shown to hold. The means above
+lie far below the insertion limits.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The register files' power is given to sign-off scaled by 900 / 800, so
+2.8125 mW for ``fakeregfile_128x64`` and 1.6875 mW for
+``fakeregfile_64x64``. The 3% static drop on each rail is split in the
+ratio of the 800 MHz drops, 1.07% to the partition and 1.93% to the top,
+and the two levels' drops still add.
+
+=================== ========= ===== =============== ===============
+level               power, TT share VDD             VSS
+=================== ========= ===== =============== ===============
+``plane_slice_900`` 25.8 mW   1.07% 1.03% (7.22 mV) 0.98% (6.83 mV)
+``voqd_900``        120.1 mW  1.93% 1.86% (13.0 mV) 1.58% (11.1 mV)
+both                          3.0%  2.89%           2.56%
+=================== ========= ===== =============== ===============
+
+The power figures are those of the workload test at TT, and the top's
+counts each partition at the 25.8 mW of the partition's run. The worst
+points are the departure array (VDD) and the enqueue array (VSS) in the
+partition, and ``u_plane1`` (VDD) and ``u_plane2`` (VSS) at the top, as at
+800 MHz. Like the 800 MHz figures, they rest on the register files' fixed
+power and are estimates.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are wired to the ports as in "Test" above: bits 0 to 3 of the
+top's ``scan_in`` and ``scan_out`` are the top's own chains and bits 4 + 4N
+to 7 + 4N are chains 0 to 3 of ``u_planeN``. The grade adds spare scan
+flops, 8 in the partition and 12 in the top, which are stitched with the
+other flops by location, so every chain has another length. The top's
+chain 0 keeps the lockup latch ``scan_lockup_0_98`` after its 98
+``axi_clk`` flops.
+
+================ ===================== ====== =========== ========
+top bits         chain                 flops  spare flops inverts
+================ ===================== ====== =========== ========
+0                top chain 0           330    2           no
+1                top chain 1           330    4           no
+2                top chain 2           330    3           no
+3                top chain 3           330    3           no
+4 + 4N           ``u_planeN`` 0        348    3           no
+5 + 4N           ``u_planeN`` 1        348    1           no
+6 + 4N           ``u_planeN`` 2        348    2           no
+7 + 4N           ``u_planeN`` 3        347    2           yes
+================ ===================== ====== =========== ========
+
+That is 1,320 scan flops in the top (release 1.2's 1,308 and 12 spares) and
+1,391 in each partition (1,383 and 8 spares). A chain of odd length
+inverts, as at 800 MHz, so the top's chains no longer invert while the
+partition's chain 3 still does.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a later metal-only change, about 1% of
+their cells: 56 in the partition and 84 in the top, of simple gate kinds
+(``NAND2``, ``NOR2``, ``INV``, ``AOI22``, ``OAI22``, ``XOR2``, ``BUF``) and
+the scan flops above. They stand in clusters of seven beside the logic most
+likely to change, each cluster with its own tie cell holding every input
+low and its outputs open.
+
+========= ================== ========
+level     group              clusters
+========= ================== ========
+partition ``enqueue``        5
+partition ``departure``      2
+partition ``descriptor``     1
+top       ``register_block`` 2
+top       ``request_stage``  2
+top       ``dispatch``       8
+========= ================== ========
+
+A metal-only change on the grade's layouts may take these spares, and
+needs no new cell in the base layers. How one is connected, and which
+cells must keep their ``dont_touch``, is described in ``floorplan.rst``
+("Spare cells"). The spare gates drive nothing and the spare flops load a
+tied input, so until such a change they add nothing to the block's
+function.
 
 Views and budgets
 -----------------

@@ -87,6 +87,7 @@ run block        change                                reached    WNS    TNS    
 62  plane_slice  900 MHz grade's set, minimums back    GDS        +75.6  0      +14.7 0        0    1700   ``grade_assembly.rst``
 63  voqd         900 MHz top on run 62's views         GDS        +6.8   0      +11.3 4        0    14443  ``grade_assembly.rst``
 64  plane_slice  900 MHz whole sign-off, recorded      sign-off   +81.7  0      +14.0 0        0    1700   ``grade_assembly.rst``
+65  voqd         900 MHz whole sign-off, recorded      sign-off   +52.0  0      +16.1 4        0    14443  ``grade_assembly.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

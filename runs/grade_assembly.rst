@@ -105,6 +105,7 @@ run  level        what                                          setup    hold   
 62   plane_slice  hardening on the grade's set                  +75.6 ps +14.7 ps flow's final report
 63   voqd         top on run 62's views and budget models       +6.8 ps  +11.3 ps flow's view, against the models
 64   plane_slice  whole sign-off of run 62, recorded            +81.7 ps +14.0 ps SIGNOFF PASS
+65   voqd         whole sign-off of run 63, recorded            +52.0 ps +16.1 ps SIGNOFF PASS
 ==== ============ ============================================= ======== ======== ===============================
 
 Run 63's closest path against the models is ``scan_out[10]``, a partition's
@@ -113,3 +114,56 @@ repair left 205 SLVT cells of 9,955 (2.1%), and the instances' mean
 register arrivals 1.8 to 5.7 ps before the top's mean. The partition's
 cells take 58.4% of its core after routing against the ceiling of 62%, and
 the top's 56.3% against 60%.
+
+Sign-off and the project's own checks
+-------------------------------------
+
+Both grade levels gave SIGNOFF PASS with their own configurations, the
+partition first (run 64) and the top on the partition's grade views with
+``levels`` reading run 64's report (run 65). Each run's figures are in
+``runs/signoff.csv``.
+
+::
+
+   plane_slice_900  setup/func/SS   +81.7 ps  dep_dest[5] to dep_dest_q[5]$_DFF_P_/D
+   plane_slice_900  hold/func/FF    +14.0 ps  credit_in[0] to credit_out[0]$_DFF_P_/D
+   plane_slice_900  ir              1.03% (share 1.07%)
+   voqd_900  output_setup/func/SS   +52.0 ps  u_clock_reset.divider_enable$_DFF_P_/QN to axi_phase
+   voqd_900  setup/func/SS          +64.8 ps  ...assign_count[6] to ...credit_count[24]
+   voqd_900  hold/shift/FF          +16.1 ps  axi_wdata[9] to u_axi_slave.write_data[9]
+   voqd_900  ir                     1.86% (share 1.93%)
+   SIGNOFF PASS voqd_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make own-checks-900`` then passed its five checks on runs 64 and 65: the
+shift simulation through all 20 chains with the spare flops, the four-state
+reset, the clock tree (``clk`` insertion 190.3 to 218.3 ps at SS against
+528 ps, skew 28.0 ps against 88 ps; ``axi_clk`` 216.4 ps against 634 ps),
+flat timing in all four placed contexts at SS and FF in both modes, and the
+targets (SLVT 0 of 5,229 partition cells and 205 of 9,955 top cells, IR
+1.03% + 1.86% = 2.89%, both floorplans with their spares). Flat timing met
+setup by 19 ps (``axi_phase`` at SS) and hold by 12 ps (``axi_wdata[9]`` in
+shift at FF), and no port of any instance came within the margins of its
+budget. The top's use at the worst instance:
+
+================== ============ ==========
+ports              budget (ps)  top uses
+================== ============ ==========
+``lookup_*``       30 / 600     82 / 376
+``assign_*``       5 / 550      46 / 348
+``backlog_*``      -70 / 550    -5 / 248
+``credit_out``     20 / 825     86 / 736
+``desc_*``         -15 / 780    43 / 712
+``dep_*``          -30 / 740    23 / 663
+``credit_in``      -25 / 745    24 / 672
+``rst_n``          5 / 300      55 / 171
+``scan_*``         -20 / 755    28 / 680
+================== ============ ==========
+
+``axi_phase`` lost 34 ps of flat slack against the first assembly (+53 ps),
+through a different placement of its output buffer, and keeps 19 ps. Its
+path is the divider's enable register, an inverter and the output buffer,
+all LVT. ``doc/budget_table_900.rst`` gives every port in every instance
+before and after the revision.
+
+Not run here: the hand-off on these layouts is recorded in
+``doc/handoff.rst``, and the rebuild from a clean clone in ``release.rst``.

@@ -48,6 +48,23 @@ voqd,setup_slack_ns,0.06238
 voqd,synth_cells,5103
 voqd,timed_endpoints,7122
 voqd,wire_length_um,80425.8
+voqd_900,bench_cells_per_kcycle,4011
+voqd_900,bench_cycles,3042
+voqd_900,bench_steady_from_ns,2075
+voqd_900,bench_steady_to_ns,3187
+voqd_900,cell_area_um2,1286.85
+voqd_900,core_area_um2,25655
+voqd_900,die_area_um2,26293.2
+voqd_900,excepted_endpoints,101
+voqd_900,exceptions,9
+voqd_900,hold_slack_ns,0.01608
+voqd_900,max_delays_ns,13.333
+voqd_900,period_ns,1.111
+voqd_900,power_mw,120.14
+voqd_900,setup_slack_ns,0.052021
+voqd_900,synth_cells,5130
+voqd_900,timed_endpoints,7162
+voqd_900,wire_length_um,78023.7
 voqd_eco,bench_cells_per_kcycle,4011
 voqd_eco,bench_cycles,3032
 voqd_eco,bench_steady_from_ns,2333

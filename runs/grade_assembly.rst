@@ -159,11 +159,11 @@ ports              budget (ps)  top uses
 ``scan_*``         -20 / 755    28 / 680
 ================== ============ ==========
 
-``axi_phase`` lost 34 ps of flat slack against the first assembly (+53 ps),
-through a different placement of its output buffer, and keeps 19 ps. Its
-path is the divider's enable register, an inverter and the output buffer,
-all LVT. ``doc/budget_table_900.rst`` gives every port in every instance
-before and after the revision.
+``axi_phase`` keeps 19 ps of flat slack, against 53 ps in the first
+assembly and 52 ps in run 65's own timing, which counts from the top's
+registers rather than through both levels. We did not trace the 34 ps
+between the two assemblies. ``doc/budget_table_900.rst`` gives every port
+in every instance before and after the revision.
 
 Not run here: the hand-off on these layouts is recorded in
 ``doc/handoff.rst``, and the rebuild from a clean clone in ``release.rst``.

@@ -105,8 +105,8 @@ top is built by the flow. Run 50 measured the spine ports (``lookup_*``,
 moved.
 
 ========================= ============ ====================== ============ =========== ============ ==============
-ports                     800 MHz set  top's use at 1.111 ns,  grade set    top's room  partition's  partition's
-                          (ps)         best / worst instance   (ps)         worst inst. side, 800    side, grade
+ports                     800 MHz set  top's use, best /      grade set    top's room  partition's  partition's
+                          (ps)         worst (run 50)         (ps)         worst inst. side, 800    side, grade
 ========================= ============ ====================== ============ =========== ============ ==============
 ``lookup_*``              40 / 600     297 / 477 (u_plane0)   30 / 600     +123        610          471
 ``assign_*``              10 / 550     294 / 446 (u_plane0)   5 / 550      +104        660          521
@@ -255,3 +255,42 @@ and 1.856%, with 3% and 4% of each share to spare. The grade adds spare
 cells, more repair and faster cells, which draw more current, so each
 level's drop is read from its own sign-off run and the grid made denser if
 a share is missed.
+
+Result
+------
+
+Both grade levels are signed off at 1.111 ns with their own configurations:
+``plane_slice_900`` in run 64 and ``voqd_900`` in run 65, each SIGNOFF PASS
+and recorded in ``runs/signoff.csv``, and the project's own checks pass on
+them with the grade's targets (``make own-checks-900``, 5 of 5). The runs
+are in ``runs/grade_assembly.rst``. Setup figures through the register files
+rest on their typical-only views and are estimates.
+
+============================== ================ ==================================
+target                         900 MHz limit    measured (runs 64 and 65)
+============================== ================ ==================================
+setup at SS                    0                partition +81.7 ps, top +52.0 ps
+hold at SS and FF              0                partition +14.0 ps, top +16.1 ps
+flat timing, four contexts,    0                setup +19 ps (``axi_phase``), hold
+SS and FF, both modes                           +12 ps; no port within its margins
+``clk`` insertion              528 ps           218.3 ps at SS
+``axi_clk`` insertion          634 ps           216.4 ps at SS
+skew across both levels        88 ps            28.0 ps at SS
+instance clock window          25 ps            1.8 to 5.7 ps from the top's mean
+SLVT share                     25% a level      partition 0 of 5,229, top 205 of
+                                                9,955 (2.1%)
+static IR drop                 1.07% + 1.93%    1.03% + 1.86% = 2.89%
+partition utilization          ceiling 62%      58.4% after routing
+top utilization                ceiling 60%      56.3% after routing
+outlines                       3,138 / 26,294   3,137 / 26,293 um2
+                               um2
+sustained rate                 3,980 cells per  4,011
+                               1,000 cycles
+spare cells                    about 1% a level partition 56 (8 flops), top 84
+                                                (12 flops)
+============================== ================ ==================================
+
+The partition has 5,229 placed cells and 1,391 scan flops, the top 9,955
+cells of its own and 1,320 scan flops, so the grade holds 30,871 cells in
+all. Power on the bench's workload is 25.8 mW a partition and 120.1 mW for
+the top with its four partitions.

@@ -14,7 +14,7 @@ First assembly
 ==== ============ ============================================= ======== ======== ===============================
 run  level        what                                          setup    hold     note
 ==== ============ ============================================= ======== ======== ===============================
-55   plane_slice  hardening with spares, set of the review       +3.1 ps  +12.0 ps flow's final report
+55   plane_slice  hardening with spares, set of the review      +3.1 ps  +12.0 ps flow's final report
 56   plane_slice  whole sign-off of run 55                      +1.7 ps  +12.8 ps every check passed but record,
                                                                                   which had no row yet
 57   voqd         top on run 55's views and budget models       +55.5 ps +11.5 ps flow's view, against the models

@@ -10,7 +10,11 @@ SRAMs, and places four copies (`u_plane0` to `u_plane3`) of the hardened
 partition `plane_slice`, which keeps one plane's per-destination counters in
 three SRAMs and drives that plane's transmitter.
 
-![voqd layout after ECO 2](runs/voqd_eco2_layout.png)
+![voqd layout, 900 MHz grade](runs/voqd_900_layout.png)
+
+The design comes in two speed grades of the same function, macros, outlines
+and pin edges: the 800 MHz grade of releases 1.0 to 1.2, and the 900 MHz
+grade of release 1.3 ([grade_900.rst](doc/grade_900.rst)).
 
 The specification is in [doc/](doc/): the plan with its floorplan and
 clocking ([specification.rst](doc/specification.rst),
@@ -26,6 +30,25 @@ clocking ([specification.rst](doc/specification.rst),
 are in [eco/](eco/eco.mk).
 
 ## Targets and results
+
+Release 1.3 is the 900 MHz grade of release 1.2 ([release.rst](doc/release.rst)):
+release 1.2's function (the frozen RTL with ECO 2's patch) hardened again
+with `clk` at 1.111 ns, with spare cells at both levels for a later
+metal-only change. The grade has its own design files (release 1.2's with
+only the clock periods changed), constraints, layout settings, locked limits
+and sign-off configurations (`signoff/plane_slice_900.toml`,
+`signoff/voqd_900.toml`), and the 800 MHz grade still builds and signs off
+as before. We first timed the released layouts at 1.111 ns (run 50,
+[grade_estimate.rst](runs/grade_estimate.rst)), derived the grade's
+partition budgets from release 1.0's flow-built top, had the plan reviewed,
+and built the top's layout flow against budget models of the partition
+([budget_models.rst](doc/budget_models.rst)), so that its repair closes every
+partition port's budget by itself, with LVT and SLVT cells where ECO 1 had
+swapped them by hand. The partition set was revised once from flat timing
+and frozen ([budget_table_900.rst](doc/budget_table_900.rst)). Both grade
+levels gave SIGNOFF PASS (runs 64 and 65,
+[grade_assembly.rst](runs/grade_assembly.rst)), and the project's own checks
+pass on them with the grade's targets (`make own-checks-900`, 5 passed).
 
 Release 1.2 is commit `05a5f85`, tagged `v1.2` ([release.rst](doc/release.rst)):
 release 1.1 with ECO 2, the first functional change to the released design.
@@ -86,31 +109,32 @@ slack in each instance before and after. Setup slack of paths that touch a
 register file, and the IR drop, rest on the register files' typical-only
 views and are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| setup at SS, 5% OCV, 800 MHz | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 |
-| hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 |
-| top after ECO 1: setup, hold | 0 | +62.4 ps (estimate), +13.0 ps | run 39 |
-| top after ECO 2: setup, hold | 0 | +62.5 ps (estimate), +13.0 ps | run 45 |
-| ECO 2's changes (frozen check) | goals: 8 added, 0 removed, moved or resized, 40 nets | 8 added, 0, 0, 0, 32 nets | run 45 |
-| top's use of the `backlog_parity` budget after ECO 2 | -65 / 550 ps less the margins | +30 to +449 ps (u_plane0 +74 / +449) | own check on run 45 |
-| top's use of each partition budget, with the revision's margins | 50 ps under each maximum, 30 ps over each minimum | release 1.0: 3 pin bounds over the budget (desc outputs 947 of 940 ps) and 12 within the margins; ECO 1: none, descriptor outputs 879 of 940 ps, `credit_out` 835 of 950 ps, closest minimum -34 of -65 ps | own check on runs 34 (37), 39 |
-| ECO 1's changes (frozen check) | goals: 250 resized, 20 added, 0 moved or removed, 40 nets | 208 resized, 14 added, 0, 0, 28 nets | run 39 |
-| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps (after ECO 1: +157 ps, +49 ps) | own check on runs 32, 34 (39) |
-| sustained rate | 3,980 cells per 1,000 cycles | 4,011 (also with ECO 2's patch) | bench `workload`, runs 32, 34, 45 |
-| request-to-descriptor latency | 12 cycles | 10 cycles | bench |
-| clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | own check on runs 32, 34 |
-| clock insertion, `axi_clk` | 714 ps | 216.8 ps at SS | own check on runs 32, 34 |
-| clock skew across both levels | 100 ps | 21.4 ps at SS | own check on runs 32, 34 |
-| static IR drop | 1% partition, 2% top, 3% both | 0.92%, 1.65%, 2.57% (estimates) | runs 32, 34 |
-| SLVT share | 25% of cells | 1 of 29,756 cells | own check on runs 32, 34 |
-| partition outline | 1.6:1 at 54%, frozen 3,138 um2 | 70.848 x 44.280 um, 3,137 um2, 54.1% at floorplan | run 32 |
-| top outline | 1.25:1, frozen 26,294 um2 | 181.008 x 145.260 um, 26,293 um2 | run 34 |
-| channels | 12 um | spine 11.98 um, column 11.66 um | run 34 |
-| PLL keep-out | no cells or signal wires up to M7 | empty | own check on run 34 |
-| DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 32, 34 |
-| coverage | 90% of lines and branches | 100% and 100% (partition), 98.5% and 99.1% (top) | runs 35, 36 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top, and top with ECO 2's patch) | runs 35, 36, 45 |
+| target | 800 MHz limit | 800 MHz measured | source | 900 MHz limit | 900 MHz measured, runs 64 and 65 |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 | 0 at 1.111 ns | plane_slice +81.7 ps, voqd +52.0 ps (estimates) |
+| hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 | 0 | plane_slice +14.0 ps, voqd +16.1 ps |
+| top after ECO 1: setup, hold | 0 | +62.4 ps (estimate), +13.0 ps | run 39 | -- | -- |
+| top after ECO 2: setup, hold | 0 | +62.5 ps (estimate), +13.0 ps | run 45 | -- | -- |
+| ECO 2's changes (frozen check) | goals: 8 added, 0 removed, moved or resized, 40 nets | 8 added, 0, 0, 0, 32 nets | run 45 | -- | -- |
+| top's use of the `backlog_parity` budget after ECO 2 | -65 / 550 ps less the margins | +30 to +449 ps (u_plane0 +74 / +449) | own check on run 45 | -- | -- |
+| top's use of each partition budget, with the revision's margins | 50 ps under each maximum, 30 ps over each minimum | release 1.0: 3 pin bounds over the budget (desc outputs 947 of 940 ps) and 12 within the margins; ECO 1: none, descriptor outputs 879 of 940 ps, `credit_out` 835 of 950 ps, closest minimum -34 of -65 ps | own check on runs 34 (37), 39 | 50 ps under each maximum, 30 ps over each minimum | no port within the margins; `credit_out` 736 of 825 ps, descriptor outputs 712 of 780 ps |
+| ECO 1's changes (frozen check) | goals: 250 resized, 20 added, 0 moved or removed, 40 nets | 208 resized, 14 added, 0, 0, 28 nets | run 39 | -- | -- |
+| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps; through partition ports +112 ps, +49 ps (after ECO 1: +157 ps, +49 ps) | own check on runs 32, 34 (39) | 0 | setup +19 ps, hold +12 ps; no partition port within its margins |
+| sustained rate | 3,980 cells per 1,000 cycles | 4,011 (also with ECO 2's patch) | bench `workload`, runs 32, 34, 45 | 3,980 cells per 1,000 cycles | 4,011 |
+| request-to-descriptor latency | 12 cycles | 10 cycles | bench | 12 cycles | 10 cycles |
+| clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | own check on runs 32, 34 | 528 ps | 218.3 ps at SS |
+| clock insertion, `axi_clk` | 714 ps | 216.8 ps at SS | own check on runs 32, 34 | 634 ps | 216.4 ps at SS |
+| clock skew across both levels | 100 ps | 21.4 ps at SS | own check on runs 32, 34 | 88 ps | 28.0 ps at SS |
+| static IR drop | 1% partition, 2% top, 3% both | 0.92%, 1.65%, 2.57% (estimates) | runs 32, 34 | 1.07% partition, 1.93% top, 3% both | 1.03%, 1.86%, 2.89% (estimates) |
+| SLVT share | 25% of cells | 1 of 29,756 cells | own check on runs 32, 34 | 25% of cells | 205 of 30,871 cells (top 2.1%, partition 0%) |
+| partition outline | 1.6:1 at 54%, frozen 3,138 um2 | 70.848 x 44.280 um, 3,137 um2, 54.1% at floorplan | run 32 | the 800 MHz grade's, 3,138 um2 | 70.848 x 44.280 um, 3,137 um2, 54.1% at floorplan, 58.4% routed |
+| top outline | 1.25:1, frozen 26,294 um2 | 181.008 x 145.260 um, 26,293 um2 | run 34 | the 800 MHz grade's, 26,294 um2 | 181.008 x 145.260 um, 26,293 um2 |
+| channels | 12 um | spine 11.98 um, column 11.66 um | run 34 | 12 um | spine 11.98 um, column 11.66 um |
+| PLL keep-out | no cells or signal wires up to M7 | empty | own check on run 34 | no cells or signal wires up to M7 | empty |
+| DRC, LVS, routing | no class beyond a stock block's, no marker | clean at both levels | runs 32, 34 | as at 800 MHz | clean at both levels |
+| coverage | 90% of lines and branches | 100% and 100% (partition), 98.5% and 99.1% (top) | runs 35, 36 | 90% of lines and branches | 100% and 100% (partition), 98.6% and 99.1% (top) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top, and top with ECO 2's patch) | runs 35, 36, 45 | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) |
+| spare cells | -- | -- | -- | about 1% of each level's cells, flops on the chains | partition 56 (8 flops), top 84 (12 flops), chains 348, 348, 348, 347 and 330 x 4 |
 
 Size correction. The partition synthesizes to 4,011 cells at its natural
 forwarding depth of 8, against an estimate of 19,000, and the top's own
@@ -129,7 +153,9 @@ to either need a reason from a report, a review or a failing test, recorded
 in [runs/](runs/README.rst). Release 1.0's scripts stay as they are, so
 `make` still rebuilds its database; a change to the released design is an
 ECO script on that database in [eco/](eco/eco.mk), with its own sign-off
-configuration and targets.
+configuration and targets. The 900 MHz grade's partition set is frozen at
+the figures that runs 64 and 65 signed off, and its flow lives in
+[grade/](grade/grade.mk), `flow/*_900` and the grade's own constraints.
 
 Closed: the specification and its reviews, with a review of the signed-off
 design; the Murphi models; the RTL of both levels; the testbench with its
@@ -148,7 +174,10 @@ descriptor budget overrun; ECO 2, the parity flag as plane health, with its
 timing estimate, its reviewed specification, its RTL, model and bench patch
 (a directed run that checks every edge of the new text), the proof that the
 patch changes nothing else when its mask is held inactive, its own sign-off
-configuration and its figures in the budget table.
+configuration and its figures in the budget table; the 900 MHz grade, with
+its timing estimate, its reviewed targets and budgets, the budget-model flow
+of its top, spare cells at both levels, its one revision from flat timing,
+sign-off of both its levels, its own checks, budget table and hand-off views.
 
 Open, or known and kept:
 
@@ -159,12 +188,16 @@ Open, or known and kept:
   cycle 5, when it holds that pass's result either way) and, at the top,
   104 (the AXI write address register also loads at edges with no write,
   and is read only while a write it took is executed).
-* The top's layout flow times the partitions by their real views, which is
-  why its repair left release 1.0's top over two budgets. ECO 1 mends that
-  layout; a full re-implementation of the top must time its layout stages
-  against budget models of the partitions written from the frozen set
-  ([partition_budgets.rst](doc/partition_budgets.rst)). That model and flow
-  are recorded, not built.
+* The 800 MHz top's layout flow times the partitions by their real views,
+  which is why its repair left release 1.0's top over two budgets, and ECO 1
+  mends that layout. The budget-model flow is built for the 900 MHz grade's
+  top; the 800 MHz grade keeps its released flow unchanged.
+* In the 900 MHz grade, `axi_phase` keeps 19 ps of flat slack, 34 ps less
+  than in the grade's first assembly, and the difference was not traced. The
+  IR drops keep 4% of each level's share (1.03% of 1.07%, 1.86% of 1.93%).
+* The 900 MHz grade keeps the pin edges and regions, but 359 of the top's
+  499 pins and 115 of the partition's 156 lie elsewhere along their edges,
+  so the chip must take pin places from the grade's own LEF and DEF.
 * The project's own equivalence proofs of a routed top against the RTL
   (`make equiv-eco2`, and the inactive-mask proof) leave out the checker's
   glitch rule on clocks and resets, because the top's own clock gate and
@@ -186,8 +219,12 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels and of ECO 2's patched design, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`), and ECO 2 after it (`make signoff-eco2`) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels and of ECO 2's patched design, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks; for the 900 MHz grade its bench, its partition through global placement with the proof, early sign-off and spare check, and the top's early sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`), ECO 2 after it (`make signoff-eco2`), and the 900 MHz grade's two levels with their own checks (`make signoff-900`) |
+| `make grade-estimate` | the released layouts timed at 1.111 ns, by path class (run 50) |
+| `make budget-models` | the grade partition's budget models for the grade top's layout, and `make budget-model-cases` their proofs and bad inputs |
+| `make own-checks-900`, `make budget-table-900` | the project's own checks with the grade's targets, and the grade's budget table |
+| `make spare-cases` | the spare-cell check failing on a DEF with a spare removed or moved |
 | `make eco-diagnosis` | flat timing on release 1.0's sign-off runs, writing each partition pin's use of its budget (`eco/voqd_timing_pins.csv`) and the paths within the margins |
 | `make eco-voqd`, `make equiv-eco` | ECO 1 alone (`build/voqd/eco.*`), and its proof against release 1.0's netlist |
 | `make budget-table-eco` | the budget table with the ECO's figures |

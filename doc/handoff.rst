@@ -34,8 +34,7 @@ The 900 MHz grade (``grade_900.rst``) goes out beside release 1.2, in the
 folder ``grade_900`` of the hand-off. Both of its levels go out as the
 grade's own flow built them, at stage ``final``: the partition from
 ``build/plane_slice_900`` and the top from ``build/voqd_900``, judged by the
-sign-off runs in ``build/signoff/plane_slice_900`` and
-``build/signoff/voqd_900``. The grade keeps the design names ``plane_slice``
+grade's sign-off runs 64 and 65 (``runs/grade_assembly.rst``). The grade keeps the design names ``plane_slice``
 and ``voqd``, so its folder holds the same file names as the 800 MHz files
 and a chip picks a grade by its folder. The grade's partition has its pins
 at other places along the same edges, so the grade's top must be read with
@@ -92,22 +91,22 @@ both modes, and a resolved constraint file serves every corner set.
 ========================================================== ========= =========================== ====== =====
 file                                                       level     run                         corner mode
 ========================================================== ========= =========================== ====== =====
-``grade_900/plane_slice.gds``                              partition ``signoff/plane_slice_900`` --     --
-``grade_900/plane_slice.lef``                              partition ``signoff/voqd_900``        --     --
-``grade_900/plane_slice_SS.lib``                           partition ``signoff/voqd_900``        SS     both
-``grade_900/plane_slice_TT.lib``                           partition ``signoff/voqd_900``        TT     both
-``grade_900/plane_slice_FF.lib``                           partition ``signoff/voqd_900``        FF     both
-``grade_900/plane_slice.v``                                partition ``signoff/plane_slice_900`` --     --
-``grade_900/plane_slice_SS.spef``                          partition ``signoff/plane_slice_900`` SS     --
-``grade_900/plane_slice_TT.spef``                          partition ``signoff/plane_slice_900`` TT     --
-``grade_900/plane_slice_FF.spef``                          partition ``signoff/plane_slice_900`` FF     --
-``grade_900/voqd.gds``                                     top       ``signoff/voqd_900``        --     --
-``grade_900/voqd.odb``                                     top       ``signoff/voqd_900``        --     --
-``grade_900/voqd.def``                                     top       ``signoff/voqd_900``        --     --
-``grade_900/voqd.v``                                       top       ``signoff/voqd_900``        --     --
-``grade_900/voqd_SS.spef``                                 top       ``signoff/voqd_900``        SS     --
-``grade_900/voqd_TT.spef``                                 top       ``signoff/voqd_900``        TT     --
-``grade_900/voqd_FF.spef``                                 top       ``signoff/voqd_900``        FF     --
+``grade_900/plane_slice.gds``                              partition run 64                      --     --
+``grade_900/plane_slice.lef``                              partition run 65                      --     --
+``grade_900/plane_slice_SS.lib``                           partition run 65                      SS     both
+``grade_900/plane_slice_TT.lib``                           partition run 65                      TT     both
+``grade_900/plane_slice_FF.lib``                           partition run 65                      FF     both
+``grade_900/plane_slice.v``                                partition run 64                      --     --
+``grade_900/plane_slice_SS.spef``                          partition run 64                      SS     --
+``grade_900/plane_slice_TT.spef``                          partition run 64                      TT     --
+``grade_900/plane_slice_FF.spef``                          partition run 64                      FF     --
+``grade_900/voqd.gds``                                     top       run 65                      --     --
+``grade_900/voqd.odb``                                     top       run 65                      --     --
+``grade_900/voqd.def``                                     top       run 65                      --     --
+``grade_900/voqd.v``                                       top       run 65                      --     --
+``grade_900/voqd_SS.spef``                                 top       run 65                      SS     --
+``grade_900/voqd_TT.spef``                                 top       run 65                      TT     --
+``grade_900/voqd_FF.spef``                                 top       run 65                      FF     --
 ``grade_900/constraints/plane_slice_900.func.sdc``         partition ``make handoff``            all    func
 ``grade_900/constraints/plane_slice_900.shift.sdc``        partition ``make handoff``            all    shift
 ``grade_900/constraints/voqd_900.func.sdc``                top       ``make handoff``            all    func

@@ -221,16 +221,14 @@ parasitics                        sign-off runs 32 and 45      the same
 stand-alone constraints           ``make handoff`` after them  own check
 ================================= ============================ ==========
 
-The grade's views were made and judged as below. Its sign-off runs are
-named by their folders under ``build/signoff``, since they have no number
-in ``runs/README.rst`` yet.
+The grade's views were made and judged as below.
 
 ============================= ================================ ===========================
 grade view                    made by                          judged by
 ============================= ================================ ===========================
-partition layout, netlist     layout flow, ``plane_slice_900`` ``signoff/plane_slice_900``
-partition LEF and Liberty     views of that layout             ``signoff/voqd_900``
-top layout, netlist, database layout flow, ``voqd_900``        ``signoff/voqd_900``
+partition layout, netlist     layout flow, ``plane_slice_900`` run 64
+partition LEF and Liberty     views of that layout             run 65
+top layout, netlist, database layout flow, ``voqd_900``        run 65
 parasitics                    the two sign-off runs            the same
 stand-alone constraints       ``make handoff`` after them      own check
 ============================= ================================ ===========================

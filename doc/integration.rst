@@ -404,9 +404,8 @@ partition ``plane_slice_900`` and the top ``voqd_900``. For the chip it is
 the same block at a faster clock. The ports, their cycle behaviour and ECO
 2's parity handling are those of release 1.2, and the views are in
 ``grade_900`` of the hand-off (``handoff.rst``). This section lists what
-changes for the chip. Its figures come from the grade's sign-off runs in
-``build/signoff/plane_slice_900`` and ``build/signoff/voqd_900`` (their
-``report.json``), from the top's layout report
+changes for the chip. Its figures come from the grade's sign-off runs 64 and 65
+(``runs/grade_assembly.rst``), from the top's layout report
 ``build/voqd_900/reports/clock_arrival.rpt`` and from the chain records
 ``build/plane_slice_900/scan_chains.txt`` and
 ``build/voqd_900/scan_chains.txt``.
@@ -465,9 +464,9 @@ other ``axi_*``                                 both  axi_clk  1000     889
 every port but the resets, shift mode           both  scan_clk 2500     2500
 =============================================== ===== ======== ======== ========
 
-Sign-off run ``build/signoff/voqd_900`` gives the top +52.0 ps of setup
-slack at SS and +16.1 ps of hold slack at FF (shift mode), and
-``build/signoff/plane_slice_900`` gives the partition +81.7 ps and +14.0 ps
+Sign-off run 65 gives the top +52.0 ps of setup slack at SS and +16.1 ps
+of hold slack at FF (shift mode), and run 64 gives the partition +81.7 ps
+and +14.0 ps
 (at FF, functional mode). Setup slack of paths that touch a register file
 is an estimate, as at 800 MHz.
 
@@ -510,10 +509,10 @@ u_plane3   196.8         -5.7          117.3         -2.0
 ========== ============= ============= ============= =============
 
 The project's clock-tree check across both levels (``make
-own-checks-900``), which compares the latest sink and the skew over every
-sink of both levels with 528 ps, 634 ps and 88 ps, had not run on these
-layouts, so those three targets are not yet shown to hold. The means above
-lie far below the insertion limits.
+own-checks-900`` on runs 64 and 65) compares the latest sink and the skew
+over every sink of both levels with these limits: ``clk`` reaches its
+latest sink at 218.3 ps at SS with 28.0 ps of skew, and ``axi_clk`` at
+216.4 ps with 6.8 ps.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -551,16 +551,16 @@ Kinds and counts
 ======================= ========= ===
 cell                    partition top
 ======================= ========= ===
-``NAND2x1_ASAP7_75t_L`` 10        24
-``NOR2x1_ASAP7_75t_L``  10        24
-``INVx2_ASAP7_75t_L``   8         20
-``AOI22x1_ASAP7_75t_L`` 6         16
-``OAI22x1_ASAP7_75t_L`` 6         16
-``XOR2x1_ASAP7_75t_L``  4         12
-``BUFx2_ASAP7_75t_L``   4         12
-``SDFHx1_ASAP7_75t_L``  8         16
-spares                  56        140
-``TIELOx1_ASAP7_75t_L`` 8         20
+``NAND2x1_ASAP7_75t_L`` 10        14
+``NOR2x1_ASAP7_75t_L``  10        14
+``INVx2_ASAP7_75t_L``   8         12
+``AOI22x1_ASAP7_75t_L`` 6         10
+``OAI22x1_ASAP7_75t_L`` 6         10
+``XOR2x1_ASAP7_75t_L``  4         6
+``BUFx2_ASAP7_75t_L``   4         6
+``SDFHx1_ASAP7_75t_L``  8         12
+spares                  56        84
+``TIELOx1_ASAP7_75t_L`` 8         12
 ======================= ========= ===
 
 All are LVT cells of x1 drive or more, since repair may not use the ``xp``
@@ -568,9 +568,11 @@ and ``x1p`` sizes. The kit's 7.5-track library has no two-input mux, so
 ``AOI22``, ``OAI22`` and ``XOR2`` cover the data path. The partition has
 about 5,300 placed cells (5,301 at ``3_gpl`` before the spares, taps
 included), so 56 spares are 1.1%, and ``make gpl-plane_slice_900`` placed
-all 56 with their 8 tie cells at ``3_gpl``. The top is sized for the grade's expected
-14,000 cells of its own. Flop counts are multiples of four, so the chains
-stay balanced.
+all 56 with their 8 tie cells at ``3_gpl``. The top was first planned with
+140 spares for the 14,000 cells of its own that the plan expected, 1.6% of
+the 8,582 it had at the clock tree, so its plan was cut to 84, which are
+0.8% of the 9,955 cells that it has after routing (run 63). Flop counts are
+multiples of four, so the chains stay balanced.
 
 Placement
 ~~~~~~~~~
@@ -581,16 +583,16 @@ level     group              instances                        cells clusters
 partition ``enqueue``        ``u_enqueue.*``                  1,024 5
 partition ``departure``      ``u_departure.*``                157   2
 partition ``descriptor``     ``u_descriptor.*``               68    1
-top       ``register_block`` ``u_register_block.*``           126   3
-top       ``request_stage``  ``u_dispatch.u_request_stage.*`` 185   4
-top       ``dispatch``       the rest of ``u_dispatch.*``     842   13
+top       ``register_block`` ``u_register_block.*``           126   2
+top       ``request_stage``  ``u_dispatch.u_request_stage.*`` 185   2
+top       ``dispatch``       the rest of ``u_dispatch.*``     842   8
 ========= ================== ================================ ===== ========
 
 The netlist is flat, so the cells that keep a group's name are its
 registers, and those are what the script counts and places by. A cell
 belongs to the first group whose pattern matches, which is why the request
 stage comes before the dispatch core that holds it. A level gets one
-cluster for every seven spares (8 in the partition, 20 at the top). Every
+cluster for every seven spares (8 in the partition, 12 at the top). Every
 group gets one cluster and the rest go by the groups' cell counts, largest
 remainder first. After the first global placement, each group's cells are
 walked in 3.24 um bands as the chains are, the walk is cut into equal runs,
@@ -645,19 +647,17 @@ level                         scan flops   chain lengths         spare flops by
                                                                  chain
 ============================= ============ ===================== ==================
 ``plane_slice_900``           1,391        348, 348, 348, 347    3, 1, 2, 2
-``voqd_900`` (trial)          1,320        330, 330, 330, 330    16 in all
+``voqd_900``                  1,320        330, 330, 330, 330    12 in all
 ============================= ============ ===================== ==================
 
-The top row is from a trial of the top on the 800 MHz netlist and a scratch
-copy of the 800 MHz partition views, because the grade partition's views
-did not exist yet. Its one lockup latch is the one that the 800 MHz top has
-between the ``axi_clk`` and ``clk`` domains.
+The figures are those of runs 62 and 63. The top's 1,320 scan flops are
+ECO 2's four flag registers, which the grade has in its RTL, the 12 spares
+and the 1,304 registers of release 1.0. Its one lockup latch is the one that
+the 800 MHz top has between the ``axi_clk`` and ``clk`` domains.
 
-The shift simulation (``checks/scan_shift.py --partition-netlist``) was run
-on ``build/plane_slice_900/3_gpl.v`` and found 1,391 of 1,391 scan flops on
-the four chains, with the lengths above and the predicted inversions. Given
-a netlist, the script compares only the flop count, because it reads a chain
-record only through the 800 MHz levels' build folders.
+The shift simulation of ``make own-checks-900`` ran through all 20 chains of
+runs 64 and 65, against each level's own chain record, with the spare flops
+shifting like any other (26 items on both levels as predicted).
 
 Checks
 ~~~~~~
@@ -682,9 +682,15 @@ item                    what must hold
                         most ``utilization_ceiling``
 ======================= ====================================================
 
-The grade keeps the 800 MHz outlines, so its utilization can only grow. The
-partition's ceiling is its placement density, 62%, and the top's is 60%,
-four points above the 800 MHz top's routed 55.9%. The grade partition gave
+The grade keeps the 800 MHz outlines, so its utilization can only grow.
+Each ceiling is the 800 MHz level's routed figure plus about four points,
+the growth that the tree and repair added between floorplan and routing at
+800 MHz (54.1% to 58.3% in the partition): 62% in the partition and 60% at
+the top, whose 800 MHz figure is 55.9%. Beyond it the grade would need a
+larger outline than the locked goal allows. Both figures count the arrays
+and partitions with the cells over the whole core, which is what the
+outline fixes. The routed grade gave 58.4% in the partition and 56.3% at the
+top (runs 62 and 63). The grade partition gave
 56.5% at ``3_gpl`` (and 57.2% after placement and 59.0% after the clock tree
 in the scratch trial), and the top's trial 55.5% at ``3_gpl``.
 

@@ -1,5 +1,4 @@
-# Slack through every partition pin of the routed top, with the partitions
-# timed by their budget models, at one corner
+# Slack through each partition pin of the routed top on the budget models
 
 set corner $::env(BUDGET_CORNER)
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

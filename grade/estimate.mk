@@ -1,6 +1,4 @@
-# Timing estimate of release 1.0's and release 1.2's routed databases at the
-# grade's period: flat timing of both tops with the grade's top constraints,
-# and the partition alone with its frozen set shortened by the period's cut
+# Timing estimate of the released layouts at the grade's period
 
 ESTIMATE_DIR := $(GRADE_DIR)/estimate
 ESTIMATE_PINS := grade/estimate_pins.csv

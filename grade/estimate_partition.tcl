@@ -1,5 +1,4 @@
-# The partition alone at one corner and mode, with its extracted parasitics
-# and the estimate's constraints
+# The partition alone at one corner and mode, on the estimate's constraints
 
 source $::env(FLOW_DIR)/common/setup.tcl
 

@@ -1,5 +1,4 @@
-# Spare cells for metal-only changes, in clusters among the cells of the
-# logic most likely to change
+# Spare cells for metal-only changes
 
 set db [ord::get_db]
 set block_db [ord::get_db_block]

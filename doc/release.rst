@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Headland-VOQD, tagged ``v1.3``, is the 900 MHz grade of
+release 1.2: release 1.2's function (the frozen RTL with ECO 2's patch) and
+its macros, outlines and pin edges, hardened and assembled again with
+``clk`` at 1.111 ns, and with spare cells at both levels for a later
+metal-only change (``grade_900.rst``). The 800 MHz grade is unchanged:
+releases 1.0 to 1.2 keep their RTL, constraints, settings and
+configurations, and ``make`` still builds and signs them off. The grade's
+levels are layout blocks of their own (``plane_slice_900``, ``voqd_900``)
+with their own design files, constraints, settings, build folders and
+sign-off configurations, whose included limits are locked. Both levels gave
+SIGNOFF PASS (runs 64 and 65), and the project's own checks pass on them
+with the grade's targets. The clean rebuild of the release is recorded in
+``runs/release.rst``.
+
+What it adds
+~~~~~~~~~~~~
+
+* The grade's targets, derived from the 800 MHz figures, and its partition
+  budgets, split from the frozen set and release 1.0's flow-built top at
+  1.111 ns, reviewed before hardening (``design_review.rst``, G-1 to G-8 and
+  R-1 to R-12) and revised once from flat timing (``grade_900.rst``,
+  ``budget_table_900.rst``).
+* A timing estimate of the released layouts at 1.111 ns by path class
+  (``make grade-estimate``, run 50).
+* Budget models of the partition (``scripts/budget_model.py``,
+  ``make budget-models``, ``budget_models.rst``), against which the grade
+  top's layout places, builds its tree and repairs. Its repair takes LVT and
+  SLVT logic but no RVT, which is ECO 1's choice made part of the flow, and
+  every grade stage fails above 25% SLVT. The top used 736 ps of
+  ``credit_out``, where release 1.0's flow used 947 ps.
+* Spare cells at both levels (``flow/common/spares.tcl``, ``floorplan.rst``):
+  56 in the partition and 84 at the top, among them 8 and 12 scan flops on
+  the chains, tied, placed among the logic most likely to change and held
+  by the floorplan check, in CI for the partition.
+* ``signoff/plane_slice_900.toml`` and ``signoff/voqd_900.toml``, ``make
+  signoff-900`` run by ``make signoff`` after the 800 MHz chain, ``make
+  own-checks-900`` with each grade's targets in ``checks/grade_targets.toml``,
+  the grade's views in the hand-off (``handoff.rst``) and what differs for
+  the chip (``integration.rst``, "900 MHz grade").
+
+For the chip, the grade runs ``axi_clk`` at 450 MHz, so the AXI4-Lite
+master must run at that rate, and the grade's pins lie elsewhere along the
+same edges, so its own LEF and DEF give their places.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing fails, and ``signoff/pending`` is empty. No RTL was restructured
+for speed. Known and kept, as in release 1.2: the surviving mutants, the
+register files as placeholders with typical-only views, and the top's
+database in the router's own format. In the grade, ``axi_phase`` keeps
+19 ps of flat slack, 34 ps less than in its first assembly, untraced, and
+each level's IR drop keeps 4% of its share.
+
 Release 1.2
 -----------
 

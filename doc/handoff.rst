@@ -196,14 +196,12 @@ partition and +30.8 ps in the top, and the worst hold slack +13.7 ps and
 +16.0 ps, the same from both kinds of file. At the top's first timing
 update the timer gives the same shared ``scan_en`` warning as at 800 MHz.
 
-These grade figures come from the hand-off's own targets run for the
-grade's levels alone, into a folder of their own (``make handoff-views
-handoff-sdc check-handoff`` with ``HANDOFF_LEVELS``, ``HANDOFF_PARTITIONS``,
-``HANDOFF_TOPS`` and ``HANDOFF_DIR`` set for the grade). The full ``make
-handoff`` stopped at its first check at that time, because
-``build/voqd/eco2.def`` had been written again after the parasitics in
-``build/signoff/voqd_eco2`` (with the same content), so the 800 MHz files
-were not delivered again and the checksums below are still release 1.2's.
+``make handoff`` in the clean clone of release 1.3, after its ``make
+signoff`` (runs 66 to 71, ``runs/release.rst``), delivered 52 files and
+passed its 7 checks: the same slack from the resolved and the source
+constraints for all four levels, and the resolver failing on its three bad
+inputs. The 800 MHz files equal release 1.2's apart from the date line of
+each SPEF and the SPEF checksums that the resolved constraints record.
 
 Which run made them
 -------------------

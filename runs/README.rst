@@ -88,6 +88,14 @@ run block        change                                reached    WNS    TNS    
 63  voqd         900 MHz top on run 62's views         GDS        +6.8   0      +11.3 4        0    14443  ``grade_assembly.rst``
 64  plane_slice  900 MHz whole sign-off, recorded      sign-off   +81.7  0      +14.0 0        0    1700   ``grade_assembly.rst``
 65  voqd         900 MHz whole sign-off, recorded      sign-off   +52.0  0      +16.1 4        0    14443  ``grade_assembly.rst``
+66  plane_slice  make signoff, clean clone of v1.3     sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+67  voqd         make signoff, clean clone of v1.3     sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+68  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+69  voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
+70  plane_slice  900 MHz grade in the same ``make      sign-off   +81.7  0      +14.0 0        0    1700   ``release.rst``
+                 signoff``
+71  voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
+                 signoff``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

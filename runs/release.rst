@@ -1,6 +1,59 @@
 Release rebuilds
 ================
 
+Release 1.3, runs 66 to 71
+--------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of the
+release commit (tag ``v1.3``) with an empty build folder, an empty home
+folder and no environment but ``PATH``. It built and signed off the 800 MHz
+chain as for release 1.2, the partition (run 66), release 1.0's top (run
+67), ECO 1's (run 68) and ECO 2's (run 69), each with its own checks, and
+then the 900 MHz grade: the grade's design files, its partition to GDS with
+its views, the partition's floorplan check with its spares and its sign-off
+(run 70), the budget models, the grade's top to GDS against them, its
+floorplan check and its sign-off on the partition's grade views (run 71),
+and the project's own checks with the grade's targets. It took 89 min 21 s
+on 4 threads. ``make handoff`` then ran in the same clone.
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS spare count: 56 spares of 56 planned
+    SIGNOFF PASS plane_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS spare count: 84 spares of 84 planned
+    SIGNOFF PASS voqd_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS scan shift: 26 items on both levels shift as predicted
+    PASS clock tree: insertion and skew within limits at SS and FF
+    PASS flat timing: setup and hold met in 4 mode and corner runs
+    PASS targets: 9 items met
+
+The own checks ran four times, on release 1.0's top, on ECO 1's, on ECO 2's
+and on the grade, 5 of 5 each time, and all six ``record`` checks passed
+against ``signoff.csv``. Every database is bit for bit that of the working
+build: ``final.def`` and ``final.v`` of both 800 MHz levels, ``eco.def``,
+``eco2.def`` and ``eco2.v``, so the flow's changes for the grade left the
+800 MHz grade exactly as released, and ``final.def`` and ``final.v`` of both
+grade levels. Every figure equals the README's:
+
+===================================== ================ ================
+figure                                README           runs 66 to 71
+===================================== ================ ================
+partition setup / hold, 800 MHz       +67.7 / +17.1 ps +67.7 / +17.1 ps
+top setup / hold, release 1.0         +62.4 / +13.0 ps +62.4 / +13.0 ps
+top setup / hold after ECO 1          +62.4 / +13.0 ps +62.4 / +13.0 ps
+top setup / hold after ECO 2          +62.5 / +13.0 ps +62.5 / +13.0 ps
+grade partition setup / hold          +81.7 / +14.0 ps +81.7 / +14.0 ps
+grade top setup / hold                +52.0 / +16.1 ps +52.0 / +16.1 ps
+static drop, 800 MHz                  0.92% + 1.65%    0.92% + 1.65%
+static drop, grade                    1.03% + 1.86%    1.03% + 1.86%
+power, top with partitions, grade     120.1 mW         120.1 mW
+workload, cells per 1,000 cycles      4,011            4,011
+===================================== ================ ================
+
 Release 1.2, runs 46 to 49
 --------------------------
 

@@ -4,7 +4,8 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of Headland-VOQD, tagged ``v1.3``, is the 900 MHz grade of
+Release 1.3 of Headland-VOQD is commit ``35d7200``, tagged ``v1.3``. It is
+the 900 MHz grade of
 release 1.2: release 1.2's function (the frozen RTL with ECO 2's patch) and
 its macros, outlines and pin edges, hardened and assembled again with
 ``clk`` at 1.111 ns, and with spare cells at both levels for a later
@@ -15,8 +16,14 @@ levels are layout blocks of their own (``plane_slice_900``, ``voqd_900``)
 with their own design files, constraints, settings, build folders and
 sign-off configurations, whose included limits are locked. Both levels gave
 SIGNOFF PASS (runs 64 and 65), and the project's own checks pass on them
-with the grade's targets. The clean rebuild of the release is recorded in
-``runs/release.rst``.
+with the grade's targets. ``make signoff`` in a fresh clone of the release
+commit with an empty home folder gave SIGNOFF PASS for ``plane_slice``,
+``voqd``, ``voqd_eco``, ``voqd_eco2``, ``plane_slice_900`` and ``voqd_900``
+(runs 66 to 71) in 89 minutes, with every database bit for bit the working
+build's, and ``make handoff`` then passed its 7 checks
+(``runs/release.rst``). The commits after it add that record, the hand-off
+checksums and the release's commit in the documents; none of them touches
+the design, its constraints, its flow or the tests.
 
 What it adds
 ~~~~~~~~~~~~

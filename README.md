@@ -31,7 +31,8 @@ are in [eco/](eco/eco.mk).
 
 ## Targets and results
 
-Release 1.3 is the 900 MHz grade of release 1.2 ([release.rst](doc/release.rst)):
+Release 1.3 is commit `35d7200`, tagged `v1.3` ([release.rst](doc/release.rst)),
+the 900 MHz grade of release 1.2:
 release 1.2's function (the frozen RTL with ECO 2's patch) hardened again
 with `clk` at 1.111 ns, with spare cells at both levels for a later
 metal-only change. The grade has its own design files (release 1.2's with
@@ -48,7 +49,11 @@ swapped them by hand. The partition set was revised once from flat timing
 and frozen ([budget_table_900.rst](doc/budget_table_900.rst)). Both grade
 levels gave SIGNOFF PASS (runs 64 and 65,
 [grade_assembly.rst](runs/grade_assembly.rst)), and the project's own checks
-pass on them with the grade's targets (`make own-checks-900`, 5 passed).
+pass on them with the grade's targets (`make own-checks-900`, 5 passed). A
+fresh clone of the release commit with an empty home folder rebuilt both
+grades with `make signoff` in 89 minutes, with SIGNOFF PASS for all six
+configurations (runs 66 to 71), every database bit for bit the working
+build's and every figure below ([runs/release.rst](runs/release.rst)).
 
 Release 1.2 is commit `05a5f85`, tagged `v1.2` ([release.rst](doc/release.rst)):
 release 1.1 with ECO 2, the first functional change to the released design.
@@ -109,7 +114,7 @@ slack in each instance before and after. Setup slack of paths that touch a
 register file, and the IR drop, rest on the register files' typical-only
 views and are estimates.
 
-| target | 800 MHz limit | 800 MHz measured | source | 900 MHz limit | 900 MHz measured, runs 64 and 65 |
+| target | 800 MHz limit | 800 MHz measured | source | 900 MHz limit | 900 MHz measured, runs 64 and 65 (commit `35d7200`) |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV | 0 | plane_slice +67.7 ps, voqd +62.4 ps (estimates) | runs 32, 34 | 0 at 1.111 ns | plane_slice +81.7 ps, voqd +52.0 ps (estimates) |
 | hold at SS and FF | 0 | plane_slice +17.1 ps, voqd +13.0 ps | runs 32, 34 | 0 | plane_slice +14.0 ps, voqd +16.1 ps |

@@ -62,8 +62,9 @@ Nothing fails, and ``signoff/pending`` is empty. No RTL was restructured
 for speed. Known and kept, as in release 1.2: the surviving mutants, the
 register files as placeholders with typical-only views, and the top's
 database in the router's own format. In the grade, ``axi_phase`` keeps
-19 ps of flat slack, 34 ps less than in its first assembly, untraced, and
-each level's IR drop keeps 4% of its share.
+19 ps of flat slack, 34 ps less than in its first assembly, since the
+repair sized its port buffer down once the path met its margin, and each
+level's IR drop keeps 4% of its share.
 
 Release 1.2
 -----------

@@ -160,9 +160,20 @@ ports              budget (ps)  top uses
 ================== ============ ==========
 
 ``axi_phase`` keeps 19 ps of flat slack, against 53 ps in the first
-assembly and 52 ps in run 65's own timing, which counts from the top's
-registers rather than through both levels. We did not trace the 34 ps
-between the two assemblies. ``doc/budget_table_900.rst`` gives every port
+assembly, and 52 ps in run 65's own timing against 79 ps in run 58. The
+path is the divider's enable register, an inverter and the output buffer.
+In run 63 the repair shared the inverter's output with five other loads
+through a ``BUFx3`` and put a ``BUFx3`` at the port where run 57 had a
+``BUFx6f``, because the path then met its margin, and that cost 30 ps at
+SS (arrival 348.3 ps against 318.2 ps in the sign-off reports):
+
+::
+
+   run 58  _05583_/Y (INVx3_ASAP7_75t_L)        13.3  289.4
+           output4339/Y (BUFx6f_ASAP7_75t_L)    27.7  317.0
+   run 65  _05515_/Y (INVx1_ASAP7_75t_SL)       11.3  277.9
+           rebuffer1369/Y (BUFx3_ASAP7_75t_L)   28.7  306.6
+           output4518/Y (BUFx3_ASAP7_75t_L)     40.8  347.4 ``doc/budget_table_900.rst`` gives every port
 in every instance before and after the revision.
 
 Not run here: the hand-off on these layouts is recorded in

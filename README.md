@@ -198,8 +198,10 @@ Open, or known and kept:
   mends that layout. The budget-model flow is built for the 900 MHz grade's
   top; the 800 MHz grade keeps its released flow unchanged.
 * In the 900 MHz grade, `axi_phase` keeps 19 ps of flat slack, 34 ps less
-  than in the grade's first assembly, and the difference was not traced. The
-  IR drops keep 4% of each level's share (1.03% of 1.07%, 1.86% of 1.93%).
+  than in the grade's first assembly, because the repair sized its port
+  buffer down and shared the path's inverter once the path met its margin
+  ([grade_assembly.rst](runs/grade_assembly.rst)). The IR drops keep 4% of
+  each level's share (1.03% of 1.07%, 1.86% of 1.93%).
 * The 900 MHz grade keeps the pin edges and regions, but 359 of the top's
   499 pins and 115 of the partition's 156 lie elsewhere along their edges,
   so the chip must take pin places from the grade's own LEF and DEF.

@@ -173,8 +173,10 @@ SS (arrival 348.3 ps against 318.2 ps in the sign-off reports):
            output4339/Y (BUFx6f_ASAP7_75t_L)    27.7  317.0
    run 65  _05515_/Y (INVx1_ASAP7_75t_SL)       11.3  277.9
            rebuffer1369/Y (BUFx3_ASAP7_75t_L)   28.7  306.6
-           output4518/Y (BUFx3_ASAP7_75t_L)     40.8  347.4 ``doc/budget_table_900.rst`` gives every port
-in every instance before and after the revision.
+           output4518/Y (BUFx3_ASAP7_75t_L)     40.8  347.4
+
+``doc/budget_table_900.rst`` gives every port in every instance before and
+after the revision.
 
 Not run here: the hand-off on these layouts is recorded in
 ``doc/handoff.rst``, and the rebuild from a clean clone in ``release.rst``.

@@ -14,7 +14,9 @@ its views, the partition's floorplan check with its spares and its sign-off
 (run 70), the budget models, the grade's top to GDS against them, its
 floorplan check and its sign-off on the partition's grade views (run 71),
 and the project's own checks with the grade's targets. It took 89 min 21 s
-on 4 threads. ``make handoff`` then ran in the same clone.
+on 4 threads. ``make handoff`` then ran in the same clone and passed its 7
+checks, and ``.ci/run`` passed in another fresh clone with an empty home
+folder in 14 min 37 s (20 passed, 0 failed), the grade's steps included.
 
 .. code-block:: text
 

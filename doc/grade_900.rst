@@ -212,6 +212,36 @@ stayed where the review left them. The set is frozen at these figures,
 which runs 62 to 65 signed off, and ``doc/budget_table_900.rst`` gives each
 port's budget against its flat slack in each instance before and after.
 
+Room on both sides
+~~~~~~~~~~~~~~~~~~
+
+On the signed-off grade (runs 64 and 65) every port class keeps room on
+both sides of its budget. The top's room is the budget less its use in the
+best and the worst instance, from the flat check. The partition's room is
+its own slack against the same budget, one figure for all four instances,
+timed on run 64's database and sign-off parasitics in a session of the
+layout tool (setup at SS, hold at FF; within 3 ps of the sign-off's own
+worst figures).
+
+=================== ============ =============== =============== ========== ==========
+ports               budget (ps)  top's setup     top's hold      partition  partition
+                                 room, best /    room, best /    setup      hold
+                                 worst (ps)      worst (ps)      room (ps)  room (ps)
+=================== ============ =============== =============== ========== ==========
+``lookup_*``        30 / 600     358 / 224       92 / 52         353        23
+``assign_*``        5 / 550      306 / 202       51 / 41         348        20
+``backlog_*``       -70 / 550    309 / 302       85 / 65         154        46
+``credit_out``      20 / 825     223 / 89        72 / 66         93         58
+``desc_*``          -15 / 780    89 / 68         72 / 58         84         37
+``dep_*``           -30 / 740    80 / 77         58 / 53         79         22
+``credit_in``       -25 / 745    106 / 73        58 / 49         133        16
+``rst_n``           5 / 300      150 / 129       61 / 50         628        24
+``scan_in*``        -20 / 755    94 / 75         51 / 48         114        19
+``scan_out*``       -20 / 755    94 / 75         51 / 48         77         47
+=================== ============ =============== =============== ========== ==========
+
+The top's figures for ``scan_*`` cover inputs and outputs together.
+
 Clock window and hold margin
 ----------------------------
 

@@ -13,13 +13,15 @@ metal-only change (``grade_900.rst``). The 800 MHz grade is unchanged:
 releases 1.0 to 1.2 keep their RTL, constraints, settings and
 configurations, and ``make`` still builds and signs them off. The grade's
 levels are layout blocks of their own (``plane_slice_900``, ``voqd_900``)
-with their own design files, constraints, settings, build folders and
-sign-off configurations, whose included limits are locked. Both levels gave
-SIGNOFF PASS (runs 64 and 65), and the project's own checks pass on them
-with the grade's targets. ``make signoff`` in a fresh clone of the release
-commit with an empty home folder gave SIGNOFF PASS for ``plane_slice``,
-``voqd``, ``voqd_eco``, ``voqd_eco2``, ``plane_slice_900`` and ``voqd_900``
-(runs 66 to 71) in 89 minutes, with every database bit for bit the working
+with their own design files (release 1.2's with only the clock periods
+changed), constraints, settings, build folders and sign-off configurations,
+whose included limits are locked. Both levels gave SIGNOFF PASS (runs 64 and
+65, ``runs/grade_assembly.rst``), and the project's own checks pass on them
+with the grade's targets (``make own-checks-900``, 5 passed). ``make
+signoff`` in a fresh clone of the release commit with an empty home folder
+gave SIGNOFF PASS for ``plane_slice``, ``voqd``, ``voqd_eco``,
+``voqd_eco2``, ``plane_slice_900`` and ``voqd_900`` (runs 66 to 71) in 89
+minutes, with every database bit for bit the working
 build's, and ``make handoff`` then passed its 7 checks
 (``runs/release.rst``). The commits after it add that record, the hand-off
 checksums and the release's commit in the documents; none of them touches
@@ -31,20 +33,24 @@ What it adds
 * The grade's targets, derived from the 800 MHz figures, and its partition
   budgets, split from the frozen set and release 1.0's flow-built top at
   1.111 ns, reviewed before hardening (``design_review.rst``, G-1 to G-8 and
-  R-1 to R-12) and revised once from flat timing (``grade_900.rst``,
-  ``budget_table_900.rst``).
+  R-1 to R-12) and revised once from flat timing, then frozen
+  (``grade_900.rst``, ``budget_table_900.rst``, written by ``make
+  budget-table-900``).
 * A timing estimate of the released layouts at 1.111 ns by path class
-  (``make grade-estimate``, run 50).
+  (``make grade-estimate``, run 50, ``runs/grade_estimate.rst``).
 * Budget models of the partition (``scripts/budget_model.py``,
   ``make budget-models``, ``budget_models.rst``), against which the grade
-  top's layout places, builds its tree and repairs. Its repair takes LVT and
-  SLVT logic but no RVT, which is ECO 1's choice made part of the flow, and
-  every grade stage fails above 25% SLVT. The top used 736 ps of
-  ``credit_out``, where release 1.0's flow used 947 ps.
+  top's layout places, builds its tree and repairs, so the repair closes
+  every partition port's budget by itself. ``make budget-model-cases`` runs
+  the models' proofs and bad inputs. The repair takes LVT and SLVT logic but
+  no RVT, which is ECO 1's choice made part of the flow, and every grade
+  stage fails above 25% SLVT. The top used 736 ps of ``credit_out``, where
+  release 1.0's flow used 947 ps.
 * Spare cells at both levels (``flow/common/spares.tcl``, ``floorplan.rst``):
   56 in the partition and 84 at the top, among them 8 and 12 scan flops on
   the chains, tied, placed among the logic most likely to change and held
-  by the floorplan check, in CI for the partition.
+  by the floorplan check, in CI for the partition. ``make spare-cases``
+  shows the check failing on a DEF with a spare removed or moved.
 * ``signoff/plane_slice_900.toml`` and ``signoff/voqd_900.toml``, ``make
   signoff-900`` run by ``make signoff`` after the 800 MHz chain, ``make
   own-checks-900`` with each grade's targets in ``checks/grade_targets.toml``,
@@ -70,11 +76,12 @@ Release 1.2
 -----------
 
 Release 1.2 of Headland-VOQD is commit ``05a5f85``, tagged ``v1.2``. It
-is release 1.1 with ECO 2 on its routed top:
-a plane whose counter parity flag is set counts as unhealthy in the core,
-in the cycle 2 drop decision and in cycle 6 eligibility, from the edge
-after the top's copy of the flag rises (``interface.rst``, "Parity and
-plane health"). ``PLANE_HEALTH`` still reads what was written, and
+is release 1.1 with ECO 2 on its routed top, the first functional change
+to the released design. A plane whose counter parity flag is set counts as
+unhealthy in the core, just as if its health bit had been cleared, in the
+cycle 2 drop decision and in cycle 6 eligibility, from the edge after the
+top's copy of the flag rises (``interface.rst``, "Parity and plane
+health"). ``PLANE_HEALTH`` still reads what was written, and
 ``PARITY_ERROR`` the flags. Releases 1.0 and 1.1 are unchanged: their RTL,
 model, bench, constraints and scripts stay as they were, ``make`` rebuilds
 their databases, and their own configurations sign them off. ``make
@@ -90,30 +97,36 @@ What it adds
 ~~~~~~~~~~~~
 
 * The timing estimate that chose a register over a direct gate
-  (``make eco-parity-estimate``, ``specification.rst``), and the
-  specification of the flag's timing and its use as health, reviewed before
-  the patch was written (``design_review.rst``, P1 to P8).
+  (``make eco-parity-estimate``, ``specification.rst``). On ECO 1's top a
+  direct gate would have used 581 ps of the 550 ps budget of
+  ``backlog_parity`` on ``u_plane0``, so the flag is registered in the top.
+* The specification of the flag's timing and its use as health, reviewed
+  before the patch was written (``design_review.rst``, P1 to P8).
 * ``eco/voqd_parity.patch``: the RTL change (``voqd_parity_mask``, one
   register a plane, and the mask on the health that the core reads), the
   reference model and the bench, whose ``parity_health`` test checks the
   drops, the log, the last descriptor and every edge of the new text. make
   applies it to a copy (``make eco2-design``), which the ECO's synthesis,
-  bench, coverage and mutants use, in CI too.
+  bench (``make eco2-bench``), coverage and mutants use, in CI too.
 * ``make equiv-eco2-inactive``: with the mask held at all ones the patched
   RTL equals the frozen RTL, and the proof fails on a copy that also
   changes the ``PARITY_ERROR`` read.
 * ECO 2 (``eco/voqd_parity.tcl``, ``eco/eco2.mk``): four registers and four
   gates on filler sites beside the health logic of ECO 1's routed top, one
   register in the ``clk`` section of each top chain (327 flops each), the
-  28 touched nets routed again. ``make equiv-eco2`` proves the routed
-  netlist against the patched RTL.
+  28 touched nets routed again. ``make eco2-voqd`` runs it alone into
+  ``build/voqd/eco2.*``, and ``make equiv-eco2`` proves the routed netlist
+  against the patched RTL.
 * ``signoff/voqd_eco2.toml``: the same locked limits, the patched copy as
   its design, a ``[frozen]`` table from ECO 1's DEF keeping ports, pins,
-  pin order and outline, and goals on the frozen figures. Run 45 gave
-  SIGNOFF PASS (``runs/eco2_signoff.rst``).
-* ``make signoff`` runs ECO 2 after ECO 1. The hand-off's top is ECO 2's,
-  the partition's views are release 1.0's, and ``doc/budget_table.rst``
-  adds ECO 2's figures for ``backlog_parity``.
+  pin order and outline, and goals on the frozen figures, committed before
+  its first run. Run 45 gave SIGNOFF PASS with 8 cells added, none moved,
+  resized or removed, and 32 nets routed again, and the project's own checks
+  pass on it (``runs/eco2_signoff.rst``).
+* ``make signoff`` runs ECO 2 after ECO 1 (``make signoff-eco2``). The
+  hand-off's top is ECO 2's, the partition's views are release 1.0's, and
+  ``doc/budget_table.rst`` adds ECO 2's figures for ``backlog_parity``
+  (``make budget-table-eco2``).
 
 For the chip's software, a parity error now stops cells to its plane by
 itself, and only a core reset brings the plane back (``integration.rst``,
@@ -157,22 +170,30 @@ What it adds
   under each maximum, 30 ps over each minimum). It swapped 208 RVT cells on
   the worst paths through the pins beyond their goals to LVT of the same
   footprint and put 14 hold buffers on filler sites beside partition pins;
-  no cell moved, 28 nets were routed again. Its diagnosis is run 37
-  (``runs/eco_diagnosis.rst``), its sign-off runs 38 and 39
+  no cell moved, 28 nets were routed again. ``make eco-voqd`` runs it alone
+  into ``build/voqd/eco.*``. Its diagnosis is run 37
+  (``runs/eco_diagnosis.rst``), and its sign-off runs are 38 and 39
   (``runs/eco_signoff.rst``).
+* ``make eco-diagnosis``, flat timing on release 1.0's sign-off runs that
+  writes each partition pin's use of its budget
+  (``eco/voqd_timing_pins.csv``) and the paths within the margins.
 * ``signoff/voqd_eco.toml``: the same locked ``voqd`` limits, a
   ``[frozen]`` table that starts from release 1.0's routed top and keeps its
   logic, ports, pins, pin order, outline and clock tree, and goals on the
-  cells and nets that the ECO may change.
+  cells and nets that the ECO may change. Run 39 gave SIGNOFF PASS, with the
+  ECO's netlist proved against the RTL and against release 1.0's, and the
+  project's own checks found every pin within its budget and margins.
 * The flat check's budget mode (``--hold-budgets``), which fails where the
   top uses a budget beyond its figure in either mode, or within the
   margins unless the ECO's short list names the pin with its reason; the
   list is empty.
 * ``make signoff`` runs the ECO after the two levels, then its sign-off, its
-  proof against release 1.0's netlist and the project's own checks on it.
+  proof against release 1.0's netlist (``make equiv-eco``) and the project's
+  own checks on it (``make signoff-eco``).
 * The hand-off's top is the ECO's (GDS, database, DEF, netlist, SPEF and the
   stand-alone constraints checked on it); the partition's views are release
-  1.0's. ``doc/budget_table.rst`` adds the ECO's figures.
+  1.0's. ``doc/budget_table.rst`` adds the ECO's figures (``make
+  budget-table-eco``).
 
 What is open
 ~~~~~~~~~~~~
@@ -220,16 +241,25 @@ its constraints, its flow or its tests.
 What it contains
 ~~~~~~~~~~~~~~~~
 
-* The RTL of both levels and its testbench with 12 sign-off runs, the
-  reference model and the Murphi models.
+* The specification and its reviews, among them a review of the signed-off
+  design (``doc/design_review.rst``), and the Murphi models.
+* The RTL of both levels and its testbench with the reference model and 12
+  sign-off runs. Among them a parity run corrupts stored counter words
+  through a test-only hook in the register-file model, and ``make sim-fwd6``
+  holds a directed run at forwarding depth 6. Coverage and mutants are
+  measured at both levels.
 * Constraints for the functional and scan shift modes at both levels, with
-  the partition's set revised once from flat timing and frozen
-  (``doc/partition_budgets.rst``).
+  the partition's set revised once from flat timing and frozen after the
+  design was hardened again (``doc/partition_budgets.rst``).
 * The synthesis, scan, floorplan, power grid, placement, clock tree and
-  routing scripts of both levels, driven by make.
+  routing scripts of both levels to GDS, driven by make, and the
+  equivalence proofs.
+* Sign-off of both levels and the project's own checks (``make
+  own-checks``).
 * The hand-off views that ``make handoff`` builds (``doc/handoff.rst``),
-  with stand-alone constraints, the budget table (``doc/budget_table.rst``)
-  and the integration notes (``doc/integration.rst``).
+  with stand-alone constraints, the budget table before and after the
+  revision (``doc/budget_table.rst``, ``make budget-table``) and the
+  integration notes (``doc/integration.rst``).
 
 Rebuilding it
 ~~~~~~~~~~~~~

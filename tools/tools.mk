@@ -16,6 +16,9 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # Place and route: a Tcl script in OpenROAD's commands
 PNR_RUN := laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# A layout script that sets ::route_nets and ::route_layers sources this to
+# keep those nets to those layers
+PNR_ROUTE_LAYERS_HOOK := tools/route_layers.tcl
 
 # Simulation: poppy sim takes a file list, the top and a seed
 SIM_RUN := poppy sim

@@ -179,6 +179,8 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco.mk
 -include eco/eco2.mk
 -include grade/grade.mk
+-include eco/eco3.mk
+-include scripts/mask_layers.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only

@@ -51,7 +51,8 @@ def place(tree, name, replaced):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append",
+                        help="applied in the order given")
     parser.add_argument("--out", required=True)
     parser.add_argument("--replace", action="append", default=[],
                         help="FILE=OTHER: OTHER stands for FILE of the patched copy")
@@ -59,7 +60,8 @@ def main():
 
     out = Path(args.out)
     tree = copy_tree(out)
-    apply(tree, args.patch)
+    for patch in args.patch:
+        apply(tree, patch)
     replaced = {}
     for entry in args.replace:
         name, _, other = entry.partition("=")

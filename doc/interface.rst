@@ -428,7 +428,10 @@ Registers
 offset            name                access   reset       contents
 ================= =================== ======== =========== ================================
 ``0x000``         ``ID``              RO       0x564F5144  block identifier
-``0x004``         ``PLANE_HEALTH``    RW       0x0000000F  bit ``p``: plane ``p`` is healthy
+``0x004``         ``PLANE_HEALTH``    RW       0x0000000F  bit ``p``: plane ``p`` is healthy;
+                                                           bit ``8 + p``: ``parity_ignore``
+                                                           of plane ``p`` (900 MHz grade
+                                                           from release 1.4, else 0)
 ``0x008``         ``STATUS``          RO       see text    bit 0: core ready (out of reset,
                                                            sweep ended); bits 7:4:
                                                            ``pN_desc_active`` of each plane
@@ -597,3 +600,82 @@ Other cases:
   so a flagged plane stays unhealthy for the core, and ``PARITY_ERROR``
   still reads it. The reach table is also cleared, so until software
   writes it every request is dropped anyway.
+
+Keeping a flagged plane in service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the 900 MHz grade lets software keep a flagged plane in
+service on its health bit alone, as in release 1.1, while the fault is
+looked into. Bit ``8 + p`` of ``PLANE_HEALTH`` is ``parity_ignore`` of plane
+``p``. The core counts plane ``p`` healthy in a cycle when bit ``p`` of
+``PLANE_HEALTH`` is 1 and either the core's register of the plane's flag is
+0 or ``parity_ignore`` of the plane is 1, each as the core sees it in that
+cycle:
+
+============== ================== ================== ======================
+health bit     flag, registered   ``parity_ignore``  plane for the core
+============== ================== ================== ======================
+0              any                any                unhealthy
+1              0                  any                healthy
+1              1                  0                  unhealthy (release 1.2)
+1              1                  1                  healthy
+============== ================== ================== ======================
+
+``PARITY_ERROR`` reads the flags whatever the field holds, and bits 3:0 of
+``PLANE_HEALTH`` keep their meaning. The 800 MHz grade has no field: there
+bits 11:8 read 0 and writes to them are ignored.
+
+The field is 0 after an AXI reset, at the same edges as the health bits
+return to 0xF (the core sees the old field up to the third ``clk`` edge after
+the assertion and 0 from the fourth). A core reset alone does not change
+it.
+
+Only a write to ``PLANE_HEALTH`` with byte strobe 1 set and byte strobe 0
+clear writes the field, from ``axi_wdata[11:8]``. A byte write to byte
+address 0x005 is such a write. A write with byte strobe 0 set writes the
+health bits and leaves the field as it is, so a driver written for release
+1.2 can't turn the rule off, not even with a full-word write of all ones.
+Strobes 2 and 3 play no part:
+
+============= ============================ ============================
+strobes 1, 0  health bits (3:0)            ``parity_ignore`` (11:8)
+============= ============================ ============================
+0, 0          kept                         kept
+0, 1          written                      kept
+1, 0          kept                         written
+1, 1          written                      kept
+============= ============================ ============================
+
+Bits 11:8 read the field and bits 7:4 and 31:12 read 0. A write of the
+field acts at the ``clk`` edge at which ``axi_bvalid`` rises, as a health
+write does, so every pass whose cycle 2 or cycle 6 starts at that edge
+(``W``) or later sees the new field. The field is applied behind the core's
+flag register, so a write of it is seen at exactly the edge at which a
+health write would be, whatever the flag does in that cycle.
+
+Cases, for plane ``p`` with its health bit 1 unless said otherwise:
+
+* Setting the field while the flag is set makes the plane healthy for
+  every pass whose cycle 2 or cycle 6 starts at ``W`` or later. A pass whose
+  cycle 2 started before ``W`` but whose cycle 6 starts at ``W`` or later
+  counted the plane unhealthy in cycle 2 and finds it eligible in cycle 6,
+  so it may place cells there.
+* Clearing the field while the flag is set makes the plane unhealthy from
+  ``W`` exactly, as the release 1.2 table above gives for a flag seen from
+  ``W``. One write can't change both the health bits and the field, so
+  software that wants both (say health bit 0 and the field 1, flagged, and
+  then the plane in service under release 1.2's rule) writes them in two
+  writes, and every pass sees one of the states the writes leave.
+* A flag that rises while the field is set changes nothing for the core.
+  ``PARITY_ERROR`` reads the flag from the cycle it rises.
+* An AXI reset alone in mid-traffic with the field set returns the health
+  bits to 0xF and the field to 0 at the same edge, the fourth after the
+  assertion. A flagged plane is then unhealthy from that edge, whatever its
+  health bit was, and never healthy for a cycle more.
+* A core reset alone keeps the field. The flag clears with the core reset,
+  and the core's register follows one cycle later, as before.
+* The register block is in the AXI domain's reset only, so a read or a
+  write of the field in the first cycle in which the AXI4-Lite port takes
+  an access after a reset acts as at any other time. After an AXI reset that
+  is the first access after the AXI readies rise, and it reads 0. During and
+  after a core reset accesses go on, and the field keeps its value.

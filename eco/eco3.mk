@@ -127,3 +127,22 @@ $(BUILD)/voqd_900/eco3.gds: $(BUILD)/voqd_900/eco3.odb $(FLOW_DIR)/common/stream
 eco3-voqd: $(BUILD)/voqd_900/eco3.odb
 # ECO 3's GDS
 gds-eco3: $(BUILD)/voqd_900/eco3.gds
+
+# Synthesis of the patched RTL with the grade top's settings, the
+# reference netlist of the sign-off's equiv check
+$(ECO3_DIR)/synth.stamp: $(ECO3_DESIGN) FORCE
+	$(call stamp,$(RTL_eco3) $(SYNTH_SDC_voqd_900) $(FLOW_SDC_voqd_900) $(BLOCK_LIBS_voqd_900) tools/synth.tcl \
+	  tools/synth_hook.py,$(call synth_words,voqd_900))
+
+$(ECO3_DIR)/synth.v: $(ECO3_DIR)/synth.stamp
+	rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH_RUN) top=voqd out=$(@D)/synth_raw.v sdc=$(SYNTH_SDC_voqd_900) effort=$(SYNTH_EFFORT) \
+	  "rtl=$(RTL_eco3)" "libraries=$(call slow_libs,$(SYNTH_VTS_voqd_900))" "macros=$(SRAM_LIBS)" \
+	  "blackboxes=$(BLACKBOXES_voqd_900)" "block_libraries=$(BLOCK_LIBS_voqd_900)" \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	$(SYNTH_HOOK) $(@D)/synth_raw.v $@ --test-enable $(TEST_ENABLE) \
+	  --slvt-percent $(SLVT_PERCENT) >> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth-eco3
+# ECO 3's reference netlist
+synth-eco3: $(ECO3_DIR)/synth.v

@@ -186,7 +186,8 @@ FLOW_BLOCKS := $(LEVELS)
 # The top is judged on its netlist without the partition's views, which only
 # a full layout makes. The 900 MHz grade's bench, its partition through
 # global placement and the early sign-off of both its levels follow the
-# 800 MHz grade's checks.
+# 800 MHz grade's checks, and ECO 3's bench and the proof that its patch
+# changes nothing with the field at 0 follow the grade's.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BENCH := lock,design,bench
@@ -227,9 +228,13 @@ ci:
 	$(call ci_step,synthesis-voqd_900,$(MAKE) --no-print-directory synth-voqd_900)
 	$(call ci_step,early-voqd_900,$(MAKE) --no-print-directory early-voqd_900 EARLY_NEEDS_voqd_900= \
 	  "EARLY_OPTIONS_voqd_900=-D plane_slice_views=$(CI_DIR)/no_views")
+	$(call ci_step,function-voqd_900_eco3,{ $(MAKE) --no-print-directory eco3-design && \
+	  signoff run signoff/voqd_900_eco3.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco3; })
+	$(call ci_step,held-proof-eco3,$(MAKE) --no-print-directory equiv-eco3-held)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)
 	$(call ci_step,budget-model-cases,$(MAKE) --no-print-directory budget-model-cases)
 	$(call ci_step,check-cases,$(MAKE) --no-print-directory check-cases)
+	$(call ci_step,mask-layers-cases,$(MAKE) --no-print-directory mask-layers-cases)
 	@echo "$$(grep -c '^pass' $(CI_DIR)/results) passed, $$(grep -c '^fail' $(CI_DIR)/results) failed"
 	@! grep -q '^fail' $(CI_DIR)/results

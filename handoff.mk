@@ -13,14 +13,26 @@ HANDOFF_MODES := func shift
 # Levels that go out, and the folder of each. The 900 MHz grade keeps the
 # design names plane_slice and voqd, so its files go in a folder of their own
 # under the same names as the 800 MHz files.
-HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS)
+HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3
 HANDOFF_PARTITIONS := plane_slice plane_slice_900
-HANDOFF_TOPS := voqd voqd_900
+HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/grade_900
 HANDOFF_FOLDER_plane_slice := $(HANDOFF_DIR)
 HANDOFF_FOLDER_voqd := $(HANDOFF_DIR)
 HANDOFF_FOLDER_plane_slice_900 := $(HANDOFF_GRADE_DIR)
 HANDOFF_FOLDER_voqd_900 := $(HANDOFF_GRADE_DIR)
+
+# ECO 3's top is the grade top's layout after the ECO, with the grade's
+# constraints, in a folder of its own with the list of masks it changed
+HANDOFF_FOLDER_voqd_900_eco3 := $(HANDOFF_GRADE_DIR)/eco3
+HANDOFF_LAYOUT_voqd_900_eco3 := voqd_900
+HANDOFF_SDC_voqd_900_eco3 := voqd_900
+DESIGN_TOP_voqd_900_eco3 := voqd
+
+# handoff_layout level: the build folder of a level's layout
+handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(1))
+# handoff_sdc level: the name of a level's constraint files
+handoff_sdc = $(or $(HANDOFF_SDC_$(1)),$(1))
 
 # handoff_name level: a level's files in the hand-off, less the extension
 handoff_name = $(HANDOFF_FOLDER_$(1))/$(call design_top,$(1))
@@ -28,7 +40,8 @@ handoff_name = $(HANDOFF_FOLDER_$(1))/$(call design_top,$(1))
 # The integrator has no /opt/signoff, so each mode's constraints are written
 # again with the helper's calls resolved on the hand-off's own netlist and
 # parasitics. The source files go out beside them.
-handoff_source_sdc = constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+handoff_source_sdc = constraints/$(call handoff_sdc,$(1)).sdc \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(call handoff_sdc,$(1)).$(mode).sdc)
 PYTHON ?= python3
 RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 
@@ -36,7 +49,8 @@ RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 # The top goes out as ECO 2 left it (release 1.2); the partition as release
 # 1.0 built it. HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco gives
 # release 1.1's top, and final with voqd release 1.0's. Both levels of the
-# 900 MHz grade go out as their own flow built them.
+# 900 MHz grade go out as their own flow built them, and the grade top also
+# as ECO 3 left it (release 1.4).
 HANDOFF_STAGE_plane_slice ?= final
 HANDOFF_SIGNOFF_plane_slice ?= plane_slice
 HANDOFF_STAGE_voqd ?= eco2
@@ -45,11 +59,13 @@ HANDOFF_STAGE_plane_slice_900 ?= final
 HANDOFF_SIGNOFF_plane_slice_900 ?= plane_slice_900
 HANDOFF_STAGE_voqd_900 ?= final
 HANDOFF_SIGNOFF_voqd_900 ?= voqd_900
+HANDOFF_STAGE_voqd_900_eco3 ?= eco3
+HANDOFF_SIGNOFF_voqd_900_eco3 ?= voqd_900_eco3
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
   $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)) \
-  $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900)
+  $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900 gds-eco3 eco3-masks)
 
 # Views of each level
 # The grade's top is timed on the grade partition's own abstract and models.
@@ -65,10 +81,12 @@ HANDOFF_LEFS_voqd_900 := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/f
 HANDOFF_LIBS_plane_slice_900 := $(HANDOFF_LIBS_plane_slice)
 HANDOFF_LIBS_voqd_900 := $(SRAM_LIBS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_FOLDER_plane_slice_900)/plane_slice_$(corner).lib)
+HANDOFF_LEFS_voqd_900_eco3 := $(HANDOFF_LEFS_voqd_900)
+HANDOFF_LIBS_voqd_900_eco3 := $(HANDOFF_LIBS_voqd_900)
 
 # resolve_words level: the hand-off database and source constraints of a level
 resolve_words = --block $(call design_top,$(1)) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
-  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_FOLDER_$(1))/constraints/source/$(1).$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_FOLDER_$(1))/constraints/source/$(call handoff_sdc,$(1)).$(mode).sdc) \
   --netlist $(call handoff_name,$(1)).v \
   $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(call handoff_name,$(1))_$(corner).spef) \
   $(addprefix --lef ,$(HANDOFF_LEFS_$(1))) $(addprefix --liberty ,$(HANDOFF_LIBS_$(1)))
@@ -100,20 +118,23 @@ handoff-views:
 	@$(foreach level,$(HANDOFF_LEVELS),for corner in $(HANDOFF_CORNERS); do \
 	    spef=$(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(level))/parasitics/$$corner.spef; \
 	    if [[ ! -s $$spef ]]; then echo "handoff: no $$corner parasitics of $(level) in $$spef" >&2; exit 1; fi; \
-	    if [[ $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).def -nt $$spef ]]; then \
+	    if [[ $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).def -nt $$spef ]]; then \
 	      echo "handoff: $$spef is older than the layout of $(level), so the sign-off must run again" >&2; exit 1; \
 	    fi; \
 	  done;)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(sort $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOLDER_$(level))/constraints/source)) $(HANDOFF_LOGS)
-	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).gds $(call handoff_name,$(level)).gds && \
-	  cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).v $(call handoff_name,$(level)).v && \
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).gds \
+	    $(call handoff_name,$(level)).gds && \
+	  cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).v $(call handoff_name,$(level)).v && \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SOURCE)/signoff/$(HANDOFF_SIGNOFF_$(level))/parasitics/$(corner).spef \
 	    $(call handoff_name,$(level))_$(corner).spef &&)) true
 	$(foreach level,$(HANDOFF_PARTITIONS),cp $(HANDOFF_SOURCE)/$(level)/plane_slice.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/$(level)/plane_slice_$(corner).lib) $(HANDOFF_FOLDER_$(level))/ &&) true
-	$(foreach level,$(HANDOFF_TOPS),cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).odb $(call handoff_name,$(level)).odb && \
-	  cp $(HANDOFF_SOURCE)/$(level)/$(HANDOFF_STAGE_$(level)).def $(call handoff_name,$(level)).def &&) true
+	$(foreach level,$(HANDOFF_TOPS),cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).odb \
+	    $(call handoff_name,$(level)).odb && \
+	  cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).def $(call handoff_name,$(level)).def &&) true
+	cp $(HANDOFF_SOURCE)/voqd_900/eco3_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco3)/mask_layers.txt
 	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_source_sdc,$(level)) $(HANDOFF_FOLDER_$(level))/constraints/source/ &&) true
 
 handoff-sdc:

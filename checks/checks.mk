@@ -31,9 +31,11 @@ check-scan:
 	$(call check_python,scan_shift) $(source_words) --sim tools/simulate.sh \
 	  --out $(CHECKS_BUILD)/scan $(if $(SCAN_RECORD),--top-record $(SCAN_RECORD))
 
+# Registers that a change adds can be watched besides the outputs
+FOUR_STATE_WATCH ?=
 check-four-state:
 	$(call check_python,four_state) --sim tools/simulate.sh --design $(CHECK_DESIGN) \
-	  --out $(CHECKS_BUILD)/four_state
+	  $(addprefix --watch ,$(FOUR_STATE_WATCH)) --out $(CHECKS_BUILD)/four_state
 
 check-clock-tree:
 	$(call check_python,clock_tree) $(source_words) --out $(CHECKS_BUILD)/clock_tree
@@ -57,9 +59,12 @@ budget-table:
 	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE)) \
 	  $(if $(BUDGET_ECO1),--eco1 $(BUDGET_ECO1) --eco2-ports $(BUDGET_ECO2_PORTS))
 
+# An ECO on spare cells lists those it used
+USED_SPARES ?=
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \
-	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)$(grade_words)
+	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)$(grade_words) \
+	  $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # All checks in turn, one line each. A check that ends without its verdict
 # line, or exits with an error after a PASS line, counts as failed.

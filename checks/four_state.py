@@ -26,7 +26,22 @@ def design_files(design, extra):
     return words
 
 
-def judge(text):
+def watch_file(folder, names):
+    """The harness's include with the registers it watches besides its outputs."""
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = ["// Written by checks/four_state.py",
+             f"localparam int WATCHED = {len(names)};",
+             # one more entry than registers, so that the array is never empty
+             "string watched_name [WATCHED + 1] = '{" + ", ".join(f'"{name}"' for name in names + [""]) + "};",
+             "function automatic logic watched_unknown(int index);",
+             "  case (index)"]
+    lines += [f"    {index}: return $isunknown(dut.{name});" for index, name in enumerate(names)]
+    lines += ["    default: return 1'b0;", "  endcase", "endfunction"]
+    (folder / "four_state_watch.svh").write_text("\n".join(lines) + "\n")
+    return folder
+
+
+def judge(text, watched=0):
     known = {}
     unknown = {}
     summary = None
@@ -42,7 +57,7 @@ def judge(text):
             summary = (int(words[2]), int(words[4]), int(words[6]))
         else:
             raise levels.CheckError(f"unparsed line: {line}")
-    if summary is None or len(known) + len(unknown) != CONTROLS:
+    if summary is None or len(known) + len(unknown) != CONTROLS + watched:
         raise levels.CheckError("the simulation ended before its summary")
     return known, unknown, summary
 
@@ -56,8 +71,9 @@ def run(args):
         raise levels.CheckError(f"no testbench in {args.harness}")
     files = out / "files.f"
     design = levels.require(args.design or levels.grade_design(args.grade), "design file")
-    files.write_text("\n".join(design_files(design, [str(path) for path in models + harness]
-                                            + args.extra)) + "\n")
+    watch = watch_file(out / "watch", args.watch)
+    files.write_text("\n".join([f"+incdir+{watch.resolve()}"] + design_files(
+        design, [str(path) for path in models + harness] + args.extra)) + "\n")
 
     failures = []
     first_known = 0
@@ -75,9 +91,9 @@ def run(args):
             if "FOUR_STATE limit" not in text:
                 raise error
             simulator_error = f"{run_name}: the testbench ended with an error"
-        known, unknown, (limit, cycles, count) = judge(text)
+        known, unknown, (limit, cycles, count) = judge(text, len(args.watch))
         first_known = max([first_known] + list(known.values()))
-        print(f"{run_name}: {len(known)} of {CONTROLS} control outputs known by cycle "
+        print(f"{run_name}: {len(known)} of {CONTROLS + len(args.watch)} control outputs and watched registers known by cycle "
               f"{max(known.values(), default=0)} after the resets' release "
               f"(limit {limit}, checked to cycle {cycles})")
         for name, cycle in sorted(unknown.items()):
@@ -87,7 +103,8 @@ def run(args):
             failures.append(f"{run_name}: {count} unknown samples")
         if simulator_error:
             failures.append(simulator_error)
-    summary = (f"every control output known by cycle {first_known} after the resets' release "
+    watched = f" and {len(args.watch)} watched registers" if args.watch else ""
+    summary = (f"every control output{watched} known by cycle {first_known} after the resets' release "
                f"(limit {limit}), with the SRAMs cleared and unknown" if not failures
                else f"{len(failures)} faults, first: {failures[0]}")
     return levels.verdict("four-state", not failures, summary)
@@ -102,6 +119,8 @@ def main():
     parser.add_argument("--cell-model", default="models/cells/ICGx1_ASAP7_75t_L.sv")
     parser.add_argument("--harness", default="tests/four_state")
     parser.add_argument("--extra", action="append", default=[], help="a further source file")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="a register under the top, as u_block.name, that must be known too")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/checks/four_state")
     parser.add_argument("--timeout", type=int, default=600)

@@ -33,12 +33,13 @@ class Report:
             self.failures.append(f"{name}: {text}")
 
 
-def floorplan(report, block, definition, flow, settings, block_dir):
+def floorplan(report, block, definition, flow, settings, block_dir, used_spares=None):
     """The floorplan check of the routed layout, with its items counted here."""
     script = Path(check_floorplan.__file__)
+    extra = ["--used-spares", used_spares] if used_spares else []
     result = subprocess.run([sys.executable, str(script), "--block", block, "--flow", flow,
                              "--settings", settings, "--routed", "--block-dir", str(block_dir),
-                             str(definition)],
+                             *extra, str(definition)],
                             capture_output=True, text=True, check=False)
     lines = result.stdout.splitlines()
     closing = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line)]
@@ -173,7 +174,8 @@ def run(args):
     for block, path in definitions.items():
         levels.require(path, f"DEF of {block}")
         if not args.no_floorplan:
-            floorplan(report, block, path, args.flow, names[block], Path(args.build) / names[block])
+            floorplan(report, block, path, args.flow, names[block], Path(args.build) / names[block],
+                      args.used_spares if block == levels.TOP else None)
         designs[block] = check_floorplan.read_def(path)
     if designs:
         slvt_share(report, designs, slvt_limit)
@@ -211,6 +213,7 @@ def main():
     parser.add_argument("--top-report", help="top's sign-off report.json")
     parser.add_argument("--no-layout", action="store_true", help="only the DEFs given")
     parser.add_argument("--no-floorplan", action="store_true", help="leave out the floorplan check")
+    parser.add_argument("--used-spares", help="the top's spares that an ECO used, for its floorplan check")
     parser.add_argument("--no-ir", action="store_true", help="leave out the IR drop")
     args = parser.parse_args()
     return levels.main_guard("targets", lambda: run(args))

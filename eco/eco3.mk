@@ -146,3 +146,134 @@ $(ECO3_DIR)/synth.v: $(ECO3_DIR)/synth.stamp
 .PHONY: synth-eco3
 # ECO 3's reference netlist
 synth-eco3: $(ECO3_DIR)/synth.v
+
+# The patch must change nothing while the field is 0. In the held copy the
+# field reads as its register's reset value gives it, from power-up on, and
+# its netlist is proved equal to
+# its own RTL and to the grade's RTL. The second proof must fail on a held
+# copy that also inverts the PARITY_ERROR read. As for ECO 2, the proofs
+# leave out the checker's glitch rule on clocks and resets, which sign-off's
+# crossing check covers.
+ECO3_HELD_DIR := $(BUILD)/eco3_held
+ECO3_HELD_CASE_DIR := $(BUILD)/eco3_held_case
+ECO3_HELD_FILE := rtl/voqd/voqd_register_block.sv
+ECO3_HELD_EDIT := s/assign parity_ignore = ~parity_ignore_n;/assign parity_ignore = ~4'\''hF;/
+ECO3_CASE_EDIT := s/read_data\[3:0\] = backlog_parity;/read_data[3:0] = ~backlog_parity;/
+
+# held_copy folder,extra sed edit: the patched copy with the field held at 0
+define held_copy
+	@$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --patch $(ECO3_PATCH) --out $(1) > /dev/null
+	@sed -i -e '$(ECO3_HELD_EDIT)' $(if $(2),-e '$(2)') $(1)/tree/$(ECO3_HELD_FILE)
+	@grep -q "assign parity_ignore = ~4'hF;" $(1)/tree/$(ECO3_HELD_FILE) \
+	  || { echo "FAIL eco3_held: the edit that holds the field did not apply"; exit 1; }
+	@$(if $(2),grep -q '~backlog_parity' $(1)/tree/$(ECO3_HELD_FILE) \
+	  || { echo "FAIL eco3_held_case: the case's edit did not apply"; exit 1; })
+endef
+
+# held_synth folder: synthesis of the folder's design with the grade top's settings
+define held_synth
+	rm -rf $(1)/stages $(1)/hints
+	$(SYNTH_RUN) top=voqd out=$(1)/synth_raw.v sdc=$(SYNTH_SDC_voqd_900) effort=$(SYNTH_EFFORT) \
+	  "rtl=$(call design_files,$(1)/design.json)" "libraries=$(call slow_libs,$(SYNTH_VTS_voqd_900))" \
+	  "macros=$(SRAM_LIBS)" "blackboxes=$(BLACKBOXES_voqd_900)" "block_libraries=$(BLOCK_LIBS_voqd_900)" \
+	  > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+	$(SYNTH_HOOK) $(1)/synth_raw.v $(1)/synth.v --test-enable $(TEST_ENABLE) \
+	  --slvt-percent $(SLVT_PERCENT) >> $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+endef
+
+# held_proof folder,name,rtl: the folder's netlist against that RTL
+held_proof = $(EQUIV_RUN) top=voqd netlist=$(1)/synth.v folder=$(1)/$(2) "rtl=$(3)" \
+  $(EQUIV_LIBS) "blackboxes=$(BLACKBOXES_voqd_900)" "clocks=$(CLOCK_PORTS)" \
+  "hints=$(1)/stages $(1)/hints" constants=$(TEST_ENABLE):0 control_rule=off wall=900 > $(1)/$(2).log 2>&1
+
+.PHONY: equiv-eco3-held
+# Field held at 0 against the grade's RTL
+equiv-eco3-held: $(ECO3_DESIGN) $(DESIGN_JSON_voqd_900)
+	$(call held_copy,$(ECO3_HELD_DIR))
+	$(call held_synth,$(ECO3_HELD_DIR))
+	@$(call held_proof,$(ECO3_HELD_DIR),own,$(call design_files,$(ECO3_HELD_DIR)/design.json)) \
+	  || { tail -n 5 $(ECO3_HELD_DIR)/own.log; \
+	  echo "FAIL eco3_held: the held copy's netlist is not proved equal to its RTL"; exit 1; }
+	@$(call held_proof,$(ECO3_HELD_DIR),grade,$(RTL_voqd_900)) \
+	  || { tail -n 5 $(ECO3_HELD_DIR)/grade.log; \
+	  echo "FAIL eco3_held: with the field held at 0 the patched RTL differs from the grade's RTL"; exit 1; }
+	@echo "PASS eco3_held: with the field held at 0 the patched RTL equals the grade's RTL"
+	$(call held_copy,$(ECO3_HELD_CASE_DIR),$(ECO3_CASE_EDIT))
+	@$(call held_synth,$(ECO3_HELD_CASE_DIR))
+	@if $(call held_proof,$(ECO3_HELD_CASE_DIR),grade,$(RTL_voqd_900)); then \
+	  echo "FAIL eco3_held_case: the proof passed a copy that also inverts the PARITY_ERROR read"; exit 1; \
+	elif grep -q 'voqd exit 1 ' $(ECO3_HELD_CASE_DIR)/grade.log; then \
+	  echo "PASS eco3_held_case: the proof finds the inverted PARITY_ERROR read"; \
+	else \
+	  echo "FAIL eco3_held_case: the proof ended without an answer, see $(ECO3_HELD_CASE_DIR)/grade.log"; exit 1; \
+	fi
+
+# Pictures: the whole top, and the used spares with the new nets
+$(BUILD)/voqd_900/eco3_layout.png: $(BUILD)/voqd_900/eco3.odb $(FLOW_DIR)/common/image.tcl
+	$(call draw,voqd_900,$(BUILD)/voqd_900/eco3.def,$@,$(LAYOUT_RESOLUTION_voqd_900),false)
+
+$(BUILD)/voqd_900/eco3_spares.png: $(BUILD)/voqd_900/eco3.odb eco/eco3_image.tcl
+	@echo "flow: voqd_900 eco3_spares.png"
+	@rm -f $@
+	@FLOW_DIR=$(FLOW_DIR) BLOCK=voqd_900 BLOCK_DIR=$(BUILD)/voqd_900 DESIGN_TOP=voqd \
+	  IMAGE_DEF=$(abspath $(BUILD)/voqd_900/eco3.def) IMAGE_PNG=$(abspath $@) IMAGE_RESOLUTION=0.04 \
+	  USED_SPARES=$(abspath $(ECO3_SPARES)) QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_RUN) eco/eco3_image.tcl > $(BUILD)/voqd_900/logs/eco3_image.log 2>&1
+	@test -s $@
+
+.PHONY: images-eco3
+images-eco3: $(BUILD)/voqd_900/eco3_layout.png $(BUILD)/voqd_900/eco3_spares.png
+
+# Mask layers that the ECO changed, for the hand-off
+ECO3_MASKS := $(BUILD)/voqd_900/eco3_mask_layers.txt
+$(ECO3_MASKS): $(BUILD)/voqd_900/eco3.gds $(BUILD)/voqd_900/final.gds scripts/mask_layers.py
+	$(MASK_LAYERS) --base $(BUILD)/voqd_900/final.gds --eco $(BUILD)/voqd_900/eco3.gds --out $@
+
+.PHONY: eco3-masks
+eco3-masks: $(ECO3_MASKS)
+
+# The project's own checks on ECO 3's sign-off run, with the grade's targets
+# and the patched design. The chains are the grade's.
+ECO3_CHECK_SOURCE := $(BUILD)/signoff/voqd_900_eco3
+ECO3_WATCH := u_register_block.parity_ignore_n u_parity_mask.health_mask
+
+# The four-state check must find the field's register unknown in a copy
+# whose register has no reset
+ECO3_FOUR_STATE_CASE := $(BUILD)/eco3_four_state_case
+.PHONY: eco3-four-state-case
+eco3-four-state-case: $(ECO3_DESIGN)
+	@$(PYTHON) eco/patched_design.py --patch $(ECO2_PATCH) --patch $(ECO3_PATCH) --out $(ECO3_FOUR_STATE_CASE) > /dev/null
+	@sed -i 's/parity_ignore_n <= 4'\''hF;/parity_ignore_n <= parity_ignore_n;/' \
+	  $(ECO3_FOUR_STATE_CASE)/tree/rtl/voqd/voqd_register_block.sv
+	@grep -q 'parity_ignore_n <= parity_ignore_n;' $(ECO3_FOUR_STATE_CASE)/tree/rtl/voqd/voqd_register_block.sv \
+	  || { echo "FAIL eco3_four_state_case: the case's edit did not apply"; exit 1; }
+	@if $(call check_python,four_state) --sim tools/simulate.sh --design $(ECO3_FOUR_STATE_CASE)/design.json \
+	    $(addprefix --watch ,$(ECO3_WATCH)) --out $(ECO3_FOUR_STATE_CASE)/run > $(ECO3_FOUR_STATE_CASE)/run.log 2>&1; then \
+	  echo "FAIL eco3_four_state_case: the check passed a field register with no reset"; exit 1; \
+	elif grep -q 'u_register_block.parity_ignore_n unknown until cycle' $(ECO3_FOUR_STATE_CASE)/run.log; then \
+	  echo "PASS eco3_four_state_case: the check finds the field's register unknown"; \
+	else \
+	  echo "FAIL eco3_four_state_case: failed without naming the register, see $(ECO3_FOUR_STATE_CASE)/run.log"; exit 1; \
+	fi
+.PHONY: own-checks-eco3 signoff-eco3
+own-checks-eco3: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory own-checks CHECK_GRADE=900 CHECKS_BUILD=$(BUILD)/checks_eco3 \
+	  CHECK_SOURCE=$(ECO3_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff CHECK_DESIGN=$(ECO3_DESIGN) \
+	  "FOUR_STATE_WATCH=$(ECO3_WATCH)" USED_SPARES=$(ECO3_SPARES)
+
+# ECO 3 stages, sign-off and project checks
+signoff-eco3:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco3-design synth-eco3 || failed="$$failed design"; \
+	$(MAKE) --no-print-directory eco3-base eco3-base-case eco3-plan || failed="$$failed base"; \
+	$(MAKE) --no-print-directory gds-eco3 images-eco3 eco3-masks || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory eco3-floorplan eco3-spare-cases || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory eco3-four-state-case || failed="$$failed four-state-case"; \
+	$(MAKE) --no-print-directory equiv-eco3-held || failed="$$failed held-proof"; \
+	signoff run signoff/voqd_900_eco3.toml -j $(TOOL_THREADS) --out $(ECO3_CHECK_SOURCE) \
+	  || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks-eco3 || failed="$$failed own-checks"; \
+	if [[ -n "$$failed" ]]; then echo "signoff-eco3: failed$$failed"; exit 1; fi
+
+# make signoff runs ECO 3 after the grade
+SIGNOFF_AFTER += signoff-eco3

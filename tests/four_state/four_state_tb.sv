@@ -62,6 +62,10 @@ module four_state_tb;
   int last_unknown [CONTROLS];
   int failures = 0;
 
+  // Registers that the check watches besides, written by the check
+  `include "four_state_watch.svh"
+  int last_unknown_watched [WATCHED + 1];
+
   function automatic logic unknown(int index);
     case (index)
       0: return $isunknown(req_ready);
@@ -117,6 +121,9 @@ module four_state_tb;
     for (int index = 0; index < CONTROLS; index++) begin
       last_unknown[index] = -1;
     end
+    for (int index = 0; index < WATCHED; index++) begin
+      last_unknown_watched[index] = -1;
+    end
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -133,6 +140,14 @@ module four_state_tb;
           end
         end
       end
+      for (int index = 0; index < WATCHED; index++) begin
+        if (watched_unknown(index)) begin
+          last_unknown_watched[index] = cycle;
+          if (cycle >= KNOWN_FROM) begin
+            failures++;
+          end
+        end
+      end
     end
 
     for (int index = 0; index < CONTROLS; index++) begin
@@ -141,6 +156,14 @@ module four_state_tb;
       end else begin
         $display("FOUR_STATE known %s from cycle %0d", control_name[index],
                  last_unknown[index] < 1 ? 1 : last_unknown[index] + 1);
+      end
+    end
+    for (int index = 0; index < WATCHED; index++) begin
+      if (last_unknown_watched[index] >= KNOWN_FROM) begin
+        $display("FOUR_STATE unknown %s until cycle %0d", watched_name[index], last_unknown_watched[index]);
+      end else begin
+        $display("FOUR_STATE known %s from cycle %0d", watched_name[index],
+                 last_unknown_watched[index] < 1 ? 1 : last_unknown_watched[index] + 1);
       end
     end
     $display("FOUR_STATE limit %0d cycles %0d failures %0d", KNOWN_FROM, LAST_CYCLE, failures);

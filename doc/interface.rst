@@ -221,8 +221,9 @@ AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The AXI reset returns the AXI4-Lite slave and every register to its reset
-value (the core sees the old ``PLANE_HEALTH`` up to the third ``clk`` edge
-after the assertion and 0xF from the fourth) and clears the reach table with a sweep of 64 ``clk`` cycles. Its
+value (the core sees ``PLANE_HEALTH`` as it stands up to the third ``clk``
+edge after the assertion and its reset value from the fourth) and clears
+the reach table with a sweep of 64 ``clk`` cycles. Its
 assertion reaches the core logic only through a second synchronizer on
 ``clk``, so it can't change ``req_ready`` between edges. The sequence:
 
@@ -238,8 +239,12 @@ assertion reaches the core logic only through a second synchronizer on
 ``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
 stay low until the sweep has ended. A request taken before step 2 completes
 with the reach bits that its read returns, which may be old or cleared. An
-AXI4-Lite transfer in flight at the assertion is lost, and the master must
-start again after the reset. The core keeps running, and credit counters,
+AXI4-Lite transfer in flight at the assertion gets no response, and the
+master must start again after the reset. A write among them may still act:
+the slave takes a write at the first ``axi_clk`` edge after the assertion if
+both valids were high, though the master sees no handshake because the
+readies fall at once, and the write then acts at the third ``clk`` edge
+after the assertion, one cycle before the reset values. The core keeps running, and credit counters,
 sequence numbers and counter arrays are unchanged.
 
 Requests and descriptors
@@ -430,8 +435,7 @@ offset            name                access   reset       contents
 ``0x000``         ``ID``              RO       0x564F5144  block identifier
 ``0x004``         ``PLANE_HEALTH``    RW       0x0000000F  bit ``p``: plane ``p`` is healthy;
                                                            bit ``8 + p``: ``parity_ignore``
-                                                           of plane ``p`` (900 MHz grade
-                                                           from release 1.4, else 0)
+                                                           of plane ``p`` (see text)
 ``0x008``         ``STATUS``          RO       see text    bit 0: core ready (out of reset,
                                                            sweep ended); bits 7:4:
                                                            ``pN_desc_active`` of each plane
@@ -538,7 +542,8 @@ before.
 
 For a lookup that finds the error in the pass with cycle 0 in cycle ``T``,
 the flag rises at the start of cycle ``T + 4`` and the core sees it from
-cycle ``T + 5``:
+cycle ``T + 5``. The table and the cases below hold while the plane's
+``parity_ignore`` bit is 0, as it always is in the 800 MHz grade:
 
 ================================ =============== ===============================
 pass, by its cycle 0             cycle 2         cycle 6
@@ -558,7 +563,8 @@ later see the plane unhealthy in cycle 2, those with cycle 0 in cycle
 
 A pass that has passed cycle 6 keeps its assignment, so the last cells on
 plane ``p`` come from the pass with cycle 0 in ``T - 2``, in its cycle 10
-(``T + 8``). From cycle ``T + 9`` on, until a core reset, plane ``p`` sends
+(``T + 8``). From cycle ``T + 9`` on, until a core reset or a write of its
+``parity_ignore`` bit (below), plane ``p`` sends
 no descriptor.
 
 A pass that counted the plane healthy in cycle 2 but finds it not eligible in
@@ -591,7 +597,8 @@ Other cases:
   remain, it goes on with them.
 * A plane that is flagged and written healthy stays unhealthy for the core.
   Writing its health bit, to 1 or to 0, changes nothing until the flag is
-  cleared. ``PLANE_HEALTH`` reads back the value written.
+  cleared, unless its ``parity_ignore`` bit is 1. ``PLANE_HEALTH`` reads
+  back the health bits written.
 * A core reset clears the flag, and the core's register follows one cycle
   later, long before the 128-cycle sweep ends. The first request taken
   after the sweep sees every plane as ``PLANE_HEALTH`` gives it, and the
@@ -625,17 +632,13 @@ health bit     flag, registered   ``parity_ignore``  plane for the core
 ``PLANE_HEALTH`` keep their meaning. The 800 MHz grade has no field: there
 bits 11:8 read 0 and writes to them are ignored.
 
-The field is 0 after an AXI reset, at the same edges as the health bits
-return to 0xF (the core sees the old field up to the third ``clk`` edge after
-the assertion and 0 from the fourth). A core reset alone does not change
-it.
-
-Only a write to ``PLANE_HEALTH`` with byte strobe 1 set and byte strobe 0
-clear writes the field, from ``axi_wdata[11:8]``. A byte write to byte
-address 0x005 is such a write. A write with byte strobe 0 set writes the
-health bits and leaves the field as it is, so a driver written for release
-1.2 can't turn the rule off, not even with a full-word write of all ones.
-Strobes 2 and 3 play no part:
+The field is 0 after an AXI reset, with the timing of the health bits given
+under "AXI reset". A core reset alone does not change it. The field is
+written from ``axi_wdata[11:8]`` by a write to ``PLANE_HEALTH`` with byte
+strobe 1 set and byte strobe 0 clear, such as a byte write to byte address
+0x005. Any write with byte strobe 0 set leaves it as it is, so a driver
+written for release 1.2 can't turn the rule off, not even with a full-word
+write of all ones:
 
 ============= ============================ ============================
 strobes 1, 0  health bits (3:0)            ``parity_ignore`` (11:8)
@@ -647,11 +650,9 @@ strobes 1, 0  health bits (3:0)            ``parity_ignore`` (11:8)
 ============= ============================ ============================
 
 Bits 11:8 read the field and bits 7:4 and 31:12 read 0. A write of the
-field acts at the ``clk`` edge at which ``axi_bvalid`` rises, as a health
-write does, so every pass whose cycle 2 or cycle 6 starts at that edge
-(``W``) or later sees the new field. The field is applied behind the core's
-flag register, so a write of it is seen at exactly the edge at which a
-health write would be, whatever the flag does in that cycle.
+field takes effect at the same edge (``W``) as a health write would. The
+field is applied behind the core's flag register, so this holds whatever
+the flag does in that cycle.
 
 Cases, for plane ``p`` with its health bit 1 unless said otherwise:
 
@@ -662,20 +663,26 @@ Cases, for plane ``p`` with its health bit 1 unless said otherwise:
   so it may place cells there.
 * Clearing the field while the flag is set makes the plane unhealthy from
   ``W`` exactly, as the release 1.2 table above gives for a flag seen from
-  ``W``. One write can't change both the health bits and the field, so
-  software that wants both (say health bit 0 and the field 1, flagged, and
-  then the plane in service under release 1.2's rule) writes them in two
-  writes, and every pass sees one of the states the writes leave.
+  ``W``.
+* One write can't change both the health bits and the field, and passes
+  between two writes see the state that the first leaves. To change both
+  with the flag set, software must first write the one that takes the
+  plane out of service: the field to 0 before the health bit to 1, and the
+  health bit to 0 before the field to 1. For example, with health bit 0 and
+  the field 1 on a flagged plane, writing the health bit 1 first would put
+  the faulty plane in service between the writes.
 * A flag that rises while the field is set changes nothing for the core.
   ``PARITY_ERROR`` reads the flag from the cycle it rises.
 * An AXI reset alone in mid-traffic with the field set returns the health
-  bits to 0xF and the field to 0 at the same edge, the fourth after the
-  assertion. A flagged plane is then unhealthy from that edge, whatever its
-  health bit was, and never healthy for a cycle more.
+  bits to 0xF and the field to 0 at the same edge. A flagged plane is then
+  unhealthy from that edge, whatever its health bit was. Only a write that
+  the slave took at the assertion, as said under "AXI reset", can change
+  the field or the health bits one cycle before.
 * A core reset alone keeps the field. The flag clears with the core reset,
   and the core's register follows one cycle later, as before.
 * The register block is in the AXI domain's reset only, so a read or a
   write of the field in the first cycle in which the AXI4-Lite port takes
   an access after a reset acts as at any other time. After an AXI reset that
-  is the first access after the AXI readies rise, and it reads 0. During and
-  after a core reset accesses go on, and the field keeps its value.
+  is the first access after the AXI readies rise, and bits 11:8 then read
+  0. During and after a core reset accesses go on, and the field keeps its
+  value.

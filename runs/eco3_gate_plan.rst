@@ -33,20 +33,21 @@ decode without byte strobe 0           the AND5's other inputs ``_00594_``, ``ne
                                        every input)
 byte strobes                           ``_00804_`` (strobe 1 inverted), ``net1459``
                                        (strobe 0)
-``axi_reset``                          ``net5475`` (one load)
+``axi_reset``                          ``net5475`` (one load) and ``_02176_``
 ``write_data[11:8]``                   ``net8715``, ``net8709``, ``_02244_``, ``_02246_``
 read select of word 0x001              ``_03267_``, and ``_03271_`` inverted
 ``parity_seen`` (inverted, the mask)   ``_00791_`` to ``_00794_``, each with two core
                                        loads that move and a scan load that stays
-``read_data[11:8]``                    ``_03423_``, ``_03431_``, ``_03457_`` and
-                                       ``_03439_``, the last inverted and held at 1 in
-                                       an AXI reset
+``read_data[11:8]``                    ``_03423_`` (bit 8), ``_03431_`` (bit 9),
+                                       ``_03439_`` (bit 10, inverted and held at 1 in
+                                       an AXI reset), ``_03457_`` (bit 11)
 ====================================== ==================================================
 
 Each tap was checked by simulation of its cone: exhaustively for the decode
 and strobe nets, and with random values for the other registers of the read
-mux, with the read address held at 0x001 (the tap must read 0) and at 0x010
-(it must follow ``DROP_COUNT``). Bit 10's tap folds the AXI reset into the
+mux, with the read address held at word 0x001, ``PLANE_HEALTH`` (the tap
+must read 0), and at word 0x004, ``DROP_COUNT`` (it must follow the
+counter). Bit 10's tap folds the AXI reset into the
 read data, so its new term is gated by a read select that is low in reset
 (``read_select_live``). The ``axi_phase`` output path (``_00871_``,
 ``net1369``, ``net4518``) is not tapped. ``_02578_`` is behind it, so only
@@ -70,9 +71,8 @@ Each read bit can be built with an AOI22 and an inverter, or with three
 NAND2s and inverters. The plan tries every choice and places it on the
 spares with the least wire (star estimate from each spare to the nearest pin
 of each net it joins), a substitute cell or a tapped net with many loads
-counting a little extra. Bit 9 takes the NAND2 form, because the register
-block's own clusters hold only two AOI22s. Gates marked (*) use a NAND2 as
-an inverter.
+counting a little extra. The least-wire choice builds bit 9 with NAND2s and
+the other bits with AOI22s. Gates marked (*) use a NAND2 as an inverter.
 
 ==================== ========== ============================== ================= =======
 gate                 function   spare                          cluster           wire um
@@ -152,8 +152,12 @@ after
 The smallest setup slack is the existing ``_06462_`` (``_02578_``) path to
 the error counters, 27.5 ps less with its extra load. The read data paths
 lose at most 87 ps (bit 10, 675.8 to 588.8 ps at SS) and the core's health
-loads at most 125 ps (plane 3, 672.5 to 547.5 ps). The smallest hold slacks
-are scan shifts out of ``parity_seen`` into the next chain flop, which the
-ECO leaves as they are. Every path meets with hundreds of ps of setup, so
+loads at most 125 ps (plane 3, 672.5 to 547.5 ps). At FF the smallest hold
+slacks are scan shifts out of ``parity_seen`` into the next chain flop, which
+the ECO leaves as they are, and at SS a scan shift out of the spare flop
+``spare_dispatch_2_7``. The estimate times SS and FF only, on global routes. Every path meets with hundreds of ps of setup, so
 the plan needs no fallback and the stop rule (the free spares cannot build
 the change with timing met) does not apply.
+
+The four spare flops used now capture functional values instead of their
+tie's 0, so test patterns made for release 1.3 must be generated again.

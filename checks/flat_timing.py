@@ -268,15 +268,34 @@ ECO_TEXT = {
        "the same partition.",
     2: "The top after ECO 1 ({before}) against the top after ECO 2 ({after}), for the "
        "ports that ECO 2 touches, on the same partition.",
+    3: "The grade's frozen set ({before}) against the top after ECO 3 ({after}), for the "
+       "ports whose slack or use ECO 3 moves by {threshold} ps or more in some instance, "
+       "on the same partition.",
 }
 
 
-def eco_section(members, after, eco, after_label, eco_label, number=1, ports=None):
+def moved_ports(members, after, eco, threshold):
+    """Ports whose figures move by the threshold or more in some instance."""
+    moved = []
+    for port in members:
+        for instance in levels.INSTANCES:
+            old, new = after.get((port, instance)), eco[(port, instance)]
+            for key in ("setup", "hold", "use_max", "use_min"):
+                if old is None or (old[key] is None) != (new[key] is None) or \
+                        (new[key] is not None and abs(new[key] - old[key]) >= threshold):
+                    moved.append(port)
+                    break
+            if port in moved:
+                break
+    return moved
+
+
+def eco_section(members, after, eco, after_label, eco_label, number=1, ports=None, threshold=None):
     """An ECO's table: what the top uses of each budget in each instance,
     before and after the ECO, and the flat slack after it."""
     title = f"After ECO {number}"
     lines = ["", title, "-" * len(title), ""] + textwrap.wrap(
-        ECO_TEXT[number].format(before=after_label, after=eco_label) + " For each instance, "
+        ECO_TEXT[number].format(before=after_label, after=eco_label, threshold=threshold) + " For each instance, "
         "the top's use of the functional budget as minimum / maximum in ps, the worst over "
         "SS and FF, before and after the ECO, and the worst flat slack through the port "
         "after it, as setup / hold in ps over both corners and both modes. The budget is "
@@ -313,7 +332,7 @@ def rst_table(table):
 
 def write_rst(path, members, before, after, before_label, after_label, eco=None, eco_label=None,
               eco2=None, eco2_label=None, eco2_ports=None, title="Partition budget table",
-              target="budget-table"):
+              target="budget-table", eco_number=1, eco_threshold=None):
     text_lines = textwrap.wrap(
         "Each partition port (a bus as one row) is listed with its functional budget "
         "from the partition's sign-off configuration, as minimum / maximum delay in ps "
@@ -342,7 +361,10 @@ def write_rst(path, members, before, after, before_label, after_label, eco=None,
                             f"{text(figures['setup'])} / {text(figures['hold'])}")
         table.append(line)
     lines += rst_table(table)
-    if eco is not None:
+    if eco is not None and eco_threshold is not None:
+        lines += eco_section(members, after, eco, after_label, eco_label, eco_number,
+                             moved_ports(members, after, eco, eco_threshold), eco_threshold)
+    elif eco is not None:
         lines += eco_section(members, after, eco, after_label, eco_label)
     if eco2 is not None:
         lines += eco_section(members, eco, eco2, eco_label, eco2_label, 2, eco2_ports)
@@ -508,7 +530,8 @@ def run(args):
             # are the ECO's
             after_label, after = read_figures(args.release)
             write_rst(args.rst, members, before, after, before_label, after_label,
-                      figures, args.run_label)
+                      figures, args.run_label, title=args.title, target=args.make_target,
+                      eco_number=args.eco_number, eco_threshold=args.eco_threshold)
         else:
             write_rst(args.rst, members, before, figures, before_label, args.run_label,
                       title=args.title, target=args.make_target)
@@ -541,6 +564,9 @@ def main():
     parser.add_argument("--run-label", help="the runs that this check reads, for the table")
     parser.add_argument("--eco1", help="per-port figures after ECO 1, with --release, so that "
                         "this run's figures are ECO 2's")
+    parser.add_argument("--eco-number", type=int, default=1, help="the ECO's number, with --release")
+    parser.add_argument("--eco-threshold", type=float,
+                        help="with --release, list only the ports that the ECO moves by this many ps")
     parser.add_argument("--eco2-ports", nargs="*", default=[],
                         help="the ports of ECO 2's table")
     parser.add_argument("--margins", type=lambda text: tuple(int(v) for v in text.split(",")),

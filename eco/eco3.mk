@@ -277,3 +277,23 @@ signoff-eco3:
 
 # make signoff runs ECO 3 after the grade
 SIGNOFF_AFTER += signoff-eco3
+
+# The grade's frozen-set figures, once, from its own sign-off runs, and the
+# budget table with ECO 3's section, from ECO 3's sign-off run
+GRADE_RELEASE_FIGURES := doc/budget_table_900_release.csv
+GRADE_RELEASE_RUNS ?= runs 64 and 65
+ECO3_RUN_LABEL ?= ECO 3's last sign-off run
+ECO3_MOVE_PS := 1
+.PHONY: budget-figures-900 budget-table-eco3
+budget-figures-900:
+	$(call check_python,flat_timing) --source signoff --partition-source signoff --build $(BUILD) \
+	  --pnr "$(PNR_RUN)" --grade 900 --out $(BUILD)/checks_900/release_figures \
+	  --figures $(GRADE_RELEASE_FIGURES) --run-label "$(GRADE_RELEASE_RUNS)"
+
+budget-table-eco3:
+	$(call check_python,flat_timing) --source $(ECO3_CHECK_SOURCE) --partition-source signoff --build $(BUILD) \
+	  --pnr "$(PNR_RUN)" --grade 900 --out $(BUILD)/checks_eco3/budget_table \
+	  --rst doc/budget_table_900.rst --before doc/budget_table_900_first_assembly.csv \
+	  --release $(GRADE_RELEASE_FIGURES) --eco-number 3 --eco-threshold $(ECO3_MOVE_PS) \
+	  --run-label "$(ECO3_RUN_LABEL)" --title "Partition budget table, 900 MHz grade" \
+	  --make-target budget-table-eco3

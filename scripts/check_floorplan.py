@@ -88,20 +88,20 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_lef_outputs(paths, masters):
-    """Output pins of the given masters."""
-    outputs = {master: set() for master in masters}
+def read_lef_pins(paths, masters, direction="OUTPUT"):
+    """Pins of the given masters in one direction."""
+    found = {master: set() for master in masters}
     for path in paths:
         macro = pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1] if words[1] in outputs else None
+                macro = words[1] if words[1] in found else None
             elif macro and len(words) >= 2 and words[0] == "PIN":
                 pin = words[1]
-            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
-                outputs[macro].add(pin)
-    return outputs
+            elif macro and pin and words[:2] == ["DIRECTION", direction]:
+                found[macro].add(pin)
+    return found
 
 
 def def_statements(text, section):
@@ -361,6 +361,16 @@ def check_scan(report, design, settings):
 SPARE_NAME = re.compile(r"spare_(.+)_(\d+)_(\d+|tie)$")
 
 
+def read_used_spares(path):
+    """Instance names of the spares an ECO has taken, the first word of each line."""
+    names = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.append(words[0])
+    return names
+
+
 def spare_shares(plan, groups, members, cluster_size):
     """Spares each group should hold: a cluster each, the other clusters by
     the groups' cell counts with the largest remainders first, and the spares
@@ -384,9 +394,12 @@ def spare_shares(plan, groups, members, cluster_size):
     return shares
 
 
-def check_spares(report, design, settings, sizes, chains):
-    """Count, ties, chains and spread of the spare cells of a grade."""
+def check_spares(report, design, settings, sizes, chains, used_names=None):
+    """Count, ties, chains and spread of the spare cells of a grade, and the
+    use of the spares an ECO lists."""
     if "spare_cells" not in settings:
+        if used_names is not None:
+            report.check("spare use", False, "the settings plan no spares")
         return
     plan = [(master, int(count)) for master, count in
             zip(settings["spare_cells"][0::2], settings["spare_cells"][1::2])]
@@ -404,6 +417,19 @@ def check_spares(report, design, settings, sizes, chains):
         else:
             spares[name] = dict(component, group=match.group(1))
 
+    # Listed spares
+    use_faults = []
+    used = set()
+    for name in used_names or []:
+        if name in used:
+            use_faults.append(f"{name} is listed twice")
+        elif name in spares:
+            used.add(name)
+        elif name in design["components"]:
+            use_faults.append(f"{name} is not a spare")
+        else:
+            use_faults.append(f"{name} is not in the DEF")
+
     # Count by kind. Placement may resize a spare flop, so flops count
     # together; a combinational spare is dont_touch and keeps its master.
     def kind(master):
@@ -414,16 +440,30 @@ def check_spares(report, design, settings, sizes, chains):
     wanted = {}
     for master, count in plan:
         wanted[kind(master)] = wanted.get(kind(master), 0) + count
-    short = [f"{k} {found.get(k, 0)} of {n}" for k, n in wanted.items() if found.get(k, 0) < n]
-    report.check("spare count", not short,
-                 f"{len(spares)} spares of {sum(wanted.values())} planned, " +
-                 ", ".join(f"{k.split('_')[0]} {found.get(k, 0)}" for k in wanted)
-                 if not short else "short of the plan: " + ", ".join(short))
+    if used_names is None:
+        short = [f"{k} {found.get(k, 0)} of {n}" for k, n in wanted.items() if found.get(k, 0) < n]
+        report.check("spare count", not short,
+                     f"{len(spares)} spares of {sum(wanted.values())} planned, " +
+                     ", ".join(f"{k.split('_')[0]} {found.get(k, 0)}" for k in wanted)
+                     if not short else "short of the plan: " + ", ".join(short))
+    else:
+        taken = {k: 0 for k in wanted}
+        for name in used:
+            taken[kind(spares[name]["master"])] = taken.get(kind(spares[name]["master"]), 0) + 1
+        tied = {k: found.get(k, 0) - taken[k] for k in wanted}
+        short = [f"{k.split('_')[0]} {tied[k]} tied of the {n - taken[k]} left after {taken[k]} used"
+                 for k, n in wanted.items() if tied[k] < n - taken[k]]
+        report.check("spare count", not short,
+                     f"{len(spares)} spares of {sum(wanted.values())} planned, {len(used)} of them "
+                     f"used by the ECO, {len(spares) - len(used)} still tied: " +
+                     ", ".join(f"{k.split('_')[0]} {found.get(k, 0)} ({taken[k]} used, {tied[k]} tied)"
+                               for k in wanted)
+                     if not short else "short of the plan: " + ", ".join(short))
 
     # Ties and open outputs, and the flops' clock and scan enable
     flops = [n for n, s in spares.items() if s["master"].startswith("SDF")]
     masters = {c["master"] for c in spares.values()}
-    outputs = read_lef_outputs(settings["cell_lefs"], masters)
+    outputs = read_lef_pins(settings["cell_lefs"], masters)
     pins = {}
     for net_name, net in design["nets"].items():
         for instance, pin in net["connections"]:
@@ -455,20 +495,45 @@ def check_spares(report, design, settings, sizes, chains):
     for (instance, pin), net in pins.items():
         master = spares[instance]["master"]
         if pin in outputs[master]:
-            if not master.startswith("SDF"):
+            if not master.startswith("SDF") and instance not in used:
                 faults.append(f"{instance}/{pin} drives {net}")
         elif master.startswith("SDF") and pin in ("SI", "SE", "CLK"):
             port = {"SE": "scan_en", "CLK": clock}.get(pin)
             if port and source_port(net) != port:
                 faults.append(f"{instance}/{pin} on {net}, not from {port}")
+        elif instance in used:
+            if net in tie_nets:
+                use_faults.append(f"{instance}/{pin} still on the tie net {net}")
         elif net not in tie_nets:
             faults.append(f"{instance}/{pin} on {net}, no tie")
-    untied = [n for n in spares if not any(i == n and net in tie_nets for (i, _), net in pins.items())]
+    untied = [n for n in spares if n not in used
+              and not any(i == n and net in tie_nets for (i, _), net in pins.items())]
     faults += [f"{n} has no tied input" for n in untied]
     report.check("spare ties", not faults,
-                 f"inputs of {len(spares)} spares on {len(ties)} tie cells, outputs open, "
+                 f"inputs of {len(spares) - len(used)} {'unused ' if used_names is not None else ''}"
+                 f"spares on {len(ties)} tie cells, outputs open, "
                  f"{len(flops)} flops on {clock} and scan_en"
                  if not faults else f"{len(faults)} faults, such as {faults[:3]}")
+
+    # Spares taken by the ECO
+    if used_names is not None:
+        inputs = read_lef_pins(settings["cell_lefs"], masters, "INPUT")
+        for name in sorted(used):
+            master = spares[name]["master"]
+            use_faults += [f"{name}/{pin} is open" for pin in sorted(inputs[master])
+                           if (name, pin) not in pins]
+            if master.startswith("SDF"):
+                continue
+            for pin in sorted(outputs[master]):
+                net = pins.get((name, pin))
+                if not net or len(design["nets"][net]["connections"]) < 2:
+                    use_faults.append(f"{name}/{pin} drives no load")
+        taken_flops = sum(1 for n in used if n in flops)
+        report.check("spare use", not use_faults,
+                     f"{len(used)} spares used by the ECO with their inputs off the ties, "
+                     f"{len(used) - taken_flops} gates driving logic, {taken_flops} flops "
+                     "taking D from logic"
+                     if not use_faults else f"{len(use_faults)} faults, such as {use_faults[:3]}")
 
     # Flops on the chains
     chained = set()
@@ -637,6 +702,8 @@ def main():
                         "default the block's own")
     parser.add_argument("--block-dir", help="build folder of the block, for its settings; "
                         "default the DEF's folder")
+    parser.add_argument("--used-spares", help="spares taken by a metal-only ECO, one instance "
+                        "a line with its gate name after it; these must be off the ties")
     args = parser.parse_args()
 
     report = Report()
@@ -651,7 +718,8 @@ def main():
         else:
             check_top(report, design, settings, sizes)
         chains = check_scan(report, design, settings)
-        check_spares(report, design, settings, sizes, chains)
+        used = read_used_spares(args.used_spares) if args.used_spares else None
+        check_spares(report, design, settings, sizes, chains, used)
     except (OSError, RuntimeError, KeyError, AttributeError, ValueError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
     print(f"{report.passed} passed, {report.failed} failed")

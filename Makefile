@@ -180,6 +180,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco2.mk
 -include grade/grade.mk
 -include eco/eco3.mk
+-include eco/eco3_spares.mk
 -include scripts/mask_layers.mk
 
 # Continuous integration

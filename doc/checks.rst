@@ -27,6 +27,7 @@ check-targets       floorplan check, SLVT share, keep-out wires, IR-drop split
 budget-table        flat timing, writing ``doc/budget_table.rst`` as well
 own-checks          all five checks above, one line each
 own-checks-900      the five checks on the 900 MHz grade
+own-checks-eco3     the five checks on ECO 3's top, with the grade's targets
 check-cases         each check on its bad input in ``tests/cases``
 =================== ===========================================================
 
@@ -112,6 +113,13 @@ time 0 (``tests/four_state/sram_preset.sv``, by ``bind``), so that only the
 logic's own reset is judged, and once with the SRAMs unknown, as after
 power-up. The report gives the last cycle at which each output was unknown.
 With the present RTL every output is known by cycle 6.
+
+A change that adds registers can have them watched as well
+(``FOUR_STATE_WATCH``, paths under the top such as
+``u_register_block.parity_ignore_n``), with the same limit. The check writes
+the list into an include of the testbench. ECO 3 watches its field register
+and the health mask behind it, and ``make eco3-four-state-case`` shows the
+check failing on a copy whose field register has no reset.
 
 Clock tree
 ----------
@@ -261,6 +269,15 @@ The grade's spare scan flops have their D input tied low and are stitched
 into the chains like any other flop, so the scan check counts them as scan
 flops and compares each chain with the grade's own chain record. No chain
 length is fixed in the script.
+
+After a metal-only ECO the floorplan check takes the ECO's list of used
+spares (``USED_SPARES``, ``--used-spares``). A listed spare must be off its
+tie and drive a load, every other spare must still be tied as before, and
+the counts are given per kind as used and tied. ``make eco3-floorplan``
+runs it on ECO 3's top, and ``make eco3-spare-cases`` shows it failing on
+release 1.3's top with ECO 3's list, on a list that leaves out a used spare
+and on a list that names a tie cell. ``make own-checks-eco3`` passes the
+list to the targets check.
 
 The figures that the checks hold come from ``checks/grade_targets.toml``,
 one table for each grade:

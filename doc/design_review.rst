@@ -625,3 +625,142 @@ to R-12.
      - minor
      - Rows and records for runs 50 to 54.
      - ``runs/README.rst``
+
+ECO 3: parity ignore field on spare cells
+-----------------------------------------
+
+The change of release 1.4 (``interface.rst``, "Keeping a flagged plane in
+service") is a metal-only ECO on the 900 MHz grade's routed top. A review
+of its plan found M-1 to M-8 before the plan was filed, and the plan was
+fixed for them. After the gate plan (run 72, ``runs/eco3_gate_plan.rst``)
+and the specification text were written, a reviewer who had no part in
+them worked cases through the requirements, the text, the patched RTL and
+the gate plan, composed the plan's gates into the next state of each new
+register and into each mask and read data output, and found V-1 to V-7.
+The plan's logic equals the RTL in that review, and in the sign-off's
+``rtl`` and ``equiv`` checks of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - With the mask in front of the flag register, a write of health 1 and
+       field 0 at edge ``W`` leaves the registered flag at 0 until
+       ``W + 1``, so a pass whose cycle 6 starts at ``W`` may send cells to
+       a flagged plane; an AXI reset with the field set does the same.
+     - serious
+     - The field acts behind the flag register (``health_mask =
+       ~parity_seen | parity_ignore``).
+     - bench run ``parity_ignore``: clearing the field with the flag set,
+       and an AXI reset with the field set, at their exact edges
+   * - M-2
+     - ``SDFHx1`` has only ``QN``, so the cheapest mapping stores the
+       field's complement, which the ``rtl`` check may not match to a
+       register that holds the true value.
+     - serious
+     - The RTL register holds the complement (``parity_ignore_n``, reset
+       to 1), chosen in the gate plan.
+     - sign-off ``rtl`` and ``equiv`` checks; ``make equiv-eco3-held``
+   * - M-3
+     - The register block's two clusters hold 2 flops and 2 AOI22s, so
+       spares come from other clusters and the read data may detour, and
+       a decode without a usable net would need about 22 more gates.
+     - serious
+     - The plan is written from the database by cone query, by cluster and
+       wire, with its stop rule and a timing estimate of every new and
+       touched path.
+     - run 72 (``make eco3-plan``, ``make eco3-estimate``)
+   * - M-4
+     - With the field writable by any write, a driver that writes all ones
+       to ``PLANE_HEALTH`` turns release 1.2's rule off.
+     - serious
+     - Only a write with byte strobe 1 set and byte strobe 0 clear writes
+       the field.
+     - bench run ``parity_ignore``: every strobe pair, a full-word write of
+       all ones among them
+   * - M-5
+     - The frozen check compares with the rebuilt grade, not with release
+       1.3's layout, so a rebuild that moved a few cells would pass.
+     - serious
+     - The rebuilt top's placed components must hash to release 1.3's
+       record before the ECO runs.
+     - ``make eco3-base`` and ``make eco3-base-case``
+   * - M-6
+     - The spare plan's table is not the layout; repair may have resized
+       spare flops.
+     - minor
+     - The plan reads the spares from run 65's database (all 12 flops are
+       still ``SDFHx1``).
+     - run 72
+   * - M-7
+     - A write, not only a read, is needed in the first cycle after each
+       reset.
+     - minor
+     - The text and the bench cover both.
+     - bench run ``parity_ignore``
+   * - M-8
+     - The stop rule must be the three-attempts rule, with the README
+       saying ECO 3 is not signed off, and the reroute allowance must cover
+       the largest fallback.
+     - minor
+     - Fixed in the plan; the goal allows 80 nets against the plan's 65.
+     - ``signoff/voqd_900_eco3.toml`` goals
+   * - V-1
+     - An AXI write that the slave takes at the first ``axi_clk`` edge after
+       ``axi_rst_n`` falls (the readies fall at once, so the master sees no
+       handshake) still acts at the third ``clk`` edge, one cycle before the
+       reset values. With the field, a flagged plane can be healthy for that
+       one cycle. The same holds for the health bits since release 1.0.
+     - serious
+     - The text now states it ("AXI reset"). The RTL would gate
+       ``write_commit`` with the AXI run signal, a change to the released
+       function that a metal-only ECO does not make; it stays open for the
+       next full release.
+     - the reviewer's block simulation only; no bench run drives a write
+       into the assertion (open)
+   * - V-2
+     - Health bit 0 and field 1 on a flagged plane, both to change: writing
+       the health bit first puts the faulty plane in service between the
+       two writes.
+     - serious
+     - The text gives the order: first the write that takes the plane out
+       of service.
+     - bench run ``parity_ignore``: the two writes in the safe order
+   * - V-3
+     - Release 1.2's text ("until a core reset", "writing its health bit
+       changes nothing", the table of edges) is false once the field is set.
+     - minor
+     - Each is qualified for the field.
+     - text
+   * - V-4
+     - Rules given twice (the write edge, the reset edges, the strobe rule).
+     - minor
+     - Each is given once, the rest refer to it.
+     - text
+   * - V-5
+     - "It reads 0" for the first access after an AXI reset, though a write
+       does not read and the word reads 0x0F.
+     - minor
+     - "Bits 11:8 then read 0".
+     - text
+   * - V-6
+     - The plan record listed one reset net where the plan uses two,
+       ordered the read data taps so that bit 11 looked inverted, mixed word
+       and byte addresses, and gave a wrong reason for bit 9's form.
+     - minor
+     - Corrected in ``runs/eco3_gate_plan.rst``.
+     - text
+   * - V-7
+     - The estimate's hold sentence held only at FF, it timed no TT corner,
+       and the used spare flops now capture logic, so release 1.3's test
+       patterns no longer fit.
+     - minor
+     - Stated in the record and in ``integration.rst``.
+     - text
+

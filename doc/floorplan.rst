@@ -737,6 +737,19 @@ moves to the new logic, and its register value is read inverted from
 The touched nets are then routed again as in the ECOs on the 800 MHz top,
 and the new netlist is proved against the changed RTL.
 
-Not done yet: routing with spares at either level, any layout of the grade
-top with the grade partition's views and netlist, and a whole sign-off run.
-CI does not yet run the grade's floorplan check or ``make spare-cases``.
+Both grade levels were routed and signed off with their spares in release
+1.3 (runs 64 and 65), and CI runs the grade partition's floorplan check and
+``make spare-cases``.
+
+ECO 3
+~~~~~
+
+ECO 3 (release 1.4) built the ``parity_ignore`` field of ``PLANE_HEALTH``
+from 34 of the top's 84 spares, as above, with ``dont_touch`` set again on
+every used gate. The plan (``runs/eco3_gate_plan.rst``) took 4 flops, 7
+AOI22s, 9 NOR2s, 7 NAND2s (two of them as inverters) and 7 inverters from
+nine of the twelve clusters, none from ``dispatch_3``, ``dispatch_6`` and
+``dispatch_7``, the three farthest from the register block. Left for a later change are 8 flops, 3 AOI22s, 5 NOR2s, 7
+NAND2s, 5 inverters and every OAI22, XOR2 and buffer. The 65 touched nets
+were routed again on M2 to M5 only, so the change needs new masks for M1 to
+M5 and V1 to V4 alone (M1 and V1 for the vias into the spares' pins).

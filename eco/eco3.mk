@@ -84,7 +84,7 @@ eco3-base: $(BUILD)/voqd_900/final.odb
 ECO3_BASE_CASE := $(BUILD)/eco3/base_case
 eco3-base-case: $(BUILD)/voqd_900/final.odb
 	@mkdir -p $(ECO3_BASE_CASE)
-	@sed -E '0,/^( +- FILLER_0_101 [^ ]+ \+ SOURCE DIST \+ PLACED \( )([0-9]+)/s//\1\2 /; s/^( +- FILLER_0_101 [^ ]+ \+ SOURCE DIST \+ PLACED \( )6318 /\16372 /' \
+	@sed -E 's/^( +- FILLER_0_101 [^ ]+ \+ SOURCE DIST \+ PLACED \( )6318 1080 /\16372 1080 /' \
 	  $(BUILD)/voqd_900/final.def > $(ECO3_BASE_CASE)/final.def
 	@grep -q 'FILLER_0_101 .* ( 6372 1080 )' $(ECO3_BASE_CASE)/final.def \
 	  || { echo "FAIL eco3_base_case: the case's move did not apply"; exit 1; }

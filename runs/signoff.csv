@@ -65,6 +65,23 @@ voqd_900,setup_slack_ns,0.052021
 voqd_900,synth_cells,5130
 voqd_900,timed_endpoints,7162
 voqd_900,wire_length_um,78023.7
+voqd_900_eco3,bench_cells_per_kcycle,4011
+voqd_900_eco3,bench_cycles,3042
+voqd_900_eco3,bench_steady_from_ns,2075
+voqd_900_eco3,bench_steady_to_ns,3187
+voqd_900_eco3,cell_area_um2,1286.85
+voqd_900_eco3,core_area_um2,25655
+voqd_900_eco3,die_area_um2,26293.2
+voqd_900_eco3,excepted_endpoints,101
+voqd_900_eco3,exceptions,9
+voqd_900_eco3,hold_slack_ns,0.016075
+voqd_900_eco3,max_delays_ns,13.333
+voqd_900_eco3,period_ns,1.111
+voqd_900_eco3,power_mw,120.141
+voqd_900_eco3,setup_slack_ns,0.05182
+voqd_900_eco3,synth_cells,5086
+voqd_900_eco3,timed_endpoints,7170
+voqd_900_eco3,wire_length_um,78799.1
 voqd_eco,bench_cells_per_kcycle,4011
 voqd_eco,bench_cycles,3032
 voqd_eco,bench_steady_from_ns,2333

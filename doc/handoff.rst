@@ -40,6 +40,15 @@ and a chip picks a grade by its folder. The grade's partition has its pins
 at other places along the same edges, so the grade's top must be read with
 the grade's own partition views and never with release 1.0's.
 
+From release 1.4 the grade's top also goes out as ECO 3 left it
+(``eco/parity_ignore.tcl`` with ``eco/parity_ignore.patch``, signed off in
+run 73 with ``signoff/voqd_900_eco3.toml``), in ``grade_900/eco3``: release
+1.3's grade top with the ``parity_ignore`` field built from spare cells in
+metal only. Its folder holds the top's views and constraints under the
+same names, and ``mask_layers.txt``, the layers whose shapes differ from
+release 1.3's GDS. It is read with the grade partition's views in
+``grade_900``. Release 1.3's grade top stays in ``grade_900`` beside it.
+
 Files
 -----
 
@@ -117,6 +126,19 @@ file                                                       level     run        
 ``grade_900/constraints/source/voqd_900.sdc``              top       as committed                all    both
 ``grade_900/constraints/source/voqd_900.func.sdc``         top       as committed                all    func
 ``grade_900/constraints/source/voqd_900.shift.sdc``        top       as committed                all    shift
+``grade_900/eco3/voqd.gds``                                top       run 73                      --     --
+``grade_900/eco3/voqd.odb``                                top       run 73                      --     --
+``grade_900/eco3/voqd.def``                                top       run 73                      --     --
+``grade_900/eco3/voqd.v``                                  top       run 73                      --     --
+``grade_900/eco3/voqd_SS.spef``                            top       run 73                      SS     --
+``grade_900/eco3/voqd_TT.spef``                            top       run 73                      TT     --
+``grade_900/eco3/voqd_FF.spef``                            top       run 73                      FF     --
+``grade_900/eco3/mask_layers.txt``                         top       ``make eco3-masks``         --     --
+``grade_900/eco3/constraints/voqd_900.func.sdc``           top       ``make handoff``            all    func
+``grade_900/eco3/constraints/voqd_900.shift.sdc``          top       ``make handoff``            all    shift
+``grade_900/eco3/constraints/source/voqd_900.sdc``         top       as committed                all    both
+``grade_900/eco3/constraints/source/voqd_900.func.sdc``    top       as committed                all    func
+``grade_900/eco3/constraints/source/voqd_900.shift.sdc``   top       as committed                all    shift
 ========================================================== ========= =========================== ====== =====
 
 Timing views
@@ -227,7 +249,8 @@ grade view                    made by                          judged by
 partition layout, netlist     layout flow, ``plane_slice_900`` run 64
 partition LEF and Liberty     views of that layout             run 65
 top layout, netlist, database layout flow, ``voqd_900``        run 65
-parasitics                    the two sign-off runs            the same
+ECO 3's top                   ``make eco3-voqd`` on it         run 73
+parasitics                    the sign-off runs                the same
 stand-alone constraints       ``make handoff`` after them      own check
 ============================= ================================ ===========================
 

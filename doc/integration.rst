@@ -595,6 +595,39 @@ cells must keep their ``dont_touch``, is described in ``floorplan.rst``
 tied input, so until such a change they add nothing to the block's
 function.
 
+ECO 3 (release 1.4)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is the 900 MHz grade with ECO 3, which adds the
+``parity_ignore`` field of ``PLANE_HEALTH`` (``interface.rst``, "Keeping a
+flagged plane in service"). The 800 MHz grade and release 1.3's grade top
+are unchanged and do not have the field.
+
+============================ ========= ========= =========
+release                      800 MHz   900 MHz   field
+============================ ========= ========= =========
+1.0, 1.1                     yes       --        no
+1.2                          yes       --        no
+1.3                          yes       yes       no
+1.4                          yes       yes       900 MHz only
+============================ ========= ========= =========
+
+The ECO was made in metal only on release 1.3's grade top from 34 of its
+84 spare cells. Every cell, fill included, and every pin, port and clock
+tree cell is where release 1.3 has it, so a chip that has release 1.3's
+base masks takes release 1.4 with new masks for M1 to M5 and V1 to V4 alone
+(``grade_900/eco3/mask_layers.txt`` in the hand-off). The partition and
+its views are the grade's, and the ports, budgets, clock targets and
+figures of this section hold as written. ECO 3's sign-off, run 73
+(``runs/eco3_signoff.rst``), gives the top +51.8 ps of setup slack at SS
+and +16.1 ps of hold slack at FF, and the same IR drop and power as run 65.
+
+The four spare flops that ECO 3 used stay on their chains in their places,
+so the chain lengths and order above hold, but they now capture logic
+instead of a tied 0. Test patterns made for release 1.3 must be generated
+again for release 1.4. 50 spares are left for a later change (8 flops, 3
+AOI22s, 5 NOR2s, 7 NAND2s, 5 inverters and every OAI22, XOR2 and buffer).
+
 Views and budgets
 -----------------
 

@@ -96,6 +96,10 @@ run block        change                                reached    WNS    TNS    
                  signoff``
 71  voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
                  signoff``
+72  voqd         ECO 3 gate plan and timing estimate   global     --     --     --    --       --   14443  ``eco3_gate_plan.rst``
+                 on the 900 MHz top                    route
+73  voqd         ECO 3 on spare cells, whole           sign-off   +51.8  0      +16.1 --       0    14443  ``eco3_signoff.rst``
+                 sign-off, recorded
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -161,3 +165,19 @@ synthesizes to 4,012 cells (1,456 um\ :sup:`2` with its three register files),
 its die is 70.848 x 44.280 um (3,137 um\ :sup:`2`) and the top's die is
 181.008 x 145.260 um (26,293 um\ :sup:`2`). A later RTL change needs a reason
 from a report, a review or a failing test, recorded here with its run.
+
+ECO 3
+-----
+
+Runs 72 and 73 judge ECO 3 (``eco/parity_ignore.tcl`` with the patch
+``eco/parity_ignore.patch`` on top of ECO 2's), a metal-only change on the
+900 MHz grade's routed top that builds the ``parity_ignore`` field from 34
+spare cells. Run 72 wrote the gate plan from the database and timed it on
+global routes, before the specification's text; its row gives no design
+slack, since only the paths through the change were timed, all with over
+430 ps of setup and 21 ps of hold. Run 73 is the ECO and its first whole
+sign-off with ``signoff/voqd_900_eco3.toml``, whose goals (no cell added,
+removed, moved or resized, at most 80 nets rerouted) were committed before
+it. The 800 MHz grade, its ECOs and the 900 MHz grade of release 1.3 still
+build and are signed off by their own configurations.
+

@@ -324,3 +324,9 @@ The partition has 5,229 placed cells and 1,391 scan flops, the top 9,955
 cells of its own and 1,320 scan flops, so the grade holds 30,871 cells in
 all. Power on the bench's workload is 25.8 mW a partition and 120.1 mW for
 the top with its four partitions.
+
+Release 1.4 made the grade's first metal-only change on these spares, ECO
+3, which adds the ``parity_ignore`` field of ``PLANE_HEALTH`` from 34 of the
+top's 84 spares (``runs/eco3_signoff.rst``). The top then gave SIGNOFF PASS
+in run 73 with +51.8 ps of setup and +16.1 ps of hold, and every other
+figure of the table above stands.

@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Headland-VOQD is commit ``370eab6``, tagged ``v1.4``. It is
+release 1.3 with ECO 3 on the 900 MHz grade's routed top: the
+``parity_ignore`` field of ``PLANE_HEALTH``, which lets software keep a
+flagged plane in service on its health bit alone (``interface.rst``,
+"Keeping a flagged plane in service"), built from 34 of the top's spare
+cells in metal only. Every cell of release 1.3's grade top, fill included,
+keeps its master and place, and the ECO's GDS differs from release 1.3's in
+M1 to M5 and V1 to V4 alone. The 800 MHz grade, its ECOs and release 1.3's
+grade still build and sign off as before, and the field exists in the
+900 MHz grade only. ECO 3 gave SIGNOFF PASS with
+``signoff/voqd_900_eco3.toml`` in run 73 (``runs/eco3_signoff.rst``), its
+``rtl`` check against the patched RTL included, and the project's own
+checks pass on it with the grade's targets (``make own-checks-eco3``, 5
+passed).
+``make signoff`` in a fresh clone of the release commit with an empty home
+folder and no environment but ``PATH`` gave SIGNOFF PASS for all seven
+configurations (runs 74 to 80) in 98 minutes, with every database bit for
+bit the working build's, and ``make handoff`` then passed its 8 checks
+(``runs/release.rst``). The commits after it add that record, the release's
+commit in the documents and the hand-off checksums; none of them touches the
+design, its constraints, its flow or the tests.
+
+What it adds
+~~~~~~~~~~~~
+
+* A gate plan written from release 1.3's routed database by cone query
+  (``eco/gate_plan.py``, ``make eco3-plan``), with its timing estimate from
+  global routes (run 72, ``runs/eco3_gate_plan.rst``), before the
+  specification's text. The field is stored inverted, since the spare flops
+  give only ``QN``, and the patched RTL holds it so.
+* The specification's text, reviewed by a reviewer who had no part in it
+  (``design_review.rst``, M-1 to M-8 and V-1 to V-7).
+* The patch ``eco/parity_ignore.patch``, applied after ECO 2's to a copy:
+  the RTL, the model and the directed bench test ``parity_ignore`` of every
+  case in the text, and a proof that with the field held at 0 the patched
+  RTL equals the grade's (``make equiv-eco3-held``, in CI with the bench).
+* A base check that the rebuilt grade top is release 1.3's, cell for cell
+  (``scripts/placement_hash.py``, ``make eco3-base``, with its failing
+  case).
+* The ECO script ``eco/parity_ignore.tcl``, which connects the planned
+  spares, routes the 65 touched nets on M2 to M5 and writes the views beside
+  the grade's, ``signoff/voqd_900_eco3.toml`` with its frozen table and
+  goals, the floorplan check with the used spares (``make eco3-floorplan``),
+  the four-state check watching the new registers, the mask list
+  (``make eco3-masks``, ``scripts/mask_layers.py``), ECO 3's section of
+  ``budget_table_900.rst`` (``make budget-table-eco3``), and ECO 3's top in
+  ``grade_900/eco3`` of the hand-off.
+* ``make signoff`` runs ECO 3 after the grade (``make signoff-eco3``).
+
+For the chip, the four spare flops that ECO 3 used now capture logic, so
+release 1.3's scan test patterns must be made again (``integration.rst``,
+"ECO 3").
+
 Release 1.3
 -----------
 

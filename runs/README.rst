@@ -100,6 +100,15 @@ run block        change                                reached    WNS    TNS    
                  on the 900 MHz top                    route
 73  voqd         ECO 3 on spare cells, whole           sign-off   +51.8  0      +16.1 --       0    14443  ``eco3_signoff.rst``
                  sign-off, recorded
+74  plane_slice  make signoff, clean clone of v1.4     sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+75  voqd         make signoff, clean clone of v1.4     sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+76  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+77  voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
+78  plane_slice  900 MHz grade in the same ``make      sign-off   +81.7  0      +14.0 0        0    1700   ``release.rst``
+                 signoff``
+79  voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
+                 signoff``
+80  voqd         ECO 3 in the same ``make signoff``    sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.

@@ -1,6 +1,70 @@
 Release rebuilds
 ================
 
+Release 1.4, runs 74 to 80
+--------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of the
+release commit ``370eab6`` (tag ``v1.4``) with an empty build folder, an
+empty home folder and no environment but ``PATH``. It built and signed off
+the 800 MHz chain and the 900 MHz grade as for release 1.3 (runs 74 to 79),
+then ECO 3: the patched copy and its synthesis, the base check of the
+rebuilt grade top against release 1.3's record with its failing case, the
+gate plan against the committed one, the ECO on the grade's routed top, its
+GDS, pictures and mask list, the floorplan check with the used spares and
+its cases, the four-state case, the held-field proof with its case, the
+sign-off (run 80) and the project's own checks. It took 98 min 6 s on 4
+threads. ``make handoff`` then ran in the same clone for 3 min 32 s and
+passed its 8 checks (65 files), and ``.ci/run`` passed in another fresh
+clone of the same commit with an empty home folder in 13 min 25 s (23
+passed, 0 failed), beside the rebuild.
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plane_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS base: the 278073 placed components of build/voqd_900/final.def equal the record
+    PASS eco3_base_case: the base check finds the moved cell
+    PASS eco3_plan: the rebuilt top gives the committed gate plan
+    PASS eco3_held: with the field held at 0 the patched RTL equals the grade's RTL
+    PASS eco3_held_case: the proof finds the inverted PARITY_ERROR read
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS voqd_900_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+    5 passed, 0 failed
+
+The log also holds the base case's own ``FAIL base`` line, which is the
+check failing on the copy with a filler moved, as it must. The own checks
+ran five times (release 1.0's top, ECO 1, ECO 2, the grade and ECO 3), 5
+of 5 each, and all seven ``record`` checks passed against ``signoff.csv``.
+Every database is bit for bit the working build's: ``final.def`` of every
+level, ``eco.def``, ``eco2.def`` and ``eco2.v``, the grade's ``final.def``
+and ``final.v``, and ECO 3's ``eco3.def``, ``eco3.v`` and used-spare list.
+Every figure equals the README's:
+
+===================================== ================ ================
+figure                                README           runs 74 to 80
+===================================== ================ ================
+partition setup / hold, 800 MHz       +67.7 / +17.1 ps +67.7 / +17.1 ps
+top setup / hold after ECO 2          +62.5 / +13.0 ps +62.5 / +13.0 ps
+grade partition setup / hold          +81.7 / +14.0 ps +81.7 / +14.0 ps
+grade top setup / hold                +52.0 / +16.1 ps +52.0 / +16.1 ps
+ECO 3 top setup / hold                +51.8 / +16.1 ps +51.8 / +16.1 ps
+ECO 3 nets rerouted (goal 80)         67               67
+static drop, grade (ECO 3)            1.03% + 1.86%    1.03% + 1.86%
+power, top with partitions, grade     120.1 mW         120.1 mW
+workload, cells per 1,000 cycles      4,011            4,011
+===================================== ================ ================
+
+In the hand-off, all 499 ports of ECO 3's top gave the same slack from the
+resolved and the source constraints in both modes and all four corner sets
+(largest difference 0.000000 ps), with a worst setup slack of +30.6 ps at SS
+and a worst hold slack of +16.0 ps, against +30.8 ps and +16.0 ps for
+release 1.3's grade top.
+
 Release 1.3, runs 66 to 71
 --------------------------
 

@@ -13,8 +13,10 @@ three SRAMs and drives that plane's transmitter.
 ![voqd layout, 900 MHz grade](runs/voqd_900_layout.png)
 
 The design comes in two speed grades of the same function, macros, outlines
-and pin edges: 800 MHz for releases 1.0 to 1.2 and 900 MHz for release 1.3
-([grade_900.rst](doc/grade_900.rst)).
+and pin edges: 800 MHz for releases 1.0 to 1.2 and 900 MHz from release 1.3
+([grade_900.rst](doc/grade_900.rst)). Release 1.4 adds, to the 900 MHz grade
+alone, a register field that keeps a flagged plane in service, made in metal
+only from the grade top's spare cells.
 
 The specification is in [doc/](doc/): the plan with its floorplan and
 clocking ([specification.rst](doc/specification.rst),
@@ -31,30 +33,32 @@ are in [eco/](eco/eco.mk).
 
 ## Release
 
-The current release is 1.3, commit `35d7200`, tagged `v1.3`. It is the
-900 MHz grade of release 1.2, with its top laid out against budget models of
-the partition ([budget_models.rst](doc/budget_models.rst)) and spare cells
-at both levels. A fresh clone of it rebuilt both grades with `make signoff`
-in 89 minutes, with SIGNOFF PASS for all six configurations (runs 66 to 71,
-[runs/release.rst](runs/release.rst)). Every release, with its changes, runs
-and rebuild, is described in [doc/release.rst](doc/release.rst). The ECOs
-and the grade's timing estimate have their own run records
-([eco_signoff.rst](runs/eco_signoff.rst),
+The current release is 1.4, commit `370eab6`, tagged `v1.4`. It is release
+1.3 (the 900 MHz grade of release 1.2, with spare cells at both levels) with
+ECO 3 on the grade's routed top: the `parity_ignore` field of `PLANE_HEALTH`
+([interface.rst](doc/interface.rst), "Keeping a flagged plane in service"),
+built from 34 spare cells with every cell of release 1.3 in its place, so
+that only the masks of M1 to M5 and V1 to V4 change
+([eco3_gate_plan.rst](runs/eco3_gate_plan.rst),
+[eco3_signoff.rst](runs/eco3_signoff.rst)). A fresh clone of it rebuilt
+everything with `make signoff` in 98 minutes, with SIGNOFF PASS for all
+seven configurations (runs 74 to 80, [runs/release.rst](runs/release.rst)).
+Every release,
+with its changes, runs and rebuild, is described in
+[doc/release.rst](doc/release.rst). The ECOs and the grade's timing estimate
+have their own run records ([eco_signoff.rst](runs/eco_signoff.rst),
 [eco2_signoff.rst](runs/eco2_signoff.rst),
 [grade_estimate.rst](runs/grade_estimate.rst)).
 
 ## Targets and results
 
-At 800 MHz, `plane_slice` gave SIGNOFF PASS in run 32 and `voqd` in run 34
-([runs/README.rst](runs/README.rst)), built from commit `b5c5d7b` with the
-frozen partition constraint set, and the project's own checks pass on them
-(`make own-checks`, 5 passed). The set was revised once from flat timing of
-the first assembly ([partition_budgets.rst](doc/partition_budgets.rst)), and
-[budget_table.rst](doc/budget_table.rst) gives every port's budget and flat
-slack in each instance before and after. The 900 MHz runs are recorded in
-[grade_assembly.rst](runs/grade_assembly.rst), its own checks pass with the
-grade's targets (`make own-checks-900`, 5 passed) and its budgets are in
-[budget_table_900.rst](doc/budget_table_900.rst).
+Every figure below passed the sign-off command and the project's own checks
+(`make own-checks`, `own-checks-900`, `own-checks-eco3`, 5 passed each).
+The 800 MHz levels were built from commit `b5c5d7b` with the frozen partition
+constraint set ([budget_table.rst](doc/budget_table.rst)), the 900 MHz
+levels are recorded in [grade_assembly.rst](runs/grade_assembly.rst)
+([budget_table_900.rst](doc/budget_table_900.rst)), and every run is in
+[runs/README.rst](runs/README.rst).
 
 | target | 800 MHz limit | 800 MHz measured | source | 900 MHz limit | 900 MHz measured, runs 64 and 65 (commit `35d7200`) |
 |---|---|---|---|---|---|
@@ -82,15 +86,14 @@ grade's targets (`make own-checks-900`, 5 passed) and its budgets are in
 | coverage | 90% of lines and branches | 100% and 100% (partition), 98.5% and 99.1% (top) | runs 35, 36 | 90% of lines and branches | 100% and 100% (partition), 98.6% and 99.1% (top) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top, and top with ECO 2's patch) | runs 35, 36, 45 | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (partition), 30 of 30 and 19 of 20 (top) |
 | spare cells | -- | -- | -- | about 1% of each level's cells, flops on the chains | partition 56 (8 flops), top 84 (12 flops), chains 348, 348, 348, 347 and 330 x 4 |
+| top after ECO 3 (release 1.4): setup, hold | -- | -- | -- | 0 | +51.8 ps (estimate), +16.1 ps, run 73 (commit `370eab6`) |
+| ECO 3's changes (frozen check, base layers kept) | -- | -- | -- | goals: 0 added, removed, moved or resized, 80 nets | 0, 0, 0, 0, 67 nets; 34 of 84 spares used; 9 mask layers (M1 to M5, V1 to V4), run 73 |
+| ECO 3's coverage and mutants | -- | -- | -- | 90% of lines and branches; 26 of 30, 14 of 20 | 98.6% and 99.1%; 30 of 30 and 19 of 20, run 73 |
 
-The design is far smaller than planned. The partition synthesizes to 4,011
-cells at its natural forwarding depth of 8 (estimate 19,000) and the top's
-own logic to 5,103 with the partitions as blocks (estimate 14,000). Placed
-with scan, clock trees and repair, that is 29,756 cells (5,297 in each
-partition, 8,568 in the top) against the plan's "about 90,000". By the
-plan's own rule the depth stays at 8, the planned size is corrected rather
-than the function padded, and the outlines follow the synthesized area
-([specification.rst](doc/specification.rst), Sizes).
+The design is far smaller than planned: 29,756 placed cells at 800 MHz
+against the plan's "about 90,000", at the natural forwarding depth of 8. By
+the plan's own rule the planned size was corrected rather than the function
+padded ([specification.rst](doc/specification.rst), Sizes).
 
 ## Status
 
@@ -101,8 +104,10 @@ Release 1.0's scripts stay as they are, so `make` still rebuilds its
 database, and a change to the released design is an ECO script on that
 database in [eco/](eco/eco.mk) with its own sign-off configuration. The 900 MHz grade's partition set is frozen at the figures of
 runs 64 and 65, and its flow lives in [grade/](grade/grade.mk), `flow/*_900`
-and its own constraints. The rest of the plan is closed, release by release
-as listed in [doc/release.rst](doc/release.rst).
+and its own constraints. A change to the grade's released top is a
+metal-only ECO on its spare cells, checked first against release 1.3's
+placement ([eco/eco3.mk](eco/eco3.mk)). The rest of the plan is closed,
+release by release as listed in [doc/release.rst](doc/release.rst).
 
 Open, or known and kept:
 
@@ -112,7 +117,8 @@ Open, or known and kept:
   output reloads every cycle, but the top samples it only in a pass's
   cycle 5, when it holds that pass's result anyway) and, at the top, 104
   (the AXI write address register also loads at edges with no write, and is
-  read only while a write it took is executed).
+  read only while a write it took is executed; numbered 105 in ECO 3's
+  draw).
 * The 800 MHz top's layout flow times the partitions by their real views,
   which is why its repair left release 1.0's top over two budgets, and ECO 1
   mends that layout. The budget-model flow is built for the 900 MHz grade's
@@ -125,11 +131,22 @@ Open, or known and kept:
   499 pins and 115 of the partition's 156 lie elsewhere along their edges,
   so the chip must take pin places from the grade's own LEF and DEF.
 * The project's own proofs of a routed top against the RTL
-  (`make equiv-eco2` and the inactive-mask proof) leave out the checker's
+  (`make equiv-eco2`, the inactive-mask proof and ECO 3's held-field proof)
+  leave out the checker's
   glitch rule on clocks and resets, because the top's clock gate and reset
   synchronizers have no partner in the reference, and with the rule the
   proof ends without an answer. The sign-off's rtl and crossing checks
   cover those in full.
+* ECO 3 (review finding V-1 in [design_review.rst](doc/design_review.rst)):
+  an AXI write that the slave takes at the first `axi_clk` edge after
+  `axi_rst_n` falls still acts one cycle before the reset values, though the
+  master sees no handshake, so a flagged plane can be healthy for that
+  cycle. The same holds for the health bits since release 1.0. The text
+  states it; the RTL fix (gating the commit with the AXI run signal) changes
+  the released function and waits for a full release, and no bench run
+  drives a write into the assertion. The four spare flops that ECO 3 used
+  now capture logic, so release 1.3's scan test patterns must be made again,
+  and ECO 3's timing was read at SS and FF only, as the sign-off reads it.
 * The register files are the kit's placeholders, with typical-only timing
   and no layout, so the chip must place real macros in their outlines. Every
   figure that rests on them is an estimate, among them the setup slack of
@@ -146,8 +163,8 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants of both levels and of ECO 2's patched design, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks; for the 900 MHz grade its bench, its partition through global placement with the proof, early sign-off and spare check, and the top's early sign-off |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`), ECO 2 after it (`make signoff-eco2`), and the 900 MHz grade's two levels with their own checks (`make signoff-900`) |
+| `make ci` | the test command: function checks, coverage and mutants of both levels and of ECO 2's patched design, the partition's flow through global placement with its proof and early sign-off, the top's early sign-off, the floorplan checks; for the 900 MHz grade its bench, its partition through global placement with the proof, early sign-off and spare check, and the top's early sign-off; ECO 3's bench and the proof that its patch changes nothing with the field at 0 |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks; then ECO 1 on the routed top with its own sign-off and checks (`make signoff-eco`), ECO 2 after it (`make signoff-eco2`), the 900 MHz grade's two levels with their own checks (`make signoff-900`), and ECO 3 on the grade's top (`make signoff-eco3`) |
 | `make handoff` | the hand-off views in `build/handoff`, with stand-alone constraints and their checks ([handoff.rst](doc/handoff.rst)) |
 | `make own-checks` | scan shift, four-state reset, clock tree, flat timing, targets |
 | `make budget-table` | flat timing, writing the budget table |

@@ -3,9 +3,10 @@
 BUILD ?= ../build/model
 export BUILD
 
-CHECKS := messages pipeline pipeline-stall pipeline-departures
+CHECKS := messages pipeline pipeline-stall pipeline-departures ring ring-4
 FAULTS := fault-early-requests fault-early-credits fault-kept-continuation \
-          fault-short-window fault-short-queue fault-short-departure-window
+          fault-short-window fault-short-queue fault-short-departure-window \
+          fault-ring-leaving-compare fault-ring-slot-reuse fault-ring-tags-unreset
 
 .PHONY: all faults clean $(CHECKS) $(FAULTS)
 
@@ -22,6 +23,13 @@ pipeline-stall:
 
 pipeline-departures:
 	./check.sh pass counter_pipeline $@ DEPARTURES=true CONTINUATIONS=false MAX_ASSIGN=0
+
+# Enqueue ring of the low-power slice, at the design's depth and the pipeline model's
+ring:
+	./check.sh pass enqueue_ring $@ DEPTH=8
+
+ring-4:
+	./check.sh pass enqueue_ring $@ DEPTH=4
 
 # Each of these models is wrong on purpose and must give a counterexample.
 faults: $(FAULTS)
@@ -49,6 +57,18 @@ fault-short-queue:
 fault-short-departure-window:
 	./check.sh "backlog misses or repeats an update" counter_pipeline $@ \
 	  DEPARTURES=true CONTINUATIONS=false MAX_ASSIGN=0 DEPARTURE_DEPTH=1
+
+fault-ring-leaving-compare:
+	./check.sh "merge takes another entry than the newest write to the probe" enqueue_ring $@ \
+	  COMPARE_LEAVING=true
+
+fault-ring-slot-reuse:
+	./check.sh 'invariant "no valid age names a stale register" failed' enqueue_ring $@ \
+	  REUSE_OLDEST_SLOT=false
+
+fault-ring-tags-unreset:
+	./check.sh "read of undefined value in age_slot" enqueue_ring $@ \
+	  RESET_TAGS=false
 
 clean:
 	rm -rf $(BUILD)

@@ -13,7 +13,7 @@ the slice's counter arrays, forwarding windows and the top's continuation
 queue cycle by cycle.
 
 The models are in ``model/``. ``make model`` (or ``make -C model``) runs the
-four checks of the intended design, and ``make -C model faults`` runs six
+six checks of the intended design, and ``make -C model faults`` runs nine
 copies that are wrong on purpose and passes only when each one stops with its
 expected counterexample. The checker is rumur from the Debian package
 ``rumur``. Each model becomes C, which is compiled with ``cc -O2 -mcx16`` and
@@ -369,3 +369,155 @@ reach, given at full length for the top-level testbench.
 7. A continuation whose only plane is made unhealthy while it waits. It must
    be dropped and logged in ``CONT_DROP_DEST`` and ``CONT_DROP_SEQ``, and
    ``req_ready`` must rise afterwards.
+
+Low-power partition
+-------------------
+
+The low-power partition ``plane_slice_900_lp`` (``rtl/plane_slice_lp/``)
+keeps release 1.3's ports and timing and changes three things inside the
+slice. The enqueue window (``slice_enqueue_ring``) keeps entries 0 and 1 as
+registers and holds the writes of ages 2 to 7 in a ring of six slots. Each of
+these ages has a tag (valid and slot index) that shifts every cycle, and the
+write that ages out of entry 1 takes the slot that the oldest write leaves,
+so a cycle loads at most one slot. The carry pipeline (``slice_enqueue_gated``)
+loads a stage only when the pass entering it looked up, so a stage keeps its
+old contents under a pass that made no lookup. The read clock of every
+counter array stops in cycles whose read enable is low
+(``sram_128x64_read_gated``). The departure side still has its two-entry
+shift window.
+
+The message model sees only the slice's ports, so it applies unchanged. The
+pipeline model still describes the partition at its level of abstraction,
+but three of its abstractions now stand for more logic than before:
+
+============================= ============================ =====================
+pipeline model                low-power partition          still holds
+============================= ============================ =====================
+window of ``FWD_DEPTH``       entries 0 and 1, a ring of   yes, by the ring
+entries by age, newest match  ``FWD_DEPTH - 2`` slots      model below
+first                         named by tags
+idle pass registers are       carry stages keep stale      yes, for passes that
+undefined                     contents                     made no lookup
+arrays read only for a pass   read clock gated by the      yes
+in cycle 2 or a departure,    read enable
+old word at a write edge
+entries 0 and 1 forward into  same, loaded only when a     yes, the lookup
+the lookup                    write enters them            merge tests valid
+                                                           first
+departure window of two       unchanged                    yes
+no reset, starts after the    tags reset to slots 0 to 5   ring model only
+sweep
+============================= ============================ =====================
+
+Rumur stops a run at any read of an undefined value, so the pipeline model
+already shows that nothing a pass leaves in an idle register is used. A
+gated carry stage that keeps stale contents under a pass that made no lookup
+is this case. The model clears a pass without cells at the assignment,
+while the partition carries every pass that looked up to cycle 9. Those
+passes write nothing, so the model does not need them. The array data of a cycle without a read is never used either, which is what a
+read port behind a stopped clock provides.
+
+The pipeline model leaves out the ring's slots and tags, the reuse of the
+oldest write's slot, the one-cycle-ahead compare with its registered
+selection (both partitions have it, the model folds it into the merge),
+the carry stages' enables and the ``pass_valid`` chain that drives them, the
+clock gates with their test enable, and every reset. The ring model covers the
+first three and the reset of the tags. The carry enables are checked only by
+the partition's assertion that a pass with cells looked up
+(``first_cell |-> $past(pass_valid[5])``), in simulation. A model of them
+would shift the destination, the read word and ``pass_valid`` through seven
+stages with the gated loads, next to an ungated copy, and compare the two at
+every write. The read-clock gates are in no model.
+
+Ring model
+~~~~~~~~~~
+
+``model/enqueue_ring.m`` is ``slice_enqueue_ring`` cycle by cycle: entries 0
+and 1, the slots, the tags, the compare one cycle ahead and the registered
+selection. Its reference is release 1.3's window, which shifts every entry
+one age each cycle. One rule firing is one clock cycle, and its parameters
+are the cycle's inputs: the reset, a write and its word address, and the
+word that the next cycle's pass probes. The model starts at power-up with
+every register undefined and takes a reset first. After that a reset can
+come in any cycle.
+
+A register that is not loaded keeps its old contents in the design. The
+model makes its address undefined as soon as no valid age names it, so a
+stale register that the merge or a check reads stops the run. Words are left
+out, because each one loads under the same enable as its address. Two word
+addresses are enough, because an address is only compared with the probe.
+The merge of the cycle right after a reset is not checked, since its
+selection was computed in the reset cycle. In the design no pass there has
+cells.
+
+============================================ ================================
+check                                        what it compares
+============================================ ================================
+merge takes another entry than the newest    the registered selection against
+write to the probe                           the newest valid match in the
+                                             reference, or the fallback if
+                                             none, in every cycle after one
+                                             out of reset
+valid bits follow the window                 entry and tag valid bits against
+                                             the reference, invariant
+tags name every slot once                    the slot indices are a
+                                             permutation, invariant
+no valid age names a stale register          invariant
+every valid age holds its own write          the address in the named
+                                             register against the reference,
+                                             invariant
+============================================ ================================
+
+``make model`` runs the ring at the design's depth of 8 (``ring``) and at
+the pipeline model's depth of 4 (``ring-4``). Depths 5 to 7 pass by hand as
+well. The model does not take a depth of 3, and neither does the RTL, whose
+tag shift then selects ``age_valid[1:2]`` (a reversed range, reported by
+lint), although ``plane_slice`` accepts ``FWD_DEPTH`` from 2.
+
+========================== ============================== =====================
+target                     what is wrong                  counterexample
+========================== ============================== =====================
+fault-ring-leaving-compare the oldest write, which leaves merge takes another
+                           at the edge, stays in the      entry than the newest
+                           compare                        write to the probe
+                                                          (46,710 states)
+fault-ring-slot-reuse      the write from entry 1 loads   no valid age names a
+                           the slot of age 2, which is    stale register (44)
+                           still in use
+fault-ring-tags-unreset    the tags are not reset         read of undefined
+                                                          value in
+                                                          ``age_slot`` (1)
+========================== ============================== =====================
+
+The shortest trace of ``fault-ring-leaving-compare`` is a reset, one write to
+word 0 and nine cycles that probe word 0 without writing. When the write has
+reached age 7, the compare still matches its slot, and the next merge takes
+that slot where the shift window has no match and takes the array word. In
+this trace the slot still holds the write that left, which the array read
+already contains. Had entry 1 held a write at that edge, the slot would have
+been overwritten and the merge would take a word of another address. Tags
+left without a reset need not form a permutation at power-up, and two ages
+that name one slot lose a write.
+
+The checks and faults were run with ``make -C model all faults`` at commit
+``f4d5b5c``, three at a time. Every check passed with the state counts of the
+tables above, and all nine faults stopped with their expected
+counterexample.
+
+=================== ================================== ========= ======
+run                 configuration                      states    time
+=================== ================================== ========= ======
+messages            as in release 1.3                  5,029,030 118 s
+pipeline            as in release 1.3                  931,360   106 s
+pipeline-stall      as in release 1.3                  781,590   110 s
+pipeline-departures as in release 1.3                  15,360    2 s
+ring                depth 8, ring of 6                 78,734    11 s
+ring-4              depth 4, ring of 2                 326       0 s
+(by hand)           depths 5, 6 and 7                  1,460 to  0 to 3 s
+                                                       21,872
+=================== ================================== ========= ======
+
+The ring model answers only for the ring. Together with the pipeline model,
+whose window it refines, it covers the enqueue side of the low-power
+partition up to the carry enables and the read-clock gates, which no model
+holds.

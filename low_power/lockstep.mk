@@ -1,0 +1,157 @@
+# Lockstep bench of the low-power partition against the released partition
+
+# Keep the including Makefile's default goal
+LOCKSTEP_MK_GOAL := $(.DEFAULT_GOAL)
+
+LOCKSTEP_DIR := $(or $(BUILD),build)/lp_lockstep
+LOCKSTEP_BENCH := tests/low_power/lockstep_tb.sv
+LOCKSTEP_RENAME := tests/low_power/rename_released.py
+LOCKSTEP_LP_DESIGN := designs/plane_slice_lp.json
+LOCKSTEP_RELEASED := $(wildcard rtl/plane_slice/*.sv) rtl/common/sram_128x64.sv
+LOCKSTEP_PACKAGE := rtl/common/voqd_config_pkg.sv
+LOCKSTEP_SRAM_MODEL := models/sram/fakeregfile_128x64.sv
+LOCKSTEP_GATE_MODEL := models/cells/ICGx1_ASAP7_75t_L.sv
+LOCKSTEP_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --x-initial unique --top-module lockstep_tb -j 4
+
+# Runs: plusargs joined by commas. Seed 6 starts from random register and
+# SRAM contents and seed 7 from all ones, both compared from the end of the
+# first sweep. Seed 8 inverts one stored bit of word 37 in every array of
+# both partitions, looks up that word's destinations often and must see
+# backlog_parity rise. Seeds 9 and 10 go beyond the top's own traffic, with
+# lookups during the sweeps and scan_en toggling, which both partitions must
+# still answer alike.
+LOCKSTEP_CYCLES := 100000
+LOCKSTEP_RUNS := seed=1 seed=2 seed=3 seed=4 seed=5 \
+  seed=6,verilator+rand+reset+2,verilator+seed+6,compare_after_sweep \
+  seed=7,verilator+rand+reset+1,compare_after_sweep \
+  seed=8,regfile_flip=*array*:37:3:1000,hot_word=37,expect_parity \
+  seed=9,sweep_lookups,scan_toggle seed=10,sweep_lookups
+
+# A netlist of the low-power partition in place of its RTL:
+#   make lp-lockstep LOCKSTEP_NETLIST="build/plane_slice_900_lp/synth.v"
+# The kit's cell models come from the platform at run time.
+LOCKSTEP_NETLIST ?=
+LOCKSTEP_NAME := $(if $(LOCKSTEP_NETLIST),netlist_$(subst /,_,$(basename $(firstword $(LOCKSTEP_NETLIST)))),rtl)
+LOCKSTEP_NETLIST_ARGS := netlist $(if $(filter %final.v,$(LOCKSTEP_NETLIST)),skip_scan_out)
+
+# Released partition, every module renamed
+$(LOCKSTEP_DIR)/released/files.f: $(LOCKSTEP_RELEASED) $(LOCKSTEP_RENAME)
+	python3 $(LOCKSTEP_RENAME) --out $(@D) --list $@ $(LOCKSTEP_RELEASED)
+
+# Kit cell models for a netlist, in every Vt flavour
+$(LOCKSTEP_DIR)/cells/cells.f: tests/low_power/cell_models.py
+	python3 tests/low_power/cell_models.py --out $(@D)
+
+# lockstep_files,folder,low-power file list: the bench's file list
+define lockstep_files
+	mkdir -p $(1)
+	{ echo $(abspath $(LOCKSTEP_PACKAGE)); cat $(2); cat $(LOCKSTEP_DIR)/released/files.f; \
+	  echo $(abspath $(LOCKSTEP_SRAM_MODEL)); echo $(abspath $(LOCKSTEP_BENCH)); } > $(1)/files.f
+endef
+
+# lockstep_build,folder: compile the folder's file list
+define lockstep_build
+	$(LOCKSTEP_VERILATOR) -f $(1)/files.f -Mdir $(1)/obj -o lockstep_tb > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	cp $(1)/obj/lockstep_tb $(1)/lockstep_tb
+endef
+
+# lockstep_runs,folder,extra plusargs: every run, each ending in LOCKSTEP PASS
+define lockstep_runs
+	@set -f; failed=0; \
+	for run in $(LOCKSTEP_RUNS); do \
+	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log; \
+	  timeout 300 $(1)/lockstep_tb +cycles=$(LOCKSTEP_CYCLES) +$$(echo $$run | sed 's/,/ +/g') $(2) > $$log 2>&1 || true; \
+	  if grep -q 'LOCKSTEP FAIL' $$log || ! grep -qx 'LOCKSTEP PASS: .*' $$log; then \
+	    echo "lp-lockstep: $$run failed ($$log)"; grep -m 8 'MISMATCH\|LOCKSTEP FAIL\|Assertion\|rror' $$log || tail -n 5 $$log; failed=1; \
+	  else \
+	    echo "lp-lockstep: $$run passed, $$(grep -o '[0-9]* cycles compared' $$log)"; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+LOCKSTEP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_LP_DESIGN))
+
+$(LOCKSTEP_DIR)/rtl/lp_files.f: $(LOCKSTEP_LP_DESIGN) $(LOCKSTEP_RTL_FILES) $(LOCKSTEP_GATE_MODEL)
+	mkdir -p $(@D)
+	for file in $(filter-out $(LOCKSTEP_PACKAGE),$(LOCKSTEP_RTL_FILES)) $(LOCKSTEP_GATE_MODEL); do \
+	  echo $(CURDIR)/$$file; done > $@
+
+$(LOCKSTEP_DIR)/rtl/lockstep_tb: $(LOCKSTEP_DIR)/rtl/lp_files.f $(LOCKSTEP_DIR)/released/files.f \
+    $(LOCKSTEP_BENCH) $(LOCKSTEP_SRAM_MODEL) low_power/lockstep.mk
+	$(call lockstep_files,$(@D),$<)
+	$(call lockstep_build,$(@D))
+
+# The netlist's bench is rebuilt on every call, because the netlist may change
+.PHONY: lp-lockstep lp-lockstep-netlist
+ifeq ($(LOCKSTEP_NETLIST),)
+lp-lockstep: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/rtl)
+else
+lp-lockstep: lp-lockstep-netlist
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME),$(addprefix +,$(LOCKSTEP_NETLIST_ARGS)))
+endif
+
+# lockstep_patched,folder,patch: the bench on a copy of the low-power RTL
+# with the patch applied
+define lockstep_patched
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cp --parents $(filter-out $(LOCKSTEP_PACKAGE),$(LOCKSTEP_RTL_FILES)) $(LOCKSTEP_GATE_MODEL) $(1)/src
+	patch -s -p1 -d $(1)/src < $(2) || { echo "FAIL $(notdir $(2)): the patch does not apply"; exit 1; }
+	sed 's|^$(CURDIR)/|$(abspath $(1))/src/|' $(LOCKSTEP_DIR)/rtl/lp_files.f > $(1)/lp_files.f
+	$(call lockstep_files,$(1),$(1)/lp_files.f)
+	$(call lockstep_build,$(1))
+endef
+
+# lockstep_case,folder,patch: the patched copy must end in a port difference
+define lockstep_case
+	$(call lockstep_patched,$(1),$(2))
+	@set -f; for run in $(LOCKSTEP_RUNS); do \
+	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log; \
+	  timeout 300 $(1)/lockstep_tb +cycles=$(LOCKSTEP_CYCLES) +$$(echo $$run | sed 's/,/ +/g') > $$log 2>&1 || true; \
+	  if grep -q 'LOCKSTEP MISMATCH' $$log; then \
+	    echo "PASS $(notdir $(2)): $$run finds $$(grep -m 1 'LOCKSTEP MISMATCH' $$log | sed 's/LOCKSTEP MISMATCH //')"; \
+	    exit 0; \
+	  fi; \
+	done; \
+	echo "FAIL $(notdir $(2)): every run passed the faulty copy ($(1))"; exit 1
+endef
+
+# The bench must fail on a ring that also compares the slot that the next
+# write takes
+LOCKSTEP_CASE := tests/low_power/cases/ring_overwritten_slot.patch
+
+.PHONY: lp-lockstep-case lp-lockstep-mutants
+lp-lockstep-case: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+	$(call lockstep_case,$(LOCKSTEP_DIR)/case_$(basename $(notdir $(LOCKSTEP_CASE))),$(LOCKSTEP_CASE))
+
+# Mutants that survived sign-off's bench, one patch each. The bench must
+# find each caught_* patch. The unseen_* patches change nothing at the ports
+# under the stimulus (doc/low_power_verification.rst gives the reasons), and
+# every run must pass on them.
+LOCKSTEP_CAUGHT := $(basename $(notdir $(wildcard tests/low_power/mutants/caught_*.patch)))
+LOCKSTEP_UNSEEN := $(basename $(notdir $(wildcard tests/low_power/mutants/unseen_*.patch)))
+
+.PHONY: lp-lockstep-unseen
+lp-lockstep-mutants: $(addprefix lp-lockstep-mutant-,$(LOCKSTEP_CAUGHT))
+lp-lockstep-unseen: $(addprefix lp-lockstep-mutant-,$(LOCKSTEP_UNSEEN))
+
+lp-lockstep-mutant-caught_%: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+	$(call lockstep_case,$(LOCKSTEP_DIR)/mutant_caught_$*,tests/low_power/mutants/caught_$*.patch)
+
+lp-lockstep-mutant-unseen_%: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+	$(call lockstep_patched,$(LOCKSTEP_DIR)/mutant_unseen_$*,tests/low_power/mutants/unseen_$*.patch)
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/mutant_unseen_$*)
+
+lp-lockstep-netlist: $(LOCKSTEP_DIR)/released/files.f $(LOCKSTEP_DIR)/cells/cells.f
+	@for file in $(LOCKSTEP_NETLIST); do test -s $$file || { echo "lp-lockstep: no netlist $$file"; exit 1; }; done
+	mkdir -p $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)
+	{ for file in $(LOCKSTEP_NETLIST); do realpath $$file; done; cat $(LOCKSTEP_DIR)/cells/cells.f; } \
+	  > $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)/lp_files.f
+	$(call lockstep_files,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME),$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)/lp_files.f)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME))
+
+.DEFAULT_GOAL := $(LOCKSTEP_MK_GOAL)

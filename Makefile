@@ -9,7 +9,9 @@ SHELL := bash
 BLOCKS := plane_slice voqd
 # The levels of the 900 MHz grade, with rules of their own in grade/grade.mk
 GRADE_BLOCKS := plane_slice_900 voqd_900
-LEVELS := $(BLOCKS) $(GRADE_BLOCKS)
+# The grade's low-power partition, with rules of its own in low_power/low_power.mk
+LOW_POWER_BLOCKS := plane_slice_900_lp
+LEVELS := $(BLOCKS) $(GRADE_BLOCKS) $(LOW_POWER_BLOCKS)
 BUILD := build
 
 include tools/tools.mk
@@ -182,6 +184,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco3.mk
 -include eco/eco3_spares.mk
 -include scripts/mask_layers.mk
+-include low_power/low_power.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only

@@ -20,6 +20,8 @@ design_top = $(or $(DESIGN_TOP_$(1)),$(1))
 
 # Scan chains are stitched in the global placement stage by this script
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/common/scan_stitch.tcl
+# or by SCAN_STITCH_TCL_<block>, a block's own
+scan_stitch = $(or $(SCAN_STITCH_TCL_$(1)),$(SCAN_STITCH_TCL))
 
 # Stage whose DEF the floorplan check reads. CI stops after global placement.
 CHECK_STAGE ?= 3_gpl
@@ -37,14 +39,18 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A block may run a stage from a script of its own,
+# STAGE_SCRIPT_<block>_<script>, in place of the common one
+stage_script = $(or $(STAGE_SCRIPT_$(1)_$(2)),$(FLOW_DIR)/common/$(2))
+
 # run_stage block,script,log[,corner]
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "flow: $(1) $(basename $(notdir $(3)))"
 	@FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) DESIGN_TOP=$(call design_top,$(1)) \
-	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) \
+	  NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) SCAN_STITCH_TCL=$(call scan_stitch,$(1)) \
 	  CORNER=$(4) \
-	  $(PNR_RUN) $(FLOW_DIR)/common/$(2) \
+	  $(PNR_RUN) $(call stage_script,$(1),$(2)) \
 	  > $(3) 2>&1 || { tail -n 30 $(3); rm -f $@; exit 1; }
 	@grep -h -E '^(Outline|Macros|Supply|Constraints|Scan|Spares|tns|wns|worst slack|Design area)' $(3) || true
 endef
@@ -66,7 +72,7 @@ endef
 # stage_rule block,stage,script,previous stage,further inputs
 define stage_rule
 $(BUILD)/$(1)/hash/$(2): $(BUILD)/$(1)/$(4).odb $(SDC_$(1)) $(FLOW_COMMON) \
-    $(FLOW_DIR)/common/$(3) $(FLOW_DIR)/$(1)/setup.tcl $(5) FORCE
+    $(call stage_script,$(1),$(3)) $(FLOW_DIR)/$(1)/setup.tcl $(5) FORCE
 	$$(call update_hash,$(PNR_RUN) $(PNR_VERSION))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/hash/$(2)
@@ -83,7 +89,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/hash/1_floorplan
 	$$(call run_stage,$(1),floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
 
 $(call stage_rule,$(1),2_scan,scan_swap.tcl,1_floorplan,$(2))
-$(call stage_rule,$(1),3_gpl,global_place.tcl,2_scan,$(SCAN_STITCH_TCL) $(FLOW_DIR)/common/spares.tcl $(2))
+$(call stage_rule,$(1),3_gpl,global_place.tcl,2_scan,$(call scan_stitch,$(1)) $(FLOW_DIR)/common/spares.tcl $(2))
 $(call stage_rule,$(1),4_place,place.tcl,3_gpl,$(2))
 $(call stage_rule,$(1),5_cts,clock_tree.tcl,4_place,$(FLOW_DIR)/$(1)/clock.tcl $(2))
 $(call stage_rule,$(1),6_grt,global_route.tcl,5_cts,$(2))

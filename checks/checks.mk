@@ -114,6 +114,14 @@ HIERARCHY_CASE := --top-netlist tests/cases/check_hierarchy_top.v \
   --partition-spef tests/cases/check_hierarchy_partition.spef \
   --sdc tests/cases/check_hierarchy.sdc --pnr "$(PNR_RUN)"
 
+# The hierarchy case's top with a clock gate whose test enable is tied low,
+# so that two registers lose their clock in shift
+FLAT_GATED_CASE := --top-netlist tests/cases/check_flat_gated_top.v \
+  --partition-netlist tests/cases/check_flat_gated_partition.v \
+  --top-spef tests/cases/check_hierarchy_top.spef \
+  --partition-spef tests/cases/check_hierarchy_partition.spef \
+  --sdc "tests/cases/check_flat_gated.{mode}.sdc" --pnr "$(PNR_RUN)"
+
 # A top drop within the 800 MHz share and over the 900 MHz one
 TARGETS_IR_900_MESSAGE := FAIL voqd IR drop: 1.95% (share 1.93%
 
@@ -150,6 +158,8 @@ check-cases:
 	$(call expect_check_failure,check_flat_short_list,entry without a reason,\
 	  $(call check_python,flat_timing) $(HIERARCHY_CASE) --hold-budgets \
 	    --short-list tests/cases/check_flat_short_list.toml --out $(CHECK_CASES)/check_flat_short_list)
+	$(call expect_check_failure,check_flat_unclocked,2 register clock pins without a clock arrival in shift at SS,\
+	  $(call check_python,flat_timing) $(FLAT_GATED_CASE) --out $(CHECK_CASES)/check_flat_unclocked)
 	@mkdir -p $(CHECK_CASES)/eco_start
 	@sed '4s/,[0-9.]*$$/,999.9/' $(ECO_PINS) > $(CHECK_CASES)/eco_start/pins.csv
 	$(call expect_check_failure,eco_start,FAIL eco start,\

@@ -3,7 +3,8 @@
 # "instance port bound" separated by semicolons, bound max or min. Of a bus,
 # the bit whose use is worst is reported.
 
-source [file join [file dirname [info script]] hierarchy.tcl]
+set session_only 1
+source [file join [file dirname [info script]] flat_timing.tcl]
 
 foreach item [split $::env(CHECK_PATHS) ";"] {
   lassign $item instance port bound

@@ -49,6 +49,9 @@ def budget(entries, port, direction, mode):
 
 def parse_session(text):
     worst = {}
+    clocks = None
+    unclocked = []
+    scan_enable = None
     members = {}
     inside = {}
     ports = {}
@@ -59,10 +62,17 @@ def parse_session(text):
     for line in text.splitlines():
         words = line.split()
         if not words or words[0] not in ("WORST", "MEMBER", "INSIDE", "PORT", "USE", "BIT",
-                                          "MEAN", "CONSTANT", "DONE"):
+                                          "MEAN", "CONSTANT", "CLOCKS", "UNCLOCKED",
+                                          "SCAN_ENABLE", "DONE"):
             continue
         try:
-            if words[0] == "WORST":
+            if words[0] == "CLOCKS":
+                clocks = (int(words[1]), int(words[2]))
+            elif words[0] == "UNCLOCKED":
+                unclocked.append(words[1])
+            elif words[0] == "SCAN_ENABLE":
+                scan_enable = (int(words[1]), int(words[2]))
+            elif words[0] == "WORST":
                 worst[words[1]] = (slack_value(words[2]), " ".join(words[3:]) or "-")
             elif words[0] == "MEMBER":
                 members[words[2]] = (words[1], words[3])
@@ -82,9 +92,13 @@ def parse_session(text):
                 done = True
         except (IndexError, ValueError) as error:
             raise levels.CheckError(f"unparsed line: {line}") from error
-    if not done or len(worst) != 2:
+    if not done or len(worst) != 2 or clocks is None:
         raise levels.CheckError("the timing session ended before its last report")
-    return worst, members, inside, ports, uses, constants, bits
+    if clocks[1] != len(unclocked):
+        raise levels.CheckError(f"the session counts {clocks[1]} registers without a clock "
+                                f"and names {len(unclocked)}")
+    registers = {"clocked": clocks[0], "unclocked": unclocked, "scan_enable": scan_enable}
+    return worst, members, inside, ports, uses, constants, bits, registers
 
 
 def slack_value(word):
@@ -390,6 +404,7 @@ def run(args):
     def environment_of(mode, corner):
         return dict(os.environ,
                     CHECK_CORNER=corner,
+                    CHECK_MODE=mode,
                     CHECK_TOP_NETLIST=str(top_netlist),
                     CHECK_PARTITION_NETLIST=str(partition_netlist),
                     CHECK_TOP_SPEF=str(top_spefs[corner]),
@@ -401,8 +416,21 @@ def run(args):
             environment = environment_of(mode, corner)
             output = levels.run_logged(shlex.split(args.pnr) + [str(script)],
                                        out / f"flat_{mode}_{corner}.log", environment, args.timeout)
-            worst, members, inside, ports, uses, constants, bits = parse_session(output)
+            worst, members, inside, ports, uses, constants, bits, registers = parse_session(output)
             sessions[(mode, corner)] = (inside, ports, uses, constants, bits)
+
+            # Registers without a clock, which no slack or mean below would show
+            unclocked = registers["unclocked"]
+            total = registers["clocked"] + len(unclocked)
+            held = registers["scan_enable"]
+            note = "" if held is None else (f", scan_en held at {held[0]} loads and "
+                                            f"{held[1]} clock gate pins left free")
+            print(f"{mode:5s} {corner} clocks      {len(unclocked)} of {total} register clock pins "
+                  f"without a clock arrival{note}")
+            if unclocked:
+                names = ", ".join(unclocked[:3]) + (", ..." if len(unclocked) > 3 else "")
+                failures.append(f"{len(unclocked)} register clock pins without a clock arrival "
+                                f"in {mode} at {corner} ({names})")
             for check in CHECKS:
                 slack, endpoint = worst[check]
                 print(f"{mode:5s} {corner} {check:5s} worst {text(slack):>7s} ps at {endpoint}")

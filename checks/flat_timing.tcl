@@ -3,6 +3,73 @@
 
 source [file join [file dirname [info script]] hierarchy.tcl]
 
+# Scan enable in shift
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so the case moves from the scan_en port to the loads at the ends of its
+# buffer tree other than the clock gates, and the port is cut to keep
+# scan_en as untimed as before.
+set scan_enable [get_ports -quiet scan_en]
+set case_constants {}
+if {$::env(CHECK_MODE) eq "shift" && [llength $scan_enable] == 1 &&
+    [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]] eq "1"} {
+  # Partition pins as the case left them, for the port groups below
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      with_output_to_variable constants {report_constant $pin}
+      dict set case_constants [get_full_name $pin] $constants
+    }
+  }
+
+  set held {}
+  set free {}
+  foreach pin [get_fanout -from $scan_enable -flat -trace_arcs all] {
+    if {[get_full_name $pin] eq [get_full_name $scan_enable] ||
+        [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set value [sta::pin_sim_logic_value $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || $value eq "X"} {
+      continue
+    }
+    if {[get_property $cell is_clock_gate]} {
+      lappend free $pin
+    } else {
+      dict lappend held $value $pin
+    }
+  }
+  unset_case_analysis $scan_enable
+  dict for {value pins} $held {
+    set_case_analysis $value $pins
+  }
+  set_disable_timing $scan_enable
+  puts "SCAN_ENABLE [llength [concat {*}[dict values $held]]] [llength $free]"
+}
+
+# The path report needs the session alone
+if {[info exists session_only]} {
+  return
+}
+
+# Registers without a clock
+# Every register clock pin must see a rising edge of some clock, early and
+# late. A pin that none reaches would drop out of every mean and slack below.
+set clocked 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0 &&
+      [llength [timed_values $pin arrival_max_rise]] > 0 &&
+      [llength [timed_values $pin arrival_min_rise]] > 0} {
+    incr clocked
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "CLOCKS $clocked [llength $unclocked]"
+foreach pin $unclocked {
+  puts "UNCLOCKED $pin"
+}
+
 # Partition port groups, by the partition's own port names
 set port_groups {
   lookup     {lookup_*}
@@ -81,7 +148,11 @@ foreach instance $partitions {
     # reads, has no path of its own
     set state unread
     foreach pin $pins {
-      with_output_to_variable constants {report_constant $pin}
+      if {[dict exists $case_constants [get_full_name $pin]]} {
+        set constants [dict get $case_constants [get_full_name $pin]]
+      } else {
+        with_output_to_variable constants {report_constant $pin}
+      }
       if {[regexp -line {\s[XZ]$} $constants]} {
         set state timed
       } elseif {$state eq "unread" && [regexp -line {\s[01]$} $constants]} {

@@ -161,6 +161,25 @@ hold slack of the flat design must not be negative in any of the four runs.
 Since all four instances are in the one design, this covers all four placed
 contexts.
 
+Every register clock pin must see a rising edge of a clock, early and late,
+in each of the four runs, or the check fails with the count and the first
+three pins (``register clock pins without a clock arrival``). The design has
+no register that is meant to be unclocked. In the shift runs the case
+analysis of the shift constraints is moved off the ``scan_en`` port, because
+OpenSTA passes no rising edge through a clock gate (``ICGx1_ASAP7_75t_L``)
+whose SE is held at 1, and would leave every register behind a gate without
+a clock (648 of the 6,909 clock pins of ECO 3's top, in a trial of the
+check's session in OpenROAD). The check holds the loads at the ends of the
+port's buffer tree instead, leaves the clock gates' pins free and cuts the
+port, so ``scan_en`` stays untimed and the partitions' ``scan_en`` pins
+still count as held. The layout tool passes the clock through a held gate
+anyway, and there the move changes only the worst shift setup slack of ECO
+3's top (``make own-checks-eco3``), by 0.3 ps, since the timer then takes
+the later of the gate's two falling arcs. ``make check-cases`` shows the
+failure on ``tests/cases/check_flat_gated_top.v``, whose gate
+``u_test_gate`` has its test enable tied low and its enable off in test
+mode, so that two registers lose their clock in shift.
+
 For each partition port (a bus as one port) and instance, the script also
 finds the worst setup and hold slack of the paths through its pins, and
 measures what the top uses of its budget. For an input that is the latest

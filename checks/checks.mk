@@ -40,10 +40,15 @@ check-four-state:
 check-clock-tree:
 	$(call check_python,clock_tree) $(source_words) --out $(CHECKS_BUILD)/clock_tree
 
-# FLAT_OPTIONS adds options, such as --hold-budgets for an ECO
+# FLAT_OPTIONS adds options, such as --hold-budgets for an ECO.
+# CHECK_PARTITION_FOLDER takes the partition's netlist, parasitics and
+# budgets from another build of it, such as plane_slice_900_lp, under
+# build/signoff/ for a sign-off source and build/ for a layout stage.
 FLAT_OPTIONS ?=
+CHECK_PARTITION_FOLDER ?=
+flat_timing_words = $(source_words)$(if $(CHECK_PARTITION_FOLDER), --partition-folder $(CHECK_PARTITION_FOLDER))
 check-flat-timing:
-	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
+	$(call check_python,flat_timing) $(flat_timing_words) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
 
 # The table is written even when timing fails, since its figures are the
 # record of the budgets against the flat slack. It sets the first assembly's
@@ -54,7 +59,7 @@ check-flat-timing:
 # the ports in BUDGET_ECO2_PORTS.
 BUDGET_RUNS ?= the last sign-off runs
 budget-table:
-	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
+	$(call check_python,flat_timing) $(flat_timing_words) --out $(CHECKS_BUILD)/flat_timing \
 	  --rst doc/budget_table.rst --before doc/budget_table_first_assembly.csv \
 	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE)) \
 	  $(if $(BUDGET_ECO1),--eco1 $(BUDGET_ECO1) --eco2-ports $(BUDGET_ECO2_PORTS))

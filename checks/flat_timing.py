@@ -385,6 +385,21 @@ def write_rst(path, members, before, after, before_label, after_label, eco=None,
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def hierarchy_views(args):
+    """Netlists and parasitics of both levels, the partition's from the
+    folders of another build of it where --partition-folder names one."""
+    if not args.partition_folder or args.top_netlist:
+        return levels.hierarchy_views(args)
+    source = args.partition_source or args.source
+    top, top_spefs = levels.views(levels.TOP, args.source, args.build, args.pnr, args.grade)
+    # The folder's name carries its grade already, so it is looked up as
+    # the default grade's, which adds no suffix
+    partition, partition_spefs = levels.views(args.partition_folder, source, args.build, args.pnr)
+    label = (f"{levels.source_label(args.source)} at the top, and {levels.source_label(source)} "
+             f"of {args.partition_folder} in the partition{levels.grade_label(args.grade)}")
+    return top, top_spefs, partition, partition_spefs, label
+
+
 def run(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -392,9 +407,10 @@ def run(args):
     sdc = args.sdc or f"constraints/{name}.{{mode}}.sdc"
     for mode in MODES:
         levels.require(sdc.format(mode=mode), f"top constraints in {mode}")
-    budgets = args.budgets or f"signoff/{levels.folder_name(levels.PARTITION, args.grade)}.toml"
+    partition_name = args.partition_folder or levels.folder_name(levels.PARTITION, args.grade)
+    budgets = args.budgets or f"signoff/{partition_name}.toml"
     entries = read_port_budgets(levels.require(budgets, "partition's sign-off configuration"))
-    top_netlist, top_spefs, partition_netlist, partition_spefs, label = levels.hierarchy_views(args)
+    top_netlist, top_spefs, partition_netlist, partition_spefs, label = hierarchy_views(args)
     print(f"flat timing from {label}")
 
     failures = []
@@ -579,7 +595,10 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD Tcl script")
     parser.add_argument("--sdc", help="top's constraints with {mode} for the mode, by default the grade's")
     parser.add_argument("--budgets", help="partition's sign-off configuration with its port budgets, "
-                        "by default the grade's")
+                        "by default the grade's or that of --partition-folder")
+    parser.add_argument("--partition-folder",
+                        help="name of the partition's build and sign-off folders, such as "
+                        "plane_slice_900_lp, by default the grade's")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--rst", help="write the budget table as reStructuredText here")
     parser.add_argument("--before", help="per-port figures of the first assembly, for the table")

@@ -228,6 +228,18 @@ scan                    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 The SRAMs have a typical view only, so their figures are estimates with the
 10% derate of the constraints.
 
+A top can carry a partition from another build of it with the same pins.
+``CHECK_PARTITION_FOLDER`` (``--partition-folder``) names that build's
+folder, so that a sign-off source reads ``build/signoff/NAME``, a stage
+name reads ``build/NAME/STAGE.def`` and the budgets come from
+``signoff/NAME.toml``. The low-power top is release 1.4's ECO 3 top with the
+low-power partition::
+
+  make check-flat-timing CHECK_GRADE=900 CHECK_SOURCE=build/signoff/voqd_900_eco3 \
+    CHECK_PARTITION_FOLDER=plane_slice_900_lp
+
+Without the variable the grade's own partition is read, as before.
+
 Targets
 -------
 

@@ -40,3 +40,21 @@ $(eval $(call partition_views,plane_slice_900_lp))
 # Lockstep bench against the released partition, and the power breakdown
 -include low_power/lockstep.mk
 -include low_power/power.mk
+
+# Release 1.4's routed top streamed with the low-power partition's GDS in
+# its four places
+LOW_POWER_TOP_DIR := $(BUILD)/voqd_900_lp
+LOW_POWER_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(BUILD)/plane_slice_900_lp/plane_slice.lef
+$(LOW_POWER_TOP_DIR)/final.gds: $(BUILD)/voqd_900/eco3.odb $(FLOW_DIR)/common/stream.py \
+    $(BUILD)/plane_slice_900_lp/final.gds $(BUILD)/plane_slice_900_lp/plane_slice.lef
+	@mkdir -p $(@D)/logs
+	@echo "flow: voqd_900_lp final.gds"
+	@$(PYTHON) $(FLOW_DIR)/common/stream.py $(BUILD)/voqd_900/eco3.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(LOW_POWER_TOP_LEFS)) \
+	  $(addprefix --gds ,$(BUILD)/plane_slice_900_lp/final.gds $(CELL_GDS)) $(addprefix --allow-empty ,$(EMPTY_MACROS)) \
+	  > $(@D)/logs/stream.log 2>&1 || { cat $(@D)/logs/stream.log; rm -f $@; exit 1; }
+
+.PHONY: gds-voqd_900_lp
+gds-voqd_900_lp: $(LOW_POWER_TOP_DIR)/final.gds

@@ -56,5 +56,11 @@ $(LOW_POWER_TOP_DIR)/final.gds: $(BUILD)/voqd_900/eco3.odb $(FLOW_DIR)/common/st
 	  $(addprefix --gds ,$(BUILD)/plane_slice_900_lp/final.gds $(CELL_GDS)) $(addprefix --allow-empty ,$(EMPTY_MACROS)) \
 	  > $(@D)/logs/stream.log 2>&1 || { cat $(@D)/logs/stream.log; rm -f $@; exit 1; }
 
+# The top's DEF is release 1.4's, copied, so that the sign-off's frozen
+# check compares it with the file it came from
+$(LOW_POWER_TOP_DIR)/final.def: $(BUILD)/voqd_900/eco3.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/voqd_900/eco3.def $@
+
 .PHONY: gds-voqd_900_lp
-gds-voqd_900_lp: $(LOW_POWER_TOP_DIR)/final.gds
+gds-voqd_900_lp: $(LOW_POWER_TOP_DIR)/final.gds $(LOW_POWER_TOP_DIR)/final.def

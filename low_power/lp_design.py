@@ -32,8 +32,9 @@ def main():
     missing = [name for name in released["files"] if name not in top["files"]]
     if missing:
         sys.exit("lp_design: the top's design file lacks the released partition's " + ", ".join(missing))
-    # The top's own files, and the package and clock gate that both use
-    top_rtl = [name for name in top["files"] if name not in own]
+    # The top's own files. The common folder's files stay, since the top's
+    # own units use them too (the sequence table's register file).
+    top_rtl = [name for name in top["files"] if name not in own or name.startswith("rtl/common/")]
     lp_top = json.loads(json.dumps(top))
     lp_top["files"] = partition["files"] + [name for name in top_rtl if name not in partition["files"]]
 

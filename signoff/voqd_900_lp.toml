@@ -11,7 +11,7 @@ plane_slice_views = "build/plane_slice_900_lp"
 
 [files]
 synth = "build/eco3/synth.v"
-def = "build/voqd_900/eco3.def"
+def = "build/voqd_900_lp/final.def"
 gds = "build/voqd_900_lp/final.gds"
 
 # The top's database is release 1.4's: nothing of it may change.

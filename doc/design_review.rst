@@ -764,3 +764,123 @@ The plan's logic equals the RTL in that review, and in the sign-off's
      - Stated in the record and in ``integration.rst``.
      - text
 
+
+Low-power partition (release 1.5)
+---------------------------------
+
+The low-power build of the grade partition (``low_power.rst``) was
+reviewed as a plan before work started, which found L-1 to L-5, and the
+plan was fixed for them. Once the RTL was written, a reviewer who had no
+part in it read the change against the released RTL, the requirements and
+the released text, and worked cases through it by hand and in a lockstep
+simulation against the released partition (starts from zeros, all ones and
+random state, resets in traffic and in the sweep, window depths 4 to 8, the
+synthesized netlist as well). That review found no port difference for any
+input the top can produce, and G-1 to G-5 below. The review also found L-1
+and L-5 answered by the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - Gating the departure window by its stage's valid breaks the compare
+       made one cycle ahead, which assumes entry 0 becomes entry 1. A
+       departure to word 10 merges in cycle 11 (entry 0 word 10, entry 1
+       word 33); with no departure in cycle 12 a gated window does not
+       shift, and a departure to word 10 in cycle 12 writes word 33's counts
+       plus one into word 10. A core reset in a departure gap leaves
+       ``entry_valid[0]`` set, and the stale word is written back after the
+       sweep.
+     - serious
+     - The departure window stays ungated. In the enqueue ring, each compare
+       made one cycle ahead checks the valid bit that loads that entry at
+       the edge.
+     - the bench's random and core reset runs on both netlists (sign-off
+       ``gatesim``); ``make lp-lockstep``, whose runs must reach departures
+       with single and longer gaps and a core reset in a departure gap
+   * - L-2
+     - The power figure averages the whole workload run, 54% idle, so idle
+       gating could meet a whole-run goal with no saving at the sustained
+       rate.
+     - serious
+     - Power is measured on the bench's steady window
+       (``steady_from_ns`` to ``steady_to_ns``), and the goals follow from
+       baseline runs on that window.
+     - ``runs/lp_baseline.rst`` and ``runs/lp_signoff.rst``: both windows,
+       before and after
+   * - L-3
+     - The flat check's shift sessions hold ``scan_en`` at 1, so the timer
+       passes no edge through a clock gate, about 1,095 gated flops an
+       instance have no arrival, and chains that end on gated flops go
+       untimed.
+     - serious
+     - The shift sessions hold the scan flops' ``SE`` pins and leave the
+       gates' free, and a register clock pin without an arrival fails the
+       check. The partition's chains end on ungated flops.
+     - own flat timing check on the low-power top (``make own-checks-lp``),
+       and its failing case ``check_flat_unclocked``
+   * - L-4
+     - The tree builder balances gated against free branches only coarsely,
+       against 88 ps of skew with 28 ps used.
+     - serious
+     - Each synthesis gate drives ten registers at most, so it is a sink of
+       the partition's one tree, which balances the registers behind it;
+       the stage stops if a gated group lies more than 20 ps from the free
+       registers' mean. The read gates and write pins of the arrays are
+       sized to that mean.
+     - the clock tree stage's report (``runs/lp_signoff.rst``) and the own
+       clock check across both levels (``make own-checks-lp``)
+   * - L-5
+     - A ring's slot indices need a reset, or a netlist started from all
+       ones puts every write into one slot.
+     - minor
+     - The slot indices reset to a permutation with the valid bits.
+     - sign-off ``gatesim`` from all ones; ``make lp-lockstep`` from all
+       ones and random state; ring model fault ``fault-ring-tags-unreset``
+   * - G-1
+     - A pass that assigns cells without having looked up: the released
+       partition adds them to the assigned destination, while the gated
+       carry stages hold the last pass that looked up, so the cells land on
+       that pass's destination.
+     - minor
+     - Not reachable: the top assigns cells only to a pass that looked up
+       on that plane, and a core reset clears both. The partition page
+       states the rule, and the RTL asserts it.
+     - the RTL's assertion on every bench run; ``make lp-lockstep``
+       follows the top's rule; ``make lp-lockstep-unseen`` (mutant 15
+       lives only because of the rule)
+   * - G-2
+     - The write-back register and entry 1 now take their clock through
+       gates, so the increment loop and the write port depend on the tree
+       balancing them.
+     - note
+     - No logic was added in front of their outputs, and their gates are
+       balanced like every other.
+     - sign-off ``slack`` of the partition; clock tree stage report
+   * - G-3
+     - A read and a write of one word at one edge now use two clock nets,
+       and the register file's timing views have no check between them.
+     - note
+     - Forwarding replaces the data of every colliding read, so counts are
+       right either way; both pins are sized to the registers' mean
+       arrival (within 10 ps).
+     - clock tree stage report; ``make lp-lockstep``
+   * - G-4
+     - The partition allowed window depths of 2 to 8, the ring at least 3,
+       and depth 3 gave reversed ranges.
+     - note
+     - Both allow 4 to 8 (the specification asks 6 to 8).
+     - the RTL's initial assertions
+   * - G-5
+     - In four-state simulation the carry stages stay unknown until the
+       first lookup.
+     - note
+     - Nothing reaches a port; the stages are not on the four-state watch
+       list.
+     - four-state check (``make own-checks-lp``)

@@ -147,3 +147,76 @@ reads it, and release 1.3's scan test patterns must be made again, since
 the four used spare flops now capture logic. No bench run drives an AXI
 write into the assertion of ``axi_rst_n`` (finding V-1 in
 ``doc/design_review.rst``).
+
+The ``axi_clk`` leaf and flat timing
+------------------------------------
+
+Of the two untouched nets that the router moved, one is a clock net:
+``clknet_leaf_4__01519_``, the ``axi_clk`` leaf of 15 registers of
+``u_axi_slave`` (``read_address`` bits 0, 1, 2, 4, 6 and 9,
+``read_execute`` and ``axi_rdata`` bits 0 to 3, 5, 9, 11 and 12). A jog near
+x = 21.1 um, y = 19.8 um was routed again with two more M2 to M3 vias, and
+80 of the leaf's 88 wire pieces are as in run 65. ``make eco3-clock-leaf``
+(``eco/eco3_record.mk``, ``scripts/clock_net_compare.py``) reads the leaf
+from both DEFs and times both sign-off runs flat with the grade
+partition's run 64, in the functional mode:
+
+=========== ========= =========
+leaf wire   run 65    run 73
+=========== ========= =========
+M2          10.773 um 10.899 um
+M3          9.120 um  9.186 um
+M4          5.040 um  4.896 um
+total       24.933 um 24.981 um
+vias        42        44
+=========== ========= =========
+
+Insertion and skew are read without derates, as the clock tree check reads
+them, with late arrivals unless marked early. Figures in ps:
+
+=================================== ============ ============ ============ ============
+figure                              SS, run 65   SS, run 73   FF, run 65   FF, run 73
+=================================== ============ ============ ============ ============
+leaf buffer output                  214.19       214.38       125.65       125.73
+insertion at the 15 sinks           214.5-215.5  214.7-215.8  126.0-127.1  126.1-127.3
+insertion at the 15 sinks, early    201.3-202.1  201.5-202.5  120.1-121.0  120.2-121.2
+skew among the 15 sinks             0.98         1.09         1.08         1.20
+skew to the other 86 registers      5.87         6.12         3.46         3.63
+``axi_clk`` skew, 101 registers     6.79         6.78         3.95         3.95
+=================================== ============ ============ ============ ============
+
+Each sink is clocked 0.20 to 0.36 ps later at SS and 0.08 to 0.25 ps later
+at FF, ``axi_rdata`` bits 0 to 3 most. About 0.19 ps of it at SS is the leaf
+buffer's, which drives the longer wire, and the rest lies in the wire. The
+skew of ``axi_clk`` as a whole is unchanged, against its 88 ps limit, since
+``scan_lockup_0_98`` and ``u_axi_slave.write_data[22]`` still set it.
+Later metal-only changes hold clock nets out of their route
+(``eco/README.rst``).
+
+The project's flat check on run 73 (``make check-flat-timing
+CHECK_GRADE=900 CHECK_SOURCE=build/signoff/voqd_900_eco3
+CHECK_PARTITION_SOURCE=signoff CHECKS_BUILD=build/checks_eco3_record``, the
+check as of commit ``9f3f007``) passed with these worst slacks:
+
+========== ================================================== ======================================================
+run        worst setup                                        worst hold
+========== ================================================== ======================================================
+func, SS   +19.1 ps, ``axi_phase``                            +43.6 ps, ``u_dispatch.u_request_stage.port_cells[2]``
+func, FF   +93.7 ps, ``axi_phase``                            +16.8 ps, ``u_dispatch.cycle4_cells[2]``
+shift, SS  +4845.4 ps, ``u_reach_table.axi_read_result[21]``  +38.9 ps, ``u_axi_slave.read_address[0]``
+shift, FF  +4898.9 ps, ``u_reach_table.axi_read_result[21]``  +12.1 ps, ``u_axi_slave.write_data[9]``
+========== ================================================== ======================================================
+
+The worst setup slack is at the ``axi_phase`` output, +19.1 ps at SS, and
+the worst hold slack +12.1 ps into ``u_axi_slave.write_data[9]`` in shift
+at FF. ``make eco3-clock-leaf`` gives ``axi_phase`` before and after, in
+ps:
+
+=================== ========== ========== ========== ==========
+``axi_phase``       SS, run 65 SS, run 73 FF, run 65 FF, run 73
+=================== ========== ========== ========== ==========
+setup, func         +19.3      +19.1      +93.8      +93.7
+hold, func          +85.6      +85.8      +43.0      +43.1
+setup, shift        +7297.6    +7297.5    +7371.9    +7371.8
+hold, shift         +85.5      +85.7      +42.9      +43.0
+=================== ========== ========== ========== ==========

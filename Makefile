@@ -183,6 +183,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include grade/grade.mk
 -include eco/eco3.mk
 -include eco/eco3_spares.mk
+-include eco/eco3_record.mk
 -include scripts/mask_layers.mk
 -include low_power/low_power.mk
 

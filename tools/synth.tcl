@@ -36,13 +36,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gating
-# gate_bits=N caps the registers behind one gate; by default synthesis
-# splits an enable by the gate's drive.
-if {[info exists option(gate_bits)] && $option(gate_bits) ne ""} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits $option(gate_bits)
-} else {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
-}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 # Design
 foreach box $option(blackboxes) {

@@ -82,7 +82,7 @@ FORCE:
 synth_inputs = $(RTL_$(1)) $(SYNTH_SDC_$(1)) $(FLOW_SDC_$(1)) $(BLOCK_LIBS_$(1)) \
   tools/synth.tcl tools/synth_hook.py
 synth_words = "$(SYNTH_VERSION)" $(call slow_libs,$(SYNTH_VTS_$(1))) $(SRAM_LIBS) \
-  $(BLACKBOXES_$(1)) $(SLVT_PERCENT) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS_$(1))
+  $(BLACKBOXES_$(1)) $(SLVT_PERCENT) $(SYNTH_EFFORT)
 
 $(BUILD)/%/synth.stamp: FORCE
 	$(call check_rtl,$*)
@@ -93,7 +93,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(SYNTH_RUN) top=$(call design_top,$*) out=$(@D)/synth_raw.v sdc=$(SYNTH_SDC_$*) effort=$(SYNTH_EFFORT) \
 	  "rtl=$(RTL_$*)" "libraries=$(call slow_libs,$(SYNTH_VTS_$*))" "macros=$(SRAM_LIBS)" \
 	  "blackboxes=$(BLACKBOXES_$*)" "block_libraries=$(BLOCK_LIBS_$*)" \
-	  $(if $(SYNTH_GATE_BITS_$*),gate_bits=$(SYNTH_GATE_BITS_$*)) 2>&1 | tee $(@D)/synth.log
+	  2>&1 | tee $(@D)/synth.log
 	$(SYNTH_HOOK) $(@D)/synth_raw.v $@ --test-enable $(TEST_ENABLE) \
 	  --slvt-percent $(SLVT_PERCENT) 2>&1 | tee -a $(@D)/synth.log
 

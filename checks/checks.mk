@@ -19,7 +19,14 @@ grade_words = $(if $(filter-out 800,$(CHECK_GRADE)), --grade $(CHECK_GRADE))
 
 check_python = SIM_RUN="$(SIM_RUN)" $(PYTHON) checks/$(1).py
 source_words = --source $(CHECK_SOURCE) --partition-source $(CHECK_PARTITION_SOURCE) \
-  --build $(BUILD) --pnr "$(PNR_RUN)"$(grade_words)
+  --build $(BUILD) --pnr "$(PNR_RUN)"$(grade_words)$(partition_folder_words)
+
+# CHECK_PARTITION_FOLDER takes the partition from another build of it, such
+# as plane_slice_900_lp: its netlist, parasitics, DEF and sign-off report
+# under build/signoff/ for a sign-off source and build/ for a layout stage,
+# its chain record, floorplan settings and budgets.
+CHECK_PARTITION_FOLDER ?=
+partition_folder_words = $(if $(CHECK_PARTITION_FOLDER), --partition-folder $(CHECK_PARTITION_FOLDER))
 
 .PHONY: check-scan check-four-state check-clock-tree check-flat-timing check-targets
 .PHONY: budget-table own-checks own-checks-900 check-cases
@@ -40,15 +47,10 @@ check-four-state:
 check-clock-tree:
 	$(call check_python,clock_tree) $(source_words) --out $(CHECKS_BUILD)/clock_tree
 
-# FLAT_OPTIONS adds options, such as --hold-budgets for an ECO.
-# CHECK_PARTITION_FOLDER takes the partition's netlist, parasitics and
-# budgets from another build of it, such as plane_slice_900_lp, under
-# build/signoff/ for a sign-off source and build/ for a layout stage.
+# FLAT_OPTIONS adds options, such as --hold-budgets for an ECO
 FLAT_OPTIONS ?=
-CHECK_PARTITION_FOLDER ?=
-flat_timing_words = $(source_words)$(if $(CHECK_PARTITION_FOLDER), --partition-folder $(CHECK_PARTITION_FOLDER))
 check-flat-timing:
-	$(call check_python,flat_timing) $(flat_timing_words) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
+	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS)
 
 # The table is written even when timing fails, since its figures are the
 # record of the budgets against the flat slack. It sets the first assembly's
@@ -59,7 +61,7 @@ check-flat-timing:
 # the ports in BUDGET_ECO2_PORTS.
 BUDGET_RUNS ?= the last sign-off runs
 budget-table:
-	$(call check_python,flat_timing) $(flat_timing_words) --out $(CHECKS_BUILD)/flat_timing \
+	$(call check_python,flat_timing) $(source_words) --out $(CHECKS_BUILD)/flat_timing \
 	  --rst doc/budget_table.rst --before doc/budget_table_first_assembly.csv \
 	  --run-label "$(BUDGET_RUNS)" $(if $(BUDGET_RELEASE),--release $(BUDGET_RELEASE)) \
 	  $(if $(BUDGET_ECO1),--eco1 $(BUDGET_ECO1) --eco2-ports $(BUDGET_ECO2_PORTS))
@@ -68,7 +70,7 @@ budget-table:
 USED_SPARES ?=
 check-targets:
 	$(call check_python,targets) --source $(CHECK_SOURCE) \
-	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)$(grade_words) \
+	  --partition-source $(CHECK_PARTITION_SOURCE) --build $(BUILD) --flow $(FLOW_DIR)$(grade_words)$(partition_folder_words) \
 	  $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # All checks in turn, one line each. A check that ends without its verdict
@@ -127,6 +129,14 @@ FLAT_GATED_CASE := --top-netlist tests/cases/check_flat_gated_top.v \
   --partition-spef tests/cases/check_hierarchy_partition.spef \
   --sdc "tests/cases/check_flat_gated.{mode}.sdc" --pnr "$(PNR_RUN)"
 
+# The same top outside shift with test_mode held high, so that the clock
+# tree check finds those two registers without a clock
+CLOCK_GATED_CASE := --top-netlist tests/cases/check_flat_gated_top.v \
+  --partition-netlist tests/cases/check_flat_gated_partition.v \
+  --top-spef tests/cases/check_hierarchy_top.spef \
+  --partition-spef tests/cases/check_hierarchy_partition.spef \
+  --sdc tests/cases/check_clock_tree_gated.sdc --pnr "$(PNR_RUN)"
+
 # A top drop within the 800 MHz share and over the 900 MHz one
 TARGETS_IR_900_MESSAGE := FAIL voqd IR drop: 1.95% (share 1.93%
 
@@ -146,6 +156,8 @@ check-cases:
 	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --out $(CHECK_CASES)/check_clock_tree)
 	$(call expect_check_failure,check_clock_tree_900,clk insertion 917.0 ps at SS over 528 ps,\
 	  $(call check_python,clock_tree) $(HIERARCHY_CASE) --grade 900 --out $(CHECK_CASES)/check_clock_tree_900)
+	$(call expect_check_failure,check_clock_tree_unclocked,2 clock pins without a clock arrival at SS,\
+	  $(call check_python,clock_tree) $(CLOCK_GATED_CASE) --out $(CHECK_CASES)/check_clock_tree_unclocked)
 	@mkdir -p $(CHECK_CASES)/check_grade_targets
 	@sed '/^\["900"\.insertion_ps\]/,/^\[/{/^axi_clk/d}' checks/grade_targets.toml \
 	  > $(CHECK_CASES)/check_grade_targets/grade_targets.toml

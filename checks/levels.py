@@ -64,6 +64,15 @@ def grade_label(grade):
     return "" if grade == DEFAULT_GRADE else f" of the {grade} MHz grade"
 
 
+def partition_name(args):
+    """Folder name of the partition's build, sign-off run and settings.
+
+    A top can carry another build of the partition with the same pins, such
+    as plane_slice_900_lp, which --partition-folder names.
+    """
+    return getattr(args, "partition_folder", None) or folder_name(PARTITION, args.grade)
+
+
 class Targets:
     """One grade's figures from the targets file."""
 
@@ -108,9 +117,9 @@ def macro_lefs(block, build, grade=DEFAULT_GRADE):
     return lefs
 
 
-def stage_views(block, stage, build, pnr, grade=DEFAULT_GRADE):
+def stage_views(block, stage, build, pnr, grade=DEFAULT_GRADE, name=None):
     """Write the netlist and estimated parasitics of a layout stage, once."""
-    name = folder_name(block, grade)
+    name = name or folder_name(block, grade)
     definition = require(Path(build) / name / f"{stage}.def", f"DEF of {name} at {stage}")
     folder = Path(build) / "checks" / "views" / name / stage
     netlist = folder / "netlist.v"
@@ -130,15 +139,16 @@ def stage_views(block, stage, build, pnr, grade=DEFAULT_GRADE):
     return require(netlist, f"netlist of {block} at {stage}"), require(spef, f"parasitics of {block} at {stage}")
 
 
-def signoff_folder(block, source, build, grade=DEFAULT_GRADE):
+def signoff_folder(block, source, build, grade=DEFAULT_GRADE, name=None):
     """Output folder of a sign-off run, or None for a layout stage.
 
     The source 'signoff' names the whole run's folder, build/signoff/BLOCK,
-    with the grade's suffix. A folder path names the output of another run,
-    such as one with --only and --out, for a trial.
+    with the grade's suffix, or build/signoff/NAME for a named build. A
+    folder path names the output of another run, such as one with --only
+    and --out, for a trial.
     """
     if source == SIGNOFF:
-        return Path(build) / "signoff" / folder_name(block, grade)
+        return Path(build) / "signoff" / (name or folder_name(block, grade))
     if "/" in source:
         folder = Path(source)
         if not folder.is_dir():
@@ -147,14 +157,14 @@ def signoff_folder(block, source, build, grade=DEFAULT_GRADE):
     return None
 
 
-def views(block, source, build, pnr=None, grade=DEFAULT_GRADE):
+def views(block, source, build, pnr=None, grade=DEFAULT_GRADE, name=None):
     """Netlist and parasitics by corner of one level.
 
     The source is either a sign-off run, which leaves the final netlist and
     extracted parasitics, or a layout stage such as 4_place, whose
     parasitics are estimated from the placement.
     """
-    folder = signoff_folder(block, source, build, grade)
+    folder = signoff_folder(block, source, build, grade, name)
     if folder:
         netlist = require(folder / "layout" / "final.v", f"final netlist of {block} from sign-off")
         spefs = {corner: require(folder / "parasitics" / f"{corner}.spef",
@@ -163,7 +173,7 @@ def views(block, source, build, pnr=None, grade=DEFAULT_GRADE):
         return netlist, spefs
     if not pnr:
         raise CheckError("a layout stage needs the layout tool's command (--pnr)")
-    netlist, spef = stage_views(block, source, build, pnr, grade)
+    netlist, spef = stage_views(block, source, build, pnr, grade, name)
     return netlist, {corner: spef for corner in CORNERS}
 
 
@@ -182,11 +192,19 @@ def hierarchy_views(args):
         return top, top_spefs, partition, partition_spefs, "the given netlists"
     partition_source = args.partition_source or args.source
     top, top_spefs = views(TOP, args.source, args.build, args.pnr, args.grade)
-    partition, partition_spefs = views(PARTITION, partition_source, args.build, args.pnr, args.grade)
-    label = source_label(args.source)
-    if partition_source != args.source:
-        label = f"{label} at the top, and {source_label(partition_source)} in the partition"
-    return top, top_spefs, partition, partition_spefs, label + grade_label(args.grade)
+    partition, partition_spefs = views(PARTITION, partition_source, args.build, args.pnr, args.grade,
+                                       partition_name(args))
+    return top, top_spefs, partition, partition_spefs, hierarchy_label(args)
+
+
+def hierarchy_label(args, parasitics=True):
+    partition_source = args.partition_source or args.source
+    label = source_label(args.source, parasitics)
+    folder = getattr(args, "partition_folder", None)
+    if partition_source != args.source or folder:
+        label = (f"{label} at the top, and {source_label(partition_source, parasitics)}"
+                 + (f" of {folder}" if folder else "") + " in the partition")
+    return label + grade_label(args.grade)
 
 
 def add_source_options(parser):
@@ -196,6 +214,12 @@ def add_source_options(parser):
     parser.add_argument("--build", default="build")
 
 
+def add_partition_folder_option(parser):
+    parser.add_argument("--partition-folder",
+                        help="name of the partition's build and sign-off folders, such as "
+                        "plane_slice_900_lp, by default the grade's")
+
+
 def add_file_options(parser):
     parser.add_argument("--top-netlist", help="top netlist, in place of the source")
     parser.add_argument("--partition-netlist", help="partition netlist, in place of the source")
@@ -203,12 +227,12 @@ def add_file_options(parser):
     parser.add_argument("--partition-spef", help="partition parasitics, with --partition-netlist")
 
 
-def layout_def(block, source, build, grade=DEFAULT_GRADE):
+def layout_def(block, source, build, grade=DEFAULT_GRADE, name=None):
     """Final DEF of a level as sign-off read it, or a stage's DEF."""
-    folder = signoff_folder(block, source, build, grade)
+    folder = signoff_folder(block, source, build, grade, name)
     if folder:
         return require(folder / "layout" / "final.def", f"final DEF of {block} from sign-off")
-    name = folder_name(block, grade)
+    name = name or folder_name(block, grade)
     return require(Path(build) / name / f"{source}.def", f"DEF of {name} at {source}")
 
 

@@ -140,13 +140,18 @@ def chain_record(path):
 
 
 def check_level(level, netlists, expected, args, report):
-    record_file = Path(args.build) / levels.folder_name(level, args.grade) / "scan_chains.txt"
+    name = levels.partition_name(args) if level == levels.PARTITION else levels.folder_name(level, args.grade)
+    record_file = Path(args.build) / name / "scan_chains.txt"
     if level == levels.TOP and args.top_record:
         record_file = levels.require(args.top_record, "top chain record")
+    # A partition from another build is read with its own record or not at all
+    if level == levels.PARTITION and args.record and getattr(args, "partition_folder", None):
+        record_file = levels.require(record_file, f"chain record of {name}")
     record = chain_record(record_file) if args.record else None
     if args.record:
         print(f"{level}: " + ("no chain record, so only the flop count is compared" if record is None
-                              else f"chains compared with the record of {sum(record.values())} stitched flops"))
+                              else f"chains compared with the record of {sum(record.values())} stitched flops"
+                              f" in {record_file}"))
     own = scan_flops(netlists[-1])
     longest = max([own] + [length for length in expected.values() if length]) + 1
     cycles = longest + MARGIN
@@ -189,11 +194,10 @@ def run(args):
         print("scan chains of the given netlists")
     else:
         partition_source = args.partition_source or args.source
-        partition, _ = levels.views(levels.PARTITION, partition_source, args.build, args.pnr, args.grade)
+        partition, _ = levels.views(levels.PARTITION, partition_source, args.build, args.pnr, args.grade,
+                                    levels.partition_name(args))
         top, _ = levels.views(levels.TOP, args.source, args.build, args.pnr, args.grade)
-        print(f"scan chains from {levels.source_label(args.source, False)}"
-              + (f" at the top, and {levels.source_label(partition_source, False)} in the partition"
-                 if partition_source != args.source else "") + levels.grade_label(args.grade))
+        print(f"scan chains from {levels.hierarchy_label(args, False)}")
 
     lengths = check_level(levels.PARTITION, [partition], {}, args, report)
     if top:
@@ -210,6 +214,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     levels.add_source_options(parser)
     levels.add_grade_options(parser)
+    levels.add_partition_folder_option(parser)
     parser.add_argument("--pnr", help="command that runs an OpenROAD Tcl script, for a stage")
     parser.add_argument("--sim", required=True, help="simulation command taking key=value words")
     parser.add_argument("--harness", default="tests/scan/scan_shift_tb.sv")

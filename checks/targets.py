@@ -156,7 +156,8 @@ def run(args):
     if not args.no_ir:
         shares = {block: targets.figure("ir_drop_pct", key) for block, key in IR_KEYS.items()}
         total_limit = targets.figure("ir_drop_pct", "total")
-    names = {block: levels.folder_name(block, args.grade) for block in levels.BLOCKS}
+    names = {levels.PARTITION: levels.partition_name(args),
+             levels.TOP: levels.folder_name(levels.TOP, args.grade)}
 
     definitions = {
         levels.PARTITION: Path(args.partition_def) if args.partition_def else None,
@@ -165,7 +166,7 @@ def run(args):
     sources = {levels.PARTITION: args.partition_source or args.source, levels.TOP: args.source}
     for block in levels.BLOCKS:
         if definitions[block] is None and not args.no_layout:
-            definitions[block] = levels.layout_def(block, sources[block], args.build, args.grade)
+            definitions[block] = levels.layout_def(block, sources[block], args.build, args.grade, names[block])
     definitions = {block: path for block, path in definitions.items() if path}
     if definitions:
         print(f"targets from {', '.join(str(path) for path in definitions.values())}")
@@ -190,8 +191,8 @@ def run(args):
         reports = {}
         given = {levels.PARTITION: args.partition_report, levels.TOP: args.top_report}
         for block in levels.BLOCKS:
-            folder = (levels.signoff_folder(block, sources[block], args.build, args.grade)
-                      or levels.signoff_folder(block, levels.SIGNOFF, args.build, args.grade))
+            folder = (levels.signoff_folder(block, sources[block], args.build, args.grade, names[block])
+                      or levels.signoff_folder(block, levels.SIGNOFF, args.build, args.grade, names[block]))
             reports[block] = given[block] or folder / "report.json"
         ir_drop(report, reports, shares, total_limit)
 
@@ -206,6 +207,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     levels.add_source_options(parser)
     levels.add_grade_options(parser, targets=True)
+    levels.add_partition_folder_option(parser)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--partition-def", help="partition DEF, in place of the source")
     parser.add_argument("--top-def", help="top DEF, in place of the source")

@@ -1,0 +1,46 @@
+# The project's own checks on the low-power top (release 1.5)
+
+# Registers and enables that the low-power RTL adds, in each plane: the
+# enqueue update's pass valid bits, the ring's valid bits and age tags, and
+# the read enables in front of the three read-clock gates
+LP_WATCH_NAMES := u_enqueue.pass_valid u_enqueue.u_window.valid \
+  u_enqueue.u_window.age_valid u_enqueue.u_window.age_slot \
+  u_enqueue_array.read_enable u_departure_array.read_enable u_mirror_array.read_enable
+LP_WATCH := $(foreach plane,0 1 2 3,$(addprefix u_plane$(plane).,$(LP_WATCH_NAMES)))
+
+# Release 1.4's top from the low-power top's sign-off run, with the
+# low-power partition's sign-off run, chain record and floorplan settings.
+# The top is ECO 3's, so its chains are the grade's and its floorplan check
+# takes ECO 3's used spares.
+LP_CHECKS_BUILD := $(BUILD)/checks_lp
+LP_CHECK_SOURCE := $(BUILD)/signoff/$(LOW_POWER_TOP)
+
+.PHONY: own-checks-lp lp-four-state-case
+own-checks-lp: $(DESIGN_JSON_voqd_900_lp)
+	$(MAKE) --no-print-directory own-checks CHECK_GRADE=900 CHECKS_BUILD=$(LP_CHECKS_BUILD) \
+	  CHECK_SOURCE=$(LP_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
+	  CHECK_PARTITION_FOLDER=$(LOW_POWER_PARTITION) CHECK_DESIGN=$(DESIGN_JSON_voqd_900_lp) \
+	  "FOUR_STATE_WATCH=$(LP_WATCH)" USED_SPARES=$(ECO3_SPARES)
+
+# The four-state check must find the age tags unknown in a copy of the ring
+# whose slot indices have no reset
+LP_FOUR_STATE_CASE := $(BUILD)/lp_four_state_case
+LP_RING := rtl/plane_slice_lp/slice_enqueue_ring.sv
+lp-four-state-case: $(DESIGN_JSON_voqd_900_lp)
+	@mkdir -p $(LP_FOUR_STATE_CASE)
+	@sed 's/age_slot\[k\] <= INDEX'\''(k - 2);/age_slot[k] <= age_slot[k];/' $(LP_RING) \
+	  > $(LP_FOUR_STATE_CASE)/slice_enqueue_ring.sv
+	@grep -q 'age_slot\[k\] <= age_slot\[k\];' $(LP_FOUR_STATE_CASE)/slice_enqueue_ring.sv \
+	  || { echo "FAIL lp_four_state_case: the case's edit did not apply"; exit 1; }
+	@sed 's#"$(LP_RING)"#"$(LP_FOUR_STATE_CASE)/slice_enqueue_ring.sv"#' $(DESIGN_JSON_voqd_900_lp) \
+	  > $(LP_FOUR_STATE_CASE)/design.json
+	@grep -q '"$(LP_FOUR_STATE_CASE)/slice_enqueue_ring.sv"' $(LP_FOUR_STATE_CASE)/design.json \
+	  || { echo "FAIL lp_four_state_case: the design file does not list the ring's copy"; exit 1; }
+	@if $(call check_python,four_state) --sim tools/simulate.sh --design $(LP_FOUR_STATE_CASE)/design.json \
+	    $(addprefix --watch ,$(LP_WATCH)) --out $(LP_FOUR_STATE_CASE)/run > $(LP_FOUR_STATE_CASE)/run.log 2>&1; then \
+	  echo "FAIL lp_four_state_case: the check passed slot indices with no reset"; exit 1; \
+	elif grep -q 'u_plane0.u_enqueue.u_window.age_slot unknown until cycle' $(LP_FOUR_STATE_CASE)/run.log; then \
+	  echo "PASS lp_four_state_case: the check finds the ring's age_slot unknown"; \
+	else \
+	  echo "FAIL lp_four_state_case: failed without naming age_slot, see $(LP_FOUR_STATE_CASE)/run.log"; exit 1; \
+	fi

@@ -25,7 +25,7 @@ lp-baseline:
 	@failed=""; \
 	signoff run signoff/plane_slice_900_steady.toml -j $(TOOL_THREADS) \
 	  --out $(BUILD)/signoff/plane_slice_900_steady || failed="$$failed plane_slice_900_steady"; \
-	signoff run signoff/voqd_900_eco3_steady.toml --only power -j $(TOOL_THREADS) \
+	signoff run signoff/voqd_900_eco3_steady.toml -j $(TOOL_THREADS) \
 	  --out $(BUILD)/signoff/voqd_900_eco3_steady || failed="$$failed voqd_900_eco3_steady"; \
 	$(LP_BASELINE_TABLES) || failed="$$failed tables"; \
 	if [[ -n "$$failed" ]]; then echo "lp-baseline: failed$$failed"; exit 1; fi; \

@@ -27,8 +27,7 @@ top       steady ``voqd_900_eco3_steady`` (T0)    ``signoff/voqd_900_eco3_steady
 top       whole  ``voqd_900_eco3``                ``signoff/voqd_900_eco3.toml``               120.1407 PASS
 ========= ====== ================================ ============================================ ======== ========
 
-``make lp-baseline`` reruns P0 (the whole sign-off) and then T0 (the power
-group only, which ends PARTIAL), and writes the tables of all four runs with
+``make lp-baseline`` reruns P0 and then T0, each a whole sign-off, and writes the tables of all four runs with
 ``scripts/power_breakdown.py`` to ``build/low_power/baseline/``. T0 counts
 each partition at P0's figure, so P0 must come first. ``make
 lp-baseline-tables`` writes the tables alone from the runs in place. The two

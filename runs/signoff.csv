@@ -31,6 +31,22 @@ plane_slice_900,setup_slack_ns,0.081739
 plane_slice_900,synth_cells,4028
 plane_slice_900,timed_endpoints,6216
 plane_slice_900,wire_length_um,31790
+plane_slice_900_steady,bench_cells_per_kcycle,4011
+plane_slice_900_steady,bench_cycles,3042
+plane_slice_900_steady,bench_steady_from_ns,2075
+plane_slice_900_steady,bench_steady_to_ns,3187
+plane_slice_900_steady,cell_area_um2,831.352
+plane_slice_900_steady,core_area_um2,2911.33
+plane_slice_900_steady,die_area_um2,3137.15
+plane_slice_900_steady,excepted_endpoints,0
+plane_slice_900_steady,exceptions,4
+plane_slice_900_steady,hold_slack_ns,0.013998
+plane_slice_900_steady,period_ns,1.111
+plane_slice_900_steady,power_mw,26.2415
+plane_slice_900_steady,setup_slack_ns,0.081739
+plane_slice_900_steady,synth_cells,4028
+plane_slice_900_steady,timed_endpoints,6216
+plane_slice_900_steady,wire_length_um,31790
 voqd,bench_cells_per_kcycle,4011
 voqd,bench_cycles,3032
 voqd,bench_steady_from_ns,2333
@@ -82,6 +98,23 @@ voqd_900_eco3,setup_slack_ns,0.05182
 voqd_900_eco3,synth_cells,5086
 voqd_900_eco3,timed_endpoints,7170
 voqd_900_eco3,wire_length_um,78799.1
+voqd_900_eco3_steady,bench_cells_per_kcycle,4011
+voqd_900_eco3_steady,bench_cycles,3042
+voqd_900_eco3_steady,bench_steady_from_ns,2075
+voqd_900_eco3_steady,bench_steady_to_ns,3187
+voqd_900_eco3_steady,cell_area_um2,1286.85
+voqd_900_eco3_steady,core_area_um2,25655
+voqd_900_eco3_steady,die_area_um2,26293.2
+voqd_900_eco3_steady,excepted_endpoints,101
+voqd_900_eco3_steady,exceptions,9
+voqd_900_eco3_steady,hold_slack_ns,0.016075
+voqd_900_eco3_steady,max_delays_ns,13.333
+voqd_900_eco3_steady,period_ns,1.111
+voqd_900_eco3_steady,power_mw,122.555
+voqd_900_eco3_steady,setup_slack_ns,0.05182
+voqd_900_eco3_steady,synth_cells,5086
+voqd_900_eco3_steady,timed_endpoints,7170
+voqd_900_eco3_steady,wire_length_um,78799.1
 voqd_eco,bench_cells_per_kcycle,4011
 voqd_eco,bench_cycles,3032
 voqd_eco,bench_steady_from_ns,2333

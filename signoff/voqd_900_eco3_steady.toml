@@ -1,7 +1,7 @@
 # Power baseline of release 1.4's top (ECO 3) on the bench's steady window:
 # voqd_900_eco3.toml with the window and with the partitions' power taken
 # from release 1.3's grade partition measured on the same window
-# (plane_slice_900_steady.toml). Only the power group is run from it.
+# (plane_slice_900_steady.toml).
 # voqd of the 900 MHz grade after ECO 3 (eco/parity_ignore.tcl): the grade's
 # routed top with the parity ignore field built from spare cells, in metal
 # only. The grade's locked limits; the design is the patched copy that make

@@ -380,14 +380,16 @@ def read_netlist(path):
 # Modules
 
 # Rows of each level: the first pattern that matches an instance's name
-# gives its row. Registers of entries 0 of the enqueue window load the
+# gives its row. The carry pipeline is the released partition's shifted
+# read data and destinations, or the low-power build's read data slots,
+# their indices and pass valid bits. Registers of entries 0 of the enqueue window load the
 # write-back value, so the logic in front of them counts as the merge and
 # increment.
 PARTITION = {
     "top": "plane_slice",
     "rows": [
         ("Enqueue window", r"u_enqueue\.u_window\..*"),
-        ("Carry pipeline", r"u_enqueue\.(carry|dest)\[.*"),
+        ("Carry pipeline", r"u_enqueue\.((carry|dest|slot_word|slot_index|carried_word|pass_valid)\[|write_slot\b|carried_word\b).*"),
         ("Enqueue merge and increment", r"u_enqueue\..*"),
         ("Departure window and update", r"u_departure\..*"),
         ("Lookup path", r"u_lookup\..*"),

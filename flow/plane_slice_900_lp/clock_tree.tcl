@@ -203,10 +203,16 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Repair
+# Repair, then power recovery
+# Cells on paths with slack beyond the repair's margin are sized down, and
+# hold is repaired again behind it.
 estimate_parasitics -placement
 repair_design
 repair_setup_and_hold
+if {[info exists power_recovery_percent]} {
+  repair_timing -recover_power $power_recovery_percent -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 check_supply legal

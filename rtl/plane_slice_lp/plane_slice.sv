@@ -1,9 +1,11 @@
 // The plane slice keeps each destination's enqueue and departure counts for
 // one plane and returns their difference to lookups as the backlog.
-// Low-power build: the enqueue update's carry pipeline and forwarding
-// window are clock-gated (slice_enqueue_gated) and each counter array's
-// read clock runs only in cycles that read (sram_128x64_read_gated). Its
-// ports behave as release 1.3's partition's, cycle for cycle.
+// Low-power build: the enqueue update keeps its carried read data in slots
+// and its forwarding window in a ring, both clock-gated
+// (slice_enqueue_gated), and each counter array's read clock runs only in
+// cycles that read (sram_128x64_read_gated). For every input the top gives
+// (cells are assigned only to a pass that looked up) its ports behave as
+// release 1.3's partition's, cycle for cycle.
 // Assignments update the enqueue array and leave as descriptors, and
 // departures from the plane update the departure and mirror arrays. Every
 // read is merged with the writes still in flight, so updates to one counter

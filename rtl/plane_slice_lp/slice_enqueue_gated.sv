@@ -1,11 +1,13 @@
 // Enqueue counter update for the cells assigned to this plane, with the
-// carry pipeline and the forwarding window clock-gated.
-// The enqueue word that a pass's lookup read in cycle 2 is carried down to
-// cycle 9, where it is merged with the newest matching entry of the window,
+// carried read data and the forwarding window clock-gated.
+// The enqueue word that a pass's lookup read in cycle 2 is kept until cycle
+// 9, where it is merged with the newest matching entry of the window,
 // incremented by the assigned count and loaded into the write-back register.
-// Each carry stage loads only when the pass entering it looked up, and the
-// pass valid bits shift on the free clock. The window is a ring
-// (slice_enqueue_ring) whose entries load only when a write enters them.
+// We keep the word in one of five slots, written once when it arrives, and
+// carry only the slot's index down with the destination; in cycle 8 the
+// slot is copied into the register that the merge reads. Every stage loads
+// only behind a pass that looked up, and the pass valid bits shift on the
+// free clock. The window is a ring (slice_enqueue_ring) as well.
 module slice_enqueue_gated #(
   parameter int FWD_DEPTH = 8
 ) (
@@ -22,13 +24,17 @@ module slice_enqueue_gated #(
 );
 
   // Read data arrives in cycle 3 and the destination in cycle 2, both used in cycle 9
-  localparam int CARRY_STAGES = 6;
   localparam int DEST_STAGES = 7;
+  // A word waits in its slot from cycle 4 to cycle 8
+  localparam int SLOTS = 5;
 
   // pass_valid[k]: the pass in dest[k] (cycle 3 + k) looked up
   logic [DEST_STAGES-2:0]        pass_valid;
-  logic [CARRY_STAGES-1:0][63:0] carry;
   logic [DEST_STAGES-1:0][8:0]   dest;
+  logic [SLOTS-1:0][63:0]        slot_word;
+  logic [2:0]                    write_slot;
+  logic [DEST_STAGES-2:1][2:0]   slot_index;
+  logic [63:0]                   carried_word;
   logic [6:0]                    next_word;
   logic [8:0]                    write_dest;
   logic [63:0]                   base_word;
@@ -45,8 +51,8 @@ module slice_enqueue_gated #(
     end
   end
 
-  // Carried read data and destination. A stage keeps its old contents when
-  // the pass entering it made no lookup: such a pass assigns no cells.
+  // Destinations. A stage keeps its old contents when the pass entering it
+  // made no lookup: such a pass assigns no cells.
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       dest[0] <= lookup_dest;
@@ -61,17 +67,42 @@ module slice_enqueue_gated #(
     end
   end
 
+  // Read data slots
+  // Five writes apart, a slot's word has left for the merge, so a slot
+  // counter that steps with each write never overwrites a word in flight.
   always_ff @(posedge clk) begin
-    if (pass_valid[0]) begin
-      carry[0] <= read_data;
+    if (!reset_n) begin
+      write_slot <= '0;
+    end else if (pass_valid[0]) begin
+      write_slot <= write_slot == 3'(SLOTS - 1) ? 3'd0 : write_slot + 3'd1;
     end
   end
 
-  for (genvar k = 1; k < CARRY_STAGES; k++) begin : g_carry
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (pass_valid[k]) begin
-        carry[k] <= carry[k-1];
+      if (pass_valid[0] && write_slot == 3'(s)) begin
+        slot_word[s] <= read_data;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_valid[0]) begin
+      slot_index[1] <= write_slot;
+    end
+  end
+
+  for (genvar k = 2; k < DEST_STAGES - 1; k++) begin : g_index
+    always_ff @(posedge clk) begin
+      if (pass_valid[k-1]) begin
+        slot_index[k] <= slot_index[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_valid[DEST_STAGES-2]) begin
+      carried_word <= slot_word[slot_index[DEST_STAGES-2]];
     end
   end
 
@@ -102,6 +133,14 @@ module slice_enqueue_gated #(
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen || !reset_n) first_cell |-> assign_dest == write_dest);
+  assert property (@(posedge clk) disable iff (!reset_seen || !reset_n) write_slot < 3'(SLOTS));
+
+  // A write never takes the slot of a word still in flight. The word of
+  // stage 5 leaves at the same edge, so its slot may be taken.
+  for (genvar k = 1; k < DEST_STAGES - 2; k++) begin : g_slot_check
+    assert property (@(posedge clk) disable iff (!reset_seen || !reset_n)
+                     pass_valid[0] && pass_valid[k] |-> write_slot != slot_index[k]);
+  end
   assert property (@(posedge clk) disable iff (!reset_seen || !reset_n) first_cell |-> $past(pass_valid[DEST_STAGES-2]));
 
   // Write-back and window
@@ -114,7 +153,7 @@ module slice_enqueue_gated #(
     .write_address  (write_dest[8:2]),
     .write_word     (new_word),
     .probe_address  (next_word),
-    .fallback_word  (carry[CARRY_STAGES-1]),
+    .fallback_word  (carried_word),
     .merged_word    (base_word),
     .newest_valid   (newest_valid),
     .newest_address (newest_address),

@@ -34,6 +34,7 @@ module slice_enqueue_gated #(
   logic [SLOTS-1:0][63:0]        slot_word;
   logic [2:0]                    write_slot;
   logic [DEST_STAGES-2:1][2:0]   slot_index;
+  logic [63:0]                   slot_read;
   logic [63:0]                   carried_word;
   logic [6:0]                    next_word;
   logic [8:0]                    write_dest;
@@ -100,9 +101,20 @@ module slice_enqueue_gated #(
     end
   end
 
+  // A slot index past the last slot, which only an unreset start can hold,
+  // reads zero
+  always_comb begin
+    slot_read = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_index[DEST_STAGES-2] == 3'(s)) begin
+        slot_read = slot_word[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pass_valid[DEST_STAGES-2]) begin
-      carried_word <= slot_word[slot_index[DEST_STAGES-2]];
+      carried_word <= slot_read;
     end
   end
 

@@ -96,7 +96,8 @@ module slice_enqueue_ring #(
   // After the edge, age 0 holds this cycle's write, age 1 entry 0, age 2
   // entry 1 and age k the entry now of age k-1. The oldest age leaves the
   // window at the edge, so its slot, which the write of entry 1 takes, is
-  // left out.
+  // left out. A slot index past the last slot, which only an unreset start
+  // can hold, matches nothing.
   always_comb begin
     for (int s = 0; s < RING; s++) begin
       slot_hit[s] = slot_address[s] == probe_address;
@@ -105,7 +106,12 @@ module slice_enqueue_ring #(
     next_match[1] = valid[0] && address[0] == probe_address;
     next_match[2] = valid[1] && address[1] == probe_address;
     for (int k = 3; k < DEPTH; k++) begin
-      next_match[k] = age_valid[k-1] && slot_hit[age_slot[k-1]];
+      next_match[k] = 1'b0;
+      for (int s = 0; s < RING; s++) begin
+        if (age_slot[k-1] == INDEX'(s)) begin
+          next_match[k] = age_valid[k-1] && slot_hit[s];
+        end
+      end
     end
   end
 

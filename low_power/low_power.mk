@@ -64,3 +64,57 @@ $(LOW_POWER_TOP_DIR)/final.def: $(BUILD)/voqd_900/eco3.odb
 
 .PHONY: gds-voqd_900_lp
 gds-voqd_900_lp: $(LOW_POWER_TOP_DIR)/final.gds $(LOW_POWER_TOP_DIR)/final.def
+
+# The grade's frozen constraint set: the partition's port budgets must be
+# those of the grade partition's configuration, entry for entry
+LOW_POWER_BUDGETS_SAME = $(PYTHON) -c 'import sys, tomllib; \
+  budgets = [tomllib.load(open(name, "rb")).get("timing", {}).get("port", []) for name in sys.argv[1:3]]; \
+  sys.exit(0 if budgets[0] == budgets[1] and budgets[0] else "FAIL lp_budgets_same: %s and %s differ in their port budgets" % tuple(sys.argv[1:3]))'
+
+.PHONY: lp-budgets-same lp-budgets-same-case
+lp-budgets-same:
+	@$(LOW_POWER_BUDGETS_SAME) signoff/plane_slice_900.toml signoff/$(LOW_POWER_PARTITION).toml
+	@echo "PASS lp_budgets_same: signoff/$(LOW_POWER_PARTITION).toml holds the grade's port budgets"
+
+# A copy with one budget moved by 1 ps must fail
+lp-budgets-same-case:
+	@mkdir -p $(LOW_POWER_DIR)/cases
+	@sed '0,/input_ns = \[0.030, 0.600\]/s//input_ns = [0.030, 0.601]/' signoff/$(LOW_POWER_PARTITION).toml \
+	  > $(LOW_POWER_DIR)/cases/budgets_moved.toml
+	@if $(LOW_POWER_BUDGETS_SAME) signoff/plane_slice_900.toml $(LOW_POWER_DIR)/cases/budgets_moved.toml \
+	    > $(LOW_POWER_DIR)/cases/budgets_moved.log 2>&1; then \
+	  echo "FAIL lp_budgets_same_case: a moved budget passed"; exit 1; \
+	elif grep -q 'differ in their port budgets' $(LOW_POWER_DIR)/cases/budgets_moved.log; then \
+	  echo "PASS lp_budgets_same_case: a moved budget fails the check"; \
+	else \
+	  cat $(LOW_POWER_DIR)/cases/budgets_moved.log; echo "FAIL lp_budgets_same_case: failed for another reason"; exit 1; \
+	fi
+
+# Release 1.5's sign-off, after ECO 3's: the partition's design, budgets,
+# proofs and layout, its sign-off on the steady window and on the whole
+# run, the top's GDS and sign-off with the partition in its four places, the
+# whole-run power of the top, the lockstep bench and the project's own
+# checks. Each step goes on past a failure, and the target fails at the end
+# if any of them did.
+SIGNOFF_AFTER += signoff-lp
+
+.PHONY: signoff-lp
+signoff-lp:
+	@failed=""; \
+	$(MAKE) --no-print-directory lp-design lp-budgets-same lp-budgets-same-case || failed="$$failed design"; \
+	$(MAKE) --no-print-directory equiv-plane_slice_900_lp equiv-placed-plane_slice_900_lp || failed="$$failed proofs"; \
+	$(MAKE) --no-print-directory gds-plane_slice_900_lp images-plane_slice_900_lp abstract-plane_slice_900_lp \
+	  || failed="$$failed plane_slice_900_lp:layout"; \
+	$(MAKE) --no-print-directory check-final-plane_slice_900_lp || failed="$$failed plane_slice_900_lp:floorplan"; \
+	signoff run signoff/plane_slice_900_lp.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/plane_slice_900_lp \
+	  || failed="$$failed plane_slice_900_lp:signoff"; \
+	signoff run signoff/plane_slice_900_lp_whole.toml -j $(TOOL_THREADS) \
+	  --out $(BUILD)/signoff/plane_slice_900_lp_whole || failed="$$failed plane_slice_900_lp_whole:signoff"; \
+	$(MAKE) --no-print-directory gds-voqd_900_lp || failed="$$failed voqd_900_lp:layout"; \
+	signoff run signoff/voqd_900_lp.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/voqd_900_lp \
+	  || failed="$$failed voqd_900_lp:signoff"; \
+	signoff run signoff/voqd_900_lp_whole.toml --only power -j $(TOOL_THREADS) \
+	  --out $(BUILD)/signoff/voqd_900_lp_whole || failed="$$failed voqd_900_lp_whole:power"; \
+	$(MAKE) --no-print-directory lp-lockstep lp-lockstep-case || failed="$$failed lockstep"; \
+	$(MAKE) --no-print-directory own-checks-lp || failed="$$failed own-checks"; \
+	if [[ -n "$$failed" ]]; then echo "signoff-lp: failed$$failed"; exit 1; fi

@@ -40,6 +40,7 @@ $(eval $(call partition_views,plane_slice_900_lp))
 # Lockstep bench against the released partition, and the power breakdown
 -include low_power/lockstep.mk
 -include low_power/power.mk
+-include low_power/own_checks.mk
 
 # Release 1.4's routed top streamed with the low-power partition's GDS in
 # its four places

@@ -1,9 +1,11 @@
 # The project's own checks on the low-power top (release 1.5)
 
 # Registers and enables that the low-power RTL adds, in each plane: the
-# enqueue update's pass valid bits, the ring's valid bits and age tags, and
-# the read enables in front of the three read-clock gates
-LP_WATCH_NAMES := u_enqueue.pass_valid u_enqueue.u_window.valid \
+# enqueue update's pass valid bits and read-data slot counter, the ring's
+# valid bits and age tags, and the read enables in front of the three
+# read-clock gates. The carried slot index has no reset, like the carry
+# stages, so it stays off the list.
+LP_WATCH_NAMES := u_enqueue.pass_valid u_enqueue.write_slot u_enqueue.u_window.valid \
   u_enqueue.u_window.age_valid u_enqueue.u_window.age_slot \
   u_enqueue_array.read_enable u_departure_array.read_enable u_mirror_array.read_enable
 LP_WATCH := $(foreach plane,0 1 2 3,$(addprefix u_plane$(plane).,$(LP_WATCH_NAMES)))
@@ -15,7 +17,7 @@ LP_WATCH := $(foreach plane,0 1 2 3,$(addprefix u_plane$(plane).,$(LP_WATCH_NAME
 LP_CHECKS_BUILD := $(BUILD)/checks_lp
 LP_CHECK_SOURCE := $(BUILD)/signoff/$(LOW_POWER_TOP)
 
-.PHONY: own-checks-lp lp-four-state-case
+.PHONY: own-checks-lp lp-four-state-case lp-four-state-slot-case
 own-checks-lp: $(DESIGN_JSON_voqd_900_lp)
 	$(MAKE) --no-print-directory own-checks CHECK_GRADE=900 CHECKS_BUILD=$(LP_CHECKS_BUILD) \
 	  CHECK_SOURCE=$(LP_CHECK_SOURCE) CHECK_PARTITION_SOURCE=signoff \
@@ -43,4 +45,29 @@ lp-four-state-case: $(DESIGN_JSON_voqd_900_lp)
 	  echo "PASS lp_four_state_case: the check finds the ring's age_slot unknown"; \
 	else \
 	  echo "FAIL lp_four_state_case: failed without naming age_slot, see $(LP_FOUR_STATE_CASE)/run.log"; exit 1; \
+	fi
+
+# The same on a copy of the enqueue update whose slot counter has no reset.
+# The counter's range assertion goes too, since it would stop the run on the
+# unknown value before the check names the register.
+LP_SLOT_CASE := $(BUILD)/lp_four_state_slot_case
+LP_GATED := rtl/plane_slice_lp/slice_enqueue_gated.sv
+lp-four-state-slot-case: $(DESIGN_JSON_voqd_900_lp)
+	@mkdir -p $(LP_SLOT_CASE)
+	@sed -e 's/^      write_slot <= '"'"'0;$$/      write_slot <= write_slot;/' \
+	  -e '/write_slot < 3'"'"'(SLOTS));$$/d' $(LP_GATED) > $(LP_SLOT_CASE)/slice_enqueue_gated.sv
+	@grep -q 'write_slot <= write_slot;' $(LP_SLOT_CASE)/slice_enqueue_gated.sv \
+	  && ! grep -q 'write_slot < 3' $(LP_SLOT_CASE)/slice_enqueue_gated.sv \
+	  || { echo "FAIL lp_four_state_slot_case: the case's edits did not apply"; exit 1; }
+	@sed 's#"$(LP_GATED)"#"$(LP_SLOT_CASE)/slice_enqueue_gated.sv"#' $(DESIGN_JSON_voqd_900_lp) \
+	  > $(LP_SLOT_CASE)/design.json
+	@grep -q '"$(LP_SLOT_CASE)/slice_enqueue_gated.sv"' $(LP_SLOT_CASE)/design.json \
+	  || { echo "FAIL lp_four_state_slot_case: the design file does not list the copy"; exit 1; }
+	@if $(call check_python,four_state) --sim tools/simulate.sh --design $(LP_SLOT_CASE)/design.json \
+	    $(addprefix --watch ,$(LP_WATCH)) --out $(LP_SLOT_CASE)/run > $(LP_SLOT_CASE)/run.log 2>&1; then \
+	  echo "FAIL lp_four_state_slot_case: the check passed a slot counter with no reset"; exit 1; \
+	elif grep -q 'u_plane0.u_enqueue.write_slot unknown until cycle' $(LP_SLOT_CASE)/run.log; then \
+	  echo "PASS lp_four_state_slot_case: the check finds the slot counter unknown"; \
+	else \
+	  echo "FAIL lp_four_state_slot_case: failed without naming write_slot, see $(LP_SLOT_CASE)/run.log"; exit 1; \
 	fi

@@ -628,6 +628,54 @@ instead of a tied 0. Test patterns made for release 1.3 must be generated
 again for release 1.4. 50 spares are left for a later change (8 flops, 3
 AOI22s, 5 NOR2s, 7 NAND2s, 5 inverters and every OAI22, XOR2 and buffer).
 
+Low-power partition (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``plane_slice_900_lp`` (``low_power.rst``), the grade
+partition hardened again to draw less clock power. It is a drop-in for
+release 1.3's grade partition. The module name ``plane_slice``, the outline
+of 70.848 x 44.280 um, the place, layer, width and order of every pin, the
+power pins and straps and the blockages are the grade partition's, so
+release 1.4's routed top (ECO 3's database) takes it in its four places
+unchanged. Its views are in ``grade_900/low_power`` of the hand-off
+(``handoff.rst``): the LEF, the Liberty views at SS, TT and FF, the
+netlist, the parasitics, the GDS and the scan chain record, with the top's
+GDS streamed with the new partition and the top's DEF beside them. It is
+timed with the grade's frozen constraint set, whose files keep the name
+``plane_slice_900``.
+
+For every input the top gives, the partition's ports behave as the grade
+partition's, cycle for cycle. This rests on one rule that the top keeps,
+that cells are assigned only to a pass that looked up on that plane
+(``design_review.rst``, G-1). The grade partition did not need the rule,
+and the low-power RTL asserts it.
+
+Inside, synthesis infers 137 clock gates, and three more gate the register
+files' read clocks. All of them are ICG cells whose test enable is
+``scan_en``, so every flop shifts as described in "Test" above. The chains
+use the same four ports, and bits 4 + 4N to 7 + 4N of the top's chains are
+still those of ``u_planeN``. Their lengths and order differ from the grade
+partition's, though, so scan patterns must be generated from the new chain
+record (``grade_900/low_power/plane_slice_scan_chains.txt``) and not from
+the table in "Scan chains".
+
+The clock tree inserts later than the grade partition's, because each
+clock gate adds its delay where a leaf buffer stood. The top's tree was
+balanced to the grade partition's arrival, which the frozen set assumes,
+and its window allows 25 ps each way around it, so the later arrival takes
+up part of that window. On the bench's steady window the partition misses
+its power goal, which stays open in ``signoff/pending``. Every other limit
+of the grade holds. The sign-off figures of the partition and of the top
+holding it are in ``runs/lp_signoff.rst``.
+
+=============================== ================= ===================
+figure                          grade partition   low-power partition
+=============================== ================= ===================
+mean register arrival, SS       about 113 ps      about 130 ps
+power, steady window, TT        26.24 mW          24.64 mW
+power goal                      --                at most 23.57 mW
+=============================== ================= ===================
+
 Views and budgets
 -----------------
 

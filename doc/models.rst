@@ -380,15 +380,19 @@ registers and holds the writes of ages 2 to 7 in a ring of six slots. Each of
 these ages has a tag (valid and slot index) that shifts every cycle, and the
 write that ages out of entry 1 takes the slot that the oldest write leaves,
 so a cycle loads at most one slot. The carry pipeline (``slice_enqueue_gated``)
-loads a stage only when the pass entering it looked up, so a stage keeps its
-old contents under a pass that made no lookup. The read clock of every
-counter array stops in cycles whose read enable is low
+no longer shifts the read word. A pass that looked up writes its word once,
+at the end of cycle 3, into one of five slots named by a counter
+(``write_slot``), carries the 3-bit slot index with its destination and
+copies the slot into ``carried_word`` at the end of cycle 8. The destination
+and index stages load only when the pass entering them looked up, so they
+keep their old contents under a pass that made no lookup. The read clock of
+every counter array stops in cycles whose read enable is low
 (``sram_128x64_read_gated``). The departure side still has its two-entry
 shift window.
 
 The message model sees only the slice's ports, so it applies unchanged. The
 pipeline model still describes the partition at its level of abstraction,
-but three of its abstractions now stand for more logic than before:
+but several of its abstractions now stand for more logic than before:
 
 ============================= ============================ =====================
 pipeline model                low-power partition          still holds
@@ -396,8 +400,11 @@ pipeline model                low-power partition          still holds
 window of ``FWD_DEPTH``       entries 0 and 1, a ring of   yes, by the ring
 entries by age, newest match  ``FWD_DEPTH - 2`` slots      model below
 first                         named by tags
-idle pass registers are       carry stages keep stale      yes, for passes that
-undefined                     contents                     made no lookup
+the read word travels with    written once into one of     yes, while no write
+the pass to the merge         five slots, the slot index   takes the slot of a
+                              travels with the pass        word in flight
+idle pass registers are       destination and index        yes, for passes that
+undefined                     stages keep stale contents   made no lookup
 arrays read only for a pass   read clock gated by the      yes
 in cycle 2 or a departure,    read enable
 old word at a write edge
@@ -405,27 +412,35 @@ entries 0 and 1 forward into  same, loaded only when a     yes, the lookup
 the lookup                    write enters them            merge tests valid
                                                            first
 departure window of two       unchanged                    yes
-no reset, starts after the    tags reset to slots 0 to 5   ring model only
-sweep
+no reset, starts after the    tags reset to slots 0 to 5,  for the tags, by the
+sweep                         slot counter to 0            ring model only
 ============================= ============================ =====================
 
 Rumur stops a run at any read of an undefined value, so the pipeline model
 already shows that nothing a pass leaves in an idle register is used. A
-gated carry stage that keeps stale contents under a pass that made no lookup
-is this case. The model clears a pass without cells at the assignment,
-while the partition carries every pass that looked up to cycle 9. Those
-passes write nothing, so the model does not need them. The array data of a cycle without a read is never used either, which is what a
-read port behind a stopped clock provides.
+destination or index stage that keeps stale contents under a pass that made
+no lookup is this case. The model clears a pass without cells at the
+assignment, while the partition carries every pass that looked up to cycle
+9. Those passes write nothing, so the model does not need them. The array
+data of a cycle without a read is never used either, which is what a read
+port behind a stopped clock provides.
 
 The pipeline model leaves out the ring's slots and tags, the reuse of the
 oldest write's slot, the one-cycle-ahead compare with its registered
-selection (both partitions have it, the model folds it into the merge),
-the carry stages' enables and the ``pass_valid`` chain that drives them, the
-clock gates with their test enable, and every reset. The ring model covers the
-first three and the reset of the tags. The carry enables are checked only by
-the partition's assertion that a pass with cells looked up
+selection (both partitions have it, the model folds it into the merge), the
+read-data slots of the carry pipeline with their counter and their reuse,
+the stage enables and the ``pass_valid`` chain that drives them, the clock
+gates with their test enable, and every reset. The ring model covers the
+first three and the reset of the tags. The model keeps the read word as
+part of the pass, and the slots that hold it in the partition are a detail
+of the data path that no model holds. Their reuse is covered instead by the
+RTL assertions that no write takes the slot of a word still in flight
+(``g_slot_check``) and that the counter stays below five, and by the
+lockstep bench against the released partition
+(``low_power_verification.rst``). The stage enables are checked only by the
+partition's assertion that a pass with cells looked up
 (``first_cell |-> $past(pass_valid[5])``), in simulation. A model of them
-would shift the destination, the read word and ``pass_valid`` through seven
+would shift the destination, the slot index and ``pass_valid`` through their
 stages with the gated loads, next to an ungated copy, and compare the two at
 every write. The read-clock gates are in no model.
 
@@ -519,5 +534,5 @@ ring-4              depth 4, ring of 2                 326       0 s
 
 The ring model answers only for the ring. Together with the pipeline model,
 whose window it refines, it covers the enqueue side of the low-power
-partition up to the carry enables and the read-clock gates, which no model
-holds.
+partition up to the read-data slots, the stage enables and the read-clock
+gates, which no model holds.

@@ -308,6 +308,10 @@ Left out, and why:
   pass, it would save at most 0.218 x 0.4323 = 0.094 mW, so the figure does
   not support it.
 
+The carry pipeline was built otherwise in the end. The third attempt
+replaced this plan's per-stage gating of the read data with five slots,
+each written once (``runs/lp_signoff.rst`` records the attempts).
+
 The sum falls short of the goal
 -------------------------------
 

@@ -3,12 +3,17 @@
 #   files=F      file list of the design and its testbench
 #   top=T        top module
 #   seed=N       seed, default 1
+#   timescale=U/P optional time unit and precision of files without one
 #   cells=F      optional file list of cell and macro models, which are never
 #                tops and run without their specify blocks
+#   options=".."  optional options of the simulator, from tools.mk
 #   plusargs=".." optional plusargs of the run
 set -euo pipefail
 
-declare -A option=([seed]=1 [cells]="" [plusargs]="")
+# Plusargs may hold wildcards (+regfile_flip=*array*:..)
+set -f
+
+declare -A option=([seed]=1 [timescale]="" [cells]="" [options]="" [plusargs]="")
 for word in "$@"; do
   option[${word%%=*}]="${word#*=}"
 done
@@ -26,7 +31,10 @@ if [[ -n "${option[cells]}" ]]; then
   done < "${option[cells]}"
   words+=(-nospecify)
 fi
+if [[ -n "${option[timescale]}" ]]; then
+  words+=(--timescale "${option[timescale]}")
+fi
 
 # shellcheck disable=SC2086
 exec ${SIM_RUN:-poppy sim} "${words[@]}" -f "${option[files]}" --top "${option[top]}" \
-  --seed "${option[seed]}" ${option[plusargs]}
+  --seed "${option[seed]}" ${option[options]} ${option[plusargs]}

@@ -24,6 +24,12 @@ PNR_ROUTE_LAYERS_HOOK := tools/route_layers.tcl
 SIM_RUN := poppy sim
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# Start state of every register and memory in the listed modules, in place
+# of X: $(call SIM_RANDOM_START,seed,modules) or $(call SIM_ONES_START,modules).
+# Each instance draws its own random values.
+SIM_RANDOM_START = --two-state=random:$(1) $(addprefix --two-state-module ,$(2))
+SIM_ONES_START = --two-state=1 $(addprefix --two-state-module ,$(1))
+
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(EQUIV_VERSION) / $(PNR_VERSION) / $(SIM_VERSION)
 
 # The four tools must be on PATH

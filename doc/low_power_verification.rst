@@ -2,11 +2,15 @@ Low-power partition verification
 ================================
 
 The low-power partition (release 1.5, ``rtl/plane_slice_lp/``) is the
-grade's ``plane_slice`` with three changes that save clock power. The carry
-stages of the enqueue update load only when the pass entering them looked
-up, the enqueue forwarding window is a ring whose older entries (ages 2 to
-7) sit in six slots addressed by shifting age tags, and each counter array's
-read clock is gated by its read enable. The departure window is unchanged.
+grade's ``plane_slice`` with three changes that save clock power. The
+enqueue update writes the read word of a pass once into one of five slots
+and carries only the slot's 3-bit index with the pass down to cycle 8,
+where the slot is copied out for the merge. Its destination and index
+stages load only behind a pass that looked up, and assertions check that no
+write takes the slot of a word still in flight. The enqueue forwarding
+window is a ring whose older entries (ages 2 to 7) sit in six slots
+addressed by shifting age tags, and each counter array's read clock is
+gated by its read enable. The departure window is unchanged.
 None of this may show at the ports. The partition must answer exactly as
 the released partition (``rtl/plane_slice/``) does, cycle for cycle, in
 release 1.4's top.
@@ -61,7 +65,10 @@ bench below was run on the copy.
      - ``u_lookup.result_valid`` stuck at 1
      - ``backlog_count`` then changes in cycles without a lookup, which the
        top never reads
-     - caught by seed 1: ``backlog_count`` 8 against 0 in cycle 179
+     - caught by seed 1: ``backlog_count`` unknown against 0 in cycle 6,
+       since it now loads from the arrays' outputs before any lookup has
+       read them (8 against 0 in cycle 179 in Verilator, which starts them
+       at zero)
    * - 26
      - ``u_sweep.sweep_address[4]`` inverted
      - the sweep still clears all 128 words in 128 cycles, in another order
@@ -69,7 +76,8 @@ bench below was run on the copy.
      - caught by seed 9, which also looks up during sweeps:
        ``backlog_count`` 108 against 0 in cycle 3026
    * - 15
-     - ``u_enqueue.dest[5][4]`` inverted on the hold path of its carry stage
+     - ``u_enqueue.dest[5][4]`` inverted on the hold path of its
+       destination stage
      - the stage holds it only for a pass that did not look up, and such a
        pass writes nothing
      - not caught: equal at the ports while every assignment follows a
@@ -98,8 +106,14 @@ The released partition is renamed at build time by
 ``released_`` and writes the copies to ``build/lp_lockstep/released/``. Both
 use the register-file model ``models/sram/fakeregfile_128x64.sv``, and the
 low-power RTL uses ``models/cells/ICGx1_ASAP7_75t_L.sv`` for its clock gates.
-The bench is compiled with Verilator (``--timing --assert``), so the
-assertions of both RTL sets are checked as well.
+
+The simulator runs every run of the bench, in four states and with the
+assertions of both RTL sets. A register that no reset reaches starts
+unknown there, so an unknown that gets to a port counts as a difference.
+Verilator builds the same bench as a second runner (``--timing --assert``),
+because sign-off runs its benches in Verilator. Both runners take the same
+file list and the same runs, and no run is left to Verilator alone, since
+the simulator gives both start states that the runs need.
 
 Stimulus
 ~~~~~~~~
@@ -151,9 +165,8 @@ seed   variation
 ====== =================================================================
 1 to 5 the top's traffic as above
 6      every register and SRAM word of both partitions random at the
-       start (``+verilator+rand+reset+2``), compared from the end of the
-       first sweep
-7      the same from all ones (``+verilator+rand+reset+1``)
+       start (``start=random``), compared from the end of the first sweep
+7      the same from all ones (``start=ones``)
 8      one stored bit of word 37 inverted in every array of both partitions
        at edge 1,000, with lookups of that word, so ``backlog_parity`` must
        rise
@@ -165,29 +178,46 @@ seed   variation
 Seeds 9 and 10 go beyond the top's traffic. Both partitions sweep alike, so
 they must still agree, and this is how mutant 26 is caught.
 
+A run's words are the bench's plusargs, except ``start=``, which each runner
+turns into its own start state for the modules ``plane_slice`` and
+``released_plane_slice``. In the simulator these are ``SIM_RANDOM_START``,
+seeded with the run's seed, and ``SIM_ONES_START`` from ``tools/tools.mk``.
+Both run the two partitions in two states from there on, as Verilator does,
+and the random start gives each instance values of its own. Verilator takes
+``+verilator+rand+reset+2 +verilator+seed+6`` and
+``+verilator+rand+reset+1``. The other runs start from unknowns in the
+simulator and from zeros in Verilator.
+
 Targets
 ~~~~~~~
 
 The targets are in ``low_power/lockstep.mk``, which ``low_power/low_power.mk``
 includes.
 
-======================== ==========================================================
-target                   what it does
-======================== ==========================================================
-lp-lockstep              the ten runs on the low-power RTL, each ending in
-                         ``LOCKSTEP PASS``
-lp-lockstep-case         the runs on a copy whose ring also compares the slot that
-                         the next write takes, passing only if a run finds a port
-                         difference
-lp-lockstep-mutants      the same for each ``caught_*`` mutant patch
-lp-lockstep-unseen       the ten runs on each ``unseen_*`` mutant patch, which must
-                         pass
-======================== ==========================================================
+========================== ==========================================================
+target                     what it does
+========================== ==========================================================
+lp-lockstep                the ten runs on the low-power RTL, each ending in
+                           ``LOCKSTEP PASS`` with exit code 0
+lp-lockstep-case           the runs on a copy whose ring also compares the slot that
+                           the next write takes, passing only if a run finds a port
+                           difference
+lp-lockstep-mutants        the same for each ``caught_*`` mutant patch
+lp-lockstep-unseen         the ten runs on each ``unseen_*`` mutant patch, which must
+                           pass
+lp-lockstep-verilator      the ten runs in Verilator's build of the bench
+lp-lockstep-verilator-case the ring case in Verilator's build
+========================== ==========================================================
+
+All but the two Verilator targets run in the simulator. Run logs are
+written to ``build/lp_lockstep/rtl/`` (Verilator's to its ``verilator/``
+folder), and each patched copy gets a folder of its own.
 
 ``LOCKSTEP_NETLIST`` replaces the low-power RTL with one or more netlist
-files, for example::
+files, in either runner, for example::
 
   make lp-lockstep LOCKSTEP_NETLIST=build/plane_slice_900_lp/synth.v
+  make lp-lockstep-verilator LOCKSTEP_NETLIST=build/plane_slice_900_lp/synth.v
 
 A netlist run holds ``scan_en`` low, because the inferred clock gates of a
 netlist load every register while it is high. For a ``final.v`` the bench
@@ -196,35 +226,56 @@ skips ``scan_out``, whose chains are stitched after placement.
 Netlist cell models
 ~~~~~~~~~~~~~~~~~~~
 
-``tests/low_power/cell_models.py`` writes the kit's cell models for
-Verilator at run time into ``build/lp_lockstep/cells/``. It copies the
-kit's combinational files from ``$FLOW_HOME/platforms/asap7/verilog/stdcell``
-for each Vt flavour and writes its own models of the sequential cells
-(flops, scan flops, latches and clock gates) with nonblocking updates. With
-the kit's UDP flops instead, Verilator let a flop take the new value of the
-flop ahead of it at the same edge, and ``desc_data`` of the synthesized
-netlist came out one cycle early (cycle 6 of every run).
+``tests/low_power/cell_models.py`` writes the kit's cell models at run
+time. It copies the kit's combinational files from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` for each Vt flavour. For the
+simulator (``--kit-sequential``, into ``build/lp_lockstep/kit_cells/``) it
+copies the kit's sequential file as well, whose flops are UDP tables, and
+the simulator reads every file as a cell library without specify blocks.
+
+For Verilator (``build/lp_lockstep/cells/``) it writes its own models of the
+sequential cells (flops, scan flops, latches and clock gates) with
+nonblocking updates instead. With the kit's UDP flops, Verilator let a flop
+take the new value of the flop ahead of it at the same edge, and
+``desc_data`` of the synthesized netlist came out one cycle early (cycle 6
+of every run).
 
 Results
 -------
 
 The RTL figures are from the low-power files whose SHA-256 begin
-``e03cc314a51c`` (``plane_slice.sv``), ``b49c29e6fd03``
-(``slice_enqueue_gated.sv``), ``cee73ee4e423`` (``slice_enqueue_ring.sv``)
-and ``36ee15eb86be`` (``sram_128x64_read_gated.sv``).
+``2506a17d5b61`` (``plane_slice.sv``), ``e7c0105149c7``
+(``slice_enqueue_gated.sv``), ``eb4f51928c6e`` (``slice_enqueue_ring.sv``)
+and ``36ee15eb86be`` (``sram_128x64_read_gated.sv``). Each row gives the
+simulator's result first, then Verilator's.
 
-========================================== ========================================= ==============
-design under test                          result                                    time
-========================================== ========================================= ==============
-low-power RTL (``make lp-lockstep``)       10 of 10 runs pass, no port difference    8 s with the
-                                           in 999,702 cycles                         build
-synthesized netlist (``synth.v``, SHA-256  10 of 10 runs pass                        24 s with the
-``4e52a2879026``)                                                                    build
-routed netlist (``final.v``, SHA-256       10 of 10 runs pass, ``scan_out`` not      36 s with the
-``74d15d70fee0``)                          compared                                  build
-ring fault (``make lp-lockstep-case``)     found by seed 1: ``backlog_count`` 2
-                                           against 0 in cycle 158
-========================================== ========================================= ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - design under test
+     - result
+     - time (simulator, Verilator)
+   * - low-power RTL (``make lp-lockstep``)
+     - 10 of 10 runs pass in both, no port difference in 999,702 cycles
+     - 3 s, 8 s with the build
+   * - synthesized netlist (``synth.v``, SHA-256 ``f39911e4e1ae``)
+     - 10 of 10 runs pass in both
+     - 3 min 15 s, 19 s with the build
+   * - routed netlist (``final.v``, SHA-256 ``4db3d091fff4``)
+     - 10 of 10 runs pass in both, ``scan_out`` not compared
+     - 3 min 56 s, 26 s with the build
+   * - ring fault (``make lp-lockstep-case``, ``make lp-lockstep-verilator-case``)
+     - found by seed 1 in both: ``backlog_count`` 2 against 0 in cycle 158
+     -
+
+The simulator spends most of a netlist's time on seeds 6 and 7, which take
+1.5 to 2 minutes each from a start state, against about 2 s for every other
+run. A copy of the RTL whose ring slot indices have no reset (item L-5 of
+``design_review.rst``) was found by seed 1 in the simulator
+(``backlog_count`` unknown against 1 in cycle 151), by seed 6 (2 against 4
+in cycle 198) and by seed 7 (1 against 2 in cycle 155), so both start states
+reach the partitions.
 
 No difference between the two partitions was found. The bench was also seen
 to pass release 1.3's routed grade partition (``build/plane_slice_900/final.v``)

@@ -14,19 +14,23 @@ LOCKSTEP_GATE_MODEL := models/cells/ICGx1_ASAP7_75t_L.sv
 LOCKSTEP_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --x-initial unique --top-module lockstep_tb -j 4
 
-# Runs: plusargs joined by commas. Seed 6 starts from random register and
-# SRAM contents and seed 7 from all ones, both compared from the end of the
-# first sweep. Seed 8 inverts one stored bit of word 37 in every array of
-# both partitions, looks up that word's destinations often and must see
-# backlog_parity rise. Seeds 9 and 10 go beyond the top's own traffic, with
-# lookups during the sweeps and scan_en toggling, which both partitions must
-# still answer alike.
+# Runs: words joined by commas, each a plusarg of the bench but start=,
+# which sets the start state of both partitions. Seed 6 starts from random
+# register and SRAM contents and seed 7 from all ones, both compared from
+# the end of the first sweep. Seed 8 inverts one stored bit of word 37 in
+# every array of both partitions, looks up that word's destinations often
+# and must see backlog_parity rise. Seeds 9 and 10 go beyond the top's own
+# traffic, with lookups during the sweeps and scan_en toggling, which both
+# partitions must still answer alike.
 LOCKSTEP_CYCLES := 100000
 LOCKSTEP_RUNS := seed=1 seed=2 seed=3 seed=4 seed=5 \
-  seed=6,verilator+rand+reset+2,verilator+seed+6,compare_after_sweep \
-  seed=7,verilator+rand+reset+1,compare_after_sweep \
+  seed=6,start=random,compare_after_sweep \
+  seed=7,start=ones,compare_after_sweep \
   seed=8,regfile_flip=*array*:37:3:1000,hot_word=37,expect_parity \
   seed=9,sweep_lookups,scan_toggle seed=10,sweep_lookups
+
+# Modules whose state start= sets
+LOCKSTEP_STARTED := plane_slice released_plane_slice
 
 # A netlist of the low-power partition in place of its RTL:
 #   make lp-lockstep LOCKSTEP_NETLIST="build/plane_slice_900_lp/synth.v"
@@ -39,7 +43,11 @@ LOCKSTEP_NETLIST_ARGS := netlist $(if $(filter %final.v,$(LOCKSTEP_NETLIST)),ski
 $(LOCKSTEP_DIR)/released/files.f: $(LOCKSTEP_RELEASED) $(LOCKSTEP_RENAME)
 	python3 $(LOCKSTEP_RENAME) --out $(@D) --list $@ $(LOCKSTEP_RELEASED)
 
-# Kit cell models for a netlist, in every Vt flavour
+# Kit cell models for a netlist, in every Vt flavour. The simulator takes
+# the kit's own flops. Verilator needs models written for it.
+$(LOCKSTEP_DIR)/kit_cells/cells.f: tests/low_power/cell_models.py
+	python3 tests/low_power/cell_models.py --kit-sequential --out $(@D)
+
 $(LOCKSTEP_DIR)/cells/cells.f: tests/low_power/cell_models.py
 	python3 tests/low_power/cell_models.py --out $(@D)
 
@@ -50,26 +58,75 @@ define lockstep_files
 	  echo $(abspath $(LOCKSTEP_SRAM_MODEL)); echo $(abspath $(LOCKSTEP_BENCH)); } > $(1)/files.f
 endef
 
-# lockstep_build,folder: compile the folder's file list
-define lockstep_build
-	$(LOCKSTEP_VERILATOR) -f $(1)/files.f -Mdir $(1)/obj -o lockstep_tb > $(1)/build.log 2>&1 \
-	  || { tail -20 $(1)/build.log; exit 1; }
-	cp $(1)/obj/lockstep_tb $(1)/lockstep_tb
+# lockstep_verilator_build,folder,cell list: Verilator's build of the
+# folder's file list, in folder/verilator
+define lockstep_verilator_build
+	mkdir -p $(1)/verilator
+	cat $(1)/files.f $(2) > $(1)/verilator/files.f
+	$(LOCKSTEP_VERILATOR) -f $(1)/verilator/files.f -Mdir $(1)/verilator/obj -o lockstep_tb \
+	  > $(1)/verilator/build.log 2>&1 || { tail -20 $(1)/verilator/build.log; exit 1; }
+	cp $(1)/verilator/obj/lockstep_tb $(1)/verilator/lockstep_tb
 endef
 
-# lockstep_runs,folder,extra plusargs: every run, each ending in LOCKSTEP PASS
-define lockstep_runs
-	@set -f; failed=0; \
+# Run commands. Both take the run's words from the shell variables seed,
+# start and plusargs, and write to log.
+
+# lockstep_sim,folder,cell list: a run in the simulator
+lockstep_sim = case "$$start" in \
+	    random) options="$(call SIM_RANDOM_START,$$seed,$(LOCKSTEP_STARTED))" ;; \
+	    ones) options="$(call SIM_ONES_START,$(LOCKSTEP_STARTED))" ;; \
+	    *) options= ;; \
+	  esac; \
+	  SIM_RUN="$(SIM_RUN)" timeout 300 tools/simulate.sh files=$(1)/files.f top=lockstep_tb \
+	    seed=$$seed timescale=1ns/1ps $(if $(2),cells=$(2)) options="$$options" plusargs="$$plusargs" > $$log 2>&1
+
+# lockstep_verilator,folder: a run of the folder's Verilator build
+lockstep_verilator = case "$$start" in \
+	    random) options="+verilator+rand+reset+2 +verilator+seed+$$seed" ;; \
+	    ones) options="+verilator+rand+reset+1" ;; \
+	    *) options= ;; \
+	  esac; \
+	  timeout 300 $(1)/lockstep_tb $$plusargs $$options > $$log 2>&1
+
+# lockstep_each,folder,extra plusargs: loop head over the runs, setting seed,
+# start, plusargs and log
+lockstep_each = set -f; \
 	for run in $(LOCKSTEP_RUNS); do \
-	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log; \
-	  timeout 300 $(1)/lockstep_tb +cycles=$(LOCKSTEP_CYCLES) +$$(echo $$run | sed 's/,/ +/g') $(2) > $$log 2>&1 || true; \
-	  if grep -q 'LOCKSTEP FAIL' $$log || ! grep -qx 'LOCKSTEP PASS: .*' $$log; then \
+	  seed=1; start=; plusargs="+cycles=$(LOCKSTEP_CYCLES) $(2)"; \
+	  for word in $$(echo $$run | tr , ' '); do \
+	    case $$word in \
+	      start=*) start=$${word\#start=} ;; \
+	      seed=*) seed=$${word\#seed=}; plusargs="$$plusargs +$$word" ;; \
+	      *) plusargs="$$plusargs +$$word" ;; \
+	    esac; \
+	  done; \
+	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log
+
+# lockstep_runs,folder,command,extra plusargs: every run, each ending in
+# LOCKSTEP PASS with exit code 0
+define lockstep_runs
+	@failed=0; $(call lockstep_each,$(1),$(3)); \
+	  status=0; $(2) || status=$$?; \
+	  if [ $$status != 0 ] || grep -q 'LOCKSTEP FAIL' $$log || ! grep -qx 'LOCKSTEP PASS: .*' $$log; then \
 	    echo "lp-lockstep: $$run failed ($$log)"; grep -m 8 'MISMATCH\|LOCKSTEP FAIL\|Assertion\|rror' $$log || tail -n 5 $$log; failed=1; \
 	  else \
 	    echo "lp-lockstep: $$run passed, $$(grep -o '[0-9]* cycles compared' $$log)"; \
 	  fi; \
 	done; \
 	exit $$failed
+endef
+
+# lockstep_expect_mismatch,folder,command,patch: a run must end in a port
+# difference
+define lockstep_expect_mismatch
+	@$(call lockstep_each,$(1)); \
+	  $(2) || true; \
+	  if grep -q 'LOCKSTEP MISMATCH' $$log; then \
+	    echo "PASS $(notdir $(3)): $$run finds $$(grep -m 1 'LOCKSTEP MISMATCH' $$log | sed 's/LOCKSTEP MISMATCH //')"; \
+	    exit 0; \
+	  fi; \
+	done; \
+	echo "FAIL $(notdir $(3)): every run passed the faulty copy ($(1))"; exit 1
 endef
 
 LOCKSTEP_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LOCKSTEP_LP_DESIGN))
@@ -79,23 +136,42 @@ $(LOCKSTEP_DIR)/rtl/lp_files.f: $(LOCKSTEP_LP_DESIGN) $(LOCKSTEP_RTL_FILES) $(LO
 	for file in $(filter-out $(LOCKSTEP_PACKAGE),$(LOCKSTEP_RTL_FILES)) $(LOCKSTEP_GATE_MODEL); do \
 	  echo $(CURDIR)/$$file; done > $@
 
-$(LOCKSTEP_DIR)/rtl/lockstep_tb: $(LOCKSTEP_DIR)/rtl/lp_files.f $(LOCKSTEP_DIR)/released/files.f \
+$(LOCKSTEP_DIR)/rtl/files.f: $(LOCKSTEP_DIR)/rtl/lp_files.f $(LOCKSTEP_DIR)/released/files.f \
     $(LOCKSTEP_BENCH) $(LOCKSTEP_SRAM_MODEL) low_power/lockstep.mk
 	$(call lockstep_files,$(@D),$<)
-	$(call lockstep_build,$(@D))
 
-# The netlist's bench is rebuilt on every call, because the netlist may change
-.PHONY: lp-lockstep lp-lockstep-netlist
+$(LOCKSTEP_DIR)/rtl/verilator/lockstep_tb: $(LOCKSTEP_DIR)/rtl/files.f
+	$(call lockstep_verilator_build,$(LOCKSTEP_DIR)/rtl)
+
+# The netlist's file lists and Verilator's build are made anew on every
+# call, because the netlist may change
+LOCKSTEP_NETLIST_DIR := $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)
+LOCKSTEP_NETLIST_PLUSARGS := $(addprefix +,$(LOCKSTEP_NETLIST_ARGS))
+
+.PHONY: lp-lockstep lp-lockstep-verilator lp-lockstep-netlist
 ifeq ($(LOCKSTEP_NETLIST),)
-lp-lockstep: $(LOCKSTEP_DIR)/rtl/lockstep_tb
-	$(call lockstep_runs,$(LOCKSTEP_DIR)/rtl)
+lp-lockstep: $(LOCKSTEP_DIR)/rtl/files.f
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/rtl,$(call lockstep_sim,$(LOCKSTEP_DIR)/rtl))
+
+lp-lockstep-verilator: $(LOCKSTEP_DIR)/rtl/verilator/lockstep_tb
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/rtl/verilator,$(call lockstep_verilator,$(LOCKSTEP_DIR)/rtl/verilator))
 else
-lp-lockstep: lp-lockstep-netlist
-	$(call lockstep_runs,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME),$(addprefix +,$(LOCKSTEP_NETLIST_ARGS)))
+lp-lockstep: lp-lockstep-netlist $(LOCKSTEP_DIR)/kit_cells/cells.f
+	$(call lockstep_runs,$(LOCKSTEP_NETLIST_DIR),$(call lockstep_sim,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_DIR)/kit_cells/cells.f),$(LOCKSTEP_NETLIST_PLUSARGS))
+
+lp-lockstep-verilator: lp-lockstep-netlist $(LOCKSTEP_DIR)/cells/cells.f
+	$(call lockstep_verilator_build,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_DIR)/cells/cells.f)
+	$(call lockstep_runs,$(LOCKSTEP_NETLIST_DIR)/verilator,$(call lockstep_verilator,$(LOCKSTEP_NETLIST_DIR)/verilator),$(LOCKSTEP_NETLIST_PLUSARGS))
 endif
 
-# lockstep_patched,folder,patch: the bench on a copy of the low-power RTL
-# with the patch applied
+lp-lockstep-netlist: $(LOCKSTEP_DIR)/released/files.f
+	@for file in $(LOCKSTEP_NETLIST); do test -s $$file || { echo "lp-lockstep: no netlist $$file"; exit 1; }; done
+	mkdir -p $(LOCKSTEP_NETLIST_DIR)
+	for file in $(LOCKSTEP_NETLIST); do realpath $$file; done > $(LOCKSTEP_NETLIST_DIR)/lp_files.f
+	$(call lockstep_files,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_NETLIST_DIR)/lp_files.f)
+
+# lockstep_patched,folder,patch: the bench's file list on a copy of the
+# low-power RTL with the patch applied
 define lockstep_patched
 	rm -rf $(1)
 	mkdir -p $(1)/src
@@ -103,30 +179,27 @@ define lockstep_patched
 	patch -s -p1 -d $(1)/src < $(2) || { echo "FAIL $(notdir $(2)): the patch does not apply"; exit 1; }
 	sed 's|^$(CURDIR)/|$(abspath $(1))/src/|' $(LOCKSTEP_DIR)/rtl/lp_files.f > $(1)/lp_files.f
 	$(call lockstep_files,$(1),$(1)/lp_files.f)
-	$(call lockstep_build,$(1))
 endef
 
 # lockstep_case,folder,patch: the patched copy must end in a port difference
 define lockstep_case
 	$(call lockstep_patched,$(1),$(2))
-	@set -f; for run in $(LOCKSTEP_RUNS); do \
-	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log; \
-	  timeout 300 $(1)/lockstep_tb +cycles=$(LOCKSTEP_CYCLES) +$$(echo $$run | sed 's/,/ +/g') > $$log 2>&1 || true; \
-	  if grep -q 'LOCKSTEP MISMATCH' $$log; then \
-	    echo "PASS $(notdir $(2)): $$run finds $$(grep -m 1 'LOCKSTEP MISMATCH' $$log | sed 's/LOCKSTEP MISMATCH //')"; \
-	    exit 0; \
-	  fi; \
-	done; \
-	echo "FAIL $(notdir $(2)): every run passed the faulty copy ($(1))"; exit 1
+	$(call lockstep_expect_mismatch,$(1),$(call lockstep_sim,$(1)),$(2))
 endef
 
 # The bench must fail on a ring that also compares the slot that the next
 # write takes
 LOCKSTEP_CASE := tests/low_power/cases/ring_overwritten_slot.patch
+LOCKSTEP_CASE_DIR := $(LOCKSTEP_DIR)/case_$(basename $(notdir $(LOCKSTEP_CASE)))
 
-.PHONY: lp-lockstep-case lp-lockstep-mutants
-lp-lockstep-case: $(LOCKSTEP_DIR)/rtl/lockstep_tb
-	$(call lockstep_case,$(LOCKSTEP_DIR)/case_$(basename $(notdir $(LOCKSTEP_CASE))),$(LOCKSTEP_CASE))
+.PHONY: lp-lockstep-case lp-lockstep-verilator-case lp-lockstep-mutants
+lp-lockstep-case: $(LOCKSTEP_DIR)/rtl/files.f
+	$(call lockstep_case,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE))
+
+lp-lockstep-verilator-case: $(LOCKSTEP_DIR)/rtl/files.f
+	$(call lockstep_patched,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE))
+	$(call lockstep_verilator_build,$(LOCKSTEP_CASE_DIR))
+	$(call lockstep_expect_mismatch,$(LOCKSTEP_CASE_DIR)/verilator,$(call lockstep_verilator,$(LOCKSTEP_CASE_DIR)/verilator),$(LOCKSTEP_CASE))
 
 # Mutants that survived sign-off's bench, one patch each. The bench must
 # find each caught_* patch. The unseen_* patches change nothing at the ports
@@ -139,19 +212,11 @@ LOCKSTEP_UNSEEN := $(basename $(notdir $(wildcard tests/low_power/mutants/unseen
 lp-lockstep-mutants: $(addprefix lp-lockstep-mutant-,$(LOCKSTEP_CAUGHT))
 lp-lockstep-unseen: $(addprefix lp-lockstep-mutant-,$(LOCKSTEP_UNSEEN))
 
-lp-lockstep-mutant-caught_%: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+lp-lockstep-mutant-caught_%: $(LOCKSTEP_DIR)/rtl/files.f
 	$(call lockstep_case,$(LOCKSTEP_DIR)/mutant_caught_$*,tests/low_power/mutants/caught_$*.patch)
 
-lp-lockstep-mutant-unseen_%: $(LOCKSTEP_DIR)/rtl/lockstep_tb
+lp-lockstep-mutant-unseen_%: $(LOCKSTEP_DIR)/rtl/files.f
 	$(call lockstep_patched,$(LOCKSTEP_DIR)/mutant_unseen_$*,tests/low_power/mutants/unseen_$*.patch)
-	$(call lockstep_runs,$(LOCKSTEP_DIR)/mutant_unseen_$*)
-
-lp-lockstep-netlist: $(LOCKSTEP_DIR)/released/files.f $(LOCKSTEP_DIR)/cells/cells.f
-	@for file in $(LOCKSTEP_NETLIST); do test -s $$file || { echo "lp-lockstep: no netlist $$file"; exit 1; }; done
-	mkdir -p $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)
-	{ for file in $(LOCKSTEP_NETLIST); do realpath $$file; done; cat $(LOCKSTEP_DIR)/cells/cells.f; } \
-	  > $(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)/lp_files.f
-	$(call lockstep_files,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME),$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME)/lp_files.f)
-	$(call lockstep_build,$(LOCKSTEP_DIR)/$(LOCKSTEP_NAME))
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/mutant_unseen_$*,$(call lockstep_sim,$(LOCKSTEP_DIR)/mutant_unseen_$*))
 
 .DEFAULT_GOAL := $(LOCKSTEP_MK_GOAL)

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Run-time cell models of the kit for a netlist simulated in Verilator.
+"""Run-time cell models of the kit for a netlist simulation.
 
 The combinational cells are the kit's own files, copied once for each Vt
-flavour. The sequential cells are written here as behavioural models with
-nonblocking updates: Verilator evaluates the kit's UDP flops as they change,
-so a flop can take the new value of the flop ahead of it at the same edge.
-A sequential cell of a kind not modelled here is left out, and a netlist
-that uses it fails to build.
+flavour. For Verilator the sequential cells are written here as behavioural
+models with nonblocking updates: Verilator evaluates the kit's UDP flops as
+they change, so a flop can take the new value of the flop ahead of it at the
+same edge. A sequential cell of a kind not modelled here is left out, and a
+netlist that uses it fails to build. With --kit-sequential the kit's own
+sequential file is copied instead, for a simulator that evaluates UDPs.
 """
 
 import argparse
@@ -62,6 +63,8 @@ def sequential(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder of the models and their file list")
+    parser.add_argument("--kit-sequential", action="store_true",
+                        help="copy the kit's sequential cells instead of writing models")
     args = parser.parse_args()
 
     home = os.environ.get("FLOW_HOME")
@@ -75,7 +78,10 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    seq_text, skipped = sequential(sequential_files[0].read_text())
+    if args.kit_sequential:
+        seq_text, skipped = sequential_files[0].read_text(), []
+    else:
+        seq_text, skipped = sequential(sequential_files[0].read_text())
     if not seq_text:
         sys.exit(f"cell_models: no sequential cell found in {sequential_files[0]}")
     written = []

@@ -28,6 +28,7 @@ budget-table        flat timing, writing ``doc/budget_table.rst`` as well
 own-checks          all five checks above, one line each
 own-checks-900      the five checks on the 900 MHz grade
 own-checks-eco3     the five checks on ECO 3's top, with the grade's targets
+own-checks-lp       the five checks on the low-power top (release 1.5)
 check-cases         each check on its bad input in ``tests/cases``
 =================== ===========================================================
 
@@ -148,6 +149,19 @@ constraints, which belong to the timing checks. The skew is taken over all
 sinks of a clock at once, which is stricter than the skew between registers
 that share a path. The report also gives the mean arrival in each instance.
 
+Every sink must see a rising edge of a clock, late and early, or the check
+fails with the count and the first three pins (``clock pins without a clock
+arrival``), as the flat timing check does for registers. The functional
+constraints hold ``scan_en`` low, so a clock gate passes the edge whenever
+its enable can rise, and the arrivals behind it include the gate's delay.
+The report counts the sinks behind clock gates (those in the fanout of a
+gate's output) and gives the range of their arrivals. It also sets the mean
+register arrival of each partition, early and late averaged and without the
+register files, against the mean of the top's own registers. That offset is
+reported and not held. The top's layout reports it too, against the window
+of 25 ps in ``flow/voqd_900/setup.tcl`` (``partition_window``), when the
+top is built, which a partition placed into a finished top never sees.
+
 Flat timing and the budget table
 --------------------------------
 
@@ -228,17 +242,8 @@ scan                    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 The SRAMs have a typical view only, so their figures are estimates with the
 10% derate of the constraints.
 
-A top can carry a partition from another build of it with the same pins.
-``CHECK_PARTITION_FOLDER`` (``--partition-folder``) names that build's
-folder, so that a sign-off source reads ``build/signoff/NAME``, a stage
-name reads ``build/NAME/STAGE.def`` and the budgets come from
-``signoff/NAME.toml``. The low-power top is release 1.4's ECO 3 top with the
-low-power partition::
-
-  make check-flat-timing CHECK_GRADE=900 CHECK_SOURCE=build/signoff/voqd_900_eco3 \
-    CHECK_PARTITION_FOLDER=plane_slice_900_lp
-
-Without the variable the grade's own partition is read, as before.
+A partition from another build takes its budgets from that build's
+sign-off configuration (see `Low-power top`_).
 
 Targets
 -------
@@ -340,6 +345,44 @@ grade's logs. ``CHECK_SOURCE`` and ``CHECK_PARTITION_SOURCE`` work as for
 the 800 MHz grade, and a stage name reads ``build/plane_slice_900/STAGE.def``
 or ``build/voqd_900/STAGE.def``. Until the grade's whole sign-off runs exist
 the checks that read the layout fail, and only the four-state run passes.
+
+Low-power top
+-------------
+
+Release 1.5's top is ECO 3's database with the low-power partition
+``plane_slice_900_lp`` in its four places, so its checks read the top from
+ECO 3's build and the partition from its own. ``CHECK_PARTITION_FOLDER``
+(``--partition-folder``) names the partition's build, so that a sign-off
+source reads ``build/signoff/plane_slice_900_lp``, a stage name reads
+``build/plane_slice_900_lp/STAGE.def`` and the budgets come from
+``signoff/plane_slice_900_lp.toml``. Without it the grade's own partition is
+read. ``make own-checks-lp`` runs all five checks this way with the grade's
+targets, ECO 3's used spares, and the sign-off run of
+``signoff/voqd_900_lp.toml``, in ``build/checks_lp/``.
+
+The partition's clock gates change two checks. Its shift sessions would hold
+``scan_en`` at 1, where the timer passes no edge through a gate, so the
+flat timing check holds the scan flops' ``SE`` pins instead and leaves the
+gates' test enables free. A register clock pin without an arrival then
+fails the check (``register clock pins without a clock arrival``) instead of
+leaving the mean to the rest. The four-state check also watches what the
+low-power RTL adds in each plane: the pass valid bits, the read-data slot
+counter, the ring's valid bits and age tags, and the read enables of the
+three read-clock gates. The slot index carried with a pass and the carry
+stages have no reset by design, and stay off the list.
+
+============================= ==================================================
+case                          expected failure
+============================= ==================================================
+``check_flat_unclocked``      a shift session that holds ``scan_en`` at a gate
+                              leaves two registers without an arrival (``2
+                              register clock pins without a clock arrival in
+                              shift at SS``), in ``make check-cases``
+``lp-four-state-case``        a ring whose slot indices have no reset
+                              (``age_slot unknown until cycle``)
+``lp-four-state-slot-case``   a slot counter with no reset and no range
+                              assertion (``write_slot unknown until cycle``)
+============================= ==================================================
 
 Bad inputs
 ----------

@@ -13,8 +13,8 @@ HANDOFF_MODES := func shift
 # Levels that go out, and the folder of each. The 900 MHz grade keeps the
 # design names plane_slice and voqd, so its files go in a folder of their own
 # under the same names as the 800 MHz files.
-HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3
-HANDOFF_PARTITIONS := plane_slice plane_slice_900
+HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3 plane_slice_900_lp
+HANDOFF_PARTITIONS := plane_slice plane_slice_900 plane_slice_900_lp
 HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/grade_900
 HANDOFF_FOLDER_plane_slice := $(HANDOFF_DIR)
@@ -28,6 +28,13 @@ HANDOFF_FOLDER_voqd_900_eco3 := $(HANDOFF_GRADE_DIR)/eco3
 HANDOFF_LAYOUT_voqd_900_eco3 := voqd_900
 HANDOFF_SDC_voqd_900_eco3 := voqd_900
 DESIGN_TOP_voqd_900_eco3 := voqd
+
+# The low-power partition is timed with the grade's frozen constraint set.
+# Its top is ECO 3's database unchanged, so of the top only the GDS
+# streamed with the new partition and the DEF go in its folder.
+HANDOFF_FOLDER_plane_slice_900_lp := $(HANDOFF_GRADE_DIR)/low_power
+HANDOFF_SDC_plane_slice_900_lp := plane_slice_900
+HANDOFF_LOW_POWER_TOP := voqd_900_lp
 
 # handoff_layout level: the build folder of a level's layout
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(1))
@@ -50,7 +57,8 @@ RESOLVE_SDC := $(PYTHON) scripts/resolve_sdc.py
 # 1.0 built it. HANDOFF_STAGE_voqd=eco HANDOFF_SIGNOFF_voqd=voqd_eco gives
 # release 1.1's top, and final with voqd release 1.0's. Both levels of the
 # 900 MHz grade go out as their own flow built them, and the grade top also
-# as ECO 3 left it (release 1.4).
+# as ECO 3 left it (release 1.4). The low-power partition (release 1.5)
+# goes out as its own flow built it.
 HANDOFF_STAGE_plane_slice ?= final
 HANDOFF_SIGNOFF_plane_slice ?= plane_slice
 HANDOFF_STAGE_voqd ?= eco2
@@ -61,11 +69,14 @@ HANDOFF_STAGE_voqd_900 ?= final
 HANDOFF_SIGNOFF_voqd_900 ?= voqd_900
 HANDOFF_STAGE_voqd_900_eco3 ?= eco3
 HANDOFF_SIGNOFF_voqd_900_eco3 ?= voqd_900_eco3
+HANDOFF_STAGE_plane_slice_900_lp ?= final
+HANDOFF_SIGNOFF_plane_slice_900_lp ?= plane_slice_900_lp
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
   $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)) \
-  $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900 gds-eco3 eco3-masks)
+  $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900 gds-eco3 eco3-masks \
+  gds-plane_slice_900_lp abstract-plane_slice_900_lp gds-$(HANDOFF_LOW_POWER_TOP))
 
 # Views of each level
 # The grade's top is timed on the grade partition's own abstract and models.
@@ -83,6 +94,8 @@ HANDOFF_LIBS_voqd_900 := $(SRAM_LIBS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_FOLDER_plane_slice_900)/plane_slice_$(corner).lib)
 HANDOFF_LEFS_voqd_900_eco3 := $(HANDOFF_LEFS_voqd_900)
 HANDOFF_LIBS_voqd_900_eco3 := $(HANDOFF_LIBS_voqd_900)
+HANDOFF_LEFS_plane_slice_900_lp := $(HANDOFF_LEFS_plane_slice)
+HANDOFF_LIBS_plane_slice_900_lp := $(HANDOFF_LIBS_plane_slice)
 
 # resolve_words level: the hand-off database and source constraints of a level
 resolve_words = --block $(call design_top,$(1)) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
@@ -135,6 +148,9 @@ handoff-views:
 	    $(call handoff_name,$(level)).odb && \
 	  cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).def $(call handoff_name,$(level)).def &&) true
 	cp $(HANDOFF_SOURCE)/voqd_900/eco3_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco3)/mask_layers.txt
+	cp $(HANDOFF_SOURCE)/plane_slice_900_lp/scan_chains.txt $(call handoff_name,plane_slice_900_lp)_scan_chains.txt
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.gds $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.gds
+	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.def $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.def
 	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_source_sdc,$(level)) $(HANDOFF_FOLDER_$(level))/constraints/source/ &&) true
 
 handoff-sdc:
@@ -144,7 +160,8 @@ handoff-sdc:
 # Every check runs to its verdict, and the target fails at the end if any
 # failed. A check that ends without one, or exits with an error after a
 # PASS line, counts as failed. The resolver names a level by its design, so
-# the grade's verdicts are renamed after its level.
+# the verdicts of the grade and the low-power partition are renamed after
+# their levels.
 check-handoff:
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_LOGS)/results

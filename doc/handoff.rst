@@ -49,6 +49,22 @@ same names, and ``mask_layers.txt``, the layers whose shapes differ from
 release 1.3's GDS. It is read with the grade partition's views in
 ``grade_900``. Release 1.3's grade top stays in ``grade_900`` beside it.
 
+From release 1.5 the low-power partition ``plane_slice_900_lp``
+(``low_power.rst``) goes out in ``grade_900/low_power``. It keeps the
+module name ``plane_slice`` and the outline, pins and power pins of release
+1.3's grade partition, so it takes the grade partition's place in ECO 3's
+top without any change to the top's database. Its folder holds the
+partition's views under the grade's file names, its scan chain record
+``plane_slice_scan_chains.txt`` and its constraints, which are the grade's
+frozen set unchanged. Of the top it holds ``voqd.gds``, ECO 3's top
+streamed with the new partition in its four places, and ``voqd.def``, the
+same file as ``grade_900/eco3/voqd.def``. The top's netlist, database,
+parasitics and constraints are those in ``grade_900/eco3``, read with the
+partition views from ``grade_900/low_power`` in place of those from
+``grade_900``. The partition is signed off with
+``signoff/plane_slice_900_lp.toml`` and the top holding it with
+``signoff/voqd_900_lp.toml``.
+
 Files
 -----
 
@@ -97,49 +113,66 @@ wrote beside its final layout (``make abstract-plane_slice_900``), which
 the top's sign-off run judges. Each model is written from the level's constraint file, which holds
 both modes, and a resolved constraint file serves every corner set.
 
-========================================================== ========= =========================== ====== =====
-file                                                       level     run                         corner mode
-========================================================== ========= =========================== ====== =====
-``grade_900/plane_slice.gds``                              partition run 64                      --     --
-``grade_900/plane_slice.lef``                              partition run 65                      --     --
-``grade_900/plane_slice_SS.lib``                           partition run 65                      SS     both
-``grade_900/plane_slice_TT.lib``                           partition run 65                      TT     both
-``grade_900/plane_slice_FF.lib``                           partition run 65                      FF     both
-``grade_900/plane_slice.v``                                partition run 64                      --     --
-``grade_900/plane_slice_SS.spef``                          partition run 64                      SS     --
-``grade_900/plane_slice_TT.spef``                          partition run 64                      TT     --
-``grade_900/plane_slice_FF.spef``                          partition run 64                      FF     --
-``grade_900/voqd.gds``                                     top       run 65                      --     --
-``grade_900/voqd.odb``                                     top       run 65                      --     --
-``grade_900/voqd.def``                                     top       run 65                      --     --
-``grade_900/voqd.v``                                       top       run 65                      --     --
-``grade_900/voqd_SS.spef``                                 top       run 65                      SS     --
-``grade_900/voqd_TT.spef``                                 top       run 65                      TT     --
-``grade_900/voqd_FF.spef``                                 top       run 65                      FF     --
-``grade_900/constraints/plane_slice_900.func.sdc``         partition ``make handoff``            all    func
-``grade_900/constraints/plane_slice_900.shift.sdc``        partition ``make handoff``            all    shift
-``grade_900/constraints/voqd_900.func.sdc``                top       ``make handoff``            all    func
-``grade_900/constraints/voqd_900.shift.sdc``               top       ``make handoff``            all    shift
-``grade_900/constraints/source/plane_slice_900.sdc``       partition as committed                all    both
-``grade_900/constraints/source/plane_slice_900.func.sdc``  partition as committed                all    func
-``grade_900/constraints/source/plane_slice_900.shift.sdc`` partition as committed                all    shift
-``grade_900/constraints/source/voqd_900.sdc``              top       as committed                all    both
-``grade_900/constraints/source/voqd_900.func.sdc``         top       as committed                all    func
-``grade_900/constraints/source/voqd_900.shift.sdc``        top       as committed                all    shift
-``grade_900/eco3/voqd.gds``                                top       run 73                      --     --
-``grade_900/eco3/voqd.odb``                                top       run 73                      --     --
-``grade_900/eco3/voqd.def``                                top       run 73                      --     --
-``grade_900/eco3/voqd.v``                                  top       run 73                      --     --
-``grade_900/eco3/voqd_SS.spef``                            top       run 73                      SS     --
-``grade_900/eco3/voqd_TT.spef``                            top       run 73                      TT     --
-``grade_900/eco3/voqd_FF.spef``                            top       run 73                      FF     --
-``grade_900/eco3/mask_layers.txt``                         top       ``make eco3-masks``         --     --
-``grade_900/eco3/constraints/voqd_900.func.sdc``           top       ``make handoff``            all    func
-``grade_900/eco3/constraints/voqd_900.shift.sdc``          top       ``make handoff``            all    shift
-``grade_900/eco3/constraints/source/voqd_900.sdc``         top       as committed                all    both
-``grade_900/eco3/constraints/source/voqd_900.func.sdc``    top       as committed                all    func
-``grade_900/eco3/constraints/source/voqd_900.shift.sdc``   top       as committed                all    shift
-========================================================== ========= =========================== ====== =====
+==================================================================== ========= =========================== ====== =====
+file                                                                 level     run                         corner mode
+==================================================================== ========= =========================== ====== =====
+``grade_900/plane_slice.gds``                                        partition run 64                      --     --
+``grade_900/plane_slice.lef``                                        partition run 65                      --     --
+``grade_900/plane_slice_SS.lib``                                     partition run 65                      SS     both
+``grade_900/plane_slice_TT.lib``                                     partition run 65                      TT     both
+``grade_900/plane_slice_FF.lib``                                     partition run 65                      FF     both
+``grade_900/plane_slice.v``                                          partition run 64                      --     --
+``grade_900/plane_slice_SS.spef``                                    partition run 64                      SS     --
+``grade_900/plane_slice_TT.spef``                                    partition run 64                      TT     --
+``grade_900/plane_slice_FF.spef``                                    partition run 64                      FF     --
+``grade_900/voqd.gds``                                               top       run 65                      --     --
+``grade_900/voqd.odb``                                               top       run 65                      --     --
+``grade_900/voqd.def``                                               top       run 65                      --     --
+``grade_900/voqd.v``                                                 top       run 65                      --     --
+``grade_900/voqd_SS.spef``                                           top       run 65                      SS     --
+``grade_900/voqd_TT.spef``                                           top       run 65                      TT     --
+``grade_900/voqd_FF.spef``                                           top       run 65                      FF     --
+``grade_900/constraints/plane_slice_900.func.sdc``                   partition ``make handoff``            all    func
+``grade_900/constraints/plane_slice_900.shift.sdc``                  partition ``make handoff``            all    shift
+``grade_900/constraints/voqd_900.func.sdc``                          top       ``make handoff``            all    func
+``grade_900/constraints/voqd_900.shift.sdc``                         top       ``make handoff``            all    shift
+``grade_900/constraints/source/plane_slice_900.sdc``                 partition as committed                all    both
+``grade_900/constraints/source/plane_slice_900.func.sdc``            partition as committed                all    func
+``grade_900/constraints/source/plane_slice_900.shift.sdc``           partition as committed                all    shift
+``grade_900/constraints/source/voqd_900.sdc``                        top       as committed                all    both
+``grade_900/constraints/source/voqd_900.func.sdc``                   top       as committed                all    func
+``grade_900/constraints/source/voqd_900.shift.sdc``                  top       as committed                all    shift
+``grade_900/eco3/voqd.gds``                                          top       run 73                      --     --
+``grade_900/eco3/voqd.odb``                                          top       run 73                      --     --
+``grade_900/eco3/voqd.def``                                          top       run 73                      --     --
+``grade_900/eco3/voqd.v``                                            top       run 73                      --     --
+``grade_900/eco3/voqd_SS.spef``                                      top       run 73                      SS     --
+``grade_900/eco3/voqd_TT.spef``                                      top       run 73                      TT     --
+``grade_900/eco3/voqd_FF.spef``                                      top       run 73                      FF     --
+``grade_900/eco3/mask_layers.txt``                                   top       ``make eco3-masks``         --     --
+``grade_900/eco3/constraints/voqd_900.func.sdc``                     top       ``make handoff``            all    func
+``grade_900/eco3/constraints/voqd_900.shift.sdc``                    top       ``make handoff``            all    shift
+``grade_900/eco3/constraints/source/voqd_900.sdc``                   top       as committed                all    both
+``grade_900/eco3/constraints/source/voqd_900.func.sdc``              top       as committed                all    func
+``grade_900/eco3/constraints/source/voqd_900.shift.sdc``             top       as committed                all    shift
+``grade_900/low_power/plane_slice.gds``                              partition run 87                      --     --
+``grade_900/low_power/plane_slice.lef``                              partition run 89                      --     --
+``grade_900/low_power/plane_slice_SS.lib``                           partition run 89                      SS     both
+``grade_900/low_power/plane_slice_TT.lib``                           partition run 89                      TT     both
+``grade_900/low_power/plane_slice_FF.lib``                           partition run 89                      FF     both
+``grade_900/low_power/plane_slice.v``                                partition run 87                      --     --
+``grade_900/low_power/plane_slice_SS.spef``                          partition run 87                      SS     --
+``grade_900/low_power/plane_slice_TT.spef``                          partition run 87                      TT     --
+``grade_900/low_power/plane_slice_FF.spef``                          partition run 87                      FF     --
+``grade_900/low_power/plane_slice_scan_chains.txt``                  partition layout flow                 --     --
+``grade_900/low_power/voqd.gds``                                     top       run 89                      --     --
+``grade_900/low_power/voqd.def``                                     top       run 73                      --     --
+``grade_900/low_power/constraints/plane_slice_900.func.sdc``         partition ``make handoff``            all    func
+``grade_900/low_power/constraints/plane_slice_900.shift.sdc``        partition ``make handoff``            all    shift
+``grade_900/low_power/constraints/source/plane_slice_900.sdc``       partition as committed                all    both
+``grade_900/low_power/constraints/source/plane_slice_900.func.sdc``  partition as committed                all    func
+``grade_900/low_power/constraints/source/plane_slice_900.shift.sdc`` partition as committed                all    shift
+==================================================================== ========= =========================== ====== =====
 
 Timing views
 ------------
@@ -218,6 +251,12 @@ partition and +30.8 ps in the top, and the worst hold slack +13.7 ps and
 +16.0 ps, the same from both kinds of file. At the top's first timing
 update the timer gives the same shared ``scan_en`` warning as at 800 MHz.
 
+The low-power partition's two files go through the same check on its own
+netlist and parasitics in ``grade_900/low_power``, and ``make handoff``
+reports them as ``plane_slice_900_lp``. Its source files are the grade
+partition's, so only the registers that the resolved files name differ
+from those in ``grade_900``.
+
 ``make handoff`` in the clean clone of release 1.3, after its ``make
 signoff`` (runs 66 to 71, ``runs/release.rst``), delivered 52 files and
 passed its 7 checks: the same slack from the resolved and the source
@@ -243,16 +282,19 @@ stand-alone constraints           ``make handoff`` after them  own check
 
 The grade's views were made and judged as below.
 
-============================= ================================ ===========================
-grade view                    made by                          judged by
-============================= ================================ ===========================
-partition layout, netlist     layout flow, ``plane_slice_900`` run 64
-partition LEF and Liberty     views of that layout             run 65
-top layout, netlist, database layout flow, ``voqd_900``        run 65
-ECO 3's top                   ``make eco3-voqd`` on it         run 73
-parasitics                    the sign-off runs                the same
-stand-alone constraints       ``make handoff`` after them      own check
-============================= ================================ ===========================
+================================== =================================== ============================
+grade view                         made by                             judged by
+================================== =================================== ============================
+partition layout, netlist          layout flow, ``plane_slice_900``    run 64
+partition LEF and Liberty          views of that layout                run 65
+top layout, netlist, database      layout flow, ``voqd_900``           run 65
+ECO 3's top                        ``make eco3-voqd`` on it            run 73
+low-power layout, netlist, chains  layout flow, ``plane_slice_900_lp`` ``plane_slice_900_lp`` run
+low-power LEF and Liberty          views of that layout                ``voqd_900_lp`` run
+ECO 3's top with it, GDS           ``make gds-voqd_900_lp``            ``voqd_900_lp`` run
+parasitics                         the sign-off runs                   the same
+stand-alone constraints            ``make handoff`` after them         own check
+================================== =================================== ============================
 
 Checksums
 ---------

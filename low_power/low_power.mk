@@ -42,26 +42,80 @@ $(eval $(call partition_views,plane_slice_900_lp))
 -include low_power/power.mk
 -include low_power/own_checks.mk
 
-# Release 1.4's routed top streamed with the low-power partition's GDS in
-# its four places
+# Release 1.4's routed top, read by the router with the low-power
+# partition's abstract in place of the grade partition's. The script stops on
+# a partition pin that the top wires and the new abstract lacks, and writes
+# the DEF again, which must come out as ECO 3's byte for byte.
 LOW_POWER_TOP_DIR := $(BUILD)/voqd_900_lp
 LOW_POWER_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(BUILD)/plane_slice_900_lp/plane_slice.lef
-$(LOW_POWER_TOP_DIR)/final.gds: $(BUILD)/voqd_900/eco3.odb $(FLOW_DIR)/common/stream.py \
-    $(BUILD)/plane_slice_900_lp/final.gds $(BUILD)/plane_slice_900_lp/plane_slice.lef
+
+# assemble_top,partition LEF,output DEF,log
+define assemble_top
+	@mkdir -p $(dir $(2)) $(dir $(3))
+	TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(filter-out %/plane_slice.lef,$(LOW_POWER_TOP_LEFS)) $(1)" \
+	  TOP_DEF=$(BUILD)/voqd_900/eco3.def OUT_DEF=$(2) $(PNR_RUN) low_power/assemble_top.tcl > $(3) 2>&1 \
+	  || { tail -n 20 $(3); rm -f $(2); exit 1; }
+endef
+
+$(LOW_POWER_TOP_DIR)/final.def: $(BUILD)/voqd_900/eco3.odb $(BUILD)/plane_slice_900_lp/plane_slice.lef \
+    low_power/assemble_top.tcl
+	@echo "flow: voqd_900_lp final.def"
+	$(call assemble_top,$(BUILD)/plane_slice_900_lp/plane_slice.lef,$@,$(LOW_POWER_TOP_DIR)/logs/assemble.log)
+	@grep -h '^Partition pins' $(LOW_POWER_TOP_DIR)/logs/assemble.log
+
+$(LOW_POWER_TOP_DIR)/final.gds: $(LOW_POWER_TOP_DIR)/final.def $(FLOW_DIR)/common/stream.py \
+    $(BUILD)/plane_slice_900_lp/final.gds
 	@mkdir -p $(@D)/logs
 	@echo "flow: voqd_900_lp final.gds"
-	@$(PYTHON) $(FLOW_DIR)/common/stream.py $(BUILD)/voqd_900/eco3.def $@ \
+	@$(PYTHON) $(FLOW_DIR)/common/stream.py $(LOW_POWER_TOP_DIR)/final.def $@ \
 	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(LOW_POWER_TOP_LEFS)) \
 	  $(addprefix --gds ,$(BUILD)/plane_slice_900_lp/final.gds $(CELL_GDS)) $(addprefix --allow-empty ,$(EMPTY_MACROS)) \
 	  > $(@D)/logs/stream.log 2>&1 || { cat $(@D)/logs/stream.log; rm -f $@; exit 1; }
 
-# The top's DEF is release 1.4's, copied, so that the sign-off's frozen
-# check compares it with the file it came from
-$(LOW_POWER_TOP_DIR)/final.def: $(BUILD)/voqd_900/eco3.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/voqd_900/eco3.def $@
+# The sign-off's frozen check refuses a final layout whose content equals
+# its start, so the top's being ECO 3's unchanged is shown here: the
+# assembled DEF equals ECO 3's byte for byte (signoff/pending).
+.PHONY: lp-top-same lp-top-same-case
+LP_TOP_SAME = cmp -s $(1) $(BUILD)/voqd_900/eco3.def
+
+lp-top-same: $(LOW_POWER_TOP_DIR)/final.def
+	@$(call LP_TOP_SAME,$(LOW_POWER_TOP_DIR)/final.def) \
+	  || { echo "FAIL lp_top_same: $(LOW_POWER_TOP_DIR)/final.def differs from ECO 3's DEF"; exit 1; }
+	@echo "PASS lp_top_same: the assembled top is ECO 3's DEF byte for byte, $$(grep -h '^Partition pins' $(LOW_POWER_TOP_DIR)/logs/assemble.log | tr A-Z a-z)"
+
+# An abstract without the partition's lookup_valid pin must stop the
+# assembly, and a DEF with one cell moved must fail the compare
+LP_TOP_CASE := $(LOW_POWER_DIR)/top_same_case
+lp-top-same-case: $(LOW_POWER_TOP_DIR)/final.def
+	@mkdir -p $(LP_TOP_CASE)
+	@awk '/^ *PIN lookup_valid$$/ {skip = 1} !skip {print} skip && /^ *END lookup_valid$$/ {skip = 0}' \
+	  $(BUILD)/plane_slice_900_lp/plane_slice.lef > $(LP_TOP_CASE)/plane_slice.lef
+	@! grep -q 'PIN lookup_valid$$' $(LP_TOP_CASE)/plane_slice.lef \
+	  || { echo "FAIL lp_top_same_case: the pin was not removed"; exit 1; }
+	@if $(MAKE) --no-print-directory lp-top-assemble-case > $(LP_TOP_CASE)/assemble.out 2>&1; then \
+	  echo "FAIL lp_top_same_case: the assembly passed an abstract without lookup_valid"; exit 1; \
+	elif grep -q 'lookup_valid' $(LP_TOP_CASE)/assemble.log; then \
+	  echo "PASS lp_top_same_case: the assembly stops on the missing pin"; \
+	else \
+	  echo "FAIL lp_top_same_case: the assembly failed without naming lookup_valid, see $(LP_TOP_CASE)/assemble.log"; exit 1; \
+	fi
+	@awk 'done || !/^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {print; next} \
+	  {match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+	   sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 54)); print; done = 1}' \
+	  $(BUILD)/voqd_900/eco3.def > $(LP_TOP_CASE)/moved.def
+	@if $(call LP_TOP_SAME,$(LP_TOP_CASE)/moved.def); then \
+	  echo "FAIL lp_top_same_case: the compare passed a moved cell"; exit 1; \
+	elif [[ $$(diff $(LP_TOP_CASE)/moved.def $(BUILD)/voqd_900/eco3.def | grep -c '^[<>]') -ne 2 ]]; then \
+	  echo "FAIL lp_top_same_case: the case changed other than one line"; exit 1; \
+	else \
+	  echo "PASS lp_top_same_case: the compare finds the moved cell"; \
+	fi
+
+.PHONY: lp-top-assemble-case
+lp-top-assemble-case:
+	$(call assemble_top,$(LP_TOP_CASE)/plane_slice.lef,$(LP_TOP_CASE)/assembled.def,$(LP_TOP_CASE)/assemble.log)
 
 .PHONY: gds-voqd_900_lp
 gds-voqd_900_lp: $(LOW_POWER_TOP_DIR)/final.gds $(LOW_POWER_TOP_DIR)/final.def
@@ -102,7 +156,7 @@ SIGNOFF_AFTER += signoff-lp
 .PHONY: signoff-lp
 signoff-lp:
 	@failed=""; \
-	$(MAKE) --no-print-directory lp-design lp-budgets-same lp-budgets-same-case || failed="$$failed design"; \
+	$(MAKE) --no-print-directory lp-design synth-eco3 lp-budgets-same lp-budgets-same-case || failed="$$failed design"; \
 	$(MAKE) --no-print-directory equiv-plane_slice_900_lp equiv-placed-plane_slice_900_lp || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory gds-plane_slice_900_lp images-plane_slice_900_lp abstract-plane_slice_900_lp \
 	  || failed="$$failed plane_slice_900_lp:layout"; \
@@ -111,7 +165,7 @@ signoff-lp:
 	  || failed="$$failed plane_slice_900_lp:signoff"; \
 	signoff run signoff/plane_slice_900_lp_whole.toml -j $(TOOL_THREADS) \
 	  --out $(BUILD)/signoff/plane_slice_900_lp_whole || failed="$$failed plane_slice_900_lp_whole:signoff"; \
-	$(MAKE) --no-print-directory gds-voqd_900_lp || failed="$$failed voqd_900_lp:layout"; \
+	$(MAKE) --no-print-directory gds-voqd_900_lp lp-top-same lp-top-same-case || failed="$$failed voqd_900_lp:layout"; \
 	signoff run signoff/voqd_900_lp.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/voqd_900_lp \
 	  || failed="$$failed voqd_900_lp:signoff"; \
 	signoff run signoff/voqd_900_lp_whole.toml --only power -j $(TOOL_THREADS) \

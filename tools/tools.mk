@@ -30,6 +30,11 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM_RANDOM_START = --two-state=random:$(1) $(addprefix --two-state-module ,$(2))
 SIM_ONES_START = --two-state=1 $(addprefix --two-state-module ,$(1))
 
+# Reports in Verilator's words, so that the lockstep verdict finds a failed
+# assertion ("%Error: FILE:LINE: Assertion failed in SCOPE") with one
+# pattern in the logs of both runners
+SIM_VERILATOR_MESSAGES := --messages verilator
+
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(EQUIV_VERSION) / $(PNR_VERSION) / $(SIM_VERSION)
 
 # The four tools must be on PATH

@@ -193,8 +193,9 @@ FLOW_BLOCKS := $(LEVELS)
 # global placement and the early sign-off of both its levels follow the
 # 800 MHz grade's checks, and ECO 3's bench and the proof that its patch
 # changes nothing with the field at 0 follow the grade's. The low-power
-# partition's bench, its lockstep bench against the grade partition and its
-# budget check come last. Its placed flow stays out of CI, since its pins
+# partition's bench, its lockstep bench against the grade partition (at each
+# window depth, with its mutants), the four-state check's cases on its new
+# registers and its budget check come last. Its placed flow stays out of CI, since its pins
 # come from the grade partition's routed DEF, which only a full layout
 # makes.
 CI_DIR := $(BUILD)/ci
@@ -242,7 +243,9 @@ ci:
 	$(call ci_step,held-proof-eco3,$(MAKE) --no-print-directory equiv-eco3-held)
 	$(call ci_step,function-plane_slice_900_lp,{ $(MAKE) --no-print-directory lp-design && \
 	  signoff run signoff/plane_slice_900_lp.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/plane_slice_900_lp; })
-	$(call ci_step,lockstep-plane_slice_900_lp,$(MAKE) --no-print-directory lp-lockstep lp-lockstep-case)
+	$(call ci_step,lockstep-plane_slice_900_lp,$(MAKE) --no-print-directory lp-lockstep lp-lockstep-case \
+	  lp-lockstep-depths lp-lockstep-mutants lp-lockstep-unseen)
+	$(call ci_step,four-state-cases-plane_slice_900_lp,$(MAKE) --no-print-directory lp-four-state-case lp-four-state-slot-case)
 	$(call ci_step,budgets-plane_slice_900_lp,$(MAKE) --no-print-directory lp-budgets-same lp-budgets-same-case)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)

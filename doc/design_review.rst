@@ -770,14 +770,25 @@ Low-power partition (release 1.5)
 
 The low-power build of the grade partition (``low_power.rst``) was
 reviewed as a plan before work started, which found L-1 to L-5, and the
-plan was fixed for them. Once the RTL was written, a reviewer who had no
-part in it read the change against the released RTL, the requirements and
-the released text, and worked cases through it by hand and in a lockstep
-simulation against the released partition (starts from zeros, all ones and
-random state, resets in traffic and in the sweep, window depths 4 to 8, the
-synthesized netlist as well). That review found no port difference for any
-input the top can produce, and G-1 to G-5 below. The review also found L-1
-and L-5 answered by the RTL.
+plan was fixed for them. Once the RTL was written (commit ``c577257``), a
+reviewer who had no part in it read the change against the released RTL,
+the requirements and the released text, and worked cases through it by hand
+and in a lockstep simulation against the released partition (starts from
+zeros, all ones and random state, resets in traffic and in the sweep, window
+depths 4 to 8, the synthesized netlist as well). That review found no port
+difference for any input the top can produce, and G-1 to G-5 below. The
+review also found L-1 and L-5 answered by the RTL.
+
+The third power attempt then replaced the carry stages' read data with five
+slots written once and a carried slot index (commit ``35db668``), and the
+proof's fix wrote out the reads past the last slot (commit ``a616769``). A
+second reviewer, with no part in either, read the RTL at ``a616769`` the
+same way: passes in every cycle with the slot counter wrapping while five
+words are in flight, gaps of 1 to 9 cycles, core resets in traffic and in
+the sweep, starts from all ones and random state, depths 4 to 8, and
+mutants of the slots in a copy (four slots, a counter modulo 8, a wrong
+index enable, a write-first copy, all found). It found no port difference
+for any input the top can produce, and G-6 to G-10 below.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +864,7 @@ and L-5 answered by the RTL.
        on that plane, and a core reset clears both. The partition page
        states the rule, and the RTL asserts it.
      - the RTL's assertion on every bench run; ``make lp-lockstep``
-       follows the top's rule; ``make lp-lockstep-unseen`` (mutant 15
+       follows the top's rule; ``make lp-lockstep-unseen`` (mutant 14
        lives only because of the rule)
    * - G-2
      - The write-back register and entry 1 now take their clock through
@@ -879,8 +890,53 @@ and L-5 answered by the RTL.
      - the RTL's initial assertions
    * - G-5
      - In four-state simulation the carry stages stay unknown until the
-       first lookup.
+       first lookup. From ``35db668`` these are the destination stages, the
+       five read-data slots, the carried slot index and the copy register.
      - note
-     - Nothing reaches a port; the stages are not on the four-state watch
-       list.
+     - Nothing reaches a port; none of them is on the four-state watch
+       list, since none has a reset.
      - four-state check (``make own-checks-lp``)
+   * - G-6
+     - The slot counter ``write_slot`` is not on the four-state watch list.
+       Started at 5 with no reset, passes 140 to 160 to destination 21 get
+       slots 5 to 7, which name no slot, so their read words read as zero
+       and the backlog is 1 against 2 in cycle 164. The lockstep runs and a
+       start from all ones miss it, because the first edge steps the
+       counter from 7 to 0 before the reset acts; only the counter's range
+       assertion stopped the four-state run, with no register named.
+     - minor
+     - ``u_enqueue.write_slot`` is watched in every plane. The carried slot
+       index stays off the list, because it has no reset by design.
+     - ``make own-checks-lp`` (four-state); ``make
+       lp-four-state-slot-case``, a copy without the counter's reset or its
+       range assertion, must fail naming ``write_slot``
+   * - G-7
+     - The lockstep bench's forwarding coverage asks for distances up to 8
+       at every depth, so at depths 5 to 7 every run ends on a missed case,
+       and at depth 4 it reads past the select vector and passes on
+       repeated counts.
+     - note
+     - The coverage counts distances up to ``FWD_DEPTH`` only.
+     - ``make lp-lockstep`` and ``make lp-lockstep-depths`` (depths 4 to 7)
+   * - G-8
+     - A lockstep mutant that stops on an RTL assertion before any port
+       differs (four slots, a counter modulo 8) was reported as passed,
+       because the verdict looked only for a port difference.
+     - note
+     - The verdict counts an assertion stop as found and names it.
+     - ``make lp-lockstep-mutants``
+   * - G-9
+     - This record described the RTL of ``c577257`` after ``35db668``
+       changed the carry stages.
+     - note
+     - Each review names the commit it read, and G-5 names the new
+       registers.
+     - this page
+   * - G-10
+     - No bench count shows that a write takes a slot at the edge where
+       that slot's word is copied out, which passes in every cycle reach.
+       Every run reaches it now (the write-first mutant differs at cycle 181
+       of seed 1), but a change of stimulus could drop it unseen.
+     - note
+     - The lockstep bench counts that edge and fails if the count is zero.
+     - ``make lp-lockstep`` coverage

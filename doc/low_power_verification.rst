@@ -23,10 +23,10 @@ output port in every cycle.
 Sign-off's bench
 ----------------
 
-Command, after ``make lp-design``::
+The figures below come from run 87, the partition's whole sign-off, which
+``make signoff-lp`` starts as::
 
-  signoff run signoff/plane_slice_900_lp.toml -j 4 --only lock,design,bench,coverage,mutants \
-    --out build/signoff/lp_function
+  signoff run signoff/plane_slice_900_lp.toml -j 4 --out build/signoff/plane_slice_900_lp
 
 ========== ======= ==============================================================
 check      result  figures
@@ -35,23 +35,24 @@ lock       PASS    2 of 2 items
 design     PASS    14 of 14 items
 bench      PASS    12 runs of the top's bench, each ``BENCH PASS``, and 4,011
                    cells per 1,000 cycles on the workload run
-coverage   PASS    lines 100 % (176 of 176), branches 100 % (65 of 65), limit 90 %
+coverage   PASS    lines 100 % (196 of 196), branches 100 % (78 of 78), limit 90 %
 mutants    PASS    27 of 30 caught in the whole draw (limit 26) and 19 of 20 in
-                   the control draw (limit 14), with 2 and 1 more proved
-                   equivalent
+                   the control draw (limit 14), with 2 more proved equivalent
+                   in the whole draw
 ========== ======= ==============================================================
 
-The verdict is ``SIGNOFF PARTIAL``, because only these five checks were
-asked for. The bench reaches the partition through the top, as
-``voqd_tb.dut.u_plane0`` to ``u_plane3``.
+Every other check of run 87 passed as well. Its verdict is ``SIGNOFF OPEN``
+because of the power goal alone (``runs/lp_signoff.rst``). The bench reaches
+the partition through the top, as ``voqd_tb.dut.u_plane0`` to ``u_plane3``.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four mutants survived (``build/signoff/lp_function/mutants/mutants.csv``).
-Each was written as a patch in ``tests/low_power/mutants/`` and applied to a
-copy of the low-power RTL under ``build/lp_lockstep/``, and the lockstep
-bench below was run on the copy.
+Four mutants of run 87's draw survived
+(``build/signoff/plane_slice_900_lp/mutants/mutants.csv``). Each was written
+as a patch in ``tests/low_power/mutants/``, named by its number in the draw,
+and applied to a copy of the low-power RTL under ``build/lp_lockstep/``, and
+the lockstep bench below was run on the copy.
 
 .. list-table::
    :header-rows: 1
@@ -69,32 +70,58 @@ bench below was run on the copy.
        since it now loads from the arrays' outputs before any lookup has
        read them (8 against 0 in cycle 179 in Verilator, which starts them
        at zero)
-   * - 26
+   * - 27
      - ``u_sweep.sweep_address[4]`` inverted
      - the sweep still clears all 128 words in 128 cycles, in another order
        (16, 1, 18, 3, ..., 127), and the top makes no lookup during a sweep
      - caught by seed 9, which also looks up during sweeps:
        ``backlog_count`` 108 against 0 in cycle 3026
-   * - 15
+   * - 14
      - ``u_enqueue.dest[5][4]`` inverted on the hold path of its
        destination stage
      - the stage holds it only for a pass that did not look up, and such a
        pass writes nothing
      - not caught: equal at the ports while every assignment follows a
        lookup
-   * - 2
+   * - 1
      - ``scan_en`` stuck at 0 on the SE pin of the enqueue array's read
        clock gate
      - the top holds ``scan_en`` low in function mode
      - not caught: equal at the ports for every ``scan_en``, because the
        register file reads only with its enable high
 
-``make lp-lockstep-mutants`` repeats the two catches and fails unless each
-ends in a port difference. ``make lp-lockstep-unseen`` runs all ten runs on
-mutants 15 and 2, which pass. Mutant 15 would only differ if the top gave
-cells to a pass without a lookup. The low-power partition depends on that
-never happening, and ``slice_enqueue_gated.sv`` asserts it. Mutant 2 would
-only matter for a test that needs the read clock during scan shift.
+``make lp-lockstep-unseen`` runs all ten runs on mutants 14 and 1, which
+pass. Mutant 14 would only differ if the top gave cells to a pass without a
+lookup. The low-power partition depends on that never happening, and
+``slice_enqueue_gated.sv`` asserts it. Mutant 1 would only matter for a test
+that needs the read clock during scan shift.
+
+``make lp-lockstep-mutants`` repeats the two catches. It also runs two
+mutants of the read-data slots from the RTL's second review, four slots
+instead of five and a slot counter that counts modulo 8. Both break an
+assertion of ``slice_enqueue_gated.sv`` some 30 cycles before any port
+differs, and Verilator's build stops at that assertion, so a verdict that
+looks only for a port difference reports them as passed. A run therefore
+finds a mutant by a port difference or by a failed assertion, whichever
+comes first, and the target names it:
+
+======================================== ==================================================
+patch                                    first finding
+======================================== ==================================================
+``caught_103_result_valid.patch``        seed 1, ``backlog_count`` unknown against 0 in
+                                         cycle 6
+``caught_27_sweep_address.patch``        seed 9, ``backlog_count`` 108 against 0 in cycle
+                                         3026
+``caught_four_slots.patch``              seed 1, the slot assertion ``g_slot_check[4]``
+                                         (line 153) at 176,875 ps, in cycle 141
+``caught_slot_counter_modulo_8.patch``   seed 1, the counter's range assertion (line 148)
+                                         at 178,125 ps, in cycle 142
+======================================== ==================================================
+
+Both runners report a failed assertion in Verilator's words, which the
+simulator is asked for with ``SIM_VERILATOR_MESSAGES`` from
+``tools/tools.mk``. The bench's own ``$fatal`` on a missed case is not a
+finding.
 
 Lockstep bench
 --------------
@@ -139,12 +166,25 @@ own so that a seed always gives the same run. The inputs follow the top:
 Each run counts what it reached and fails if any of these stayed at zero:
 lookups with 0, 1 and 2 cells, lookup bursts of 8 or more and gaps of 4 or
 more, departure runs of 8 or more, departure gaps of one cycle and of five or more,
-credit returns, resets in traffic, in a departure gap and in a sweep, and
-forwarding by the released enqueue window at each distance 1 to 8 and by the
-departure window at distances 1 and 2. Seed 1's run, for example, forwards
-the enqueue word 20,982 times at distance 1 and 549 times at distance 8, and
-asserts the core reset 20 times in traffic, 13 times in a departure gap and
-10 times in a sweep.
+credit returns, resets in traffic, in a departure gap and in a sweep,
+forwarding by the released enqueue window at each distance from 1 to the
+window depth (``FWD_DEPTH``) and by the departure window at distances 1 and
+2, and slot writes at the edge that copies the slot out. Seed 1's run, for
+example, forwards the enqueue word 20,982 times at distance 1 and 549 times
+at distance 8, and asserts the core reset 20 times in traffic, 13 times in a
+departure gap and 10 times in a sweep.
+
+The last count covers the closest reuse of a read-data slot. With passes in
+six cycles in a row, pass P+5 writes its word into P's slot at the edge
+where P's word is copied from that slot into ``carried_word``. The bench
+counts it inside the low-power instance, as a write (``pass_valid[0]``)
+whose ``write_slot`` equals ``slot_index[5]`` of the copy
+(``pass_valid[5]``), 57,328 times in seed 1's run. A netlist has no such
+names, so the netlist runs leave the count out, and their file list
+defines ``LOCKSTEP_NETLIST`` for that. A copy of the bench whose lookup
+bursts stop at five passes with a gap after each ended on the missed case
+with the count at 0, and so did a copy of the RTL with six slots, whose
+ports stay equal.
 
 Compare
 ~~~~~~~
@@ -176,7 +216,18 @@ seed   variation
 ====== =================================================================
 
 Seeds 9 and 10 go beyond the top's traffic. Both partitions sweep alike, so
-they must still agree, and this is how mutant 26 is caught.
+they must still agree, and this is how mutant 27 is caught.
+
+The design's window depth is 8. ``make lp-lockstep-depths`` also runs seeds
+1, 2, 6, 8 and 9 at depths 4, 5, 6 and 7, the range that the low-power RTL
+allows. Each depth gets a copy of ``rtl/common/voqd_config_pkg.sv`` with its
+``FWD_DEPTH`` in ``build/lp_lockstep/depth_N/``, the same way a build of the
+top at another depth swaps that file. Both partitions and the bench take the
+depth from the package, and the bench stops if either partition has another
+one. At depth 6, a bench that still asked for distances 7 and 8 ended every
+run on a missed case, and at depth 4 Verilator's build read past the
+released window's 4-bit select vector and counted distances 5 to 8 as
+repeats of 1 to 4.
 
 A run's words are the bench's plusargs, except ``start=``, which each runner
 turns into its own start state for the modules ``plane_slice`` and
@@ -201,17 +252,19 @@ lp-lockstep                the ten runs on the low-power RTL, each ending in
                            ``LOCKSTEP PASS`` with exit code 0
 lp-lockstep-case           the runs on a copy whose ring also compares the slot that
                            the next write takes, passing only if a run finds a port
-                           difference
+                           difference or a failed assertion, which it names
 lp-lockstep-mutants        the same for each ``caught_*`` mutant patch
 lp-lockstep-unseen         the ten runs on each ``unseen_*`` mutant patch, which must
                            pass
+lp-lockstep-depths         five runs at each window depth 4 to 7, which must pass
 lp-lockstep-verilator      the ten runs in Verilator's build of the bench
 lp-lockstep-verilator-case the ring case in Verilator's build
 ========================== ==========================================================
 
 All but the two Verilator targets run in the simulator. Run logs are
 written to ``build/lp_lockstep/rtl/`` (Verilator's to its ``verilator/``
-folder), and each patched copy gets a folder of its own.
+folder), the depth runs' to ``build/lp_lockstep/depth_N/``, and each
+patched copy gets a folder of its own.
 
 ``LOCKSTEP_NETLIST`` replaces the low-power RTL with one or more netlist
 files, in either runner, for example::
@@ -259,15 +312,22 @@ simulator's result first, then Verilator's.
    * - low-power RTL (``make lp-lockstep``)
      - 10 of 10 runs pass in both, no port difference in 999,702 cycles
      - 3 s, 8 s with the build
+   * - low-power RTL at depths 4 to 7 (``make lp-lockstep-depths``)
+     - 5 of 5 runs pass at each depth, in the simulator only
+     - 6 s
    * - synthesized netlist (``synth.v``, SHA-256 ``f39911e4e1ae``)
      - 10 of 10 runs pass in both
-     - 3 min 15 s, 19 s with the build
+     - 2 min 40 s, 21 s with the build
    * - routed netlist (``final.v``, SHA-256 ``4db3d091fff4``)
      - 10 of 10 runs pass in both, ``scan_out`` not compared
-     - 3 min 56 s, 26 s with the build
+     - 4 min 54 s, 31 s with the build
    * - ring fault (``make lp-lockstep-case``, ``make lp-lockstep-verilator-case``)
      - found by seed 1 in both: ``backlog_count`` 2 against 0 in cycle 158
-     -
+     - 1 s, 6 s with the build
+   * - mutants (``make lp-lockstep-mutants``, ``make lp-lockstep-unseen``)
+     - the four ``caught_*`` patches found as listed above, and 10 of 10
+       runs pass on each ``unseen_*`` patch, in the simulator only
+     - 4 s and 7 s
 
 The simulator spends most of a netlist's time on seeds 6 and 7, which take
 1.5 to 2 minutes each from a start state, against about 2 s for every other

@@ -51,10 +51,11 @@ $(LOCKSTEP_DIR)/kit_cells/cells.f: tests/low_power/cell_models.py
 $(LOCKSTEP_DIR)/cells/cells.f: tests/low_power/cell_models.py
 	python3 tests/low_power/cell_models.py --out $(@D)
 
-# lockstep_files,folder,low-power file list: the bench's file list
+# lockstep_files,folder,low-power file list[,package]: the bench's file list,
+# with the configuration package given or the design's own
 define lockstep_files
 	mkdir -p $(1)
-	{ echo $(abspath $(LOCKSTEP_PACKAGE)); cat $(2); cat $(LOCKSTEP_DIR)/released/files.f; \
+	{ echo $(abspath $(or $(3),$(LOCKSTEP_PACKAGE))); cat $(2); cat $(LOCKSTEP_DIR)/released/files.f; \
 	  echo $(abspath $(LOCKSTEP_SRAM_MODEL)); echo $(abspath $(LOCKSTEP_BENCH)); } > $(1)/files.f
 endef
 
@@ -78,7 +79,8 @@ lockstep_sim = case "$$start" in \
 	    *) options= ;; \
 	  esac; \
 	  SIM_RUN="$(SIM_RUN)" timeout 300 tools/simulate.sh files=$(1)/files.f top=lockstep_tb \
-	    seed=$$seed timescale=1ns/1ps $(if $(2),cells=$(2)) options="$$options" plusargs="$$plusargs" > $$log 2>&1
+	    seed=$$seed timescale=1ns/1ps $(if $(2),cells=$(2)) options="$$options $(SIM_VERILATOR_MESSAGES)" \
+	    plusargs="$$plusargs" > $$log 2>&1
 
 # lockstep_verilator,folder: a run of the folder's Verilator build
 lockstep_verilator = case "$$start" in \
@@ -88,10 +90,10 @@ lockstep_verilator = case "$$start" in \
 	  esac; \
 	  timeout 300 $(1)/lockstep_tb $$plusargs $$options > $$log 2>&1
 
-# lockstep_each,folder,extra plusargs: loop head over the runs, setting seed,
-# start, plusargs and log
+# lockstep_each,folder,extra plusargs[,runs]: loop head over the runs (all of
+# LOCKSTEP_RUNS if none are given), setting seed, start, plusargs and log
 lockstep_each = set -f; \
-	for run in $(LOCKSTEP_RUNS); do \
+	for run in $(or $(3),$(LOCKSTEP_RUNS)); do \
 	  seed=1; start=; plusargs="+cycles=$(LOCKSTEP_CYCLES) $(2)"; \
 	  for word in $$(echo $$run | tr , ' '); do \
 	    case $$word in \
@@ -102,10 +104,10 @@ lockstep_each = set -f; \
 	  done; \
 	  log=$(1)/run_$$(echo $$run | sed 's/[^A-Za-z0-9=]/_/g; s/=/-/g' | cut -c 1-60).log
 
-# lockstep_runs,folder,command,extra plusargs: every run, each ending in
-# LOCKSTEP PASS with exit code 0
+# lockstep_runs,folder,command,extra plusargs[,runs]: every run, each ending
+# in LOCKSTEP PASS with exit code 0
 define lockstep_runs
-	@failed=0; $(call lockstep_each,$(1),$(3)); \
+	@failed=0; $(call lockstep_each,$(1),$(3),$(4)); \
 	  status=0; $(2) || status=$$?; \
 	  if [ $$status != 0 ] || grep -q 'LOCKSTEP FAIL' $$log || ! grep -qx 'LOCKSTEP PASS: .*' $$log; then \
 	    echo "lp-lockstep: $$run failed ($$log)"; grep -m 8 'MISMATCH\|LOCKSTEP FAIL\|Assertion\|rror' $$log || tail -n 5 $$log; failed=1; \
@@ -116,15 +118,25 @@ define lockstep_runs
 	exit $$failed
 endef
 
-# lockstep_expect_mismatch,folder,command,patch: a run must end in a port
-# difference
-define lockstep_expect_mismatch
+# lockstep_expect_finding,folder,command,patch: a run must find the fault,
+# by a port difference or a failed assertion, whichever comes first, and the
+# finding is named. Verilator's build stops at the first failed assertion,
+# which can come before any port differs.
+LOCKSTEP_ASSERTION := %Error: .*Assertion failed in
+LOCKSTEP_ASSERTION_NAME := -e 's|%Error: [^ ]*/|%Error: |' \
+  -e 's|^\[\([0-9]*\)\] %Error: \([^ ]*\): Assertion failed in \([^:]*\):.*|\2 in \3 at \1 ps|'
+
+define lockstep_expect_finding
 	@$(call lockstep_each,$(1)); \
 	  $(2) || true; \
-	  if grep -q 'LOCKSTEP MISMATCH' $$log; then \
-	    echo "PASS $(notdir $(3)): $$run finds $$(grep -m 1 'LOCKSTEP MISMATCH' $$log | sed 's/LOCKSTEP MISMATCH //')"; \
-	    exit 0; \
-	  fi; \
+	  finding=$$(grep -m 1 -e 'LOCKSTEP MISMATCH' -e '$(LOCKSTEP_ASSERTION)' $$log || true); \
+	  case "$$finding" in \
+	    *'LOCKSTEP MISMATCH'*) \
+	      echo "PASS $(notdir $(3)): $$run finds a port difference, $${finding#*LOCKSTEP MISMATCH }"; exit 0 ;; \
+	    ?*) \
+	      echo "PASS $(notdir $(3)): $$run finds an assertion, $$(echo "$$finding" | sed $(LOCKSTEP_ASSERTION_NAME))"; \
+	      exit 0 ;; \
+	  esac; \
 	done; \
 	echo "FAIL $(notdir $(3)): every run passed the faulty copy ($(1))"; exit 1
 endef
@@ -167,8 +179,30 @@ endif
 lp-lockstep-netlist: $(LOCKSTEP_DIR)/released/files.f
 	@for file in $(LOCKSTEP_NETLIST); do test -s $$file || { echo "lp-lockstep: no netlist $$file"; exit 1; }; done
 	mkdir -p $(LOCKSTEP_NETLIST_DIR)
-	for file in $(LOCKSTEP_NETLIST); do realpath $$file; done > $(LOCKSTEP_NETLIST_DIR)/lp_files.f
+	{ echo +define+LOCKSTEP_NETLIST; for file in $(LOCKSTEP_NETLIST); do realpath $$file; done; } \
+	  > $(LOCKSTEP_NETLIST_DIR)/lp_files.f
 	$(call lockstep_files,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_NETLIST_DIR)/lp_files.f)
+
+# Window depths other than the design's 8, on the low-power RTL. Each depth
+# gets a copy of the configuration package, which both partitions and the
+# bench read, and runs a few of the runs.
+LOCKSTEP_DEPTHS := 4 5 6 7
+LOCKSTEP_DEPTH_RUNS := seed=1 seed=2 seed=6,start=random,compare_after_sweep \
+  seed=8,regfile_flip=*array*:37:3:1000,hot_word=37,expect_parity seed=9,sweep_lookups,scan_toggle
+
+.PRECIOUS: $(LOCKSTEP_DIR)/depth_%/files.f
+$(LOCKSTEP_DIR)/depth_%/files.f: $(LOCKSTEP_PACKAGE) $(LOCKSTEP_DIR)/rtl/files.f
+	mkdir -p $(@D)
+	sed 's/\(localparam int FWD_DEPTH = \)[0-9]*;/\1$*;/' $< > $(@D)/voqd_config_pkg.sv
+	grep -q 'FWD_DEPTH = $*;' $(@D)/voqd_config_pkg.sv || { echo "lp-lockstep: no FWD_DEPTH set in $<"; exit 1; }
+	$(call lockstep_files,$(@D),$(LOCKSTEP_DIR)/rtl/lp_files.f,$(@D)/voqd_config_pkg.sv)
+
+.PHONY: lp-lockstep-depths
+lp-lockstep-depths: $(addprefix lp-lockstep-depth-,$(LOCKSTEP_DEPTHS))
+
+lp-lockstep-depth-%: $(LOCKSTEP_DIR)/depth_%/files.f
+	@echo "lp-lockstep: window depth $*"
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/depth_$*,$(call lockstep_sim,$(LOCKSTEP_DIR)/depth_$*),,$(LOCKSTEP_DEPTH_RUNS))
 
 # lockstep_patched,folder,patch: the bench's file list on a copy of the
 # low-power RTL with the patch applied
@@ -181,10 +215,10 @@ define lockstep_patched
 	$(call lockstep_files,$(1),$(1)/lp_files.f)
 endef
 
-# lockstep_case,folder,patch: the patched copy must end in a port difference
+# lockstep_case,folder,patch: a run must find the patched copy's fault
 define lockstep_case
 	$(call lockstep_patched,$(1),$(2))
-	$(call lockstep_expect_mismatch,$(1),$(call lockstep_sim,$(1)),$(2))
+	$(call lockstep_expect_finding,$(1),$(call lockstep_sim,$(1)),$(2))
 endef
 
 # The bench must fail on a ring that also compares the slot that the next
@@ -199,12 +233,14 @@ lp-lockstep-case: $(LOCKSTEP_DIR)/rtl/files.f
 lp-lockstep-verilator-case: $(LOCKSTEP_DIR)/rtl/files.f
 	$(call lockstep_patched,$(LOCKSTEP_CASE_DIR),$(LOCKSTEP_CASE))
 	$(call lockstep_verilator_build,$(LOCKSTEP_CASE_DIR))
-	$(call lockstep_expect_mismatch,$(LOCKSTEP_CASE_DIR)/verilator,$(call lockstep_verilator,$(LOCKSTEP_CASE_DIR)/verilator),$(LOCKSTEP_CASE))
+	$(call lockstep_expect_finding,$(LOCKSTEP_CASE_DIR)/verilator,$(call lockstep_verilator,$(LOCKSTEP_CASE_DIR)/verilator),$(LOCKSTEP_CASE))
 
-# Mutants that survived sign-off's bench, one patch each. The bench must
-# find each caught_* patch. The unseen_* patches change nothing at the ports
-# under the stimulus (doc/low_power_verification.rst gives the reasons), and
-# every run must pass on them.
+# Mutants that survived sign-off's bench, one patch each, named by their
+# number in the draw, and the read-data slot mutants of the RTL's second
+# review (four slots, a slot counter modulo 8). The bench must find each
+# caught_* patch. The unseen_* patches change nothing at the ports under the
+# stimulus (doc/low_power_verification.rst gives the reasons), and every run
+# must pass on them.
 LOCKSTEP_CAUGHT := $(basename $(notdir $(wildcard tests/low_power/mutants/caught_*.patch)))
 LOCKSTEP_UNSEEN := $(basename $(notdir $(wildcard tests/low_power/mutants/unseen_*.patch)))
 

@@ -11,7 +11,10 @@
 // every register while it is high), +skip_scan_out (for a netlist whose scan
 // chains are stitched), +hot_word=W, +expect_parity, and two modes that go
 // beyond what the top drives: +sweep_lookups (lookups during every sweep but
-// the first) and +scan_toggle (random scan_en and test_mode).
+// the first) and +scan_toggle (random scan_en and test_mode). Both partitions
+// and the bench take the window depth from voqd_config_pkg, so a run at
+// another depth swaps that file. A netlist's file list defines
+// LOCKSTEP_NETLIST, which leaves out the counts read inside the partition.
 module lockstep_tb;
 
   timeunit 1ns;
@@ -21,6 +24,7 @@ module lockstep_tb;
   localparam int ASSIGN_DELAY = 7;
   localparam int DESTINATIONS = 512;
   localparam int BACKLOG_CAP = 30000;
+  localparam int FWD_DEPTH = voqd_config_pkg::FWD_DEPTH;
 
   // Ports
   logic        clk = 1'b0;
@@ -178,7 +182,7 @@ module lockstep_tb;
   trace_entry  trace [TRACE];
 
   // Coverage of the stimulus
-  int unsigned enqueue_distance [1:8];
+  int unsigned enqueue_distance [1:FWD_DEPTH];
   int unsigned departure_distance [1:2];
   int unsigned lookups = 0;
   int unsigned assigned [3];
@@ -194,6 +198,7 @@ module lockstep_tb;
   int unsigned lookup_gaps = 0;
   longint unsigned parity_rise = 0;
   int unsigned sweep_reads = 0;
+  int unsigned slot_reuse = 0;
   bit          first_sweep_done = 1'b0;
 
   initial begin
@@ -207,7 +212,7 @@ module lockstep_tb;
     for (int i = 0; i < 3; i++) begin
       assigned[i] = 0;
     end
-    for (int d = 1; d <= 8; d++) begin
+    for (int d = 1; d <= FWD_DEPTH; d++) begin
       enqueue_distance[d] = 0;
     end
     departure_distance[1] = 0;
@@ -228,7 +233,17 @@ module lockstep_tb;
       void'(next_random());
     end
     fixed_word = $value$plusargs("hot_word=%d", hot_word);
-    $display("lockstep: seed %0d, %0d cycles", seed, cycles);
+    $display("lockstep: seed %0d, %0d cycles, window depth %0d", seed, cycles, FWD_DEPTH);
+    if (u_released.FWD_DEPTH != FWD_DEPTH) begin
+      $display("LOCKSTEP FAIL: the released partition has depth %0d", u_released.FWD_DEPTH);
+      $fatal(1);
+    end
+`ifndef LOCKSTEP_NETLIST
+    if (u_low_power.FWD_DEPTH != FWD_DEPTH) begin
+      $display("LOCKSTEP FAIL: the low-power partition has depth %0d", u_low_power.FWD_DEPTH);
+      $fatal(1);
+    end
+`endif
     if (compare_after_sweep) begin
       $display("lockstep: compare from the end of the first sweep");
     end
@@ -474,7 +489,7 @@ module lockstep_tb;
   // Forwarding distances met in the released partition's merges
   task automatic sample_coverage();
     if (u_released.u_enqueue.first_cell) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < FWD_DEPTH; k++) begin
         if (u_released.u_enqueue.select[k]) begin
           enqueue_distance[k + 1]++;
         end
@@ -483,6 +498,14 @@ module lockstep_tb;
     if (u_released.lookup_valid_q && u_released.sweep_running && u_released.reset_n) begin
       sweep_reads++;
     end
+`ifndef LOCKSTEP_NETLIST
+    // A write into the slot that stage 5 copies out at the same edge, which
+    // passes in six cycles in a row reach
+    if (u_low_power.u_enqueue.pass_valid[0] && u_low_power.u_enqueue.pass_valid[5]
+        && u_low_power.u_enqueue.write_slot == u_low_power.u_enqueue.slot_index[5]) begin
+      slot_reuse++;
+    end
+`endif
     if (rel_desc_active) begin
       first_sweep_done = 1'b1;
     end
@@ -548,7 +571,7 @@ module lockstep_tb;
              departure_runs, single_gaps, long_gaps);
     $display("lockstep: core resets in traffic %0d, in a departure gap %0d, in the sweep %0d",
              resets_in_traffic, resets_in_gap, resets_in_sweep);
-    for (int d = 1; d <= 8; d++) begin
+    for (int d = 1; d <= FWD_DEPTH; d++) begin
       $display("lockstep: enqueue window forwards at distance %0d: %0d", d, enqueue_distance[d]);
       covered &= enqueue_distance[d] != 0;
     end
@@ -556,6 +579,10 @@ module lockstep_tb;
       $display("lockstep: departure window forwards at distance %0d: %0d", d, departure_distance[d]);
       covered &= departure_distance[d] != 0;
     end
+`ifndef LOCKSTEP_NETLIST
+    $display("lockstep: slot writes at the edge that copies the slot out: %0d", slot_reuse);
+    covered &= slot_reuse != 0;
+`endif
     covered &= lookups != 0 && assigned[0] != 0 && assigned[1] != 0 && assigned[2] != 0;
     covered &= departure_runs != 0 && single_gaps != 0 && long_gaps != 0 && credits != 0;
     covered &= resets_in_traffic != 0 && resets_in_gap != 0 && resets_in_sweep != 0;

@@ -662,8 +662,8 @@ the table in "Scan chains".
 The clock tree inserts later than the grade partition's, because each
 clock gate adds its delay where a leaf buffer stood. The top's tree was
 balanced to the grade partition's arrival, which the frozen set assumes,
-and its window allows 25 ps each way around it, so the later arrival takes
-up part of that window. On the bench's steady window the partition misses
+and its window allows 25 ps each way around it, so the later arrival, 18 ps
+at SS by the sign-off runs, takes up most of that window on one side. On the bench's steady window the partition misses
 its power goal, which stays open in ``signoff/pending``. Every other limit
 of the grade holds. The sign-off figures of the partition and of the top
 holding it are in ``runs/lp_signoff.rst``.
@@ -671,7 +671,7 @@ holding it are in ``runs/lp_signoff.rst``.
 =============================== ================= ===================
 figure                          grade partition   low-power partition
 =============================== ================= ===================
-mean register arrival, SS       about 113 ps      about 130 ps
+mean register arrival, SS       111.6 ps          129.7 ps
 power, steady window, TT        26.24 mW          24.64 mW
 power goal                      --                at most 23.57 mW
 =============================== ================= ===================

@@ -109,6 +109,23 @@ run block        change                                reached    WNS    TNS    
 79  voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
                  signoff``
 80  voqd         ECO 3 in the same ``make signoff``    sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+81  plane_slice  baseline P0: release 1.3's grade      sign-off   +81.7  0      +14.0 0        0    1700   ``lp_baseline.rst``
+                 partition on the steady window
+82  voqd         baseline T0: release 1.4's top on     sign-off   +51.8  0      +16.1 --       0    14443  ``lp_baseline.rst``
+                 the steady window
+83  plane_slice  low-power attempt 1: ring, gated      sign-off   +65.9  0      +11.4 --       0    --     ``lp_signoff.rst``
+                 carry stages and read clocks
+84  voqd         release 1.4's top with attempt 1      sign-off   --     --     --    --       --   14443  ``lp_signoff.rst``
+85  plane_slice  low-power attempt 2: power recovery   sign-off   +49.7  0      +14.1 --       0    --     ``lp_signoff.rst``
+86  plane_slice  low-power attempt 3: read data in     sign-off   +66.3  0      +16.0 --       0    --     ``lp_signoff.rst``
+                 five slots
+87  plane_slice  low-power final, steady window,       sign-off   +63.4  0      +15.7 0        0    1797   ``lp_signoff.rst``
+                 recorded
+88  plane_slice  the same on the whole run, recorded   sign-off   +63.4  0      +15.7 0        0    1797   ``lp_signoff.rst``
+89  voqd         release 1.4's top with the final      sign-off   +51.8  0      +16.1 --       0    14443  ``lp_signoff.rst``
+                 partition, steady window, recorded
+90  voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``lp_signoff.rst``
+                 alone
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -157,6 +174,21 @@ sign-off row. The top's global route left 4 tracks of overflow on 2 gcell
 edges in runs 57 to 63, which detailed routing cleared with no violation.
 The grade's partition set is frozen at the figures that runs 62 to 65
 signed off.
+
+Low-power partition
+-------------------
+
+Runs 81 to 90 build and judge release 1.5's low-power partition
+(``doc/low_power.rst``). Runs 81 and 82 are the power baseline on the
+bench's steady window, recorded and committed with the goals before run 83.
+Runs 83, 85 and 86 are the three power attempts, each a whole sign-off of the
+partition, and run 84 put attempt 1 into release 1.4's top, where timing
+passed and two configuration faults (a design file without the common
+register-file wrapper, and a frozen start that named the judged file) were
+found and fixed before run 89. Runs 87 and 89 are the final partition and
+the top holding it, both SIGNOFF OPEN on the power goal alone, and runs 88
+and 90 give the same layouts' power on the whole workload run. The attempts'
+databases were not kept beyond their figures.
 
 Frozen constraint set
 ---------------------

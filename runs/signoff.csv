@@ -31,6 +31,38 @@ plane_slice_900,setup_slack_ns,0.081739
 plane_slice_900,synth_cells,4028
 plane_slice_900,timed_endpoints,6216
 plane_slice_900,wire_length_um,31790
+plane_slice_900_lp,bench_cells_per_kcycle,4011
+plane_slice_900_lp,bench_cycles,3042
+plane_slice_900_lp,bench_steady_from_ns,2075
+plane_slice_900_lp,bench_steady_to_ns,3187
+plane_slice_900_lp,cell_area_um2,927.871
+plane_slice_900_lp,core_area_um2,2911.33
+plane_slice_900_lp,die_area_um2,3137.15
+plane_slice_900_lp,excepted_endpoints,0
+plane_slice_900_lp,exceptions,4
+plane_slice_900_lp,hold_slack_ns,0.015731
+plane_slice_900_lp,period_ns,1.111
+plane_slice_900_lp,power_mw,24.6355
+plane_slice_900_lp,setup_slack_ns,0.063401
+plane_slice_900_lp,synth_cells,3937
+plane_slice_900_lp,timed_endpoints,6686
+plane_slice_900_lp,wire_length_um,37142.3
+plane_slice_900_lp_whole,bench_cells_per_kcycle,4011
+plane_slice_900_lp_whole,bench_cycles,3042
+plane_slice_900_lp_whole,bench_steady_from_ns,2075
+plane_slice_900_lp_whole,bench_steady_to_ns,3187
+plane_slice_900_lp_whole,cell_area_um2,927.871
+plane_slice_900_lp_whole,core_area_um2,2911.33
+plane_slice_900_lp_whole,die_area_um2,3137.15
+plane_slice_900_lp_whole,excepted_endpoints,0
+plane_slice_900_lp_whole,exceptions,4
+plane_slice_900_lp_whole,hold_slack_ns,0.015731
+plane_slice_900_lp_whole,period_ns,1.111
+plane_slice_900_lp_whole,power_mw,20.6813
+plane_slice_900_lp_whole,setup_slack_ns,0.063401
+plane_slice_900_lp_whole,synth_cells,3937
+plane_slice_900_lp_whole,timed_endpoints,6686
+plane_slice_900_lp_whole,wire_length_um,37142.3
 plane_slice_900_steady,bench_cells_per_kcycle,4011
 plane_slice_900_steady,bench_cycles,3042
 plane_slice_900_steady,bench_steady_from_ns,2075
@@ -115,6 +147,23 @@ voqd_900_eco3_steady,setup_slack_ns,0.05182
 voqd_900_eco3_steady,synth_cells,5086
 voqd_900_eco3_steady,timed_endpoints,7170
 voqd_900_eco3_steady,wire_length_um,78799.1
+voqd_900_lp,bench_cells_per_kcycle,4011
+voqd_900_lp,bench_cycles,3042
+voqd_900_lp,bench_steady_from_ns,2075
+voqd_900_lp,bench_steady_to_ns,3187
+voqd_900_lp,cell_area_um2,1286.85
+voqd_900_lp,core_area_um2,25655
+voqd_900_lp,die_area_um2,26293.2
+voqd_900_lp,excepted_endpoints,101
+voqd_900_lp,exceptions,9
+voqd_900_lp,hold_slack_ns,0.016075
+voqd_900_lp,max_delays_ns,13.333
+voqd_900_lp,period_ns,1.111
+voqd_900_lp,power_mw,116.134
+voqd_900_lp,setup_slack_ns,0.05182
+voqd_900_lp,synth_cells,5086
+voqd_900_lp,timed_endpoints,7170
+voqd_900_lp,wire_length_um,78799.1
 voqd_eco,bench_cells_per_kcycle,4011
 voqd_eco,bench_cycles,3032
 voqd_eco,bench_steady_from_ns,2333

@@ -141,9 +141,11 @@ def liberty_paths(run):
     return paths
 
 
-def macro_mw(config):
-    # power.macro_mw of a configuration and the files it includes
+def read_config(config):
+    # power.macro_mw and the macros' own reports, of a configuration and the
+    # files it includes
     values = {}
+    reports = {}
     seen = set()
 
     def load(path):
@@ -157,9 +159,12 @@ def macro_mw(config):
         for name in [includes] if isinstance(includes, str) else includes:
             load(Path(name))
         values.update(data.get("power", {}).get("macro_mw", {}))
+        for macro in data.get("macro", []):
+            if "report" in macro:
+                reports[macro["name"]] = Path(macro["report"])
 
     load(Path(config))
-    return values
+    return values, reports
 
 
 # Liberty
@@ -379,11 +384,16 @@ def read_netlist(path):
 
 # Modules
 
+# Read clock gates of the low-power partition's register files
+READ_GATE = r"u_\w+_array\.u_read_gate\..*"
+
 # Rows of each level: the first pattern that matches an instance's name
 # gives its row. The carry pipeline is the released partition's shifted
 # read data and destinations, or the low-power build's read data slots,
-# their indices and pass valid bits. Registers of entries 0 of the enqueue window load the
-# write-back value, so the logic in front of them counts as the merge and
+# their indices and pass valid bits. The low-power build's ring of older
+# writes stays in the enqueue window. Entry 0 of the enqueue window (entry_*
+# released, the ring's word, address and valid low bits) loads the
+# write-back value, so the logic in front of it counts as the merge and
 # increment.
 PARTITION = {
     "top": "plane_slice",
@@ -397,16 +407,16 @@ PARTITION = {
         ("Edge registers and port logic",
          r"(lookup_valid_q|lookup_dest_q|assign_\w+_q|dep_\w+_q|credit_out|backlog_parity)\b.*"),
         ("Reset and sweep", r"(reset_n|u_sweep\.).*"),
-        ("Clock tree", r"clkbuf_.*|clockgate\$_\d+"),
+        ("Clock tree", r"clkbuf_.*|clockgate\$_\d+|" + READ_GATE),
         ("Repair and port buffers", r"(input|output)\d+"),
         ("Spare cells", r"spare_.*"),
     ],
     "inputs_of": {
-        r"u_enqueue\.u_window\.entry_(valid\[0\]|address\[[0-6]\]|word\[([0-9]|[1-5][0-9]|6[0-3])\])\$.*":
+        r"u_enqueue\.u_window\.(entry_)?(valid\[0\]|address\[[0-6]\]|word\[([0-9]|[1-5][0-9]|6[0-3])\])\$.*":
             "Enqueue merge and increment",
     },
     "ports": "Edge registers and port logic",
-    "unnamed": r"_\d+_|(rebuffer|hold)\d+",
+    "unnamed": r"_\d+_|(rebuffer|hold|remap|max_length|load_slew|wire)\d+",
     "repair": "Repair and port buffers",
     "macro_inputs": "Register file port logic",
     "port_buffers": r"(input|output)\d+",
@@ -624,14 +634,64 @@ def check_sum(what, parts, total):
         raise Failure(f"{what} add up to {sum(parts):.6f} mW, not the run's {total:.6f} mW")
 
 
+def merged_keys(before, after):
+    # The after run's rows in order, each row of the before run alone placed
+    # after the row that it follows there
+    keys = [key for key, *_ in after]
+    previous = None
+    for key, *_ in before:
+        if key not in keys:
+            keys.insert(keys.index(previous) + 1 if previous is not None else 0, key)
+        previous = key
+    return keys
+
+
+def change_table(first, unit, before, after, extras=(), places=4):
+    # Rows are (key, value, extra columns); a row of one run alone counts as
+    # zero in the change
+    old = {key: rest for key, *rest in before}
+    new = {key: rest for key, *rest in after}
+
+    def number(value):
+        return f"{value:.{places}f}"
+
+    lines = []
+    for key in merged_keys(before, after):
+        first_side, second_side = old.get(key), new.get(key)
+        cells = [key]
+        for index in range(len(extras)):
+            cells += [first_side[index + 1] if first_side else "", second_side[index + 1] if second_side else ""]
+        if first_side and second_side:
+            a, b = first_side[0], second_side[0]
+            if a == 0:
+                percent = "" if b == 0 else "from zero"
+            else:
+                percent = f"{100 * (b - a) / a:+.1f} %"
+            cells += [number(a), number(b), f"{b - a:+.{places}f}", percent]
+        elif first_side:
+            cells += [number(first_side[0]), "absent", f"{-first_side[0]:+.{places}f}", "before only"]
+        else:
+            cells += ["absent", number(second_side[0]), f"{second_side[0]:+.{places}f}", "after only"]
+        lines.append(tuple(cells))
+    header = [first] + [f"{name} {side}" for name in extras for side in ("before", "after")]
+    header += [f"Before {unit}", f"After {unit}", f"Change {unit}", "Change"]
+    return table(tuple(header), lines)
+
+
+OWN_ROW = "Partitions at their own run, left out"
+OWN_TOTAL = "Total with the partitions' own runs"
+CLOCK_PARTS = ["Clock buffers", "Clock gates", "Register file read gates", "Clock gate enable logic"]
+
+
 class Breakdown:
     def __init__(self, run, config, netlist):
         self.run = run
+        self.config = config
         self.report = read_report(run)
         self.figures = self.report["figures"]
         self.instances = read_instances(run)
         self.activity = read_activity(run)
-        self.macro_mw = macro_mw(config)
+        self.macro_mw, self.macro_reports = read_config(config)
         top = self.report.get("top")
         profiles = {profile["top"]: profile for profile in (PARTITION, TOP)}
         if top not in profiles:
@@ -683,17 +743,73 @@ class Breakdown:
             fixed += self.macro_mw[cell]
         self.fixed = fixed
         self.partition_mw = 0.0
+        self.own = None
         if self.partitions:
             self.partition_mw = (self.figures["macro_power_mw"] - liberty - fixed) / len(self.partitions)
+            cells = {self.instances[name][0] for name in self.partitions}
+            if len(cells) != 1:
+                raise Failure(f"partitions of more than one cell ({', '.join(sorted(cells))})")
+            cell = cells.pop()
             note = self.report["partition_note_mw"]
             if note is None:
-                raise Failure(f"{self.run}/report.json: no note of the partitions' counted power")
-            # The note rounds to four digits
-            cells = {self.instances[name][0] for name in self.partitions}
-            if cells != {note[0]} or abs(self.partition_mw - note[1]) > 5e-4 * note[1]:
-                raise Failure(f"partitions ({', '.join(sorted(cells))}) count {self.partition_mw:.4f} mW each, "
-                              f"the power check's note says each {note[0]} counts {note[1]} mW")
+                self.own = self.counted_at_zero(cell)
+            else:
+                # The note rounds to four digits
+                if note[0] != cell or abs(self.partition_mw - note[1]) > 5e-4 * note[1]:
+                    raise Failure(f"partitions ({cell}) count {self.partition_mw:.4f} mW each, "
+                                  f"the power check's note says each {note[0]} counts {note[1]} mW")
+                if cell in self.macro_reports:
+                    own = read_report(self.macro_reports[cell].parent)["figures"]["power_mw"]
+                    if float(f"{own:.4g}") != note[1]:
+                        raise Failure(f"the power check counts each {cell} at {note[1]} mW, and "
+                                      f"{self.macro_reports[cell]} has {own:.4f} mW, so {self.run} counted "
+                                      f"another run of {cell}")
         check_sum("macros", [liberty, fixed, self.partition_mw * len(self.partitions)], self.figures["macro_power_mw"])
+
+    def counted_at_zero(self, cell):
+        # A partition's run that the top cannot take as its own leaves each
+        # partition at its Liberty power, which is none. The power check then
+        # lists the partition among the estimated macros, and the partitions'
+        # own figure comes from the report that the configuration names.
+        estimated = None
+        for note in self.report["power_notes"]:
+            match = re.fullmatch(r"the power of (.+) is only what Liberty and power\.macro_mw state, if anything, "
+                                 r"so power and IR drop are estimates", note)
+            if match and re.search(rf"(?<![\w$]){re.escape(cell)}(?![\w$])", match[1]):
+                estimated = note
+        if estimated is None or abs(self.partition_mw) > TOLERANCE_MW:
+            raise Failure(f"{self.run}/report.json: no note of the partitions' counted power")
+        path = self.macro_reports.get(cell)
+        if path is None:
+            raise Failure(f"{self.run} counts each {cell} at zero, and {self.config} names no report of its own run")
+        report = read_report(path.parent)
+        if report.get("top") != cell:
+            raise Failure(f"{path}: a run of {report.get('top')}, not of {cell}")
+        if report["window"] != self.report["window"]:
+            raise Failure(f"{path}: its activity window is not that of {self.run}")
+        return {"name": report.get("name"), "path": path, "mw": report["figures"]["power_mw"], "note": estimated}
+
+    def own_rows(self, total, always=False):
+        # (row, figure, mW) below the total
+        if self.own:
+            count = len(self.partitions)
+            return [(OWN_ROW, f"power_mw of {self.own['name']}, {count} x", count * self.own["mw"]),
+                    (OWN_TOTAL, "", total + count * self.own["mw"])]
+        if always and self.partitions:
+            return [(OWN_TOTAL, "power_mw", total)]
+        return []
+
+    def own_text(self):
+        if not self.own:
+            return ""
+        cell = self.instances[self.partitions[0]][0]
+        return (f"Run {self.report.get('name')} counts each {cell} at zero, so its power_mw leaves the "
+                f"{len(self.partitions)} partitions out (its power check's note: '{self.own['note']}'). The rows "
+                f"below the total add each at {self.own['mw']:.4f} mW, the power_mw of {self.own['name']} "
+                f"({self.own['path']}).")
+
+    def partition_row(self, name):
+        return f"{name}, counted at zero" if self.own else f"{name}, its own run"
 
     def window(self):
         window = self.report["window"]
@@ -713,9 +829,10 @@ class Breakdown:
         lines += [f"* Note: {note}." for note in self.report["power_notes"]]
         return "\n".join(lines)
 
-    def groups(self):
+    # Groups
+
+    def group_rows(self):
         figures = self.figures
-        total = figures["power_mw"]
         rows = [
             ("Clock network", "clock_power_mw", figures["clock_power_mw"]),
             ("Registers", "sequential_power_mw", figures["sequential_power_mw"]),
@@ -724,37 +841,60 @@ class Breakdown:
         if self.partitions:
             arrays = figures["macro_power_mw"] - self.partition_mw * len(self.partitions)
             rows.append(("Register files", "macro_power_mw, less the partitions", arrays))
-            rows += [(f"{name}, its own run", "macro_power_mw, part", self.partition_mw) for name in self.partitions]
+            rows += [(self.partition_row(name), "macro_power_mw, part", self.partition_mw) for name in self.partitions]
         else:
             rows.append(("Register files", "macro_power_mw", figures["macro_power_mw"]))
         if figures.get("pad_power_mw"):
             rows.append(("Pads", "pad_power_mw", figures["pad_power_mw"]))
-        check_sum("groups", [row[2] for row in rows], total)
-        lines = [(group, figure, mw(value), share(value, total)) for group, figure, value in rows]
-        lines.append(("Total", "power_mw", mw(total), "100.0 %"))
-        split = table(("Group", "Figure", "mW", "Share"), lines)
-        per_array = sorted({(cell, self.macro_mw[cell]) for _, cell, *_ in self.arrays})
-        text = [split, "",
-                "Macro power is the register files at their Liberty power plus power.macro_mw for each instance ("
-                + ", ".join(f"{value:g} mW for {cell}" for cell, value in per_array)
-                + f", {self.fixed:g} mW in all)"
-                + (f", and {len(self.partitions)} partitions at {self.partition_mw:.4f} mW each, "
-                   "the power of their own run." if self.partitions else ".")]
-        kinds = [
+        check_sum("groups", [row[2] for row in rows], figures["power_mw"])
+        return rows + [("Total", "power_mw", figures["power_mw"])]
+
+    def kind_rows(self):
+        figures = self.figures
+        rows = [
             ("Internal", "internal_power_mw", figures["internal_power_mw"]),
             ("Switching", "switching_power_mw", figures["switching_power_mw"]),
             ("Leakage", "leakage_power_mw", figures["leakage_power_mw"]),
             ("Register files, power.macro_mw", "", self.fixed),
         ]
         if self.partitions:
-            kinds.append(("Partitions, their own runs", "", self.partition_mw * len(self.partitions)))
-        check_sum("internal, switching, leakage and fixed power", [row[2] for row in kinds], total)
-        lines = [(kind, figure, mw(value), share(value, total)) for kind, figure, value in kinds]
-        lines.append(("Total", "power_mw", mw(total), "100.0 %"))
-        text += ["", table(("Kind", "Figure", "mW", "Share"), lines)]
+            label = "Partitions, counted at zero" if self.own else "Partitions, their own runs"
+            rows.append((label, "", self.partition_mw * len(self.partitions)))
+        check_sum("internal, switching, leakage and fixed power", [row[2] for row in rows], figures["power_mw"])
+        return rows + [("Total", "power_mw", figures["power_mw"])]
+
+    def macro_text(self):
+        per_array = sorted({(cell, self.macro_mw[cell]) for _, cell, *_ in self.arrays})
+        if self.own:
+            partitions = f", and {len(self.partitions)} partitions counted at zero."
+        elif self.partitions:
+            partitions = (f", and {len(self.partitions)} partitions at {self.partition_mw:.4f} mW each, "
+                          "the power of their own run.")
+        else:
+            partitions = "."
+        return ("Macro power is the register files at their Liberty power plus power.macro_mw for each instance ("
+                + ", ".join(f"{value:g} mW for {cell}" for cell, value in per_array)
+                + f", {self.fixed:g} mW in all)" + partitions)
+
+    def groups(self):
+        total = self.figures["power_mw"]
+
+        def lines(rows):
+            body = [(row, figure, mw(value), share(value, total)) for row, figure, value in rows[:-1]]
+            body.append(("Total", "power_mw", mw(total), "100.0 %"))
+            return body + [(row, figure, mw(value), "") for row, figure, value in self.own_rows(total)]
+
+        text = [table(("Group", "Figure", "mW", "Share"), lines(self.group_rows())), "", self.macro_text()]
+        if self.own:
+            text += ["", self.own_text()]
+        text += ["", table(("Kind", "Figure", "mW", "Share"), lines(self.kind_rows()))]
         return "\n".join(text)
 
-    def modules(self):
+    # Modules
+
+    def module_rows(self):
+        # (row, cells, registers, internal, switching, leakage, mW), None where
+        # a column does not apply, the total last
         design = self.design
         total = self.figures["power_mw"]
         sums = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])
@@ -773,49 +913,66 @@ class Breakdown:
         order += sorted(row for row in sums if row not in order and row not in (
             self.profile["macro_inputs"], UNASSIGNED, FILL))
         order += [row for row in (self.profile["macro_inputs"], UNASSIGNED, FILL) if row in sums]
-        lines = []
-        parts = []
-        for row in order:
-            cells, registers, internal, switching, leakage, power = sums[row]
-            lines.append((row, cells, registers, mw(internal), mw(switching), mw(leakage), mw(power), share(power, total)))
-            parts.append(power)
+        rows = [(row, *sums[row]) for row in order]
         for name, cell, clock, other, switching, leakage, _ in self.arrays:
-            lines.append((f"{name}, clock pins", 1, "", mw(clock), mw(0), mw(0), mw(clock), share(clock, total)))
-            rest = other + switching + leakage
-            lines.append((f"{name}, other pins and leakage", "", "", mw(other), mw(switching), mw(leakage),
-                          mw(rest), share(rest, total)))
-            parts += [clock, rest]
-        lines.append(("Register files, power.macro_mw", "", "", "", "", "", mw(self.fixed), share(self.fixed, total)))
-        parts.append(self.fixed)
+            rows.append((f"{name}, clock pins", 1, None, clock, 0.0, 0.0, clock))
+            rows.append((f"{name}, other pins and leakage", None, None, other, switching, leakage,
+                         other + switching + leakage))
+        rows.append(("Register files, power.macro_mw", None, None, None, None, None, self.fixed))
         for name in self.partitions:
-            lines.append((f"{name}, its own run", 1, "", "", "", "", mw(self.partition_mw),
-                          share(self.partition_mw, total)))
-            parts.append(self.partition_mw)
-        check_sum("modules", parts, total)
-        lines.append(("Total", len(self.instances), sum(entry[1] for entry in sums.values()), "", "", "",
-                      mw(total), "100.0 %"))
-        return table(("Module", "Cells", "Registers", "Internal", "Switching", "Leakage", "mW", "Share"), lines)
+            rows.append((self.partition_row(name), 1, None, None, None, None, self.partition_mw))
+        check_sum("modules", [row[6] for row in rows], total)
+        registers = sum(entry[1] for entry in sums.values())
+        return rows + [("Total", len(self.instances), registers, None, None, None, total)]
 
-    def assignment(self):
-        design = self.design
+    def modules(self):
         total = self.figures["power_mw"]
+        lines = []
+        for row, cells, registers, internal, switching, leakage, power in self.module_rows():
+            counts = ["" if value is None else value for value in (cells, registers)]
+            parts = ["" if value is None else mw(value) for value in (internal, switching, leakage)]
+            lines.append((row, *counts, *parts, mw(power), "100.0 %" if row == "Total" else share(power, total)))
+        lines += [(row, "", "", "", "", "", mw(value), "") for row, _, value in self.own_rows(total)]
+        text = table(("Module", "Cells", "Registers", "Internal", "Switching", "Leakage", "mW", "Share"), lines)
+        return text + "\n\n" + self.module_text()
+
+    def read_gates(self):
+        return [name for name in self.instances if re.fullmatch(READ_GATE, name)]
+
+    def module_text(self):
+        text = "The clock tree row holds the clock buffers and every clock gate with its enable logic."
+        if self.read_gates():
+            text += (" It also holds the register files' read clock gates (u_*_array.u_read_gate.u_cell), which "
+                     "the clocking table counts under the register files.")
+        if self.own:
+            text += " " + self.own_text()
+        return text
+
+    # Unnamed cells
+
+    def assignment_rows(self):
         methods = defaultdict(lambda: [0, 0.0])
-        for name, method in design.method.items():
+        for name, method in self.design.method.items():
             methods[method][0] += 1
             methods[method][1] += self.instances[name][4]
-        unnamed = sum(power for _, power in methods.values())
         labels = {
             "forward": "Module of the registers that the cell drives",
             "backward": "Module of the registers that drive the cell",
             "unassigned": "Unassigned (either way more than one module)",
         }
-        lines = [(labels[method], methods[method][0], mw(methods[method][1]),
-                  share(methods[method][1], unnamed) if unnamed else "0.0 %")
-                 for method in ("forward", "backward", "unassigned")]
-        left = methods["unassigned"][1]
+        return [(labels[method], *methods[method]) for method in ("forward", "backward", "unassigned")]
+
+    def assignment(self):
+        total = self.figures["power_mw"]
+        rows = self.assignment_rows()
+        unnamed = sum(power for _, _, power in rows)
+        lines = [(label, cells, mw(power), share(power, unnamed) if unnamed else "0.0 %") for label, cells, power in rows]
+        left = rows[-1][2]
         text = table(("Rule for unnamed cells", "Cells", "mW", "Share of unnamed"), lines)
         return (text + "\n\n" + f"Unassigned cells draw {left:.4f} mW, {100 * left / total:.2f} % of the run's "
                 f"{total:.4f} mW.")
+
+    # Clocking
 
     def clock_rate(self, name):
         # Toggle rate of a register's clock pin
@@ -823,8 +980,9 @@ class Breakdown:
         pin = next(pin for pin in pins if self.cells[cell]["pins"][base_pin(pin)]["clock"])
         return self.fact(f"{name}.{pin}")[0]
 
-    def clocking(self):
-        # Registers' clock pins and the clock tree's share, by module of the sinks
+    def clocking_data(self):
+        # Registers' clock pins and the clock tree's share, by module of the
+        # sinks, and the clock tree row by kind of cell
         design = self.design
         registers = [name for name in self.instances if design.kind[name] == "register"]
         energy = {}
@@ -844,73 +1002,188 @@ class Breakdown:
             entry[3] += rate / self.clock_density
 
         tree = defaultdict(float)
+        parts = dict.fromkeys(CLOCK_PARTS, 0.0)
         memo = {}
-        enables = 0.0
         for name in design.instances:
             if design.row[name] != "Clock tree":
                 continue
+            power = self.instances[name][4]
             if design.kind[name] == "logic" and not name.startswith("clkbuf_"):
-                enables += self.instances[name][4]
+                parts["Clock gate enable logic"] += power
                 continue
+            if name.startswith("clkbuf_"):
+                parts["Clock buffers"] += power
+            elif re.fullmatch(READ_GATE, name):
+                parts["Register file read gates"] += power
+            else:
+                parts["Clock gates"] += power
             sinks = design.clock_sinks(name, memo)
             capacitance = sum(sinks.values())
             if capacitance == 0:
                 raise Failure(f"clock cell {name} drives no clock pin")
             for row, value in sinks.items():
-                tree[row] += self.instances[name][4] * value / capacitance
-
-        lines = []
-        for row in sorted(set(modules) | set(tree), key=lambda row: -tree.get(row, 0.0) - modules[row][1]):
+                tree[row] += power * value / capacitance
+        clock_row = sum(self.instances[name][4] for name in design.instances if design.row[name] == "Clock tree")
+        check_sum("clock tree cells", list(parts.values()), clock_row)
+        order = sorted(set(modules) | set(tree), key=lambda row: -tree.get(row, 0.0) - modules[row][1])
+        rows = []
+        for row in order:
             count, power, clock, rate = modules[row] if row in modules else (0, 0.0, 0.0, 0.0)
-            lines.append((row, count, mw(power), mw(clock), f"{rate / count:.3f}" if count else "",
-                          mw(tree.get(row, 0.0))))
+            rows.append((row, count, power, clock, rate / count if count else None, tree.get(row, 0.0)))
+        return rows, parts, clock_row
+
+    def clocking(self):
+        rows, parts, clock_row = self.clocking_data()
+        lines = [(row, count, mw(power), mw(clock), "" if rate is None else f"{rate:.3f}", mw(tree))
+                 for row, count, power, clock, rate, tree in rows]
         text = table(("Module", "Registers", "Register mW", "Clock pins mW", "Clocked cycles",
                       "Clock tree mW"), lines)
-        return (text + "\n\n" + "A register's clock pins draw what the least active register of its cell draws "
-                "for each clock edge. Each clock buffer and clock gate is split over the modules of the clock "
-                f"pins below it by their pin capacitance, {sum(tree.values()):.4f} mW in all. The clock gates' "
-                f"enable logic draws {enables:.4f} mW more.")
+        tree = sum(row[5] for row in rows)
+        read_gates = ", so a register file's read clock gate counts under the register files" if self.read_gates() else ""
+        text += ("\n\n" + "A register's clock pins draw what the least active register of its cell draws "
+                 "for each clock edge. Each clock buffer and clock gate is split over the modules of the clock "
+                 f"pins below it by their pin capacitance, {tree:.4f} mW in all{read_gates}. The clock gates' "
+                 f"enable logic draws {parts['Clock gate enable logic']:.4f} mW more.")
+        lines = [(part, mw(value), share(value, clock_row) if clock_row else "0.0 %") for part, value in parts.items()]
+        lines.append(("Clock tree row", mw(clock_row), "100.0 %"))
+        return text + "\n\n" + table(("Clock tree cells", "mW", "Share"), lines)
+
+    # Activity
+
+    def fact_rows(self):
+        period = 2 / self.clock_density
+        rows = []
+        pins = list(self.profile["facts"])
+        for name, cell, *_ in self.arrays:
+            pins += [f"{name}.{pin}" for pin in ("rclk", "wclk", "ren_in", "wen_in")]
+        for pin in pins:
+            density, duty = self.fact(pin)
+            rows.append((pin, density * period, duty))
+        return rows
 
     def facts(self):
-        period = 2 / self.clock_density
-        lines = []
-        for name in self.profile["facts"]:
-            density, duty = self.fact(name)
-            lines.append((name, f"{density * period:.4f}", f"{duty:.4f}"))
-        for name, cell, *_ in self.arrays:
-            for pin in ("rclk", "wclk", "ren_in", "wen_in"):
-                density, duty = self.fact(f"{name}.{pin}")
-                lines.append((f"{name}.{pin}", f"{density * period:.4f}", f"{duty:.4f}"))
-        return table(("Pin", "Toggles a cycle", "Duty"), lines)
+        return table(("Pin", "Toggles a cycle", "Duty"),
+                     [(pin, f"{toggles:.4f}", f"{duty:.4f}") for pin, toggles, duty in self.fact_rows()])
 
 
 def section(title, body, mark):
     return f"{title}\n{mark * len(title)}\n\n{body}\n"
 
 
+def single(breakdown, title, mark):
+    below = {"=": "-", "-": "~", "~": "^"}.get(mark, "^")
+    parts = [f"{title}\n{mark * len(title)}\n", breakdown.header() + "\n",
+             section("By group", breakdown.groups(), below)]
+    if breakdown.design:
+        parts += [section("By module", breakdown.modules(), below),
+                  section("Unnamed cells", breakdown.assignment(), below),
+                  section("Clocking", breakdown.clocking(), below)]
+    if breakdown.profile["facts"] or breakdown.arrays:
+        parts.append(section("Activity", breakdown.facts(), below))
+    return "\n".join(parts)
+
+
+def compare(before, after, title, mark):
+    # Each table of two runs side by side, rows matched by name
+    if before.profile is not after.profile:
+        raise Failure(f"{before.run} is a run of {before.report.get('top')}, {after.run} of {after.report.get('top')}")
+    if (before.report["window"] is None) != (after.report["window"] is None):
+        raise Failure(f"one of {before.run} and {after.run} counts the steady window, the other the whole run")
+    if (before.design is None) != (after.design is None):
+        raise Failure("give both runs' netlists or neither")
+    below = {"=": "-", "-": "~", "~": "^"}.get(mark, "^")
+    runs = (before, after)
+    always = any(run.own for run in runs)
+
+    def rows(run, method):
+        total = run.figures["power_mw"]
+        return [(row, value) for row, _, value in method(run)] + [
+            (row, value) for row, _, value in run.own_rows(total, always)]
+
+    change = after.figures["power_mw"] - before.figures["power_mw"]
+    header = [f"Before, {before.report.get('name')}:", "", before.header(), "",
+              f"After, {after.report.get('name')}:", "", after.header(), "",
+              f"power_mw changes by {change:+.4f} mW ({100 * change / before.figures['power_mw']:+.1f} %)."]
+    if always:
+        own = [rows(run, Breakdown.group_rows)[-1][1] for run in runs]
+        header[-1] += (f" With each partition at its own run, the total changes by {own[1] - own[0]:+.4f} mW "
+                       f"({100 * (own[1] - own[0]) / own[0]:+.1f} %).")
+    if before.report["window"] != after.report["window"]:
+        header[-1] += " The two runs count activity over different windows, as given above."
+    notes = [run.own_text() for run in runs if run.own]
+
+    text = [change_table("Group", "mW", rows(before, Breakdown.group_rows), rows(after, Breakdown.group_rows)), ""]
+    text += [f"{side}: {run.macro_text()}" for side, run in zip(("Before", "After"), runs)]
+    text += [" ".join(notes)] if notes else []
+    text += ["", change_table("Kind", "mW", rows(before, Breakdown.kind_rows), rows(after, Breakdown.kind_rows))]
+    parts = [f"{title}\n{mark * len(title)}\n", "\n".join(header) + "\n",
+             section("By group", "\n".join(text), below)]
+
+    if before.design:
+        def module_rows(run):
+            total = run.figures["power_mw"]
+            return [(row, power, "" if registers is None else registers)
+                    for row, _, registers, _, _, _, power in run.module_rows()] + [
+                (row, value, "") for row, _, value in run.own_rows(total, always)]
+
+        text = [change_table("Module", "mW", module_rows(before), module_rows(after), extras=("Registers",)), "",
+                "In both runs the clock tree row holds the clock buffers and every clock gate with its enable logic."]
+        for run in runs:
+            if run.read_gates():
+                text[-1] += (f" In {run.report.get('name')} it also holds the register files' read clock gates "
+                             "(u_*_array.u_read_gate.u_cell), which the clocking tables count under the register "
+                             "files.")
+        text += ["", " ".join(notes)] if notes else []
+        parts.append(section("By module", "\n".join(text), below))
+
+        text = change_table("Rule for unnamed cells", "mW", [(label, power) for label, _, power in before.assignment_rows()],
+                            [(label, power) for label, _, power in after.assignment_rows()])
+        parts.append(section("Unnamed cells", text, below))
+
+        clocking = [run.clocking_data() for run in runs]
+        cells = [list(parts_mw.items()) + [("Clock tree row", clock_row)] for _, parts_mw, clock_row in clocking]
+        tree = [[(row, value) for row, *_, value in rows_mw] for rows_mw, _, _ in clocking]
+        pins = [[(row, clock, count) for row, count, _, clock, _, _ in rows_mw if count] for rows_mw, _, _ in clocking]
+        text = "\n\n".join([
+            change_table("Clock tree cells", "mW", *cells),
+            change_table("Clock tree by sink module", "mW", *tree),
+            change_table("Register clock pins by module", "mW", *pins, extras=("Registers",)),
+            "Each clock buffer and clock gate is split over the modules of the clock pins below it by their pin "
+            "capacitance, so a register file's read clock gate counts under the register files. A register's "
+            "clock pins draw what the least active register of its cell draws for each clock edge."])
+        parts.append(section("Clocking", text, below))
+
+    if before.profile["facts"] or before.arrays or after.arrays:
+        text = change_table("Pin", "toggles a cycle", [(pin, toggles) for pin, toggles, _ in before.fact_rows()],
+                            [(pin, toggles) for pin, toggles, _ in after.fact_rows()])
+        parts.append(section("Activity", text, below))
+    return "\n".join(parts)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of a sign-off run by group and by module")
     parser.add_argument("run", help="sign-off output folder")
-    parser.add_argument("--config", required=True, help="the run's sign-off configuration, for power.macro_mw")
+    parser.add_argument("--config", required=True, help="the run's sign-off configuration, for power.macro_mw and the partitions' own runs")
     parser.add_argument("--netlist", help="the run's final netlist, for the tables by module")
+    parser.add_argument("--before", metavar="RUN", help="a run to compare with, in the tables' before columns")
+    parser.add_argument("--before-config", metavar="CONFIG", help="that run's sign-off configuration")
+    parser.add_argument("--before-netlist", metavar="NETLIST", help="that run's final netlist")
     parser.add_argument("--title", help="title of the tables")
     parser.add_argument("--mark", default="-", help="underline of the title, one character")
     parser.add_argument("--out", help="file to write, else standard output")
     args = parser.parse_args()
+    if (args.before_config or args.before_netlist) and not args.before:
+        parser.error("--before-config and --before-netlist need --before")
+    if args.before and not args.before_config:
+        parser.error("--before needs --before-config")
     try:
+        before = Breakdown(Path(args.before), args.before_config, args.before_netlist) if args.before else None
         breakdown = Breakdown(Path(args.run), args.config, args.netlist)
-        title = args.title or f"Power of {breakdown.report.get('name')}"
-        mark = args.mark
-        below = {"=": "-", "-": "~", "~": "^"}.get(mark, "^")
-        parts = [f"{title}\n{mark * len(title)}\n", breakdown.header() + "\n",
-                 section("By group", breakdown.groups(), below)]
-        if breakdown.design:
-            parts += [section("By module", breakdown.modules(), below),
-                      section("Unnamed cells", breakdown.assignment(), below),
-                      section("Clocking", breakdown.clocking(), below)]
-        if breakdown.profile["facts"] or breakdown.arrays:
-            parts.append(section("Activity", breakdown.facts(), below))
-        text = "\n".join(parts)
+        if before:
+            title = args.title or f"Power of {before.report.get('name')} and {breakdown.report.get('name')}"
+            text = compare(before, breakdown, title, args.mark)
+        else:
+            text = single(breakdown, args.title or f"Power of {breakdown.report.get('name')}", args.mark)
     except Failure as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1

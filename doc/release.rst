@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Headland-VOQD is tagged ``v1.5``. It is
+release 1.4 with a low-power build of the 900 MHz grade's partition,
+``plane_slice_900_lp`` (``low_power.rst``), in the four places of release
+1.4's routed top, whose database is used unchanged. The partition keeps the
+grade partition's module name, outline, pins, power pins, straps and
+blockages, and its ports behave as the grade partition's cycle for cycle for
+every input the top gives. Inside, the enqueue forwarding window is a ring
+with shifting age tags, the carried read data waits in five slots written
+once, the carry stages load only behind a pass that looked up, and the
+register files' read clocks are gated by their read enables. Releases 1.0
+to 1.4 still build and sign off as before.
+
+On the bench's steady window the partition draws 24.636 mW against 26.242
+mW for release 1.3's grade partition (run 87 against run 81), and the top
+116.134 mW against 122.555 mW (run 89 against run 82). The goals, 23.570
+and 111.872 mW, are missed after three attempts (``runs/lp_signoff.rst``),
+because the register files' clock pins still draw 13.5 mW of the
+partition's figure, and stay open in ``signoff/pending``. Both
+configurations therefore end SIGNOFF OPEN, with every other check passed:
+the grade's locked limits, its frozen partition constraint set, the
+partition's frozen pins and the top's frozen database (0 cells added,
+removed, moved or resized, 0 nets rerouted). The project's own checks pass
+on the assembled top with the grade's targets (``make own-checks-lp``).
+``make signoff`` in a fresh clone of the release commit, with an empty
+home folder, rebuilds every release and then this one, and its record is
+in ``runs/release.rst``.
+
+What it adds
+~~~~~~~~~~~~
+
+* The baseline and breakdown before any change (runs 81 and 82,
+  ``runs/lp_baseline.rst``, ``scripts/power_breakdown.py``), and the goals
+  from it, committed before the first run of the new partition.
+* The low-power RTL in ``rtl/plane_slice_lp/``, with its own design file,
+  reviewed twice by reviewers with no part in it (``design_review.rst``,
+  L-1 to L-5 and G-1 to G-10).
+* The lockstep bench against the grade partition on the simulator and in
+  Verilator, with its failing case and mutants
+  (``low_power_verification.rst``).
+* The partition's flow ``flow/plane_slice_900_lp``: pins from the grade
+  partition's routed DEF, chains that end on ungated flops, a clock tree
+  built with every gate as a sink and the gated groups checked against the
+  free registers, and power recovery.
+* ``signoff/plane_slice_900_lp.toml`` and ``signoff/voqd_900_lp.toml``
+  with their whole-run twins, the own checks on the assembled top with the
+  shift sessions timed through the gates (``make own-checks-lp``), the
+  power tables before and after (``runs/lp_power_tables.rst``), and the
+  partition in ``grade_900/low_power`` of the hand-off.
+* The top's assembly with the new abstract and its byte compare against
+  ECO 3's DEF (``make lp-top-same``, with its failing cases), which stands
+  in for the sign-off's frozen check, listed as a tool item because that
+  check does not compare a layout equal to its start.
+* ``make signoff`` runs the release after ECO 3 (``make signoff-lp``).
+
 Release 1.4
 -----------
 
@@ -344,3 +401,41 @@ Nothing fails, and ``signoff/pending`` is empty. What is known and kept:
   and the chip must place real macros in their outlines.
 * The top's routed database is in the router's own format, so the DEF is
   delivered beside it.
+
+Figures of each ECO
+-------------------
+
+The ECOs on the routed tops were judged by their own sign-off runs and the
+project's own checks. Their figures, once in the README's table, are kept
+here with the runs that made them (``runs/README.rst``).
+
+======================================== ======================================== ============================================ ====================
+figure                                   goal or limit                            measured                                     source
+======================================== ======================================== ============================================ ====================
+top after ECO 1 (release 1.1), setup     0 at SS, 5% OCV                          +62.4 ps (estimate)                          run 39
+and hold                                                                          +13.0 ps
+ECO 1's changes (frozen check)           250 resized, 20 added, 0 moved or        208 resized, 14 added, 0, 0, 28 nets         run 39
+                                         removed, 40 nets
+top's use of each partition budget       50 ps under each maximum, 30 ps over     release 1.0: 3 pin bounds over the budget    own check on runs
+                                         each minimum                             (descriptor outputs 947 of 940 ps) and 12    34 (37) and 39
+                                                                                  within the margins; after ECO 1 none,
+                                                                                  descriptor outputs 879 of 940 ps,
+                                                                                  ``credit_out`` 835 of 950 ps, closest
+                                                                                  minimum -34 of -65 ps
+flat timing after ECO 1, through         0                                        +157 ps setup, +49 ps hold                   own check on run 39
+partition ports
+top after ECO 2 (release 1.2), setup     0 at SS, 5% OCV                          +62.5 ps (estimate)                          run 45
+and hold                                                                          +13.0 ps
+ECO 2's changes (frozen check)           8 added, 0 removed, moved or resized,    8 added, 0, 0, 0, 32 nets                    run 45
+                                         40 nets
+use of the ``backlog_parity`` budget     -65 / 550 ps less the margins            +30 to +449 ps (``u_plane0`` +74 / +449)     own check on run 45
+after ECO 2
+top after ECO 3 (release 1.4), setup     0 at SS, 5% OCV                          +51.8 ps (estimate)                          run 73
+and hold                                                                          +16.1 ps
+ECO 3's changes (frozen check, base      0 added, removed, moved or resized,      0, 0, 0, 0, 67 nets; 34 of 84 spares         run 73
+layers kept)                             80 nets                                  used; 9 mask layers (M1 to M5, V1 to V4)
+flat timing after ECO 3                  0                                        setup +19.1 ps (``axi_phase``, func SS),     own check on run 73
+                                                                                  hold +12.1 ps (shift FF)
+ECO 3's coverage and mutants             90% of lines and branches; 26 of 30,     98.6% and 99.1%; 30 of 30 and 19 of 20       run 73
+                                         14 of 20
+======================================== ======================================== ============================================ ====================

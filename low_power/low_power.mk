@@ -172,5 +172,6 @@ signoff-lp:
 	  --out $(BUILD)/signoff/voqd_900_lp_whole || failed="$$failed voqd_900_lp_whole:power"; \
 	$(MAKE) --no-print-directory lp-lockstep lp-lockstep-case lp-lockstep-depths lp-lockstep-mutants \
 	  lp-lockstep-unseen lp-lockstep-verilator || failed="$$failed lockstep"; \
-	$(MAKE) --no-print-directory own-checks-lp lp-four-state-case lp-four-state-slot-case || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-lp lp-four-state-case lp-four-state-slot-case power-breakdown-cases \
+	  || failed="$$failed own-checks"; \
 	if [[ -n "$$failed" ]]; then echo "signoff-lp: failed$$failed"; exit 1; fi

@@ -71,3 +71,13 @@ lp-four-state-slot-case: $(DESIGN_JSON_voqd_900_lp)
 	else \
 	  echo "FAIL lp_four_state_slot_case: failed without naming write_slot, see $(LP_SLOT_CASE)/run.log"; exit 1; \
 	fi
+
+# The budget table's page for the low-power partition: flat slack through
+# each port with the grade partition (runs 64 and 65) and with the new one
+LP_BUDGET_RUNS ?= runs 87 and 89
+.PHONY: budget-table-lp
+budget-table-lp: $(DESIGN_JSON_voqd_900_lp)
+	$(call check_python,flat_timing) --source $(LP_CHECK_SOURCE) --partition-source signoff --build $(BUILD) \
+	  --pnr "$(PNR_RUN)" --grade 900 --partition-folder $(LOW_POWER_PARTITION) --out $(LP_CHECKS_BUILD)/budget_table \
+	  --rst doc/budget_table_900_lp.rst --grade-figures $(GRADE_RELEASE_FIGURES) --run-label "$(LP_BUDGET_RUNS)" \
+	  --title "Partition budget table, 900 MHz grade, low-power partition" --make-target budget-table-lp

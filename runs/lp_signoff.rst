@@ -223,6 +223,10 @@ arrival, and a register without one fails the check (its failing case is
    u_plane0 inside: setup +70 ps, hold +18 ps
    0 port bounds of the instances and modes within the margins of 50 / 30 ps, 0 over budget
 
+``doc/budget_table_900_lp.rst`` (``make budget-table-lp``) gives each port's
+flat slack in each instance with the grade partition and with the new one,
+and the top's use of each budget. No port comes within the margins.
+
 Not checked, or open
 --------------------
 

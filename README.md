@@ -117,9 +117,11 @@ grade partition's routed DEF. `make signoff` runs all of them.
   the AXI write address register's extra loads at the top, and in the
   low-power partition a destination stage's hold path and a read gate's test
   enable ([low_power_verification.rst](doc/low_power_verification.rst)).
-* At 900 MHz, `axi_phase` keeps 19 ps of flat slack, and 359 of the top's
-  499 pins lie elsewhere along their edges than at 800 MHz, so the chip
-  takes pin places from the grade's own LEF and DEF.
+* At 900 MHz the worst flat path is `axi_phase`'s setup in function mode at
+  SS: +19.1 ps after ECO 3 (release 1.4, with hold +12.1 ps in shift at FF)
+  and +31 ps with the low-power partition. 359 of the top's 499 pins lie
+  elsewhere along their edges than at 800 MHz, so the chip takes pin places
+  from the grade's own LEF and DEF.
 * The proofs of routed tops leave out the checker's glitch rule on clocks
   and resets, which the sign-off's rtl and crossing checks cover.
 * The register files are the kit's placeholders, with typical-only timing

@@ -146,20 +146,22 @@ lp-budgets-same-case:
 	fi
 
 # Release 1.5's sign-off, after ECO 3's: the partition's design, budgets,
-# proofs and layout, its sign-off on the steady window and on the whole
+# layout and proofs, its sign-off on the steady window and on the whole
 # run, the top's GDS and sign-off with the partition in its four places, the
 # whole-run power of the top, the lockstep bench and the project's own
 # checks. Each step goes on past a failure, and the target fails at the end
-# if any of them did.
+# if any of them did. The proofs come after the layout, because with no
+# synthesized netlist yet make takes the synthesis stamp's pattern for the
+# proof's stamp, with the stem equiv/plane_slice_900_lp.
 SIGNOFF_AFTER += signoff-lp
 
 .PHONY: signoff-lp
 signoff-lp:
 	@failed=""; \
 	$(MAKE) --no-print-directory lp-design synth-eco3 lp-budgets-same lp-budgets-same-case || failed="$$failed design"; \
-	$(MAKE) --no-print-directory equiv-plane_slice_900_lp equiv-placed-plane_slice_900_lp || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory gds-plane_slice_900_lp images-plane_slice_900_lp abstract-plane_slice_900_lp \
 	  || failed="$$failed plane_slice_900_lp:layout"; \
+	$(MAKE) --no-print-directory equiv-plane_slice_900_lp equiv-placed-plane_slice_900_lp || failed="$$failed proofs"; \
 	$(MAKE) --no-print-directory check-final-plane_slice_900_lp || failed="$$failed plane_slice_900_lp:floorplan"; \
 	signoff run signoff/plane_slice_900_lp.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/plane_slice_900_lp \
 	  || failed="$$failed plane_slice_900_lp:signoff"; \

@@ -4,7 +4,7 @@ Releases
 Release 1.5
 -----------
 
-Release 1.5 of Headland-VOQD is tagged ``v1.5``. It is
+Release 1.5 of Headland-VOQD is commit ``3b5125b``, tagged ``v1.5``. It is
 release 1.4 with a low-power build of the 900 MHz grade's partition,
 ``plane_slice_900_lp`` (``low_power.rst``), in the four places of release
 1.4's routed top, whose database is used unchanged. The partition keeps the
@@ -27,9 +27,14 @@ the grade's locked limits, its frozen partition constraint set, the
 partition's frozen pins and the top's frozen database (0 cells added,
 removed, moved or resized, 0 nets rerouted). The project's own checks pass
 on the assembled top with the grade's targets (``make own-checks-lp``).
-``make signoff`` in a fresh clone of the release commit, with an empty
-home folder, rebuilds every release and then this one, and its record is
-in ``runs/release.rst``.
+``make signoff`` in a fresh clone of commit ``89f94bd`` with an empty home
+folder rebuilt every release and then this one in 145 minutes (runs 91 to
+101), with every database bit for bit the working build's and every figure
+as above. Its one failed step was the order of ``signoff-lp``'s proofs,
+which ran before the partition's synthesis. The release commit moves them
+after the layout, and ``make signoff-lp`` then passed in the same clone
+(runs 102 to 105). ``make handoff`` passed its 9 checks, and ``.ci/run``
+passed 27 of 27 steps in 14 minutes (``runs/release.rst``).
 
 What it adds
 ~~~~~~~~~~~~

@@ -126,6 +126,29 @@ run block        change                                reached    WNS    TNS    
                  partition, steady window, recorded
 90  voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``lp_signoff.rst``
                  alone
+91  plane_slice  make signoff, clean clone of 89f94bd  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+92  voqd         make signoff, clean clone of 89f94bd  sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+93  voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+94  voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
+95  plane_slice  900 MHz grade in the same ``make      sign-off   +81.7  0      +14.0 0        0    1700   ``release.rst``
+                 signoff``
+96  voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
+                 signoff``
+97  voqd         ECO 3 in the same ``make signoff``    sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+98  plane_slice  low-power partition in the same       sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+                 ``make signoff``, steady window
+99  plane_slice  the same on the whole run             sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+100 voqd         low-power top in the same ``make      sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+                 signoff``
+101 voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``release.rst``
+                 alone
+102 plane_slice  ``make signoff-lp`` after 3b5125b     sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+                 in the same clone, steady window
+103 plane_slice  the same on the whole run             sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+104 voqd         low-power top in the same             sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+                 ``make signoff-lp``
+105 voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``release.rst``
+                 alone
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -188,7 +211,9 @@ register-file wrapper, and a frozen start that named the judged file) were
 found and fixed before run 89. Runs 87 and 89 are the final partition and
 the top holding it, both SIGNOFF OPEN on the power goal alone, and runs 88
 and 90 give the same layouts' power on the whole workload run. The attempts'
-databases were not kept beyond their figures.
+databases were not kept beyond their figures. Runs 91 to 101 are release
+1.5's rebuild from a clean clone, and runs 102 to 105 repeat its low-power
+part after the fix of the proofs' order (``release.rst``).
 
 Frozen constraint set
 ---------------------

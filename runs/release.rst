@@ -1,6 +1,97 @@
 Release rebuilds
 ================
 
+Release 1.5, runs 91 to 105
+---------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of commit
+``89f94bd`` with an empty build folder, an empty home folder and no
+environment but ``PATH``. It built and signed off releases 1.0 to 1.4 as
+before (runs 91 to 97), then release 1.5's low-power partition and the top
+holding it (runs 98 to 101). It took 145 min 11 s on 4 threads and ended
+with one failed step, ``signoff-lp``'s proofs of the partition's netlists.
+That step ran before the partition's synthesis, and with no synthesized
+netlist make took the synthesis stamp's pattern rule for the proof's stamp
+(``no RTL for equiv/plane_slice_900_lp``). It is a fault of the make rules,
+not of the design. Commit ``3b5125b`` moves the proofs after the layout and
+changes nothing else that a build reads. Every other step passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS plane_slice_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd_900: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS base: the 278073 placed components of build/voqd_900/final.def equal the record
+    SIGNOFF PASS voqd_900_eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS lp_budgets_same: signoff/plane_slice_900_lp.toml holds the grade's port budgets
+    SIGNOFF OPEN plane_slice_900_lp (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plane_slice_900_lp_whole: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS lp_top_same: the assembled top is ECO 3's DEF byte for byte, partition pins wired 624, open 0
+    SIGNOFF OPEN voqd_900_lp (not signed off): 27 passed; open: frozen, levels, goals; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PARTIAL voqd_900_lp_whole (not signed off): 1 passed; not run: ...
+    lp-lockstep: seed=7,start=ones,compare_after_sweep passed, 99867 cycles compared
+    PASS lp_four_state_slot_case: the check finds the slot counter unknown
+    signoff-lp: failed proofs
+
+The lock check is not applicable in the clone, because it sits outside the
+folder that holds the locked limits. The own checks passed 5 of 5 on each
+of the five tops, every ``record`` check passed against ``signoff.csv``,
+and each failing case failed as it should. The two low-power configurations
+end SIGNOFF OPEN on the items of ``signoff/pending`` alone, as in runs 87
+and 89. Every database is bit for bit the working build's, among them the
+grade's ``final.def`` and ``final.v``, ECO 3's ``eco3.def``, ``eco3.v`` and
+used-spare list, and the low-power partition's ``synth.v``, ``final.def``,
+``final.v``, LEF, Liberty views and chain record, and the low-power top's
+``final.def``. Every figure equals the README's:
+
+===================================== ================ ================
+figure                                README           runs 91 to 101
+===================================== ================ ================
+grade partition setup / hold          +81.7 / +14.0 ps +81.7 / +14.0 ps
+ECO 3 top setup / hold                +51.8 / +16.1 ps +51.8 / +16.1 ps
+low-power partition setup / hold      +63.4 / +15.7 ps +63.4 / +15.7 ps
+low-power partition, steady window    24.636 mW        24.636 mW
+low-power partition, whole run        20.681 mW        20.681 mW
+low-power top, steady window          116.134 mW       116.134 mW
+low-power top, whole run              99.603 mW        99.603 mW
+static drop, low-power top            1.03% + 1.77%    1.03% + 1.77%
+workload, cells per 1,000 cycles      4,011            4,011
+===================================== ================ ================
+
+``make handoff`` then ran in the same clone for 3 min 31 s and passed its 9
+checks (82 files, ``doc/handoff_manifest.rst``). The low-power partition's
+resolved constraints gave the same slack as the source on all 156 ports in
+both modes and all four corner sets (largest difference 0.000000 ps), with
+a worst setup slack of +63.2 ps at SS and a worst hold slack of +14.3 ps.
+``.ci/run`` passed in another fresh clone of ``89f94bd`` with an empty home
+folder in 14 min 22 s (27 passed, 0 failed), beside the rebuild.
+
+In the same clone, checked out at the release commit ``3b5125b``, ``make
+signoff-lp`` then ran with the same empty home folder and passed in 43 min
+50 s (runs 102 to 105). The layouts were not built again, since their
+inputs' content had not changed. Both proofs passed after the layout, the
+four configurations gave the verdicts and figures of runs 98 to 101, the
+lockstep bench passed every run on both runners, at each window depth and
+on its mutants, and the own checks passed 5 of 5 with every failing case:
+
+.. code-block:: text
+
+    equiv.sh: plane_slice exit 0 (0 is a proof)
+    SIGNOFF OPEN plane_slice_900_lp (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plane_slice_900_lp_whole: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN voqd_900_lp (not signed off): 27 passed; open: frozen, levels, goals; not applicable: lock, antenna, rebuilt, faults
+    lp-lockstep: seed=7,start=ones,compare_after_sweep passed, 99867 cycles compared
+    5 passed, 0 failed
+    PASS breakdown_no_own_run: power_breakdown: build/low_power/breakdown_cases/no_own_run/report.json: missing
+    make signoff-lp rc=0
+
+Not run here: the Murphi models (``make model``), ``make sim-fwd6``, the
+lockstep bench on netlists and ``make lp-power-tables``, which needs the
+baseline's steady runs (``make lp-baseline``), all outside ``make signoff``.
+
 Release 1.4, runs 74 to 80
 --------------------------
 

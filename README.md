@@ -26,11 +26,14 @@ checks are in [doc/](doc/), every release with its changes and figures in
 
 ## Current release
 
-Release 1.5, tagged `v1.5`. The 800 MHz grade's current
+Release 1.5, commit `3b5125b`, tagged `v1.5`. The 800 MHz grade's current
 release is 1.2 (commit `05a5f85`, top after ECO 2), and the 900 MHz grade's
 is 1.5: release 1.4's top after ECO 3, with `plane_slice_900_lp` in its four
 places. Release 1.3's grade partition stays signed off and buildable beside
-it, as does every earlier release.
+it, as does every earlier release. A fresh clone rebuilt all of them with
+`make signoff` in 145 minutes, bit for bit, and the figures below are those
+of that rebuild as well ([runs/release.rst](runs/release.rst), runs 91 to
+105).
 
 ## Targets and current figures
 

@@ -54,10 +54,13 @@ SYNTH_SDC_voqd := constraints/voqd.func.sdc
 FLOW_SDC_plane_slice := constraints/plane_slice.sdc
 FLOW_SDC_voqd := constraints/voqd.sdc
 
-# The top sees the partition as a hardened block, timed by its Liberty once
-# the layout has written one.
+# The top sees the partition as a hardened block, timed by its slow Liberty
+# view. The view is a prerequisite of the top's synthesis: make reads a
+# folder's files once, so a wildcard missed a view that the same make call
+# wrote, and the top was then synthesized without it.
 BLACKBOXES_voqd := plane_slice
-BLOCK_LIBS_voqd = $(wildcard $(BUILD)/plane_slice/plane_slice_$(SLOW_CORNER).lib)
+BLOCK_LIBS_voqd = $(BUILD)/plane_slice/plane_slice_$(SLOW_CORNER).lib
+$(BUILD)/voqd/synth.stamp: $(BLOCK_LIBS_voqd)
 
 CLOCK_PORTS := clk
 TEST_ENABLE := scan_en
@@ -184,6 +187,10 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco3.mk
 -include eco/eco3_spares.mk
 -include eco/eco3_record.mk
+-include eco/eco4_design.mk
+-include eco/eco4_edges.mk
+-include eco/eco4.mk
+-include eco/eco4_900.mk
 -include scripts/mask_layers.mk
 -include low_power/low_power.mk
 

@@ -34,7 +34,8 @@ SYNTH_SDC_voqd_900 := constraints/voqd_900.func.sdc
 FLOW_SDC_plane_slice_900 := constraints/plane_slice_900.sdc
 FLOW_SDC_voqd_900 := constraints/voqd_900.sdc
 BLACKBOXES_voqd_900 := plane_slice
-BLOCK_LIBS_voqd_900 = $(wildcard $(BUILD)/plane_slice_900/plane_slice_$(SLOW_CORNER).lib)
+BLOCK_LIBS_voqd_900 = $(BUILD)/plane_slice_900/plane_slice_$(SLOW_CORNER).lib
+$(BUILD)/voqd_900/synth.stamp: $(BLOCK_LIBS_voqd_900)
 
 $(BUILD)/plane_slice_900/synth.stamp $(BUILD)/equiv/plane_slice_900/synth.stamp \
   $(BUILD)/equiv/plane_slice_900/placed.stamp: $(DESIGN_JSON_plane_slice_900)

@@ -776,7 +776,7 @@ the requirements and the released text, and worked cases through it by hand
 and in a lockstep simulation against the released partition (starts from
 zeros, all ones and random state, resets in traffic and in the sweep, window
 depths 4 to 8, the synthesized netlist as well). That review found no port
-difference for any input the top can produce, and G-1 to G-5 below. The
+difference for any input the top can produce, and LR-1 to LR-5 below. The
 review also found L-1 and L-5 answered by the RTL.
 
 The third power attempt then replaced the carry stages' read data with five
@@ -788,7 +788,9 @@ words are in flight, gaps of 1 to 9 cycles, core resets in traffic and in
 the sweep, starts from all ones and random state, depths 4 to 8, and
 mutants of the slots in a copy (four slots, a counter modulo 8, a wrong
 index enable, a write-first copy, all found). It found no port difference
-for any input the top can produce, and G-6 to G-10 below.
+for any input the top can produce, and LR-6 to LR-10 below. The commit
+messages of release 1.5 call these rows G-1 to G-10, which are also the
+names of the grade plan's findings above.
 
 .. list-table::
    :header-rows: 1
@@ -854,7 +856,7 @@ for any input the top can produce, and G-6 to G-10 below.
      - The slot indices reset to a permutation with the valid bits.
      - sign-off ``gatesim`` from all ones; ``make lp-lockstep`` from all
        ones and random state; ring model fault ``fault-ring-tags-unreset``
-   * - G-1
+   * - LR-1
      - A pass that assigns cells without having looked up: the released
        partition adds them to the assigned destination, while the gated
        carry stages hold the last pass that looked up, so the cells land on
@@ -866,7 +868,7 @@ for any input the top can produce, and G-6 to G-10 below.
      - the RTL's assertion on every bench run; ``make lp-lockstep``
        follows the top's rule; ``make lp-lockstep-unseen`` (mutant 14
        lives only because of the rule)
-   * - G-2
+   * - LR-2
      - The write-back register and entry 1 now take their clock through
        gates, so the increment loop and the write port depend on the tree
        balancing them.
@@ -874,7 +876,7 @@ for any input the top can produce, and G-6 to G-10 below.
      - No logic was added in front of their outputs, and their gates are
        balanced like every other.
      - sign-off ``slack`` of the partition; clock tree stage report
-   * - G-3
+   * - LR-3
      - A read and a write of one word at one edge now use two clock nets,
        and the register file's timing views have no check between them.
      - note
@@ -882,13 +884,13 @@ for any input the top can produce, and G-6 to G-10 below.
        right either way; both pins are sized to the registers' mean
        arrival (within 10 ps).
      - clock tree stage report; ``make lp-lockstep``
-   * - G-4
+   * - LR-4
      - The partition allowed window depths of 2 to 8, the ring at least 3,
        and depth 3 gave reversed ranges.
      - note
      - Both allow 4 to 8 (the specification asks 6 to 8).
      - the RTL's initial assertions
-   * - G-5
+   * - LR-5
      - In four-state simulation the carry stages stay unknown until the
        first lookup. From ``35db668`` these are the destination stages, the
        five read-data slots, the carried slot index and the copy register.
@@ -896,7 +898,7 @@ for any input the top can produce, and G-6 to G-10 below.
      - Nothing reaches a port; none of them is on the four-state watch
        list, since none has a reset.
      - four-state check (``make own-checks-lp``)
-   * - G-6
+   * - LR-6
      - The slot counter ``write_slot`` is not on the four-state watch list.
        Started at 5 with no reset, passes 140 to 160 to destination 21 get
        slots 5 to 7, which name no slot, so their read words read as zero
@@ -910,7 +912,7 @@ for any input the top can produce, and G-6 to G-10 below.
      - ``make own-checks-lp`` (four-state); ``make
        lp-four-state-slot-case``, a copy without the counter's reset or its
        range assertion, must fail naming ``write_slot``
-   * - G-7
+   * - LR-7
      - The lockstep bench's forwarding coverage asks for distances up to 8
        at every depth, so at depths 5 to 7 every run ends on a missed case,
        and at depth 4 it reads past the select vector and passes on
@@ -918,21 +920,21 @@ for any input the top can produce, and G-6 to G-10 below.
      - note
      - The coverage counts distances up to ``FWD_DEPTH`` only.
      - ``make lp-lockstep`` and ``make lp-lockstep-depths`` (depths 4 to 7)
-   * - G-8
+   * - LR-8
      - A lockstep mutant that stops on an RTL assertion before any port
        differs (four slots, a counter modulo 8) was reported as passed,
        because the verdict looked only for a port difference.
      - note
      - The verdict counts an assertion stop as found and names it.
      - ``make lp-lockstep-mutants``
-   * - G-9
+   * - LR-9
      - This record described the RTL of ``c577257`` after ``35db668``
        changed the carry stages.
      - note
-     - Each review names the commit it read, and G-5 names the new
+     - Each review names the commit it read, and LR-5 names the new
        registers.
      - this page
-   * - G-10
+   * - LR-10
      - No bench count shows that a write takes a slot at the edge where
        that slot's word is copied out, which passes in every cycle reach.
        Every run reaches it now (the write-first mutant differs at cycle 181

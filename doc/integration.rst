@@ -647,7 +647,7 @@ timed with the grade's frozen constraint set, whose files keep the name
 For every input the top gives, the partition's ports behave as the grade
 partition's, cycle for cycle. This rests on one rule that the top keeps,
 that cells are assigned only to a pass that looked up on that plane
-(``design_review.rst``, G-1). The grade partition did not need the rule,
+(``design_review.rst``, LR-1). The grade partition did not need the rule,
 and the low-power RTL asserts it.
 
 Inside, synthesis infers 137 clock gates, and three more gate the register

@@ -92,7 +92,7 @@ of a word still in flight.
 
 Every stage loads only behind a pass that looked up on this plane, which
 relies on a rule of the top: cells are assigned only to a pass that looked
-up on that plane (``design_review.rst``, G-1). The released partition did
+up on that plane (``design_review.rst``, LR-1). The released partition did
 not need the rule. The RTL asserts it, and the bench runs would stop on it.
 
 Read clocks of the register files

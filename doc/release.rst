@@ -28,13 +28,14 @@ partition's frozen pins and the top's frozen database (0 cells added,
 removed, moved or resized, 0 nets rerouted). The project's own checks pass
 on the assembled top with the grade's targets (``make own-checks-lp``).
 ``make signoff`` in a fresh clone of commit ``89f94bd`` with an empty home
-folder rebuilt every release and then this one in 145 minutes (runs 91 to
-101), with every database bit for bit the working build's and every figure
-as above. Its one failed step was the order of ``signoff-lp``'s proofs,
-which ran before the partition's synthesis. The release commit moves them
-after the layout, and ``make signoff-lp`` then passed in the same clone
-(runs 102 to 105). ``make handoff`` passed its 9 checks, and ``.ci/run``
-passed 27 of 27 steps in 14 minutes (``runs/release.rst``).
+folder (runs 91 to 101, 145 minutes) ended failed on the order of the make
+rules in ``signoff-lp``, whose proofs ran before the partition's synthesis.
+Its other steps passed, with every database bit for bit the working build's
+and every figure as above. The release commit ``3b5125b`` moves the proofs
+after the layout, and ``make signoff-lp`` at that commit then passed in the
+same clone on the layouts already built (runs 102 to 105). ``make
+handoff`` passed its 9 checks, and ``.ci/run`` passed 27 of 27 steps in 14
+minutes (``runs/release.rst``).
 
 What it adds
 ~~~~~~~~~~~~
@@ -44,7 +45,7 @@ What it adds
   from it, committed before the first run of the new partition.
 * The low-power RTL in ``rtl/plane_slice_lp/``, with its own design file,
   reviewed twice by reviewers with no part in it (``design_review.rst``,
-  L-1 to L-5 and G-1 to G-10).
+  L-1 to L-5 and LR-1 to LR-10).
 * The lockstep bench against the grade partition on the simulator and in
   Verilator, with its failing case and mutants
   (``low_power_verification.rst``).

@@ -113,14 +113,16 @@ run block        change                                reached    WNS    TNS    
                  partition on the steady window
 82  voqd         baseline T0: release 1.4's top on     sign-off   +51.8  0      +16.1 --       0    14443  ``lp_baseline.rst``
                  the steady window
-83  plane_slice  low-power attempt 1: ring, gated      sign-off   +65.9  0      +11.4 --       0    --     ``lp_signoff.rst``
-                 carry stages and read clocks
+83  plane_slice  low-power attempt 1 (a0dbc15): ring,  sign-off   +65.9  0      +11.4 --       0    --     ``lp_signoff.rst``
+                 gated carry stages and read clocks
 84  voqd         release 1.4's top with attempt 1      sign-off   --     --     --    --       --   14443  ``lp_signoff.rst``
+                 (c8d1a77)
 85  plane_slice  low-power attempt 2: power recovery   sign-off   +49.7  0      +14.1 --       0    --     ``lp_signoff.rst``
-86  plane_slice  low-power attempt 3: read data in     sign-off   +66.3  0      +16.0 --       0    --     ``lp_signoff.rst``
-                 five slots
-87  plane_slice  low-power final, steady window,       sign-off   +63.4  0      +15.7 0        0    1797   ``lp_signoff.rst``
-                 recorded
+                 (c8d1a77 with 35db668's flow files)
+86  plane_slice  low-power attempt 3 (35db668): read   sign-off   +66.3  0      +16.0 --       0    --     ``lp_signoff.rst``
+                 data in five slots
+87  plane_slice  low-power final (a616769), steady     sign-off   +63.4  0      +15.7 0        0    1797   ``lp_signoff.rst``
+                 window, recorded
 88  plane_slice  the same on the whole run, recorded   sign-off   +63.4  0      +15.7 0        0    1797   ``lp_signoff.rst``
 89  voqd         release 1.4's top with the final      sign-off   +51.8  0      +16.1 --       0    14443  ``lp_signoff.rst``
                  partition, steady window, recorded
@@ -204,16 +206,20 @@ Low-power partition
 Runs 81 to 90 build and judge release 1.5's low-power partition
 (``doc/low_power.rst``). Runs 81 and 82 are the power baseline on the
 bench's steady window, recorded and committed with the goals before run 83.
-Runs 83, 85 and 86 are the three power attempts, each a whole sign-off of the
-partition, and run 84 put attempt 1 into release 1.4's top, where timing
+Runs 83, 85 and 86 are the three power attempts, each a whole sign-off of
+the partition, and run 84 put attempt 1 into release 1.4's top, where timing
 passed and two configuration faults (a design file without the common
 register-file wrapper, and a frozen start that named the judged file) were
 found and fixed before run 89. Runs 87 and 89 are the final partition and
 the top holding it, both SIGNOFF OPEN on the power goal alone, and runs 88
 and 90 give the same layouts' power on the whole workload run. The attempts'
-databases were not kept beyond their figures. Runs 91 to 101 are release
-1.5's rebuild from a clean clone, and runs 102 to 105 repeat its low-power
-part after the fix of the proofs' order (``release.rst``).
+databases were not kept beyond their figures, and each row names the commit
+at which make builds that layout again. Attempt 2 has no commit of its own,
+since its power recovery came with attempt 3's RTL, so it is built at
+``c8d1a77`` with the flow files of ``35db668`` (``lp_signoff.rst``). Runs 91
+to 101 are release 1.5's rebuild from a clean clone, and runs 102 to 105
+repeat its low-power part after the fix of the proofs' order
+(``release.rst``).
 
 Frozen constraint set
 ---------------------

@@ -19,24 +19,42 @@ Each attempt is a layout of the partition to GDS and a whole sign-off run
 of it with ``signoff/plane_slice_900_lp.toml``. The baseline is release
 1.3's grade partition on the same window (run 81).
 
-======= ===== ============================================ ========= ======= ======= ===============
-attempt run   change                                       power mW  setup   hold    mean arrival
-                                                                                     SS / FF
-======= ===== ============================================ ========= ======= ======= ===============
---      81    release 1.3's grade partition (P0)           26.242    +81.7   +14.0   111.6 / 65.1
-1       83    enqueue window as a ring, carry stages       24.914    +65.9   +11.4   126.5 / 74.4
-              gated by the pass's lookup, read clocks of
-              the arrays gated, tree built with each gate
-              as a sink
-2       85    1, with power recovery after the tree's      24.902    +49.7   +14.1   --
-              repair
-3       86    2, with the carried read data in five slots  24.666    +66.3   +16.0   131.4 / 77.3
-              written once and a carried slot index
-final   87    3, with reads past the last slot written     24.636    +63.4   +15.7   129.7 / 76.0
-              out so that the netlist is proved equal
-======= ===== ============================================ ========= ======= ======= ===============
+======= ===== ======= ============================================ ========= ======= ======= ===============
+attempt run   commit  change                                       power mW  setup   hold    mean arrival
+                                                                                             SS / FF
+======= ===== ======= ============================================ ========= ======= ======= ===============
+--      81    --      release 1.3's grade partition (P0)           26.242    +81.7   +14.0   111.6 / 65.1
+1       83    a0dbc15 enqueue window as a ring, carry stages       24.914    +65.9   +11.4   126.5 / 74.4
+                      gated by the pass's lookup, read clocks of
+                      the arrays gated, tree built with each gate
+                      as a sink
+2       85    none    1, with power recovery after the tree's      24.902    +49.7   +14.1   --
+                      repair
+3       86    35db668 2, with the carried read data in five slots  24.666    +66.3   +16.0   131.4 / 77.3
+                      written once and a carried slot index
+final   87    a616769 3, with reads past the last slot written     24.636    +63.4   +15.7   129.7 / 76.0
+                      out so that the netlist is proved equal
+======= ===== ======= ============================================ ========= ======= ======= ===============
 
 Slack is in ps, setup the worst at SS and hold the worst of all corners.
+The commit is the one at which ``make gds-plane_slice_900_lp`` builds that
+layout again, after the grade partition whose pins it copies. No attempt
+changed the partition's sign-off configuration. Attempt 1's build inputs
+stay as at ``a0dbc15`` up to ``c8d1a77``, which also builds release 1.4's
+top with that partition (run 84) and holds the two configuration fixes that
+run 84 found. Attempt 2 has no commit of its own, because its power
+recovery was committed together with attempt 3's RTL in ``35db668``. It is
+built at ``c8d1a77`` with the two flow files of ``35db668``, which set
+``power_recovery_percent`` to 100 and run the recovery after the tree's
+repair:
+
+.. code-block:: text
+
+   git diff c8d1a77 35db668 -- flow/plane_slice_900_lp | git apply
+
+No other record gives the recovery setting of run 85. The final layout's
+inputs are the same from ``a616769`` to the release commit ``3b5125b``.
+
 The first attempt brought the three fixes of the baseline's plan and saved
 1.33 mW of the 1.76 mW that the plan expected. Its breakdown was not kept,
 so the shortfall is not split among the fixes here. The final layout's
@@ -167,8 +185,8 @@ the carry stages' data) and 137 clock gates, and its placed area grew by
 6%. The top's own slack is release 1.4's, since its database and its paths
 are unchanged and the partition's views keep their budgets. Flat setup at
 ``axi_phase``, a path of the top, reads +31 ps against +19.1 ps in release
-1.4. The cause of that 12 ps was not traced, and only the new figure is
-claimed.
+1.4 only because its output budget now counts from a later clock arrival
+(see "Flat setup at axi_phase" below). The path itself is unchanged.
 
 Clock tree
 ----------
@@ -227,12 +245,81 @@ arrival, and a register without one fails the check (its failing case is
 flat slack in each instance with the grade partition and with the new one,
 and the top's use of each budget. No port comes within the margins.
 
+Flat setup at axi_phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst flat setup path is the same in both tops. It starts at the
+divider's register ``u_clock_reset.divider_enable`` and ends at the output
+``axi_phase``, and its launch clock, cells and wires all belong to the top,
+which did not change. The data arrive at 348.46 ps in both, and the 11.8 ps
+of difference comes from the capture side.
+
+The constraints count the 889 ps output budget of ``axi_phase`` from the
+register clock pin whose arrival lies nearest the mean arrival of the
+rising-edge registers, each taken midway between early and late
+(``at_mean_arrival clk``). In the flat session that mean takes in every
+partition register, and those are 82% of the registers. The low-power
+partition's registers arrive 17.9 ps later than the grade partition's,
+because each clock gate adds its delay where a leaf buffer stood. That moves
+the mean 14.7 ps later, and the reference moves from a register in
+``u_plane3`` to one behind a clock gate in ``u_plane2``. The setup check
+takes that pin's early arrival as the capture edge, and it is 11.8 ps later.
+
+====================================================== ============= ===================
+term, SS, function mode, ps                            ECO 3         low-power top
+                                                       (release 1.4) (release 1.5)
+====================================================== ============= ===================
+launch: ``clk`` to ``divider_enable``, late            212.55        212.55
+``divider_enable`` CLK to QN (``SDFHx1``, SLVT)        54.19         54.19
+``_05515_`` (``INVx1``), wire and cell                 11.30         11.30
+``rebuffer1369`` (``BUFx3``), wire and cell            28.71         28.71
+``output4518`` (``BUFx3``), wire and cell              40.86         40.86
+wire to the port                                       0.86          0.86
+data arrival                                           348.46        348.46
+mean arrival of all registers                          194.36        209.10
+registers counted                                      6,808         7,004
+mean arrival of the partitions' registers              192.73        210.67
+mean arrival of the top's 1,232 registers              201.72        201.72
+reference pin                                          ``u_plane3``  ``u_plane2``, gated
+capture: ``clk`` to the partition's clock input, early 79.22         82.17
+capture: partition's tree to the reference, early      98.80         107.66
+capture clock arrival                                  178.02        189.83
+clock uncertainty                                      -40.00        -40.00
+reconvergence pessimism                                +7.58         +7.58
+output budget                                          -889.00       -889.00
+required time                                          367.60        379.41
+slack                                                  +19.13        +30.94
+====================================================== ============= ===================
+
+The reference pins are ``u_enqueue.u_window.entry_word[370]$_DFF_P_/CLK``
+and ``u_enqueue.slot_word[90]$_DFFE_PP_/CLK``, the latter behind
+``clockgate$_100``. The path has gained nothing, and against release 1.4's
+reference pin it keeps +19.1 ps. Every other port budget of the top that
+counts from the mean moves with the reference. The request inputs' worst
+setup slack fell from +412.0 to +394.4 ps, and the hold slack of
+``axi_phase`` from +85.8 to +68.2 ps, because those checks take the
+reference's late arrival, which moved 17.7 ps. Both stay far from their
+limits.
+
+Neither check had kept a path report, so both tops were timed again with the
+flat check's own session and a report of the worst path to ``axi_phase``.
+ECO 3's sign-off folder now holds a later power run of the whole workload,
+with only its TT parasitics. The sign-off writes one extraction under each
+corner's name (the low-power top's three files are equal, and ECO 3's TT
+file differs from them in its date line alone), so ECO 3's top was read from
+that file. The whole flat check on ECO 3's inputs gave +19.13 ps again, and
+the path report on the low-power top gave the +30.94 ps of run 89's own
+check.
+
 Not checked, or open
 --------------------
 
 * The power goal of both levels, as above.
 * The attempts' databases were kept in a scratch folder, which did not
-  survive a change of machine, so only their figures above remain. The final
-  layout rebuilds from the committed files.
+  survive a change of machine, so only their figures above remain. Each
+  attempt builds again at the commit in its row of the attempts table, and
+  attempt 2 with the flow files of ``35db668``, but none has been built or
+  judged again, so their figures are not reproduced. The final layout
+  rebuilds from the committed files.
 * Power is at TT from a run without cell delays, so glitch power is left
   out, and every figure that holds a register file is an estimate.

@@ -30,10 +30,15 @@ Release 1.5, commit `3b5125b`, tagged `v1.5`. The 800 MHz grade's current
 release is 1.2 (commit `05a5f85`, top after ECO 2), and the 900 MHz grade's
 is 1.5: release 1.4's top after ECO 3, with `plane_slice_900_lp` in its four
 places. Release 1.3's grade partition stays signed off and buildable beside
-it, as does every earlier release. A fresh clone rebuilt all of them with
-`make signoff` in 145 minutes, bit for bit, and the figures below are those
-of that rebuild as well ([runs/release.rst](runs/release.rst), runs 91 to
-105).
+it, as does every earlier release. For release 1.5, `make signoff` ran in a
+clean clone of commit `89f94bd` (runs 91 to 101, 145 minutes) and ended
+failed on the order of the make rules in `signoff-lp`, whose proofs ran
+before the partition's synthesis. Its other steps passed, with every
+database bit for bit the working build's. In the same clone at the release
+commit `3b5125b`, which moves the proofs after the layout,
+`make signoff-lp` then passed on the layouts already built (runs 102 to
+105). The figures below are those of both runs as well
+([runs/release.rst](runs/release.rst)).
 
 ## Targets and current figures
 
@@ -106,7 +111,7 @@ grade partition's routed DEF. `make signoff` runs all of them.
 * The low-power partition's ports equal the grade partition's only while
   the top assigns cells to passes that looked up on that plane, which the
   top does and the RTL asserts ([design_review.rst](doc/design_review.rst),
-  G-1).
+  LR-1).
 * Its mean clock insertion is 18 ps later than the grade partition's, inside
   the top's 25 ps window, and its scan chains differ, so scan patterns must
   be made from its own chain record. ECO 3's four used spare flops already
@@ -122,7 +127,10 @@ grade partition's routed DEF. `make signoff` runs all of them.
   enable ([low_power_verification.rst](doc/low_power_verification.rst)).
 * At 900 MHz the worst flat path is `axi_phase`'s setup in function mode at
   SS: +19.1 ps after ECO 3 (release 1.4, with hold +12.1 ps in shift at FF)
-  and +31 ps with the low-power partition. 359 of the top's 499 pins lie
+  and +31 ps with the low-power partition. The path itself is unchanged:
+  its output budget counts from the register clock pin nearest the mean
+  arrival, and the low-power partition's later registers move that pin
+  11.8 ps later ([runs/lp_signoff.rst](runs/lp_signoff.rst)). 359 of the top's 499 pins lie
   elsewhere along their edges than at 800 MHz, so the chip takes pin places
   from the grade's own LEF and DEF.
 * The proofs of routed tops leave out the checker's glitch rule on clocks

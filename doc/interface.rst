@@ -240,12 +240,69 @@ assertion reaches the core logic only through a second synchronizer on
 stay low until the sweep has ended. A request taken before step 2 completes
 with the reach bits that its read returns, which may be old or cleared. An
 AXI4-Lite transfer in flight at the assertion gets no response, and the
-master must start again after the reset. A write among them may still act:
-the slave takes a write at the first ``axi_clk`` edge after the assertion if
-both valids were high, though the master sees no handshake because the
-readies fall at once, and the write then acts at the third ``clk`` edge
-after the assertion, one cycle before the reset values. The core keeps running, and credit counters,
-sequence numbers and counter arrays are unchanged.
+master must start again after the reset. The core keeps running, and credit
+counters, sequence numbers and counter arrays are unchanged.
+
+Writes at the assertion
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Below, A1 is the first ``clk`` edge at which the AXI reset's synchronizer
+samples the assertion, and A0, A2 and so on are the edges before and after
+it. An assertion within a flop's setup window of an edge may be sampled at
+that edge or the next, as at any synchronizer. Whether a write acts depends
+only on the ``axi_clk`` edge at which the slave takes it, with both valids
+high and its own ready high. In the table below, ``axi_phase`` is its
+value in the cycle before A1. A write offered early is taken at the last
+``axi_clk`` edge before the assertion, and one offered late at the first
+``axi_clk`` edge from A1.
+
+* A write taken at an ``axi_clk`` edge before A1 acts as at any other time.
+  Its registers, counters and reach word change at its commit edge, the
+  next ``axi_clk`` edge, which is A1 or A2, and the reset values follow
+  from A4.
+* A write taken at A1 or later never acts. No register, field or counter
+  changes and no reach word is written. The slave takes such a write at A1
+  if ``axi_phase`` was high in the cycle before A1, and at A2 otherwise.
+
+The commit is qualified by the output of the AXI reset's second
+synchronizer, which is low in every cycle from A2 on. A write taken before
+A1 commits at A1 or A2, while it is still high, and one taken at A1 or
+later would commit at A3 or later, when it is low. In neither case does
+the master get a response, because ``axi_bvalid`` is gated off before the
+response can rise. The readies fall through a path from ``axi_rst_n`` whose delay is
+bounded only by the output budget, so a master can still see a handshake
+at an ``axi_clk`` edge shortly after the assertion. That write was taken
+at A1, and it does not act.
+
+================================ ======== ============= =============== ==============
+case                             taken at release 1.6   releases 1.0    master sees
+                                                         to 1.5
+================================ ======== ============= =============== ==============
+``axi_phase`` 1, offered early   A-1      acts at A1    acts at A1;     handshake, no
+                                                        reach word at   response
+                                                        A0
+``axi_phase`` 0, offered early   A0       acts at A2    acts at A2;     handshake, no
+                                                        reach word at   response
+                                                        A1
+``axi_phase`` 1, offered late    A1       never acts    acts at A3,     no handshake
+                                                        reset values    (or one within
+                                                        at A4; reach    the output
+                                                        word at A2      budget), no
+                                                                        response
+``axi_phase`` 0, offered late    A2       never acts    registers       no handshake,
+                                                        never; reach    no response
+                                                        word at A3
+================================ ======== ============= =============== ==============
+
+Releases 1.0 to 1.5 differ as the last column but one shows. Their commit
+was not qualified by the reset, so a register write taken at A1 acted at
+A3, one cycle before the reset values (``PLANE_HEALTH``, the
+``parity_ignore`` field of the 900 MHz grade, and a counter clear that the
+reset repeats at A4). Their reach table took an AXI write one edge before the commit edge
+and was not qualified either, so a reach write taken at A1 or A2 was
+written, and requests read it until the sweep after the release cleared
+the word. Every edge above was simulated on both releases' RTL
+(``runs/eco4_edge_table.rst``).
 
 Requests and descriptors
 ------------------------
@@ -400,11 +457,15 @@ A departure and a lookup on one word
   lookup pass's cycle 0 is counted; one a cycle later is not.
 
 An AXI4-Lite write and a request on one reach word
-  The reach table is written on ``clk`` in the cycle before ``axi_phase``
-  is next high after the write data is taken, and ``axi_bvalid`` rises after
-  that. A request reads the table in its cycle 1. A read and a write of the
-  same word at the same edge return the old word. A request whose cycle 1
-  is after the write sees the new entry.
+  The reach table is written at the commit edge, the ``axi_clk`` edge
+  after the one at which the slave took the write, so at the ``clk`` edge
+  that ends the next cycle in which ``axi_phase`` is high. ``axi_bvalid``
+  rises at that same edge. A request reads the table in its cycle 1, and a
+  read and a write of the same word at the same edge return the old word.
+  So a request whose cycle 1 ends at or before the commit edge reads the
+  old entry, and one whose cycle 1 ends after it sees the new entry.
+  Releases 1.0 to 1.5 wrote the table one ``clk`` edge earlier, at the end
+  of the cycle in which ``axi_phase`` is low, before ``axi_bvalid`` rose.
 
 A credit return and an assignment on one plane
   Both act on the counter in the same update. A credit returned in cycle
@@ -675,9 +736,11 @@ Cases, for plane ``p`` with its health bit 1 unless said otherwise:
   ``PARITY_ERROR`` reads the flag from the cycle it rises.
 * An AXI reset alone in mid-traffic with the field set returns the health
   bits to 0xF and the field to 0 at the same edge. A flagged plane is then
-  unhealthy from that edge, whatever its health bit was. Only a write that
-  the slave took at the assertion, as said under "AXI reset", can change
-  the field or the health bits one cycle before.
+  unhealthy from that edge, whatever its health bit was. A write taken
+  before the assertion changes the field or the health bits before that,
+  as said under "Writes at the assertion", and one taken after it never
+  does. In releases 1.4 and 1.5 a write that the slave took at the
+  assertion could still change them one cycle before.
 * A core reset alone keeps the field. The flag clears with the core reset,
   and the core's register follows one cycle later, as before.
 * The register block is in the AXI domain's reset only, so a read or a

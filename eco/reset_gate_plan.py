@@ -127,7 +127,7 @@ class Cones:
 
     def nets_equal(self, key, inverted):
         """Every net that holds a register's value (or its complement), its QN included."""
-        register, qn = self.register[key]
+        qn = self.qn(key)
         found = [qn] if inverted else []
         for net, (cell, pin) in self.netlist.driver.items():
             if self.netlist.is_register(cell) or net == qn:
@@ -404,11 +404,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--used-spares", required=True, help="spares that earlier ECOs connected")
-    parser.add_argument("--out", required=True, help="gate plan table (csv)")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--out", help="gate plan table (csv)")
+    parser.add_argument("--report")
     parser.add_argument("--start-name", default="the start layout")
     parser.add_argument("--result", help="routed netlist of the ECO to check against the patched RTL instead")
     args = parser.parse_args()
+    if not args.result and not (args.out and args.report):
+        parser.error("--out and --report are needed to write a plan")
 
     functions = read_functions(args.liberty_dir)
     netlist = Netlist(args.netlist, functions)

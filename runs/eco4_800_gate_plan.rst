@@ -149,18 +149,18 @@ mode's constraints. The "after" figures come from global routes
 parasitics change with them. Slack in ps, worst path through each pin,
 functional mode:
 
-========================= =============== =============== ============= ============
-pin                       setup SS        setup FF        hold SS       hold FF
-========================= =============== =============== ============= ============
-``_05998_/A`` (commit)    614.7 -> 568.6  922.2 -> 900.4  231.0 -> 261.8 107.0 -> 123.2
-``eco4_commit_gate/Y``    568.6           900.4           261.8         123.2
-``_05826_/E`` (reach)     784.5 -> 801.0  978.6 -> 990.7  188.1 -> 173.8 59.7 -> 54.2
-``_08068_/A1`` (reach)    883.4 -> 846.2  1030.6 -> 1010.3 122.9 -> 165.6 26.8 -> 43.7
-``_07397_/Y`` (axi_run)   962.7 -> 568.6  1092.0 -> 900.4 127.1 -> 142.8 54.4 -> 43.7
-``hold4536/Y``            1095.9 -> 801.0 1150.4 -> 990.7 59.6 -> 67.0  23.8 -> 27.6
-axi_reset flop QN         488.2 -> 498.7  837.7 -> 843.3  62.9 -> 56.1  21.9 -> 18.9
-port ``axi_phase``        47.2 -> 45.1    127.2 -> 125.6  88.2 -> 97.7  39.4 -> 46.0
-========================= =============== =============== ============= ============
+======================= =============== ================ ============== ==============
+pin                     setup SS        setup FF         hold SS        hold FF
+======================= =============== ================ ============== ==============
+``_05998_/A`` (commit)  614.7 -> 568.6  922.2 -> 900.4   231.0 -> 261.8 107.0 -> 123.2
+``eco4_commit_gate/Y``  568.6           900.4            261.8          123.2
+``_05826_/E`` (reach)   784.5 -> 801.0  978.6 -> 990.7   188.1 -> 173.8 59.7 -> 54.2
+``_08068_/A1`` (reach)  883.4 -> 846.2  1030.6 -> 1010.3 122.9 -> 165.6 26.8 -> 43.7
+``_07397_/Y`` (axi_run) 962.7 -> 568.6  1092.0 -> 900.4  127.1 -> 142.8 54.4 -> 43.7
+``hold4536/Y``          1095.9 -> 801.0 1150.4 -> 990.7  59.6 -> 67.0   23.8 -> 27.6
+axi_reset flop QN       488.2 -> 498.7  837.7 -> 843.3   62.9 -> 56.1   21.9 -> 18.9
+port ``axi_phase``      47.2 -> 45.1    127.2 -> 125.6   88.2 -> 97.7   39.4 -> 46.0
+======================= =============== ================ ============== ==============
 
 In shift mode every setup slack is above 9 ns and the hold figures are the
 same as in the table, since the flow's constraints leave the scan

@@ -193,6 +193,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco4_900.mk
 -include scripts/mask_layers.mk
 -include low_power/low_power.mk
+-include eco/eco4_signoff.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only

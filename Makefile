@@ -255,6 +255,14 @@ ci:
 	  lp-lockstep-depths lp-lockstep-mutants lp-lockstep-unseen)
 	$(call ci_step,four-state-cases-plane_slice_900_lp,$(MAKE) --no-print-directory lp-four-state-case lp-four-state-slot-case)
 	$(call ci_step,budgets-plane_slice_900_lp,$(MAKE) --no-print-directory lp-budgets-same lp-budgets-same-case)
+	$(call ci_step,function-voqd_eco4,{ $(MAKE) --no-print-directory eco4-design && \
+	  signoff run signoff/voqd_eco4.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_eco4; })
+	$(call ci_step,function-voqd_900_eco4,{ $(MAKE) --no-print-directory eco4-900-design && \
+	  signoff run signoff/voqd_900_eco4.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco4; })
+	$(call ci_step,cases-eco4,$(MAKE) --no-print-directory eco4-cases eco4-cases-released \
+	  eco4-cases-released-case eco4-mutants)
+	$(call ci_step,edge-table-eco4,$(MAKE) --no-print-directory eco4-edge-table-same eco4-edge-table-case)
+	$(call ci_step,four-state-case-eco4,$(MAKE) --no-print-directory eco4-four-state-case)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)
 	$(call ci_step,budget-model-cases,$(MAKE) --no-print-directory budget-model-cases)

@@ -59,3 +59,14 @@ eco4-edge-table-case: eco4-edge-designs
 	else \
 	  echo "FAIL eco4_edge_table_case: failed without naming the probe, see $(EDGE_TABLE_CASE)/run.log"; exit 1; \
 	fi
+
+# The committed table must be the one that the RTL gives now
+.PHONY: eco4-edge-table-same
+eco4-edge-table-same: eco4-edge-designs
+	@$(edge_table_run) $(addprefix --design ,$(EDGE_TABLE_DESIGNS)) --out $(EDGE_TABLE_DIR)/runs \
+	  --rst $(EDGE_TABLE_DIR)/table.rst --target-name eco4-edge-table > $(EDGE_TABLE_DIR)/same.log 2>&1 \
+	  || { tail -n 5 $(EDGE_TABLE_DIR)/same.log; echo "FAIL eco4_edge_table_same: the generator failed"; exit 1; }
+	@cmp -s $(EDGE_TABLE_DIR)/table.rst $(EDGE_TABLE) \
+	  || { diff $(EDGE_TABLE) $(EDGE_TABLE_DIR)/table.rst | head -n 20; \
+	  echo "FAIL eco4_edge_table_same: $(EDGE_TABLE) differs from the table the RTL gives"; exit 1; }
+	@echo "PASS eco4_edge_table_same: $(EDGE_TABLE) is the table the RTL gives"

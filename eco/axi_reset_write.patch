@@ -70,7 +70,7 @@ diff -ruN a/rtl/voqd/voqd_reach_table.sv b/rtl/voqd/voqd_reach_table.sv
    output logic        sweep_active,
  
    input  logic        request_read_enable,
-@@ -52,9 +53,9 @@
+@@ -52,9 +53,13 @@
    end
  
    // AXI write
@@ -80,6 +80,10 @@ diff -ruN a/rtl/voqd/voqd_reach_table.sv b/rtl/voqd/voqd_reach_table.sv
 +  // The slave holds a taken write for one axi_clk cycle, and it goes in once,
 +  // in the cycle with axi_phase high, as the register block's commit does.
 +  assign axi_write_now = axi_write_request && axi_phase && axi_run;
++
++  // A write that axi_clk stopped with still pending commits after the
++  // release, while the sweep owns the write port
++  write_held_in_reset: assert property (@(posedge clk) axi_write_now && axi_reset |-> sweep_active);
  
    for (genvar b = 0; b < 4; b++) begin : g_strobe_mask
      assign strobe_mask[8*b +: 8] = {8{axi_write_strobe[b] && !axi_write_word[0]}};
@@ -104,13 +108,14 @@ diff -ruN a/rtl/voqd/voqd_register_block.sv b/rtl/voqd/voqd_register_block.sv
  
    input  logic            write_execute,
    input  logic [9:0]      write_address,
-@@ -104,7 +106,9 @@
+@@ -104,7 +106,10 @@
    end
  
    // Write strobes on clk
 -  assign write_commit = write_execute && axi_phase;
-+  // A write that the slave takes at an axi_clk edge after axi_rst_n falls
-+  // reaches this cycle with axi_run already low, so it never acts.
++  // A write that the slave takes after axi_rst_n falls reaches this cycle
++  // with axi_run low, or, where axi_clk stopped with write_execute high,
++  // after the release while axi_reset still holds every register here.
 +  assign write_commit = write_execute && axi_phase && axi_run;
    assign clear_drop = write_commit && write_address == ADDRESS_DROP_COUNT;
    assign clear_cont_drop = write_commit && write_address == ADDRESS_CONT_DROP_COUNT;

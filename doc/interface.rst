@@ -238,7 +238,8 @@ assertion reaches the core logic only through a second synchronizer on
 
 ``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
 stay low until the sweep has ended. A request taken before step 2 completes
-with the reach bits that its read returns, which may be old or cleared. An
+with the reach bits that its read returns, which may be old, cleared or
+as a write taken before A1 left them (see "Writes at the assertion"). An
 AXI4-Lite transfer in flight at the assertion gets no response, and the
 master must start again after the reset. The core keeps running, and credit
 counters, sequence numbers and counter arrays are unchanged.
@@ -246,62 +247,80 @@ counters, sequence numbers and counter arrays are unchanged.
 Writes at the assertion
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Below, A1 is the first ``clk`` edge at which the AXI reset's synchronizer
-samples the assertion, and A0, A2 and so on are the edges before and after
-it. An assertion within a flop's setup window of an edge may be sampled at
-that edge or the next, as at any synchronizer. Whether a write acts depends
-only on the ``axi_clk`` edge at which the slave takes it, with both valids
-high and its own ready high. In the table below, ``axi_phase`` is its
-value in the cycle before A1. A write offered early is taken at the last
-``axi_clk`` edge before the assertion, and one offered late at the first
-``axi_clk`` edge from A1.
+Edges are counted from A1, the first ``clk`` edge after ``axi_rst_n``
+falls, or the next one when the assertion comes within the setup window
+of the run synchronizer's first flop, which samples it at ``clk`` edges.
+A0, A2 and so on are the edges before and after A1, and R is the first
+``clk`` edge that samples the release. Whether a write acts depends only
+on the ``axi_clk`` edge at which the slave takes it, with both valids high
+and its own ready high:
 
 * A write taken at an ``axi_clk`` edge before A1 acts as at any other time.
-  Its registers, counters and reach word change at its commit edge, the
-  next ``axi_clk`` edge, which is A1 or A2, and the reset values follow
-  from A4.
-* A write taken at A1 or later never acts. No register, field or counter
-  changes and no reach word is written. The slave takes such a write at A1
-  if ``axi_phase`` was high in the cycle before A1, and at A2 otherwise.
+  Its registers, field and counters change at its commit edge, the next
+  ``axi_clk`` edge, which is A1 or A2, and take their reset values from A4.
+  A reach word written then keeps its new value until the sweep after the
+  release clears it.
+* A write taken from A1 until the port reopens never acts. No register,
+  field or counter changes and no reach word is written. The slave can
+  take such a write at A1 or A3 if ``axi_phase`` was high in the cycle
+  before A1, and at A2 if it was low.
 
-The commit is qualified by the output of the AXI reset's second
-synchronizer, which is low in every cycle from A2 on. A write taken before
-A1 commits at A1 or A2, while it is still high, and one taken at A1 or
-later would commit at A3 or later, when it is low. In neither case does
-the master get a response, because ``axi_bvalid`` is gated off before the
-response can rise. The readies fall through a path from ``axi_rst_n`` whose delay is
-bounded only by the output budget, so a master can still see a handshake
-at an ``axi_clk`` edge shortly after the assertion. That write was taken
-at A1, and it does not act.
+The commit and the reach table's AXI write are both qualified by
+``axi_run``, the run synchronizer's output, which is low in every cycle
+from A2 to R+3. A write taken at A1 reaches its commit cycle while
+``axi_run`` is low. A write taken at A2 or A3, the last ``axi_clk`` edge
+before the divider stops, keeps the slave's ``write_execute`` high while
+``axi_clk`` is stopped, and its commit strobe rises in the first cycle
+after the release in which ``axi_phase`` is high, ending at R+5. The AXI
+reset holds every register until R+8, and the sweep owns the reach
+table's write port, so that late commit changes nothing either.
 
-================================ ======== ============= =============== ==============
-case                             taken at release 1.6   releases 1.0    master sees
-                                                         to 1.5
-================================ ======== ============= =============== ==============
-``axi_phase`` 1, offered early   A-1      acts at A1    acts at A1;     handshake, no
-                                                        reach word at   response
-                                                        A0
-``axi_phase`` 0, offered early   A0       acts at A2    acts at A2;     handshake, no
-                                                        reach word at   response
-                                                        A1
-``axi_phase`` 1, offered late    A1       never acts    acts at A3,     no handshake
-                                                        reset values    (or one within
-                                                        at A4; reach    the output
-                                                        word at A2      budget), no
-                                                                        response
-``axi_phase`` 0, offered late    A2       never acts    registers       no handshake,
-                                                        never; reach    no response
-                                                        word at A3
-================================ ======== ============= =============== ==============
+The readies fall without a clock edge, within one ``axi_clk`` period of
+the assertion with the output budget included, while the run
+synchronizer samples the assertion at a ``clk`` edge. Near the assertion
+the handshake at the port therefore doesn't tell the master whether a write
+acted. A master can see a handshake at A1 or A2 for a write that never
+acts, and, for an assertion just before A0, none for a write taken at A0
+that acts. It never gets a response, because the port's ``axi_bvalid`` is
+low by the first ``axi_clk`` edge at which the response could be seen. The
+master must write again after the reset.
+
+In the table, ``axi_phase`` is its value in the cycle before A1. A write
+offered early is taken at the last ``axi_clk`` edge before A1, and one
+offered late at a take edge from A1 on.
+
+============================== ======== ============= =============== ===============
+case                           taken at release 1.6   releases 1.0    master sees
+                                                       to 1.5
+============================== ======== ============= =============== ===============
+``axi_phase`` 1, offered early A-1      acts at A1    acts at A1;     handshake, or
+                                                      reach word at   none near the
+                                                      A0              assertion; no
+                                                                      response
+``axi_phase`` 0, offered early A0       acts at A2    acts at A2;     as above
+                                                      reach word at
+                                                      A1
+``axi_phase`` 1, offered late  A1       never acts    registers at    no handshake,
+                                                      A3, reset       or one within
+                                                      values at A4;   an ``axi_clk``
+                                                      reach word at   period of the
+                                                      A2              assertion; no
+                                                                      response
+``axi_phase`` 1, offered late  A3       never acts    never acts      no handshake,
+                                                                      no response
+``axi_phase`` 0, offered late  A2       never acts    registers       as for A1
+                                                      never; reach
+                                                      word at A3
+============================== ======== ============= =============== ===============
 
 Releases 1.0 to 1.5 differ as the last column but one shows. Their commit
 was not qualified by the reset, so a register write taken at A1 acted at
 A3, one cycle before the reset values (``PLANE_HEALTH``, the
 ``parity_ignore`` field of the 900 MHz grade, and a counter clear that the
-reset repeats at A4). Their reach table took an AXI write one edge before the commit edge
-and was not qualified either, so a reach write taken at A1 or A2 was
-written, and requests read it until the sweep after the release cleared
-the word. Every edge above was simulated on both releases' RTL
+reset repeats at A4). Their reach table took an AXI write one edge before
+the commit edge and was not qualified either, so a reach write taken at A1
+or A2 was written, and requests read it until the sweep after the release
+cleared the word. Every edge above was simulated on both releases' RTL
 (``runs/eco4_edge_table.rst``).
 
 Requests and descriptors
@@ -466,6 +485,17 @@ An AXI4-Lite write and a request on one reach word
   old entry, and one whose cycle 1 ends after it sees the new entry.
   Releases 1.0 to 1.5 wrote the table one ``clk`` edge earlier, at the end
   of the cycle in which ``axi_phase`` is low, before ``axi_bvalid`` rose.
+
+An AXI4-Lite read and write on one address
+  The slave takes reads and writes on channels of their own, and their
+  order is free until ``axi_bvalid``. A register read taken at the same
+  ``axi_clk`` edge as a write of that register returns the old value. A
+  reach read taken with a write of the same word returns the old word when
+  it gets the read port at the write's commit edge, which it does when no
+  request holds the port then, and the new word when it waits for the
+  port. A read taken after ``axi_bvalid`` was seen returns the new value.
+  In releases 1.0 to 1.5, which wrote the reach word one edge earlier,
+  such a reach read always returned the new word.
 
 A credit return and an assignment on one plane
   Both act on the counter in the same update. A credit returned in cycle
@@ -737,10 +767,10 @@ Cases, for plane ``p`` with its health bit 1 unless said otherwise:
 * An AXI reset alone in mid-traffic with the field set returns the health
   bits to 0xF and the field to 0 at the same edge. A flagged plane is then
   unhealthy from that edge, whatever its health bit was. A write taken
-  before the assertion changes the field or the health bits before that,
-  as said under "Writes at the assertion", and one taken after it never
-  does. In releases 1.4 and 1.5 a write that the slave took at the
-  assertion could still change them one cycle before.
+  before A1 changes the field or the health bits before that edge, and
+  one taken from A1 on never does (see "Writes at the assertion"). In
+  releases 1.4 and 1.5 a write that the slave took at A1 still changed
+  them at A3, one cycle before.
 * A core reset alone keeps the field. The flag clears with the core reset,
   and the core's register follows one cycle later, as before.
 * The register block is in the AXI domain's reset only, so a read or a

@@ -216,14 +216,15 @@ delay. The AXI reset reaches ``req_ready``, the divider and the reach table
 only through a further ``clk`` register (S4), so an AXI reset can never make
 the dispatcher and the request source disagree about a handshake.
 
-The slave's own readies are not gated, so it can still take a write at the
-first ``axi_clk`` edge after the assertion that the master never sees. From
-release 1.6 (ECO 4) the register block's commit and the reach table's AXI
-write are both qualified by that further register, ``axi_run``, which is
-low from the second ``clk`` edge after the assertion. A write taken before
-the assertion then acts, and one taken after it never does
-(``interface.rst``, "Writes at the assertion"). Releases 1.0 to 1.5 let
-such a write act one cycle before the reset values.
+The slave's own readies are not gated, so it can still take a write after
+the assertion that the master never sees. From release 1.6 (ECO 4) the
+register block's commit and the reach table's AXI write are both qualified
+by that further register, ``axi_run``, and the AXI reset holds the
+registers and the sweep owns the reach table's write port when a write
+that was pending while ``axi_clk`` stopped commits after the release. A
+write taken before A1, the first edge that samples the assertion, acts,
+and one taken from A1 on never does (``interface.rst``, "Writes at the
+assertion", which also gives the edges of releases 1.0 to 1.5).
 
 The partition takes the top's registered core reset as its synchronous
 ``rst_n`` and registers it again at its edge.

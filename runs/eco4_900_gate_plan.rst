@@ -147,8 +147,8 @@ wire.
 The plan routes 10 nets again, or 11 with either fallback: the two new
 outputs, the four tapped nets (``_00864_``, ``_00887_``, ``_02181_``,
 ``net6256``), the three nets that lose a pin (``_02002_``, ``net4518``,
-``net1268``) and ``spare_dispatch_2_low``. After the change ``rebuffer1268``
-drives no load, as a tie cell does when all its spares are used.
+``net1268``) and ``spare_dispatch_2_low``. ``net1268`` (``axi_reset``, driven by
+``rebuffer1268``) keeps its four other loads.
 
 Timing estimate
 ---------------

@@ -183,8 +183,10 @@ Open
 * The flat timing of the ``axi_phase`` port with the partitions, the
   gate-level simulation and the bench's directed cases were not run on this
   layout.
-* ``rebuffer1268`` (on ``axi_reset``) now drives no load. It stays in place,
-  as a tie cell does when its spares are all used.
+* ``net1268`` (``axi_reset``, from ``rebuffer1268``) lost the OAI21's pin and
+  keeps its four other loads (``_06086_``, ``_07411_``, ``_07423_``,
+  ``_07625_``). An earlier version of the plan record said the buffer was
+  left with no load (review finding E-7).
 * No spare flop is used, so the scan chains stay the same. The logic that
   the chains test did change, though, so release 1.5's test patterns must
   be generated again.

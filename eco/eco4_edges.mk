@@ -33,14 +33,17 @@ eco4-edge-designs:
 	@$(call edge_table_design,fix_900,$(ECO2_PATCH) $(ECO3_PATCH) $(EDGE_TABLE_FIX))
 	@$(call edge_table_grade,fix_900)
 
-# The table, from 156 runs of a fraction of a second each
+# The table, from 208 runs of a fraction of a second each
 eco4-edge-table: eco4-edge-designs
 	$(edge_table_run) $(addprefix --design ,$(EDGE_TABLE_DESIGNS)) --out $(EDGE_TABLE_DIR)/runs \
 	  --rst $(EDGE_TABLE) --target-name eco4-edge-table
 
 # The generator must stop on a fixed top whose register block has no
-# write_commit, naming the probe
+# write_commit, naming the probe, and must refuse the text on a fixed top
+# whose PLANE_HEALTH lets a commit win over the AXI reset, which only the
+# writes held at the release show
 EDGE_TABLE_CASE := $(EDGE_TABLE_DIR)/case
+EDGE_TABLE_PRIORITY := $(EDGE_TABLE_DIR)/priority_case
 eco4-edge-table-case: eco4-edge-designs
 	@rm -rf $(EDGE_TABLE_CASE) && mkdir -p $(EDGE_TABLE_CASE)
 	@cp -r $(EDGE_TABLE_DIR)/fix_900/tree $(EDGE_TABLE_CASE)/tree
@@ -58,6 +61,25 @@ eco4-edge-table-case: eco4-edge-designs
 	  echo "PASS eco4_edge_table_case: the generator stops and names the missing probe"; \
 	else \
 	  echo "FAIL eco4_edge_table_case: failed without naming the probe, see $(EDGE_TABLE_CASE)/run.log"; exit 1; \
+	fi
+	@rm -rf $(EDGE_TABLE_PRIORITY) && mkdir -p $(EDGE_TABLE_PRIORITY)
+	@cp -r $(EDGE_TABLE_DIR)/fix_900/tree $(EDGE_TABLE_PRIORITY)/tree
+	@sed -i "s/plane_health <= 4'hF;/plane_health <= health_select \&\& health_strobe ? health_data : 4'hF;/" \
+	  $(EDGE_TABLE_PRIORITY)/tree/rtl/voqd/voqd_register_block.sv
+	@grep -q 'plane_health <= health_select && health_strobe ? health_data' \
+	  $(EDGE_TABLE_PRIORITY)/tree/rtl/voqd/voqd_register_block.sv \
+	  || { echo "FAIL eco4_edge_table_case: the priority edit did not apply"; exit 1; }
+	@sed 's|$(EDGE_TABLE_DIR)/fix_900/tree/|$(EDGE_TABLE_PRIORITY)/tree/|' $(EDGE_TABLE_DIR)/fix_900/grade/voqd/design.json \
+	  > $(EDGE_TABLE_PRIORITY)/design.json
+	@if $(edge_table_run) $(addprefix --design ,$(filter-out fix:900=%,$(EDGE_TABLE_DESIGNS))) \
+	    --design fix:900=$(EDGE_TABLE_PRIORITY)/design.json --out $(EDGE_TABLE_PRIORITY)/runs \
+	    --rst $(EDGE_TABLE_PRIORITY)/table.rst > $(EDGE_TABLE_PRIORITY)/run.log 2>&1; then \
+	  echo "FAIL eco4_edge_table_case: the generator passed a held write that acts under the AXI reset"; exit 1; \
+	elif grep -q 'statement fails: 900 fix high_a3_before: plane_health unchanged at the commit edge' \
+	    $(EDGE_TABLE_PRIORITY)/run.log && [ ! -e $(EDGE_TABLE_PRIORITY)/table.rst ]; then \
+	  echo "PASS eco4_edge_table_case: the generator refuses the text when a held write acts under the AXI reset"; \
+	else \
+	  echo "FAIL eco4_edge_table_case: failed without the held write's statement, see $(EDGE_TABLE_PRIORITY)/run.log"; exit 1; \
 	fi
 
 # The committed table must be the one that the RTL gives now

@@ -16,13 +16,19 @@ MODELS = sorted(Path("models/sram").glob("*.sv")) + [Path("models/cells/ICGx1_AS
 CASES = {
     "high_before": (1, "0.1 ns before A1"),
     "high_after": (1, "0.1 ns after A0"),
+    "high_a3_before": (1, "0.1 ns before A1"),
+    "high_a3_after": (1, "0.1 ns after A0"),
     "low_before": (0, "0.1 ns before A1"),
     "low_after": (0, "0.1 ns after A0"),
     "taken_high": (1, "0.1 ns before A1"),
     "taken_low": (0, "0.1 ns before A1"),
 }
-LATE_CASES = ("high_before", "high_after", "low_before", "low_after")
+LATE_CASES = ("high_before", "high_after", "high_a3_before", "high_a3_after", "low_before", "low_after")
 EARLY_CASES = ("taken_high", "taken_low")
+
+# Takes at the last axi_clk edge before the divider stops, which leave
+# write_execute high across the AXI reset
+HELD_CASES = ("high_a3_before", "high_a3_after", "low_before", "low_after")
 
 # Target, probe of its register, heading, hex digits, and the value that the
 # AXI reset or the sweep leaves
@@ -66,6 +72,7 @@ FIRST_EDGE = -4
 
 # Columns that every target's run of one case must give alike
 COMMON = ("take", "handshake", "write_execute", "write_commit", "axi_run", "axi_reset", "response")
+PENDING_COMMON = ("pulse", "first_phase", "axi_run", "axi_reset", "sweep_active")
 
 DESIGN_TITLES = {
     ("release", "900"): "1.5",
@@ -163,20 +170,24 @@ def parse(text, names, where):
     return marks, edges
 
 
-def label(number):
-    return f"A{number}"
+def label(number, release_edge=None):
+    """Edge An, and from R, the first edge that samples the release, also R+n."""
+    if release_edge is None or number < release_edge:
+        return f"A{number}"
+    offset = number - release_edge
+    return f"A{number} (R{f'+{offset}' if offset else ''})"
 
 
 def rises(series, first, last):
     return [number for number in range(first + 1, last + 1) if series(number) and not series(number - 1)]
 
 
-def changes(series, first, last):
+def changes(series, first, last, release_edge=None):
     """Edges at which a one-bit series changes, as ↑A1 ↓A3."""
     words = []
     for number in range(first + 1, last + 1):
         if series(number) != series(number - 1):
-            words.append(("↑" if series(number) else "↓") + label(number))
+            words.append(("↑" if series(number) else "↓") + label(number, release_edge))
     return " ".join(words) or "none"
 
 
@@ -187,6 +198,7 @@ class Run:
         shift = marks["assert"]
         self.edges = {number - shift: values for number, values in edges.items()}
         self.release = marks["release"] - shift
+        self.release_edge = self.release + 1
         self.first = FIRST_EDGE
         self.last = max(self.edges)
         missing = [number for number in range(self.first - 1, self.last + 1) if number not in self.edges]
@@ -225,8 +237,16 @@ class Run:
 
 def describe(run, target):
     key, _, digits, reset_value = TARGETS[target]
+    release_edge = run.release_edge
+
+    def at(number):
+        return label(number, release_edge)
+
+    def edges_of(name):
+        return changes(run.bit(name), run.first, run.last, release_edge)
+
     takes = run.takes()
-    take = " ".join(label(number) for number in takes) or "none"
+    take = " ".join(at(number) for number in takes) or "none"
     handshake = "none"
     if takes:
         shown = [number for number in takes
@@ -234,43 +254,75 @@ def describe(run, target):
         handshake = "yes" if shown else "no"
     # Port samples are taken before their edge, so each gives the value after the edge before
     port_bvalid = [number - 1 for number in range(run.first + 1, run.last + 1) if run.value("port_bvalid", number)]
-    response = changes(run.bit("write_response_valid"), run.first, run.last)
-    response += " / " + (f"from {label(port_bvalid[0])}" if port_bvalid else "never")
+    response = edges_of("write_response_valid")
+    response += " / " + (f"from {at(port_bvalid[0])}" if port_bvalid else "never")
+
     def axi_write(number):
         return run.value("memory_write_enable", number) and not run.value("sweep_active", number)
 
     sweep = [number for number in range(run.first, run.last + 1) if run.value("sweep_active", number)]
-    memory = changes(axi_write, run.first, run.last)
+    memory = changes(axi_write, run.first, run.last, release_edge)
     if sweep:
-        memory += f", sweep {label(sweep[0])} to {label(sweep[-1] + 1)}"
+        memory += f", sweep {at(sweep[0])} to {at(sweep[-1] + 1)}"
     written = run.effects(key, reset_value)
     acted = [entry for entry in written if entry[2] == "write"]
     if acted:
         start = written.index(acted[0])
-        words = []
-        for number, value, cause in written[start:start + 2]:
-            words.append(f"0x{value:0{digits}x} at {label(number)}" + ("" if cause == "write" else f" ({cause})"))
-        effect = ", ".join(words)
+        number, value, _ = acted[0]
+        effect = f"0x{value:0{digits}x} at {at(number)}"
+        if start + 1 < len(written):
+            number, value, cause = written[start + 1]
+            if cause == "sweep":
+                effect += f", kept until the sweep clears it at {at(number)}"
+            elif cause == "reset":
+                effect += f", reset to 0x{value:0{digits}x} at {at(number)}"
+            else:
+                effect += f", 0x{value:0{digits}x} at {at(number)}"
     else:
         effect = "no"
+
+    # A write that axi_clk stopped with, and its commit after the release
+    held = bool(run.value("write_execute", release_edge - 1))
+    commit_rises = rises(run.bit("write_commit"), run.first, run.last)
+    late = [number for number in commit_rises if number >= release_edge]
+    pending = None
+    if held and late:
+        pulse = late[0]
+        pending = {
+            "pulse": pulse,
+            "first_phase": next(number for number in range(release_edge, run.last + 1)
+                                if run.value("axi_phase", number)),
+            "axi_run": run.value("axi_run", pulse) & 1,
+            "axi_reset": run.value("axi_reset", pulse) & 1,
+            "sweep_active": run.value("sweep_active", pulse) & 1,
+            "changed": [entry for entry in written if entry[0] == pulse + 1],
+        }
     return {
         "phase": run.value("axi_phase", 0),
         "take": take,
+        "take_edges": takes,
         "handshake": handshake,
-        "write_execute": changes(run.bit("write_execute"), run.first, run.last),
-        "write_commit": changes(run.bit("write_commit"), run.first, run.last),
-        "axi_write_now": changes(run.bit("axi_write_now"), run.first, run.last),
+        "write_ready": edges_of("write_ready"),
+        "write_execute": edges_of("write_execute"),
+        "write_commit": edges_of("write_commit"),
+        "axi_write_now": edges_of("axi_write_now"),
         "memory": memory,
-        "axi_run": changes(run.bit("axi_run"), run.first, run.last),
-        "axi_reset": changes(run.bit("axi_reset"), run.first, run.last),
+        "axi_run": edges_of("axi_run"),
+        "axi_reset": edges_of("axi_reset"),
         "response": response,
-        "commit_rises": rises(run.bit("write_commit"), run.first, run.last),
+        "commit_rises": commit_rises,
         "write_now_rises": rises(run.bit("axi_write_now"), run.first, run.last),
+        "execute_falls": rises(lambda number: not run.value("write_execute", number), run.first, run.last),
+        "run_rises": rises(run.bit("axi_run"), run.first, run.last),
         "reset_falls": rises(lambda number: not run.value("axi_reset", number), run.first, run.last),
+        "sweep": (sweep[0], sweep[-1] + 1) if sweep else None,
+        "held": held,
+        "pending": pending,
         "effect": effect,
         "acted": [(number, value) for number, value, _ in acted],
         "effects": written,
         "release": run.release,
+        "release_edge": release_edge,
     }
 
 
@@ -299,8 +351,14 @@ def run_design(args, kind, grade, design_path):
             differing = [column for column in COMMON if result[column] != reference[column]]
             if differing:
                 raise EdgeError(f"{title} {case}: {', '.join(differing)} differ between the REACH and {target} runs")
-        row = {column: reference[column] for column in COMMON + ("axi_write_now", "memory", "release", "commit_rises",
-                                                                  "write_now_rises", "reset_falls")}
+        for target, result in per_target.items():
+            ours = result["pending"] and {name: result["pending"][name] for name in PENDING_COMMON}
+            theirs = reference["pending"] and {name: reference["pending"][name] for name in PENDING_COMMON}
+            if result["held"] != reference["held"] or ours != theirs:
+                raise EdgeError(f"{title} {case}: the write held at the release differs between the REACH and {target} runs")
+        row = {column: reference[column] for column in COMMON + (
+            "axi_write_now", "memory", "release", "release_edge", "take_edges", "write_ready", "commit_rises",
+            "write_now_rises", "execute_falls", "run_rises", "reset_falls", "sweep", "held", "pending")}
         row["targets"] = per_target
         rows[case] = row
     print(f"{title}: {len(CASES) * len(GRADE_TARGETS[grade])} runs at {period} ns, in {folder}")
@@ -319,6 +377,18 @@ def claims(results):
         released = results[("release", grade)]
         fixed = results[("fix", grade)]
         registers = [target for target in GRADE_TARGETS[grade] if target != "reach"]
+        reference = results[("release", "900")]["low_before"]
+        for case in CASES:
+            for rows, name in ((released, "released"), (fixed, "fix")):
+                row = rows[case]
+                claim(row["release_edge"] == reference["release_edge"] and row["sweep"] == reference["sweep"]
+                      and row["sweep"] and row["sweep"][0] == 4 and row["sweep"][1] > row["release_edge"],
+                      f"{grade} {name} {case}: the release and the sweep (A4 to its end) at the same edges")
+                claim(row["run_rises"] == reference["run_rises"] == [reference["release_edge"] + 3]
+                      and row["reset_falls"][-1:] == reference["reset_falls"][-1:],
+                      f"{grade} {name} {case}: axi_run back at R+3 and axi_reset low at the same edge")
+                if case in LATE_CASES:
+                    claim(row["handshake"] == "no", f"{grade} {name} {case}: no handshake at the port")
         for case in ("high_before", "high_after"):
             row = released[case]
             claim(row["take"] == "A1" and row["handshake"] == "no", f"{grade} released {case}: taken at A1 without a handshake")
@@ -334,6 +404,17 @@ def claims(results):
             reach = row["targets"]["reach"]["effects"]
             claim(len(reach) == 2 and reach[0][0] == 2 and reach[1][2] == "sweep",
                   f"{grade} released {case}: REACH written at A2 and cleared by the sweep")
+        for case in ("high_a3_before", "high_a3_after"):
+            for rows, name in ((released, "released"), (fixed, "fix")):
+                row = rows[case]
+                claim(row["take_edges"] == [3] and row["handshake"] == "no",
+                      f"{grade} {name} {case}: taken at A3 only, without a handshake")
+                claim(row["write_ready"].startswith("↑A1 ↓A3"), f"{grade} {name} {case}: ready raised at A1")
+                claim(row["axi_reset"].startswith("↑A3 "), f"{grade} {name} {case}: axi_reset rises at A3")
+                for target in GRADE_TARGETS[grade]:
+                    claim(not row["targets"][target]["acted"], f"{grade} {name} {case}: {target} never written")
+            claim(released[case]["axi_write_now"] == "none" and released[case]["memory"].startswith("none, "),
+                  f"{grade} released {case}: no reach write, axi_reset holding it off after A3")
         for case in ("low_before", "low_after"):
             row = released[case]
             claim(row["take"] == "A2" and row["handshake"] == "no", f"{grade} released {case}: taken at A2 without a handshake")
@@ -346,17 +427,53 @@ def claims(results):
             claim(fixed[case]["take"] == released[case]["take"], f"{grade} fix {case}: taken where release takes it")
             for target in GRADE_TARGETS[grade]:
                 claim(not fixed[case]["targets"][target]["acted"], f"{grade} fix {case}: {target} unchanged")
-        pulse = released["low_before"]["commit_rises"][-1:]
         for case in LATE_CASES:
             for rows, name in ((released, "released"), (fixed, "fix")):
                 claim(rows[case]["axi_run"].startswith("↓A2 "), f"{grade} {name} {case}: axi_run low from A2")
-        for case in ("low_before", "low_after"):
+
+        # Writes that axi_clk stops with
+        pulse = released["low_before"]["pending"] and released["low_before"]["pending"]["pulse"]
+        for case in CASES:
             for rows, name in ((released, "released"), (fixed, "fix")):
                 row = rows[case]
-                claim(row["commit_rises"] == pulse and pulse and pulse[0] > row["release"]
-                      and row["reset_falls"] and row["reset_falls"][-1] > pulse[0] + 1,
-                      f"{grade} {name} {case}: write_commit pulses once, after the release and under axi_reset")
-            claim(fixed[case]["write_now_rises"] == pulse, f"{grade} fix {case}: axi_write_now pulses with write_commit")
+                claim(row["held"] == (case in HELD_CASES),
+                      f"{grade} {name} {case}: write_execute {'' if case in HELD_CASES else 'not '}held at the release")
+                if case not in HELD_CASES:
+                    continue
+                pending = row["pending"]
+                claim(bool(pending), f"{grade} {name} {case}: the held write commits after the release")
+                if not pending:
+                    continue
+                release_edge = row["release_edge"]
+                claim(pending["pulse"] == pulse, f"{grade} {name} {case}: the commit pulse at the same edge in every held case")
+                claim(pending["pulse"] == pending["first_phase"],
+                      f"{grade} {name} {case}: write_commit in the first cycle with axi_phase high after the release")
+                claim(row["commit_rises"] == [pending["pulse"]], f"{grade} {name} {case}: write_commit pulses once")
+                claim(row["execute_falls"] == [pending["pulse"] + 1],
+                      f"{grade} {name} {case}: write_execute high from its take until the commit edge")
+                claim(pending["axi_run"] == 1 and row["run_rises"] == [release_edge + 3],
+                      f"{grade} {name} {case}: axi_run high again from R+3, and so in the commit cycle")
+                claim(pending["axi_reset"] == 1 and row["reset_falls"][-1:] == [release_edge + 8],
+                      f"{grade} {name} {case}: axi_reset high in the commit cycle, until R+8")
+                claim(pending["sweep_active"] == 1, f"{grade} {name} {case}: sweep_active high in the commit cycle")
+                claim(row["response"] == "none / never", f"{grade} {name} {case}: no write response")
+                for target, result in row["targets"].items():
+                    claim(result["pending"] and not result["pending"]["changed"],
+                          f"{grade} {name} {case}: {target} unchanged at the commit edge")
+                late_now = [number for number in row["write_now_rises"] if number >= release_edge]
+                claim(late_now == ([pending["pulse"]] if name == "fix" else []),
+                      f"{grade} {name} {case}: axi_write_now pulses with write_commit in the fix only")
+
+        # A written REACH word stays until the sweep after the release
+        reach_clear = released["high_before"]["targets"]["reach"]["effects"][-1:]
+        for rows, name in ((released, "released"), (fixed, "fix")):
+            for case in CASES:
+                effects = rows[case]["targets"]["reach"]["effects"]
+                if not effects:
+                    continue
+                claim(len(effects) == 2 and effects[0][2] == "write" and effects[1:] == reach_clear
+                      and effects[1][2] == "sweep" and effects[1][0] > rows[case]["release_edge"],
+                      f"{grade} {name} {case}: REACH word kept until the sweep after the release")
         for case in EARLY_CASES:
             for rows, name in ((released, "released"), (fixed, "fix")):
                 claim(rows[case]["handshake"] == "yes", f"{grade} {name} {case}: handshake at the port")
@@ -388,6 +505,8 @@ def grade_difference(results):
             columns = [column for column in COMMON + ("axi_write_now", "memory") if ours[column] != theirs[column]]
             columns += [target for target in GRADE_TARGETS["800"]
                         if ours["targets"][target]["effect"] != theirs["targets"][target]["effect"]]
+            if held_cells(ours, GRADE_TARGETS["800"]) != held_cells(theirs, GRADE_TARGETS["800"]):
+                columns.append("held write")
             if columns:
                 differing.append((kind, case, columns))
     return differing
@@ -422,25 +541,58 @@ def effect_rows(results, grade, cases):
     for case in cases:
         for kind in ("release", "fix"):
             row = results[(kind, grade)][case]
-            rows.append(case_cells(case) + [DESIGN_TITLES[(kind, grade)]]
+            rows.append(case_cells(case) + [DESIGN_TITLES[(kind, grade)], row["take"]]
                         + [row["targets"][target]["effect"] if target in row["targets"] else "n/a" for target in TARGETS])
+    return rows
+
+
+def held_cells(row, targets):
+    """The commit after the release of a write that axi_clk stopped with."""
+    pending = row["pending"]
+    if not pending:
+        return ["no commit after the release"] * 5
+    changed = [TARGETS[target][1] for target in targets if row["targets"][target]["pending"]["changed"]]
+    commit_edge = label(pending["pulse"] + 1, row["release_edge"])
+    return [str(pending[name]) for name in ("axi_run", "axi_reset", "sweep_active")] + [
+        commit_edge, ", ".join(changed) or "none"]
+
+
+def held_rows(results, grade, cases):
+    rows = []
+    for case in cases:
+        for kind in ("release", "fix"):
+            row = results[(kind, grade)][case]
+            rows.append(case_cells(case) + [DESIGN_TITLES[(kind, grade)], row["take"], row["write_execute"],
+                        row["write_commit"], row["axi_write_now"]] + held_cells(row, GRADE_TARGETS[grade]))
     return rows
 
 
 def write_rst(path, results, target_name):
     released = results[("release", "900")]
-    release_edge = released["high_before"]["release"]
-    pulse = released["low_before"]["commit_rises"][0]
+    release_edge = released["high_before"]["release_edge"]
+    pulse = released["low_before"]["pending"]["pulse"]
     reach_clear = released["high_before"]["targets"]["reach"]["effects"][1][0]
+    run_back = released["low_before"]["run_rises"][0]
+    reset_end = released["low_before"]["reset_falls"][-1]
+    sweep_end = released["low_before"]["sweep"][1]
     differing = grade_difference(results)
+
+    def at(number):
+        return label(number, release_edge)
 
     edge_header = ["axi_phase before A1", "axi_rst_n falls", "RTL", "slave takes", "port handshake",
                    "write_execute", "write_commit", "axi_write_now", "memory write (AXI)", "axi_run", "axi_reset",
                    "write response (inside / port)"]
     edge_widths = [5, 7, 5, 5, 5, 8, 8, 8, 10, 6, 6, 9]
-    effect_header = ["axi_phase before A1", "axi_rst_n falls", "RTL"] + [TARGETS[target][1] for target in TARGETS]
-    effect_widths = [5, 7, 5, 9, 9, 6, 6, 6, 6, 11]
+    effect_header = ["axi_phase before A1", "axi_rst_n falls", "RTL", "slave takes"] + [
+        TARGETS[target][1] for target in TARGETS]
+    effect_widths = [5, 7, 5, 5, 9, 9, 6, 6, 6, 6, 12]
+    held_header = ["axi_phase before A1", "axi_rst_n falls", "RTL", "slave takes", "write_execute", "write_commit",
+                   "axi_write_now", "axi_run in the commit cycle", "axi_reset in the commit cycle",
+                   "sweep_active in the commit cycle", "commit edge", "targets changed there"]
+    held_widths = [5, 7, 5, 5, 9, 9, 9, 5, 5, 5, 7, 7]
     all_cases = list(CASES)
+    held_cases = [case for case in CASES if case in HELD_CASES]
 
     lines = [
         "AXI reset against a write, edge by edge",
@@ -451,14 +603,30 @@ def write_rst(path, results, target_name):
         "",
         "We drive the top, ``voqd``, at its ports with one AXI4-Lite write and an",
         "assertion of ``axi_rst_n``, and probe the slave, the register block and the",
-        "reach table inside the RTL. Edges are ``clk`` edges, numbered so that A1",
-        "is the first edge that samples the assertion. ``axi_rst_n`` falls 0.1 ns",
-        "before A1 or 0.1 ns after A0, with ``axi_phase`` 1 or 0 in the cycle",
-        "before A1. The write is offered so that the slave takes it at the first",
-        "``axi_clk`` edge from A1, or, in the last two cases of each table, at the",
-        "``axi_clk`` edge before the assertion. The master lowers its valids just",
-        "after the take edge, and ``axi_rst_n`` rises in the middle of the cycle",
-        f"after A{release_edge}, so A{release_edge + 1} samples the release.",
+        "reach table inside the RTL. Edges are ``clk`` edges. A1 is the first edge",
+        "after ``axi_rst_n`` falls, where the first flop of the run synchronizer",
+        "(``u_axi_run_sync``) samples the assertion, since the RTL has no delays.",
+        "``axi_rst_n`` falls 0.1 ns before A1 or 0.1 ns after A0, with",
+        "``axi_phase`` 1 or 0 in the cycle before A1. It rises in the middle of the",
+        f"cycle after A{release_edge - 1}, and R is the first edge that samples the release",
+        f"(A{release_edge}). Edges from R on are also counted from R, as in",
+        f"{label(release_edge + 4, release_edge)}.",
+        "",
+        "The master raises both valids in a cycle with ``axi_phase`` high, so the",
+        "slave raises its ready at the next ``axi_clk`` edge and takes the write at",
+        "the one after. The master lowers its valids just after the take edge. The",
+        "write is offered so that the slave takes it at one of these ``axi_clk``",
+        "edges:",
+        "",
+        "* the first from A1, which is A1 with ``axi_phase`` 1 and A2 with",
+        "  ``axi_phase`` 0,",
+        "* A3 with ``axi_phase`` 1, for valids raised in the cycle before A1, so",
+        "  that the ready rises at A1,",
+        "* the last edge before A1, in the last two cases of the edge and target",
+        "  tables.",
+        "",
+        "A3 and A2 are the last ``axi_clk`` edges before the divider stops, for",
+        "``axi_phase`` 1 and 0.",
         "",
         "Each target is written in a run of its own. ``PLANE_HEALTH`` is written",
         "with 0x5 and strobe 0001, its ``parity_ignore`` field with 0xa00 and strobe",
@@ -481,13 +649,27 @@ def write_rst(path, results, target_name):
         "release and then owns the port until it ends. The port handshake is",
         "``axi_awready`` and ``axi_wready`` at the port at the take edge. The",
         "response column gives the slave's own write response and then the port's",
-        "``axi_bvalid``. A target's cell gives the value that the write left, with",
-        "its edge, and the next change, or no where the write never acted.",
+        "``axi_bvalid``.",
+        "",
+        "A target's cell gives the value that the write left, with its edge, and",
+        "the next change, or no where the write never acted. The registers take",
+        "their reset values from A4, but a REACH word keeps a written value through",
+        "the AXI reset until the sweep after the release clears it.",
         "",
     ]
     lines += list_table("Edges of the 900 MHz top", edge_header, edge_rows(results, "900", all_cases), edge_widths)
     lines += list_table("Targets of the 900 MHz top", effect_header, effect_rows(results, "900", all_cases),
                         effect_widths)
+    lines += [
+        "A write taken at A2 or A3 is still in ``write_execute`` when ``axi_clk``",
+        "stops, and nothing clears it until ``axi_clk`` runs again after the",
+        "release. The last table follows it to its commit cycle, the cycle in",
+        "which ``write_commit`` is high, and gives the targets that change at the",
+        "commit edge that ends it, over the runs of every target.",
+        "",
+    ]
+    lines += list_table("Writes held at the release, 900 MHz top", held_header, held_rows(results, "900", held_cases),
+                        held_widths)
     if differing:
         lines += ["The 800 MHz top differs from the 900 MHz top in these rows:", ""]
         for kind, case, columns in differing:
@@ -496,20 +678,22 @@ def write_rst(path, results, target_name):
         lines += list_table("Edges of the 800 MHz top", edge_header, edge_rows(results, "800", all_cases), edge_widths)
         lines += list_table("Targets of the 800 MHz top", effect_header, effect_rows(results, "800", all_cases),
                             effect_widths)
+        lines += list_table("Writes held at the release, 800 MHz top", held_header,
+                            held_rows(results, "800", held_cases), held_widths)
     else:
         lines += ["The 800 MHz top of release 1.2, with and without the fix, gives the same",
-                  "edges and the same target cells in every row. It has no ``parity_ignore``",
-                  "field.", ""]
+                  "edges, target cells and held writes in every row. It has no",
+                  "``parity_ignore`` field.", ""]
 
     lines += [
         "Release 1.5 and release 1.2",
         "---------------------------",
         "",
-        "In every case the slave takes the write with its own ready, while the",
-        "port shows no ready after the assertion, because ``axi_port_open`` falls",
-        "with ``axi_rst_n``. The RTL has no delays. In the gates the readies may",
-        "take up to an ``axi_clk`` period to fall (A-3), so the table should be",
-        "read by the slave's take edge, not by what the master saw.",
+        "In every case from A1 on the slave takes the write with its own ready,",
+        "while the port shows no ready, because ``axi_port_open`` falls with",
+        "``axi_rst_n``. The RTL has no delays. In the gates the readies may take up",
+        "to an ``axi_clk`` period to fall (A-3), so the table should be read by the",
+        "slave's take edge, not by what the master saw.",
         "",
         "With ``axi_phase`` 1 before A1 the slave takes the write at A1. The",
         "register write commits at A3, the edge at which ``axi_reset`` rises, so",
@@ -517,35 +701,53 @@ def write_rst(path, results, target_name):
         "one cycle before the reset values at A4 (V-1). A counter is cleared at A3",
         "and again by the reset at A4, which no port can tell apart (A-2). The",
         "REACH word is written earlier still, at A2, from the cycle with",
-        f"``axi_phase`` low, and stays until the sweep reaches it at A{reach_clear} (A-1).",
-        "These runs drive no requests, so whether a request reads the word is",
-        "left to the bench.",
+        f"``axi_phase`` low, and stays until the sweep reaches it at {at(reach_clear)}",
+        "(A-1). These runs drive no requests, so whether a request reads the word",
+        "is left to the bench.",
         "",
-        "With ``axi_phase`` 0 before A1 the slave takes the write at A2, and",
-        "``axi_clk`` then stops with ``write_execute`` high. No cycle has",
-        "``axi_phase`` high until the divider restarts after the release, and",
-        f"``write_commit`` is then high in the cycle after A{pulse}, while ``axi_reset``",
-        "is still high. No register changes, so these cases cannot fail on the",
-        "released RTL (A-2).",
-        "The REACH word is still written, at A3, and stays until the sweep at",
-        f"A{reach_clear}.",
+        "With ``axi_phase`` 0 before A1 the slave takes the write at A2. No",
+        "register changes, because no cycle has ``axi_phase`` high until the",
+        "divider restarts after the release, so these cases cannot fail on the",
+        "released RTL (A-2). The REACH word is still written, at A3, and stays",
+        f"until the sweep at {at(reach_clear)}.",
+        "",
+        "With ``axi_phase`` 1 and the valids raised in the cycle before A1, the",
+        "slave raises its ready at A1, where ``axi_block`` is still low, and takes",
+        "the write at A3 (E-2). ``axi_reset`` rises at the same edge, so the slave",
+        "still sees it low there. Nothing acts on the released RTL either, because",
+        "``axi_reset`` holds off the reach table's write in the cycle after A3 and",
+        "the register commit comes only after the release.",
+        "",
+        "A write taken at A2 or A3 keeps ``write_execute`` high while ``axi_clk`` is",
+        f"stopped. ``axi_run`` is high again from {at(run_back)}, and the first cycle",
+        f"with ``axi_phase`` high after the release is the one after {at(pulse)}, so",
+        "``write_commit`` is high there. ``axi_reset`` stays high until",
+        f"{at(reset_end)}. It has priority in every register and, on these",
+        "releases, blocks the reach table's write too, so no target changes at",
+        f"the commit edge {at(pulse + 1)}. The slave's own reset clears",
+        "``write_execute`` at that edge.",
         "",
         "The fix",
         "-------",
         "",
         "The slave takes each write at the same edge as before, and none of them",
-        "acts. ``axi_run`` is low from A2, which removes the commit at A3 and,",
-        "since the reach table now writes from the same qualified commit, the",
-        "REACH writes at A2 and A3 as well. In the ``axi_phase`` 0 cases the stale",
-        f"``write_execute`` meets ``axi_phase`` and ``axi_run`` high in the cycle",
-        f"after A{pulse}, so ``write_commit`` and ``axi_write_now`` pulse there. ``axi_reset`` has",
-        "priority in the registers and the sweep owns the memory's write port, so",
-        "nothing changes.",
+        f"acts. ``axi_run`` is low from A2 until {at(run_back)}. That removes the",
+        "commit at A3 of a write taken at A1 and, since the reach table now writes",
+        "from the same qualified commit, its REACH write at A2 as well.",
         "",
-        "A write taken at the ``axi_clk`` edge before the assertion acts on both",
-        "designs, and its registers change at the same edge on both. The released",
-        "RTL writes its REACH word one edge before the slave's write response",
-        "rises, and the fix writes it at that edge, one edge later. The port",
+        "``axi_run`` does not stop a write taken at A2 or A3. Its held",
+        "``write_execute`` meets ``axi_phase`` and ``axi_run`` high in the cycle",
+        f"after {at(pulse)}, so ``write_commit`` and ``axi_write_now`` both pulse there.",
+        "``axi_reset`` has priority in the registers, and ``sweep_active`` is high,",
+        f"so the sweep owns the memory's write port until {at(sweep_end)}. Nothing",
+        "changes at the commit edge. It is the AXI reset and the sweep, not",
+        "``axi_run``, that keep such a write from acting (E-2).",
+        "",
+        "A write taken at the ``axi_clk`` edge before A1 acts on both designs, and",
+        "its registers change at the same edge on both. The released RTL writes",
+        "its REACH word one edge before the slave's write response rises, and the",
+        "fix writes it at that edge, one edge later. On both, the word then stays",
+        f"through the AXI reset until the sweep clears it at {at(reach_clear)}. The port",
         "shows no ``axi_bvalid`` for these writes either, because",
         "``axi_port_open`` has fallen before the response rises.",
         "",
@@ -580,6 +782,8 @@ def main():
             if missing:
                 raise EdgeError(f"the table needs every design, {', '.join(missing)} missing")
             failed = claims(results)
+            for text in failed:
+                print(f"statement fails: {text}", file=sys.stderr)
             if failed:
                 raise EdgeError(f"{len(failed)} statements of the text do not hold, first: {failed[0]}")
             write_rst(args.rst, results, args.target_name)

@@ -157,10 +157,12 @@ module reset_edges_tb;
     endcase
   endtask
 
+  int offer_edge;
   int ready_edge;
   int take_edge;
   int first_edge;
   bit assert_before;
+  bit offer_late;
   int waited;
 
   initial begin
@@ -208,16 +210,15 @@ module reset_edges_tb;
     repeat (4) @(negedge clk);
 
     // Offer in a cycle with axi_phase high, so that the slave raises its
-    // ready at the next edge and takes the write two edges later
-    while (dut.axi_phase !== 1'b1) begin
+    // ready at the next edge and takes the write two edges later. The A3
+    // cases offer in the cycle before A1, after an assertion just after A0,
+    // so they start one cycle earlier.
+    offer_late = case_name == "high_a3_before" || case_name == "high_a3_after";
+    while (dut.axi_phase !== !offer_late) begin
       @(negedge clk);
     end
-    axi_awaddr = address;
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    axi_awvalid = 1'b1;
-    axi_wvalid = 1'b1;
-    ready_edge = edge_count + 1;
+    offer_edge = edge_count + offer_late;
+    ready_edge = offer_edge + 1;
     take_edge = ready_edge + 2;
 
     // Edge A1 and the side of the edge the assertion falls on
@@ -226,6 +227,11 @@ module reset_edges_tb;
       "high_before": first_edge = take_edge;
       "high_after": begin
         first_edge = take_edge;
+        assert_before = 0;
+      end
+      "high_a3_before": first_edge = ready_edge;
+      "high_a3_after": begin
+        first_edge = ready_edge;
         assert_before = 0;
       end
       "low_before": first_edge = take_edge - 1;
@@ -238,8 +244,8 @@ module reset_edges_tb;
       default: fail($sformatf("no case %s", case_name));
     endcase
 
-    // The master lowers its valids just after the take edge, whether or not
-    // its port showed the handshake
+    // The master raises its valids at the offer and lowers them just after
+    // the take edge, whether or not its port showed the handshake
     fork
       begin
         if (assert_before) begin
@@ -254,6 +260,12 @@ module reset_edges_tb;
         $display("MARK assert after=%0d", edge_count);
       end
       begin
+        after_edge(offer_edge);
+        axi_awaddr = address;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
         after_edge(take_edge - 1);
         @(posedge clk);
         #(SKEW_NS);

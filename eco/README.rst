@@ -2,12 +2,21 @@ ECOs on the routed top
 ======================
 
 A released top is changed after sign-off by an ECO script in this folder,
-run by the layout tool on the released database. The latest is ECO 3
-(``eco3.mk``, script ``parity_ignore.tcl``), which connects spare cells in
-metal only: it destroys the wires of the nets it touches and routes those
-nets again with an incremental route. Every other wire should come out as
-it went in, and the sign-off's ``frozen`` check counts the nets whose
-wiring changed.
+run by the layout tool on the released database. ECO 3 (``eco3.mk``,
+script ``parity_ignore.tcl``) connects spare cells in metal only: it
+destroys the wires of the nets it touches and routes those nets again with
+an incremental route. Every other wire should come out as it went in, and
+the sign-off's ``frozen`` check counts the nets whose wiring changed.
+
+The latest is ECO 4 (release 1.6), the same fix on both grades' current
+tops: ``axi_reset_write.tcl`` (``eco4.mk``) puts one new gate on filler
+sites of release 1.2's top, and ``axi_reset_write_900.tcl``
+(``eco4_900.mk``) connects two spares of release 1.5's top in metal only.
+The RTL and bench patches and the cases are in ``eco4_design.mk``, the edge
+table in ``eco4_edges.mk``, and the sign-off runs and own checks of both
+tops in ``eco4_signoff.mk``. Both scripts hold the clock wires as described
+below, and ``scripts/clock_spacing.py`` then checks every new wire piece
+against the clock nets' non-default spacing.
 
 Clock nets
 ----------

@@ -194,6 +194,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include scripts/mask_layers.mk
 -include low_power/low_power.mk
 -include eco/eco4_signoff.mk
+-include eco/eco4_race.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only

@@ -248,8 +248,10 @@ Writes at the assertion
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Edges are counted from A1, the first ``clk`` edge after ``axi_rst_n``
-falls, or the next one when the assertion comes within the setup window
-of the run synchronizer's first flop, which samples it at ``clk`` edges.
+falls, or the next one when the assertion comes within the setup and hold
+window of the run synchronizer's first flop, which samples it at ``clk``
+edges. With the spread of its input path that window is at most 145 ps
+wide in the routed tops (``runs/eco4_reset_race.rst``).
 A0, A2 and so on are the edges before and after A1, and R is the first
 ``clk`` edge that samples the release. Whether a write acts depends only
 on the ``axi_clk`` edge at which the slave takes it, with both valids high

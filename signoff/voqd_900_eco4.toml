@@ -43,8 +43,11 @@ name = "plane_slice"
 lef = "$plane_slice_views/plane_slice.lef"
 gds = "$plane_slice_views/final.gds"
 lib = { slow = "$plane_slice_views/plane_slice_SS.lib", typical = "$plane_slice_views/plane_slice_TT.lib", fast = "$plane_slice_views/plane_slice_FF.lib" }
-# The low-power partition's own whole sign-off run
-report = "build/signoff/plane_slice_900_lp/report.json"
+# The low-power partition's whole sign-off run at the grade's limits, on
+# the whole workload run as this top's power is. Its run on the steady
+# window stays open on release 1.5's power goal, which signoff/pending
+# lists under release 1.5's configurations.
+report = "build/signoff/plane_slice_900_lp_whole/report.json"
 
 # Both resets are asserted asynchronously and released through a two-flop
 # synchronizer on clk, whose output alone reaches the rest of the design.

@@ -72,3 +72,13 @@ signoff-eco4-900:
 	if [[ -n "$$failed" ]]; then echo "signoff-eco4-900: failed$$failed"; exit 1; fi
 
 SIGNOFF_AFTER += signoff-eco4 signoff-eco4-900
+
+# Pictures of both whole tops after ECO 4
+$(BUILD)/voqd/eco4_layout.png: $(BUILD)/voqd/eco4.odb $(FLOW_DIR)/common/image.tcl
+	$(call draw,voqd,$(BUILD)/voqd/eco4.def,$@,$(LAYOUT_RESOLUTION_voqd),false)
+
+$(BUILD)/voqd_900/eco4_layout.png: $(BUILD)/voqd_900/eco4.odb $(FLOW_DIR)/common/image.tcl
+	$(call draw,voqd_900,$(BUILD)/voqd_900/eco4.def,$@,$(LAYOUT_RESOLUTION_voqd_900),false)
+
+.PHONY: images-eco4-tops
+images-eco4-tops: $(BUILD)/voqd/eco4_layout.png $(BUILD)/voqd_900/eco4_layout.png

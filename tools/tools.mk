@@ -35,6 +35,9 @@ SIM_ONES_START = --two-state=1 $(addprefix --two-state-module ,$(1))
 # pattern in the logs of both runners
 SIM_VERILATOR_MESSAGES := --messages verilator
 
+# The first error ends the run, so a failed assertion is its last report
+SIM_STOP_AT_ERROR := --stop-after-errors 1
+
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(EQUIV_VERSION) / $(PNR_VERSION) / $(SIM_VERSION)
 
 # The four tools must be on PATH

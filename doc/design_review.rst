@@ -718,12 +718,12 @@ The plan's logic equals the RTL in that review, and in the sign-off's
        reset values. With the field, a flagged plane can be healthy for that
        one cycle. The same holds for the health bits since release 1.0.
      - serious
-     - The text now states it ("AXI reset"). The RTL would gate
-       ``write_commit`` with the AXI run signal, a change to the released
-       function that a metal-only ECO does not make; it stays open for the
-       next full release.
-     - the reviewer's block simulation only; no bench run drives a write
-       into the assertion (open)
+     - Releases 1.4 and 1.5 stated it ("AXI reset"). Closed in release
+       1.6 by ECO 4 on both grades: the commit and the reach write are
+       qualified by ``axi_run`` (see "ECO 4" below).
+     - bench test ``axi_reset_write`` (ECO 4): every ``phase1.after`` case
+       fails on releases 1.2 and 1.5 and passes on release 1.6's RTL and
+       netlists
    * - V-2
      - Health bit 0 and field 1 on a flagged plane, both to change: writing
        the health bit first puts the faulty plane in service between the
@@ -763,6 +763,7 @@ The plan's logic equals the RTL in that review, and in the sign-off's
      - minor
      - Stated in the record and in ``integration.rst``.
      - text
+
 
 
 Low-power partition (release 1.5)
@@ -942,3 +943,138 @@ names of the grade plan's findings above.
      - note
      - The lockstep bench counts that edge and fails if the count is zero.
      - ``make lp-lockstep`` coverage
+
+
+ECO 4: a write taken at an AXI reset never acts
+-----------------------------------------------
+
+The change of release 1.6 (``interface.rst``, "Writes at the assertion")
+closes V-1 on both grades: a metal-only ECO on the 900 MHz grade's top of
+release 1.5 and a functional ECO with one new cell on the 800 MHz grade's
+top of release 1.2. A review of its plan found A-1 to A-6 before the plan
+was filed, counting edges through the RTL, and the plan was fixed for them.
+After the edge table (``runs/eco4_edge_table.rst``), the gate plans
+(``runs/eco4_800_gate_plan.rst``, ``runs/eco4_900_gate_plan.rst``) and the
+specification text were written, a reviewer who had no part in them worked
+cases through the requirements, the text, the RTL patch and both gate
+plans, by edge counts, a block simulation of patched copies and cone
+checks of both routed netlists, and found E-1 to E-7. Both routed netlists
+build the patched RTL's two functions in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A-1
+     - Qualifying only the commit with ``axi_run`` misses the reach write.
+       With ``axi_phase`` 1 before A1 the slave takes a REACH write at A1
+       and the table writes it at A2, while ``axi_run`` is still 1;
+       requests taken at A2 and A3 read the new entry until the sweep.
+     - serious
+     - The reach entry is written from the same qualified commit.
+     - bench case ``reach.phase1.after`` (fails on releases 1.2 and 1.5)
+   * - A-2
+     - With ``axi_phase`` 0 the released design never commits a register
+       write, so those cases cannot fail on release 1.5; a counter cleared
+       at A3 is cleared again at A4 and no port shows it; the locked
+       bench's reset case offers a REACH write at the assertion and never
+       checks the word.
+     - serious
+     - A case table with the expected result on both designs; counters
+       read by RTL peeks in the project's runs only, which the record
+       says; every case seen failing or passing on the released RTL as
+       expected; each qualifier's mutant killed by a named case.
+     - ``make eco4-cases-released`` (8 of 34 and 9 of 39 cases differ
+       from the fix as expected), ``make eco4-mutants``,
+       ``runs/eco4_bench.rst``
+   * - A-3
+     - Both SDCs let the readies take a whole ``axi_clk`` period from
+       ``axi_rst_n``, output budget included, so a master may see a
+       handshake after the assertion was captured.
+     - minor
+     - The outcome is stated by the slave's take edge.
+     - text; ``runs/eco4_reset_race.rst``
+   * - A-4
+     - The 800 MHz ECO needs ``cells_resized`` 0, a rerouted-net ceiling
+       and the clock tree frozen.
+     - minor
+     - In ``signoff/voqd_eco4.toml``.
+     - sign-off's ``frozen`` and ``goals`` checks
+   * - A-5
+     - ECO 3's route left seven places where new wires ran beside held
+       clock wires at plain spacing.
+     - minor
+     - A spacing check of every new wire piece against the clock nets'
+       non-default rule.
+     - ``make eco4-900-spacing eco4-spacing`` (both pass), failing case
+       ``eco4-900-spacing-case`` on ECO 3's route (2 places)
+   * - A-6
+     - Near the register block only an XOR2 and a flop remain per cluster.
+     - minor
+     - The 900 MHz plan chose spares by cluster and wire length, with a
+       fallback for each gate.
+     - ``runs/eco4_900_gate_plan.rst``
+   * - E-1
+     - A read and a write of one REACH word taken at the same edge: the
+       read returns the old word when idle (it reads at the commit edge)
+       and the new one when it waits for the port; releases 1.0 to 1.5
+       always returned the new word. No rule covered an AXI read and write
+       on one address.
+     - serious
+     - A rule "An AXI4-Lite read and write on one address": the order is
+       free until ``axi_bvalid``, with both outcomes and the change named.
+     - bench cases ``reach_read_write.idle``, ``reach_read_write.busy``,
+       ``reach_read_write.after_bvalid`` and ``health_read_write.idle``
+   * - E-2
+     - The text gave the wrong reason why a late write never acts and
+       missed the A3 take (``axi_phase`` 1). A write taken at A2 or A3
+       keeps ``write_execute`` high while ``axi_clk`` is stopped and
+       commits after the release with ``axi_run`` high; only the AXI
+       reset's priority and the sweep hold it off.
+     - minor
+     - Text and the patch's comment give both reasons; an RTL assertion
+       ``write_held_in_reset`` in the reach table.
+     - A3 rows of the edge table; bench cases ``TARGET.phase1.a3`` and the
+       post-release watch of every case; mutants ``health_over_reset`` and
+       ``ignore_over_reset``, killed through the RTL watch only, since no
+       port shows the one-cycle value; ``make eco4-assertion-case``
+   * - E-3
+     - A1 was defined by a synchronizer that samples nothing; the readies
+       and the sampler see the assertion by different paths, so near the
+       assertion a master can miss the handshake of a write that acts.
+     - minor
+     - A1 defined at the port by the run synchronizer's first flop; the
+       text says the handshake does not tell the master whether a write
+       acted.
+     - ``runs/eco4_reset_race.rst`` (path delays of both tops)
+   * - E-4
+     - With ``axi_phase`` 0 a handshake at A2 is within the readies' bound;
+       "taken at A1" and the ``axi_bvalid`` wording were inexact.
+     - minor
+     - Table and text corrected.
+     - text; ``runs/eco4_reset_race.rst``
+   * - E-5
+     - "Reset values from A4" was also said of the reach word, which keeps
+       an early write until the sweep; "Resets" did not name that word.
+     - minor
+     - Text corrected.
+     - bench cases ``reach.phase0.before`` and ``reach.phase1.before``
+       (requests at A2 and A3 read the new entry, kept until the sweep)
+   * - E-6
+     - The field's bullet and the specification's reset text timed writes
+       by the assertion, missed the A3 take and overstated the old
+       behaviour.
+     - minor
+     - Both refer to A1 and to the table.
+     - text
+   * - E-7
+     - The 900 MHz plan record said ``rebuffer1268`` was left with no
+       load; its net keeps four other loads.
+     - minor
+     - Record corrected.
+     - text

@@ -13,23 +13,23 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 --- a/tb/voqd_tb.sv
 +++ b/tb/voqd_tb.sv
-@@ -3800,6 +3800,7 @@
-   // each such group brings them back in step.
+@@ -3815,6 +3815,7 @@
    localparam int RESET_WRITE_HOLD = 12;
+   localparam int RESET_WRITE_NUMBERS = 5;
    localparam int DISPATCH_FIRST_DEST = 128;
 +  localparam int IGNORE_FIRST_DEST = 192;
    localparam int REACH_FIRST_WORD = 88;
    localparam int COUNT_CONT_DEST = 260;
    localparam int COUNT_DROP_DEST = 263;
-@@ -3826,6 +3827,7 @@
+@@ -3844,6 +3845,7 @@
    //
-   //   target   observation                               after, P 1  after, P 0  before
-   //   health   passes with cycle 6 in t + 2 to t + 4     010/000     000/000     110/110
-+  //   field    the same                                  010/000     000/000     110/110
-   //   reach    requests taken in t + 1 and t + 2         11/00       01/00       11/11
-   //   counter  peek in t + 3, a cycle before its reset   1/0         0/0         1/1
-   function automatic string reset_write_expect(string kind, bit early, bit phase, bit released);
-@@ -3837,7 +3839,7 @@
+   //   target   observation                              after, P 1     after, P 0     A3, P 1        before
+   //   health   passes with cycle 6 in t + 2 to t + 4    010:00/000:00  000:00/000:00  000:00/000:00  110:00/110:00
++  //   field    the same                                 010:00/000:00  000:00/000:00  000:00/000:00  110:00/110:00
+   //   reach    requests taken in t + 1 and t + 2        11:10/00:00    01:10/00:00    00:00/00:00    11:10/11:10
+   //   counter  peek in t + 3, a cycle before its reset  1:00/0:00      0:00/0:00      0:00/0:00      1:00/1:00
+   function automatic string reset_write_expect(string kind, string take, bit phase, bit released);
+@@ -3867,7 +3869,7 @@
    endfunction
  
    function automatic string target_kind(string target);
@@ -38,7 +38,23 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
        return "dispatch";
      end
      return target == "reach" ? "reach" : "counter";
-@@ -3863,6 +3865,7 @@
+@@ -3900,6 +3902,7 @@
+     mask = strobe_mask(strobe);
+     case (target)
+       "plane_health": return int'(dut.u_register_block.plane_health == data[3:0]);
++      "parity_ignore": return int'(dut.u_register_block.parity_ignore == data[11:8]);
+       "reach": begin
+         entry = dut.u_reach_table.u_reach_memory.u_macro.memory[word / 2];
+         return int'(((word % 2 == 1 ? entry[63:32] : entry[31:0]) & mask) == (data & mask));
+@@ -3931,6 +3934,7 @@
+     mask = strobe_mask(strobe);
+     case (target)
+       "plane_health": return value[3:0] == data[3:0] ? "1" : (value[3:0] == 4'hf ? "0" : "?");
++      "parity_ignore": return value[11:8] == data[11:8] ? "1" : (value[11:8] == 0 ? "0" : "?");
+       "reach": return (value & mask) == (data & mask) ? "1" : (value == 0 ? "0" : "?");
+       default: return value == 0 ? "0" : "?";
+     endcase
+@@ -3939,6 +3943,7 @@
    function automatic int target_address(string target);
      case (target)
        "plane_health": return ADDR_PLANE_HEALTH;
@@ -46,7 +62,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
        "drop_count": return ADDR_DROP_COUNT;
        "cont_drop_count": return ADDR_CONT_DROP_COUNT;
        "credit_error": return ADDR_CREDIT_ERROR;
-@@ -3872,32 +3875,59 @@
+@@ -3948,32 +3953,59 @@
    endfunction
  
    // Dispatch targets: the write, the reach of the destinations, the plane
@@ -79,7 +95,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    return target == "parity_ignore" ? 0 : 2;
    endfunction
  
-   // Destinations of case number 0 to 3, each in its own counter word
+   // Destinations of case number 0 to 4, each in its own counter word
    function automatic int first_dest(string target, int number);
 -    return DISPATCH_FIRST_DEST + 16 * number;
 +    return (target == "parity_ignore" ? IGNORE_FIRST_DEST : DISPATCH_FIRST_DEST) + 16 * number;
@@ -113,7 +129,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
    // Plane 2 holds three cells of every destination of the group, so that the
    // other plane of each reach takes the cell whenever it is eligible
    task automatic load_plane_two(string target);
-@@ -4124,6 +4154,9 @@
+@@ -4276,6 +4308,9 @@
    task automatic reset_write_group(string target);
      string kind;
      kind = target_kind(target);
@@ -123,14 +139,14 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
      if (kind == "dispatch") begin
        load_plane_two(target);
      end
-@@ -4141,8 +4174,8 @@
+@@ -4401,8 +4436,8 @@
    endtask
  
    task automatic test_axi_reset_write();
 -    string targets[$] = '{"plane_health", "reach", "drop_count", "cont_drop_count", "credit_error", "req_error_count"};
--    $display("axi_reset_write: writes on offer when axi_rst_n falls, with axi_phase 0 and 1 before A1, to PLANE_HEALTH, a reach word and the four counters, and writes taken at the axi_clk edge before");
+-    $display("axi_reset_write: writes on offer when axi_rst_n falls, with axi_phase 0 and 1 before A1, to PLANE_HEALTH, a reach word and the four counters, writes taken at the axi_clk edge before and at A3, and reads taken with a write of the same address");
 +    string targets[$] = '{"parity_ignore", "plane_health", "reach", "drop_count", "cont_drop_count", "credit_error", "req_error_count"};
-+    $display("axi_reset_write: writes on offer when axi_rst_n falls, with axi_phase 0 and 1 before A1, to PLANE_HEALTH and its parity_ignore field, a reach word and the four counters, and writes taken at the axi_clk edge before");
++    $display("axi_reset_write: writes on offer when axi_rst_n falls, with axi_phase 0 and 1 before A1, to PLANE_HEALTH and its parity_ignore field, a reach word and the four counters, writes taken at the axi_clk edge before and at A3, and reads taken with a write of the same address");
      reset_write_failed.delete();
      reset_write_cases = 0;
      start_up();

@@ -4,8 +4,11 @@
 The simulator is tools/simulate.sh with SIM_RUN from the environment, and
 Verilator builds the same files as sign-off's bench does. With --expect the
 run of the new test is judged: fix (every case passes), released (every case
-whose released result differs from the fix fails by name, as V-1 gives, and
-every other case passes) or killed (a mutant, which some case must fail).
+whose released result differs from the fix fails by name with the released
+result, and every other case passes), killed (a mutant, which some case
+must fail, and each case named by --killed-by among them) or stopped (a
+faulty copy, whose run must stop first at the failure of the named RTL
+assertion, reported in Verilator's words).
 With --all-runs every run of the design file must end with BENCH PASS.
 """
 
@@ -24,6 +27,7 @@ MODELS = ("models/sram", "models/cells")
 CASE_PASSED = re.compile(r"^case (\S+): passed: .*?(and the released RTL too)?$", re.M)
 CASE_FAILED = re.compile(r"^CASE FAIL (\S+): (.*)$", re.M)
 CASE_UNSEEN = re.compile(r"^case (\S+): not observed", re.M)
+ASSERTION_FAILED = re.compile(r"^(?:\[(\d+)\] )?%Error: (\S+): Assertion failed in (\S+?):")
 
 
 def files_of(design):
@@ -63,11 +67,11 @@ def verilator_build(files_list, out, peeks):
     return folder / "obj" / "voqd_tb"
 
 
-def run(runner, program, files_list, plusargs, log, peeks):
+def run(runner, program, files_list, plusargs, log, peeks, sim_options):
     if runner == "verilator":
         command = [str(program)] + shlex.split(plusargs)
     else:
-        options = f"+define+{PEEKS}" if peeks else ""
+        options = " ".join(([f"+define+{PEEKS}"] if peeks else []) + shlex.split(sim_options))
         command = ["tools/simulate.sh", f"files={files_list}", "top=voqd_tb", "timescale=1ns/1ps",
                    f"options={options}", f"plusargs={plusargs}"]
     with open(log, "w") as handle:
@@ -85,7 +89,30 @@ def verdict(text):
     return passed, failed[0] if failed else (lines[-1] if lines else "no output")
 
 
-def judge_cases(text, expect, label):
+def judge_stop(text, label, assertion):
+    """The first failure of the run must be the named assertion."""
+    last_case = "none"
+    for line in text.splitlines():
+        found = ASSERTION_FAILED.match(line)
+        if found:
+            scope = found[3]
+            if scope.split(".")[-1] == assertion:
+                print(f"PASS {label}: the run stopped at {scope} ({found[2]}, time {found[1]}), "
+                      f"after case {last_case}")
+                return True
+            print(f"FAIL {label}: the first failure is another assertion, {scope}")
+            return False
+        if line.startswith(("CASE FAIL", "BENCH FAIL", "BENCH PASS")):
+            print(f"FAIL {label}: the run reached '{line[:120]}' before {assertion} failed")
+            return False
+        case = CASE_PASSED.match(line)
+        if case:
+            last_case = case[1]
+    print(f"FAIL {label}: {assertion} never failed")
+    return False
+
+
+def judge_cases(text, expect, label, killed_by):
     passed, last = verdict(text)
     fix_passed = CASE_PASSED.findall(text)
     failed = CASE_FAILED.findall(text)
@@ -114,8 +141,8 @@ def judge_cases(text, expect, label):
     if expect == "released":
         ok = not problems and summary is not None
         for name, reason in failed:
-            if reason.endswith("so this is V-1 as released"):
-                print(f"PASS {label} {name} fails as V-1 gives: {reason.split(': the write acted')[0]}")
+            if reason.endswith(", as released"):
+                print(f"PASS {label} {name} fails as the released RTL gives: {reason.split(': seen as')[0]}")
             else:
                 print(f"FAIL {label} {name} fails, but not as the released RTL should: {reason}")
                 ok = False
@@ -128,13 +155,20 @@ def judge_cases(text, expect, label):
         for problem in problems:
             print(f"FAIL {label}: {problem}")
         if ok:
-            print(f"PASS {label}: {len(failed)} of {count} cases fail as V-1 gives, the other {len(fix_passed)} as the fix")
+            print(f"PASS {label}: {len(failed)} of {count} cases fail as the released RTL gives, the other {len(fix_passed)} as the fix")
         return ok
 
     killers = [name for name, _ in failed]
+    missing = [name for name in killed_by if name not in killers]
+    if killers and missing:
+        print(f"FAIL {label}: killed by " + ", ".join(killers) + ", but not by " + ", ".join(missing))
+        return False
     if killers:
         print(f"PASS {label}: killed by " + ", ".join(killers))
         return True
+    if missing:
+        print(f"FAIL {label}: not killed by " + ", ".join(missing) + f": {last}")
+        return False
     if not passed:
         print(f"PASS {label}: killed, the run failed outside the cases: {last}")
         return True
@@ -147,12 +181,17 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--runner", choices=("simulator", "verilator"), required=True)
-    parser.add_argument("--expect", choices=("fix", "released", "killed"))
+    parser.add_argument("--expect", choices=("fix", "released", "killed", "stopped"))
     parser.add_argument("--all-runs", action="store_true")
     parser.add_argument("--label", default="eco4_cases")
+    parser.add_argument("--killed-by", default="", help="cases that a mutant must fail, comma-separated")
+    parser.add_argument("--sim-options", default="", help="more options of the simulator")
+    parser.add_argument("--assertion", default="", help="with --expect stopped: the assertion that must stop the run")
     args = parser.parse_args()
     if args.all_runs == bool(args.expect):
         sys.exit("eco4_cases: give either --expect or --all-runs")
+    if (args.expect == "stopped") != bool(args.assertion):
+        sys.exit("eco4_cases: --assertion goes with --expect stopped")
 
     design = json.loads(Path(args.design).read_text())
     period = design["clocks"][0]["period_ns"]
@@ -167,14 +206,17 @@ def main():
     for plusargs in runs_of(design, args.all_runs):
         plusargs = f"{plusargs} +period_ns={period}"
         log = out / log_name(plusargs)
-        text = run(args.runner, program, files_list, plusargs, log, peeks)
+        text = run(args.runner, program, files_list, plusargs, log, peeks, args.sim_options)
         label = f"{args.label} ({args.runner})"
         if args.all_runs:
             passed, last = verdict(text)
             print(f"{'PASS' if passed else 'FAIL'} {label} {plusargs[:70]}: {last[:160]}")
             ok = ok and passed
+        elif args.expect == "stopped":
+            ok = judge_stop(text, label, args.assertion) and ok
+            print(f"  log: {log}")
         else:
-            ok = judge_cases(text, args.expect, label) and ok
+            ok = judge_cases(text, args.expect, label, [name for name in args.killed_by.split(",") if name]) and ok
             print(f"  log: {log}")
     return 0 if ok else 1
 

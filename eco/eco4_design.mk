@@ -109,8 +109,9 @@ eco4-cases: $(ECO4_DESIGN) $(ECO4_900_DESIGN)
 	@$(call eco4_each,$(ECO4_DESIGN),$(ECO4_BENCH_DIR)/cases_800,--expect fix,eco4_cases_800)
 	@$(call eco4_each,$(ECO4_900_DESIGN),$(ECO4_BENCH_DIR)/cases_900,--expect fix,eco4_cases_900)
 
-# The cases on releases 1.2 and 1.5 (V-1): the run fails, and exactly the
-# cases whose released result differs from the fix fail, each by name
+# The cases on releases 1.2 and 1.5 (V-1, and an idle reach read taken
+# with a write): the run fails, and exactly the cases whose released result
+# differs from the fix fail, each by name
 eco4-cases-released: $(ECO4_RELEASED_800) $(ECO4_RELEASED_900)
 	@$(call eco4_each,$(ECO4_RELEASED_800),$(ECO4_BENCH_DIR)/released_800,--expect released,eco4_released_800)
 	@$(call eco4_each,$(ECO4_RELEASED_900),$(ECO4_BENCH_DIR)/released_900,--expect released,eco4_released_900)
@@ -131,43 +132,83 @@ eco4-runs: $(ECO4_DESIGN) $(ECO4_900_DESIGN)
 	@$(call eco4_each,$(ECO4_DESIGN),$(ECO4_BENCH_DIR)/runs_800,--all-runs,eco4_runs_800)
 	@$(call eco4_each,$(ECO4_900_DESIGN),$(ECO4_BENCH_DIR)/runs_900,--all-runs,eco4_runs_900)
 
-# Mutants of the two qualified functions, each in a copy of both grades, run
-# in the simulator. Every one must make a named case fail.
-ECO4_MUTANTS := commit_without_run reach_without_run reach_low_phase commit_without_phase
+# Mutants of the two qualified functions, and of the axi_reset priority that
+# holds a register against a write still pending after the release, each in
+# a copy of both grades (the field's only at 900 MHz), run in the simulator.
+# Every one must make a named case fail, the cases listed for it among them.
+# Sed patterns match a quote with a dot, since the edits are quoted.
+ECO4_MUTANTS := commit_without_run reach_without_run reach_low_phase commit_without_phase \
+  health_over_reset ignore_over_reset
 ECO4_MUTANT_FILE_commit_without_run := rtl/voqd/voqd_register_block.sv
 ECO4_MUTANT_EDIT_commit_without_run := s/write_commit = write_execute \&\& axi_phase \&\& axi_run;/write_commit = write_execute \&\& axi_phase;/
+ECO4_MUTANT_KILLERS_commit_without_run := plane_health.phase1.after
 ECO4_MUTANT_FILE_commit_without_phase := rtl/voqd/voqd_register_block.sv
 ECO4_MUTANT_EDIT_commit_without_phase := s/write_commit = write_execute \&\& axi_phase \&\& axi_run;/write_commit = write_execute \&\& axi_run;/
+ECO4_MUTANT_KILLERS_commit_without_phase := plane_health.phase1.after
 ECO4_MUTANT_FILE_reach_without_run := rtl/voqd/voqd_reach_table.sv
 ECO4_MUTANT_EDIT_reach_without_run := s/axi_write_now = axi_write_request \&\& axi_phase \&\& axi_run;/axi_write_now = axi_write_request \&\& axi_phase;/
+ECO4_MUTANT_KILLERS_reach_without_run := reach.phase1.after
 ECO4_MUTANT_FILE_reach_low_phase := rtl/voqd/voqd_reach_table.sv
 ECO4_MUTANT_EDIT_reach_low_phase := s/axi_write_now = axi_write_request \&\& axi_phase \&\& axi_run;/axi_write_now = axi_write_request \&\& !axi_phase \&\& axi_run;/
+ECO4_MUTANT_KILLERS_reach_low_phase := reach.phase1.after
+ECO4_MUTANT_FILE_health_over_reset := rtl/voqd/voqd_register_block.sv
+ECO4_MUTANT_EDIT_health_over_reset := s/plane_health <= 4.hF;/plane_health <= write_commit \&\& write_address == ADDRESS_PLANE_HEALTH \&\& health_strobe ? health_data : 15;/
+ECO4_MUTANT_KILLERS_health_over_reset := plane_health.phase0.after,plane_health.phase1.a3
+ECO4_MUTANT_FILE_ignore_over_reset := rtl/voqd/voqd_register_block.sv
+ECO4_MUTANT_EDIT_ignore_over_reset := s/parity_ignore_n <= 4.hF;/parity_ignore_n <= ignore_write ? ~ignore_data : 15;/
+ECO4_MUTANT_KILLERS_ignore_over_reset := parity_ignore.phase0.after,parity_ignore.phase1.a3
+ECO4_MUTANT_GRADES_ignore_over_reset := 900
+
+# eco4_mutant_copy,folder,grade: a fresh patched copy of the grade in folder
+define eco4_mutant_copy
+	if [[ $(2) == 800 ]]; then \
+	  $(PYTHON) eco/patched_design.py $(addprefix --patch ,$(ECO4_800_PATCHES)) --out $(1) > /dev/null; \
+	  design=$(1)/design.json; \
+	else \
+	  { $(call grade_copy,$(1),$(ECO4_900_PATCHES)); } > /dev/null; \
+	  design=$(1)/lp/voqd/design.json; \
+	fi
+endef
+
+# eco4_edit,folder,file,edit,label: the edit in the copy's file, which must change it
+define eco4_edit
+	before=$$(sha256sum < $(1)/tree/$(2)); \
+	sed -i '$(3)' $(1)/tree/$(2); \
+	if [[ "$$(sha256sum < $(1)/tree/$(2))" == "$$before" ]]; then \
+	  echo "FAIL $(4): the edit did not apply"; exit 1; \
+	fi
+endef
 
 # eco4_mutant,name,grade: the mutant in a fresh copy, run and judged
 define eco4_mutant
 	@folder=$(ECO4_BENCH_DIR)/mutants/$(1)_$(2); rm -rf $$folder; \
-	if [[ $(2) == 800 ]]; then \
-	  $(PYTHON) eco/patched_design.py $(addprefix --patch ,$(ECO4_800_PATCHES)) --out $$folder > /dev/null; \
-	  design=$$folder/design.json; \
-	else \
-	  { $(call grade_copy,$$folder,$(ECO4_900_PATCHES)); } > /dev/null; \
-	  design=$$folder/lp/voqd/design.json; \
-	fi; \
-	before=$$(sha256sum < $$folder/tree/$(ECO4_MUTANT_FILE_$(1))); \
-	sed -i '$(ECO4_MUTANT_EDIT_$(1))' $$folder/tree/$(ECO4_MUTANT_FILE_$(1)); \
-	if [[ "$$(sha256sum < $$folder/tree/$(ECO4_MUTANT_FILE_$(1)))" == "$$before" ]]; then \
-	  echo "FAIL eco4_mutant_$(1)_$(2): the mutant's edit did not apply"; exit 1; \
-	fi; \
+	$(call eco4_mutant_copy,$$folder,$(2)); \
+	$(call eco4_edit,$$folder,$(ECO4_MUTANT_FILE_$(1)),$(ECO4_MUTANT_EDIT_$(1)),eco4_mutant_$(1)_$(2)); \
 	$(ECO4_CASES) --design $$design --out $$folder/run --runner simulator --expect killed \
-	  --label eco4_mutant_$(1)_$(2)
+	  --killed-by '$(ECO4_MUTANT_KILLERS_$(1))' --label eco4_mutant_$(1)_$(2)
 endef
 
-ECO4_MUTANT_RUNS := $(foreach mutant,$(ECO4_MUTANTS),$(foreach grade,800 900,$(mutant)-$(grade)))
+ECO4_MUTANT_RUNS := $(foreach mutant,$(ECO4_MUTANTS),$(foreach grade,$(or $(ECO4_MUTANT_GRADES_$(mutant)),800 900),$(mutant)-$(grade)))
 
 .PHONY: $(addprefix eco4-mutant-,$(ECO4_MUTANT_RUNS))
 $(addprefix eco4-mutant-,$(ECO4_MUTANT_RUNS)): eco4-mutant-%: $(ECO4_DESIGN) $(ECO4_900_DESIGN)
 	$(call eco4_mutant,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
 
-# Every mutant, each killed by a named case
+# The reach table's assertion write_held_in_reset, on a copy whose sweep
+# gives the write port to a write still pending after the release: the run
+# of the cases must stop at that assertion before any case fails. It stops
+# in the first case that leaves such a write, reach.phase0.after.
+ECO4_ASSERTION_EDIT := s/sweep_active <= 1.b1;/sweep_active <= !(axi_run \&\& axi_write_request);/
+
+.PHONY: eco4-assertion-case
+eco4-assertion-case: $(ECO4_DESIGN)
+	@folder=$(ECO4_BENCH_DIR)/assertion_case; rm -rf $$folder; \
+	$(call eco4_mutant_copy,$$folder,800); \
+	$(call eco4_edit,$$folder,rtl/voqd/voqd_reach_table.sv,$(ECO4_ASSERTION_EDIT),eco4_assertion_case); \
+	$(ECO4_CASES) --design $$design --out $$folder/run --runner simulator --expect stopped \
+	  --assertion write_held_in_reset --sim-options "$(SIM_VERILATOR_MESSAGES) $(SIM_STOP_AT_ERROR)" \
+	  --label eco4_assertion_case
+
+# Every mutant, each killed by a named case, and the assertion's case
 eco4-mutants:
-	@$(MAKE) --no-print-directory -k $(addprefix eco4-mutant-,$(ECO4_MUTANT_RUNS))
+	@$(MAKE) --no-print-directory -k $(addprefix eco4-mutant-,$(ECO4_MUTANT_RUNS)) eco4-assertion-case

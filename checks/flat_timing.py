@@ -285,6 +285,11 @@ ECO_TEXT = {
     3: "The grade's frozen set ({before}) against the top after ECO 3 ({after}), for the "
        "ports whose slack or use ECO 3 moves by {threshold} ps or more in some instance, "
        "on the same partition.",
+    4: "Release 1.5's top ({before}) against the top after ECO 4 ({after}), for the ports "
+       "whose slack or use ECO 4 moves by {threshold} ps or more in some instance, on the "
+       "same partition. No wire or cell on these paths changed. They moved because the "
+       "top's port budgets count from the register nearest the mean clock arrival, and the "
+       "coupling of the ECO's new wires made another register the nearest.",
 }
 
 
@@ -386,10 +391,12 @@ def write_rst(path, members, before, after, before_label, after_label, eco=None,
 
 
 def write_partition_rst(path, members, grade, low_power, grade_label, low_power_label,
-                        title, target):
+                        title, target, eco=None, eco_label=None, eco_number=None,
+                        eco_threshold=None):
     """The same ports with another build of the partition: the worst flat
     slack through each in each instance with the grade partition and with
-    the other build, and the top's use of the budget with the other build."""
+    the other build, and the top's use of the budget with the other build.
+    An ECO's figures, where given, follow for the ports that it moves."""
     text_lines = textwrap.wrap(
         "Each partition port (a bus as one row) is listed with its functional budget "
         "as minimum / maximum delay in ps from the mean clock arrival at the "
@@ -418,6 +425,9 @@ def write_partition_rst(path, members, grade, low_power, grade_label, low_power_
             line.append(pair_text(new["use_min"], new["use_max"]))
         table.append(line)
     lines += rst_table(table)
+    if eco is not None:
+        lines += eco_section(members, low_power, eco, low_power_label, eco_label, eco_number,
+                             moved_ports(members, low_power, eco, eco_threshold), eco_threshold)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -595,8 +605,18 @@ def run(args):
         if not args.run_label:
             raise levels.CheckError("the table needs --run-label")
         grade_label, grade = read_figures(args.grade_figures)
-        write_partition_rst(args.rst, members, grade, figures, grade_label, args.run_label,
-                            args.title, args.make_target)
+        if args.release:
+            # The other build's figures come from their file, and this
+            # run's are the ECO's, for the ports that it moves
+            if args.eco_threshold is None:
+                raise levels.CheckError("an ECO's table on another build needs --eco-threshold")
+            release_label, release = read_figures(args.release)
+            write_partition_rst(args.rst, members, grade, release, grade_label, release_label,
+                                args.title, args.make_target, figures, args.run_label,
+                                args.eco_number, args.eco_threshold)
+        else:
+            write_partition_rst(args.rst, members, grade, figures, grade_label, args.run_label,
+                                args.title, args.make_target)
         print(f"wrote {args.rst}")
     elif args.rst:
         if not args.before or not args.run_label:
@@ -651,8 +671,9 @@ def main():
     parser.add_argument("--figures", help="write the per-port figures here as well")
     parser.add_argument("--grade-figures", help="per-port figures with the grade partition, for the "
                         "table of another build of the partition in the same top")
-    parser.add_argument("--release", help="per-port figures of the frozen set's assembly, for the "
-                        "table of an ECO whose figures this run gives")
+    parser.add_argument("--release", help="per-port figures of the frozen set's assembly, or with "
+                        "--grade-figures of the other build's release, for the table of an ECO "
+                        "whose figures this run gives")
     parser.add_argument("--run-label", help="the runs that this check reads, for the table")
     parser.add_argument("--eco1", help="per-port figures after ECO 1, with --release, so that "
                         "this run's figures are ECO 2's")

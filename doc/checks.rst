@@ -219,7 +219,10 @@ which sets them beside those of the first assembly in
 frozen set's figures from ``doc/budget_table_release.csv`` and adds the
 ECO's in a table of their own, and ``make budget-table-eco2`` keeps ECO 1's
 from ``doc/budget_table_eco1.csv`` and adds ECO 2's for the ports that it
-touches. A port without a timed path in an
+touches. On the low-power top, ``make budget-table-eco4-900`` keeps release
+1.5's figures from ``doc/budget_table_900_lp_release.csv`` (written by ``make
+budget-figures-lp``) and adds ECO 4's for the ports that move by 0.3 ps or
+more. A port without a timed path in an
 instance fails the check, unless the top holds it by case analysis in every
 mode or no cell inside reads it (``scan_en`` and ``test_mode``), which the
 table marks as held or unread.

@@ -82,3 +82,25 @@ $(BUILD)/voqd_900/eco4_layout.png: $(BUILD)/voqd_900/eco4.odb $(FLOW_DIR)/common
 
 .PHONY: images-eco4-tops
 images-eco4-tops: $(BUILD)/voqd/eco4_layout.png $(BUILD)/voqd_900/eco4_layout.png
+
+# Release 1.5's flat figures on the low-power top, which the ECO 4 table
+# below sets beside ECO 4's
+LP_RELEASE_FIGURES := doc/budget_table_900_lp_release.csv
+.PHONY: budget-figures-lp budget-table-eco4-900
+budget-figures-lp:
+	$(call check_python,flat_timing) --source $(LP_CHECK_SOURCE) --partition-source signoff --build $(BUILD) \
+	  --pnr "$(PNR_RUN)" --grade 900 --partition-folder $(LOW_POWER_PARTITION) --out $(LP_CHECKS_BUILD)/release_figures \
+	  --figures $(LP_RELEASE_FIGURES) --run-label "$(LP_BUDGET_RUNS)"
+
+# The low-power budget table with ECO 4's section. The ports that reach a
+# top port move by 0.35 ps or more with the top budgets' reference register,
+# and every other port by 0.17 ps at most, so 0.3 ps picks the first.
+ECO4_900_RUN_LABEL ?= ECO 4's last sign-off run
+ECO4_900_MOVE_PS := 0.3
+ECO4_900_TABLE_BUILD ?= $(BUILD)/checks_eco4_900/budget_table
+budget-table-eco4-900:
+	$(call check_python,flat_timing) --source $(ECO4_900_CHECK_SOURCE) --partition-source signoff --build $(BUILD) \
+	  --pnr "$(PNR_RUN)" --grade 900 --partition-folder $(LOW_POWER_PARTITION) --out $(ECO4_900_TABLE_BUILD) \
+	  --rst doc/budget_table_900_lp.rst --grade-figures $(GRADE_RELEASE_FIGURES) --release $(LP_RELEASE_FIGURES) \
+	  --eco-number 4 --eco-threshold $(ECO4_900_MOVE_PS) --run-label "$(ECO4_900_RUN_LABEL)" \
+	  --title "Partition budget table, 900 MHz grade, low-power partition" --make-target budget-table-eco4-900

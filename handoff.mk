@@ -13,9 +13,9 @@ HANDOFF_MODES := func shift
 # Levels that go out, and the folder of each. The 900 MHz grade keeps the
 # design names plane_slice and voqd, so its files go in a folder of their own
 # under the same names as the 800 MHz files.
-HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3 plane_slice_900_lp
+HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3 plane_slice_900_lp voqd_eco4 voqd_900_eco4
 HANDOFF_PARTITIONS := plane_slice plane_slice_900 plane_slice_900_lp
-HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3
+HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3 voqd_eco4 voqd_900_eco4
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/grade_900
 HANDOFF_FOLDER_plane_slice := $(HANDOFF_DIR)
 HANDOFF_FOLDER_voqd := $(HANDOFF_DIR)
@@ -35,6 +35,18 @@ DESIGN_TOP_voqd_900_eco3 := voqd
 HANDOFF_FOLDER_plane_slice_900_lp := $(HANDOFF_GRADE_DIR)/low_power
 HANDOFF_SDC_plane_slice_900_lp := plane_slice_900
 HANDOFF_LOW_POWER_TOP := voqd_900_lp
+
+# ECO 4's tops (release 1.6) go out as the ECO left each, with the top's
+# constraints and the list of masks it changed, in a folder of their own.
+# The 900 MHz one holds the low-power partition and is timed on its views.
+HANDOFF_FOLDER_voqd_eco4 := $(HANDOFF_DIR)/eco4
+HANDOFF_LAYOUT_voqd_eco4 := voqd
+HANDOFF_SDC_voqd_eco4 := voqd
+DESIGN_TOP_voqd_eco4 := voqd
+HANDOFF_FOLDER_voqd_900_eco4 := $(HANDOFF_GRADE_DIR)/eco4
+HANDOFF_LAYOUT_voqd_900_eco4 := voqd_900
+HANDOFF_SDC_voqd_900_eco4 := voqd_900
+DESIGN_TOP_voqd_900_eco4 := voqd
 
 # handoff_layout level: the build folder of a level's layout
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(1))
@@ -71,12 +83,17 @@ HANDOFF_STAGE_voqd_900_eco3 ?= eco3
 HANDOFF_SIGNOFF_voqd_900_eco3 ?= voqd_900_eco3
 HANDOFF_STAGE_plane_slice_900_lp ?= final
 HANDOFF_SIGNOFF_plane_slice_900_lp ?= plane_slice_900_lp
+HANDOFF_STAGE_voqd_eco4 ?= eco4
+HANDOFF_SIGNOFF_voqd_eco4 ?= voqd_eco4
+HANDOFF_STAGE_voqd_900_eco4 ?= eco4
+HANDOFF_SIGNOFF_voqd_900_eco4 ?= voqd_900_eco4
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
   $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)) \
   $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900 gds-eco3 eco3-masks \
-  gds-plane_slice_900_lp abstract-plane_slice_900_lp gds-$(HANDOFF_LOW_POWER_TOP))
+  gds-plane_slice_900_lp abstract-plane_slice_900_lp gds-$(HANDOFF_LOW_POWER_TOP) \
+  gds-eco4 eco4-masks gds-eco4-900 eco4-900-masks)
 
 # Views of each level
 # The grade's top is timed on the grade partition's own abstract and models.
@@ -96,6 +113,12 @@ HANDOFF_LEFS_voqd_900_eco3 := $(HANDOFF_LEFS_voqd_900)
 HANDOFF_LIBS_voqd_900_eco3 := $(HANDOFF_LIBS_voqd_900)
 HANDOFF_LEFS_plane_slice_900_lp := $(HANDOFF_LEFS_plane_slice)
 HANDOFF_LIBS_plane_slice_900_lp := $(HANDOFF_LIBS_plane_slice)
+HANDOFF_LEFS_voqd_eco4 := $(HANDOFF_LEFS_voqd)
+HANDOFF_LIBS_voqd_eco4 := $(HANDOFF_LIBS_voqd)
+HANDOFF_LEFS_voqd_900_eco4 := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(HANDOFF_FOLDER_plane_slice_900_lp)/plane_slice.lef
+HANDOFF_LIBS_voqd_900_eco4 := $(SRAM_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_FOLDER_plane_slice_900_lp)/plane_slice_$(corner).lib)
 
 # resolve_words level: the hand-off database and source constraints of a level
 resolve_words = --block $(call design_top,$(1)) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
@@ -148,6 +171,8 @@ handoff-views:
 	    $(call handoff_name,$(level)).odb && \
 	  cp $(HANDOFF_SOURCE)/$(call handoff_layout,$(level))/$(HANDOFF_STAGE_$(level)).def $(call handoff_name,$(level)).def &&) true
 	cp $(HANDOFF_SOURCE)/voqd_900/eco3_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco3)/mask_layers.txt
+	cp $(HANDOFF_SOURCE)/voqd/eco4_mask_layers.txt $(HANDOFF_FOLDER_voqd_eco4)/mask_layers.txt
+	cp $(HANDOFF_SOURCE)/voqd_900/eco4_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco4)/mask_layers.txt
 	cp $(HANDOFF_SOURCE)/plane_slice_900_lp/scan_chains.txt $(call handoff_name,plane_slice_900_lp)_scan_chains.txt
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.gds $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.gds
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.def $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.def

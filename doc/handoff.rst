@@ -65,6 +65,19 @@ partition views from ``grade_900/low_power`` in place of those from
 ``signoff/plane_slice_900_lp.toml`` and the top holding it with
 ``signoff/voqd_900_lp.toml``.
 
+From release 1.6 both grades' current tops also go out as ECO 4 left them
+(``interface.rst``, "Writes at the assertion"), each in a folder of its own
+with the top's GDS, database, DEF, netlist, parasitics at SS, TT and FF,
+constraints and ``mask_layers.txt``: ``eco4`` holds release 1.2's top after
+ECO 4 (``eco/axi_reset_write.tcl``, ``signoff/voqd_eco4.toml``), read with
+the partition views of release 1.0 in the hand-off's root, and
+``grade_900/eco4`` holds release 1.5's top after ECO 4
+(``eco/axi_reset_write_900.tcl``, ``signoff/voqd_900_eco4.toml``), whose
+GDS holds the low-power partition and which is read with the partition
+views from ``grade_900/low_power``. The stand-alone constraints of both are
+checked against the sign-off's slack as every other level's are. LEF and
+partition views are unchanged.
+
 Files
 -----
 

@@ -676,6 +676,53 @@ power, steady window, TT        26.24 mW          24.64 mW
 power goal                      --                at most 23.57 mW
 =============================== ================= ===================
 
+
+ECO 4 (release 1.6)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 fixes one behaviour at an AXI reset on both grades' current
+tops: a write that the slave takes at the assertion no longer acts
+(``interface.rst``, "Writes at the assertion"). The 800 MHz grade's top is
+release 1.2's with ECO 4, and the 900 MHz grade's is release 1.5's with
+ECO 4. Partitions, views, ports, pins, budgets and clock targets are
+unchanged.
+
+For software and for the AXI4-Lite master, two things change:
+
+* A reach table write lands at the ``axi_clk`` edge at which ``axi_bvalid``
+  rises, one ``clk`` edge later than in releases 1.0 to 1.5. A request
+  whose cycle 1 ends at that edge still reads the old entry. Driver code
+  that waits for the write response before it relies on a new entry, as
+  AXI4-Lite asks, sees no difference.
+* An AXI read and write of one reach word taken at the same edge may return
+  the old or the new word. A read issued after the write response returns
+  the new word. Near an AXI reset the handshake does not tell whether a
+  write acted, and the master must write again after the reset.
+
+For layout and test:
+
+================= ============================ ===========================
+item              800 MHz top (release 1.2)    900 MHz top (release 1.5)
+================= ============================ ===========================
+kind              functional ECO               metal only
+cells             one AND2 on three filler     two spares (an OAI22 as
+                  sites, no cell moved         NOR2, an inverter), no
+                                               cell added or moved
+nets routed again 6                            12
+masks changed     M1 to M4, V1 to V3 and the   M1 to M5, V1 to V4
+                  base layers of the new cell
+                  and the three fillers
+scan chains       unchanged                    unchanged
+================= ============================ ===========================
+
+The mask lists are ``eco4/mask_layers.txt`` and
+``grade_900/eco4/mask_layers.txt`` in the hand-off. No flop was added or
+moved, so the chain records of the released tops still hold. The logic
+that the chains test did change on both tops, since ``axi_run`` now reaches
+the commit and the reach table's write enable, so test patterns must be
+generated again from the ECO 4 netlists. The 900 MHz top keeps 48 free
+spares (``runs/eco4_900_layout.rst``).
+
 Views and budgets
 -----------------
 

@@ -151,6 +151,24 @@ run block        change                                reached    WNS    TNS    
                  ``make signoff-lp``
 105 voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``release.rst``
                  alone
+106 voqd         ECO 4 gate plan and timing estimate   global     --     --     --    --       --   14349  ``eco4_800_gate_plan.rst``
+                 on the 800 MHz top of release 1.2     route
+107 voqd         ECO 4 gate plan and timing estimate   global     --     --     --    --       --   14443  ``eco4_900_gate_plan.rst``
+                 on the 900 MHz top of release 1.5     route
+108 voqd         ECO 4 on spares, 900 MHz: frozen,     sign-off   +52.7  0      +16.0 --       0    14443  ``eco4_900_layout.rst``
+                 routing, electrical, slack alone
+109 voqd         ECO 4 on fillers, 800 MHz: frozen,    sign-off   +62.5  0      +13.0 --       0    14349  ``eco4_800_layout.rst``
+                 routing, electrical, slack alone
+110 voqd         ECO 4, 900 MHz, first whole run:      sign-off   +52.7  0      +16.0 --       0    14443  ``eco4_signoff.rst``
+                 levels open, not recorded
+111 voqd         ECO 4, 800 MHz, first whole run: no   sign-off   +62.5  0      +13.0 --       0    14349  ``eco4_signoff.rst``
+                 partition run here, not recorded
+112 plane_slice  release 1.0's partition, rebuilt    sign-off   +67.7  0      +17.1 0        0    1697   ``eco4_signoff.rst``
+                 here for run 114's levels check
+113 voqd         ECO 4, 900 MHz, whole sign-off,       sign-off   +52.7  0      +16.0 --       0    14443  ``eco4_signoff.rst``
+                 recorded
+114 voqd         ECO 4, 800 MHz, whole sign-off,       sign-off   +62.5  0      +13.0 --       0    14349  ``eco4_signoff.rst``
+                 recorded
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -253,3 +271,20 @@ removed, moved or resized, at most 80 nets rerouted) were committed before
 it. The 800 MHz grade, its ECOs and the 900 MHz grade of release 1.3 still
 build and are signed off by their own configurations.
 
+ECO 4
+-----
+
+Runs 106 to 114 judge ECO 4 (release 1.6), the same fix on both grades'
+current tops: ``eco/axi_reset_write.tcl`` adds one gate on filler sites of
+release 1.2's top, and ``eco/axi_reset_write_900.tcl`` connects two spares
+of release 1.5's top in metal only. Runs 106 and 107 wrote the gate plans
+before the specification's text and timed them on global routes; their
+rows give no design slack, since only the paths through the change were
+timed (over 428 ps of setup and 43 ps of hold). The goals of both
+configurations were committed before runs 108 and 109. Runs 110 and 111 ran
+before the review's bench cases and read no partition run that passes at
+the grade's limits (110 read the low-power partition's steady-window run,
+which is open on release 1.5's power goal, and 111 found no run of release
+1.0's partition on this machine), so run 112 signed off that partition and
+runs 113 and 114 are the recorded whole sign-offs of ECO 4
+(``eco4_signoff.rst``).

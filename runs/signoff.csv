@@ -147,6 +147,23 @@ voqd_900_eco3_steady,setup_slack_ns,0.05182
 voqd_900_eco3_steady,synth_cells,5086
 voqd_900_eco3_steady,timed_endpoints,7170
 voqd_900_eco3_steady,wire_length_um,78799.1
+voqd_900_eco4,bench_cells_per_kcycle,4011
+voqd_900_eco4,bench_cycles,3042
+voqd_900_eco4,bench_steady_from_ns,2075
+voqd_900_eco4,bench_steady_to_ns,3187
+voqd_900_eco4,cell_area_um2,1286.85
+voqd_900_eco4,core_area_um2,25655
+voqd_900_eco4,die_area_um2,26293.2
+voqd_900_eco4,excepted_endpoints,101
+voqd_900_eco4,exceptions,9
+voqd_900_eco4,hold_slack_ns,0.016018
+voqd_900_eco4,max_delays_ns,13.333
+voqd_900_eco4,period_ns,1.111
+voqd_900_eco4,power_mw,99.6037
+voqd_900_eco4,setup_slack_ns,0.052726
+voqd_900_eco4,synth_cells,5112
+voqd_900_eco4,timed_endpoints,7170
+voqd_900_eco4,wire_length_um,78925.2
 voqd_900_lp,bench_cells_per_kcycle,4011
 voqd_900_lp,bench_cycles,3042
 voqd_900_lp,bench_steady_from_ns,2075
@@ -198,3 +215,20 @@ voqd_eco2,setup_slack_ns,0.062486
 voqd_eco2,synth_cells,5048
 voqd_eco2,timed_endpoints,7138
 voqd_eco2,wire_length_um,80685.8
+voqd_eco4,bench_cells_per_kcycle,4011
+voqd_eco4,bench_cycles,3042
+voqd_eco4,bench_steady_from_ns,2333
+voqd_eco4,bench_steady_to_ns,3583
+voqd_eco4,cell_area_um2,1193.07
+voqd_eco4,core_area_um2,25655
+voqd_eco4,die_area_um2,26293.2
+voqd_eco4,excepted_endpoints,101
+voqd_eco4,exceptions,9
+voqd_eco4,hold_slack_ns,0.013003
+voqd_eco4,max_delays_ns,13.75
+voqd_eco4,period_ns,1.25
+voqd_eco4,power_mw,106.902
+voqd_eco4,setup_slack_ns,0.062474
+voqd_eco4,synth_cells,5102
+voqd_eco4,timed_endpoints,7138
+voqd_eco4,wire_length_um,80698.2

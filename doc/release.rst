@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of Headland-VOQD, tagged ``v1.6``, fixes design review row V-1
+on both speed grades' current tops by ECO 4, as a chip team fixes parts
+that are already taped out. A write that the AXI4-Lite slave takes at an
+AXI reset no longer acts: every AXI write effect, the register commit and
+the reach table's write alike, now acts at the commit edge and only while
+``axi_run`` is high (``interface.rst``, "Writes at the assertion"). Reach
+writes land one ``clk`` edge later than in releases 1.0 to 1.5, at the
+edge at which ``axi_bvalid`` rises, and an AXI read and write of one reach
+word taken together may return either word (``interface.rst``, "Where
+requests meet"). The frozen RTL, bench and scripts of every release stay
+as they are, and every released build rebuilds bit for bit.
+
+============== ============================== ==============================
+               800 MHz grade                  900 MHz grade
+============== ============================== ==============================
+start          release 1.2's top (ECO 2)      release 1.5's top (ECO 3's
+                                              database, low-power partition)
+change         one AND2 on three filler       two spares (an OAI22 as NOR2,
+               sites, three pins moved        an inverter), two pins moved,
+                                              metal only
+frozen         1 cell added, 6 nets           0 cells changed, 12 nets
+               rerouted (goals 1, 12)         rerouted (goal 16)
+sign-off       SIGNOFF PASS, run 114,         SIGNOFF PASS, run 113,
+               +62.5 ps, +13.0 ps             +52.7 ps, +16.0 ps
+masks          M1 to M4, V1 to V3 and the     M1 to M5, V1 to V4
+               new cell's base layers
+============== ============================== ==============================
+
+Release 1.5's power goals stay missed and open in ``signoff/pending`` under
+release 1.5's configurations, and ECO 4's 900 MHz configuration reads the
+low-power partition's whole run at the grade's limits. The project's own
+checks pass on both ECO 4 tops.
+
+What it adds
+~~~~~~~~~~~~
+
+* The edge table of an AXI reset against a write on releases 1.2 and 1.5
+  and on the fix (``make eco4-edge-table``, ``runs/eco4_edge_table.rst``),
+  and the gate plans of both tops from their routed databases, written
+  before the specification's text (runs 106 and 107).
+* The specification of the behaviour at an AXI reset by the slave's take
+  edge, the restated reach-word rule and a rule for an AXI read and write
+  on one address, reviewed by a reviewer with no part in them
+  (``design_review.rst``, A-1 to A-6 and E-1 to E-7; V-1 closed).
+* The RTL patch ``eco/axi_reset_write.patch`` with the assertion
+  ``write_held_in_reset``, and bench patches with the directed cases of
+  ``axi_reset_write``, seen failing on releases 1.2 and 1.5 and passing on
+  the patched RTL and in the sign-off's runs of both routed netlists, with
+  each qualifier's mutant killed by a named case (``runs/eco4_bench.rst``).
+* The ECO scripts ``eco/axi_reset_write.tcl`` and
+  ``eco/axi_reset_write_900.tcl`` on the routed databases, with the base
+  hash checks, clock wires held and a new check of the clock nets'
+  spacing against new wires (``scripts/clock_spacing.py``), each with its
+  failing case.
+* The timing of ``axi_rst_n`` to the run synchronizer against the port
+  readies (``runs/eco4_reset_race.rst``), the trace of the partition port
+  figures that ECO 4 moved without touching their paths and the ECO 4
+  section of the low-power budget page (``runs/eco4_ports.rst``).
+* Both ECO 4 tops in the hand-off (``eco4`` and ``grade_900/eco4``) with
+  their mask lists, integration notes for software and test
+  (``integration.rst``), and ``make signoff`` running ECO 4 of both grades
+  after release 1.5.
+* Release 1.5's records corrected: its rebuild is described as it ran, the
+  ``axi_phase`` figure's move is traced, the low-power review rows are
+  LR-1 to LR-10, and each low-power attempt names its commit.
+* The top's synthesis waits for its partition's slow view, which a build
+  from an empty folder had missed.
+
 Release 1.5
 -----------
 

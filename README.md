@@ -10,14 +10,17 @@ SRAMs, and places four copies (`u_plane0` to `u_plane3`) of the hardened
 partition `plane_slice`, which keeps one plane's per-destination counters in
 three SRAMs and drives that plane's transmitter.
 
-![voqd layout, 900 MHz grade](runs/voqd_900_eco3_layout.png)
+![voqd layout, 900 MHz grade after ECO 4](runs/voqd_900_eco4_layout.png)
 
 The design comes in two speed grades of the same function, macros, outlines
 and pin edges: 800 MHz (releases 1.0 to 1.2) and 900 MHz (releases 1.3 to
 1.5, [grade_900.rst](doc/grade_900.rst)). Release 1.4 added a register field
 to the 900 MHz top in metal only, and release 1.5 puts a low-power partition
 of the same footprint and pins into that routed top unchanged
-([low_power.rst](doc/low_power.rst)).
+([low_power.rst](doc/low_power.rst)). Release 1.6 makes one fix on both
+grades' current tops by ECO 4: a write that the AXI4-Lite slave takes at an
+AXI reset no longer acts ([interface.rst](doc/interface.rst), "Writes at
+the assertion").
 
 The specification, interface, integration notes, review findings, models and
 checks are in [doc/](doc/), every release with its changes and figures in
@@ -26,47 +29,50 @@ checks are in [doc/](doc/), every release with its changes and figures in
 
 ## Current release
 
-Release 1.5, commit `3b5125b`, tagged `v1.5`. The 800 MHz grade's current
-release is 1.2 (commit `05a5f85`, top after ECO 2), and the 900 MHz grade's
-is 1.5: release 1.4's top after ECO 3, with `plane_slice_900_lp` in its four
-places. Release 1.3's grade partition stays signed off and buildable beside
-it, as does every earlier release. For release 1.5, `make signoff` ran in a
-clean clone of commit `89f94bd` (runs 91 to 101, 145 minutes) and ended
-failed on the order of the make rules in `signoff-lp`, whose proofs ran
-before the partition's synthesis. Its other steps passed, with every
-database bit for bit the working build's. In the same clone at the release
-commit `3b5125b`, which moves the proofs after the layout,
-`make signoff-lp` then passed on the layouts already built (runs 102 to
-105). The figures below are those of both runs as well
-([runs/release.rst](runs/release.rst)).
+Release 1.6, tagged `v1.6` ([release.rst](doc/release.rst)). The 800 MHz
+grade's top is release 1.2's after ECO 4, with one gate added on filler
+sites, and the 900 MHz grade's is release 1.5's after ECO 4, with two spare
+cells connected in metal only. Both end SIGNOFF PASS (runs 113 and 114,
+[runs/eco4_signoff.rst](runs/eco4_signoff.rst)). Every earlier release
+still builds and signs off as before, and `make signoff` rebuilds all of
+them and then ECO 4 of both grades; its run from a clean clone at the
+release commit is recorded in [runs/release.rst](runs/release.rst).
+
+For release 1.5, `make signoff` ran in a clean clone of commit `89f94bd`
+(runs 91 to 101, 145 minutes) and ended failed on the order of the make
+rules in `signoff-lp`, whose proofs ran before the partition's synthesis.
+Its other steps passed, with every database bit for bit the working
+build's. In the same clone at the release commit `3b5125b`, which moves the
+proofs after the layout, `make signoff-lp` then passed on the layouts
+already built (runs 102 to 105).
 
 ## Targets and current figures
 
-Power is at TT on the bench's steady window (the workload run's sustained
-part). Figures that rest on the register files' typical-only views are
-estimates. Runs 74 to 79 are release 1.4's rebuild from a clean clone; runs
-87 to 90 and the own checks on them are release 1.5's.
+Power is at TT. Figures that rest on the register files' typical-only
+views are estimates. Partition figures are those of runs 91 (800 MHz) and 87
+and 88 (900 MHz, the low-power partition); top figures are those of ECO 4's
+runs 114 (800 MHz) and 113 (900 MHz) and the own checks on them.
 
-| target | 800 MHz limit | 800 MHz, release 1.2 | 900 MHz limit | 900 MHz, release 1.5 |
+| target | 800 MHz limit | 800 MHz, release 1.6 | 900 MHz limit | 900 MHz, release 1.6 |
 |---|---|---|---|---|
-| setup at SS, 5% OCV | 0 | partition +67.7 ps, top +62.5 ps (estimates; runs 74, 77) | 0 at 1.111 ns | partition +63.4 ps, top +51.8 ps (estimates; runs 87, 89) |
-| hold, all corners | 0 | partition +17.1 ps, top +13.0 ps | 0 | partition +15.7 ps, top +16.1 ps |
-| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps, hold +12 ps (own check, run 34) | 0 | setup +31 ps (`axi_phase`, function mode, SS), hold +17 ps (FF); every register clocked in both modes (own check on run 89) |
-| power, steady window | -- | -- | goals: partition 23.570 mW, top 111.872 mW | partition 24.636 mW, top 116.134 mW: **missed, open** (runs 87, 89) |
-| power, whole workload run | -- | 106.9 mW (top) | -- | partition 20.681 mW, top 99.603 mW (runs 88, 90) |
+| setup at SS, 5% OCV | 0 | partition +67.7 ps, top +62.5 ps (estimates) | 0 at 1.111 ns | partition +63.4 ps, top +52.7 ps (estimates) |
+| hold, all corners | 0 | partition +17.1 ps, top +13.0 ps | 0 | partition +15.7 ps, top +16.0 ps |
+| flat timing, four placed contexts, SS and FF, both modes | 0 | setup +34 ps (`axi_phase`, function mode, SS), hold +12 ps (FF) | 0 | setup +37 ps (`axi_phase`, function mode, SS), hold +17 ps (FF); every register clocked in both modes |
+| power, steady window | -- | -- | goals of release 1.5: partition 23.570 mW, top 111.872 mW | release 1.5: partition 24.636 mW, top 116.134 mW: **missed, open** (runs 87, 89) |
+| power, whole workload run | -- | 106.9 mW (top) | -- | partition 20.681 mW, top 99.604 mW |
 | sustained rate | 3,980 cells per 1,000 cycles | 4,011 | 3,980 | 4,011 at both levels |
 | request-to-descriptor latency | 12 cycles | 10 | 12 cycles | 10 |
 | clock insertion, `clk`, both levels | 595 ps | 217.6 ps at SS | 528 ps | 232.6 ps at SS, latest sink |
 | clock skew across both levels | 100 ps | 21.4 ps at SS | 88 ps | 34.3 ps at SS |
-| static IR drop | 1% + 2%, 3% both | 0.92% + 1.65% | 1.07% + 1.93% | 1.03% + 1.77% |
+| static IR drop | 1% + 2%, 3% both | 0.92% + 1.65% | 1.07% + 1.93% | 1.03% + 1.49% (whole-run power) |
 | SLVT share | 25% of cells | 1 of 29,756 cells | 25% | 205 of 31,895 cells (top 2.1%, partition 0%) |
 | outlines | partition 3,138 um2 at 1.6:1, top 26,294 um2 at 1.25:1 | 3,137 and 26,293 um2 | the 800 MHz grade's | 3,137 and 26,293 um2, pins as release 1.3's |
 | channels, PLL keep-out | 12 um; no cells or wires up to M7 | spine 11.98 um, column 11.66 um; empty | as at 800 MHz | as at 800 MHz (top unchanged) |
 | DRC, LVS, routing | no class beyond a stock block's | clean at both levels | as at 800 MHz | clean at both levels |
-| coverage | 90% of lines and branches | 100% / 100% partition, 98.5% / 99.1% top | 90% | 100% / 100% partition, 98.7% / 99.2% top |
+| coverage | 90% of lines and branches | 100% / 100% partition, 98.6% / 99.1% top | 90% | 100% / 100% partition, 98.7% / 99.2% top |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 and 19 partition, 30 and 19 top | 26 of 30, 14 of 20 | 27 and 19 partition, 30 and 19 top |
-| spare cells | -- | -- | about 1% of each level | partition 56, top 84 (34 used by ECO 3) |
-| top unchanged (frozen check) | -- | -- | goals: 0 cells added, removed, moved, resized; 0 nets rerouted | the top's DEF is ECO 3's byte for byte (`make lp-top-same`); the sign-off's frozen check cannot compare a layout equal to its start, open as a tool item (run 89) |
+| spare cells | -- | -- | about 1% of each level | partition 56, top 84 (34 used by ECO 3, 2 by ECO 4) |
+| ECO 4 against its start (frozen check) | goals: at most 1 cell added, 0 removed, moved, resized; at most 12 nets rerouted | 1 cell added, 6 nets rerouted; placement, pins, outline and clock tree unchanged | goals: 0 cells added, removed, moved, resized; at most 16 nets rerouted | 0 cells, 12 nets rerouted; base layers, pins, outline and clock tree unchanged |
 
 The design is far smaller than planned: 29,756 placed cells at 800 MHz
 against the plan's "about 90,000", at the natural forwarding depth of 8. By
@@ -83,10 +89,11 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: the benches, coverage and mutants, the partitions through global placement with their proofs and early sign-off, the tops' early sign-off, and the checks' failing cases |
-| `make signoff` | every release from a clean checkout to GDS with its sign-off runs and own checks, in order: 1.0, ECO 1, ECO 2, the 900 MHz grade, ECO 3, and the low-power partition in ECO 3's top (`make signoff-lp`) |
+| `make signoff` | every release from a clean checkout to GDS with its sign-off runs and own checks, in order: 1.0, ECO 1, ECO 2, the 900 MHz grade, ECO 3, the low-power partition in ECO 3's top (`make signoff-lp`), and ECO 4 on both grades (`make signoff-eco4 signoff-eco4-900`) |
 | `make handoff` | the hand-off views in `build/handoff`, with stand-alone constraints and their checks ([handoff.rst](doc/handoff.rst)) |
 | `make own-checks-lp` | scan shift, four-state reset, clock tree, flat timing and targets on the low-power top |
 | `make lp-lockstep` | the low-power partition against the grade partition, cycle for cycle |
+| `make eco4-cases eco4-cases-released` | ECO 4's directed cases on the patched RTL of both grades, and on releases 1.2 and 1.5, where the cases of V-1 must fail |
 | `make model` | the Murphi models (outside CI) |
 
 CI leaves out every layout past global placement, the sign-off runs that
@@ -116,18 +123,31 @@ grade partition's routed DEF. `make signoff` runs all of them.
   the top's 25 ps window, and its scan chains differ, so scan patterns must
   be made from its own chain record. ECO 3's four used spare flops already
   asked for new patterns at the top.
-* V-1 ([design_review.rst](doc/design_review.rst)): an AXI write that the
-  slave takes at the first `axi_clk` edge after `axi_rst_n` falls still acts
-  one cycle before the reset values, though the master sees no handshake.
-  The fix changes the released function and waits for a full release.
+* Near an AXI reset the port's handshake does not tell the master whether
+  a write acted: the readies fall without a clock edge while `axi_run`
+  samples the assertion at one, and nothing in the constraints bounds
+  either path from below ([eco4_reset_race.rst](runs/eco4_reset_race.rst)).
+  The specification says so and asks the master to write again.
+* ECO 4's mutants that give a pending commit priority over the AXI reset
+  are killed only through the bench's RTL peeks, since the value lasts one
+  cycle and no port shows it, and its assertion `write_held_in_reset` runs
+  in the simulator only ([eco4_bench.rst](runs/eco4_bench.rst)).
+* The register that the top's port budgets are measured from is the one
+  nearest the mean clock arrival, which a change of femtoseconds can swap:
+  ECO 4 moved eight partition ports' flat figures by up to 13.6 ps without
+  touching their paths, and ECO 2's budget table lists only the port it
+  changed although the same swap moved others
+  ([eco4_ports.rst](runs/eco4_ports.rst)).
 * Mutants that no port shows survive within the limits: the sweep's address
   bit 4 inverted and the lookup's result valid stuck at 1 in each partition,
-  the AXI write address register's extra loads at the top, and in the
+  the AXI write address register's extra loads at the top (which we
+  believe no test can see, [eco4_signoff.rst](runs/eco4_signoff.rst)), and in the
   low-power partition a destination stage's hold path and a read gate's test
   enable ([low_power_verification.rst](doc/low_power_verification.rst)).
 * At 900 MHz the worst flat path is `axi_phase`'s setup in function mode at
-  SS: +19.1 ps after ECO 3 (release 1.4, with hold +12.1 ps in shift at FF)
-  and +31 ps with the low-power partition. The path itself is unchanged:
+  SS: +19.1 ps after ECO 3 (release 1.4, with hold +12.1 ps in shift at FF),
+  +31 ps with the low-power partition and +37 ps after ECO 4, whose pin
+  move took one load off its net. In release 1.5 the path itself was unchanged:
   its output budget counts from the register clock pin nearest the mean
   arrival, and the low-power partition's later registers move that pin
   11.8 ps later ([runs/lp_signoff.rst](runs/lp_signoff.rst)). 359 of the top's 499 pins lie

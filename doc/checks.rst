@@ -29,6 +29,8 @@ own-checks          all five checks above, one line each
 own-checks-900      the five checks on the 900 MHz grade
 own-checks-eco3     the five checks on ECO 3's top, with the grade's targets
 own-checks-lp       the five checks on the low-power top (release 1.5)
+own-checks-eco4     the five checks on ECO 4's 800 MHz top (release 1.6)
+own-checks-eco4-900 the five checks on ECO 4's 900 MHz top (release 1.6)
 check-cases         each check on its bad input in ``tests/cases``
 =================== ===========================================================
 
@@ -121,6 +123,10 @@ A change that adds registers can have them watched as well
 the list into an include of the testbench. ECO 3 watches its field register
 and the health mask behind it, and ``make eco3-four-state-case`` shows the
 check failing on a copy whose field register has no reset.
+ECO 4 watches ``axi_run`` and the two enables it qualifies
+(``write_commit`` and the reach table's ``axi_write_now``), and ``make
+eco4-four-state-case`` shows the check failing on a copy whose run
+synchronizer only holds its power-up value.
 
 Clock tree
 ----------

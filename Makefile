@@ -206,7 +206,9 @@ FLOW_BLOCKS := $(LEVELS)
 # window depth, with its mutants), the four-state check's cases on its new
 # registers and its budget check come last. Its placed flow stays out of CI, since its pins
 # come from the grade partition's routed DEF, which only a full layout
-# makes.
+# makes. The tops are synthesized without the partitions' timing views too
+# (BLOCK_LIBS empty), or their synthesis would wait for the layouts. ECO 4's
+# benches, cases, mutants, edge table and four-state case follow.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BENCH := lock,design,bench
@@ -234,8 +236,8 @@ ci:
 	$(call ci_step,global-placement-plane_slice,$(MAKE) --no-print-directory gpl-plane_slice)
 	$(call ci_step,equivalence-plane_slice,$(MAKE) --no-print-directory equiv-placed-plane_slice EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice,$(MAKE) --no-print-directory early-plane_slice EARLY_STAGE=3_gpl)
-	$(call ci_step,synthesis-voqd,$(MAKE) --no-print-directory synth-voqd)
-	$(call ci_step,early-voqd,$(MAKE) --no-print-directory early-voqd EARLY_NEEDS_voqd= \
+	$(call ci_step,synthesis-voqd,$(MAKE) --no-print-directory synth-voqd BLOCK_LIBS_voqd=)
+	$(call ci_step,early-voqd,$(MAKE) --no-print-directory early-voqd EARLY_NEEDS_voqd= BLOCK_LIBS_voqd= \
 	  "EARLY_OPTIONS_voqd=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,floorplan-plane_slice,$(MAKE) --no-print-directory check-floorplan-plane_slice CHECK_STAGE=3_gpl)
 	$(call ci_step,function-voqd_900,{ $(MAKE) --no-print-directory grade-design && \
@@ -244,8 +246,8 @@ ci:
 	$(call ci_step,equivalence-plane_slice_900,$(MAKE) --no-print-directory equiv-placed-plane_slice_900 EQUIV_STAGE=3_gpl)
 	$(call ci_step,early-plane_slice_900,$(MAKE) --no-print-directory early-plane_slice_900 EARLY_STAGE=3_gpl)
 	$(call ci_step,floorplan-plane_slice_900,$(MAKE) --no-print-directory check-floorplan-plane_slice_900 CHECK_STAGE=3_gpl)
-	$(call ci_step,synthesis-voqd_900,$(MAKE) --no-print-directory synth-voqd_900)
-	$(call ci_step,early-voqd_900,$(MAKE) --no-print-directory early-voqd_900 EARLY_NEEDS_voqd_900= \
+	$(call ci_step,synthesis-voqd_900,$(MAKE) --no-print-directory synth-voqd_900 BLOCK_LIBS_voqd_900=)
+	$(call ci_step,early-voqd_900,$(MAKE) --no-print-directory early-voqd_900 EARLY_NEEDS_voqd_900= BLOCK_LIBS_voqd_900= \
 	  "EARLY_OPTIONS_voqd_900=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,function-voqd_900_eco3,{ $(MAKE) --no-print-directory eco3-design && \
 	  signoff run signoff/voqd_900_eco3.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco3; })

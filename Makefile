@@ -206,8 +206,9 @@ FLOW_BLOCKS := $(LEVELS)
 # window depth, with its mutants), the four-state check's cases on its new
 # registers and its budget check come last. Its placed flow stays out of CI, since its pins
 # come from the grade partition's routed DEF, which only a full layout
-# makes. The tops are synthesized without the partitions' timing views too
-# (BLOCK_LIBS empty), or their synthesis would wait for the layouts. ECO 4's
+# makes. The tops, and ECO 3's held copy, are synthesized without the
+# partitions' timing views (BLOCK_LIBS empty), or their synthesis would wait
+# for the layouts. ECO 4's
 # benches, cases, mutants, edge table and four-state case follow.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -251,7 +252,7 @@ ci:
 	  "EARLY_OPTIONS_voqd_900=-D plane_slice_views=$(CI_DIR)/no_views")
 	$(call ci_step,function-voqd_900_eco3,{ $(MAKE) --no-print-directory eco3-design && \
 	  signoff run signoff/voqd_900_eco3.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco3; })
-	$(call ci_step,held-proof-eco3,$(MAKE) --no-print-directory equiv-eco3-held)
+	$(call ci_step,held-proof-eco3,$(MAKE) --no-print-directory equiv-eco3-held BLOCK_LIBS_voqd_900=)
 	$(call ci_step,function-plane_slice_900_lp,{ $(MAKE) --no-print-directory lp-design && \
 	  signoff run signoff/plane_slice_900_lp.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/plane_slice_900_lp; })
 	$(call ci_step,lockstep-plane_slice_900_lp,$(MAKE) --no-print-directory lp-lockstep lp-lockstep-case \

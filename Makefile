@@ -208,8 +208,10 @@ FLOW_BLOCKS := $(LEVELS)
 # come from the grade partition's routed DEF, which only a full layout
 # makes. The tops, and ECO 3's held copy, are synthesized without the
 # partitions' timing views (BLOCK_LIBS empty), or their synthesis would wait
-# for the layouts. ECO 4's
-# benches, cases, mutants, edge table and four-state case follow.
+# for the layouts. ECO 4's benches, cases, mutants, edge table and
+# four-state case follow. Its cases run in the simulator alone here, since
+# the sign-off bench step before them runs the same test in Verilator, and
+# make signoff runs both.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BENCH := lock,design,bench
@@ -264,7 +266,7 @@ ci:
 	$(call ci_step,function-voqd_900_eco4,{ $(MAKE) --no-print-directory eco4-900-design && \
 	  signoff run signoff/voqd_900_eco4.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco4; })
 	$(call ci_step,cases-eco4,$(MAKE) --no-print-directory eco4-cases eco4-cases-released \
-	  eco4-cases-released-case eco4-mutants)
+	  eco4-cases-released-case eco4-mutants ECO4_RUNNERS=simulator)
 	$(call ci_step,edge-table-eco4,$(MAKE) --no-print-directory eco4-edge-table-same eco4-edge-table-case)
 	$(call ci_step,four-state-case-eco4,$(MAKE) --no-print-directory eco4-four-state-case)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)

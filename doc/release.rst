@@ -4,7 +4,8 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 of Headland-VOQD, tagged ``v1.6``, fixes design review row V-1
+Release 1.6 of Headland-VOQD is commit ``5406108``, tagged ``v1.6``. It
+fixes design review row V-1
 on both speed grades' current tops by ECO 4, as a chip team fixes parts
 that are already taped out. A write that the AXI4-Lite slave takes at an
 AXI reset no longer acts: every AXI write effect, the register commit and
@@ -35,7 +36,13 @@ masks          M1 to M4, V1 to V3 and the     M1 to M5, V1 to V4
 Release 1.5's power goals stay missed and open in ``signoff/pending`` under
 release 1.5's configurations, and ECO 4's 900 MHz configuration reads the
 low-power partition's whole run at the grade's limits. The project's own
-checks pass on both ECO 4 tops.
+checks pass on both ECO 4 tops. ``make signoff`` in a fresh clone of the
+release commit with an empty home folder passed in one run of 153 minutes
+(runs 115 to 127), every database bit for bit the working build's, and
+``make handoff`` passed its 11 checks with 108 files. ``.ci/run`` failed one
+step at the release commit, fixed in ``cbd0b61`` without a change to what
+``make signoff`` reads, and passed 32 of 32 steps in 17 minutes at
+``20c3aab`` (``runs/release.rst``).
 
 What it adds
 ~~~~~~~~~~~~

@@ -163,12 +163,33 @@ run block        change                                reached    WNS    TNS    
                  levels open, not recorded
 111 voqd         ECO 4, 800 MHz, first whole run: no   sign-off   +62.5  0      +13.0 --       0    14349  ``eco4_signoff.rst``
                  partition run here, not recorded
-112 plane_slice  release 1.0's partition, rebuilt    sign-off   +67.7  0      +17.1 0        0    1697   ``eco4_signoff.rst``
+112 plane_slice  release 1.0's partition, rebuilt      sign-off   +67.7  0      +17.1 0        0    1697   ``eco4_signoff.rst``
                  here for run 114's levels check
 113 voqd         ECO 4, 900 MHz, whole sign-off,       sign-off   +52.7  0      +16.0 --       0    14443  ``eco4_signoff.rst``
                  recorded
 114 voqd         ECO 4, 800 MHz, whole sign-off,       sign-off   +62.5  0      +13.0 --       0    14349  ``eco4_signoff.rst``
                  recorded
+115 plane_slice  make signoff, clean clone of 5406108  sign-off   +67.7  0      +17.1 0        0    1697   ``release.rst``
+116 voqd         the same ``make signoff``, release    sign-off   +62.4  0      +13.0 0        0    14346  ``release.rst``
+                 1.0's top
+117 voqd         ECO 1 in the same ``make signoff``    sign-off   +62.4  0      +13.0 0        0    14347  ``release.rst``
+118 voqd         ECO 2 in the same ``make signoff``    sign-off   +62.5  0      +13.0 0        0    14349  ``release.rst``
+119 plane_slice  900 MHz grade in the same ``make      sign-off   +81.7  0      +14.0 0        0    1700   ``release.rst``
+                 signoff``
+120 voqd         900 MHz grade in the same ``make      sign-off   +52.0  0      +16.1 4        0    14443  ``release.rst``
+                 signoff``
+121 voqd         ECO 3 in the same ``make signoff``    sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+122 plane_slice  low-power partition in the same       sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+                 ``make signoff``, steady window
+123 plane_slice  the same on the whole run             sign-off   +63.4  0      +15.7 0        0    1797   ``release.rst``
+124 voqd         low-power top in the same ``make      sign-off   +51.8  0      +16.1 --       0    14443  ``release.rst``
+                 signoff``
+125 voqd         the same on the whole run, power      sign-off   --     --     --    --       --   14443  ``release.rst``
+                 alone
+126 voqd         ECO 4, 800 MHz, in the same ``make    sign-off   +62.5  0      +13.0 --       0    14349  ``release.rst``
+                 signoff``
+127 voqd         ECO 4, 900 MHz, in the same ``make    sign-off   +52.7  0      +16.0 --       0    14443  ``release.rst``
+                 signoff``
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -288,3 +309,5 @@ which is open on release 1.5's power goal, and 111 found no run of release
 1.0's partition on this machine), so run 112 signed off that partition and
 runs 113 and 114 are the recorded whole sign-offs of ECO 4
 (``eco4_signoff.rst``).
+Runs 115 to 127 are release 1.6's rebuild: ``make signoff`` in one run from
+a clean clone of the release commit ``5406108`` (``release.rst``).

@@ -1,6 +1,64 @@
 Release rebuilds
 ================
 
+Release 1.6, runs 115 to 127
+----------------------------
+
+``make signoff`` was run as a new user would, in a fresh clone of the
+release commit ``5406108`` with an empty build folder, an empty home folder
+and no environment but ``PATH``, in one uninterrupted run. It built and
+signed off releases 1.0 to 1.5 as before (runs 115 to 125) and then ECO 4
+of both grades (runs 126 and 127), and ended with exit status 0 after
+153 min 24 s on 4 threads. Lines from its log:
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS plane_slice_900: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd_900: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_900_eco3: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF OPEN plane_slice_900_lp (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plane_slice_900_lp_whole: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN voqd_900_lp (not signed off): 27 passed; open: frozen, levels, goals; not applicable: lock, antenna, rebuilt, faults
+    PASS eco4_released_900 (verilator): 9 of 39 cases fail as the released RTL gives, the other 30 as the fix
+    PASS eco4_plan: the rebuilt top gives the committed gate plan
+    SIGNOFF PASS voqd_eco4: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS eco4_900_plan: the start gives the committed gate plan
+    SIGNOFF PASS voqd_900_eco4: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    make signoff rc=0 in 9204 s
+
+The lock check is not applicable in the clone, which sits outside the
+folder that holds the locked limits. Every ``record`` check passed against
+``signoff.csv``, the own checks passed 5 of 5 on each of the eight tops
+that have them, and every failing case failed as it should. The two
+low-power configurations of release 1.5 end SIGNOFF OPEN on the items of
+``signoff/pending`` alone, as in runs 87 and 89. Every database compared is
+bit for bit the working build's: ``final.def`` of both partitions and of
+release 1.0's and the grade's tops, ECO 1's, ECO 2's and ECO 3's DEFs, the
+low-power partition's and top's DEFs, and ECO 4's DEF, netlist, GDS, mask
+lists, used-spare list and reference netlists of both grades. Every
+recorded figure equals ``signoff.csv``'s, and with it the README's and
+``eco4_signoff.rst``'s (setup and hold slack, power, cell and wire
+figures).
+
+``make handoff`` then passed 11 checks in 212 s, among them the stand-alone
+constraints of both ECO 4 tops against the sign-off's slack, and wrote 108
+files (``doc/handoff_manifest.rst``). ``.ci/run`` failed one step at the
+release commit, ``held-proof-eco3``: its synthesis read the grade
+partition's timing view, which CI does not build, since the view had become
+a named prerequisite of the tops' synthesis. Commit ``cbd0b61`` gives CI
+the empty view list it had before, and ``20c3aab`` runs ECO 4's cases in
+the simulator alone in CI. Neither changes what ``make signoff`` reads.
+``.ci/run`` in a clean clone of ``20c3aab`` with an empty home passed 32 of
+32 steps in 16 min 57 s.
+
+Not run here: the Murphi models (``make model``), ``make sim-fwd6``, the
+lockstep bench on netlists and the power tables, which stay outside
+``make signoff``.
+
 Release 1.5, runs 91 to 105
 ---------------------------
 

@@ -51,6 +51,8 @@ port           dir   width  function
 ``req_tag``    in    8      source tag, copied into every descriptor
 ============== ===== ====== =================================================
 
+A request that has not been taken may be withdrawn or changed.
+
 AXI4-Lite port
 ~~~~~~~~~~~~~~
 
@@ -197,6 +199,8 @@ and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` by the AXI reset's synchronizer output, without a clock edge.
 A reset that falls between two clock edges while ``req_valid`` and
 ``req_ready`` are high therefore completes no transfer at the next edge.
+Edges after a release are counted from R, the first ``clk`` edge that
+samples it.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -204,18 +208,21 @@ Core reset (``rst_n``)
 The core reset reaches the core logic through a second synchronizer, within
 three ``clk`` edges of its assertion, while ``req_ready`` falls at once. It
 clears the request stage, the continuation queue, the selector's history and
-the credit counters, and starts a 128-cycle sweep that
-clears the sequence table and every counter array. ``req_ready`` is low from
-the reset's assertion until every sweep has ended. Each ``pN_desc_active``
-falls within five ``clk`` edges of the assertion, because it comes from a
-partition register behind the core reset's registers, and rises when that
-partition's sweep has ended. Credit returns and departures are ignored while ``pN_desc_active`` is
-low. The AXI4-Lite port, the registers and the reach table are not affected,
-and ``axi_clk`` keeps running. Requests in flight are lost, and their
-sequence numbers are cleared with the table. A pass that reaches its drop
-decision within two cycles of the assertion may still be counted. No
-descriptor is sent while ``pN_desc_active`` is low. The status counters
-keep their values.
+the credit counters, and starts a 128-cycle sweep that clears the sequence
+table and every counter array. ``req_ready`` is low from the reset's
+assertion until every sweep has ended, and first high in the cycle that
+starts at R+135. Each ``pN_desc_active`` falls within five ``clk`` edges of
+the assertion, because it comes from a partition register behind the core
+reset's registers, and rises when that partition's sweep has ended, so that
+it is first high in the cycle that starts at R+134. Credit returns and
+departures are ignored while ``pN_desc_active`` is low. The AXI4-Lite port,
+the registers and the reach table are not affected, and ``axi_clk`` keeps
+running. Requests in flight are lost, and their sequence numbers are cleared
+with the table. A pass that reaches its drop decision within two cycles of
+the assertion may still be counted. A credit return in the cycle in which
+``rst_n`` falls may still be counted in ``CREDIT_ERROR``, and later returns
+are ignored and not counted. No descriptor is sent while ``pN_desc_active``
+is low. The status counters keep their values.
 
 AXI reset (``axi_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,7 +244,9 @@ assertion reaches the core logic only through a second synchronizer on
 4. The reach table is swept after the release.
 
 ``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
-stay low until the sweep has ended. A request taken before step 2 completes
+stay low until the sweep has ended. With no continuation left,
+``req_ready`` is first high in the cycle that starts at R+73, and the slave
+can take its first access at R+77. A request taken before step 2 completes
 with the reach bits that its read returns, which may be old, cleared or
 as a write taken before A1 left them (see "Writes at the assertion"). An
 AXI4-Lite transfer in flight at the assertion gets no response, and the
@@ -338,14 +347,18 @@ a request taken in cycle 0 are on the plane ports in cycle 10.
 
 * neither domain is in reset, and neither sweep is running;
 * no continuation is waiting in the queue or on its way through the pipeline;
-* no AXI4-Lite read of the reach table is waiting for its slot.
+* no AXI4-Lite read of the reach table is waiting for its slot;
+* no pass is held in the port register, which happens only with
+  ``FWD_DEPTH`` below 8 (specification, section ``FWD_DEPTH``).
 
 A reach-table read waits from the second ``clk`` cycle after the slave takes
 its address until the end of the first cycle whose slot holds no first pass.
 With requests flowing it waits, and holds ``req_ready`` low, for two cycles.
 
 A request with ``req_cells`` of 0 or above 8 is taken, reserves no sequence
-number, and is counted in ``REQ_ERROR_COUNT``.
+number, and is counted in ``REQ_ERROR_COUNT``. It makes no pass, so it
+reads no table, a waiting reach-table read takes its slot, and it is never
+counted in ``DROP_COUNT``.
 
 The pipeline
 ~~~~~~~~~~~~
@@ -385,24 +398,24 @@ For each pass the selector knows, for each plane ``p``:
 * ``credit[p]``: the plane's credit counter after the previous pass's
   assignment and every return that has reached it.
 
-The cap of plane ``p`` is 0 if it is not eligible or its corrected backlog is
-above 32,765, else the smaller of 2 and ``credit[p]``. The 32,765 bound keeps
-a destination's backlog below 2\ :sup:`15`, so the partition's 15-bit count
-never wraps. Cells are then given out one at a time. Each goes to the plane
-with the smallest ``backlog[p] + assigned[p]`` among the planes whose
-``assigned[p]`` is below their cap, until all cells of the pass are placed or
-no plane has room. Ties go to the first tied plane at or after the pass's tie
-pointer, counting upward from the pointer and wrapping from plane 3 to
+The cap of plane ``p`` is 0 if it is not eligible or its corrected backlog
+is above 32,765, else the smaller of 2 and ``credit[p]``. The 32,765 bound
+keeps a destination's backlog below 2\ :sup:`15`, so the partition's 15-bit
+count never wraps. Cells are then given out one at a time. Each goes to the
+plane with the smallest ``backlog[p] + assigned[p]`` among the planes whose
+``assigned[p]`` is below their cap, until all cells of the pass are placed
+or no plane has room. Ties go to the first tied plane at or after the pass's
+tie pointer, counting upward from the pointer and wrapping from plane 3 to
 plane 0. A pass takes its tie pointer in its cycle 0: it is the number of
 requests taken before that cycle since the last core reset, modulo 4, so the
-first request after a reset has pointer 0. Every first-pass handshake counts,
-including requests that are dropped or have a bad cell count. Continuations
-do not count. With random
+first request after a reset has pointer 0. Requests that are dropped or have
+a bad cell count are counted too, and continuations are not. With random
 destinations most backlogs are equal, and a fixed preference for the lower
 plane would leave plane 3 short of cells while the lower planes run out of
-credit, so the pointer rotates the preference from request to request. The pass's sequence numbers go to
-the planes in plane order: plane 0's cells take the first, then plane 1's,
-and so on. Each assigned cell takes one credit.
+credit, so the pointer rotates the preference from request to request. The
+pass's sequence numbers go to the planes in plane order: plane 0's cells
+take the first, then plane 1's, and so on. Each assigned cell takes one
+credit.
 
 For example, a 4-cell request for D with backlogs 5, 3, 3, 9 and tie
 pointer 0, every plane eligible and with credit, gives one cell each to
@@ -513,8 +526,11 @@ AXI4-Lite behaviour
 The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both
 high, with ``axi_awready`` and ``axi_wready`` high together, and answers on
 ``axi_b*``. It takes a read on ``axi_ar*`` and answers on ``axi_r*``. It holds
-one write and one read at a time: a new address is not taken until the
-previous response has been accepted. A read of the reach table completes a
+one write and one read at a time, and a new address is taken only at an
+``axi_clk`` edge after the one at which the previous response was accepted.
+A register read returns the register as it stands in the ``clk`` cycle that
+ends at the next ``axi_clk`` edge after the one that takes it, and
+``axi_rvalid`` rises at that edge. A read of the reach table completes a
 few cycles later than a register read, since it waits for its slot. Writes
 to read-only registers are ignored with OKAY. Accesses to unmapped addresses
 answer SLVERR, and reads of them return 0.
@@ -522,13 +538,16 @@ answer SLVERR, and reads of them return 0.
 Registers
 ---------
 
+Bits that the table does not name read 0, and writes to them are ignored.
+
 ================= =================== ======== =========== ================================
 offset            name                access   reset       contents
 ================= =================== ======== =========== ================================
 ``0x000``         ``ID``              RO       0x564F5144  block identifier
 ``0x004``         ``PLANE_HEALTH``    RW       0x0000000F  bit ``p``: plane ``p`` is healthy;
                                                            bit ``8 + p``: ``parity_ignore``
-                                                           of plane ``p`` (see text)
+                                                           of plane ``p``, 900 MHz grade
+                                                           only (see text)
 ``0x008``         ``STATUS``          RO       see text    bit 0: core ready (out of reset,
                                                            sweep ended); bits 7:4:
                                                            ``pN_desc_active`` of each plane
@@ -553,12 +572,16 @@ offset            name                access   reset       contents
                                                            ``4w + 3``, one byte each
 ================= =================== ======== =========== ================================
 
-RC registers clear on any write to their address, whatever the strobes; a
-count that meets a clear in the same cycle is lost. A write to
-``PLANE_HEALTH`` takes effect at the ``clk`` edge at which ``axi_bvalid``
-rises, so every pass whose cycle 2 or cycle 6 starts at that edge or later
-sees the new value. The counters and the log are in the AXI domain's reset and are kept
-across a core reset. Events during an AXI reset are not counted.
+An RC register clears on any write to its address, whatever the strobes,
+at the write's commit edge, at which ``axi_bvalid`` rises. A drop or
+continuation drop counts at the end of cycle 3 of its pass, a bad cell
+count at the end of cycle 1, and a credit return of cycle ``c`` at the end
+of cycle ``c + 2``. A count that lands at the clear's edge is lost. A write
+to ``PLANE_HEALTH`` changes the health bits only with byte strobe 0 set,
+and takes effect at the ``clk`` edge at which ``axi_bvalid`` rises, so
+every pass whose cycle 2 or cycle 6 starts at that edge or later sees the
+new value. The counters and the log are in the AXI domain's reset and are
+kept across a core reset. Events during an AXI reset are not counted.
 
 Each reach entry byte holds the plane reach of one destination in bits 3:0.
 Bits 7:4 are stored and read back but not used. The table is 0 after an AXI
@@ -582,7 +605,13 @@ The transmitter of each plane must follow these rules:
 
 The sustained rate of four cells a cycle needs a buffer of at least 32
 descriptors on each plane, since a continuation holds ``req_ready`` low for
-up to eight cycles while the transmitters keep draining.
+up to eight cycles while the transmitters keep draining. The testbench
+measures the rate as the descriptors sent in 1,000 cycles, after 400 cycles
+of traffic, and sign-off requires at least 3,980. Its workload offers a
+request of 4 to 8 cells to a random destination in every cycle, with every
+plane reachable and healthy, and its transmitters hold 64 descriptors each,
+send one departure in every cycle in which they hold one, and return
+credits as soon as the rules above allow.
 
 Parity
 ------
@@ -722,8 +751,7 @@ health bit     flag, registered   ``parity_ignore``  plane for the core
 ============== ================== ================== ======================
 
 ``PARITY_ERROR`` reads the flags whatever the field holds, and bits 3:0 of
-``PLANE_HEALTH`` keep their meaning. The 800 MHz grade has no field: there
-bits 11:8 read 0 and writes to them are ignored.
+``PLANE_HEALTH`` keep their meaning. The 800 MHz grade has no field.
 
 The field is 0 after an AXI reset, with the timing of the health bits given
 under "AXI reset". A core reset alone does not change it. The field is
@@ -742,10 +770,9 @@ strobes 1, 0  health bits (3:0)            ``parity_ignore`` (11:8)
 1, 1          written                      kept
 ============= ============================ ============================
 
-Bits 11:8 read the field and bits 7:4 and 31:12 read 0. A write of the
-field takes effect at the same edge (``W``) as a health write would. The
-field is applied behind the core's flag register, so this holds whatever
-the flag does in that cycle.
+A write of the field takes effect at the same edge (``W``) as a health
+write would. The field is applied behind the core's flag register, so this
+holds whatever the flag does in that cycle.
 
 Cases, for plane ``p`` with its health bit 1 unless said otherwise:
 

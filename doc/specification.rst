@@ -125,9 +125,11 @@ past stage 2 can write only if it placed cells, and a request with a bad cell
 count writes nothing, so it is never held. A held pass keeps the tie pointer
 of its handshake, and its cycle 0 is the last cycle that it spends in the
 port register, so it reads the reach table and the counters in the cycle
-after it leaves. The continuation queue keeps one entry for each pass in
-flight, so it never overflows while passes are held. The first synthesis and
-the decision are recorded below under Sizes.
+after it leaves. ``req_ready`` is low while a pass is held, and the held
+pass enters the pipeline ahead of any waiting continuation. The
+continuation queue keeps one entry for each pass in flight, so it never
+overflows while passes are held. The first synthesis and the decision are
+recorded below under Sizes.
 
 Continuations
 ~~~~~~~~~~~~~

@@ -195,6 +195,8 @@ FLOW_BLOCKS := $(LEVELS)
 -include low_power/low_power.mk
 -include eco/eco4_signoff.mk
 -include eco/eco4_race.mk
+-include eco/eco5_design.mk
+-include eco/eco5.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only

@@ -1,4 +1,4 @@
-# ECO 4 of the 800 MHz top: AXI writes act at the commit edge only while axi_run is high
+# Gate plan on the 800 MHz top: new cells on filler sites and moved load pins (ECO 4 and ECO 5)
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/checks.tcl
@@ -49,6 +49,12 @@ set added_rows [lmap row $plan {expr {[dict get $row edit] eq "add" ? $row : [co
 set moved_rows [lmap row $plan {expr {[dict get $row edit] eq "move" ? $row : [continue]}}]
 if {[llength $added_rows] == 0 || [llength $moved_rows] == 0} {
   error "the gate plan $::env(ECO_PLAN) adds or moves nothing"
+}
+set new_nets {}
+foreach row $added_rows {
+  foreach connection [dict get $row new_net] {
+    lappend new_nets [lindex [split $connection =] end]
+  }
 }
 
 proc report_path {pin delay corner} {
@@ -139,7 +145,7 @@ foreach row $moved_rows {
   if {$net eq "NULL" || [$net getName] ne [dict get $row old_net]} {
     error "[dict get $row cell]/[dict get $row pin] is not on [dict get $row old_net]"
   }
-  if {[$block findNet [dict get $row new_net]] eq "NULL" && [string match eco4_* [dict get $row new_net]] == 0} {
+  if {[$block findNet [dict get $row new_net]] eq "NULL" && [dict get $row new_net] ni $new_nets} {
     error "net [dict get $row new_net] is not in the layout"
   }
 }

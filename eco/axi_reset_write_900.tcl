@@ -1,4 +1,4 @@
-# ECO 4 of the 900 MHz top: AXI writes act only while axi_run is high, from spare cells in metal only
+# Gate plan on the 900 MHz top: spare cells connected in metal only (ECO 4 and ECO 5)
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/checks.tcl
@@ -139,7 +139,7 @@ set moved_pins {}
 foreach row $plan {
   foreach connection [dict get $row inputs] {
     set net_name [lindex [split $connection =] 1]
-    if {![string match eco4_* $net_name] && $net_name ni $tapped} {
+    if {$net_name ni [lmap gate_row $gate_rows {dict get $gate_row output}] && $net_name ni $tapped} {
       lappend tapped $net_name
     }
   }

@@ -197,6 +197,7 @@ FLOW_BLOCKS := $(LEVELS)
 -include eco/eco4_race.mk
 -include eco/eco5_design.mk
 -include eco/eco5.mk
+-include eco/eco5_signoff.mk
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only
@@ -213,7 +214,8 @@ FLOW_BLOCKS := $(LEVELS)
 # for the layouts. ECO 4's benches, cases, mutants, edge table and
 # four-state case follow. Its cases run in the simulator alone here, since
 # the sign-off bench step before them runs the same test in Verilator, and
-# make signoff runs both.
+# make signoff runs both. ECO 5's benches and its depth-6 runs, on its
+# patched copies and on release 1.6's, come after ECO 4's.
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BENCH := lock,design,bench
@@ -271,6 +273,11 @@ ci:
 	  eco4-cases-released-case eco4-mutants ECO4_RUNNERS=simulator)
 	$(call ci_step,edge-table-eco4,$(MAKE) --no-print-directory eco4-edge-table-same eco4-edge-table-case)
 	$(call ci_step,four-state-case-eco4,$(MAKE) --no-print-directory eco4-four-state-case)
+	$(call ci_step,function-voqd_eco5,{ $(MAKE) --no-print-directory eco5-design && \
+	  signoff run signoff/voqd_eco5.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_eco5; })
+	$(call ci_step,function-voqd_900_eco5,{ $(MAKE) --no-print-directory eco5-900-design && \
+	  signoff run signoff/voqd_900_eco5.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco5; })
+	$(call ci_step,depth6-eco5,$(MAKE) --no-print-directory eco5-fwd6 eco5-fwd6-released)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)
 	$(call ci_step,budget-model-cases,$(MAKE) --no-print-directory budget-model-cases)

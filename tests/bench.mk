@@ -11,7 +11,7 @@ FWD6_PACKAGE := tests/cases/fwd_depth_6/voqd_config_pkg.sv
 FWD6_MODELS := $(wildcard models/sram/*.sv models/cells/*.sv)
 FWD6_RUNS := test=random,seed=1 test=random,seed=2 test=selector test=reach_hold
 
-# fwd6_bench folder,design file,further sources: the bench of a design file
+# fwd6_bench folder,design file,further prerequisites: the bench of a design file
 # at depth 6, built with Verilator, at the design's own clock period
 define fwd6_bench
 $(1)/files.f: $(2) $(FWD6_PACKAGE) $(FWD6_MODELS) $(3) tests/bench.mk

@@ -13,9 +13,10 @@ HANDOFF_MODES := func shift
 # Levels that go out, and the folder of each. The 900 MHz grade keeps the
 # design names plane_slice and voqd, so its files go in a folder of their own
 # under the same names as the 800 MHz files.
-HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3 plane_slice_900_lp voqd_eco4 voqd_900_eco4
+HANDOFF_LEVELS := $(BLOCKS) $(GRADE_BLOCKS) voqd_900_eco3 plane_slice_900_lp voqd_eco4 voqd_900_eco4 \
+  voqd_eco5 voqd_900_eco5
 HANDOFF_PARTITIONS := plane_slice plane_slice_900 plane_slice_900_lp
-HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3 voqd_eco4 voqd_900_eco4
+HANDOFF_TOPS := voqd voqd_900 voqd_900_eco3 voqd_eco4 voqd_900_eco4 voqd_eco5 voqd_900_eco5
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/grade_900
 HANDOFF_FOLDER_plane_slice := $(HANDOFF_DIR)
 HANDOFF_FOLDER_voqd := $(HANDOFF_DIR)
@@ -47,6 +48,16 @@ HANDOFF_FOLDER_voqd_900_eco4 := $(HANDOFF_GRADE_DIR)/eco4
 HANDOFF_LAYOUT_voqd_900_eco4 := voqd_900
 HANDOFF_SDC_voqd_900_eco4 := voqd_900
 DESIGN_TOP_voqd_900_eco4 := voqd
+
+# ECO 5's tops (release 1.7) go out the same way
+HANDOFF_FOLDER_voqd_eco5 := $(HANDOFF_DIR)/eco5
+HANDOFF_LAYOUT_voqd_eco5 := voqd
+HANDOFF_SDC_voqd_eco5 := voqd
+DESIGN_TOP_voqd_eco5 := voqd
+HANDOFF_FOLDER_voqd_900_eco5 := $(HANDOFF_GRADE_DIR)/eco5
+HANDOFF_LAYOUT_voqd_900_eco5 := voqd_900
+HANDOFF_SDC_voqd_900_eco5 := voqd_900
+DESIGN_TOP_voqd_900_eco5 := voqd
 
 # handoff_layout level: the build folder of a level's layout
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(1))
@@ -87,13 +98,17 @@ HANDOFF_STAGE_voqd_eco4 ?= eco4
 HANDOFF_SIGNOFF_voqd_eco4 ?= voqd_eco4
 HANDOFF_STAGE_voqd_900_eco4 ?= eco4
 HANDOFF_SIGNOFF_voqd_900_eco4 ?= voqd_900_eco4
+HANDOFF_STAGE_voqd_eco5 ?= eco5
+HANDOFF_SIGNOFF_voqd_eco5 ?= voqd_eco5
+HANDOFF_STAGE_voqd_900_eco5 ?= eco5
+HANDOFF_SIGNOFF_voqd_900_eco5 ?= voqd_900_eco5
 
 # The layout is brought up to date only from the live build
 HANDOFF_NEEDS := $(if $(filter $(BUILD),$(HANDOFF_SOURCE)),$(addprefix gds-,$(BLOCKS)) abstract-plane_slice \
   $(if $(filter eco eco2,$(HANDOFF_STAGE_voqd)),gds-$(HANDOFF_STAGE_voqd)) \
   $(addprefix gds-,$(GRADE_BLOCKS)) abstract-plane_slice_900 gds-eco3 eco3-masks \
   gds-plane_slice_900_lp abstract-plane_slice_900_lp gds-$(HANDOFF_LOW_POWER_TOP) \
-  gds-eco4 eco4-masks gds-eco4-900 eco4-900-masks)
+  gds-eco4 eco4-masks gds-eco4-900 eco4-900-masks gds-eco5 eco5-masks gds-eco5-900 eco5-900-masks)
 
 # Views of each level
 # The grade's top is timed on the grade partition's own abstract and models.
@@ -119,6 +134,10 @@ HANDOFF_LEFS_voqd_900_eco4 := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/
   $(HANDOFF_FOLDER_plane_slice_900_lp)/plane_slice.lef
 HANDOFF_LIBS_voqd_900_eco4 := $(SRAM_LIBS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_FOLDER_plane_slice_900_lp)/plane_slice_$(corner).lib)
+HANDOFF_LEFS_voqd_eco5 := $(HANDOFF_LEFS_voqd)
+HANDOFF_LIBS_voqd_eco5 := $(HANDOFF_LIBS_voqd)
+HANDOFF_LEFS_voqd_900_eco5 := $(HANDOFF_LEFS_voqd_900_eco4)
+HANDOFF_LIBS_voqd_900_eco5 := $(HANDOFF_LIBS_voqd_900_eco4)
 
 # resolve_words level: the hand-off database and source constraints of a level
 resolve_words = --block $(call design_top,$(1)) --root $(HANDOFF_DIR) --platform $(PLATFORM) --pnr "$(HANDOFF_RUN)" \
@@ -173,6 +192,8 @@ handoff-views:
 	cp $(HANDOFF_SOURCE)/voqd_900/eco3_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco3)/mask_layers.txt
 	cp $(HANDOFF_SOURCE)/voqd/eco4_mask_layers.txt $(HANDOFF_FOLDER_voqd_eco4)/mask_layers.txt
 	cp $(HANDOFF_SOURCE)/voqd_900/eco4_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco4)/mask_layers.txt
+	cp $(HANDOFF_SOURCE)/voqd/eco5_mask_layers.txt $(HANDOFF_FOLDER_voqd_eco5)/mask_layers.txt
+	cp $(HANDOFF_SOURCE)/voqd_900/eco5_mask_layers.txt $(HANDOFF_FOLDER_voqd_900_eco5)/mask_layers.txt
 	cp $(HANDOFF_SOURCE)/plane_slice_900_lp/scan_chains.txt $(call handoff_name,plane_slice_900_lp)_scan_chains.txt
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.gds $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.gds
 	cp $(HANDOFF_SOURCE)/$(HANDOFF_LOW_POWER_TOP)/final.def $(HANDOFF_FOLDER_plane_slice_900_lp)/voqd.def

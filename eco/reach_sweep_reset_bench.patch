@@ -1,12 +1,9 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -70,4 +70,5 @@
-       "+test=reset_edges",
-       "+test=axi_traffic",
-+      "+test=reach_reset_hold",
-       "+test=errors",
-       "+test=selector",
+@@ -70 +70 @@
+-      "+test=reset_edges",
++      "+test=reset_edges,reach_reset_hold",
 diff -ruN a/tb/voqd_model.sv b/tb/voqd_model.sv
 --- a/tb/voqd_model.sv
 +++ b/tb/voqd_model.sv

@@ -164,6 +164,23 @@ voqd_900_eco4,setup_slack_ns,0.052726
 voqd_900_eco4,synth_cells,5112
 voqd_900_eco4,timed_endpoints,7170
 voqd_900_eco4,wire_length_um,78925.2
+voqd_900_eco5,bench_cells_per_kcycle,4011
+voqd_900_eco5,bench_cycles,3042
+voqd_900_eco5,bench_steady_from_ns,2075
+voqd_900_eco5,bench_steady_to_ns,3187
+voqd_900_eco5,cell_area_um2,1286.85
+voqd_900_eco5,core_area_um2,25655
+voqd_900_eco5,die_area_um2,26293.2
+voqd_900_eco5,excepted_endpoints,101
+voqd_900_eco5,exceptions,9
+voqd_900_eco5,hold_slack_ns,0.015977
+voqd_900_eco5,max_delays_ns,13.333
+voqd_900_eco5,period_ns,1.111
+voqd_900_eco5,power_mw,99.6038
+voqd_900_eco5,setup_slack_ns,0.052719
+voqd_900_eco5,synth_cells,5154
+voqd_900_eco5,timed_endpoints,7170
+voqd_900_eco5,wire_length_um,78957.5
 voqd_900_lp,bench_cells_per_kcycle,4011
 voqd_900_lp,bench_cycles,3042
 voqd_900_lp,bench_steady_from_ns,2075
@@ -232,3 +249,20 @@ voqd_eco4,setup_slack_ns,0.062474
 voqd_eco4,synth_cells,5102
 voqd_eco4,timed_endpoints,7138
 voqd_eco4,wire_length_um,80698.2
+voqd_eco5,bench_cells_per_kcycle,4011
+voqd_eco5,bench_cycles,3042
+voqd_eco5,bench_steady_from_ns,2333
+voqd_eco5,bench_steady_to_ns,3583
+voqd_eco5,cell_area_um2,1193.15
+voqd_eco5,core_area_um2,25655
+voqd_eco5,die_area_um2,26293.2
+voqd_eco5,excepted_endpoints,101
+voqd_eco5,exceptions,9
+voqd_eco5,hold_slack_ns,0.013017
+voqd_eco5,max_delays_ns,13.75
+voqd_eco5,period_ns,1.25
+voqd_eco5,power_mw,106.902
+voqd_eco5,setup_slack_ns,0.062474
+voqd_eco5,synth_cells,5113
+voqd_eco5,timed_endpoints,7138
+voqd_eco5,wire_length_um,80717.2

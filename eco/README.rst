@@ -8,15 +8,21 @@ destroys the wires of the nets it touches and routes those nets again with
 an incremental route. Every other wire should come out as it went in, and
 the sign-off's ``frozen`` check counts the nets whose wiring changed.
 
-The latest is ECO 4 (release 1.6), the same fix on both grades' current
-tops: ``axi_reset_write.tcl`` (``eco4.mk``) puts one new gate on filler
-sites of release 1.2's top, and ``axi_reset_write_900.tcl``
-(``eco4_900.mk``) connects two spares of release 1.5's top in metal only.
-The RTL and bench patches and the cases are in ``eco4_design.mk``, the edge
-table in ``eco4_edges.mk``, and the sign-off runs and own checks of both
-tops in ``eco4_signoff.mk``. Both scripts hold the clock wires as described
-below, and ``scripts/clock_spacing.py`` then checks every new wire piece
-against the clock nets' non-default spacing.
+ECO 4 (release 1.6) made the same fix on both grades' current tops:
+``axi_reset_write.tcl`` (``eco4.mk``) puts new gates on filler sites of
+release 1.2's top, and ``axi_reset_write_900.tcl`` (``eco4_900.mk``)
+connects spares of release 1.5's top in metal only. The RTL and bench
+patches and the cases are in ``eco4_design.mk``, the edge table in
+``eco4_edges.mk``, and the sign-off runs and own checks of both tops in
+``eco4_signoff.mk``. Both scripts hold the clock wires as described below,
+and ``scripts/clock_spacing.py`` then checks every new wire piece against
+the clock nets' non-default spacing.
+
+Both scripts do only what their gate plan's table says, so the latest, ECO
+5 (release 1.7), runs them again on ECO 4's databases with plans of its
+own, written by ``reach_sweep_reset_plan.py`` (``eco5.mk``). Its patches
+and depth-6 bench runs are in ``eco5_design.mk`` and its sign-off runs in
+``eco5_signoff.mk``.
 
 Clock nets
 ----------

@@ -109,3 +109,14 @@ fwd6-runs-only:
 eco5-fwd6-released: $(ECO5_FWD6_DIR)/released_800/voqd_tb $(ECO5_FWD6_DIR)/released_900/voqd_tb
 	$(call fwd6_released,$(ECO5_FWD6_DIR)/released_800,eco5_fwd6_released_800)
 	$(call fwd6_released,$(ECO5_FWD6_DIR)/released_900,eco5_fwd6_released_900)
+
+# ECO 4's edge table must come out the same with ECO 5's patch on the fixed
+# copies, since ECO 5 changes no edge of a write at an AXI reset
+.PHONY: eco5-edge-table-same
+eco5-edge-table-same:
+	@$(MAKE) --no-print-directory eco4-edge-table-same "EDGE_TABLE_FIX=$(EDGE_TABLE_FIX) $(ECO5_PATCH)" \
+	  EDGE_TABLE_DIR=$(BUILD)/eco5_edges
+	@grep -q 'write_enable = !axi_reset;' $(BUILD)/eco5_edges/fix_800/tree/rtl/voqd/voqd_reach_table.sv \
+	  && grep -q 'write_enable = !axi_reset;' $(BUILD)/eco5_edges/fix_900/tree/rtl/voqd/voqd_reach_table.sv \
+	  || { echo "FAIL eco5_edge_table_same: the fixed copies lack ECO 5's patch"; exit 1; }
+	@echo "PASS eco5_edge_table_same: ECO 4's table holds on ECO 5's RTL of both grades"

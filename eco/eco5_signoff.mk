@@ -29,7 +29,7 @@ own-checks-eco5-900: $(ECO5_900_DESIGN)
 signoff-eco5:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco5-design synth-eco5 || failed="$$failed design"; \
-	$(MAKE) --no-print-directory eco5-fwd6 eco5-fwd6-released || failed="$$failed bench"; \
+	$(MAKE) --no-print-directory eco5-fwd6 eco5-fwd6-released eco5-edge-table-same || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory eco5-800 || failed="$$failed layout"; \
 	signoff run signoff/voqd_eco5.toml -j $(TOOL_THREADS) --out $(ECO5_CHECK_SOURCE) \
 	  || failed="$$failed signoff"; \

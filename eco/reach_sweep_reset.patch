@@ -18,8 +18,8 @@ diff -ruN a/rtl/voqd/voqd_reach_table.sv b/rtl/voqd/voqd_reach_table.sv
  
 +  // Write port
 +  // Nothing is written while axi_reset is high. The sweep waits at word 0
-+  // until the release, so a request still in the pipeline at the assertion
-+  // reads the table as it was.
++  // until axi_reset falls, so a request still in the pipeline at the
++  // assertion reads the table as the writes taken before it left it.
    always_comb begin
      if (sweep_active) begin
 -      write_enable = 1'b1;

@@ -88,7 +88,7 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "the register block decodes word addresses only"
 
 # Goals of ECO 5 on the figures of the frozen check. The gate plan
-# (runs/eco5_900_gate_plan.rst) adds, removes, moves and resizes no cell. It
+# (runs/eco5_gate_plans.rst) adds, removes, moves and resizes no cell. It
 # routes 7 nets again: the spare's output, its two tapped inputs, the
 # axi_reset net that gains the enable gate's A2, the two nets that lose a
 # moved pin and the spare's tie net. Its fallback, the spare of another

@@ -15,7 +15,7 @@ def = "build/voqd/eco5.def"
 gds = "build/voqd/eco5.gds"
 
 # The ECO adds one AND2 on filler sites between the write enable's last
-# buffer and the macro pin (gate plan in runs/eco5_800_gate_plan.rst). Every
+# buffer and the macro pin (gate plan in runs/eco5_gate_plans.rst). Every
 # start cell keeps its master and place, and the tree, ports, pins and
 # outline stay. The three fillers that the gate replaces are physical cells,
 # which the placement item and the cell figures leave out.

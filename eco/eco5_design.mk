@@ -70,11 +70,15 @@ $(ECO5_RELEASED_800) $(ECO5_RELEASED_900) &: $(ECO5_RELEASED_DIR)/stamp
 eco5-released: $(ECO5_RELEASED_800) $(ECO5_RELEASED_900)
 
 # Bench at depth 6
-# Each grade's patched copy runs the depth-6 runs with the reach_reset_hold
-# test, and every run must pass. On release 1.6's copies with the same bench
-# the run of reach_reset_hold must fail, naming the held request that the
-# sweep's early writes dropped, and the other runs must pass.
+# Each grade's patched copy runs the depth-6 runs with the whole
+# reach_reset_hold test, and every run must pass. Release 1.6's copies with
+# the same bench run each case of reach_reset_hold alone. The cases whose
+# held request reads reach word 0 (1, 3 and 4) must fail, naming the request
+# that the sweep's early writes dropped. The depth-6 runs and case 2, whose
+# request reads word 1, must pass.
 ECO5_FWD6_RUNS := $(FWD6_RUNS) test=reach_reset_hold
+ECO5_RELEASED_RUNS := $(FWD6_RUNS) test=reach_reset_hold,reach_case=2
+ECO5_RELEASED_DROPS := 1 3 4
 ECO5_FWD6_MESSAGE := reach_reset_hold: held request
 ECO5_FWD6_DIR := $(BUILD)/eco5_bench/fwd6
 $(eval $(call fwd6_bench,$(ECO5_FWD6_DIR)/800,$(ECO5_DESIGN),))
@@ -87,27 +91,31 @@ eco5-fwd6: $(ECO5_FWD6_DIR)/800/voqd_tb $(ECO5_FWD6_DIR)/900/voqd_tb
 	$(call fwd6_runs,$(ECO5_FWD6_DIR)/800,$(ECO5_FWD6_RUNS),eco5-fwd6 800)
 	$(call fwd6_runs,$(ECO5_FWD6_DIR)/900,$(ECO5_FWD6_RUNS),eco5-fwd6 900)
 
-# fwd6_released folder,label: the depth-6 runs on a released copy, where only reach_reset_hold fails
+# fwd6_released folder,label: each case in ECO5_RELEASED_DROPS alone on a
+# released copy, which must fail in that case by naming the held request
 define fwd6_released
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fwd6-runs-only FWD6_ONLY_DIR=$(1) \
-	    "FWD6_ONLY_RUNS=$(ECO5_FWD6_RUNS)" FWD6_ONLY_LABEL=$(2) > $(1)/released.log 2>&1; then \
-	  echo "FAIL $(2): every depth-6 run passed on release 1.6"; exit 1; \
-	elif [[ "$$(grep -c ' failed (' $(1)/released.log)" != 1 ]] || ! grep -q 'test=reach_reset_hold failed' $(1)/released.log; then \
-	  cat $(1)/released.log; echo "FAIL $(2): other runs than reach_reset_hold failed"; exit 1; \
-	elif ! grep -q '$(ECO5_FWD6_MESSAGE)' $(1)/run_test-reach_reset_hold.log; then \
-	  grep -m 3 'BENCH FAIL' $(1)/run_test-reach_reset_hold.log; \
-	  echo "FAIL $(2): reach_reset_hold failed without naming the held request"; exit 1; \
-	else \
-	  echo "PASS $(2): reach_reset_hold fails on release 1.6: $$(grep -m 1 '$(ECO5_FWD6_MESSAGE)' $(1)/run_test-reach_reset_hold.log | cut -c1-160)"; \
-	fi
+	@failed=0; \
+	for number in $(ECO5_RELEASED_DROPS); do \
+	  log=$(1)/run_reach_case-$$number.log; \
+	  $(1)/voqd_tb +test=reach_reset_hold +reach_case=$$number +period_ns=$$(cat $(1)/period_ns) > $$log 2>&1 || true; \
+	  message=$$(grep -m 1 'BENCH FAIL' $$log || true); \
+	  if [[ "$$(grep '^reach_reset_hold: case ' $$log)" != "reach_reset_hold: case $$number" ]]; then \
+	    echo "FAIL $(2): the run of case $$number did not run that case alone ($$log)"; failed=1; \
+	  elif [[ -z "$$message" ]]; then \
+	    echo "FAIL $(2): reach_reset_hold case $$number passed on release 1.6 ($$log)"; failed=1; \
+	  elif [[ "$$message" != *'$(ECO5_FWD6_MESSAGE)'* ]]; then \
+	    echo "$$message"; echo "FAIL $(2): reach_reset_hold case $$number failed without naming the held request"; failed=1; \
+	  else \
+	    echo "PASS $(2): reach_reset_hold case $$number fails on release 1.6: $$(echo "$$message" | cut -c1-170)"; \
+	  fi; \
+	done; \
+	exit $$failed
 endef
 
-.PHONY: fwd6-runs-only
-fwd6-runs-only:
-	$(call fwd6_runs,$(FWD6_ONLY_DIR),$(FWD6_ONLY_RUNS),$(FWD6_ONLY_LABEL))
-
 eco5-fwd6-released: $(ECO5_FWD6_DIR)/released_800/voqd_tb $(ECO5_FWD6_DIR)/released_900/voqd_tb
+	$(call fwd6_runs,$(ECO5_FWD6_DIR)/released_800,$(ECO5_RELEASED_RUNS),eco5_fwd6_released_800)
 	$(call fwd6_released,$(ECO5_FWD6_DIR)/released_800,eco5_fwd6_released_800)
+	$(call fwd6_runs,$(ECO5_FWD6_DIR)/released_900,$(ECO5_RELEASED_RUNS),eco5_fwd6_released_900)
 	$(call fwd6_released,$(ECO5_FWD6_DIR)/released_900,eco5_fwd6_released_900)
 
 # ECO 4's edge table must come out the same with ECO 5's patch on the fixed

@@ -7,7 +7,37 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/voqd_model.sv b/tb/voqd_model.sv
 --- a/tb/voqd_model.sv
 +++ b/tb/voqd_model.sv
-@@ -521,15 +521,17 @@
+@@ -36,6 +36,11 @@
+   localparam int SWEEP_CYCLES = 128;
+   localparam int REACH_SWEEP_CYCLES = 64;
+ 
++  // The reach sweep writes 64-bit word w at edge R + 9 + w after an AXI
++  // release, and a sweep that a new assertion stops still writes at A1 to A3
++  localparam int REACH_SWEEP_FIRST_EDGE = 9;
++  localparam int REACH_SWEEP_TAIL = 2;
++
+   // Counter arrays of a partition, as the parity hook names them
+   localparam int ARRAY_ENQUEUE = 0;
+   localparam int ARRAY_DEPARTURE = 1;
+@@ -329,6 +334,8 @@
+     bit [31:0] reach_table[REACH_WORDS];
+     int reach_change_cycle[REACH_WORDS];
+     bit [31:0] reach_before[REACH_WORDS];
++    int reach_sweep_first;
++    int reach_sweep_last;
+     int reach_write_cycle[$];
+     int reach_write_word[$];
+     bit [31:0] reach_write_data[$];
+@@ -424,6 +431,8 @@
+         reach_before[w] = 0;
+         reach_change_cycle[w] = NEVER;
+       end
++      reach_sweep_first = NEVER;
++      reach_sweep_last = NEVER;
+       clear_core();
+       reach_meetings = 0;
+       reach_hold_meetings = 0;
+@@ -521,22 +530,18 @@
        health_change_cycle.push_back(t + AXI_HEALTH_EDGE);
        health_change_value.push_back('hf);
        axi_ready_fell = 0;
@@ -16,19 +46,41 @@ diff -ruN a/tb/voqd_model.sv b/tb/voqd_model.sv
 -      reach_write_data.delete();
 -      reach_write_mask.delete();
        health_write_waiting = 0;
++      if (reach_sweep_last > t + REACH_SWEEP_TAIL) begin
++        reach_sweep_last = t + REACH_SWEEP_TAIL;
++      end
      endfunction
  
-+    // A reach write taken before A1 still lands, at A1 or A2, and the sweep
-+    // after the release clears it with the rest of the table
++    // A reach write taken before A1 still lands, at A1 or A2. Every word
++    // keeps its entry until the sweep reaches it.
      function void leave_axi_reset(int t);
        axi_state = DOMAIN_RECOVERING;
-+      reach_write_cycle.delete();
-+      reach_write_word.delete();
-+      reach_write_data.delete();
-+      reach_write_mask.delete();
-       for (int w = 0; w < REACH_WORDS; w++) begin
-         if (reach_table[w] != 0) begin
-           reach_before[w] = reach_table[w];
+-      for (int w = 0; w < REACH_WORDS; w++) begin
+-        if (reach_table[w] != 0) begin
+-          reach_before[w] = reach_table[w];
+-          reach_change_cycle[w] = t;
+-          reach_table[w] = 0;
+-        end
+-      end
++      reach_sweep_first = t + REACH_SWEEP_FIRST_EDGE;
++      reach_sweep_last = reach_sweep_first + REACH_SWEEP_CYCLES - 1;
+     endfunction
+ 
+     function bit reach_read_holds(int t);
+@@ -1223,6 +1228,13 @@
+         reach_change_cycle[word] = t + 1;
+         reach_table[word] = (reach_table[word] & ~mask) | (data & mask);
+       end
++
++      // The sweep's word of this edge, two register words. No AXI access is
++      // taken while the sweep runs, so no read can see the old entry.
++      if (t >= reach_sweep_first && t <= reach_sweep_last) begin
++        reach_table[2 * (t - reach_sweep_first)] = 0;
++        reach_table[2 * (t - reach_sweep_first) + 1] = 0;
++      end
+     endfunction
+ 
+     // An AXI4-Lite write taken at the edge that ends cycle edge_cycle
 diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 --- a/tb/voqd_tb.sv
 +++ b/tb/voqd_tb.sv
@@ -55,7 +107,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
      board.watch_write_response(cycle, axi_bvalid === 1'b1 && axi_level);
      board.check_cycle(cycle, core_level, axi_level, req_ready, desc_valid, desc_data, desc_active);
      log_sent();
-@@ -4084,6 +4093,260 @@
+@@ -4084,6 +4093,313 @@
      return text;
    endfunction
  
@@ -68,12 +120,23 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +  // that starts at A5. The table is swept only after the release, so B must
 +  // read its entry as it stood, also where a write taken at A-1 changed it
 +  // at A1. Release 1.6 sweeps the table's first word (destinations 0 to 7)
-+  // from A5 on, so there B is dropped.
++  // from A5 on, so there B is dropped. In the short case axi_rst_n is low
++  // for two cycles, and B reads word 0 at R+3, after the release but before
++  // the sweep writes it at R+9. +reach_case=N runs case N alone.
 +  localparam int HELD_RESET_CYCLES = 30;
++  localparam int SHORT_RESET_CYCLES = 2;
 +  localparam int HELD_CELLS = 3;
 +  localparam int HELD_NEW_ENTRY = 'h3;
 +
++  // First edges after an AXI release with no continuation left
++  localparam int READY_EDGE = 73;
++  localparam int FIRST_ACCESS_EDGE = 77;
++
 +  string held_misses[$];
++
++  function automatic string release_edge_text(int offset);
++    return $sformatf("R%s%0d", pick(offset >= 0, "+", ""), offset);
++  endfunction
 +
 +  function automatic void held_expect(bit holds, string what);
 +    if (!holds) begin
@@ -126,7 +189,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    return start - handshake;
 +  endfunction
 +
-+  task automatic held_reset_case(string name, int held_dest, bit write_before);
++  task automatic held_reset_case(string name, int held_dest, bit write_before, int reset_cycles);
 +    int dests[8];
 +    int ahead[$];
 +    int first;
@@ -145,11 +208,17 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    int first_seq;
 +    int last_seq;
 +    int off_cycle;
++    int read_edge;
++    int sweep_edge;
++    string detail;
 +    bit ready_after;
 +    bit ready_at_a1;
 +    bit [31:0] data;
 +    axi_op op;
++    axi_op first_access;
 +
++    detail = {pick(write_before, ", its entry written at A1", ""),
++              pick(reset_cycles < HELD_RESET_CYCLES, $sformatf(", axi_rst_n low %0d cycles", reset_cycles), "")};
 +    $display("reach_reset_hold: %s: request B to %0d held in the port register through an AXI reset%s",
 +             name, held_dest, pick(write_before, ", its reach entry written at A1 by a write taken at A-1", ""));
 +    dests = '{held_dest, 424, held_dest + 1, 416, held_dest - 1, 408, 404, held_dest};
@@ -210,12 +279,16 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    ready_at_a1 = req_ready === 1'b1;
 +    held_expect(axi_assert_cycle == assert_cycle, $sformatf("axi_rst_n fell in cycle %0d, not %0d", axi_assert_cycle, assert_cycle));
 +    held_expect(axi_phase === 1'b1, $sformatf("axi_phase was %b in cycle %0d", axi_phase, assert_cycle));
-+    while (cycle < assert_cycle + HELD_RESET_CYCLES - 1) begin
++    while (cycle < assert_cycle + reset_cycles - 1) begin
 +      @(cycle_done);
 +    end
 +    request_axi_reset(1);
 +    off_cycle = axi_release_cycle - axi_assert_cycle;
++    read_edge = read_cycle - axi_release_cycle;
++    sweep_edge = REACH_SWEEP_FIRST_EDGE + (held_dest >> 3);
++    first_access = master.queue_read(cycle, ADDR_ID);
 +    wait_ready(400, {"reach_reset_hold: ", name});
++    wait_op(first_access);
 +
 +    // The next request to B's destination shows the sequence numbers that B reserved
 +    set_reach(held_dest, 'hf);
@@ -230,12 +303,16 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +      held_expect(taken_in(dests[k], first + k) == first + k,
 +                  $sformatf("the request to %0d was taken in cycle %0d, not %0d", dests[k], taken_in(dests[k], first + k), first + k));
 +    end
-+    held_expect(off_cycle == HELD_RESET_CYCLES, $sformatf("axi_rst_n was low for %0d cycles", off_cycle));
++    held_expect(off_cycle == reset_cycles, $sformatf("axi_rst_n was low for %0d cycles", off_cycle));
 +    held_expect(ready_after == (hold == 0) && ready_at_a1 == (hold == 0),
 +                $sformatf("req_ready was %0b and %0b in the two cycles after B's handshake, where B waits %0d cycles",
 +                          ready_after, ready_at_a1, hold));
 +    held_expect(hold == 0 || read_cycle == assert_cycle + 5,
 +                $sformatf("B reads the reach table in cycle %0d, not in the cycle that starts at A5 (%0d)", read_cycle, assert_cycle + 5));
++    held_expect(hold == 0 || read_edge <= sweep_edge,
++                $sformatf("B reads at %s, after the sweep writes its word at R+%0d", release_edge_text(read_edge), sweep_edge));
++    held_expect(hold == 0 || reset_cycles == HELD_RESET_CYCLES || read_edge >= 0,
++                $sformatf("B reads at %s, before the release", release_edge_text(read_edge)));
 +    if (write_before) begin
 +      held_expect(op.address_cycle == take_cycle, $sformatf("the reach write was taken at the edge ending cycle %0d, not %0d", op.address_cycle, take_cycle));
 +    end
@@ -250,6 +327,8 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    if (hold > 0) begin
 +      $display("check: reach_reset_hold: %s: at FWD_DEPTH %0d B was held %0d cycles (req_ready low in cycles %0d and %0d), so it reads the reach table in cycle %0d, the cycle that starts at A5",
 +               name, WINDOW_DEPTH, hold, handshake + 1, assert_cycle, read_cycle);
++      $display("check: reach_reset_hold: %s: B's read is sampled at %s, and the sweep writes its word %0d at R+%0d",
++               name, release_edge_text(read_edge), held_dest >> 3, sweep_edge);
 +    end else begin
 +      $display("check: reach_reset_hold: %s: at FWD_DEPTH %0d no request was held (req_ready high in cycles %0d and %0d), so B reads the reach table in cycle %0d, before A1",
 +               name, WINDOW_DEPTH, handshake + 1, assert_cycle, read_cycle);
@@ -283,7 +362,7 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    end
 +    if (cells != HELD_CELLS) begin
 +      bench_fail($sformatf("reach_reset_hold: held request to destination %0d taken in cycle %0d and held %0d cycles%s: %0d cells expected in cycle %0d on reach %04b, %0d seen (%0d in that cycle); the next request to %0d took sequence number %0d, %0d if the held request had reserved its cells",
-+                           held_dest, handshake, hold, pick(write_before, ", its entry written at A1", ""), HELD_CELLS, due, entry[3:0],
++                           held_dest, handshake, hold, detail, HELD_CELLS, due, entry[3:0],
 +                           cells, watched_seen, held_dest, next_seq, 1 + HELD_CELLS));
 +      return;
 +    end
@@ -296,27 +375,53 @@ diff -ruN a/tb/voqd_tb.sv b/tb/voqd_tb.sv
 +    end
 +    $display("check: reach_reset_hold: %s: B's %0d cells left in cycle %0d on planes %04b of reach %04b with sequence numbers %0d to %0d, and the next request to %0d took %0d",
 +             name, cells, due, planes[3:0], entry[3:0], first_seq, last_seq, held_dest, next_seq);
++
++    // Edges after the release, from R at the end of the release cycle
++    held_expect(ready_rise_cycle == axi_release_cycle + READY_EDGE + 1,
++                $sformatf("req_ready was first high in the cycle that starts at R+%0d, not R+%0d", ready_rise_cycle - axi_release_cycle - 1, READY_EDGE));
++    held_expect(!first_access.aborted && first_access.address_cycle == axi_release_cycle + FIRST_ACCESS_EDGE,
++                $sformatf("the slave took its first access at R+%0d, not R+%0d", first_access.address_cycle - axi_release_cycle, FIRST_ACCESS_EDGE));
++    if (held_misses.size() > 0) begin
++      bench_fail($sformatf("reach_reset_hold: %s: edges after the AXI reset: %s", name, string_list(held_misses)));
++      return;
++    end
++    $display("check: reach_reset_hold: %s: req_ready was first high in cycle %0d, the cycle that starts at R+%0d, and the slave took its first access at the edge ending cycle %0d, R+%0d",
++             name, ready_rise_cycle, READY_EDGE, first_access.address_cycle, FIRST_ACCESS_EDGE);
 +    board.check_sequences({"reach_reset_hold: ", name});
 +    read_registers({"reach_reset_hold: ", name});
 +  endtask
 +
 +  task automatic test_reach_reset_hold();
-+    string names[3] = '{"dest 5", "dest 13", "dest 5 written"};
-+    int dests[3] = '{5, 13, 5};
++    string names[4] = '{"dest 5", "dest 13", "dest 5 written", "dest 5 short reset"};
++    int dests[4] = '{5, 13, 5, 5};
++    int only;
++    bit first;
++    if (!$value$plusargs("reach_case=%d", only)) begin
++      only = 0;
++    end
++    if (only < 0 || only > 4) begin
++      bench_fail($sformatf("reach_reset_hold: no case %0d", only));
++    end
 +    $display("reach_reset_hold: requests held in the port register read the reach table during an AXI reset, before its sweep");
-+    for (int i = 0; i < 3 && failures == 0; i++) begin
-+      if (i > 0) begin
++    first = 1;
++    for (int i = 0; i < 4 && failures == 0; i++) begin
++      if (only != 0 && i + 1 != only) begin
++        continue;
++      end
++      if (!first) begin
 +        restart();
 +      end
++      first = 0;
++      $display("reach_reset_hold: case %0d", i + 1);
 +      start_up();
-+      held_reset_case(names[i], dests[i], i == 2);
++      held_reset_case(names[i], dests[i], i == 2, i == 3 ? SHORT_RESET_CYCLES : HELD_RESET_CYCLES);
 +    end
 +  endtask
 +
    initial begin : test_sequence
      rst_n = 1;
      axi_rst_n = 1;
-@@ -4183,6 +4446,7 @@
+@@ -4183,6 +4499,7 @@
            "core_reset": test_core_reset();
            "axi_reset": test_axi_reset();
            "axi_reset_write": test_axi_reset_write();

@@ -277,7 +277,7 @@ ci:
 	  signoff run signoff/voqd_eco5.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_eco5; })
 	$(call ci_step,function-voqd_900_eco5,{ $(MAKE) --no-print-directory eco5-900-design && \
 	  signoff run signoff/voqd_900_eco5.toml -j $(TOOL_THREADS) --only $(CI_BENCH) --out $(CI_DIR)/voqd_900_eco5; })
-	$(call ci_step,depth6-eco5,$(MAKE) --no-print-directory eco5-fwd6 eco5-fwd6-released)
+	$(call ci_step,depth6-eco5,$(MAKE) --no-print-directory -j 4 eco5-fwd6 eco5-fwd6-released)
 	$(call ci_step,edge-table-eco5,$(MAKE) --no-print-directory eco5-edge-table-same)
 	$(call ci_step,floorplan-cases,$(MAKE) --no-print-directory flow-cases)
 	$(call ci_step,spare-cases,$(MAKE) --no-print-directory spare-cases)

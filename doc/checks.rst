@@ -31,6 +31,8 @@ own-checks-eco3     the five checks on ECO 3's top, with the grade's targets
 own-checks-lp       the five checks on the low-power top (release 1.5)
 own-checks-eco4     the five checks on ECO 4's 800 MHz top (release 1.6)
 own-checks-eco4-900 the five checks on ECO 4's 900 MHz top (release 1.6)
+own-checks-eco5     the five checks on ECO 5's 800 MHz top (release 1.7)
+own-checks-eco5-900 the five checks on ECO 5's 900 MHz top (release 1.7)
 check-cases         each check on its bad input in ``tests/cases``
 =================== ===========================================================
 
@@ -126,7 +128,8 @@ check failing on a copy whose field register has no reset.
 ECO 4 watches ``axi_run`` and the two enables it qualifies
 (``write_commit`` and the reach table's ``axi_write_now``), and ``make
 eco4-four-state-case`` shows the check failing on a copy whose run
-synchronizer only holds its power-up value.
+synchronizer only holds its power-up value. ECO 5 adds the reach table's
+``write_enable`` to ECO 4's list, with no failing case of its own.
 
 Clock tree
 ----------

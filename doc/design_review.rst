@@ -1078,3 +1078,107 @@ build the patched RTL's two functions in that review.
      - minor
      - Record corrected.
      - text
+
+
+ECO 5: no reach table write during an AXI reset
+-----------------------------------------------
+
+Release 1.6's reach table swept word 0 through the whole AXI reset, so a
+pass held in the port register below ``FWD_DEPTH`` 8 that read the entries
+of destinations 0 to 7 after A4 was dropped, and a write to them taken
+before A1 was lost (F-1). ECO 5 (release 1.7) gates the table's write
+enable with ``!axi_reset`` on both grades (``runs/eco5_gate_plans.rst``,
+``runs/eco5_signoff.rst``). A reviewer who had no part in it then worked
+cases through the RTL patch, both routed netlists, the bench and the text,
+by edge counts, simulations of their own of the released and patched RTL
+(every take edge from A-1 to A3, one-cycle resets, 20,000 random resets)
+and cone checks, and found R-1 to R-10. The fix itself held in every case,
+with ``req_ready`` first high at R+73, the first access at R+77 and the
+sweep's 64 writes at R+9 to R+72 on both versions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Requests to 5, 424, 6, 416, 4, 408 and 404 and then B to 5 with 3
+       cells, taken back to back at ``FWD_DEPTH`` 6, with ``axi_rst_n``
+       falling in the second cycle after B's handshake: B waits six cycles,
+       reads word 0 in the cycle that starts at A5 and is dropped, without
+       a count. A write to destination 5 taken at A-1 is lost the same way.
+     - serious
+     - ECO 5: ``(sweep_active || axi_write_now) && !axi_reset``.
+     - bench test ``reach_reset_hold`` in ``make eco5-fwd6`` (passes on
+       both grades) and ``make eco5-fwd6-released`` (fails by name on
+       release 1.6)
+   * - R-1
+     - The bench's model cleared the whole table at the release, where the
+       RTL clears word k at R+9+k. With a two-cycle reset, B reads before
+       the sweep and sends its cells, and the model expected a drop.
+     - serious
+     - The model clears each word at its own edge; step 4 of "AXI reset"
+       gives the edges.
+     - short-reset case of ``reach_reset_hold``
+   * - R-2
+     - Nothing pinned ``req_ready`` at R+73 or the first access at R+77 on
+       the ECO 5 RTL, so a sweep one cycle longer passed every run.
+     - minor
+     - ``reach_reset_hold`` checks both edges exactly.
+     - ``reach_reset_hold``, seen failing at depths 6 and 8 on scratch
+       copies whose sweep runs one cycle longer
+   * - R-3
+     - The 800 MHz estimate in the plan record was the rejected plan's.
+     - minor
+     - The committed plan timed on global routes; record corrected.
+     - run 128, ``runs/eco5_gate_plans.rst``
+   * - R-4
+     - Both sign-off configurations named plan records that do not exist.
+     - minor
+     - Corrected.
+     - text
+   * - R-5
+     - Step 4 said a request reads an entry "as it stood at the assertion",
+       but writes taken at A-1 and A0 land at A1 and A2.
+     - minor
+     - "as the writes taken before A1 left it", also in the patch's
+       comment.
+     - written case of ``reach_reset_hold`` (taken at A-1)
+   * - R-6
+     - The history named "reach word 0" (``REACH`` words 0 and 1), "to the
+       release" (to R+8), and the sentence on releases 1.0 to 1.5 missed
+       destinations 0 to 7.
+     - minor
+     - Text corrected.
+     - text
+   * - R-7
+     - The rule was stated in six places, some saying the sweep starts at
+       the release (its first write is at R+9).
+     - minor
+     - Stated once, in step 4, with its edges; the rest refer to it.
+     - text
+   * - R-8
+     - At ``FWD_DEPTH`` 8, as built and signed off, no port shows the
+       change, so no sign-off simulation tells the fix from release 1.6;
+       a mutant that reverts it would survive.
+     - note
+     - Stated in the sign-off record and the README; the netlists rest on
+       the cone proofs and the equivalence check.
+     - ``make eco5-result``, sign-off ``equiv`` and ``rtl``
+   * - R-9
+     - The released check stopped at the first case, so it could not show
+       the control passing and the written case failing.
+     - note
+     - Each case runs alone on the released copies.
+     - ``make eco5-fwd6-released``
+   * - R-10
+     - The interface's table of writes at the assertion cited an edge table
+       of releases 1.5 and 1.6 only.
+     - note
+     - The table is generated again on release 1.7's RTL and must come out
+       the same.
+     - ``make eco5-edge-table-same``

@@ -357,9 +357,9 @@ Each transmitter must follow these rules:
 
 A credit return of 3, or one that would take the plane's counter above 127,
 is ignored and counted in ``CREDIT_ERROR``. For the rate of four cells a
-cycle each transmitter needs at least 32 descriptors of buffer, because a
-continuation can hold the request port for eight cycles while the
-transmitters keep draining.
+cycle each transmitter should buffer 64 descriptors, as the testbench's
+do. With 32 to 56 the measured rate fell below 3,980 cells per 1,000 cycles
+at some seeds (``runs/rate_capacity.rst``).
 
 Test
 ----
@@ -722,6 +722,37 @@ that the chains test did change on both tops, since ``axi_run`` now reaches
 the commit and the reach table's write enable, so test patterns must be
 generated again from the ECO 4 netlists. The 900 MHz top keeps 48 free
 spares (``runs/eco4_900_layout.rst``).
+
+ECO 5 (release 1.7)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 fixes one more behaviour at an AXI reset on both grades' tops
+of release 1.6: nothing writes the reach table before its sweep
+(``interface.rst``, "AXI reset", step 4). Releases 1.0 to 1.6 wrote zeros
+to the entries of destinations 0 to 7 from A5 on, which only a build with
+``FWD_DEPTH`` below 8 can see. Software sees no difference at ``FWD_DEPTH`` 8, and must still write
+the reach entry of every destination in use after an AXI reset.
+
+================= ============================ ===========================
+item              800 MHz top (release 1.6)    900 MHz top (release 1.6)
+================= ============================ ===========================
+kind              functional ECO               metal only
+cells             one AND2 on three filler     one spare (an OAI22 as
+                  sites at the reach macro's   NAND2), no cell added or
+                  write enable, no cell moved  moved
+nets routed again 3                            7
+masks changed     M1 to M5, V1 to V4 and the   M1 to M5, V1 to V4
+                  base layers of the new cell
+                  and the three fillers
+scan chains       unchanged                    unchanged
+================= ============================ ===========================
+
+The mask lists are ``eco5/mask_layers.txt`` and
+``grade_900/eco5/mask_layers.txt`` in the hand-off. No flop was added or
+moved, so the chain records still hold, but the reach table's write
+enable now reads ``axi_reset``, so test patterns must be generated again
+from the ECO 5 netlists. The 900 MHz top keeps 47 free spares
+(``runs/eco5_signoff.rst``).
 
 Views and budgets
 -----------------

@@ -230,7 +230,7 @@ AXI reset (``axi_rst_n``)
 The AXI reset returns the AXI4-Lite slave and every register to its reset
 value (the core sees ``PLANE_HEALTH`` as it stands up to the third ``clk``
 edge after the assertion and its reset value from the fourth) and clears
-the reach table with a sweep of 64 ``clk`` cycles. Its
+the reach table with a sweep of 64 ``clk`` cycles after the release. Its
 assertion reaches the core logic only through a second synchronizer on
 ``clk``, so it can't change ``req_ready`` between edges. The sequence:
 
@@ -241,14 +241,20 @@ assertion reaches the core logic only through a second synchronizer on
    register block are held in reset for two more ``axi_clk`` edges, so their
    synchronous resets act, and only then released. The AXI outputs stay
    gated until then, so no value from before the reset is seen.
-4. The reach table is swept after the release.
+4. The reach table is swept after the release. Nothing writes it while the
+   AXI reset holds it, before R+9, and the sweep then clears the entries of
+   destinations ``8k`` to ``8k+7`` at the edge R+9+k, for k from 0 to 63.
+   Until its edge, a request reads an entry as the writes taken before A1
+   ("Writes at the assertion") left it, and a read in the cycle that ends
+   at that edge still returns that entry. An assertion during a sweep
+   stops it after its write at A3.
 
 ``req_ready`` is low from step 2 to the end of the sweep, and the AXI readies
 stay low until the sweep has ended. With no continuation left,
 ``req_ready`` is first high in the cycle that starts at R+73, and the slave
 can take its first access at R+77. A request taken before step 2 completes
-with the reach bits that its read returns, which may be old, cleared or
-as a write taken before A1 left them (see "Writes at the assertion"). An
+with the reach bits that its read returns (step 4). A pass held in the port
+register below ``FWD_DEPTH`` 8 can read several cycles into the reset. An
 AXI4-Lite transfer in flight at the assertion gets no response, and the
 master must start again after the reset. The core keeps running, and credit
 counters, sequence numbers and counter arrays are unchanged.
@@ -261,8 +267,7 @@ falls, or the next one when the assertion comes within the setup and hold
 window of the run synchronizer's first flop, which samples it at ``clk``
 edges. With the spread of its input path that window is at most 145 ps
 wide in the routed tops (``runs/eco4_reset_race.rst``).
-A0, A2 and so on are the edges before and after A1, and R is the first
-``clk`` edge that samples the release. Whether a write acts depends only
+A0, A2 and so on are the edges before and after A1. Whether a write acts depends only
 on the ``axi_clk`` edge at which the slave takes it, with both valids high
 and its own ready high:
 
@@ -283,8 +288,8 @@ from A2 to R+3. A write taken at A1 reaches its commit cycle while
 before the divider stops, keeps the slave's ``write_execute`` high while
 ``axi_clk`` is stopped, and its commit strobe rises in the first cycle
 after the release in which ``axi_phase`` is high, ending at R+5. The AXI
-reset holds every register until R+8, and the sweep owns the reach
-table's write port, so that late commit changes nothing either.
+reset holds every register until R+8, and the reach table takes no write
+before R+9 (step 4), so that late commit changes nothing either.
 
 The readies fall without a clock edge, within one ``axi_clk`` period of
 the assertion with the output budget included, while the run
@@ -301,8 +306,8 @@ offered early is taken at the last ``axi_clk`` edge before A1, and one
 offered late at a take edge from A1 on.
 
 ============================== ======== ============= =============== ===============
-case                           taken at release 1.6   releases 1.0    master sees
-                                                       to 1.5
+case                           taken at from release  releases 1.0    master sees
+                                        1.6           to 1.5
 ============================== ======== ============= =============== ===============
 ``axi_phase`` 1, offered early A-1      acts at A1    acts at A1;     handshake, or
                                                       reach word at   none near the
@@ -330,9 +335,17 @@ A3, one cycle before the reset values (``PLANE_HEALTH``, the
 ``parity_ignore`` field of the 900 MHz grade, and a counter clear that the
 reset repeats at A4). Their reach table took an AXI write one edge before
 the commit edge and was not qualified either, so a reach write taken at A1
-or A2 was written, and requests read it until the sweep after the release
-cleared the word. Every edge above was simulated on both releases' RTL
-(``runs/eco4_edge_table.rst``).
+or A2 was written, and requests read it until the sweep cleared it, or
+from A5 on, for destinations 0 to 7, read 0 (next paragraph). Every edge above was simulated on both releases' RTL
+(``runs/eco4_edge_table.rst``), and release 1.7's RTL gives the same
+table (``make eco5-edge-table-same``).
+
+Releases 1.0 to 1.6 also wrote zeros to the entries of destinations 0 to
+7 (``REACH`` words 0 and 1) at every ``clk`` edge from A5 to R+8, since
+their sweep held the write port through the whole reset. A write to those
+entries taken before A1 was lost, and a request that read them in that
+time, which only a pass held in the port register below ``FWD_DEPTH`` 8
+can do, was dropped without being counted.
 
 Requests and descriptors
 ------------------------
@@ -603,15 +616,16 @@ The transmitter of each plane must follow these rules:
 * It takes both descriptors of a cycle, and sends at most one departure a
   cycle, each for a descriptor it holds.
 
-The sustained rate of four cells a cycle needs a buffer of at least 32
-descriptors on each plane, since a continuation holds ``req_ready`` low for
-up to eight cycles while the transmitters keep draining. The testbench
-measures the rate as the descriptors sent in 1,000 cycles, after 400 cycles
+The sustained rate of four cells a cycle needs a buffer on each plane
+that keeps the transmitter draining while a continuation holds
+``req_ready`` low, for up to eight cycles. The testbench's transmitters
+hold 64 descriptors, the only size at which its workload met 3,980 at
+every seed tried (``runs/rate_capacity.rst``). The testbench measures the rate as the descriptors sent in 1,000 cycles, after 400 cycles
 of traffic, and sign-off requires at least 3,980. Its workload offers a
 request of 4 to 8 cells to a random destination in every cycle, with every
-plane reachable and healthy, and its transmitters hold 64 descriptors each,
-send one departure in every cycle in which they hold one, and return
-credits as soon as the rules above allow.
+plane reachable and healthy, and its transmitters send one departure in
+every cycle in which they hold one, and return credits as soon as the rules
+above allow.
 
 Parity
 ------

@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of Headland-VOQD, tagged ``v1.7``, fixes design review row F-1 on both speed grades' tops of release 1.6 by
+ECO 5. Nothing writes the reach table before its sweep after an AXI reset,
+so a request still in the pipeline reads an entry as the writes taken
+before the assertion left it (``interface.rst``, "AXI reset", step 4).
+Releases 1.0 to 1.6 wrote zeros to the entries of destinations 0 to 7
+from A5 on, which a build with ``FWD_DEPTH`` below 8 shows as a dropped
+request. The sweep's length and every edge at which the ports reopen are
+unchanged, and the frozen RTL, bench and scripts of every release stay as
+they are.
+
+============== ============================== ==============================
+               800 MHz grade                  900 MHz grade
+============== ============================== ==============================
+start          release 1.6's top (ECO 4)      release 1.6's top (ECO 4)
+change         one AND2 on three filler       one spare (an OAI22 as
+               sites at the reach macro's     NAND2), two pins moved, metal
+               write enable                   only
+frozen         1 cell added, 3 nets           0 cells changed, 7 nets
+               rerouted (goals 1, 8)          rerouted (goal 13)
+sign-off       SIGNOFF PASS, run 137,         SIGNOFF PASS, run 136,
+               +62.5 ps, +13.0 ps             +52.7 ps, +16.0 ps
+masks          M1 to M5, V1 to V4 and the     M1 to M5, V1 to V4
+               new cell's base layers
+============== ============================== ==============================
+
+What it adds
+~~~~~~~~~~~~
+
+* The RTL patch ``eco/reach_sweep_reset.patch`` and gate plans of both
+  tops from their routed databases, proved over every value of the write
+  enable's leaves (``runs/eco5_gate_plans.rst``, runs 128 to 131).
+* The bench test ``reach_reset_hold`` (``eco/reach_sweep_reset_bench.patch``)
+  in depth-6 runs of both grades' patched copies, where it passes, and of
+  release 1.6, where each of its failing cases fails by name (``make
+  eco5-fwd6``, ``make eco5-fwd6-released``), with exact checks of the edges
+  at which the ports reopen. The bench's model clears each reach word at
+  its own sweep edge.
+* A review of the change by a reviewer with no part in it
+  (``design_review.rst``, F-1 and R-1 to R-10), and ECO 4's edge table
+  generated again on release 1.7's RTL (``make eco5-edge-table-same``).
+* Both ECO 5 tops in the hand-off (``eco5`` and ``grade_900/eco5``) with
+  their mask lists, and ``make signoff`` running ECO 5 of both grades after
+  ECO 4.
+* The interface's rules that a reader had to guess: the held pass and
+  ``req_ready`` below ``FWD_DEPTH`` 8, bad cell counts, the sustained rate's
+  workload, the address after a response, register read timing, unnamed
+  bits, the health strobe, the edges after each reset, the cycle at which
+  each counter counts against a clear, withdrawn requests and credit errors
+  at a core reset.
+* The transmitters' buffer against the sustained rate (``make
+  rate-capacity``, ``runs/rate_capacity.rst``): only the bench's 64
+  descriptors meet 3,980 at every seed tried, so the 32 that the
+  specification named are no longer given.
+
 Release 1.6
 -----------
 

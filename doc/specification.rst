@@ -140,9 +140,9 @@ already reserved, and the queue's head takes the next slot. Keeping every pass
 moving keeps every read-to-write distance fixed, so the window never runs
 short. While any continuation waits or is in flight ``req_ready`` is low,
 which keeps a newer request from taking the credit that an older
-continuation waits for (second review, S2). This costs no throughput at the
-sustained rate as long as each transmitter buffers at least 32 descriptors,
-because the transmitters keep draining while the request port is held.
+continuation waits for (second review, S2). The transmitters keep draining
+while the request port is held, so the hold costs throughput only when a
+transmitter's buffer is short (``interface.rst``, "Plane transmitters").
 
 Clocking
 --------
@@ -222,8 +222,9 @@ The slave's own readies are not gated, so it can still take a write after
 the assertion that the master never sees. From release 1.6 (ECO 4) the
 register block's commit and the reach table's AXI write are both qualified
 by that further register, ``axi_run``, and the AXI reset holds the
-registers and the sweep owns the reach table's write port when a write
-that was pending while ``axi_clk`` stopped commits after the release. A
+registers when a write that was pending while ``axi_clk`` stopped commits
+after the release. From release 1.7 (ECO 5) nothing writes the reach
+table before its sweep (``interface.rst``, "AXI reset", step 4). A
 write taken before A1, the first edge that samples the assertion, acts,
 and one taken from A1 on never does (``interface.rst``, "Writes at the
 assertion", which also gives the edges of releases 1.0 to 1.5).

@@ -190,6 +190,27 @@ run block        change                                reached    WNS    TNS    
                  signoff``
 127 voqd         ECO 4, 900 MHz, in the same ``make    sign-off   +52.7  0      +16.0 --       0    14443  ``release.rst``
                  signoff``
+128 voqd         ECO 5 gate plan and timing estimate   global     --     --     --    --       --   14349  ``eco5_gate_plans.rst``
+                 on the 800 MHz top of release 1.6     route
+129 voqd         ECO 5 gate plan and timing estimate   global     --     --     --    --       --   14443  ``eco5_gate_plans.rst``
+                 on the 900 MHz top of release 1.6     route
+130 voqd         ECO 5, 800 MHz, gate behind the       route      --     --     --    --       0    14349  ``eco5_gate_plans.rst``
+                 AO21: M5, V5 and M6 changed
+131 voqd         ECO 5, 800 MHz, gate at the macro     route      --     --     --    --       0    14349  ``eco5_gate_plans.rst``
+                 pin on ``net4006``: clock spacing
+                 failed at one place
+132 plane_slice  release 1.0's partition on a new      sign-off   +67.7  0      +17.1 0        0    1697   ``eco5_signoff.rst``
+                 machine
+133 plane_slice  low-power partition, whole run, on    sign-off   +63.4  0      +15.7 0        0    1797   ``eco5_signoff.rst``
+                 the same machine
+134 voqd         ECO 5, 900 MHz, first whole run:      sign-off   +52.7  0      +16.0 --       0    14443  ``eco5_signoff.rst``
+                 13 bench runs, no record row
+135 voqd         ECO 5, 800 MHz, first whole run:      sign-off   +62.5  0      +13.0 --       0    14349  ``eco5_signoff.rst``
+                 13 bench runs, no record row
+136 voqd         ECO 5, 900 MHz, whole sign-off,       sign-off   +52.7  0      +16.0 --       0    14443  ``eco5_signoff.rst``
+                 recorded
+137 voqd         ECO 5, 800 MHz, whole sign-off,       sign-off   +62.5  0      +13.0 --       0    14349  ``eco5_signoff.rst``
+                 recorded
 === ============ ===================================== ========== ====== ====== ===== ======== ==== ====== ==============================
 
 Runs 1 to 7 used the partition netlist synthesized after the package change.
@@ -311,3 +332,19 @@ runs 113 and 114 are the recorded whole sign-offs of ECO 4
 (``eco4_signoff.rst``).
 Runs 115 to 127 are release 1.6's rebuild: ``make signoff`` in one run from
 a clean clone of the release commit ``5406108`` (``release.rst``).
+
+ECO 5
+-----
+
+Runs 128 to 137 judge ECO 5 (release 1.7), which keeps the reach table
+from any write while ``axi_reset`` is high, on both grades' tops of
+release 1.6: one AND2 on filler sites at 800 MHz and one spare in metal
+only at 900 MHz, each placed by its gate plan and run by the plan-driven
+script of ECO 4. Runs 128 and 129 wrote and timed the plans on global
+routes; their rows give no design slack, since only the paths through the
+change were timed. Runs 130 and 131 were routes of earlier 800 MHz plans
+that the plan script then ruled out. The machine had been replaced, so
+every layout was rebuilt from the committed files before these runs, and
+runs 132 and 133 signed off the partitions that the tops' ``levels`` check
+reads. The goals of both configurations were committed before runs 134
+and 135 (``eco5_signoff.rst``).

@@ -10,7 +10,7 @@ SRAMs, and places four copies (`u_plane0` to `u_plane3`) of the hardened
 partition `plane_slice`, which keeps one plane's per-destination counters in
 three SRAMs and drives that plane's transmitter.
 
-![voqd layout, 900 MHz grade after ECO 4](runs/voqd_900_eco4_layout.png)
+![voqd layout, 900 MHz grade after ECO 5](runs/voqd_900_eco5_layout.png)
 
 The design comes in two speed grades of the same function, macros, outlines
 and pin edges: 800 MHz (releases 1.0 to 1.2) and 900 MHz (releases 1.3 to
@@ -20,7 +20,9 @@ of the same footprint and pins into that routed top unchanged
 ([low_power.rst](doc/low_power.rst)). Release 1.6 makes one fix on both
 grades' current tops by ECO 4: a write that the AXI4-Lite slave takes at an
 AXI reset no longer acts ([interface.rst](doc/interface.rst), "Writes at
-the assertion").
+the assertion"). Release 1.7 makes another by ECO 5: nothing writes the
+reach table before its sweep after an AXI reset
+([interface.rst](doc/interface.rst), "AXI reset").
 
 The specification, interface, integration notes, review findings, models and
 checks are in [doc/](doc/), every release with its changes and figures in
@@ -53,10 +55,10 @@ already built (runs 102 to 105).
 
 Power is at TT. Figures that rest on the register files' typical-only
 views are estimates. Partition figures are those of runs 91 (800 MHz) and 87
-and 88 (900 MHz, the low-power partition); top figures are those of ECO 4's
-runs 114 (800 MHz) and 113 (900 MHz) and the own checks on them.
+and 88 (900 MHz, the low-power partition); top figures are those of ECO 5's
+runs 137 (800 MHz) and 136 (900 MHz) and the own checks on them.
 
-| target | 800 MHz limit | 800 MHz, release 1.6 | 900 MHz limit | 900 MHz, release 1.6 |
+| target | 800 MHz limit | 800 MHz, release 1.7 | 900 MHz limit | 900 MHz, release 1.7 |
 |---|---|---|---|---|
 | setup at SS, 5% OCV | 0 | partition +67.7 ps, top +62.5 ps (estimates) | 0 at 1.111 ns | partition +63.4 ps, top +52.7 ps (estimates) |
 | hold, all corners | 0 | partition +17.1 ps, top +13.0 ps | 0 | partition +15.7 ps, top +16.0 ps |
@@ -73,9 +75,9 @@ runs 114 (800 MHz) and 113 (900 MHz) and the own checks on them.
 | channels, PLL keep-out | 12 um; no cells or wires up to M7 | spine 11.98 um, column 11.66 um; empty | as at 800 MHz | as at 800 MHz (top unchanged) |
 | DRC, LVS, routing | no class beyond a stock block's | clean at both levels | as at 800 MHz | clean at both levels |
 | coverage | 90% of lines and branches | 100% / 100% partition, 98.6% / 99.1% top | 90% | 100% / 100% partition, 98.7% / 99.2% top |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 and 19 partition, 30 and 19 top | 26 of 30, 14 of 20 | 27 and 19 partition, 30 and 19 top |
-| spare cells | -- | -- | about 1% of each level | partition 56, top 84 (34 used by ECO 3, 2 by ECO 4) |
-| ECO 4 against its start (frozen check) | goals: at most 1 cell added, 0 removed, moved, resized; at most 12 nets rerouted | 1 cell added, 6 nets rerouted; placement, pins, outline and clock tree unchanged | goals: 0 cells added, removed, moved, resized; at most 16 nets rerouted | 0 cells, 12 nets rerouted; base layers, pins, outline and clock tree unchanged |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 and 19 partition, 30 and 19 top | 26 of 30, 14 of 20 | 27 and 19 partition, 30 and 20 top |
+| spare cells | -- | -- | about 1% of each level | partition 56, top 84 (34 used by ECO 3, 2 by ECO 4, 1 by ECO 5) |
+| ECO 5 against its start (frozen check) | goals: at most 1 cell added, 0 removed, moved, resized; at most 8 nets rerouted | 1 cell added, 3 nets rerouted; placement, pins, outline and clock tree unchanged | goals: 0 cells added, removed, moved, resized; at most 13 nets rerouted | 0 cells, 7 nets rerouted; base layers, pins, outline and clock tree unchanged |
 
 The design is far smaller than planned: 29,756 placed cells at 800 MHz
 against the plan's "about 90,000", at the natural forwarding depth of 8. By
@@ -92,11 +94,13 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: the benches, coverage and mutants, the partitions through global placement with their proofs and early sign-off, the tops' early sign-off, and the checks' failing cases |
-| `make signoff` | every release from a clean checkout to GDS with its sign-off runs and own checks, in order: 1.0, ECO 1, ECO 2, the 900 MHz grade, ECO 3, the low-power partition in ECO 3's top (`make signoff-lp`), and ECO 4 on both grades (`make signoff-eco4 signoff-eco4-900`) |
+| `make signoff` | every release from a clean checkout to GDS with its sign-off runs and own checks, in order: 1.0, ECO 1, ECO 2, the 900 MHz grade, ECO 3, the low-power partition in ECO 3's top (`make signoff-lp`), ECO 4 on both grades (`make signoff-eco4 signoff-eco4-900`) and ECO 5 on both grades (`make signoff-eco5 signoff-eco5-900`) |
 | `make handoff` | the hand-off views in `build/handoff`, with stand-alone constraints and their checks ([handoff.rst](doc/handoff.rst)) |
 | `make own-checks-lp` | scan shift, four-state reset, clock tree, flat timing and targets on the low-power top |
 | `make lp-lockstep` | the low-power partition against the grade partition, cycle for cycle |
 | `make eco4-cases eco4-cases-released` | ECO 4's directed cases on the patched RTL of both grades, and on releases 1.2 and 1.5, where the cases of V-1 must fail |
+| `make eco5-fwd6 eco5-fwd6-released` | the bench at `FWD_DEPTH` 6 on ECO 5's patched RTL of both grades, and on release 1.6, where the cases of `reach_reset_hold` that F-1 breaks must fail by name |
+| `make rate-capacity` | the workload at transmitter buffers of 32 to 64 descriptors and five seeds (outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
 CI leaves out every layout past global placement, the sign-off runs that
@@ -106,6 +110,23 @@ grade partition's routed DEF. `make signoff` runs all of them.
 `build/` may be a link to a cache folder; CI starts with it empty.
 
 ## Open items
+
+* ECO 5's change shows only in a build with `FWD_DEPTH` below 8. Both tops
+  are built and signed off at 8, where no sign-off simulation tells the fix
+  from release 1.6, so in the netlists it rests on the gate plans' proofs,
+  `make eco5-result` and the sign-off's equivalence and RTL checks, and in
+  behaviour on the depth-6 runs of the RTL
+  ([eco5_signoff.rst](runs/eco5_signoff.rst)). `reach_reset_hold` covers
+  writes taken at A-1, resets of 2 and 30 cycles and the entries of
+  destinations 0 to 15 at depths 6 and 8. A write taken at A0, other words,
+  other depths and an assertion during a sweep are not run, and no held
+  request reads as late as its word's sweep edge, so that edge rests on a
+  probe of the reach table alone.
+* The sustained-rate figure is that of one seed. Over five seeds the
+  workload gives 3,997 to 4,023 cells per 1,000 cycles with the bench's
+  64-descriptor transmitters, and smaller buffers fell below 3,980 at some
+  seeds, not in order of size ([rate_capacity.rst](runs/rate_capacity.rst)).
+  The specification no longer names a smaller buffer as enough.
 
 * The power goals of release 1.5 are missed at both levels after three
   attempts ([lp_signoff.rst](runs/lp_signoff.rst)), and stay open in

@@ -4,8 +4,8 @@ Releases
 Release 1.7
 -----------
 
-Release 1.7 of Headland-VOQD, tagged ``v1.7``, fixes design review row F-1 on both speed grades' tops of release 1.6 by
-ECO 5. Nothing writes the reach table before its sweep after an AXI reset,
+Release 1.7 of Headland-VOQD, tagged ``v1.7``, fixes design review row
+F-1 on both speed grades' tops of release 1.6 by ECO 5. Nothing writes the reach table before its sweep after an AXI reset,
 so a request still in the pipeline reads an entry as the writes taken
 before the assertion left it (``interface.rst``, "AXI reset", step 4).
 Releases 1.0 to 1.6 wrote zeros to the entries of destinations 0 to 7

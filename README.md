@@ -31,17 +31,18 @@ checks are in [doc/](doc/), every release with its changes and figures in
 
 ## Current release
 
-Release 1.6, commit `5406108`, tagged `v1.6` ([release.rst](doc/release.rst)). The 800 MHz
-grade's top is release 1.2's after ECO 4, with one gate added on filler
-sites, and the 900 MHz grade's is release 1.5's after ECO 4, with two spare
-cells connected in metal only. Both end SIGNOFF PASS (runs 113 and 114,
-[runs/eco4_signoff.rst](runs/eco4_signoff.rst)). Every earlier release
-still builds and signs off as before, and `make signoff` rebuilds all of
-them and then ECO 4 of both grades. Run from a clean clone of the release
-commit with an empty home folder, in one run, it passed in 153 minutes
-(runs 115 to 127), with every database bit for bit the working build's and
-every recorded figure as below, and `make handoff` then passed its 11
-checks ([runs/release.rst](runs/release.rst)).
+Release 1.7, tagged `v1.7` ([release.rst](doc/release.rst)). Both grades'
+tops are release 1.6's after ECO 5: at 800 MHz with one gate added on
+filler sites, at 900 MHz with one spare cell connected in metal only. Both
+end SIGNOFF PASS (runs 136 and 137, [runs/eco5_signoff.rst](runs/eco5_signoff.rst)).
+Every earlier release still builds and signs off as before, and `make
+signoff` rebuilds all of them and then ECO 4 and ECO 5 of both grades.
+
+Release 1.6 is commit `5406108`, tagged `v1.6`. Run from a clean clone of
+that commit with an empty home folder, in one run, `make signoff` passed in
+153 minutes (runs 115 to 127), with every database bit for bit the working
+build's, and `make handoff` then passed its 11 checks
+([runs/release.rst](runs/release.rst)).
 
 For release 1.5, `make signoff` ran in a clean clone of commit `89f94bd`
 (runs 91 to 101, 145 minutes) and ended failed on the order of the make

@@ -4,15 +4,15 @@ Releases
 Release 1.7
 -----------
 
-Release 1.7 of Headland-VOQD, tagged ``v1.7``, fixes design review row
-F-1 on both speed grades' tops of release 1.6 by ECO 5. Nothing writes the reach table before its sweep after an AXI reset,
-so a request still in the pipeline reads an entry as the writes taken
-before the assertion left it (``interface.rst``, "AXI reset", step 4).
-Releases 1.0 to 1.6 wrote zeros to the entries of destinations 0 to 7
-from A5 on, which a build with ``FWD_DEPTH`` below 8 shows as a dropped
-request. The sweep's length and every edge at which the ports reopen are
-unchanged, and the frozen RTL, bench and scripts of every release stay as
-they are.
+Release 1.7 of Headland-VOQD, commit ``8a38ebb``, tagged ``v1.7``, fixes design review row F-1
+on both speed grades' tops of release 1.6 by ECO 5. Nothing writes the reach
+table before its sweep after an AXI reset, so a request still in the
+pipeline reads an entry as the writes taken before A1 left it
+(``interface.rst``, "AXI reset", step 4). Releases 1.0 to 1.6 wrote zeros to
+the entries of destinations 0 to 7 from A5 on, which a build with
+``FWD_DEPTH`` below 8 shows as a dropped request. The sweep's length and
+every edge at which the ports reopen are unchanged, and the frozen RTL,
+bench and scripts of every release stay as they are.
 
 ============== ============================== ==============================
                800 MHz grade                  900 MHz grade
@@ -28,6 +28,11 @@ sign-off       SIGNOFF PASS, run 137,         SIGNOFF PASS, run 136,
 masks          M1 to M5, V1 to V4 and the     M1 to M5, V1 to V4
                new cell's base layers
 ============== ============================== ==============================
+
+``make signoff`` in a fresh clone of the release commit with an empty home
+folder passed in one run of 127 minutes, every database byte for byte the
+working build's, ``make handoff`` passed its 13 checks with 134 files, and
+``.ci/run`` passed 36 of 36 steps in 14 minutes (``runs/release.rst``).
 
 What it adds
 ~~~~~~~~~~~~

@@ -1,6 +1,46 @@
 Release rebuilds
 ================
 
+Release 1.7, make signoff at ``8a38ebb``
+----------------------------------------
+
+``make signoff`` was run in a fresh clone of the release commit ``8a38ebb``
+(tag ``v1.7``) with an empty build folder, an empty home folder and no
+environment but ``PATH``, in one uninterrupted run. It built and signed off
+releases 1.0 to 1.6 as before and then ECO 5 of both grades, and ended with
+exit status 0 after 7,647 s (127 min) on 4 threads. Lines from its log:
+
+.. code-block:: text
+
+    SIGNOFF PASS plane_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS voqd: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF OPEN plane_slice_900_lp (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plane_slice_900_lp_whole: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN voqd_900_lp (not signed off): 27 passed; open: frozen, levels, goals; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco4: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_900_eco4: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_eco5: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS voqd_900_eco5: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff exit 0 after 7647 s
+
+These ECO 5 runs are the first on the final bench (the model's sweep
+edges, the fourth case and the edge checks of ``reach_reset_hold``), and
+their ``record`` checks passed against ``signoff.csv``. The three ``FAIL
+base`` lines of the log are the base checks' failing cases, each followed
+by its PASS. The low-power configurations end SIGNOFF OPEN on the items of
+``signoff/pending`` alone. The DEFs of both partitions, of release 1.0's,
+ECO 1's, ECO 2's, the grade's, ECO 3's and ECO 4's tops, and ECO 5's DEF,
+netlist, GDS, mask lists and used-spare list of both grades are byte for
+byte those of the working build. ``make handoff`` then passed its 13
+checks and wrote 134 files. ``.ci/run`` in a clean clone of the release
+commit with an empty home passed 36 of 36 steps in 13 min 54 s, while this
+rebuild ran beside it.
+
+Not run here: the Murphi models, ``make sim-fwd6`` (it passed in the
+working build on this machine), ``make rate-capacity`` (run once, in the
+working build), the lockstep bench on netlists and the power tables.
+
 Release 1.6, runs 115 to 127
 ----------------------------
 

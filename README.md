@@ -31,12 +31,16 @@ checks are in [doc/](doc/), every release with its changes and figures in
 
 ## Current release
 
-Release 1.7, tagged `v1.7` ([release.rst](doc/release.rst)). Both grades'
+Release 1.7, commit `8a38ebb`, tagged `v1.7` ([release.rst](doc/release.rst)). Both grades'
 tops are release 1.6's after ECO 5: at 800 MHz with one gate added on
 filler sites, at 900 MHz with one spare cell connected in metal only. Both
 end SIGNOFF PASS (runs 136 and 137, [runs/eco5_signoff.rst](runs/eco5_signoff.rst)).
 Every earlier release still builds and signs off as before, and `make
-signoff` rebuilds all of them and then ECO 4 and ECO 5 of both grades.
+signoff` rebuilds all of them and then ECO 4 and ECO 5 of both grades. Run
+from a clean clone of the release commit with an empty home folder, in one
+run, it passed in 127 minutes with every database byte for byte the
+working build's, and `make handoff` then passed its 13 checks
+([runs/release.rst](runs/release.rst)).
 
 Release 1.6 is commit `5406108`, tagged `v1.6`. Run from a clean clone of
 that commit with an empty home folder, in one run, `make signoff` passed in

@@ -78,6 +78,11 @@ views from ``grade_900/low_power``. The stand-alone constraints of both are
 checked against the sign-off's slack as every other level's are. LEF and
 partition views are unchanged.
 
+From release 1.7 the tops after ECO 5 go out the same way, ``eco5`` for
+800 MHz (``signoff/voqd_eco5.toml``) with the root's partition views and
+``grade_900/eco5`` for 900 MHz (``signoff/voqd_900_eco5.toml``) with the
+views from ``grade_900/low_power``.
+
 Files
 -----
 

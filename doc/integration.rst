@@ -357,9 +357,9 @@ Each transmitter must follow these rules:
 
 A credit return of 3, or one that would take the plane's counter above 127,
 is ignored and counted in ``CREDIT_ERROR``. For the rate of four cells a
-cycle each transmitter should buffer 64 descriptors, as the testbench's
-do. With 32 to 56 the measured rate fell below 3,980 cells per 1,000 cycles
-at some seeds (``runs/rate_capacity.rst``).
+cycle each transmitter needs at least 32 descriptors of buffer, because a
+continuation can hold the request port for eight cycles while the
+transmitters keep draining.
 
 Test
 ----

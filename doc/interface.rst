@@ -616,16 +616,18 @@ The transmitter of each plane must follow these rules:
 * It takes both descriptors of a cycle, and sends at most one departure a
   cycle, each for a descriptor it holds.
 
-The sustained rate of four cells a cycle needs a buffer on each plane
-that keeps the transmitter draining while a continuation holds
-``req_ready`` low, for up to eight cycles. The testbench's transmitters
-hold 64 descriptors, the only size at which its workload met 3,980 at
-every seed tried (``runs/rate_capacity.rst``). The testbench measures the rate as the descriptors sent in 1,000 cycles, after 400 cycles
-of traffic, and sign-off requires at least 3,980. Its workload offers a
-request of 4 to 8 cells to a random destination in every cycle, with every
-plane reachable and healthy, and its transmitters send one departure in
-every cycle in which they hold one, and return credits as soon as the rules
-above allow.
+The sustained rate of four cells a cycle needs a buffer of at least 32
+descriptors on each plane, since a continuation holds ``req_ready`` low for
+up to eight cycles while the transmitters keep draining. The testbench
+measures the rate as the descriptors sent in 1,000 cycles, after 400 cycles
+of traffic, and sign-off requires at least 3,980. The count of one window
+moves by up to about 60 cells either way with what the transmitters hold
+at its ends, while every plane departs in every cycle. Over a long run the
+descriptors sent come to four a cycle (``runs/rate_capacity.rst``). The
+testbench's workload offers a request of 4 to 8 cells to a random
+destination in every cycle, with every plane reachable and healthy, and its
+transmitters send one departure in every cycle in which they hold one, and
+return credits as soon as the rules above allow.
 
 Parity
 ------

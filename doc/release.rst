@@ -58,10 +58,8 @@ What it adds
   bits, the health strobe, the edges after each reset, the cycle at which
   each counter counts against a clear, withdrawn requests and credit errors
   at a core reset.
-* The transmitters' buffer against the sustained rate (``make
-  rate-capacity``, ``runs/rate_capacity.rst``): only the bench's 64
-  descriptors meet 3,980 at every seed tried, so the 32 that the
-  specification named are no longer given.
+* ``make rate-capacity``: the workload's sustained rate against the
+  transmitters' buffer (``runs/rate_capacity.rst``).
 
 Release 1.6
 -----------

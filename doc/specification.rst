@@ -141,8 +141,9 @@ moving keeps every read-to-write distance fixed, so the window never runs
 short. While any continuation waits or is in flight ``req_ready`` is low,
 which keeps a newer request from taking the credit that an older
 continuation waits for (second review, S2). The transmitters keep draining
-while the request port is held, so the hold costs throughput only when a
-transmitter's buffer is short (``interface.rst``, "Plane transmitters").
+while the request port is held, so the hold costs no throughput as long as
+each transmitter buffers at least 32 descriptors (``interface.rst``, "Plane
+transmitters").
 
 Clocking
 --------

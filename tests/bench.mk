@@ -53,44 +53,45 @@ sim-fwd6: $(FWD6_DIR)/voqd_tb
 
 # Sustained rate against the transmitters' buffer
 # The workload run at each buffer size in RATE_CAPACITIES, descriptors a
-# plane, with each seed in RATE_SEEDS, on release 1.0's design. The bench's
-# transmitters hold 64 unless the copy of the agents file says otherwise.
+# plane, with each seed in RATE_SEEDS, on release 1.0's design (the request
+# path and the transmitters' rules are the same in every release), and once
+# more with a window of RATE_LONG_CYCLES at the first seed. The copies of the
+# bench carry tests/cases/rate_capacity/window.patch, which adds to the
+# workload's figures the transmitters' departures in the window, what they
+# hold at its ends and the cycles in which a working transmitter held
+# nothing; the agents file's copy sets the buffer size.
 RATE_DIR := $(or $(BUILD),build)/rate_capacity
-RATE_CAPACITIES := 32 40 48 56 64
-RATE_SEEDS := 1 2 3 4 5
-RATE_AGENTS := tb/voqd_agents.sv
+RATE_CAPACITIES := 20 24 28 32 40 48 56 64
+RATE_SEEDS := $(shell seq 1 30)
+RATE_LONG_CYCLES := 20000
+RATE_PATCH := tests/cases/rate_capacity/window.patch
 
-$(RATE_DIR)/%/voqd_agents.sv: $(RATE_AGENTS) tests/bench.mk
+$(RATE_DIR)/source/tb/voqd_tb.sv: tb/voqd_tb.sv tb/voqd_agents.sv $(RATE_PATCH)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp tb/voqd_tb.sv tb/voqd_agents.sv $(@D)/
+	cd $(RATE_DIR)/source && patch -s -p1 < $(CURDIR)/$(RATE_PATCH)
+
+$(RATE_DIR)/%/voqd_agents.sv: $(RATE_DIR)/source/tb/voqd_tb.sv tests/bench.mk
 	mkdir -p $(@D)
-	sed 's/configure(64, 100, 100, 0);/configure($*, 100, 100, 0);/' $< > $@
+	sed 's/configure(64, 100, 100, 0);/configure($*, 100, 100, 0);/' $(RATE_DIR)/source/tb/voqd_agents.sv > $@
 	grep -q 'configure($*, 100, 100, 0);' $@ || { echo "rate-capacity: the buffer size did not apply"; exit 1; }
 
 $(RATE_DIR)/%/voqd_tb: $(RATE_DIR)/%/voqd_agents.sv design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv)
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  bench = [sys.argv[1] if f.endswith("/voqd_agents.sv") else f for f in design["bench"]["files"]]; \
-	  print("\n".join(design["files"] + sys.argv[2:] + bench))' $< $(FWD6_MODELS) > $(@D)/files.f
+	  swap = {"voqd_agents.sv": sys.argv[1], "voqd_tb.sv": sys.argv[2]}; \
+	  bench = [swap.get(f.rsplit("/", 1)[-1], f) for f in design["bench"]["files"]]; \
+	  print("\n".join(design["files"] + sys.argv[3:] + bench))' $< $(RATE_DIR)/source/tb/voqd_tb.sv $(FWD6_MODELS) > $(@D)/files.f
+	grep -q '^$(RATE_DIR)/source/tb/voqd_tb.sv$$' $(@D)/files.f || { echo "rate-capacity: the bench's copy is not in the file list"; exit 1; }
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module voqd_tb -j 4 -f $(@D)/files.f -Mdir $(@D)/obj -o voqd_tb \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 	cp $(@D)/obj/voqd_tb $@
 
-# A table of the cells in the 1,000 measured cycles; every run must pass
+# The tables of runs/rate_capacity.rst; every run must end with BENCH PASS
+# and report every figure
 .PHONY: rate-capacity
 rate-capacity: $(foreach size,$(RATE_CAPACITIES),$(RATE_DIR)/$(size)/voqd_tb)
-	@failed=0; printf '%-8s' buffer > $(RATE_DIR)/table.txt; \
-	for seed in $(RATE_SEEDS); do printf '%8s' "seed $$seed" >> $(RATE_DIR)/table.txt; done; echo >> $(RATE_DIR)/table.txt; \
-	for size in $(RATE_CAPACITIES); do \
-	  printf '%-8s' $$size >> $(RATE_DIR)/table.txt; \
-	  for seed in $(RATE_SEEDS); do \
-	    log=$(RATE_DIR)/$$size/seed_$$seed.log; \
-	    $(RATE_DIR)/$$size/voqd_tb +test=workload +seed=$$seed +period_ns=1.25 > $$log 2>&1 || true; \
-	    cells=$$(sed -n 's/^FIGURE cells_per_kcycle //p' $$log); \
-	    if [[ -z "$$cells" ]] || ! grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
-	      echo "rate-capacity: buffer $$size seed $$seed failed ($$log)"; failed=1; cells=fail; \
-	    fi; \
-	    printf '%8s' $$cells >> $(RATE_DIR)/table.txt; \
-	  done; echo >> $(RATE_DIR)/table.txt; \
-	done; \
-	cat $(RATE_DIR)/table.txt; exit $$failed
+	python3 tests/rate_capacity.py --dir $(RATE_DIR) --sizes $(RATE_CAPACITIES) \
+	  --seeds $(RATE_SEEDS) --long-cycles $(RATE_LONG_CYCLES) --jobs 8
 
 .DEFAULT_GOAL := $(BENCH_MK_GOAL)

@@ -105,7 +105,7 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 | `make lp-lockstep` | the low-power partition against the grade partition, cycle for cycle |
 | `make eco4-cases eco4-cases-released` | ECO 4's directed cases on the patched RTL of both grades, and on releases 1.2 and 1.5, where the cases of V-1 must fail |
 | `make eco5-fwd6 eco5-fwd6-released` | the bench at `FWD_DEPTH` 6 on ECO 5's patched RTL of both grades, and on release 1.6, where the cases of `reach_reset_hold` that F-1 breaks must fail by name |
-| `make rate-capacity` | the workload at transmitter buffers of 32 to 64 descriptors and five seeds (outside CI) |
+| `make rate-capacity` | the workload at transmitter buffers of 20 to 64 descriptors, seeds 1 to 30 and one window of 20,000 cycles, with the transmitters' departures and what they hold at the window's ends (outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
 CI leaves out every layout past global placement, the sign-off runs that
@@ -127,11 +127,18 @@ grade partition's routed DEF. `make signoff` runs all of them.
   other depths and an assertion during a sweep are not run, and no held
   request reads as late as its word's sweep edge, so that edge rests on a
   probe of the reach table alone.
-* The sustained-rate figure is that of one seed. Over five seeds the
-  workload gives 3,997 to 4,023 cells per 1,000 cycles with the bench's
-  64-descriptor transmitters, and smaller buffers fell below 3,980 at some
-  seeds, not in order of size ([rate_capacity.rst](runs/rate_capacity.rst)).
-  The specification no longer names a smaller buffer as enough.
+* The sustained-rate figure that sign-off reads, 4,011, is the count of
+  descriptors sent in one window of 1,000 cycles at seed 1. That count moves
+  with what the transmitters hold at the window's ends: with the bench's 64
+  descriptors it runs from 3,966 to 4,038 over seeds 1 to 30, below 3,980 at
+  8 of them, while every plane departs in every cycle of the window (4,000
+  departures at every seed). Over 20,000 cycles the descriptors sent come to
+  3,999.7 per 1,000 ([rate_capacity.rst](runs/rate_capacity.rst)).
+* The testbench's scoreboard keeps every pair of destination and sequence
+  number it has seen, so a run that sends more than 65,536 cells to one
+  destination fails when the sequence number wraps (seen in a workload run
+  of 20,000,000 cycles, at cycle 8,091,353). Every run of the bench stays
+  far below it.
 
 * The power goals of release 1.5 are missed at both levels after three
   attempts ([lp_signoff.rst](runs/lp_signoff.rst)), and stay open in

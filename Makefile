@@ -201,7 +201,7 @@ FLOW_BLOCKS := $(LEVELS)
 
 # Continuous integration
 # The top is judged on its netlist without the partition's views, which only
-# a full layout makes. The 900 MHz grade's bench, its partition through
+# a full layout makes. The bench's one-line faults follow the top's bench. The 900 MHz grade's bench, its partition through
 # global placement and the early sign-off of both its levels follow the
 # 800 MHz grade's checks, and ECO 3's bench and the proof that its patch
 # changes nothing with the field at 0 follow the grade's. The low-power
@@ -236,6 +236,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/no_views
 	$(call ci_step,function-voqd,signoff run signoff/voqd.toml -j $(TOOL_THREADS) \
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/voqd)
+	$(call ci_step,bench-faults,$(MAKE) --no-print-directory -j 2 bench-faults)
 	$(call ci_step,function-plane_slice,signoff run signoff/plane_slice.toml -j $(TOOL_THREADS) \
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/plane_slice)
 	$(call ci_step,function-voqd_eco2,{ $(MAKE) --no-print-directory eco2-design && \

@@ -395,3 +395,28 @@ run                what it adds in release 1.2
                    mended, and requests with bad cell counts that raise no
                    flag
 ================== =========================================================
+
+The bench's AXI4-Lite master drives noise on every address and data line
+while that line's valid is low, and on ``axi_araddr`` from the edge at
+which the slave takes a read until the read's response. A slave that acts
+on the address lines after the handshake therefore acts on another address.
+A read of a reach word lasts more than one cycle, since it waits for the
+reach table's read port, so it shows such a slave as a wrong response.
+
+Faults the bench must find
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-faults`` (in CI) puts each one-line fault of its list into a
+copy of the RTL, builds the bench on the copy, and requires each of the
+fault's runs to end with BENCH FAIL and the fault's message; the same runs
+on the unchanged RTL, built by the same command, must end with BENCH PASS.
+The edit must change exactly one line. ``runs/bench_faults.rst`` records
+its runs.
+
+===================== ============================================ =====================
+fault                 change                                       runs that must fail
+===================== ============================================ =====================
+``read_address_load`` ``voqd_axi_slave.sv``: the read address      ``axi_traffic``,
+                      loads in every cycle but the one in which    ``random`` seed 1,
+                      the slave takes a read                       ``axi_reset``
+===================== ============================================ =====================

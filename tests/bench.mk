@@ -94,4 +94,77 @@ rate-capacity: $(foreach size,$(RATE_CAPACITIES),$(RATE_DIR)/$(size)/voqd_tb)
 	python3 tests/rate_capacity.py --dir $(RATE_DIR) --sizes $(RATE_CAPACITIES) \
 	  --seeds $(RATE_SEEDS) --long-cycles $(RATE_LONG_CYCLES) --jobs 8
 
+# One-line faults that the bench must find at the ports of voqd
+# Each fault goes into a copy of the RTL, where its edit must change its one
+# line, and the bench is built on the copy at the design's own depth and
+# clock. Each of the fault's runs must end with BENCH FAIL and a message that
+# matches the fault's pattern. The same runs on a build of the unchanged RTL
+# by the same command must end with BENCH PASS.
+#
+# read_address_load: the AXI4-Lite slave loads the read address in every
+# cycle but the one in which it takes a read, so a read that lasts more than
+# one cycle (a reach word, which waits for the reach table's read port) acts
+# on whatever the master drives on araddr after the handshake.
+BENCH_FAULTS := read_address_load
+BENCH_FAULT_FILE_read_address_load := rtl/voqd/voqd_axi_slave.sv
+BENCH_FAULT_EDIT_read_address_load := 112s/^    if (read_taken) begin$$/    if (!(read_taken)) begin/
+BENCH_FAULT_RUNS_read_address_load := test=axi_traffic test=random,seed=1 test=axi_reset
+BENCH_FAULT_MESSAGE_read_address_load := BENCH FAIL: cycle [0-9]*: read of 0x[0-9a-f]* (address taken in cycle [0-9]*) returned
+BENCH_FAULT_DIR := $(or $(BUILD),build)/bench_faults
+
+# bench_fault_build,folder,tree: the bench on the design file's sources under tree
+define bench_fault_build
+	python3 -c 'import json, sys; design = json.load(open("design.json")); tree = sys.argv[1]; \
+	  print("\n".join([tree + "/" + f for f in design["files"]] + sys.argv[2:] + \
+	  [tree + "/" + f for f in design["bench"]["files"]]))' $(2) $(FWD6_MODELS) > $(1)/files.f
+	python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' > $(1)/period_ns
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module voqd_tb -j 4 -f $(1)/files.f -Mdir $(1)/obj -o voqd_tb \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	cp $(1)/obj/voqd_tb $(1)/voqd_tb
+endef
+
+$(BENCH_FAULT_DIR)/design/voqd_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv) tests/bench.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call bench_fault_build,$(@D),.)
+
+$(BENCH_FAULT_DIR)/%/voqd_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv) tests/bench.mk
+	@[[ -n "$(BENCH_FAULT_FILE_$*)" ]] || { echo "bench-faults: no fault named $*"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)/tree
+	cp -r rtl tb $(@D)/tree/
+	sed -i '$(BENCH_FAULT_EDIT_$*)' $(@D)/tree/$(BENCH_FAULT_FILE_$*)
+	@changed=$$(diff $(BENCH_FAULT_FILE_$*) $(@D)/tree/$(BENCH_FAULT_FILE_$*) | grep -c '^>' || true); \
+	if [[ $$changed != 1 ]]; then echo "bench-faults: $*: the edit changed $$changed lines, not one"; exit 1; fi
+	$(call bench_fault_build,$(@D),$(@D)/tree)
+
+# bench_fault_judge,folder,runs,pattern,label: each run must fail with the
+# pattern, or with no pattern given, pass
+define bench_fault_judge
+	for run in $(2); do \
+	  log=$(1)/run_$$(echo $$run | tr ',=' '_-').log; \
+	  $(1)/voqd_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$$(cat $(1)/period_ns) > $$log 2>&1 || true; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	  if [[ -z '$(3)' ]]; then \
+	    if grep -q 'BENCH FAIL' $$log || [[ "$$last" != "BENCH PASS" ]]; then \
+	      echo "FAIL $(4): $$run did not pass ($$log)"; grep -m 1 'BENCH FAIL' $$log || tail -n 3 $$log; failed=1; \
+	    else \
+	      echo "PASS $(4): $$run passed"; \
+	    fi; \
+	  elif ! grep -q 'BENCH FAIL' $$log || [[ "$$last" == "BENCH PASS" ]]; then \
+	    echo "FAIL $(4): $$run passed, where the fault should fail it ($$log)"; failed=1; \
+	  elif ! grep -q -m 1 '$(3)' $$log; then \
+	    echo "FAIL $(4): $$run failed without the fault's message ($$log)"; grep -m 1 'BENCH FAIL' $$log; failed=1; \
+	  else \
+	    echo "PASS $(4): $$run failed: $$(grep -m 1 '$(3)' $$log)"; \
+	  fi; \
+	done;
+endef
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_FAULT_DIR)/design/voqd_tb $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULT_DIR)/$(fault)/voqd_tb)
+	@failed=0; \
+	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault_judge,$(BENCH_FAULT_DIR)/design,$(BENCH_FAULT_RUNS_$(fault)),,bench_fault_$(fault)_design) \
+	  $(call bench_fault_judge,$(BENCH_FAULT_DIR)/$(fault),$(BENCH_FAULT_RUNS_$(fault)),$(BENCH_FAULT_MESSAGE_$(fault)),bench_fault_$(fault))) \
+	exit $$failed
+
 .DEFAULT_GOAL := $(BENCH_MK_GOAL)

@@ -27,12 +27,9 @@ cycle, so it answers rightly. A read of a reach word waits for the reach
 table's read port, and from the second edge of its execution it acts on
 what the master drives on ``axi_araddr`` after the handshake.
 
-Until commit ``9ff87f1`` the bench's master kept a read's address on
-``axi_araddr`` until the response, so every such read still named its own
-word and the fault passed every run. From that commit the master drives
-noise on ``axi_araddr`` from the edge at which the slave takes the read
-until the response, from a generator of its own, so every other line
-carries the values it carried before.
+The bench's master drives noise on ``axi_araddr`` from the edge at which
+the slave takes a read until the response, from a generator of its own
+that no other line uses, so such a read acts on another address.
 
 The runs
 --------

@@ -236,7 +236,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/no_views
 	$(call ci_step,function-voqd,signoff run signoff/voqd.toml -j $(TOOL_THREADS) \
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/voqd)
-	$(call ci_step,bench-faults,$(MAKE) --no-print-directory -j 2 bench-faults)
+	$(call ci_step,rtl-faults,$(MAKE) --no-print-directory -j 2 rtl-faults)
 	$(call ci_step,function-plane_slice,signoff run signoff/plane_slice.toml -j $(TOOL_THREADS) \
 	  --only $(CI_FUNCTION) --out $(CI_DIR)/plane_slice)
 	$(call ci_step,function-voqd_eco2,{ $(MAKE) --no-print-directory eco2-design && \

@@ -397,26 +397,42 @@ run                what it adds in release 1.2
 ================== =========================================================
 
 The bench's AXI4-Lite master drives noise on every address and data line
-while that line's valid is low, and on ``axi_araddr`` from the edge at
-which the slave takes a read until the read's response. A slave that acts
-on the address lines after the handshake therefore acts on another address.
-A read of a reach word lasts more than one cycle, since it waits for the
-reach table's read port, so it shows such a slave as a wrong response.
+while that line's valid is low, and keeps a read's address on
+``axi_araddr`` from ``axi_arvalid`` until the read's response. The bench
+therefore can't show a slave that acts on ``axi_araddr`` after the
+handshake.
 
-Faults the bench must find
+AXI4-Lite read test
+~~~~~~~~~~~~~~~~~~~
+
+``tests/axi_read/voqd_axi_read_tb.sv`` is a directed test at the ports of
+``voqd``, run by ``make axi-read`` with seeds 1 to 3. Its master writes
+every reach word with a value drawn from the seed and then reads each reach
+word twice, with 16 reads each of ``ID``, ``PLANE_HEALTH`` and an unmapped
+address among them, in an order drawn from the seed; ``axi_bready`` and
+``axi_rready`` are low in a quarter of the cycles. From the ``axi_clk`` edge
+at which the slave takes a read until the edge at which its response is
+accepted, the master drives a fresh value on ``axi_araddr`` in every ``clk``
+cycle. Every read must answer for the address taken at its handshake. A
+read of a reach word lasts more than one cycle, since it waits for the
+reach table's read port, so a slave that acts on the address lines after
+the handshake answers it wrongly. With ``+hold_araddr`` the master keeps the
+address until the response, as the bench's master does.
+
+Faults the tests must find
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-faults`` (in CI) puts each one-line fault of its list into a
-copy of the RTL, builds the bench on the copy, and requires each of the
-fault's runs to end with BENCH FAIL and the fault's message; the same runs
-on the unchanged RTL, built by the same command, must end with BENCH PASS.
-The edit must change exactly one line. ``runs/bench_faults.rst`` records
-its runs.
+``make rtl-faults`` (in CI) puts each one-line fault of its list into a
+copy of the RTL, builds the AXI4-Lite read test on the copy, and requires
+each of the fault's runs to end with AXI READ FAIL and the fault's message;
+the same runs on the unchanged RTL, built by the same command, must pass.
+The edit must change exactly one line. ``runs/rtl_faults.rst`` records its
+runs.
 
 ===================== ============================================ =====================
 fault                 change                                       runs that must fail
 ===================== ============================================ =====================
-``read_address_load`` ``voqd_axi_slave.sv``: the read address      ``axi_traffic``,
-                      loads in every cycle but the one in which    ``random`` seed 1,
-                      the slave takes a read                       ``axi_reset``
+``read_address_load`` ``voqd_axi_slave.sv``: the read address      AXI4-Lite read test,
+                      loads in every cycle but the one in which    seeds 1, 2 and 3
+                      the slave takes a read
 ===================== ============================================ =====================

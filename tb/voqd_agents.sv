@@ -349,12 +349,10 @@ package voqd_agents;
     int reset_cycles;
     prng rng;
     prng noise;
-    prng taken_noise;
 
     function new(int unsigned seed);
       rng = new(seed);
       noise = new(seed + 7919);
-      taken_noise = new(seed + 104729);
       write_op = null;
       read_op = null;
       pipelined = 0;
@@ -549,10 +547,6 @@ package voqd_agents;
         araddr = read_op.address[11:0];
       end else if (read_op == null) begin
         araddr = 12'(noise.next());
-      end else if (read_taken) begin
-        // The slave has taken the address, so the lines are free until the
-        // response: they change in every cycle of the read
-        araddr = 12'(taken_noise.next());
       end
       bready = hold_bready ? 0 : (back_pressure > 0 ? !rng.chance(back_pressure) : 1);
       rready = hold_rready ? 0 : (back_pressure > 0 ? !rng.chance(back_pressure) : 1);

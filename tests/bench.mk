@@ -94,77 +94,94 @@ rate-capacity: $(foreach size,$(RATE_CAPACITIES),$(RATE_DIR)/$(size)/voqd_tb)
 	python3 tests/rate_capacity.py --dir $(RATE_DIR) --sizes $(RATE_CAPACITIES) \
 	  --seeds $(RATE_SEEDS) --long-cycles $(RATE_LONG_CYCLES) --jobs 8
 
-# One-line faults that the bench must find at the ports of voqd
-# Each fault goes into a copy of the RTL, where its edit must change its one
-# line, and the bench is built on the copy at the design's own depth and
-# clock. Each of the fault's runs must end with BENCH FAIL and a message that
-# matches the fault's pattern. The same runs on a build of the unchanged RTL
-# by the same command must end with BENCH PASS.
-#
-# read_address_load: the AXI4-Lite slave loads the read address in every
-# cycle but the one in which it takes a read, so a read that lasts more than
-# one cycle (a reach word, which waits for the reach table's read port) acts
-# on whatever the master drives on araddr after the handshake.
-BENCH_FAULTS := read_address_load
-BENCH_FAULT_FILE_read_address_load := rtl/voqd/voqd_axi_slave.sv
-BENCH_FAULT_EDIT_read_address_load := 112s/^    if (read_taken) begin$$/    if (!(read_taken)) begin/
-BENCH_FAULT_RUNS_read_address_load := test=axi_traffic test=random,seed=1 test=axi_reset
-BENCH_FAULT_MESSAGE_read_address_load := BENCH FAIL: cycle [0-9]*: read of 0x[0-9a-f]* (address taken in cycle [0-9]*) returned
-BENCH_FAULT_DIR := $(or $(BUILD),build)/bench_faults
+# AXI4-Lite read test at the ports of voqd (tests/axi_read/voqd_axi_read_tb.sv)
+# The master drives a fresh value on axi_araddr from the edge at which the
+# slave takes a read until the response, and every read must answer for the
+# address taken at its handshake. Each run must end with AXI READ PASS.
+AXI_READ_DIR := $(or $(BUILD),build)/axi_read
+AXI_READ_TEST := tests/axi_read/voqd_axi_read_tb.sv
+AXI_READ_RUNS := seed=1 seed=2 seed=3
+AXI_READ_PASS := AXI READ PASS
+AXI_READ_FAIL := AXI READ FAIL
 
-# bench_fault_build,folder,tree: the bench on the design file's sources under tree
-define bench_fault_build
+# axi_read_build,folder,tree: the test on the design file's sources under tree,
+# built with Verilator, at the design's own clock period
+define axi_read_build
 	python3 -c 'import json, sys; design = json.load(open("design.json")); tree = sys.argv[1]; \
-	  print("\n".join([tree + "/" + f for f in design["files"]] + sys.argv[2:] + \
-	  [tree + "/" + f for f in design["bench"]["files"]]))' $(2) $(FWD6_MODELS) > $(1)/files.f
+	  print("\n".join([tree + "/" + f for f in design["files"]] + sys.argv[2:]))' \
+	  $(2) $(FWD6_MODELS) $(AXI_READ_TEST) > $(1)/files.f
 	python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' > $(1)/period_ns
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module voqd_tb -j 4 -f $(1)/files.f -Mdir $(1)/obj -o voqd_tb \
+	  --top-module voqd_axi_read_tb -j 4 -f $(1)/files.f -Mdir $(1)/obj -o voqd_axi_read_tb \
 	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-	cp $(1)/obj/voqd_tb $(1)/voqd_tb
+	cp $(1)/obj/voqd_axi_read_tb $(1)/voqd_axi_read_tb
 endef
 
-$(BENCH_FAULT_DIR)/design/voqd_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv) tests/bench.mk
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call bench_fault_build,$(@D),.)
-
-$(BENCH_FAULT_DIR)/%/voqd_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv tb/*.sv) tests/bench.mk
-	@[[ -n "$(BENCH_FAULT_FILE_$*)" ]] || { echo "bench-faults: no fault named $*"; exit 1; }
-	rm -rf $(@D) && mkdir -p $(@D)/tree
-	cp -r rtl tb $(@D)/tree/
-	sed -i '$(BENCH_FAULT_EDIT_$*)' $(@D)/tree/$(BENCH_FAULT_FILE_$*)
-	@changed=$$(diff $(BENCH_FAULT_FILE_$*) $(@D)/tree/$(BENCH_FAULT_FILE_$*) | grep -c '^>' || true); \
-	if [[ $$changed != 1 ]]; then echo "bench-faults: $*: the edit changed $$changed lines, not one"; exit 1; fi
-	$(call bench_fault_build,$(@D),$(@D)/tree)
-
-# bench_fault_judge,folder,runs,pattern,label: each run must fail with the
+# axi_read_judge,folder,runs,pattern,label: each run must fail with the
 # pattern, or with no pattern given, pass
-define bench_fault_judge
+define axi_read_judge
 	for run in $(2); do \
 	  log=$(1)/run_$$(echo $$run | tr ',=' '_-').log; \
-	  $(1)/voqd_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$$(cat $(1)/period_ns) > $$log 2>&1 || true; \
+	  $(1)/voqd_axi_read_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=$$(cat $(1)/period_ns) > $$log 2>&1 || true; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
 	  if [[ -z '$(3)' ]]; then \
-	    if grep -q 'BENCH FAIL' $$log || [[ "$$last" != "BENCH PASS" ]]; then \
-	      echo "FAIL $(4): $$run did not pass ($$log)"; grep -m 1 'BENCH FAIL' $$log || tail -n 3 $$log; failed=1; \
+	    if grep -q '$(AXI_READ_FAIL)' $$log || [[ "$$last" != "$(AXI_READ_PASS)"* ]]; then \
+	      echo "FAIL $(4): $$run did not pass ($$log)"; grep -m 1 '$(AXI_READ_FAIL)' $$log || tail -n 3 $$log; failed=1; \
 	    else \
-	      echo "PASS $(4): $$run passed"; \
+	      echo "PASS $(4): $$run passed: $$last"; \
 	    fi; \
-	  elif ! grep -q 'BENCH FAIL' $$log || [[ "$$last" == "BENCH PASS" ]]; then \
+	  elif ! grep -q '$(AXI_READ_FAIL)' $$log || [[ "$$last" == "$(AXI_READ_PASS)"* ]]; then \
 	    echo "FAIL $(4): $$run passed, where the fault should fail it ($$log)"; failed=1; \
 	  elif ! grep -q -m 1 '$(3)' $$log; then \
-	    echo "FAIL $(4): $$run failed without the fault's message ($$log)"; grep -m 1 'BENCH FAIL' $$log; failed=1; \
+	    echo "FAIL $(4): $$run failed without the fault's message ($$log)"; grep -m 1 '$(AXI_READ_FAIL)' $$log; failed=1; \
 	  else \
 	    echo "PASS $(4): $$run failed: $$(grep -m 1 '$(3)' $$log)"; \
 	  fi; \
 	done;
 endef
 
-.PHONY: bench-faults
-bench-faults: $(BENCH_FAULT_DIR)/design/voqd_tb $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULT_DIR)/$(fault)/voqd_tb)
+$(AXI_READ_DIR)/design/voqd_axi_read_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv) $(AXI_READ_TEST) tests/bench.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call axi_read_build,$(@D),.)
+
+.PHONY: axi-read
+axi-read: $(AXI_READ_DIR)/design/voqd_axi_read_tb
 	@failed=0; \
-	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault_judge,$(BENCH_FAULT_DIR)/design,$(BENCH_FAULT_RUNS_$(fault)),,bench_fault_$(fault)_design) \
-	  $(call bench_fault_judge,$(BENCH_FAULT_DIR)/$(fault),$(BENCH_FAULT_RUNS_$(fault)),$(BENCH_FAULT_MESSAGE_$(fault)),bench_fault_$(fault))) \
+	$(call axi_read_judge,$(AXI_READ_DIR)/design,$(AXI_READ_RUNS),,axi_read) \
+	exit $$failed
+
+# One-line faults that the AXI4-Lite read test must find at the ports of voqd
+# Each fault goes into a copy of the RTL, where its edit must change its one
+# line, and the test is built on the copy at the design's own clock. Each of
+# the fault's runs must end with AXI READ FAIL and a message that matches the
+# fault's pattern. The same runs on a build of the unchanged RTL by the same
+# command must pass.
+#
+# read_address_load: the AXI4-Lite slave loads the read address in every
+# cycle but the one in which it takes a read, so a read that lasts more than
+# one cycle (a reach word, which waits for the reach table's read port) acts
+# on whatever the master drives on axi_araddr after the handshake.
+RTL_FAULTS := read_address_load
+RTL_FAULT_FILE_read_address_load := rtl/voqd/voqd_axi_slave.sv
+RTL_FAULT_EDIT_read_address_load := 112s/^    if (read_taken) begin$$/    if (!(read_taken)) begin/
+RTL_FAULT_RUNS_read_address_load := $(AXI_READ_RUNS)
+RTL_FAULT_MESSAGE_read_address_load := AXI READ FAIL: cycle [0-9]*: read of 0x[0-9a-f]* (address taken in cycle [0-9]*) returned
+RTL_FAULT_DIR := $(AXI_READ_DIR)/faults
+
+$(RTL_FAULT_DIR)/%/voqd_axi_read_tb: design.json $(FWD6_MODELS) $(wildcard rtl/*/*.sv) $(AXI_READ_TEST) tests/bench.mk
+	@[[ -n "$(RTL_FAULT_FILE_$*)" ]] || { echo "rtl-faults: no fault named $*"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)/tree
+	cp -r rtl $(@D)/tree/
+	sed -i '$(RTL_FAULT_EDIT_$*)' $(@D)/tree/$(RTL_FAULT_FILE_$*)
+	@changed=$$(diff $(RTL_FAULT_FILE_$*) $(@D)/tree/$(RTL_FAULT_FILE_$*) | grep -c '^>' || true); \
+	if [[ $$changed != 1 ]]; then echo "rtl-faults: $*: the edit changed $$changed lines, not one"; exit 1; fi
+	$(call axi_read_build,$(@D),$(@D)/tree)
+
+.PHONY: rtl-faults
+rtl-faults: $(AXI_READ_DIR)/design/voqd_axi_read_tb $(foreach fault,$(RTL_FAULTS),$(RTL_FAULT_DIR)/$(fault)/voqd_axi_read_tb)
+	@failed=0; \
+	$(foreach fault,$(RTL_FAULTS),$(call axi_read_judge,$(AXI_READ_DIR)/design,$(RTL_FAULT_RUNS_$(fault)),,rtl_fault_$(fault)_design) \
+	  $(call axi_read_judge,$(RTL_FAULT_DIR)/$(fault),$(RTL_FAULT_RUNS_$(fault)),$(RTL_FAULT_MESSAGE_$(fault)),rtl_fault_$(fault))) \
 	exit $$failed
 
 .DEFAULT_GOAL := $(BENCH_MK_GOAL)

@@ -98,14 +98,15 @@ Yosys, OpenROAD, KLayout, Python 3.11, and `rumur` for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: the benches, coverage and mutants, the bench's one-line faults, the partitions through global placement with their proofs and early sign-off, the tops' early sign-off, and the checks' failing cases |
+| `make ci` | the test command, which `.ci/run` calls: the benches, coverage and mutants, the AXI4-Lite read test and its one-line faults, the partitions through global placement with their proofs and early sign-off, the tops' early sign-off, and the checks' failing cases |
 | `make signoff` | every release from a clean checkout to GDS with its sign-off runs and own checks, in order: 1.0, ECO 1, ECO 2, the 900 MHz grade, ECO 3, the low-power partition in ECO 3's top (`make signoff-lp`), ECO 4 on both grades (`make signoff-eco4 signoff-eco4-900`) and ECO 5 on both grades (`make signoff-eco5 signoff-eco5-900`) |
 | `make handoff` | the hand-off views in `build/handoff`, with stand-alone constraints and their checks ([handoff.rst](doc/handoff.rst)) |
 | `make own-checks-lp` | scan shift, four-state reset, clock tree, flat timing and targets on the low-power top |
 | `make lp-lockstep` | the low-power partition against the grade partition, cycle for cycle |
 | `make eco4-cases eco4-cases-released` | ECO 4's directed cases on the patched RTL of both grades, and on releases 1.2 and 1.5, where the cases of V-1 must fail |
 | `make eco5-fwd6 eco5-fwd6-released` | the bench at `FWD_DEPTH` 6 on ECO 5's patched RTL of both grades, and on release 1.6, where the cases of `reach_reset_hold` that F-1 breaks must fail by name |
-| `make bench-faults` | each one-line fault of the list in `tests/bench.mk` in a copy of the RTL, whose named bench runs must fail with the fault's message while the same runs pass on the RTL ([bench_faults.rst](runs/bench_faults.rst)) |
+| `make axi-read` | the AXI4-Lite read test at the ports of `voqd` (`tests/axi_read`), seeds 1 to 3: every reach word and register read answers for the address taken at its handshake while the master drives noise on `axi_araddr` until the response |
+| `make rtl-faults` | each one-line fault of the list in `tests/bench.mk` in a copy of the RTL, whose named runs of the AXI4-Lite read test must fail with the fault's message while the same runs pass on the RTL ([rtl_faults.rst](runs/rtl_faults.rst)) |
 | `make rate-capacity` | the workload at transmitter buffers of 20 to 64 descriptors, seeds 1 to 30 and one window of 20,000 cycles, with the transmitters' departures and what they hold at the window's ends (outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
@@ -140,6 +141,12 @@ grade partition's routed DEF. `make signoff` runs all of them.
   destination fails when the sequence number wraps (seen in a workload run
   of 20,000,000 cycles, at cycle 8,091,353). Every run of the bench stays
   far below it.
+
+* The top's bench keeps a read's address on `axi_araddr` until the
+  response, so it can't show a slave that acts on the address after the
+  handshake. The AXI4-Lite read test (`make axi-read`) shows it at the
+  ports, on the top at `FWD_DEPTH` 8 and 800 MHz only, with no reset while
+  a read is open ([rtl_faults.rst](runs/rtl_faults.rst)).
 
 * The power goals of release 1.5 are missed at both levels after three
   attempts ([lp_signoff.rst](runs/lp_signoff.rst)), and stay open in

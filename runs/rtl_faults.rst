@@ -40,8 +40,8 @@ runs.
 The runs
 --------
 
-On 2026-12-23, in the working tree, on builds of the sources of this commit
-(the last line of each run; ``2`` is SLVERR, ``0`` OKAY):
+On 2026-12-23, in the working tree, on builds of the sources of commit
+``3bd6b8d`` (the last line of each run; ``2`` is SLVERR, ``0`` OKAY):
 
 ============ ============== ================ ==================================================
 seed         master         RTL              fault
@@ -66,6 +66,18 @@ words. Each failing read is of a reach word (0x800 to 0x9FC) and returned
 SLVERR with 0: the address had moved to the noise, which named no mapped
 register. The runs with ``+hold_araddr`` show that a master that keeps the
 address until the response leaves the fault unseen, as the top's bench does.
+
+In the clean clone of commit ``3bd6b8d`` that ``.ci/run`` ran with an
+empty home folder, 2026-12-23, which passed 37 of 37 steps in 15 minutes,
+with the lock check passing in each of the 14 configurations that CI runs
+(step ``rtl-faults``)::
+
+  PASS rtl_fault_read_address_load_design: seed=1 passed: AXI READ PASS: 128 writes and 304 reads (256 of reach words) answered rightly in 4352 cycles
+  PASS rtl_fault_read_address_load_design: seed=2 passed: AXI READ PASS: 128 writes and 304 reads (256 of reach words) answered rightly in 4300 cycles
+  PASS rtl_fault_read_address_load_design: seed=3 passed: AXI READ PASS: 128 writes and 304 reads (256 of reach words) answered rightly in 4348 cycles
+  PASS rtl_fault_read_address_load: seed=1 failed: AXI READ FAIL: cycle 1212: read of 0x988 (address taken in cycle 1205) returned 0x00000000 with 2, expected 0x8a361c16 with 0
+  PASS rtl_fault_read_address_load: seed=2 failed: AXI READ FAIL: cycle 1204: read of 0x82c (address taken in cycle 1197) returned 0x00000000 with 2, expected 0x4dbe96b2 with 0
+  PASS rtl_fault_read_address_load: seed=3 failed: AXI READ FAIL: cycle 1176: read of 0x9b4 (address taken in cycle 1169) returned 0x00000000 with 2, expected 0x88403016 with 0
 
 The check on bad input
 ----------------------
